@@ -1,0 +1,373 @@
+Almach-DPD design plan
+======================
+
+Almach-DPD refits the predistortion weights of 16 transmit chains, one chain at
+a time. For each chain it captures 512 pairs of actuator input *u* and aligned,
+gain-normalized feedback *y*, builds a memory-polynomial basis Φ of the
+feedback, and solves the damped least-squares problem
+
+.. math::
+
+   \min_w \lVert u - \Phi w \rVert^2 + \lambda \lVert w \rVert^2
+
+for the 32 complex weights *w* by conjugate gradient on the normal equations
+(CGLS). The solver starts from the chain's previous weights, runs the iteration
+count that software sets, streams the new weights to the actuator bank and keeps
+them as the chain's next warm start. Every accepted sample also leaves east as
+its residual against the prior weights, at a fixed latency.
+
+This document is the specification. The ports and registers, and what happens
+where two requests meet, are in *Almach-DPD interface*. The reference model in
+``model/`` follows this document bit for bit.
+
+Block and names
+---------------
+
+The block is one level, ``almach_dpd``, implemented flat. The broadcast and
+reduction paths that set the clock span the whole die, so a partition boundary
+would cut exactly the paths that need the most care. The sign-off's own timing
+is therefore the flat timing of the block.
+
+============================  =============================================
+Item                          Name
+============================  =============================================
+Top module, sign-off level    ``almach_dpd``
+Core clock and reset          ``clk``, ``rst_n`` (active low)
+APB clock and reset           ``apb_pclk``, ``apb_presetn`` (active low)
+Modes                         ``func``, ``shift``
+Sizing parameter              ``LANES``, 4 or 8 (planned 8)
+Module prefix                 ``dpd_``
+============================  =============================================
+
+``LANES`` selects how many lanes share the 32 basis columns. Only 4 and 8 are
+legal, because a lane must own a whole number of delays. Elaboration stops
+with an error for any other value.
+
+Units
+-----
+
+=====================  ========================================  ====================
+Unit                   Contents                                  Memories
+=====================  ========================================  ====================
+``dpd_capture``        West port, pacing, framing checks,        2 x 256x64
+                       capture store (u and y of the capture)
+``dpd_basis``          \|y\|², \|y\|⁴, \|y\|⁶, products           none
+                       y·\|y\|^2k, feedback energy
+``dpd_lane`` x LANES   Basis stores of its delays, complex       2 x 256x128 per delay
+                       multiplier, accumulators, its slices of
+                       w, p and s
+``dpd_broadcast``      Balanced register pipeline from the       none
+                       sequencer and scalar unit to every lane
+``dpd_reduce``         Cross-lane adder tree and maximum tree    none
+``dpd_scalar``         Norms, float unit, divider, residual      none
+                       update, exponent choice
+``dpd_vector_store``   r and q, 512 samples each                 4 x 256x64
+``dpd_weight_store``   Warm starts of 16 chains, valid flags,    1 x 256x64
+                       east weight port
+``dpd_sequencer``      Chain loop, phases, iterations, status    none
+``dpd_apb_regs``       APB4 registers (``apb_pclk`` domain)      none
+``dpd_cdc``            Snapshot and status handshakes            none
+Wrappers               ``dpd_sram_256x64``, ``dpd_sram_256x128``, kit cells and macros
+                       ``dpd_clock_gate``, ``dpd_sync``,
+                       ``dpd_reset_sync``, ``dpd_clock_mux``
+=====================  ========================================  ====================
+
+A lane owns *D* = 8/``LANES`` delays, each with its four odd orders as four
+columns. Lane *L* owns delays *D·L* to *D·L+D−1*. Each delay has an SRAM pair:
+SRAM A holds samples 0 to 255 and SRAM B samples 256 to 511, at address
+*n* mod 256. The design holds 16 basis SRAMs at either lane count, and 23 SRAMs
+in all.
+
+Data formats
+------------
+
+Every value is an integer mantissa with an implied scale. Within the block the
+scale of *u* and *y* is one least significant bit (LSB) of the 16-bit ports,
+so *u* and *y* have exponent 0.
+
+=========================  ===================================================
+Quantity                   Format
+=========================  ===================================================
+u, y                       16-bit two's complement I and Q, exponent 0
+Basis Φ                    16-bit I and Q, exponent 0 for order 1, and the
+                           orders 3, 5, 7 in the same units (see below)
+w, p, s (lane flops)       24-bit I and Q mantissas, one exponent per vector
+r, q (vector store)        32-bit I and Q mantissas, one exponent per vector
+α, β, λ, norms             Scalar float, 16-bit unsigned mantissa and exponent
+Lane accumulators          50-bit I and Q
+Residual port              24-bit I and Q, eight fraction bits below the u
+                           LSB (value = r·2⁸), saturated
+Weight port and store      16-bit I and Q, Q3.13 (value = w16·2⁻¹³),
+                           saturated
+Exponents                  10-bit two's complement, −512 to 511, saturated
+=========================  ===================================================
+
+A vector *v* with mantissas *m*\ :sub:`k` and exponent *E* has the values
+*m*\ :sub:`k`·2\ :sup:`E`. A vector whose mantissas are all zero has the
+exponent −512.
+
+Rounding and helper functions
+-----------------------------
+
+The following functions are used throughout. All arithmetic is exact on
+integers unless a function below says otherwise.
+
+``rsh(x, s)``
+   Round to nearest with ties toward plus infinity, by a right shift of *s*
+   places: ⌊(x + 2\ :sup:`s−1`) / 2\ :sup:`s`⌋ for *s* > 0, *x* for *s* = 0,
+   and x·2\ :sup:`−s` for *s* < 0. A right shift is exact for any *s* up to 63,
+   and a shift beyond 63 gives the same result as 63.
+
+``sat(x, n)``
+   Clamps *x* to −2\ :sup:`n−1` … 2\ :sup:`n−1` − 1.
+
+``usat(x, n)``
+   Clamps a non-negative *x* to 0 … 2\ :sup:`n` − 1.
+
+``len(x)``
+   The number of bits needed for *x* without its sign: the bit length of *x*
+   for *x* ≥ 0, and of −x−1 for *x* < 0. A value fits *n*-bit two's
+   complement exactly when len(x) ≤ n−1.
+
+``esat(e)``
+   Clamps an exponent to −512 … 511.
+
+A complex function applies to I and Q alike, and len of a complex value is the
+larger of the two.
+
+Scalar float
+~~~~~~~~~~~~
+
+A scalar float has an unsigned 16-bit mantissa *m* and a 10-bit exponent *e*,
+value m·2\ :sup:`e`. It is normalized (2\ :sup:`15` ≤ m < 2\ :sup:`16`) or zero
+(m = 0, e = −512). All scalars are non-negative. Each operation truncates.
+
+``flt(X, E)``
+   Of a non-negative integer *X* with exponent *E*. Zero gives zero. Otherwise,
+   with *b* the bit length of *X*, m = ⌊X / 2\ :sup:`b−16`⌋ and e = E + b − 16
+   (a left shift where b < 16).
+
+``fmul(a, b)``
+   Zero if either is zero. Otherwise P = m\ :sub:`a`·m\ :sub:`b`; if
+   P ≥ 2\ :sup:`31`, m = ⌊P/2\ :sup:`16`⌋ and e = e\ :sub:`a` + e\ :sub:`b` + 16,
+   else m = ⌊P/2\ :sup:`15`⌋ and e = e\ :sub:`a` + e\ :sub:`b` + 15.
+
+``fadd(a, b)``
+   If one is zero, the other. Otherwise let *g* be the operand with the larger
+   exponent (*a* on a tie) and *h* the other, and d = e\ :sub:`g` − e\ :sub:`h`.
+   S = m\ :sub:`g` + ⌊m\ :sub:`h`/2\ :sup:`d`⌋ (zero for d ≥ 16). If
+   S ≥ 2\ :sup:`16`, m = ⌊S/2⌋ and e = e\ :sub:`g` + 1, else m = S and
+   e = e\ :sub:`g`.
+
+``fdiv(a, b)``
+   Zero if either is zero. Otherwise Q = ⌊m\ :sub:`a`·2\ :sup:`16` / m\ :sub:`b`⌋.
+   If Q ≥ 2\ :sup:`16`, m = ⌊Q/2⌋ and e = e\ :sub:`a` − e\ :sub:`b` − 15, else
+   m = Q and e = e\ :sub:`a` − e\ :sub:`b` − 16.
+
+Every resulting exponent passes through esat. A result whose exponent
+saturates keeps its mantissa.
+
+Basis generator
+---------------
+
+For a feedback sample *y* (I and Q, 16 bits each):
+
+.. code-block:: text
+
+   m2 = usat(rsh(yI*yI + yQ*yQ, 15), 16)
+   m4 = usat(rsh(m2*m2, 15), 16)
+   m6 = usat(rsh(m4*m2, 15), 16)
+   b1 = y
+   b3 = sat(rsh(y*m2, 15), 16)
+   b5 = sat(rsh(y*m4, 15), 16)
+   b7 = sat(rsh(y*m6, 15), 16)
+
+The basis row of sample *n* has 32 columns. Column k = 4·j + o holds order
+index *o* (0 to 3 for orders 1, 3, 5, 7) of the sample delayed by *j* (0 to 7):
+Φ\ :sub:`n,k` = b\ :sub:`2o+1`\ (y\ :sub:`n−j`). A sample before the first of the
+capture counts as zero, so Φ\ :sub:`n,k` = 0 for n < j.
+
+The feedback energy of a capture is F = Σ m2 over its 512 samples (25 bits).
+
+Capture and residual
+--------------------
+
+Before the first beat of a capture is accepted, the lanes load the chain's
+prior weights. The weight store holds them as Q3.13 values *w16*, which load
+as mantissas w16·2⁸ with the exponent −21. A chain with no valid warm start
+loads the identity weights: *w16* = 8192 (1.0) in column 0, and zero elsewhere.
+
+For each accepted sample *n* (I and Q alike):
+
+.. code-block:: text
+
+   x  = u[n]*2^21 - sum over k of Phi[n,k]*w[k]    (complex product, exact)
+   r0 = sat(rsh(x, 13), 32)                          exponent Er = -8
+   res_data = sat(r0, 24)
+
+The residual port therefore carries r·2⁸ in 24 bits, saturated, which is the
+residual in units of 1/256 of the input LSB. A beat is discarded by framing
+errors, but its residual is still sent (see *Almach-DPD interface*,
+*Capture framing*).
+
+The capture also tracks Mr = the largest len over I and Q of every r0, which the
+first column pass uses.
+
+Solver
+------
+
+The solver starts when a capture of 512 good beats ends, its chain is enabled
+in the snapshot, and F ≥ ``FEEDBACK_FLOOR``. It runs K = ``ITERATIONS``
+iterations of the rotated CGLS loop. Each iteration is a column pass (fused
+with the update of r by the previous iteration's α and q) and then a row pass.
+
+.. code-block:: text
+
+   gamma = 0, alpha = 0, first = true
+   for it in 1..K:
+      # column pass
+      Er' = esat(max(Mr + Er, alpha == 0 ? -inf : 16 + e_alpha + Mq + Eq) + 1 - 31)
+      for n in 0..511:
+         r'[n] = sat(rsh(r[n], Er' - Er) - rsh(m_alpha * q[n], Er' - e_alpha - Eq), 32)
+         r24[n] = sat(rsh(r'[n], 8), 24)
+      r = r', Er = Er', Mr = max len(r'[n])
+      acc[k] = sum over n of conj(Phi[n,k]) * r24[n]        exponent Ea = Er + 8
+      s = vector_op(acc, 49, Ea, lambda, w, -1)
+      gamma' = norm(s)
+      if gamma' == 0: end the solve
+      if first: p = s
+      else:     beta = fdiv(gamma', gamma); p = vector_op(s, 23, Es, beta, p, +1)
+      # row pass
+      for n in 0..511:
+         t[n] = sum over k of Phi[n,k] * p[k]                (exact)
+         q[n] = sat(rsh(t[n], 13), 32)                       exponent Eq = Ep + 13
+      Mq = max len(q[n])
+      divisor = fadd(normq(q, Eq), fmul(lambda, norm(p)))
+      if divisor == 0: alpha = 0; end the solve
+      alpha = fdiv(gamma', divisor)
+      w = vector_op(w, 23, Ew, alpha, p, +1)
+      gamma = gamma', first = false
+
+When the solve ends at a zero γ′, α is taken as zero afterwards, because the
+column pass has already applied the last update of r. When it ends at a zero
+divisor, α is zero and w keeps its value. Either way the weights that the solve
+has are sent. Zero feedback with λ = 0 therefore never divides 0 by 0.
+
+Norms
+~~~~~
+
+``norm(v)`` of a lane vector (24-bit mantissas, exponent *E*) is
+flt(N, 2E + 8), with N = Σ\ :sub:`k` (vI·t(vI) + vQ·t(vQ)) and
+t(x) = sat(rsh(x, 8), 16). Each product is non-negative, so N is exact.
+
+``normq(q, E)`` of a vector-store vector (32-bit mantissas) is
+flt(N, 2(E+8) + 8), with q24 = sat(rsh(q, 8), 24) and
+N = Σ\ :sub:`n` (q24I·t(q24I) + q24Q·t(q24Q)).
+
+Vector operation
+~~~~~~~~~~~~~~~~
+
+``vector_op(A, bA, EA, c, B, sign)`` forms A·2\ :sup:`EA` + sign·c·B for every
+column *k* and normalizes the result to 24-bit mantissas with one exponent. *A*
+is a 50-bit accumulator (bA = 49) or a 24-bit vector (bA = 23), *c* a scalar
+float and *B* a 24-bit vector with exponent *EB*.
+
+.. code-block:: text
+
+   Etop = max(bA + EA, c == 0 ? -inf : 39 + e_c + EB) + 1
+   Ex   = Etop - 51
+   x[k] = rsh(A[k], Ex - EA) + sign * rsh(m_c * B[k], Ex - e_c - EB)   (52 bits)
+   L    = max over k of len(x[k])
+   if every x[k] is zero: mantissas 0, exponent -512
+   else: m[k] = sat(rsh(x[k], L - 23), 24), exponent esat(Ex + L - 23)
+
+The exponent arithmetic is exact on integers. Shift amounts that come out below
+−63 do not occur, because the larger term is aligned to the top of the 52-bit
+word.
+
+Output and result
+~~~~~~~~~~~~~~~~~
+
+After the solve, coefficient *k* leaves as w16 = sat(rsh(m\ :sub:`k`, −13 − Ew), 16)
+for I and Q. Beat *b* (0 to 15) carries coefficients 2b and 2b+1, and the same
+16 words are written to the weight store as the chain's warm start.
+
+While the weights leave, the scalar unit makes one more pass over the vector
+store with the final α and q, as in a column pass, and reports
+``normq(r', Er')`` as the chain's residual energy in ``RESULT``.
+
+Convergence of the fixed-point solver
+-------------------------------------
+
+The reference model's convergence run (``make model-converge``) fits a synthetic
+power amplifier and prints the residual energy of every iteration. Its figures
+are in *Almach-DPD verification*.
+
+Schedule
+--------
+
+Phases and their cycle counts at 8 lanes:
+
+====================  ==============  =====================================================
+Phase                 Cycles          Work
+====================  ==============  =====================================================
+Prior weights         about 20        weight store to the lanes' w registers
+Capture               2048            512 beats, one every 32/LANES cycles, residual r0
+Iteration, repeated   at most 4296    column pass, s, γ′, β, p; row pass, q, α, w
+Output                16 beats        weights east and into the weight store, RESULT pass
+====================  ==============  =====================================================
+
+A row pass and a column pass each take 512 samples at one sample every
+32/``LANES`` cycles, which is 16,384/``LANES`` cycles. In a column pass each lane
+accumulates one product a cycle. An iteration is timed from the start of its
+column pass to the end of its w update, so it takes 32,768/``LANES`` cycles plus
+an overhead of at most 200 cycles. The overhead covers pipeline fill and drain,
+two divisions, three vector operations of a few cycles per column each, and the
+exponent choices.
+
+Residual latency at 8 lanes, from the clock edge at which a beat is accepted to
+the edge at which ``res_valid`` rises with its residual:
+
+==========================================================  ======
+Stage                                                       Cycles
+==========================================================  ======
+Input register                                              1
+Basis orders, order 7 last                                  8
+Lane 0, four columns in order of readiness, multiply, sum   4
+Reduction tree, three levels                                3
+Subtract from the delayed u, round, saturate                2
+Output register                                             1
+Total, against the limit of 22                              19
+==========================================================  ======
+
+The latency is fixed for every beat of a capture, including beats that a framing
+error discards. At 4 lanes it is the 8-lane figure plus the extra columns of
+lane 0's second delay.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 869.565 ps (1.15 GHz), and at 833.333 ps after the ECO.
+``apb_pclk`` runs at 10 ns and is asynchronous to ``clk``. Port budgets are
+fractions of the period: capture 45%, residual 49.8%, weight port 42%, APB 40%.
+The setup uncertainty is 25 ps and the hold uncertainty 8 ps.
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Each raw reset enters a two-stage synchronizer of its own
+domain and is then registered once more in each unit, so the reset net of a
+unit stays local. Data flops are not reset, valid and state flops are. Every
+clock gate is held open while its unit's reset is asserted, because a
+synchronous reset needs clock edges.
+
+The minimum reset lengths and what each reset does alone are given in
+*Almach-DPD interface*, *Resets*.
+
+Test
+----
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are held at 1, and the test clock
+mux in ``dpd_clock_mux`` clocks the APB domain from ``clk``, so the eight chains
+of about 2,000 flops each need no lockup latches. The flow swaps flops for scan
+flops after the floorplan and stitches the chains by location after global
+placement. Clock gates are the kit's ICG cells behind ``dpd_clock_gate``, one per
+lane, per unit and per wide register bank, with the test enable on ``scan_en``.
