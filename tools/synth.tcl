@@ -1,0 +1,53 @@
+# Synthesis of almach_dpd
+
+set top $::env(DESIGN_NAME)
+set netlist $::env(SYNTH_NETLIST)
+set reports $::env(SYNTH_REPORTS)
+file mkdir $reports
+
+# Read the slow corner libraries, SRAM views last
+# The first library sets the units, so the kit cells (ps, fF) come before the SRAM views (ns, pF).
+puts "synth: reading [llength $::env(SYNTH_LIBS)] libraries"
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+set_thread_count $::env(NUM_CORES)
+
+# Bar cells
+# Every flop must have a scan twin, so DFFHQx4 and the other flops without one are barred.
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Tie and port buffer cells
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_port_buffer BUFx2_ASAP7_75t_L
+
+# Keep registers as written
+# Sign-off pairs registers with the RTL by name, and the scan swap needs each register in its own flop.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_cells -keep_macros
+
+# Read the RTL
+puts "synth: reading [llength $::env(SYNTH_FILES)] source files"
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+link_design
+
+# Read the functional constraints
+set scan_en_free 1
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Synthesize
+puts "synth: mapping $top at $::env(NUM_CORES) threads"
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# Write the netlist and reports
+write_netlist $netlist
+report_results > $reports/synth_results.txt
+report_cell_usage -flat > $reports/synth_cells.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
+report_checks -path_count 10 > $reports/synth_paths.txt
+report_results
+puts "synth: wrote $netlist"
