@@ -1,0 +1,44 @@
+# Scan shift mode
+
+set shift_period 10000
+
+# Clock
+# The test clock mux clocks the APB domain from clk, so one clock reaches every register.
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate the clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Select the test clock for the APB domain
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan enable high, so that every register shifts
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+source /opt/signoff/sdc.tcl
+
+# Every port on clk
+# apb_pclk is no clock in this mode, so it is timed like any other input.
+set port_delay [expr {0.40 * $shift_period}]
+set timed_inputs [get_ports -filter "direction == input" *]
+set timed_inputs [lsearch -all -inline -not -exact $timed_inputs [get_ports clk]]
+set_input_delay {*}[at_mean_arrival clk] -max $port_delay $timed_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $timed_inputs
+set_output_delay {*}[at_mean_arrival clk] -max $port_delay [all_outputs]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
+
+# Bound the core reset within one shift period
+# rst_n is asynchronous and enters a two-stage synchronizer, so only its wire is bounded and hold is not checked.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]
+# Drop hold on the asynchronous core reset
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound the APB reset within one shift period
+# apb_presetn is asynchronous and enters a two-stage synchronizer, so only its wire is bounded and hold is not checked.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports apb_presetn]
+# Drop hold on the asynchronous APB reset
+set_false_path -hold -from [get_ports apb_presetn]
