@@ -1,0 +1,159 @@
+# almach_dpd
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+# Threads
+# Every run is pinned to 8 threads, so that results repeat.
+export NUM_CORES := 8
+
+# Folders
+BUILD := build
+FLOW_WORK := $(abspath $(BUILD)/flow)
+RESULTS := $(FLOW_WORK)/results/asap7/almach_dpd/base
+REPORTS := $(FLOW_WORK)/reports/asap7/almach_dpd/base
+LOGS := $(FLOW_WORK)/logs/asap7/almach_dpd/base
+STAMPS := $(FLOW_WORK)/stamps
+SYNTH_DIR := $(FLOW_WORK)/synth
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# Input stamps
+# A stamp changes only when the content of its inputs changes, so a stage is rebuilt only then.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(2); echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# ==============================================================================
+# Synthesis
+
+# RTL from the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Slow corner libraries, LVT first, SRAM views last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(foreach vt,L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))) \
+              $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
+
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc,$(RTL_FILES) $(SYNTH_EFFORT)))
+
+.PHONY: synth
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, design.json is missing or lists none"; exit 1; }
+	@mkdir -p $(RESULTS) $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(NUM_CORES) threads, log in $(SYNTH_DIR)/synth.log"
+	@start=$$(date +%s); \
+	DESIGN_NAME=almach_dpd SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$(SYNTH_DIR)/almach_dpd.v SYNTH_REPORTS=$(SYNTH_DIR) \
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synth: done in $$(( $$(date +%s) - start )) s"
+	@grep -A12 "^cells " $(SYNTH_DIR)/synth.log | head -12
+	@printf '# Flow constraints, written by make synth\nset ::scan_en_free 1\nsource %s\n' $(abspath constraints/func.sdc) > $(RESULTS)/1_2_yosys.sdc
+	@cp $(SYNTH_DIR)/almach_dpd.v $@
+
+# ==============================================================================
+# Layout
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+
+FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
+                    flow/tapcell.tcl flow/pdn.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+
+# Floorplan, SRAMs, pins, taps and power grid
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sha | check-tools
+	@echo "floorplan: logs in $(LOGS)"
+	@start=$$(date +%s); \
+	$(ORFS) do-1_synth do-floorplan; \
+	echo "floorplan: done in $$(( $$(date +%s) - start )) s"
+
+# Placement, scan chains and placement repair
+.PHONY: place
+place: $(FLOW_WORK)/almach_dpd.placed.def
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha | check-tools
+	@echo "place: logs in $(LOGS)"
+	@start=$$(date +%s); \
+	$(ORFS) do-place; \
+	echo "place: done in $$(( $$(date +%s) - start )) s"
+
+# Placed DEF for the early sign-off
+$(FLOW_WORK)/almach_dpd.placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	@echo "place: writing $@"
+	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1 || { tail $(FLOW_WORK)/write_def.log; exit 1; }
+
+# ==============================================================================
+# Checks
+
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CHECK_FLOORPLAN = CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Hold the placed design and the flow settings to the floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_WORK)/almach_dpd.placed.def
+	@echo "check-floorplan: $<"
+	@CHECK_DEF=$< CHECK_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN) | grep -v "^\[INFO ODB\|^\[WARNING ODB-0394\|^OpenROAD\|^Features\|^This program\|^Components of"
+
+# Run the check on each case and expect its verdict
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_RUNS := good.def:good.mk:pass \
+                  bad_orientation.def:good.mk:basis \
+                  bad_order.def:good.mk:basis \
+                  bad_blockage.def:good.mk:narrow \
+                  bad_pins.def:good.mk:pins \
+                  bad_chains.def:good.mk:scan \
+                  good.def:bad_layers.mk:signal \
+                  good.def:bad_utilization.mk:utilization
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@passed=0; failed=0; \
+	for run in $(FLOORPLAN_RUNS); do \
+	    IFS=: read def settings expect <<< "$$run"; \
+	    log=$(FLOW_WORK)/selftest/$${def%.def}.$${settings%.mk}.log; \
+	    mkdir -p $(FLOW_WORK)/selftest; \
+	    status=0; \
+	    CHECK_DEF=$(FLOORPLAN_CASES)/$$def CHECK_SETTINGS=$(FLOORPLAN_CASES)/$$settings $(CHECK_FLOORPLAN) > $$log 2>&1 || status=$$?; \
+	    if [ "$$expect" = pass ]; then \
+	        if [ $$status -eq 0 ]; then verdict=passed; else verdict=failed; fi; \
+	    elif [ $$status -eq 1 ] && grep -q "^FAIL: $$expect" $$log && [ $$(grep -c "^FAIL" $$log) -eq 1 ]; then \
+	        verdict=passed; \
+	    else \
+	        verdict=failed; \
+	    fi; \
+	    grep "^FAIL" $$log | sed "s/^/    /" || true; \
+	    echo "check-floorplan-selftest: $$def with $$settings, expected $$expect: $$verdict"; \
+	    if [ $$verdict = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)

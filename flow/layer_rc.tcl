@@ -1,0 +1,6 @@
+# Resistance of the top layers
+
+# Give M8 and M9 a resistance
+# The platform leaves them at zero, which stops the power grid analysis, so the extraction rules' values are set here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

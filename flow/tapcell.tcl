@@ -1,0 +1,10 @@
+# Tap and end cells
+
+# Leave no rows in narrow segments beside the SRAMs
+# Row pieces under 14 um get no tap, so they are dropped before the end cells go in.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+    -row_min_width $::env(NARROW_ROW_UM)
