@@ -1,0 +1,10 @@
+# Settings that route signals on M9
+# The cases hold SRAMs and a few flops only, so their utilization target is that of the SRAMs alone.
+
+export CORE_UTILIZATION_TARGET = 42
+export MACRO_HALO_UM = 1.0
+export NARROW_ROW_UM = 14.0
+export SOUTH_PIN_GAP_UM = 40.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export SCAN_CHAINS = 8
