@@ -38,10 +38,11 @@ endef
 # RTL from the design description
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-# Slow corner libraries, LVT first, SRAM views last
+# Libraries of a corner, LVT first, SRAM views last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SYNTH_LIBS := $(foreach vt,L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))) \
-              $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+corner_libs = $(foreach vt,L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*))) $(SRAM_LIBS)
+SYNTH_LIBS := $(call corner_libs,SS)
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -100,10 +101,22 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha | check-t
 	$(ORFS) do-place; \
 	echo "place: done in $$(( $$(date +%s) - start )) s"
 
-# Placed DEF for the early sign-off
-$(FLOW_WORK)/almach_dpd.placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+# Placed DEF for the early sign-off, and the placed timing at both corners
+$(FLOW_WORK)/almach_dpd.placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl flow/report_timing.tcl
 	@echo "place: writing $@"
 	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1 || { tail $(FLOW_WORK)/write_def.log; exit 1; }
+	@$(call report_timing,$<,place,slow,SS)
+	@$(call report_timing,$<,place,fast,FF)
+
+# Report a stage at one corner: database, stage, corner, library corner
+define report_timing
+echo "$(2): timing at the $(3) corner in $(REPORTS)/$(2)_$(3).txt"; \
+REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraints/func.sdc REPORT_CORNER=$(3) \
+REPORT_FILE=$(REPORTS)/$(2)_$(3).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(REPORTS)/$(2)_$(3).log 2>&1 \
+    || { tail $(REPORTS)/$(2)_$(3).log; exit 1; }; \
+grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^slvt" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
+endef
 
 # ==============================================================================
 # Checks

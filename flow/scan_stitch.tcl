@@ -150,6 +150,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Stitch each chain from scan_in to scan_out
+# Every SDFH stage inverts, since QN feeds the next SI, so a chain hands out its shifted data inverted once per flop.
+set listing [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 set chain 0
 foreach members $order {
     set previous [scan_in_net "scan_in\[$chain\]"]
@@ -159,8 +161,13 @@ foreach members $order {
     }
     [scan_out_pin "scan_out\[$chain\]"] connect $previous
     puts "scan_stitch: chain $chain, [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    puts $listing "chain $chain [llength $members]"
+    foreach inst $members {
+        puts $listing "  [$inst getName]"
+    }
     incr chain
 }
+close $listing
 
 # Remove tie cells left without loads
 set removed 0

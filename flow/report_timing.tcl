@@ -1,0 +1,62 @@
+# Timing and cell report of a stage at one corner
+
+foreach lib $::env(REPORT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(REPORT_DB)
+set ::scan_en_free 1
+if {[info exists ::env(REPORT_CLOCK_TREE)]} {
+    set ::clock_tree_built 1
+}
+source $::env(REPORT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Count cells by kind and threshold
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create instances 0 cells 0 macros 0 taps 0 flops 0 lvt 0 slvt 0]
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    dict incr counts instances
+    if {[$master isBlock]} {
+        dict incr counts macros
+        continue
+    }
+    if {[string match TAPCELL* $name]} {
+        dict incr counts taps
+        continue
+    }
+    dict incr counts cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(SDF|DFF)} $name]} {
+        dict incr counts flops
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+        dict incr counts slvt
+    } elseif {[string match *_ASAP7_75t_L $name]} {
+        dict incr counts lvt
+    }
+}
+
+# Write the figures
+set out [open $::env(REPORT_FILE) w]
+puts $out "corner $::env(REPORT_CORNER)"
+puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+dict for {name count} $counts {
+    puts $out "$name $count"
+}
+puts $out [format "cell_area_um2 %.1f" $area]
+puts $out [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+close $out
+puts [read [open $::env(REPORT_FILE)]]
+
+# Write the worst paths
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > $::env(REPORT_FILE).setup_paths
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 > $::env(REPORT_FILE).hold_paths
