@@ -107,15 +107,17 @@ $(FLOW_WORK)/almach_dpd.placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl fl
 	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1 || { tail $(FLOW_WORK)/write_def.log; exit 1; }
 	@$(call report_timing,$<,place,slow,SS)
 	@$(call report_timing,$<,place,fast,FF)
+	@$(call report_timing,$<,place,slow_833,SS,REPORT_PERIOD=833.333)
 
-# Report a stage at one corner: database, stage, corner, library corner
+# Report a stage at one corner: database, stage, name, library corner, other settings
+# The report at 833.333 ps counts the instances on paths that the timing ECO would have to mend.
 define report_timing
-echo "$(2): timing at the $(3) corner in $(REPORTS)/$(2)_$(3).txt"; \
-REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraints/func.sdc REPORT_CORNER=$(3) \
+echo "$(2): timing $(3) in $(REPORTS)/$(2)_$(3).txt"; \
+$(5) REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraints/func.sdc REPORT_CORNER=$(3) \
 REPORT_FILE=$(REPORTS)/$(2)_$(3).txt PLATFORM_DIR=$(PLATFORM_DIR) \
 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(REPORTS)/$(2)_$(3).log 2>&1 \
     || { tail $(REPORTS)/$(2)_$(3).log; exit 1; }; \
-grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^slvt" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
+grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^slvt|^failing" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
 endef
 
 # ==============================================================================

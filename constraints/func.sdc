@@ -1,6 +1,12 @@
 # Functional mode
 
-set core_period 869.565
+# Core period
+# The timing ECO reads these constraints at 833.333 ps by setting ::core_period, and every port budget follows.
+if {[info exists ::core_period]} {
+    set core_period $::core_period
+} else {
+    set core_period 869.565
+}
 set apb_period 10000
 
 # Clocks

@@ -5,6 +5,9 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(REPORT_DB)
 set ::scan_en_free 1
+if {[info exists ::env(REPORT_PERIOD)]} {
+    set ::core_period $::env(REPORT_PERIOD)
+}
 if {[info exists ::env(REPORT_CLOCK_TREE)]} {
     set ::clock_tree_built 1
 }
@@ -53,6 +56,19 @@ dict for {name count} $counts {
 }
 puts $out [format "cell_area_um2 %.1f" $area]
 puts $out [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+
+# Count the instances on failing paths
+# At the ECO period this is the work that the ECO would face, against its budget of 5% of instances.
+set failing {}
+foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        dict set failing [get_full_name [get_property $pin instance]] 1
+    }
+}
+puts $out "failing_path_instances [dict size $failing]"
+puts $out [format "failing_path_instances_pct %.2f" [expr {100.0 * [dict size $failing] / [dict get $counts instances]}]]
 close $out
 puts [read [open $::env(REPORT_FILE)]]
 
