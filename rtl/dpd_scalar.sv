@@ -1,0 +1,605 @@
+// Scalar unit
+
+module dpd_scalar
+  import dpd_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  // Sequencer
+  input  logic [3:0]         op,
+  input  logic               op_start,
+  input  logic [1:0]         kind,
+  output logic               op_done,
+  input  logic               stream_start,
+  input  logic               stream_read,
+  input  logic               stream_write,
+  input  logic               row_mode,
+  input  logic               result_mode,
+  output logic               gamma_zero,
+  output logic               divisor_zero,
+
+  // Snapshot and capture
+  input  logic [15:0]        damping_mant,
+  input  logic [9:0]         damping_exp,
+  input  logic [5:0]         capture_mr,
+
+  // Reduction tree
+  input  logic signed [47:0] tree_re,
+  input  logic signed [47:0] tree_im,
+  input  logic               tree_valid,
+  input  logic [5:0]         tree_max_len,
+  input  logic               tree_max_valid,
+
+  // Vector store
+  output logic               r_read,
+  output logic               r_write,
+  output logic [8:0]         r_addr,
+  output logic [63:0]        r_wdata,
+  input  logic [63:0]        r_rdata,
+  output logic               q_read,
+  output logic               q_write,
+  output logic [8:0]         q_addr,
+  output logic [63:0]        q_wdata,
+  input  logic [63:0]        q_rdata,
+
+  // Lane parameters and results
+  output logic [15:0]        scale,
+  output logic signed [6:0]  shift_a,
+  output logic signed [6:0]  shift_c,
+  output logic signed [23:0] r24_re,
+  output logic signed [23:0] r24_im,
+  output logic signed [6:0]  out_shift,
+  output scalar_t            result
+);
+
+  // Operations
+  localparam logic [3:0] SC_INIT = 4'd0;
+  localparam logic [3:0] SC_COLUMN_SETUP = 4'd1;
+  localparam logic [3:0] SC_COLUMN_END = 4'd2;
+  localparam logic [3:0] SC_VECTOR_SETUP = 4'd3;
+  localparam logic [3:0] SC_VECTOR_FINISH = 4'd4;
+  localparam logic [3:0] SC_NORM_S = 4'd5;
+  localparam logic [3:0] SC_COPY_P = 4'd6;
+  localparam logic [3:0] SC_BETA = 4'd7;
+  localparam logic [3:0] SC_NORM_P = 4'd8;
+  localparam logic [3:0] SC_DIVISOR = 4'd9;
+  localparam logic [3:0] SC_ALPHA = 4'd10;
+  localparam logic [3:0] SC_ITERATION_END = 4'd11;
+  localparam logic [3:0] SC_ZERO_ALPHA = 4'd12;
+  localparam logic [3:0] SC_RESULT = 4'd13;
+
+  // Vector kinds
+  localparam logic [1:0] KIND_S = 2'd0;
+  localparam logic [1:0] KIND_P = 2'd1;
+  localparam logic [1:0] KIND_W = 2'd2;
+
+  // Float functions
+  localparam logic [1:0] FUNC_FLT = 2'd0;
+  localparam logic [1:0] FUNC_MUL = 2'd1;
+  localparam logic [1:0] FUNC_ADD = 2'd2;
+  localparam logic [1:0] FUNC_DIV = 2'd3;
+
+  // Unit reset
+  logic rst_q;
+
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  // Solver state
+  logic signed [12:0] er, er_next, eq, es, ep, ew;
+  logic [5:0] mr, mq;
+  scalar_t lambda, gamma, gamma_next, beta, alpha, divisor, norm_p, norm_q, damped;
+  logic signed [12:0] vector_ex;
+  logic signed [12:0] vector_ea;
+  logic signed [12:0] vector_ceb;
+  logic signed [6:0] shift_r;
+  logic signed [6:0] shift_q;
+  logic [5:0] max_len_q;
+  logic [49:0] tree_sum;
+  logic [49:0] norm_sum;
+  logic [30:0] magnitude_r;
+  logic [30:0] magnitude_q;
+
+  assign gamma_zero = gamma_next.m == '0;
+  assign divisor_zero = divisor.m == '0;
+
+  // Operation control
+  logic [3:0] op_q;
+  logic [1:0] kind_q;
+  logic [2:0] step;
+  logic       running;
+  logic       waiting;
+  logic       float_start;
+  logic [1:0] float_func;
+  scalar_t    float_a;
+  scalar_t    float_b;
+  logic [49:0] float_x;
+  logic signed [12:0] float_e;
+  scalar_t    float_result;
+  logic       float_done;
+  logic       float_needed;
+  logic       last_step;
+
+  // Clock gate
+  logic scalar_clk;
+  logic stream_busy;
+
+  dpd_clock_gate u_gate (
+    .clk(clk), .enable(op_start || running || float_done || stream_start || stream_busy || tree_valid || tree_max_valid || rst_q),
+    .test_enable(scan_en), .gated_clk(scalar_clk)
+  );
+
+  dpd_float u_float (
+    .clk(scalar_clk), .rst(rst_q), .start(float_start), .func(float_func), .a(float_a), .b(float_b),
+    .x(float_x), .x_exponent(float_e), .result(float_result), .done(float_done)
+  );
+
+  // Choose each step's float operation
+  always_comb begin
+    float_needed = 1'b0;
+    float_func = FUNC_FLT;
+    float_a = gamma_next;
+    float_b = gamma;
+    float_x = tree_sum;
+    float_e = 13'(es) * 13'sd2 + 13'sd8;
+    last_step = 1'b1;
+    case (op_q)
+      SC_INIT: begin
+        float_needed = 1'b1;
+        float_x = 50'(damping_mant);
+        float_e = 13'($signed(damping_exp));
+      end
+      SC_COLUMN_SETUP: last_step = step == 3'd1;
+      SC_VECTOR_SETUP: last_step = step == 3'd1;
+      SC_NORM_S: float_needed = 1'b1;
+      SC_BETA: begin
+        float_needed = 1'b1;
+        float_func = FUNC_DIV;
+      end
+      SC_NORM_P: begin
+        float_needed = 1'b1;
+        float_e = ep * 13'sd2 + 13'sd8;
+      end
+      SC_DIVISOR: begin
+        last_step = step == 3'd3;
+        float_needed = step != 3'd0;
+        float_x = norm_sum;
+        float_e = (eq + 13'sd8) * 13'sd2 + 13'sd8;
+        if (step == 3'd2) begin
+          float_func = FUNC_MUL;
+          float_a = lambda;
+          float_b = norm_p;
+        end else if (step == 3'd3) begin
+          float_func = FUNC_ADD;
+          float_a = norm_q;
+          float_b = damped;
+        end
+      end
+      SC_ALPHA: begin
+        float_needed = 1'b1;
+        float_func = FUNC_DIV;
+        float_b = divisor;
+      end
+      SC_RESULT: begin
+        float_needed = 1'b1;
+        float_x = norm_sum;
+        float_e = (er_next + 13'sd8) * 13'sd2 + 13'sd8;
+      end
+      default: ;
+    endcase
+  end
+
+  // Step through an operation
+  always_ff @(posedge scalar_clk) begin
+    if (rst_q) begin
+      running <= 1'b0;
+      waiting <= 1'b0;
+      float_start <= 1'b0;
+      op_done <= 1'b0;
+      step <= '0;
+    end else begin
+      float_start <= 1'b0;
+      op_done <= 1'b0;
+      if (op_start) begin
+        running <= 1'b1;
+        waiting <= 1'b0;
+        step <= '0;
+      end else if (running && waiting) begin
+        if (float_done) begin
+          waiting <= 1'b0;
+          step <= step + 1'b1;
+          if (last_step) begin
+            running <= 1'b0;
+            op_done <= 1'b1;
+          end
+        end
+      end else if (running) begin
+        if (float_needed) begin
+          float_start <= 1'b1;
+          waiting <= 1'b1;
+        end else begin
+          step <= step + 1'b1;
+          if (last_step) begin
+            running <= 1'b0;
+            op_done <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge scalar_clk) begin
+    if (op_start) begin
+      op_q <= op;
+      kind_q <= kind;
+    end
+  end
+
+  // Exponent choices
+  logic signed [12:0] top_r;
+  logic signed [12:0] top_q;
+  logic signed [12:0] vector_top_a;
+  logic signed [12:0] vector_top_c;
+  logic signed [12:0] vector_top;
+  logic signed [12:0] vector_ea_next;
+  scalar_t            vector_c;
+  logic signed [12:0] vector_eb;
+  logic signed [12:0] normalized_e;
+
+  assign top_r = 13'(mr) + er;
+  assign top_q = 13'sd16 + 13'(alpha.e) + 13'(mq) + eq;
+
+  always_comb begin
+    case (kind_q)
+      KIND_S: begin
+        vector_ea_next = er + 13'sd8;
+        vector_top_a = er + 13'sd57;
+        vector_c = lambda;
+        vector_eb = ew;
+      end
+      KIND_P: begin
+        vector_ea_next = es;
+        vector_top_a = es + 13'sd23;
+        vector_c = beta;
+        vector_eb = ep;
+      end
+      default: begin
+        vector_ea_next = ew;
+        vector_top_a = ew + 13'sd23;
+        vector_c = alpha;
+        vector_eb = ep;
+      end
+    endcase
+    vector_top_c = 13'sd39 + 13'(vector_c.e) + vector_eb;
+    vector_top = ((vector_c.m != '0) && (vector_top_c > vector_top_a)) ? vector_top_c : vector_top_a;
+    normalized_e = (max_len_q == '0) ? -13'sd512 : 13'(esat(vector_ex + 13'(max_len_q) - 13'sd23));
+  end
+
+  // Carry out the steps
+  always_ff @(posedge scalar_clk) begin
+    if (running && !waiting && !float_needed) begin
+      case (op_q)
+        SC_COLUMN_SETUP: begin
+          if (step == 3'd0)
+            er_next <= 13'(esat((((alpha.m != '0) && (top_q > top_r)) ? top_q : top_r) - 13'sd30));
+          else begin
+            shift_r <= shift_clamp(er_next - er);
+            shift_q <= shift_clamp(er_next - 13'(alpha.e) - eq);
+          end
+        end
+        SC_COLUMN_END: begin
+          er <= er_next;
+          mr <= bit_length(64'(magnitude_r))[5:0];
+        end
+        SC_VECTOR_SETUP: begin
+          if (step == 3'd0) begin
+            vector_ex <= vector_top + 13'sd1 - 13'sd51;
+            vector_ea <= vector_ea_next;
+            vector_ceb <= 13'(vector_c.e) + vector_eb;
+            scale <= vector_c.m;
+          end else begin
+            shift_a <= shift_clamp(vector_ex - vector_ea);
+            shift_c <= shift_clamp(vector_ex - vector_ceb);
+          end
+        end
+        SC_VECTOR_FINISH: begin
+          shift_a <= shift_clamp(13'(max_len_q) - 13'sd23);
+          case (kind_q)
+            KIND_S: es <= normalized_e;
+            KIND_P: ep <= normalized_e;
+            default: ew <= normalized_e;
+          endcase
+        end
+        SC_COPY_P: ep <= es;
+        SC_DIVISOR: begin
+          eq <= ep + 13'sd13;
+          mq <= bit_length(64'(magnitude_q))[5:0];
+        end
+        SC_ITERATION_END: gamma <= gamma_next;
+        SC_ZERO_ALPHA: alpha <= SCALAR_ZERO;
+        default: ;
+      endcase
+    end
+
+    if (op_start && op == SC_INIT) begin
+      er <= -13'sd8;
+      mr <= capture_mr;
+      alpha <= SCALAR_ZERO;
+      gamma <= SCALAR_ZERO;
+      eq <= '0;
+      mq <= '0;
+      ew <= -13'sd21;
+    end
+
+    if (waiting && float_done) begin
+      case (op_q)
+        SC_INIT: lambda <= float_result;
+        SC_NORM_S: gamma_next <= float_result;
+        SC_BETA: beta <= float_result;
+        SC_NORM_P: norm_p <= float_result;
+        SC_DIVISOR: begin
+          if (step == 3'd1)
+            norm_q <= float_result;
+          else if (step == 3'd2)
+            damped <= float_result;
+          else
+            divisor <= float_result;
+        end
+        SC_ALPHA: alpha <= float_result;
+        SC_RESULT: result <= float_result;
+        default: ;
+      endcase
+    end
+  end
+
+  // Latch the tree results
+  always_ff @(posedge scalar_clk) begin
+    if (tree_valid && !row_mode)
+      tree_sum <= 50'(tree_re);
+    if (tree_max_valid)
+      max_len_q <= tree_max_len;
+  end
+
+  always_ff @(posedge clk)
+    out_shift <= shift_clamp(-13'sd13 - ew);
+
+  // Align a store value for a rounded shift
+  function automatic logic signed [63:0] align(input logic signed [48:0] x, input logic signed [6:0] s,
+                                               input logic [6:0] left_limit);
+    logic [6:0] left;
+    logic [6:0] right;
+    left = (7'(-s) + 7'd1 > left_limit) ? left_limit : 7'(-s) + 7'd1;
+    right = 7'(s - 7'sd1);
+    if (s <= 0)
+      return 64'(x) <<< left;
+    return 64'(x) >>> right;
+  endfunction
+
+  function automatic logic signed [31:0] sat32(input logic signed [63:0] x);
+    if (x > 64'sd2147483647)
+      return 32'sh7fffffff;
+    if (x < -64'sd2147483648)
+      return 32'sh80000000;
+    return x[31:0];
+  endfunction
+
+  function automatic logic signed [23:0] round_sat24(input logic signed [31:0] x);
+    logic signed [24:0] rounded;
+    rounded = 25'(x >>> 7) + 25'sd1;
+    rounded = rounded >>> 1;
+    if (rounded > 25'sd8388607)
+      return 24'sh7fffff;
+    return rounded[23:0];
+  endfunction
+
+  // Stream valids
+  // A read request at edge t returns its word in the store's register at edge t+3.
+  logic [9:1] stream_stage;
+  logic [8:0] read_count;
+  logic [8:0] write_count;
+  logic [8:0] q_count;
+
+  always_ff @(posedge scalar_clk) begin
+    if (rst_q)
+      stream_stage <= '0;
+    else
+      stream_stage <= {stream_stage[8:1], stream_read};
+  end
+
+  always_ff @(posedge scalar_clk) begin
+    if (stream_start) begin
+      read_count <= '0;
+      write_count <= '0;
+      q_count <= '0;
+    end else begin
+      if (stream_read)
+        read_count <= read_count + 1'b1;
+      if (r_write)
+        write_count <= write_count + 1'b1;
+      if (q_write)
+        q_count <= q_count + 1'b1;
+    end
+  end
+
+  assign r_read = stream_read;
+  assign q_read = stream_read;
+  assign r_write = stream_write && stream_stage[9];
+  assign r_addr = r_write ? write_count : read_count;
+
+  // Update r by alpha and q
+  logic signed [31:0] r_in_re, r_in_im, q_in_re, q_in_im;
+  logic signed [31:0] q_low_re, q_low_im;
+  logic signed [32:0] q_high_re, q_high_im;
+  logic signed [63:0] r_align_re, r_align_im;
+  logic signed [48:0] q_product_re, q_product_im;
+  logic signed [62:0] r_term_re, r_term_im;
+  logic signed [63:0] q_align_re, q_align_im;
+  logic signed [62:0] r_term2_re, r_term2_im;
+  logic signed [62:0] q_term_re, q_term_im;
+  logic signed [62:0] r_term3_re, r_term3_im;
+  logic signed [31:0] r_new_re, r_new_im;
+  logic signed [63:0] round_r;
+  logic signed [63:0] round_q;
+
+  assign r_in_re = r_rdata[31:0];
+  assign r_in_im = r_rdata[63:32];
+  assign q_in_re = q_rdata[31:0];
+  assign q_in_im = q_rdata[63:32];
+  assign round_r = {63'd0, shift_r > 0};
+  assign round_q = {63'd0, shift_q > 0};
+
+  logic signed [63:0] r_rounded_re, r_rounded_im, q_rounded_re, q_rounded_im;
+
+  assign r_rounded_re = (r_align_re + round_r) >>> 1;
+  assign r_rounded_im = (r_align_im + round_r) >>> 1;
+  assign q_rounded_re = (q_align_re + round_q) >>> 1;
+  assign q_rounded_im = (q_align_im + round_q) >>> 1;
+
+  always_ff @(posedge scalar_clk) begin
+    if (stream_stage[3]) begin
+      q_low_re <= $signed({1'b0, alpha.m} * {16'd0, q_in_re[15:0]});
+      q_low_im <= $signed({1'b0, alpha.m} * {16'd0, q_in_im[15:0]});
+      q_high_re <= $signed({1'b0, alpha.m}) * $signed(q_in_re[31:16]);
+      q_high_im <= $signed({1'b0, alpha.m}) * $signed(q_in_im[31:16]);
+      r_align_re <= align(49'(r_in_re), shift_r, 7'd33);
+      r_align_im <= align(49'(r_in_im), shift_r, 7'd33);
+    end
+    if (stream_stage[4]) begin
+      q_product_re <= (49'(q_high_re) <<< 16) + 49'($unsigned(q_low_re));
+      q_product_im <= (49'(q_high_im) <<< 16) + 49'($unsigned(q_low_im));
+      r_term_re <= r_rounded_re[62:0];
+      r_term_im <= r_rounded_im[62:0];
+    end
+    if (stream_stage[5]) begin
+      q_align_re <= align(q_product_re, shift_q, 7'd16);
+      q_align_im <= align(q_product_im, shift_q, 7'd16);
+      r_term2_re <= r_term_re;
+      r_term2_im <= r_term_im;
+    end
+    if (stream_stage[6]) begin
+      q_term_re <= q_rounded_re[62:0];
+      q_term_im <= q_rounded_im[62:0];
+      r_term3_re <= r_term2_re;
+      r_term3_im <= r_term2_im;
+    end
+    if (stream_stage[7]) begin
+      r_new_re <= sat32(64'(r_term3_re) - 64'(q_term_re));
+      r_new_im <= sat32(64'(r_term3_im) - 64'(q_term_im));
+    end
+    if (stream_stage[8]) begin
+      r24_re <= round_sat24(r_new_re);
+      r24_im <= round_sat24(r_new_im);
+    end
+  end
+
+  assign r_wdata = {r_new_im, r_new_re};
+
+  // Track the largest new residual
+  always_ff @(posedge scalar_clk) begin
+    if (stream_start)
+      magnitude_r <= '0;
+    else if (stream_stage[8])
+      magnitude_r <= magnitude_r | 31'(r_new_re ^ {32{r_new_re[31]}}) | 31'(r_new_im ^ {32{r_new_im[31]}});
+  end
+
+  // Round a row sum to q
+  function automatic logic signed [31:0] round_q13(input logic signed [47:0] t);
+    logic signed [36:0] rounded;
+    rounded = 37'(t >>> 12) + 37'sd1;
+    rounded = rounded >>> 1;
+    if (rounded > 37'sd2147483647)
+      return 32'sh7fffffff;
+    if (rounded < -37'sd2147483648)
+      return 32'sh80000000;
+    return rounded[31:0];
+  endfunction
+
+  logic               row_valid;
+  logic signed [31:0] q_new_re, q_new_im;
+
+  always_ff @(posedge scalar_clk) begin
+    if (rst_q)
+      row_valid <= 1'b0;
+    else
+      row_valid <= row_mode && tree_valid;
+  end
+
+  always_ff @(posedge scalar_clk) begin
+    if (row_mode && tree_valid) begin
+      q_new_re <= round_q13(tree_re);
+      q_new_im <= round_q13(tree_im);
+    end
+  end
+
+  assign q_write = row_valid;
+  assign q_addr = q_write ? q_count : read_count;
+  assign q_wdata = {q_new_im, q_new_re};
+
+  always_ff @(posedge scalar_clk) begin
+    if (stream_start)
+      magnitude_q <= '0;
+    else if (row_valid)
+      magnitude_q <= magnitude_q | 31'(q_new_re ^ {32{q_new_re[31]}}) | 31'(q_new_im ^ {32{q_new_im[31]}});
+  end
+
+  // Sum the energy of q, or of r in the result pass
+  logic               norm_valid1, norm_valid2, norm_valid3, norm_valid4;
+  logic signed [23:0] norm_re1, norm_im1;
+  logic signed [16:0] factor_re2, factor_im2;
+  logic signed [23:0] norm_re2, norm_im2;
+  logic signed [29:0] low_re3, low_im3;
+  logic signed [28:0] high_re3, high_im3;
+  logic signed [41:0] energy4;
+
+  function automatic logic signed [16:0] norm_factor(input logic signed [23:0] x);
+    logic signed [17:0] rounded;
+    rounded = 18'(x >>> 7) + 18'sd1;
+    rounded = rounded >>> 1;
+    if (rounded > 18'sd32767)
+      return 17'sd32767;
+    return rounded[16:0];
+  endfunction
+
+  always_ff @(posedge scalar_clk) begin
+    if (rst_q) begin
+      norm_valid1 <= 1'b0;
+      norm_valid2 <= 1'b0;
+      norm_valid3 <= 1'b0;
+      norm_valid4 <= 1'b0;
+    end else begin
+      norm_valid1 <= row_valid || (result_mode && stream_stage[9]);
+      norm_valid2 <= norm_valid1;
+      norm_valid3 <= norm_valid2;
+      norm_valid4 <= norm_valid3;
+    end
+  end
+
+  always_ff @(posedge scalar_clk) begin
+    if (row_valid) begin
+      norm_re1 <= round_sat24(q_new_re);
+      norm_im1 <= round_sat24(q_new_im);
+    end else begin
+      norm_re1 <= r24_re;
+      norm_im1 <= r24_im;
+    end
+    norm_re2 <= norm_re1;
+    norm_im2 <= norm_im1;
+    factor_re2 <= norm_factor(norm_re1);
+    factor_im2 <= norm_factor(norm_im1);
+    low_re3 <= factor_re2 * $signed({1'b0, norm_re2[11:0]});
+    high_re3 <= factor_re2 * $signed(norm_re2[23:12]);
+    low_im3 <= factor_im2 * $signed({1'b0, norm_im2[11:0]});
+    high_im3 <= factor_im2 * $signed(norm_im2[23:12]);
+    energy4 <= (42'(high_re3) <<< 12) + 42'(low_re3) + (42'(high_im3) <<< 12) + 42'(low_im3);
+    if (stream_start)
+      norm_sum <= '0;
+    else if (norm_valid4)
+      norm_sum <= norm_sum + 50'(energy4);
+  end
+
+  assign stream_busy = (|stream_stage) || row_valid || norm_valid1 || norm_valid2 || norm_valid3 || norm_valid4
+                       || row_mode;
+
+endmodule
