@@ -1,0 +1,25 @@
+// Two-stage synchronizer
+
+module dpd_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // Shift the foreign level through two flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_stage <= '0;
+      sync_out <= '0;
+    end else begin
+      first_stage <= async_in;
+      sync_out <= first_stage;
+    end
+  end
+
+endmodule
