@@ -178,7 +178,8 @@ bit and every later first refit start from the identity weights.
 two's complement value. A mantissa of 0 gives λ = 0.
 
 ``STATUS`` is a copy that the core refreshes continuously through the status
-handshake. A read returns the core's state of at most 60 ns before.
+handshake, about every 60 ns. A read returns the core's state of at most 100 ns
+before.
 
 ======  ============  ============================================================
 PHASE   Name          Meaning
@@ -226,7 +227,7 @@ Status handshake
 The core sends its status word, the error events and the result through a
 second request and acknowledge pair, and starts a new transfer as soon as the
 previous one has ended, so that the APB copy follows the core within about
-60 ns. The core clears an event when the transfer that carried it is
+100 ns. The core clears an event when the transfer that carried it is
 acknowledged, and an event that occurs meanwhile waits for the next transfer.
 Both handshakes are four-phase: a request rises only while the synchronized
 acknowledge is low.
@@ -235,14 +236,14 @@ Resets
 ------
 
 Each reset is asynchronous at its pin, passes a two-stage synchronizer of its
-own domain and one more register in each unit, and takes effect at the third
-rising edge of its clock after the pin falls. It ends at the third rising edge
-after the pin rises. Both clocks must run during a reset.
+own domain and one more register in each unit. The unit's flops are reset at the
+fourth rising edge of its clock after the pin falls, and leave reset at the
+fourth rising edge after the pin rises. Both clocks must run during a reset.
 
 No port accepts a transfer while the logic behind it is in reset. From the
-third ``clk`` edge after ``rst_n`` falls until the third after it rises,
+fourth ``clk`` edge after ``rst_n`` falls until the fourth after it rises,
 ``cap_ready``, ``res_valid`` and ``wgt_valid`` are low. From the third
-``apb_pclk`` edge after ``apb_presetn`` falls until the third after it rises,
+``apb_pclk`` edge after ``apb_presetn`` falls until the fourth after it rises,
 ``apb_pready`` is low and no register is written.
 
 ==============  ===========================  ============================  ==================
@@ -258,7 +259,7 @@ Reset           Minimum length               Covers                        In th
 ==============  ===========================  ============================  ==================
 
 The ``rst_n`` minimum is set by the handshakes. The core's request falls at the
-third ``clk`` edge of the reset, the APB side sees it after its two-stage
+fourth ``clk`` edge of the reset, the APB side sees it after its two-stage
 synchronizer and drops its acknowledge one edge later, and that low must reach
 the core before the core's acknowledge synchronizers leave reset. Otherwise the
 core could take an old acknowledge for a new one.
@@ -279,8 +280,10 @@ A reset of the APB side alone (``apb_presetn``):
 - returns every register to its reset value. ``CTRL.RUN`` becomes 0, so the core
   finishes the chain in hand and then takes no new capture.
 - clears the APB half of both handshakes. A snapshot request that is pending
-  is acknowledged after the reset ends, with the reset values. An event that was
-  in flight is lost with the rest of ``ERRORS``.
+  is acknowledged after the reset ends, with the reset values. Events already
+  recorded are lost with the rest of ``ERRORS``, while a status transfer that is
+  still pending when the reset ends is acknowledged afterwards, so its events
+  and result are recorded.
 - does not disturb the core's capture, solve or weight output.
 
 When both resets are asserted together, each must meet its own minimum.

@@ -362,6 +362,77 @@ synchronous reset needs clock edges.
 The minimum reset lengths and what each reset does alone are given in
 *Almach-DPD interface*, *Resets*.
 
+Floorplan
+---------
+
+The core is a 2:1 rectangle, east-west, sized for 62% utilization (cells, taps
+and macros over the core) once the RTL is frozen. The macros take 27,387 um²
+(16 x 1,404.5 um² and 7 x 702.2 um²). With the plan's estimate of about
+15,000 um² of cells, the core is about 370 um by 185 um. The floorplan script
+derives the outline from the synthesized area and prints it, and the figure is
+fixed at RTL freeze.
+
+The 16 basis SRAMs form one row along the north edge, in lane order from west
+to east. The two SRAMs of a pair face each other across a pin channel of about
+8 um, the west one (A) turned R180 and the east one (B) mirrored MX, so that
+``clk``, ``ce_in``, ``we_in`` and ``addr_in`` sit at the south end beside the
+lane logic and ``rd_out`` at the far end. A pair is 41.4 um wide, and
+neighbouring pairs stand back to back at a pitch of about 43 um, so the row
+spans about 343 um. The row is flush with the west edge of the core, which
+leaves an east margin of about 27 um, wide enough for tapped rows.
+
+Rows narrower than 14 um beside a macro get no tap cells, so every row segment
+in the macro bands that is narrower than 14 um (pin channels, back-to-back gaps)
+gets a hard placement blockage.
+
+Each lane's logic lies directly south of its SRAMs. The broadcast pipeline and
+the reduction tree run east-west along the band below the lanes, with their
+register levels at the lane pair, quad and centre points. The 256x64 SRAMs stand
+along the south edge: the capture pair at the west end near the capture pins,
+the vector store either side of the centre under the scalar unit, and the weight
+store at the east end near the weight port.
+
+Capture pins lie on the west edge, and residual and weight pins on the east
+edge, all in the band between the two macro rows. APB, clock, reset and scan
+pins lie on the south edge near the centre.
+
+SRAM pins are on M4 along one long edge, so wiring from the pins runs over the
+SRAMs on M5 to M7. The SRAM inputs need 50 ps of hold plus 8 ps of uncertainty
+at the fast corner, against 28 to 35 ps of flop clock-to-output. Each SRAM is
+therefore clocked 25 to 40 ps early, from a tree level above its lane's
+register leaves. This helps both hold at its inputs and its read path, while the
+write path keeps over 500 ps of slack. These figures rest on the SRAMs' single
+typical-only view and are estimates.
+
+Power grid and clock tree
+-------------------------
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+over the whole core including the SRAMs (joined to their M4 stripes), and M8
+and M9 straps that are the block's supply pins. Static IR drop is at most 3% on
+each of VDD and VSS, counting 3.5 mW for each 256x128 and 2.0 mW for each
+256x64, which is 70 mW of SRAM power in all.
+
+The ``clk`` tree is one tree from the south centre, with the SRAM clock pins on
+it, a non-default rule on the trunk, and a skew target of about 30 ps at the
+slow corner. The ``apb_pclk`` tree is small and local to the register file.
+
+Timing plan and ECO
+-------------------
+
+Logic depth is designed for 833 ps from the first RTL. The base flow repairs with
+a setup margin of about 20 ps over its 869.565 ps constraints, mostly in LVT,
+with SLVT kept under 20% of cells in the base. At RTL freeze and on the routed
+base, the instances on paths that fail at 833.333 ps are counted. The count must
+stay well under the ECO's budget of 5% of instances (about 4,250), because every
+path that just meets 869.565 ps becomes ECO work.
+
+The ECO then finds the last 36 ps on the routed database by swapping LVT for
+SLVT cells of the same footprint and by sizing, with no new pipeline stage. All
+ECO rounds together touch at most 5% of instances and add at most 2% of cell
+area. The netlist's function, the floorplan, the macros, the pins, the power grid
+and the clock tree topology are frozen.
+
 Test
 ----
 

@@ -1,0 +1,150 @@
+Almach-DPD design review
+========================
+
+The plan was reviewed before design work against concrete failing cases, and a
+second set of cases was worked through later against the specification. Each row
+below gives the failing case, its severity, the fix that the specification now
+carries (or the reason for none), and the test or run that covers it. Bench runs
+are named by their plusargs, as in *Almach-DPD verification*.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A registered ``wgt_ready`` is seen one cycle late. With ready held high
+       beat 0 is sent twice, and with ready high, high, low, high beats 4 and 5
+       are lost and ``wgt_last`` comes after 15 beats.
+     - serious
+     - ``wgt_ready`` drives the load enable of the output register directly, as
+       the output stage of a two-entry skid buffer. Its pin path has 479 ps at
+       1.15 GHz and 458 ps at 1.2 GHz.
+     - Bench run ``test=backpressure``: ready always high, alternating, random
+       and long stalls, every beat once and in order, ``wgt_last`` on the 16th.
+   * - Clock gates closed by a synchronous reset keep their registers'
+       power-up values, so ``wgt_valid`` can be 1 after reset, and a register
+       bank gated by its write strobe is never reset.
+     - serious
+     - Every gate is held open while its unit's reset is asserted. Each reset's
+       minimum length is stated in both clocks in *Almach-DPD interface*,
+       *Resets*.
+     - Bench runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``
+       at the minimum lengths; gate-level runs from random start states; the
+       four-state reset simulation.
+   * - Zero feedback or zero damping divides 0 by 0. With y ≡ 0 and λ > 0, w
+       becomes 0 after one iteration and is stored as the warm start, and with
+       λ = 0 the first iteration divides 0 by 0.
+     - serious
+     - A zero γ′ or divisor ends the solve with the weights it has. A capture
+       whose feedback energy is below ``FEEDBACK_FLOOR`` is an error, keeps the
+       prior weights and sends nothing. Zero vectors have the exponent −512 and
+       exponents saturate.
+     - Bench run ``test=floor``: all-zero feedback, ``DAMPING`` 0, feedback
+       energy just above and below the floor.
+   * - Delaying the SRAM clock to fix hold at SRAM inputs makes each of the 2,726
+       inputs worse, which would need 8,000 to 14,000 hold buffers.
+     - serious
+     - Each SRAM is clocked 25 to 40 ps early, from a tree level above its
+       lane's register leaves. The figures are estimates, since the SRAM view is
+       typical-only.
+     - The first clock-tree run at both corners, with the hold slack at SRAM
+       inputs, the hold buffer count and the instance count in its run record.
+   * - A base repaired to just meet 869.565 ps leaves every path on its slack
+       wall to the ECO. One lane multiplier stage alone is about 2,300 instances
+       against the ECO limit of 4,250.
+     - serious
+     - The base flow repairs with a setup margin of about 20 ps and keeps SLVT
+       under 20% of cells. The instances on paths failing 833.333 ps are counted
+       at RTL freeze and on every routed base.
+     - The placement run records and the routed base's timing report at
+       833.333 ps, with the count of instances on failing paths.
+   * - An initial column pass plus K full iterations is 2K+1 passes, and the
+       last column pass is wasted; three iterations take about 14,950 cycles
+       against 3 x 4,296.
+     - moderate
+     - The loop is rotated: each iteration is a column pass fused with the
+       previous r −= αq, then a row pass. The result energy comes from one pass
+       during the weight output.
+     - Bench run ``test=workload``: the iteration figure, and the check that
+       each added iteration adds the same time.
+   * - With r updated in place under one exponent, a sample that grows
+       saturates under an exponent taken from the old peak.
+     - minor
+     - The new exponent of r is chosen before each column pass from the tracked
+       max\|r\| and max\|q\| and α.
+     - Bench run ``test=floor``: a capture with a growing residual sample,
+       compared bit for bit with the model.
+   * - At 4 lanes a one-lane step per sample fills 24 of 32 columns with the
+       wrong delay, and 5 to 7 lanes need more than the iteration budget.
+     - moderate
+     - ``LANES`` is 4 or 8, checked at elaboration. Each lane steps the basis
+       word through its own 8/``LANES`` delays.
+     - Elaboration at ``LANES`` = 4 and the check seen to fail at ``LANES`` = 6.
+   * - A copy of the core's error flag through the status path undoes a
+       write-1-to-clear of ``ERRORS``.
+     - moderate
+     - Sticky bits live in the APB domain. The core sends error events that it
+       clears on the handshake's acknowledge, and a set and a clear in one
+       cycle leave the bit set.
+     - Bench run ``test=errors``: an error raised, cleared and staying clear
+       over the next captures.
+   * - SRAMs placed R0 and MY put ``clk`` 84 um from the logic, giving 60 to
+       77 ps of clock slew against ASAP7's 60 ps limit.
+     - moderate
+     - The pair is placed R180 (west) and MX (east), so that clock, enables and
+       address sit at the south end beside the logic.
+     - The floorplan check of macro orientation and the sign-off clock slew at
+       every SRAM clock pin.
+   * - Rows under 14 um beside a macro get no taps, and the placer fills them.
+     - moderate
+     - Hard placement blockages over every row segment under 14 um in the macro
+       bands, and the basis row is flush with the west core edge.
+     - The floorplan check and the early sign-off tap rule on every placed
+       database.
+
+Second review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A core-only reset of five ``clk`` cycles is shorter than the status
+       handshake's return path. The core, idle after the reset, takes the old
+       acknowledge as its own, and "idle" never crosses, so ``STATUS`` stays
+       busy.
+     - serious
+     - The ``rst_n`` minimum is 70 ns (81 ``clk`` cycles, 7 ``apb_pclk``
+       cycles), which covers the request falling, both synchronizers and the
+       acknowledge falling. A request rises only while the synchronized
+       acknowledge is low, and status is sent continuously, not on change.
+     - Bench run ``test=reset_core``: a reset at each phase of the status
+       handshake, with ``STATUS`` back to idle afterwards.
+   * - After a missing ``cap_last`` or a chain change, the beats that follow had
+       no defined residual or capture boundary, so the residual monitor could
+       fall out of step, or a following good capture could be taken or lost
+       depending on the reading.
+     - moderate
+     - Every accepted beat gives a residual against the weights loaded for beat
+       0 of its capture. After a long capture or a chain change, beats are
+       discarded through the next ``cap_last``.
+     - Bench run ``test=errors``: a 600-beat capture, and 200 beats of one chain
+       followed by 512 of another.
+   * - A plain read-write clear-warm-starts bit is lost if software clears it
+       before a capture starts, or repeats on every capture if left set.
+     - moderate
+     - ``CTRL.CLEAR_WARM`` is write-1-to-set, and clears itself when a snapshot
+       carrying it is acknowledged. The core clears all valid flags once before
+       it loads the prior weights.
+     - Bench run ``test=registers``: the bit set, a write of 0, the next capture
+       from identity weights, and the bit clear afterwards.
