@@ -288,11 +288,13 @@ package dpd_model_pkg;
   endfunction
 
   function automatic string trace_line(trace_t t);
-    return $sformatf({"it %0d Er %0d Mr %0d Mq %0d Eq %0d Ep %0d Es %0d Ew %0d",
-                      " gamma %0d*2^%0d beta %0d*2^%0d alpha %0d*2^%0d divisor %0d*2^%0d"},
-                     t.iteration, t.er, t.mr, t.mq, t.eq, t.ep, t.es, t.ew,
-                     t.gamma.m, t.gamma.e, t.beta.m, t.beta.e, t.alpha.m, t.alpha.e,
-                     t.divisor.m, t.divisor.e);
+    string exponents;
+    string scalars;
+    exponents = $sformatf("it %0d Er %0d Mr %0d Mq %0d Eq %0d Ep %0d Es %0d Ew %0d", t.iteration, t.er, t.mr, t.mq,
+                          t.eq, t.ep, t.es, t.ew);
+    scalars = $sformatf("gamma %0d*2^%0d beta %0d*2^%0d alpha %0d*2^%0d divisor %0d*2^%0d", t.gamma.m, t.gamma.e,
+                        t.beta.m, t.beta.e, t.alpha.m, t.alpha.e, t.divisor.m, t.divisor.e);
+    return {exponents, " ", scalars};
   endfunction
 
   // Adapter state across captures

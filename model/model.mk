@@ -4,7 +4,7 @@ MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 2
 MODEL_VERILATOR ?= verilator
-MODEL_VERILATOR_FLAGS ?= --binary --timing -O3 -Wno-fatal --build-jobs $(MODEL_THREADS)
+MODEL_VERILATOR_FLAGS ?= --binary --timing -Wno-fatal --unroll-count 1 --build-jobs $(MODEL_THREADS)
 
 .PHONY: model-selftest model-converge
 
