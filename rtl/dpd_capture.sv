@@ -229,7 +229,7 @@ module dpd_capture #(
       mem_ce_a <= (beat && !write_count[8]) || (u_read && !read_count[8]);
       mem_ce_b <= (beat && write_count[8]) || (u_read && read_count[8]);
       mem_we <= beat;
-      read_pending <= u_read;
+      read_pending <= (mem_ce_a || mem_ce_b) && !mem_we;
       if (start) begin
         write_count <= '0;
         read_count <= '0;

@@ -127,7 +127,7 @@ module dpd_scalar
   logic stream_busy;
 
   dpd_clock_gate u_gate (
-    .clk(clk), .enable(op_start || running || float_done || stream_start || stream_busy || tree_valid || tree_max_valid || rst_q),
+    .clk(clk), .enable(op_start || running || op_done || float_start || float_done || stream_start || stream_read || stream_busy || tree_valid || tree_max_valid || rst_q),
     .test_enable(scan_en), .gated_clk(scalar_clk)
   );
 

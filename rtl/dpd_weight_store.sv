@@ -70,8 +70,9 @@ module dpd_weight_store (
 
   dpd_clock_gate u_gate (
     .clk(clk),
-    .enable(collect || collecting || sending || prior_read || prior_pending || mem_ce || read_pending
-            || wgt_valid || clear_flags || rst_q),
+    .enable(collect || collecting || convert_valid1 || convert_valid2 || write_valid || write_last || sending
+            || prior_read || prior_pending_issue || prior_pending || mem_ce || read_pending || wgt_valid
+            || stalled || stall_event || clear_flags || rst_q),
     .test_enable(scan_en), .gated_clk(store_clk)
   );
 
