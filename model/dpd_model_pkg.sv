@@ -355,8 +355,7 @@ package dpd_model_pkg;
     endfunction
 
     function void core_reset();
-      foreach (store_valid[c])
-        store_valid[c] = 0;
+      clear_warm();
     endfunction
 
     function void clear_warm();

@@ -30,6 +30,33 @@ module dpd_model_selftest;
   lane_vector_t zero_vector;
   complex_t columns[COLUMNS];
   store_vector_t q;
+  dpd_model model;
+  beat_t beats[$];
+  snapshot_t snapshot;
+
+  // Make a capture of a given length, chain change and last beat
+  function automatic void make_beats(int count, int last_at, int change_at, bit feedback);
+    beat_t beat;
+    beats.delete();
+    for (int n = 0; n < count; n++) begin
+      beat.u = '{i: 1000 + 3 * n, q: -700 + 5 * n};
+      beat.y = feedback ? beat.u : '{i: 0, q: 0};
+      beat.chain = n >= change_at ? 9 : 2;
+      beat.last = n == last_at;
+      beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void check_outcome(string name, int residuals, framing_t framing, bit low_feedback,
+                                        bit refit);
+    check({name, " residuals"}, longint'(model.res_data.size()), longint'(residuals));
+    check({name, " framing"}, longint'(model.framing), longint'(framing));
+    check({name, " short"}, longint'(model.error_short), longint'(framing == FRAMING_SHORT));
+    check({name, " long"}, longint'(model.error_long), longint'(framing == FRAMING_LONG));
+    check({name, " chain"}, longint'(model.error_chain), longint'(framing == FRAMING_CHAIN));
+    check({name, " low feedback"}, longint'(model.error_low_feedback), longint'(low_feedback));
+    check({name, " refit"}, longint'(model.refit), longint'(refit));
+  endfunction
 
   initial begin
     $display("model self-test: rsh");
@@ -143,6 +170,60 @@ module dpd_model_selftest;
     v = vector_op(columns, 23, 0, SCALAR_ZERO, zero_vector, 1);
     check("vector_op of one mantissa", v.v[0].i, 4194304);
     check("vector_op of one exponent", v.e, -22);
+
+    $display("model self-test: capture framing and refit");
+    model = new();
+    snapshot = '{chain_en: 16'hffff, iterations: 3, damping_mantissa: 0, damping_exponent: 0, feedback_floor: 16,
+                 clear_warm: 0};
+    make_beats(101, 100, 1000, 1);
+    model.process_capture(beats, snapshot);
+    check_outcome("short capture", 101, FRAMING_SHORT, 0, 0);
+    make_beats(601, 600, 1000, 1);
+    model.process_capture(beats, snapshot);
+    check_outcome("long capture", 601, FRAMING_LONG, 0, 0);
+    make_beats(701, 700, 200, 1);
+    model.process_capture(beats, snapshot);
+    check_outcome("chain change", 701, FRAMING_CHAIN, 0, 0);
+    make_beats(201, 200, 200, 1);
+    model.process_capture(beats, snapshot);
+    check_outcome("chain change on the last beat", 201, FRAMING_CHAIN, 0, 0);
+    make_beats(512, 511, 1000, 0);
+    model.process_capture(beats, snapshot);
+    check_outcome("zero feedback", 512, FRAMING_GOOD, 1, 0);
+    snapshot.chain_en = 16'hfffb;
+    model.process_capture(beats, snapshot);
+    check_outcome("disabled chain", 512, FRAMING_GOOD, 0, 0);
+    check("residual of beat 3 through the identity", longint'(model.res_data[3]), longint'({24'(-685 * 256), 24'(1009 * 256)}));
+    check("chain 2 not yet valid", longint'(model.store_valid[2]), 0);
+
+    // Identity feedback leaves no residual, so gamma' is zero at once
+    snapshot.chain_en = 16'hffff;
+    make_beats(512, 511, 1000, 1);
+    model.process_capture(beats, snapshot);
+    check_outcome("identity feedback", 512, FRAMING_GOOD, 0, 1);
+    check("identity feedback iterations", longint'(model.iterations_run), 1);
+    check("identity feedback word 0", model.wgt_data[0], 64'h0000_0000_0000_2000);
+    check("identity feedback word 15", model.wgt_data[15], 0);
+    check("identity feedback chain", longint'(model.wgt_chain), 2);
+    check("identity feedback energy", longint'(model.result_mantissa), 0);
+    check("identity feedback energy exponent", longint'($signed(model.result_exponent)), -512);
+    check("chain 2 valid", longint'(model.store_valid[2]), 1);
+    snapshot.clear_warm = 1;
+    make_beats(101, 100, 1000, 1);
+    model.process_capture(beats, snapshot);
+    check("clear-warm on a discarded capture", longint'(model.store_valid[2]), 0);
+
+    // Zero feedback with lambda 0 and no floor ends at a zero gamma'
+    snapshot.clear_warm = 0;
+    snapshot.feedback_floor = 0;
+    make_beats(512, 511, 1000, 0);
+    model.process_capture(beats, snapshot);
+    check_outcome("zero feedback, no floor", 512, FRAMING_GOOD, 0, 1);
+    check("zero feedback iterations", longint'(model.iterations_run), 1);
+    check("zero feedback word 0", model.wgt_data[0], 64'h0000_0000_0000_2000);
+    check("zero feedback energy is u", longint'(model.result_mantissa != 0), 1);
+    model.core_reset();
+    check("core reset clears chain 2", longint'(model.store_valid[2]), 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -26,4 +26,5 @@ $(MODEL_BUILD)/converge/Vdpd_converge: $(MODEL_DIR)/dpd_model_pkg.sv $(MODEL_DIR
 
 model-converge: $(MODEL_BUILD)/converge/Vdpd_converge
 	@echo "model: running the convergence run"
-	$<
+	$< | tee $(MODEL_BUILD)/converge/run.log
+	grep -qx "CONVERGE PASS" $(MODEL_BUILD)/converge/run.log
