@@ -1,4 +1,4 @@
-// Reference model primitives self-test
+// Reference model self-test
 
 module dpd_model_selftest;
 

@@ -8,7 +8,7 @@ MODEL_VERILATOR_FLAGS ?= --binary --timing -Wno-fatal --unroll-count 1 --build-j
 
 .PHONY: model-selftest model-converge
 
-# Build and run the primitives self-test
+# Build and run the self-test
 $(MODEL_BUILD)/selftest/Vdpd_model_selftest: $(MODEL_DIR)/dpd_model_pkg.sv $(MODEL_DIR)/dpd_model_selftest.sv
 	@echo "model: building the self-test in $(MODEL_BUILD)/selftest"
 	mkdir -p $(MODEL_BUILD)/selftest
