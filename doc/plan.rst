@@ -299,9 +299,31 @@ store with the final α and q, as in a column pass, and reports
 Convergence of the fixed-point solver
 -------------------------------------
 
-The reference model's convergence run (``make model-converge``) fits a synthetic
-power amplifier and prints the residual energy of every iteration. Its figures
-are in *Almach-DPD verification*.
+The reference model's convergence run (``make model-converge``) fits a
+synthetic power amplifier with memory and 2.6 dB of compression at the peak,
+driven by 24 tones within ±0.2 of the sample rate at −12 dBFS RMS. It starts
+from the identity weights and compares the fixed-point solver with the same
+CGLS in double precision. Energies are in dB relative to the energy of u, as
+measured through the refitted Q3.13 weights.
+
+==============  ==============  ==============  ==============  ==============
+Iterations      Model, λ = 0    Double, λ = 0   Model, λ = 2²⁴  Double, λ = 2²⁴
+==============  ==============  ==============  ==============  ==============
+0 (identity)    −21.9           −21.9           −21.9           −21.9
+1               −23.1           −23.1           −23.1           −23.1
+3               −24.0           −24.0           −24.0           −24.0
+5               −24.5           −24.5           −24.5           −24.5
+6               −31.5           −31.9           −31.2           −31.9
+8               −32.0           −35.9           −32.1           −35.1
+==============  ==============  ==============  ==============  ==============
+
+The fixed-point solver tracks double precision to 0.01 dB for five iterations.
+From the sixth it falls behind, by 3.9 dB at eight iterations with λ = 0. A
+double-precision solver with α and β cut to 16 bits stalls at the same point,
+so the 16-bit scalar mantissas set this limit. The unnormalized q in ``normq``
+adds about 0.4 dB at the sixth iteration. You should therefore expect about
+10 dB of improvement per refit on this case, and use more refits rather than
+more than six iterations.
 
 Schedule
 --------
