@@ -74,6 +74,9 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
+# Show the steps and the flow scripts' own figures while the whole output goes to a log
+PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|scan_replace|scan_stitch|\[ERROR|Error)'
+
 FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
                     flow/tapcell.tcl flow/pdn.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
@@ -86,9 +89,9 @@ $(eval $(call stamp,place,$(PLACE_INPUTS)))
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sha | check-tools
-	@echo "floorplan: logs in $(LOGS)"
+	@echo "floorplan: log in $(FLOW_WORK)/floorplan.log, step logs in $(LOGS)"
 	@start=$$(date +%s); \
-	$(ORFS) do-1_synth do-floorplan; \
+	$(ORFS) do-1_synth do-floorplan 2>&1 | tee $(FLOW_WORK)/floorplan.log | $(PROGRESS); \
 	echo "floorplan: done in $$(( $$(date +%s) - start )) s"
 
 # Placement, scan chains and placement repair
@@ -96,9 +99,9 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sha | che
 place: $(FLOW_WORK)/almach_dpd.placed.def
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha | check-tools
-	@echo "place: logs in $(LOGS)"
+	@echo "place: log in $(FLOW_WORK)/place.log, step logs in $(LOGS)"
 	@start=$$(date +%s); \
-	$(ORFS) do-place; \
+	$(ORFS) do-place 2>&1 | tee $(FLOW_WORK)/place.log | $(PROGRESS); \
 	echo "place: done in $$(( $$(date +%s) - start )) s"
 
 # Placed DEF for the early sign-off, and the placed timing at both corners

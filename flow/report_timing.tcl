@@ -73,6 +73,6 @@ close $out
 puts [read [open $::env(REPORT_FILE)]]
 
 # Write the worst paths
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
     > $::env(REPORT_FILE).setup_paths
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 > $::env(REPORT_FILE).hold_paths
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 > $::env(REPORT_FILE).hold_paths
