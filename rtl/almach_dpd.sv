@@ -149,6 +149,7 @@ module almach_dpd
   logic signed [47:0] tree_re;
   logic signed [47:0] tree_im;
   logic               tree_valid;
+  logic               tree_row;
   logic [5:0]         tree_max_len;
   logic               tree_max_valid;
 
@@ -175,6 +176,7 @@ module almach_dpd
   logic signed [47:0] lane_re [LANES];
   logic signed [47:0] lane_im [LANES];
   logic               lane_sum_valid [LANES];
+  logic               lane_sum_row [LANES];
   logic [5:0]         lane_len [LANES];
   logic               lane_len_valid [LANES];
 
@@ -188,14 +190,14 @@ module almach_dpd
     dpd_lane #(.LANES(LANES), .INDEX(l)) u_lane (
       .clk(clk), .rst(core_rst), .scan_en(scan_en), .cmd(lane_cmd[l]), .basis_in(lane_basis[l]),
       .basis_out(lane_basis[l+1]), .sum_re(lane_re[l]), .sum_im(lane_im[l]), .sum_valid(lane_sum_valid[l]),
-      .max_len(lane_len[l]), .max_valid(lane_len_valid[l])
+      .sum_row(lane_sum_row[l]), .max_len(lane_len[l]), .max_valid(lane_len_valid[l])
     );
   end
 
   dpd_reduce #(.LANES(LANES)) u_reduce (
     .clk(clk), .rst(core_rst), .scan_en(scan_en), .lane_re(lane_re), .lane_im(lane_im),
-    .lane_sum_valid(lane_sum_valid[0]), .lane_len(lane_len), .lane_len_valid(lane_len_valid[0]),
-    .sum_re(tree_re), .sum_im(tree_im), .sum_valid(tree_valid), .max_len(tree_max_len), .max_valid(tree_max_valid)
+    .lane_sum_valid(lane_sum_valid[0]), .lane_sum_row(lane_sum_row[0]), .lane_len(lane_len), .lane_len_valid(lane_len_valid[0]),
+    .sum_re(tree_re), .sum_im(tree_im), .sum_valid(tree_valid), .sum_row(tree_row), .max_len(tree_max_len), .max_valid(tree_max_valid)
   );
 
   // Scalar unit and vector store
@@ -206,7 +208,8 @@ module almach_dpd
   logic               stream_start;
   logic               stream_read;
   logic               stream_write;
-  logic               row_mode;
+  logic               column_end;
+  logic signed [6:0]  normalize_shift;
   logic               result_mode;
   logic               gamma_zero;
   logic               divisor_zero;
@@ -229,16 +232,16 @@ module almach_dpd
 
   dpd_scalar u_scalar (
     .clk(clk), .rst(core_rst), .scan_en(scan_en),
-    .op(scalar_op), .op_start(scalar_start), .kind(scalar_kind), .op_done(scalar_done),
-    .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write), .row_mode(row_mode),
+    .op(scalar_op), .op_start(scalar_start), .kind(scalar_kind), .op_done(scalar_done), .column_end(column_end),
+    .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write),
     .result_mode(result_mode), .gamma_zero(gamma_zero), .divisor_zero(divisor_zero),
     .damping_mant(snap_damping_mant), .damping_exp(snap_damping_exp), .capture_mr(capture_mr),
-    .tree_re(tree_re), .tree_im(tree_im), .tree_valid(tree_valid), .tree_max_len(tree_max_len),
-    .tree_max_valid(tree_max_valid),
+    .tree_re(tree_re), .tree_im(tree_im), .tree_valid(tree_valid), .tree_row(tree_row),
+    .tree_max_len(tree_max_len), .tree_max_valid(tree_max_valid),
     .r_read(r_read), .r_write(r_write), .r_addr(r_addr), .r_wdata(r_wdata), .r_rdata(r_rdata),
     .q_read(q_read), .q_write(q_write), .q_addr(q_addr), .q_wdata(q_wdata), .q_rdata(q_rdata),
-    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .r24_re(r24_re), .r24_im(r24_im),
-    .out_shift(out_shift), .result(result)
+    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift), .r24_re(r24_re),
+    .r24_im(r24_im), .out_shift(out_shift), .result(result)
   );
 
   dpd_vector_store u_vector_store (
@@ -278,12 +281,12 @@ module almach_dpd
     .capture_draining(capture_draining), .capture_ended(capture_ended), .capture_good(capture_good),
     .error_short(error_short), .error_long(error_long), .error_chain(error_chain), .capture_start(capture_start),
     .energy(energy),
-    .cmd(cmd), .tree_valid(tree_valid), .tree_max_valid(tree_max_valid),
+    .cmd(cmd), .tree_valid(tree_valid), .tree_row(tree_row), .tree_max_valid(tree_max_valid),
     .scalar_op(scalar_op), .scalar_start(scalar_start), .scalar_kind(scalar_kind), .scalar_done(scalar_done),
-    .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write), .row_mode(row_mode),
+    .column_end(column_end), .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write),
     .result_mode(result_mode), .gamma_zero(gamma_zero), .divisor_zero(divisor_zero),
-    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .r24_re(r24_re), .r24_im(r24_im),
-    .clear_flags(clear_flags), .warm_valid(warm_valid), .prior_read(prior_read), .prior_word(prior_word),
+    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift), .r24_re(r24_re),
+    .r24_im(r24_im), .clear_flags(clear_flags), .warm_valid(warm_valid), .prior_read(prior_read), .prior_word(prior_word),
     .prior_data(prior_data), .collect(collect), .weights_done(weights_done), .stall_event(stall_event)
   );
 

@@ -24,8 +24,7 @@ module dpd_float
   // Control
   logic [1:0] active_func;
   logic       busy;
-  logic       finish;
-  logic [4:0] step;
+  logic [3:0] step;
   logic       zero;
 
   // Operands and partial results
@@ -38,27 +37,28 @@ module dpd_float
   logic [17:0]        remainder;
   logic [16:0]        quotient;
   logic [15:0]        divisor;
+  logic [17:0]        divisor3;
   scalar_t            passed;
   logic               pass_through;
 
   // Accept an operation
+  // Every function but the division ends at the edge that loads its operands.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
-      finish <= 1'b0;
       done <= 1'b0;
       step <= '0;
     end else begin
-      done <= finish;
-      finish <= 1'b0;
+      done <= 1'b0;
       if (start) begin
-        busy <= 1'b1;
+        busy <= func == FUNC_DIV;
+        done <= func != FUNC_DIV;
         step <= '0;
       end else if (busy) begin
         step <= step + 1'b1;
-        if ((active_func != FUNC_DIV && step == 5'd0) || (active_func == FUNC_DIV && step == 5'd16)) begin
+        if (step == 4'd8) begin
           busy <= 1'b0;
-          finish <= 1'b1;
+          done <= 1'b1;
         end
       end
     end
@@ -74,6 +74,24 @@ module dpd_float
   assign full_product = a.m * b.m;
   assign a_larger = a.e >= b.e;
   assign difference = a_larger ? 13'(a.e) - 13'(b.e) : 13'(b.e) - 13'(a.e);
+
+  // Divide two quotient bits a step, after one single bit
+  logic [18:0] doubled;
+  logic [1:0]  digit;
+  logic [18:0] reduced;
+
+  always_comb begin
+    doubled = (step == 4'd0) ? {1'b0, remainder} : {remainder, 1'b0};
+    if (step != 4'd0 && doubled >= {1'b0, divisor3})
+      digit = 2'd3;
+    else if (step != 4'd0 && doubled >= {2'b00, divisor, 1'b0})
+      digit = 2'd2;
+    else if (doubled >= {3'b000, divisor})
+      digit = 2'd1;
+    else
+      digit = 2'd0;
+    reduced = doubled - 19'(digit) * 19'(divisor);
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -102,20 +120,15 @@ module dpd_float
         default: begin
           remainder <= {2'b00, a.m};
           divisor <= b.m;
+          divisor3 <= 18'(b.m) * 18'd3;
           quotient <= '0;
           exponent <= 13'(a.e) - 13'(b.e) - 13'sd16;
           zero <= (a.m == '0) || (b.m == '0);
         end
       endcase
-    end else if (busy && active_func == FUNC_DIV) begin
-      // Divide one quotient bit a step
-      if (remainder >= {2'b00, divisor}) begin
-        quotient <= {quotient[15:0], 1'b1};
-        remainder <= (remainder - {2'b00, divisor}) << 1;
-      end else begin
-        quotient <= {quotient[15:0], 1'b0};
-        remainder <= remainder << 1;
-      end
+    end else if (busy) begin
+      quotient <= (step == 4'd0) ? {16'd0, digit[0]} : {quotient[14:0], digit};
+      remainder <= {reduced[16:0], 1'b0};
     end
   end
 
@@ -126,35 +139,33 @@ module dpd_float
   assign sum = 17'(larger) + 17'(aligned);
   assign shifted = (length >= 6'd16) ? value >> (length - 6'd16) : value << (6'd16 - length);
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      if (zero)
-        result <= SCALAR_ZERO;
-      else begin
-        case (active_func)
-          FUNC_FLT: result <= '{m: shifted[15:0], e: esat(exponent)};
-          FUNC_MUL: begin
-            if (product[31])
-              result <= '{m: product[31:16], e: esat(exponent + 13'sd16)};
-            else
-              result <= '{m: product[30:15], e: esat(exponent + 13'sd15)};
-          end
-          FUNC_ADD: begin
-            if (pass_through)
-              result <= passed;
-            else if (sum[16])
-              result <= '{m: sum[16:1], e: esat(exponent + 13'sd1)};
-            else
-              result <= '{m: sum[15:0], e: esat(exponent)};
-          end
-          default: begin
-            if (quotient[16])
-              result <= '{m: quotient[16:1], e: esat(exponent + 13'sd1)};
-            else
-              result <= '{m: quotient[15:0], e: esat(exponent)};
-          end
-        endcase
-      end
+  always_comb begin
+    if (zero)
+      result = SCALAR_ZERO;
+    else begin
+      case (active_func)
+        FUNC_FLT: result = '{m: shifted[15:0], e: esat(exponent)};
+        FUNC_MUL: begin
+          if (product[31])
+            result = '{m: product[31:16], e: esat(exponent + 13'sd16)};
+          else
+            result = '{m: product[30:15], e: esat(exponent + 13'sd15)};
+        end
+        FUNC_ADD: begin
+          if (pass_through)
+            result = passed;
+          else if (sum[16])
+            result = '{m: sum[16:1], e: esat(exponent + 13'sd1)};
+          else
+            result = '{m: sum[15:0], e: esat(exponent)};
+        end
+        default: begin
+          if (quotient[16])
+            result = '{m: quotient[16:1], e: esat(exponent + 13'sd1)};
+          else
+            result = '{m: quotient[15:0], e: esat(exponent)};
+        end
+      endcase
     end
   end
 

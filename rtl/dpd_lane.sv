@@ -15,6 +15,7 @@ module dpd_lane
   output logic signed [47:0] sum_re,
   output logic signed [47:0] sum_im,
   output logic               sum_valid,
+  output logic               sum_row,
   output logic [5:0]         max_len,
   output logic               max_valid
 );
@@ -344,6 +345,7 @@ module dpd_lane
   end
 
   always_ff @(posedge lane_clk) begin
+    sum_row <= op3 == OP_ROW;
     if (row_op3) begin
       row_re <= first3 ? 48'(product_re3) : row_re + 48'(product_re3);
       row_im <= first3 ? 48'(product_im3) : row_im + 48'(product_im3);

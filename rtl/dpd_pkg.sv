@@ -26,6 +26,20 @@ package dpd_pkg;
     OP_COPY = 4'd10
   } lane_op_t;
 
+  // Scalar operations
+  localparam logic [3:0] SC_INIT = 4'd0;
+  localparam logic [3:0] SC_COLUMN_SETUP = 4'd1;
+  localparam logic [3:0] SC_VECTOR_SETUP = 4'd2;
+  localparam logic [3:0] SC_NORM_S = 4'd3;
+  localparam logic [3:0] SC_NORM_P = 4'd4;
+  localparam logic [3:0] SC_DIVISOR = 4'd5;
+  localparam logic [3:0] SC_RESULT = 4'd6;
+
+  // Vector operations
+  localparam logic [1:0] KIND_S = 2'd0;
+  localparam logic [1:0] KIND_P = 2'd1;
+  localparam logic [1:0] KIND_W = 2'd2;
+
   // Lane vectors
   localparam logic [1:0] VECTOR_ACC = 2'd0;
   localparam logic [1:0] VECTOR_S = 2'd1;

@@ -9,11 +9,13 @@ module dpd_reduce #(
   input  logic signed [47:0] lane_re [LANES],
   input  logic signed [47:0] lane_im [LANES],
   input  logic               lane_sum_valid,
+  input  logic               lane_sum_row,
   input  logic [5:0]         lane_len [LANES],
   input  logic               lane_len_valid,
   output logic signed [47:0] sum_re,
   output logic signed [47:0] sum_im,
   output logic               sum_valid,
+  output logic               sum_row,
   output logic [5:0]         max_len,
   output logic               max_valid
 );
@@ -49,6 +51,16 @@ module dpd_reduce #(
   dpd_clock_gate u_gate (
     .clk(clk), .enable((|sum_stage) || (|len_stage) || rst_q), .test_enable(scan_en), .gated_clk(reduce_clk)
   );
+
+  // Row flags
+  logic [LEVELS:0] row_stage;
+
+  assign row_stage[0] = lane_sum_row;
+
+  always_ff @(posedge reduce_clk)
+    row_stage[LEVELS:1] <= row_stage[LEVELS-1:0];
+
+  assign sum_row = row_stage[LEVELS];
 
   // Tree levels in physical lane order
   // Node j of level i adds nodes 2j and 2j+1 of the level below, pairs first, then quads, then the centre.

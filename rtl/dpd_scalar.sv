@@ -12,10 +12,10 @@ module dpd_scalar
   input  logic               op_start,
   input  logic [1:0]         kind,
   output logic               op_done,
+  input  logic               column_end,
   input  logic               stream_start,
   input  logic               stream_read,
   input  logic               stream_write,
-  input  logic               row_mode,
   input  logic               result_mode,
   output logic               gamma_zero,
   output logic               divisor_zero,
@@ -29,6 +29,7 @@ module dpd_scalar
   input  logic signed [47:0] tree_re,
   input  logic signed [47:0] tree_im,
   input  logic               tree_valid,
+  input  logic               tree_row,
   input  logic [5:0]         tree_max_len,
   input  logic               tree_max_valid,
 
@@ -48,32 +49,12 @@ module dpd_scalar
   output logic [15:0]        scale,
   output logic signed [6:0]  shift_a,
   output logic signed [6:0]  shift_c,
+  output logic signed [6:0]  normalize_shift,
   output logic signed [23:0] r24_re,
   output logic signed [23:0] r24_im,
   output logic signed [6:0]  out_shift,
   output scalar_t            result
 );
-
-  // Operations
-  localparam logic [3:0] SC_INIT = 4'd0;
-  localparam logic [3:0] SC_COLUMN_SETUP = 4'd1;
-  localparam logic [3:0] SC_COLUMN_END = 4'd2;
-  localparam logic [3:0] SC_VECTOR_SETUP = 4'd3;
-  localparam logic [3:0] SC_VECTOR_FINISH = 4'd4;
-  localparam logic [3:0] SC_NORM_S = 4'd5;
-  localparam logic [3:0] SC_COPY_P = 4'd6;
-  localparam logic [3:0] SC_BETA = 4'd7;
-  localparam logic [3:0] SC_NORM_P = 4'd8;
-  localparam logic [3:0] SC_DIVISOR = 4'd9;
-  localparam logic [3:0] SC_ALPHA = 4'd10;
-  localparam logic [3:0] SC_ITERATION_END = 4'd11;
-  localparam logic [3:0] SC_ZERO_ALPHA = 4'd12;
-  localparam logic [3:0] SC_RESULT = 4'd13;
-
-  // Vector kinds
-  localparam logic [1:0] KIND_S = 2'd0;
-  localparam logic [1:0] KIND_P = 2'd1;
-  localparam logic [1:0] KIND_W = 2'd2;
 
   // Float functions
   localparam logic [1:0] FUNC_FLT = 2'd0;
@@ -91,9 +72,11 @@ module dpd_scalar
   logic signed [12:0] er, er_next, eq, es, ep, ew;
   logic [5:0] mr, mq;
   scalar_t lambda, gamma, gamma_next, beta, alpha, divisor, norm_p, norm_q, damped;
+  logic first;
   logic signed [12:0] vector_ex;
   logic signed [12:0] vector_ea;
   logic signed [12:0] vector_ceb;
+  logic [1:0] vector_kind;
   logic signed [6:0] shift_r;
   logic signed [6:0] shift_q;
   logic [5:0] max_len_q;
@@ -104,11 +87,11 @@ module dpd_scalar
 
   assign gamma_zero = gamma_next.m == '0;
   assign divisor_zero = divisor.m == '0;
+  assign normalize_shift = shift_clamp(13'(max_len_q) - 13'sd23);
 
   // Operation control
   logic [3:0] op_q;
-  logic [1:0] kind_q;
-  logic [2:0] step;
+  logic [3:0] step;
   logic       running;
   logic       waiting;
   logic       float_start;
@@ -121,13 +104,16 @@ module dpd_scalar
   logic       float_done;
   logic       float_needed;
   logic       last_step;
+  logic       stop_now;
 
   // Clock gate
   logic scalar_clk;
   logic stream_busy;
 
   dpd_clock_gate u_gate (
-    .clk(clk), .enable(op_start || running || op_done || float_start || float_done || stream_start || stream_read || stream_busy || tree_valid || tree_max_valid || rst_q),
+    .clk(clk),
+    .enable(op_start || running || op_done || float_done || stream_start || stream_read || stream_busy
+            || column_end || tree_valid || tree_max_valid || rst_q),
     .test_enable(scan_en), .gated_clk(scalar_clk)
   );
 
@@ -136,92 +122,133 @@ module dpd_scalar
     .x(float_x), .x_exponent(float_e), .result(float_result), .done(float_done)
   );
 
-  // Choose each step's float operation
+  // Steps of each operation
+  // A chained operation ends early where the solve stops, or where the first iteration needs no beta.
+  logic vector_step;
+  logic setup_step;
+  logic second_half;
+
   always_comb begin
     float_needed = 1'b0;
     float_func = FUNC_FLT;
     float_a = gamma_next;
     float_b = gamma;
     float_x = tree_sum;
-    float_e = 13'(es) * 13'sd2 + 13'sd8;
-    last_step = 1'b1;
+    float_e = es * 13'sd2 + 13'sd8;
+    last_step = 1'b0;
+    stop_now = 1'b0;
+    vector_step = 1'b0;
+    setup_step = 1'b0;
+    second_half = 1'b0;
     case (op_q)
       SC_INIT: begin
         float_needed = 1'b1;
         float_x = 50'(damping_mant);
         float_e = 13'($signed(damping_exp));
+        last_step = 1'b1;
       end
-      SC_COLUMN_SETUP: last_step = step == 3'd1;
-      SC_VECTOR_SETUP: last_step = step == 3'd1;
-      SC_NORM_S: float_needed = 1'b1;
-      SC_BETA: begin
-        float_needed = 1'b1;
-        float_func = FUNC_DIV;
+      SC_COLUMN_SETUP: begin
+        setup_step = 1'b1;
+        second_half = step == 4'd1;
+        last_step = second_half;
+      end
+      SC_VECTOR_SETUP: begin
+        vector_step = 1'b1;
+        second_half = step == 4'd1;
+        last_step = second_half;
+      end
+      SC_NORM_S: begin
+        case (step)
+          4'd0: begin
+            float_needed = 1'b1;
+            stop_now = (float_result.m == '0) || first;
+          end
+          4'd1: begin
+            float_needed = 1'b1;
+            float_func = FUNC_DIV;
+          end
+          default: begin
+            vector_step = 1'b1;
+            second_half = step == 4'd3;
+            last_step = second_half;
+          end
+        endcase
       end
       SC_NORM_P: begin
         float_needed = 1'b1;
         float_e = ep * 13'sd2 + 13'sd8;
-      end
-      SC_DIVISOR: begin
-        last_step = step == 3'd3;
-        float_needed = step != 3'd0;
-        float_x = norm_sum;
-        float_e = (eq + 13'sd8) * 13'sd2 + 13'sd8;
-        if (step == 3'd2) begin
+        if (step != 4'd0) begin
           float_func = FUNC_MUL;
           float_a = lambda;
           float_b = norm_p;
-        end else if (step == 3'd3) begin
-          float_func = FUNC_ADD;
-          float_a = norm_q;
-          float_b = damped;
+          last_step = 1'b1;
         end
       end
-      SC_ALPHA: begin
-        float_needed = 1'b1;
-        float_func = FUNC_DIV;
-        float_b = divisor;
+      SC_DIVISOR: begin
+        float_x = norm_sum;
+        float_e = (eq + 13'sd8) * 13'sd2 + 13'sd8;
+        case (step)
+          4'd0: ;
+          4'd1: float_needed = 1'b1;
+          4'd2: begin
+            float_needed = 1'b1;
+            float_func = FUNC_ADD;
+            float_a = norm_q;
+            float_b = damped;
+            stop_now = float_result.m == '0;
+          end
+          4'd3: begin
+            float_needed = 1'b1;
+            float_func = FUNC_DIV;
+            float_b = divisor;
+          end
+          4'd4, 4'd5: begin
+            vector_step = 1'b1;
+            second_half = step == 4'd5;
+          end
+          default: begin
+            setup_step = 1'b1;
+            second_half = step == 4'd7;
+            last_step = second_half;
+          end
+        endcase
       end
       SC_RESULT: begin
         float_needed = 1'b1;
         float_x = norm_sum;
         float_e = (er_next + 13'sd8) * 13'sd2 + 13'sd8;
+        last_step = 1'b1;
       end
-      default: ;
+      default: last_step = 1'b1;
     endcase
   end
 
+  assign float_start = running && !waiting && float_needed;
+
   // Step through an operation
+  logic step_ends;
+
+  assign step_ends = running && (waiting ? float_done : !float_needed);
+
   always_ff @(posedge scalar_clk) begin
     if (rst_q) begin
       running <= 1'b0;
       waiting <= 1'b0;
-      float_start <= 1'b0;
       op_done <= 1'b0;
       step <= '0;
     end else begin
-      float_start <= 1'b0;
       op_done <= 1'b0;
       if (op_start) begin
         running <= 1'b1;
         waiting <= 1'b0;
         step <= '0;
-      end else if (running && waiting) begin
-        if (float_done) begin
+      end else begin
+        if (float_start)
+          waiting <= 1'b1;
+        if (step_ends) begin
           waiting <= 1'b0;
           step <= step + 1'b1;
-          if (last_step) begin
-            running <= 1'b0;
-            op_done <= 1'b1;
-          end
-        end
-      end else if (running) begin
-        if (float_needed) begin
-          float_start <= 1'b1;
-          waiting <= 1'b1;
-        end else begin
-          step <= step + 1'b1;
-          if (last_step) begin
+          if (last_step || (waiting && stop_now)) begin
             running <= 1'b0;
             op_done <= 1'b1;
           end
@@ -231,10 +258,8 @@ module dpd_scalar
   end
 
   always_ff @(posedge scalar_clk) begin
-    if (op_start) begin
+    if (op_start)
       op_q <= op;
-      kind_q <= kind;
-    end
   end
 
   // Exponent choices
@@ -252,7 +277,7 @@ module dpd_scalar
   assign top_q = 13'sd16 + 13'(alpha.e) + 13'(mq) + eq;
 
   always_comb begin
-    case (kind_q)
+    case (vector_kind)
       KIND_S: begin
         vector_ea_next = er + 13'sd8;
         vector_top_a = er + 13'sd57;
@@ -274,89 +299,119 @@ module dpd_scalar
     endcase
     vector_top_c = 13'sd39 + 13'(vector_c.e) + vector_eb;
     vector_top = ((vector_c.m != '0) && (vector_top_c > vector_top_a)) ? vector_top_c : vector_top_a;
-    normalized_e = (max_len_q == '0) ? -13'sd512 : 13'(esat(vector_ex + 13'(max_len_q) - 13'sd23));
+    normalized_e = (tree_max_len == '0) ? -13'sd512 : 13'(esat(vector_ex + 13'(tree_max_len) - 13'sd23));
   end
 
   // Carry out the steps
+  logic [6:0] magnitude_r_length;
+  logic [6:0] magnitude_q_length;
+
+  assign magnitude_r_length = bit_length(64'(magnitude_r));
+  assign magnitude_q_length = bit_length(64'(magnitude_q));
+
   always_ff @(posedge scalar_clk) begin
-    if (running && !waiting && !float_needed) begin
-      case (op_q)
-        SC_COLUMN_SETUP: begin
-          if (step == 3'd0)
-            er_next <= 13'(esat((((alpha.m != '0) && (top_q > top_r)) ? top_q : top_r) - 13'sd30));
-          else begin
-            shift_r <= shift_clamp(er_next - er);
-            shift_q <= shift_clamp(er_next - 13'(alpha.e) - eq);
-          end
+    if (step_ends && !waiting) begin
+      if (setup_step) begin
+        if (!second_half)
+          er_next <= 13'(esat((((alpha.m != '0) && (top_q > top_r)) ? top_q : top_r) - 13'sd30));
+        else begin
+          shift_r <= shift_clamp(er_next - er);
+          shift_q <= shift_clamp(er_next - 13'(alpha.e) - eq);
         end
-        SC_COLUMN_END: begin
-          er <= er_next;
-          mr <= bit_length(64'(magnitude_r))[5:0];
+      end
+      if (vector_step) begin
+        if (!second_half) begin
+          vector_ex <= vector_top + 13'sd1 - 13'sd51;
+          vector_ea <= vector_ea_next;
+          vector_ceb <= 13'(vector_c.e) + vector_eb;
+          scale <= vector_c.m;
+        end else begin
+          shift_a <= shift_clamp(vector_ex - vector_ea);
+          shift_c <= shift_clamp(vector_ex - vector_ceb);
         end
-        SC_VECTOR_SETUP: begin
-          if (step == 3'd0) begin
-            vector_ex <= vector_top + 13'sd1 - 13'sd51;
-            vector_ea <= vector_ea_next;
-            vector_ceb <= 13'(vector_c.e) + vector_eb;
-            scale <= vector_c.m;
-          end else begin
-            shift_a <= shift_clamp(vector_ex - vector_ea);
-            shift_c <= shift_clamp(vector_ex - vector_ceb);
-          end
+      end
+      if (op_q == SC_DIVISOR && step == 4'd0) begin
+        eq <= ep + 13'sd13;
+        mq <= magnitude_q_length[5:0];
+      end
+    end
+
+    if (op_start) begin
+      case (op)
+        SC_INIT: begin
+          er <= -13'sd8;
+          mr <= capture_mr;
+          alpha <= SCALAR_ZERO;
+          gamma <= SCALAR_ZERO;
+          eq <= '0;
+          mq <= '0;
+          ew <= -13'sd21;
+          first <= 1'b1;
         end
-        SC_VECTOR_FINISH: begin
-          shift_a <= shift_clamp(13'(max_len_q) - 13'sd23);
-          case (kind_q)
-            KIND_S: es <= normalized_e;
-            KIND_P: ep <= normalized_e;
-            default: ew <= normalized_e;
-          endcase
-        end
-        SC_COPY_P: ep <= es;
-        SC_DIVISOR: begin
-          eq <= ep + 13'sd13;
-          mq <= bit_length(64'(magnitude_q))[5:0];
-        end
-        SC_ITERATION_END: gamma <= gamma_next;
-        SC_ZERO_ALPHA: alpha <= SCALAR_ZERO;
+        SC_VECTOR_SETUP: vector_kind <= kind;
+        SC_NORM_S: vector_kind <= KIND_P;
+        SC_DIVISOR: vector_kind <= KIND_W;
         default: ;
       endcase
     end
 
-    if (op_start && op == SC_INIT) begin
-      er <= -13'sd8;
-      mr <= capture_mr;
-      alpha <= SCALAR_ZERO;
-      gamma <= SCALAR_ZERO;
-      eq <= '0;
-      mq <= '0;
-      ew <= -13'sd21;
-    end
-
+    // Take each float result
     if (waiting && float_done) begin
       case (op_q)
         SC_INIT: lambda <= float_result;
-        SC_NORM_S: gamma_next <= float_result;
-        SC_BETA: beta <= float_result;
-        SC_NORM_P: norm_p <= float_result;
-        SC_DIVISOR: begin
-          if (step == 3'd1)
-            norm_q <= float_result;
-          else if (step == 3'd2)
-            damped <= float_result;
-          else
-            divisor <= float_result;
+        SC_NORM_S: begin
+          if (step == 4'd0) begin
+            gamma_next <= float_result;
+            if (float_result.m == '0)
+              alpha <= SCALAR_ZERO;
+            else if (first)
+              ep <= es;
+          end else
+            beta <= float_result;
         end
-        SC_ALPHA: alpha <= float_result;
+        SC_NORM_P: begin
+          if (step == 4'd0)
+            norm_p <= float_result;
+          else
+            damped <= float_result;
+        end
+        SC_DIVISOR: begin
+          case (step)
+            4'd1: norm_q <= float_result;
+            4'd2: begin
+              divisor <= float_result;
+              if (float_result.m == '0)
+                alpha <= SCALAR_ZERO;
+            end
+            default: begin
+              alpha <= float_result;
+              gamma <= gamma_next;
+              first <= 1'b0;
+            end
+          endcase
+        end
         SC_RESULT: result <= float_result;
         default: ;
+      endcase
+    end
+
+    // Start a column pass, finish one, or normalize a vector
+    if (stream_start && stream_write)
+      er <= er_next;
+    if (column_end)
+      mr <= magnitude_r_length[5:0];
+    if (tree_max_valid) begin
+      case (vector_kind)
+        KIND_S: es <= normalized_e;
+        KIND_P: ep <= normalized_e;
+        default: ew <= normalized_e;
       endcase
     end
   end
 
   // Latch the tree results
   always_ff @(posedge scalar_clk) begin
-    if (tree_valid && !row_mode)
+    if (tree_valid && !tree_row)
       tree_sum <= 50'(tree_re);
     if (tree_max_valid)
       max_len_q <= tree_max_len;
@@ -523,11 +578,11 @@ module dpd_scalar
     if (rst_q)
       row_valid <= 1'b0;
     else
-      row_valid <= row_mode && tree_valid;
+      row_valid <= tree_valid && tree_row;
   end
 
   always_ff @(posedge scalar_clk) begin
-    if (row_mode && tree_valid) begin
+    if (tree_valid && tree_row) begin
       q_new_re <= round_q13(tree_re);
       q_new_im <= round_q13(tree_im);
     end
@@ -600,6 +655,6 @@ module dpd_scalar
   end
 
   assign stream_busy = (|stream_stage) || row_valid || norm_valid1 || norm_valid2 || norm_valid3 || norm_valid4
-                       || row_mode;
+;
 
 endmodule

@@ -40,6 +40,7 @@ module dpd_sequencer
   // Lanes
   output lane_cmd_t          cmd,
   input  logic               tree_valid,
+  input  logic               tree_row,
   input  logic               tree_max_valid,
 
   // Scalar unit
@@ -47,16 +48,17 @@ module dpd_sequencer
   output logic               scalar_start,
   output logic [1:0]         scalar_kind,
   input  logic               scalar_done,
+  output logic               column_end,
   output logic               stream_start,
   output logic               stream_read,
   output logic               stream_write,
-  output logic               row_mode,
   output logic               result_mode,
   input  logic               gamma_zero,
   input  logic               divisor_zero,
   input  logic [15:0]        scale,
   input  logic signed [6:0]  shift_a,
   input  logic signed [6:0]  shift_c,
+  input  logic signed [6:0]  normalize_shift,
   input  logic signed [23:0] r24_re,
   input  logic signed [23:0] r24_im,
 
@@ -77,38 +79,18 @@ module dpd_sequencer
   localparam int LEVELS = $clog2(LANES);
   localparam int SAMPLE_BITS = $clog2(PERIOD);
 
-  // Pass offsets from a sample's read of the vector store
-  localparam int READ_DELAY = 6;
-  localparam int SLOT_DELAY = 9;
+  // Pass offsets from a sample's start
+  // A column pass waits for the scalar unit's r24 of the sample; a row pass needs only the basis words.
+  localparam int COLUMN_READ = 6;
+  localparam int COLUMN_SLOT = 9;
+  localparam int ROW_SLOT = 3;
   localparam int CAPTURE_DELAY = 4 - LEVELS;
 
   // Waits after the last command of a step
-  localparam int COLUMN_DRAIN = LEVELS + 6;
-  localparam int ROW_DRAIN = 2 * LEVELS + 12;
-  localparam int NORMALIZE_DRAIN = LEVELS + 4;
+  localparam int ROW_DRAIN = 2 * LEVELS + 8;
   localparam int RESULT_DRAIN = 18;
 
-  // Scalar operations
-  localparam logic [3:0] SC_INIT = 4'd0;
-  localparam logic [3:0] SC_COLUMN_SETUP = 4'd1;
-  localparam logic [3:0] SC_COLUMN_END = 4'd2;
-  localparam logic [3:0] SC_VECTOR_SETUP = 4'd3;
-  localparam logic [3:0] SC_VECTOR_FINISH = 4'd4;
-  localparam logic [3:0] SC_NORM_S = 4'd5;
-  localparam logic [3:0] SC_COPY_P = 4'd6;
-  localparam logic [3:0] SC_BETA = 4'd7;
-  localparam logic [3:0] SC_NORM_P = 4'd8;
-  localparam logic [3:0] SC_DIVISOR = 4'd9;
-  localparam logic [3:0] SC_ALPHA = 4'd10;
-  localparam logic [3:0] SC_ITERATION_END = 4'd11;
-  localparam logic [3:0] SC_ZERO_ALPHA = 4'd12;
-  localparam logic [3:0] SC_RESULT = 4'd13;
-
-  localparam logic [1:0] KIND_S = 2'd0;
-  localparam logic [1:0] KIND_P = 2'd1;
-  localparam logic [1:0] KIND_W = 2'd2;
-
-  typedef enum logic [5:0] {
+  typedef enum logic [4:0] {
     S_IDLE,
     S_SNAPSHOT,
     S_PRIOR_CLEAR,
@@ -118,23 +100,15 @@ module dpd_sequencer
     S_INIT,
     S_COLUMN_SETUP,
     S_COLUMN_PASS,
-    S_COLUMN_END,
-    S_VECTOR_SETUP,
     S_VECTOR_SCALE,
     S_VECTOR_MAX,
-    S_VECTOR_FINISH,
     S_VECTOR_NORMALIZE,
-    S_VECTOR_SETTLE,
     S_NORM_ISSUE,
     S_NORM_WAIT,
-    S_NORM_OP,
-    S_GAMMA_CHECK,
-    S_BETA,
+    S_NORM_S,
+    S_COPY,
     S_ROW_PASS,
     S_DIVISOR,
-    S_ALPHA,
-    S_ITERATION_END,
-    S_ZERO_ALPHA,
     S_OUTPUT_START,
     S_OUTPUT_SETUP,
     S_OUTPUT_STREAM,
@@ -153,63 +127,80 @@ module dpd_sequencer
   logic [3:0] chain;
   logic [7:0] iteration;
   logic [7:0] iterations;
-  logic       first;
   logic       issued;
+  logic       finished;
   logic [1:0] kind;
   logic       norm_of_p;
+  logic       norm_arrived;
   logic [5:0] step_count;
   logic [9:0] wait_count;
   logic       warm;
-  logic       result_ready;
   logic       weights_sent;
 
   // Pass engine
-  logic                  pass_active;
-  lane_op_t              pass_op;
+  logic                   pass_begin;
+  logic                   pass_active;
+  lane_op_t               pass_op;
   logic [SAMPLE_BITS-1:0] pass_phase;
-  logic [9:0]            pass_count;
-  logic                  sample_start;
-  logic [SLOT_DELAY:1]   sample_delay;
-  logic [8:0]            rd_count;
-  logic [8:0]            slot_count;
-  logic [4:1]            beat_delay;
-  logic                  slot_start;
-  logic                  slot_busy;
-  logic [2:0]            slot_j;
-  logic                  rd_pulse;
-  logic                  pass_busy;
+  logic [9:0]             pass_count;
+  logic                   sample_start;
+  logic [COLUMN_SLOT:1]   sample_delay;
+  logic [8:0]             rd_count;
+  logic [8:0]             slot_count;
+  logic [4:1]             beat_delay;
+  logic                   slot_start;
+  logic                   slot_busy;
+  logic [2:0]             slot_j;
+  logic                   rd_pulse;
+  logic                   pass_busy;
+  logic                   pass_done;
+  logic                   result_read;
 
-  logic                  pass_busy_samples;
-  logic                  pass_reset;
-  logic                  result_read;
+  always_comb begin
+    case (pass_op)
+      OP_CAPTURE: begin
+        rd_pulse = 1'b0;
+        slot_start = beat_delay[CAPTURE_DELAY];
+      end
+      OP_COLUMN: begin
+        rd_pulse = sample_delay[COLUMN_READ];
+        slot_start = sample_delay[COLUMN_SLOT];
+      end
+      default: begin
+        rd_pulse = sample_start;
+        slot_start = sample_delay[ROW_SLOT];
+      end
+    endcase
+  end
 
-  assign rd_pulse = sample_delay[READ_DELAY] && pass_op != OP_CAPTURE;
-  assign pass_busy_samples = (|sample_delay) || slot_busy || sample_start;
-  assign pass_reset = (state == S_PRIOR_CLEAR) || (state == S_COLUMN_SETUP) || (state == S_VECTOR_SETTLE && kind == KIND_P);
+  assign pass_busy = pass_begin || pass_active || sample_start || (|sample_delay) || slot_busy || (|beat_delay);
+  assign pass_done = !pass_begin && !pass_active && !sample_start && !slot_busy
+                     && !((pass_op == OP_COLUMN) ? (|sample_delay) : (|sample_delay[ROW_SLOT:1]));
   assign stream_read = (sample_start && pass_op == OP_COLUMN) || result_read;
-  assign slot_start = (pass_op == OP_CAPTURE) ? beat_delay[CAPTURE_DELAY] : sample_delay[SLOT_DELAY];
-  assign pass_busy = pass_active || (|sample_delay) || slot_busy || (|beat_delay);
 
   // Clock gate
   // The state machine polls its inputs while idle, so only the pass engine is gated.
   logic pass_clk;
 
   dpd_clock_gate u_gate (
-    .clk(clk), .enable(pass_busy || beat || state == S_CAPTURE || state == S_COLUMN_PASS || state == S_ROW_PASS
-                       || pass_reset || rst_q),
-    .test_enable(scan_en), .gated_clk(pass_clk)
+    .clk(clk), .enable(pass_busy || beat || rst_q), .test_enable(scan_en), .gated_clk(pass_clk)
   );
 
   // Issue samples every period
   always_ff @(posedge pass_clk) begin
     if (rst_q) begin
+      pass_active <= 1'b0;
       sample_start <= 1'b0;
       sample_delay <= '0;
       beat_delay <= '0;
       slot_busy <= 1'b0;
     end else begin
-      sample_start <= pass_active && (pass_op != OP_CAPTURE) && (pass_phase == '0) && !pass_count[9];
-      sample_delay <= {sample_delay[SLOT_DELAY-1:1], sample_start};
+      if (pass_begin)
+        pass_active <= pass_op != OP_CAPTURE;
+      else if (pass_count[9])
+        pass_active <= 1'b0;
+      sample_start <= pass_active && (pass_phase == '0) && !pass_count[9];
+      sample_delay <= {sample_delay[COLUMN_SLOT-1:1], sample_start};
       beat_delay <= {beat_delay[3:1], beat && (pass_op == OP_CAPTURE)};
       if (slot_start)
         slot_busy <= COLUMNS > 1;
@@ -219,7 +210,7 @@ module dpd_sequencer
   end
 
   always_ff @(posedge pass_clk) begin
-    if (pass_reset) begin
+    if (pass_begin) begin
       pass_phase <= '0;
       pass_count <= '0;
       rd_count <= '0;
@@ -323,10 +314,9 @@ module dpd_sequencer
         cmd_next.last = step_count == 6'(COLUMNS - 1);
       end
       S_VECTOR_NORMALIZE: begin
-        if (!issued) begin
-          cmd_next.op = OP_NORMALIZE;
-          cmd_next.slot = step_count[2:0];
-        end
+        cmd_next.op = OP_NORMALIZE;
+        cmd_next.slot = step_count[2:0];
+        cmd_next.shift_a = normalize_shift;
       end
       S_NORM_ISSUE: begin
         cmd_next.op = OP_NORM;
@@ -335,10 +325,7 @@ module dpd_sequencer
         cmd_next.last = step_count == 6'(COLUMNS - 1);
         cmd_next.select_b = norm_of_p ? VECTOR_P : VECTOR_S;
       end
-      S_GAMMA_CHECK: begin
-        if (!gamma_zero && first)
-          cmd_next.op = OP_COPY;
-      end
+      S_COPY: cmd_next.op = OP_COPY;
       S_OUTPUT_SETUP, S_OUTPUT_STREAM, S_OUTPUT_RESULT, S_OUTPUT_WAIT: begin
         if (step_count < 6'd32) begin
           cmd_next.op = OP_READ_OUT;
@@ -361,36 +348,33 @@ module dpd_sequencer
   end
 
   // Scalar operation of the current state
-  logic [3:0] op_of_state;
-  logic       op_state;
+  logic op_state;
 
   always_comb begin
     op_state = 1'b1;
-    op_of_state = SC_INIT;
+    scalar_op = SC_INIT;
     case (state)
-      S_INIT: op_of_state = SC_INIT;
-      S_COLUMN_SETUP: op_of_state = SC_COLUMN_SETUP;
-      S_COLUMN_END: op_of_state = SC_COLUMN_END;
-      S_VECTOR_SETUP: op_of_state = SC_VECTOR_SETUP;
-      S_VECTOR_FINISH: op_of_state = SC_VECTOR_FINISH;
-      S_NORM_OP: op_of_state = norm_of_p ? SC_NORM_P : SC_NORM_S;
-      S_GAMMA_CHECK: begin
-        op_of_state = SC_COPY_P;
-        op_state = first && !gamma_zero;
+      S_INIT: scalar_op = SC_INIT;
+      S_COLUMN_SETUP, S_OUTPUT_SETUP: scalar_op = SC_COLUMN_SETUP;
+      S_COLUMN_PASS: scalar_op = SC_VECTOR_SETUP;
+      S_NORM_S: scalar_op = SC_NORM_S;
+      S_ROW_PASS: begin
+        scalar_op = SC_NORM_P;
+        op_state = norm_arrived;
       end
-      S_BETA: op_of_state = SC_BETA;
-      S_DIVISOR: op_of_state = SC_DIVISOR;
-      S_ALPHA: op_of_state = SC_ALPHA;
-      S_ITERATION_END: op_of_state = SC_ITERATION_END;
-      S_ZERO_ALPHA: op_of_state = SC_ZERO_ALPHA;
-      S_OUTPUT_SETUP: op_of_state = SC_COLUMN_SETUP;
-      S_OUTPUT_RESULT: op_of_state = SC_RESULT;
+      S_DIVISOR: scalar_op = SC_DIVISOR;
+      S_OUTPUT_RESULT: scalar_op = SC_RESULT;
       default: op_state = 1'b0;
     endcase
   end
 
-  assign scalar_op = op_of_state;
-  assign scalar_kind = kind;
+  assign scalar_kind = KIND_S;
+  assign scalar_start = op_state && !issued;
+
+  // An operation has ended in this cycle or before
+  logic op_over;
+
+  assign op_over = finished || scalar_done;
 
   // Phase of a state
   always_comb begin
@@ -398,11 +382,10 @@ module dpd_sequencer
       S_IDLE: status_phase = PHASE_IDLE;
       S_SNAPSHOT, S_PRIOR_CLEAR, S_PRIOR_LOAD: status_phase = PHASE_PRIOR;
       S_CAPTURE, S_CHECK: status_phase = capture_draining ? PHASE_DRAIN : PHASE_CAPTURE;
-      S_ROW_PASS, S_DIVISOR, S_ALPHA: status_phase = PHASE_ROW;
-      S_OUTPUT_START, S_OUTPUT_SETUP, S_OUTPUT_STREAM, S_OUTPUT_RESULT, S_OUTPUT_WAIT, S_ZERO_ALPHA:
-        status_phase = PHASE_OUTPUT;
-      S_VECTOR_SETUP, S_VECTOR_SCALE, S_VECTOR_MAX, S_VECTOR_FINISH, S_VECTOR_NORMALIZE, S_VECTOR_SETTLE:
-        status_phase = (kind == KIND_S) ? PHASE_COLUMN : PHASE_ROW;
+      S_COPY, S_ROW_PASS, S_DIVISOR: status_phase = PHASE_ROW;
+      S_OUTPUT_START, S_OUTPUT_SETUP, S_OUTPUT_STREAM, S_OUTPUT_RESULT, S_OUTPUT_WAIT: status_phase = PHASE_OUTPUT;
+      S_VECTOR_SCALE, S_VECTOR_MAX, S_VECTOR_NORMALIZE: status_phase = (kind == KIND_S) ? PHASE_COLUMN : PHASE_ROW;
+      S_NORM_ISSUE: status_phase = norm_of_p ? PHASE_ROW : PHASE_COLUMN;
       default: status_phase = PHASE_COLUMN;
     endcase
   end
@@ -411,54 +394,57 @@ module dpd_sequencer
   assign status_iteration = iteration;
 
   // Main state machine
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin : b_main
+    state_t next;
     if (rst_q) begin
       state <= S_IDLE;
       chain <= '0;
       iteration <= '0;
       issued <= 1'b0;
+      finished <= 1'b0;
+      norm_arrived <= 1'b0;
       snap_start <= 1'b0;
       capture_start <= 1'b0;
       clear_flags <= 1'b0;
       prior_read <= 1'b0;
-      scalar_start <= 1'b0;
+      column_end <= 1'b0;
       stream_start <= 1'b0;
-      result_read <= 1'b0;
       stream_write <= 1'b0;
-      row_mode <= 1'b0;
+      result_read <= 1'b0;
       result_mode <= 1'b0;
       collect <= 1'b0;
-      pass_active <= 1'b0;
+      pass_begin <= 1'b0;
       pass_op <= OP_NOP;
       error_event <= '0;
       result_event <= 1'b0;
-      result_ready <= 1'b0;
       weights_sent <= 1'b0;
       step_count <= '0;
       wait_count <= '0;
     end else begin
+      next = state;
       snap_start <= 1'b0;
       capture_start <= 1'b0;
       clear_flags <= 1'b0;
       prior_read <= 1'b0;
-      scalar_start <= 1'b0;
+      column_end <= 1'b0;
       stream_start <= 1'b0;
       result_read <= 1'b0;
       collect <= 1'b0;
+      pass_begin <= 1'b0;
       result_event <= 1'b0;
       error_event <= {stall_event, 1'b0, error_chain, error_long, error_short};
 
-      // Start each scalar operation once
-      if (op_state && !issued) begin
-        scalar_start <= 1'b1;
+      // Start each scalar operation once, and note its end
+      if (scalar_start)
         issued <= 1'b1;
-      end
+      if (scalar_done)
+        finished <= 1'b1;
 
       case (state)
         S_IDLE: begin
           if (run && waiting) begin
             snap_start <= 1'b1;
-            state <= S_SNAPSHOT;
+            next = S_SNAPSHOT;
           end
         end
 
@@ -468,12 +454,12 @@ module dpd_sequencer
             chain <= waiting_chain;
             iterations <= (snap_iterations == '0) ? 8'd1 : snap_iterations;
             clear_flags <= snap_clear_warm;
-            state <= S_PRIOR_CLEAR;
+            next = S_PRIOR_CLEAR;
           end
         end
         S_PRIOR_CLEAR: begin
           step_count <= '0;
-          state <= S_PRIOR_LOAD;
+          next = S_PRIOR_LOAD;
         end
         S_PRIOR_LOAD: begin
           step_count <= step_count + 1'b1;
@@ -486,7 +472,8 @@ module dpd_sequencer
           if (step_count == 6'd36) begin
             capture_start <= 1'b1;
             pass_op <= OP_CAPTURE;
-            state <= S_CAPTURE;
+            pass_begin <= 1'b1;
+            next = S_CAPTURE;
           end
         end
 
@@ -494,196 +481,133 @@ module dpd_sequencer
         S_CAPTURE: begin
           if (capture_ended && !capture_active && !capture_start) begin
             pass_op <= OP_NOP;
-            state <= S_CHECK;
+            next = S_CHECK;
           end
         end
         S_CHECK: begin
           if (!capture_good || !snap_chain_en[chain])
-            state <= S_IDLE;
+            next = S_IDLE;
           else if (energy < snap_floor) begin
             error_event[3] <= 1'b1;
-            state <= S_IDLE;
+            next = S_IDLE;
           end else begin
             iteration <= 8'd1;
-            first <= 1'b1;
-            state <= S_INIT;
+            next = S_INIT;
           end
         end
         S_INIT: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            state <= S_COLUMN_SETUP;
-          end
+          if (op_over)
+            next = S_COLUMN_SETUP;
         end
-
-        // Column pass
         S_COLUMN_SETUP: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
+          if (op_over) begin
             stream_start <= 1'b1;
             stream_write <= 1'b1;
             pass_op <= OP_COLUMN;
-            pass_active <= 1'b1;
-            state <= S_COLUMN_PASS;
+            pass_begin <= 1'b1;
+            next = S_COLUMN_PASS;
           end
         end
+
+        // Column pass, with the setup of s = acc - lambda w meanwhile
         S_COLUMN_PASS: begin
-          if (pass_count[9] && !pass_busy_samples) begin
-            pass_active <= 1'b0;
-            if (wait_count == 10'(COLUMN_DRAIN)) begin
-              wait_count <= '0;
-              stream_write <= 1'b0;
-              state <= S_COLUMN_END;
-            end else
-              wait_count <= wait_count + 1'b1;
-          end
-        end
-        S_COLUMN_END: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
+          if (pass_done && !column_end && op_over) begin
+            column_end <= 1'b1;
+            stream_write <= 1'b0;
+            pass_op <= OP_NOP;
             kind <= KIND_S;
-            state <= S_VECTOR_SETUP;
+            step_count <= '0;
+            next = S_VECTOR_SCALE;
           end
         end
 
         // Vector operation
-        S_VECTOR_SETUP: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            step_count <= '0;
-            state <= S_VECTOR_SCALE;
-          end
-        end
         S_VECTOR_SCALE: begin
           step_count <= step_count + 1'b1;
           if (step_count == 6'(COLUMNS - 1))
-            state <= S_VECTOR_MAX;
+            next = S_VECTOR_MAX;
         end
         S_VECTOR_MAX: begin
+          step_count <= '0;
           if (tree_max_valid)
-            state <= S_VECTOR_FINISH;
-        end
-        S_VECTOR_FINISH: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            step_count <= '0;
-            state <= S_VECTOR_NORMALIZE;
-          end
+            next = S_VECTOR_NORMALIZE;
         end
         S_VECTOR_NORMALIZE: begin
           step_count <= step_count + 1'b1;
           if (step_count == 6'(COLUMNS - 1)) begin
-            wait_count <= '0;
-            state <= S_VECTOR_SETTLE;
-          end
-        end
-        S_VECTOR_SETTLE: begin
-          wait_count <= wait_count + 1'b1;
-          if (kind == KIND_S) begin
             step_count <= '0;
-            norm_of_p <= 1'b0;
-            wait_count <= '0;
-            state <= S_NORM_ISSUE;
-          end else if (wait_count == 10'(NORMALIZE_DRAIN)) begin
-            wait_count <= '0;
-            if (kind == KIND_P)
-              state <= S_ROW_PASS;
-            else
-              state <= S_ITERATION_END;
+            if (kind == KIND_S) begin
+              norm_of_p <= 1'b0;
+              next = S_NORM_ISSUE;
+            end else if (kind == KIND_P) begin
+              norm_of_p <= 1'b1;
+              next = S_NORM_ISSUE;
+            end else if (iteration == iterations)
+              next = S_OUTPUT_START;
+            else begin
+              iteration <= iteration + 1'b1;
+              stream_start <= 1'b1;
+              stream_write <= 1'b1;
+              pass_op <= OP_COLUMN;
+              pass_begin <= 1'b1;
+              next = S_COLUMN_PASS;
+            end
           end
         end
 
-        // Norm of s or p
+        // Norm of s or p; the row pass follows the norm of p at once
+        // The first row slot follows five cycles after the pass begins, behind the last norm command.
         S_NORM_ISSUE: begin
           step_count <= step_count + 1'b1;
+          if (norm_of_p && step_count == 6'(COLUMNS - 4)) begin
+            norm_arrived <= 1'b0;
+            pass_op <= OP_ROW;
+            pass_begin <= 1'b1;
+            wait_count <= '0;
+          end
           if (step_count == 6'(COLUMNS - 1))
-            state <= S_NORM_WAIT;
+            next = norm_of_p ? S_ROW_PASS : S_NORM_WAIT;
         end
         S_NORM_WAIT: begin
-          if (tree_valid)
-            state <= S_NORM_OP;
+          if (tree_valid && !tree_row)
+            next = S_NORM_S;
         end
-        S_NORM_OP: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            state <= norm_of_p ? S_DIVISOR : S_GAMMA_CHECK;
-          end
-        end
-
-        // Choose p
-        S_GAMMA_CHECK: begin
-          if (gamma_zero) begin
-            issued <= 1'b0;
-            state <= S_ZERO_ALPHA;
-          end else if (first) begin
-            if (scalar_done) begin
-              issued <= 1'b0;
-              wait_count <= '0;
-              kind <= KIND_P;
-              state <= S_VECTOR_SETTLE;
-            end
-          end else begin
-            issued <= 1'b0;
-            state <= S_BETA;
-          end
-        end
-        S_BETA: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
+        S_NORM_S: begin
+          if (op_over) begin
+            step_count <= '0;
             kind <= KIND_P;
-            state <= S_VECTOR_SETUP;
+            if (gamma_zero)
+              next = S_OUTPUT_START;
+            else if (iteration == 8'd1)
+              next = S_COPY;
+            else
+              next = S_VECTOR_SCALE;
           end
         end
+        S_COPY: begin
+          norm_of_p <= 1'b1;
+          next = S_NORM_ISSUE;
+        end
 
-        // Row pass, then the norm of p
+        // Row pass
         S_ROW_PASS: begin
-          if (!pass_active && wait_count == '0 && !row_mode) begin
-            stream_start <= 1'b1;
-            row_mode <= 1'b1;
-            pass_op <= OP_ROW;
-            pass_active <= 1'b1;
-          end else if (pass_count[9] && !pass_busy_samples) begin
-            pass_active <= 1'b0;
+          if (tree_valid && !tree_row)
+            norm_arrived <= 1'b1;
+          if (pass_done && !pass_begin) begin
             if (wait_count == 10'(ROW_DRAIN)) begin
-              wait_count <= '0;
-              row_mode <= 1'b0;
-              pass_op <= OP_NOP;
-              step_count <= '0;
-              norm_of_p <= 1'b1;
-              state <= S_NORM_ISSUE;
+              if (op_over) begin
+                pass_op <= OP_NOP;
+                next = S_DIVISOR;
+              end
             end else
               wait_count <= wait_count + 1'b1;
           end
         end
         S_DIVISOR: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            state <= divisor_zero ? S_ZERO_ALPHA : S_ALPHA;
-          end
-        end
-        S_ALPHA: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
+          if (op_over) begin
+            step_count <= '0;
             kind <= KIND_W;
-            state <= S_VECTOR_SETUP;
-          end
-        end
-        S_ITERATION_END: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            first <= 1'b0;
-            if (iteration == iterations)
-              state <= S_OUTPUT_START;
-            else begin
-              iteration <= iteration + 1'b1;
-              state <= S_COLUMN_SETUP;
-            end
-          end
-        end
-        S_ZERO_ALPHA: begin
-          if (scalar_done) begin
-            issued <= 1'b0;
-            state <= S_OUTPUT_START;
+            next = divisor_zero ? S_OUTPUT_START : S_VECTOR_SCALE;
           end
         end
 
@@ -691,19 +615,17 @@ module dpd_sequencer
         S_OUTPUT_START: begin
           step_count <= '0;
           collect <= 1'b1;
-          result_ready <= 1'b0;
           weights_sent <= 1'b0;
-          state <= S_OUTPUT_SETUP;
+          next = S_OUTPUT_SETUP;
         end
         S_OUTPUT_SETUP: begin
           if (step_count != 6'd32)
             step_count <= step_count + 1'b1;
-          if (scalar_done) begin
-            issued <= 1'b0;
+          if (op_over) begin
             stream_start <= 1'b1;
             result_mode <= 1'b1;
             wait_count <= '0;
-            state <= S_OUTPUT_STREAM;
+            next = S_OUTPUT_STREAM;
           end
         end
         S_OUTPUT_STREAM: begin
@@ -713,31 +635,35 @@ module dpd_sequencer
           result_read <= wait_count < 10'd512;
           if (wait_count == 10'(512 + RESULT_DRAIN)) begin
             result_mode <= 1'b0;
-            state <= S_OUTPUT_RESULT;
+            next = S_OUTPUT_RESULT;
           end
         end
         S_OUTPUT_RESULT: begin
           if (step_count != 6'd32)
             step_count <= step_count + 1'b1;
-          if (scalar_done) begin
-            issued <= 1'b0;
-            result_ready <= 1'b1;
-            state <= S_OUTPUT_WAIT;
-          end
+          if (op_over)
+            next = S_OUTPUT_WAIT;
         end
         S_OUTPUT_WAIT: begin
           if (step_count != 6'd32)
             step_count <= step_count + 1'b1;
           if (weights_sent) begin
             result_event <= 1'b1;
-            state <= S_IDLE;
+            next = S_IDLE;
           end
         end
-        default: state <= S_IDLE;
+        default: next = S_IDLE;
       endcase
 
       if (weights_done)
         weights_sent <= 1'b1;
+
+      // A new state starts its scalar operation afresh
+      if (next != state) begin
+        issued <= 1'b0;
+        finished <= 1'b0;
+      end
+      state <= next;
     end
   end
 
