@@ -36,7 +36,12 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 link_design
 
 # Read the functional constraints
+# A period given by the environment replaces the sign-off period, so that logic can be built for the later clock.
 set scan_en_free 1
+if {[info exists ::env(SYNTH_CORE_PERIOD)]} {
+    set core_period $::env(SYNTH_CORE_PERIOD)
+    puts "synth: building for a core period of $core_period ps"
+}
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesize
