@@ -49,7 +49,7 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc,$(RTL_FILES) $(SYNTH_EFFORT)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_CORE_PERIOD)))
 
 .PHONY: synth
 synth: $(RESULTS)/1_2_yosys.v
@@ -79,7 +79,7 @@ PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_plac
 
 FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
                     flow/tapcell.tcl flow/pdn.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
