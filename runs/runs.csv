@@ -1,2 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,instances
 r01_place,2026-12-24,1f7298b,place,-78.4,-10609.3,-13.9,0.0996,,25136.1,179562
+r02_synth_833,2026-12-24,1f7298b,place,-397.6,-635530.4,-13.8,,,25079.5,180134
+r02_synth_833_repaired,2026-12-24,1f7298b,place,-272.8,-1017.6,-13.8,,,25286.4,180082
+r03_place_repair,2026-12-24,1f7298b,place,-89.8,-160.0,-13.9,,,25242.6,179490
