@@ -3,7 +3,7 @@
 module almach_dpd
   import dpd_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
