@@ -3,3 +3,5 @@ r01_place,2026-12-24,1f7298b,place,-78.4,-10609.3,-13.9,0.0996,,25136.1,179562
 r02_synth_833,2026-12-24,1f7298b,place,-397.6,-635530.4,-13.8,,,25079.5,180134
 r02_synth_833_repaired,2026-12-24,1f7298b,place,-272.8,-1017.6,-13.8,,,25286.4,180082
 r03_place_repair,2026-12-24,1f7298b,place,-89.8,-160.0,-13.9,,,25242.6,179490
+r04_lane_regions,2026-12-24,1f7298b,place,-272.5,-117338.1,,,,24918.7,175757
+r05_lane_regions_tall,2026-12-24,1f7298b,place,-2419.8,-8314936.1,,,,,
