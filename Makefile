@@ -35,8 +35,12 @@ endef
 # ==============================================================================
 # Synthesis
 
-# RTL from the design description
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# RTL from the design description, else from the RTL's own file list
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= $(shell cat rtl/files.f 2>/dev/null)
+endif
 
 # Libraries of a corner, LVT first, SRAM views last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -55,7 +59,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraint
 synth: $(RESULTS)/1_2_yosys.v
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
-	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, design.json is missing or lists none"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, neither design.json nor rtl/files.f lists any"; exit 1; }
 	@mkdir -p $(RESULTS) $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) RTL files, $(NUM_CORES) threads, log in $(SYNTH_DIR)/synth.log"
 	@start=$$(date +%s); \
@@ -171,6 +175,12 @@ check-floorplan-selftest:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ==============================================================================
+# Model and project checks
+
+include model/model.mk
+include checks.mk
 
 .PHONY: clean-flow
 clean-flow:
