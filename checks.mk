@@ -45,14 +45,14 @@ RESET_X_CASES := $(wildcard tests/cases/reset_x/*.patch)
 
 .PHONY: check-reset-x selftest-reset-x
 check-reset-x:
-	@$(call checks_need,$@,$(and $(SIM_TOOL),$(value simulate),$(value simulate_netlist)),simulation)
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set),$(if $(value simulate_netlist),set)),simulation)
 	@mkdir -p $(RESET_X_WORK)
 	@{ cat rtl/files.f; ls tb/models/*.sv; echo $(RESET_X_BENCH); } > $(RESET_X_WORK)/files.f
 	@$(RUN_CHECK) reset-x $(RESET_X_WORK)/run.log $(call simulate,$(RESET_X_WORK)/files.f,reset_x_tb,$(CHECKS_THREADS))
 
 # Remove one reset in a copy of the RTL and expect the check to fail
 selftest-reset-x:
-	@$(call checks_need,$@,$(and $(SIM_TOOL),$(value simulate),$(value simulate_netlist)),simulation)
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set),$(if $(value simulate_netlist),set)),simulation)
 	@test -n "$(RESET_X_CASES)" || { echo "$@: FAIL, no cases in tests/cases/reset_x"; exit 1; }
 	@for patch in $(RESET_X_CASES); do \
 	    copy=$(RESET_X_WORK)/$$(basename $$patch .patch); \
@@ -99,13 +99,17 @@ lanes_check = env LANES_ELABORATE="$(call elaborate,$(1),almach_dpd,LANES={lanes
               python3 scripts/check_lanes.py --files $(1) --work $(2)
 
 .PHONY: check-lanes selftest-lanes
+
+# Hold the synthesis runs of these targets to the checks' thread count
+check-lanes selftest-lanes: NUM_CORES = $(CHECKS_THREADS)
+
 check-lanes:
-	@$(call checks_need,$@,$(and $(SYNTH_TOOL),$(value elaborate)),synthesis)
+	@$(call checks_need,$@,$(and $(SYNTH_TOOL),$(if $(value elaborate),set)),synthesis)
 	@$(RUN_CHECK) lanes $(LANES_WORK)/run.log $(call lanes_check,rtl/files.f,$(LANES_WORK))
 
 # Let an illegal lane count through in a copy of the RTL and expect the check to fail
 selftest-lanes:
-	@$(call checks_need,$@,$(and $(SYNTH_TOOL),$(value elaborate)),synthesis)
+	@$(call checks_need,$@,$(and $(SYNTH_TOOL),$(if $(value elaborate),set)),synthesis)
 	@test -n "$(LANES_CASES)" || { echo "$@: FAIL, no cases in tests/cases/lanes"; exit 1; }
 	@for patch in $(LANES_CASES); do \
 	    copy=$(LANES_WORK)/$$(basename $$patch .patch); \
@@ -137,13 +141,13 @@ scan_check = env SCAN_MODELS="$(SCAN_MODELS)" LAYOUT_TOOL="$(OPENROAD_EXE)" \
 
 .PHONY: check-scan-shift selftest-scan-shift
 check-scan-shift:
-	@$(call checks_need,$@,$(and $(SIM_TOOL),$(value simulate),$(value simulate_netlist)),simulation)
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set),$(if $(value simulate_netlist),set)),simulation)
 	@test -n "$(SCAN_LAYOUT)" || { echo "scan-shift: FAIL, no placed layout in $(CHECKS_RESULTS)"; exit 1; }
 	@$(RUN_CHECK) scan-shift $(SCAN_WORK)/run.log $(call scan_check,$(SCAN_WORK),$(SCAN_LAYOUT),$(SCAN_LISTING))
 
 # Spoil one chain of the small netlist and of the layout's netlist by each recipe, and expect the check to fail
 selftest-scan-shift:
-	@$(call checks_need,$@,$(and $(SIM_TOOL),$(value simulate),$(value simulate_netlist)),simulation)
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set),$(if $(value simulate_netlist),set)),simulation)
 	@test -n "$(SCAN_RECIPES)" || { echo "$@: FAIL, no recipes in tests/cases/scan_shift"; exit 1; }
 	@test -n "$(SCAN_LAYOUT)" || { echo "$@: FAIL, no placed layout in $(CHECKS_RESULTS) to spoil"; exit 1; }
 	@mkdir -p $(SCAN_WORK)/selftest
