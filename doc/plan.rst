@@ -20,6 +20,37 @@ This document is the specification. The ports and registers, and what happens
 where two requests meet, are in *Almach-DPD interface*. The reference model in
 ``model/`` follows this document bit for bit.
 
+Targets
+-------
+
+=====================================  ============================================
+Target                                 Value
+=====================================  ============================================
+Core clock                             1.15 GHz (869.565 ps), then 1.2 GHz
+                                       (833.333 ps) after the ECO
+APB clock                              100 MHz, asynchronous
+Corners                                SS, 0.63 V, 100 °C with OCV; hold also at FF
+Uncertainty                            25 ps setup, 8 ps hold
+Port delays at 1.2 GHz                 capture 375 ps, residual 415 ps, weight
+                                       port 350 ps, APB 4.0 ns; the same fractions
+                                       of the period at 1.15 GHz
+Residual latency                       at most 22 cycles at 8 lanes
+Capture rate                           one pair every 32/``LANES`` cycles
+Iteration                              at most 32,768/``LANES`` + 200 cycles
+Modes                                  functional, and scan shift at 100 MHz on
+                                       eight balanced chains
+Vt mix                                 SLVT at most 32% of cells (20% in the base
+                                       by this plan), LVT unrestricted
+Outline                                rectangle, 2:1 east-west, 62% utilization
+                                       at RTL freeze
+Pin sides                              capture west, residual and weights east,
+                                       APB south
+Signal routing                         M1 to M7
+Static IR drop                         at most 3% per rail
+ECO                                    all rounds together touch at most 5% of
+                                       instances and grow cell area at most 2%
+=====================================  ============================================
+
 Block and names
 ---------------
 
