@@ -181,6 +181,7 @@ check-floorplan-selftest:
 
 include model/model.mk
 include checks.mk
+include project.mk
 
 .PHONY: clean-flow
 clean-flow:
