@@ -20,6 +20,10 @@ set_thread_count $::env(NUM_CORES)
 # Every flop must have a scan twin, so DFFHQx4 and the other flops without one are barred.
 set_dont_use $::env(SYNTH_DONT_USE)
 
+# Free the clock gate cell
+# The flow bars every ICG cell from repair, so the one cell that synthesis infers is freed here alone.
+unset_dont_use $::env(SYNTH_CLOCK_GATE)
+
 # Tie and port buffer cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
@@ -43,6 +47,11 @@ if {[info exists ::env(SYNTH_CORE_PERIOD)]} {
     puts "synth: building for a core period of $core_period ps"
 }
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Infer clock gates
+# Registers that share an enable over at least the given number of bits take a kit clock gate in place of
+# their hold multiplexers. The layout flow ties each gate's test enable to scan_en.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
 # Synthesize
 puts "synth: mapping $top at $::env(NUM_CORES) threads"
