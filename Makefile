@@ -53,7 +53,12 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_CORE_PERIOD)))
+# Clock gates
+# Enables shared by at least 16 register bits get a clock gate, which replaces their hold multiplexers.
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS ?= 16
+
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_CORE_PERIOD) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS)))
 
 .PHONY: synth
 synth: $(RESULTS)/1_2_yosys.v
@@ -65,6 +70,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
 	@start=$$(date +%s); \
 	DESIGN_NAME=almach_dpd SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
 	SYNTH_NETLIST=$(SYNTH_DIR)/almach_dpd.v SYNTH_REPORTS=$(SYNTH_DIR) \
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth: done in $$(( $$(date +%s) - start )) s"
@@ -150,6 +156,7 @@ FLOORPLAN_RUNS := good.def:good.mk:pass \
                   bad_blockage.def:good.mk:narrow \
                   bad_pins.def:good.mk:pins \
                   bad_chains.def:good.mk:scan \
+                  bad_test_enable.def:good.mk:test \
                   good.def:bad_layers.mk:signal \
                   good.def:bad_utilization.mk:utilization
 

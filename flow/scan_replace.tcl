@@ -47,6 +47,22 @@ foreach entry $flops {
     $scan rename $name
 }
 
+# Put every clock gate's test enable on scan_en
+# Synthesis ties the test enable of the gates that it infers low, which would stop their registers in shift mode.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_en_net} {
+        $test_enable disconnect
+        $test_enable connect $scan_en_net
+        incr moved
+    }
+}
+puts "scan_replace: $gates clock gates, $moved test enables moved to [$scan_en_net getName]"
+
 # Count the scan flops
 set scan_count 0
 foreach inst [$block getInsts] {

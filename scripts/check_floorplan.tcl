@@ -67,6 +67,31 @@ proc reached {net} {
     return [list $pins $ports]
 }
 
+# Follow a net through buffers and inverters, counting the inversions
+# Returns the pins that the value reaches past them, each with 0 where it arrives true and 1 where inverted.
+proc reached_polarity {net} {
+    set pins [dict create]
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net inverted
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[string match INV* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $inverted}]]
+            } else {
+                dict set pins "$inst [[$iterm getMTerm] getName]" $inverted
+            }
+        }
+    }
+    return $pins
+}
+
 proc check {} {
     global settings failures env
 
@@ -457,6 +482,39 @@ proc check {} {
         fail "scan: [join [lrange $bad 0 4] {; }]"
     } else {
         pass "scan: $chains chains of $lengths flops, every flop a scan flop"
+    }
+
+    # Test enables of scan flops and clock gates
+    # Each takes scan_en through buffers and pairs of inverters, or its registers would not shift.
+    set bad {}
+    set enabled [dict create]
+    set port [$block findBTerm scan_en]
+    if {$port eq "NULL"} {
+        lappend bad "scan_en is missing"
+    } else {
+        set enabled [reached_polarity [$port getNet]]
+    }
+    set flops 0
+    set gates 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+        } elseif {[string match ICG* $master]} {
+            incr gates
+        } else {
+            continue
+        }
+        if {![dict exists $enabled "$inst SE"]} {
+            lappend bad "[$inst getName] takes its SE from elsewhere than scan_en"
+        } elseif {[dict get $enabled "$inst SE"]} {
+            lappend bad "[$inst getName] takes scan_en inverted"
+        }
+    }
+    if {[llength $bad]} {
+        fail "test enables: [llength $bad] of [expr {$flops + $gates}] off scan_en, such as [join [lrange $bad 0 4] {; }]"
+    } else {
+        pass "test enables: $flops scan flops and $gates clock gates on scan_en"
     }
 }
 

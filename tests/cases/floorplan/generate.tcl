@@ -77,6 +77,21 @@ proc write_case {case} {
         }
     }
 
+    # Clock gates, with their test enables on scan_en beside those of the flops
+    set enabled {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        lappend enabled "( chain${chain}_stage0 SE )" "( chain${chain}_stage1 SE )"
+    }
+    foreach gate {0 1} {
+        lappend components [format {- clock_gate%d ICGx1_ASAP7_75t_L + PLACED ( %d 75600 ) N ;} $gate [expr {100000 + 10800 * $gate}]]
+        if {$case eq "bad_test_enable" && $gate == 1} {
+            lappend nets "- gate_enable_low ( clock_gate1 SE ) ;"
+        } else {
+            lappend enabled "( clock_gate$gate SE )"
+        }
+    }
+    lappend nets "- scan_en ( PIN scan_en ) [join $enabled] ;"
+
     # Pins: capture west, residual and weights east, the rest south of the centre
     set west_x 0
     set east_x [expr {round($die_ux * $nm)}]
@@ -113,7 +128,7 @@ proc write_case {case} {
             [expr {round($x1 * $nm)}] [expr {round($y1 * $nm)}] [expr {round($x2 * $nm)}] [expr {round($y2 * $nm)}]]
     }
     lappend lines "END BLOCKAGES"
-    set named {clk apb_psel scan_en cap_valid res_valid wgt_valid}
+    set named {clk apb_psel cap_valid res_valid wgt_valid}
     lappend lines "NETS [expr {[llength $nets] + [llength $named]}] ;" {*}$nets
     foreach name $named {
         lappend lines "- $name ( PIN $name ) ;"
@@ -126,6 +141,6 @@ proc write_case {case} {
     puts "generate: wrote $case.def"
 }
 
-foreach case {good bad_orientation bad_order bad_blockage bad_pins bad_chains} {
+foreach case {good bad_orientation bad_order bad_blockage bad_pins bad_chains bad_test_enable} {
     write_case $case
 }

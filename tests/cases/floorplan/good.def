@@ -7,7 +7,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 362880 183600 ) ;
 ROW ROW_bottom asap7sc7p5t 2160 2160 N DO 6640 BY 1 STEP 54 0 ;
 ROW ROW_top asap7sc7p5t 2160 181170 FS DO 6640 BY 1 STEP 54 0 ;
-COMPONENTS 39 ;
+COMPONENTS 41 ;
 - g_lane\[0\].u_lane.g_delay\[0\].u_basis_a.u_macro fakeram_256x128 + FIXED ( 2160 97440 ) S + HALO 1000 1000 1000 1000 ;
 - g_lane\[0\].u_lane.g_delay\[0\].u_basis_b.u_macro fakeram_256x128 + FIXED ( 26880 97440 ) FS + HALO 1000 1000 1000 1000 ;
 - g_lane\[1\].u_lane.g_delay\[0\].u_basis_a.u_macro fakeram_256x128 + FIXED ( 45200 97440 ) S + HALO 1000 1000 1000 1000 ;
@@ -47,6 +47,8 @@ COMPONENTS 39 ;
 - chain6_stage1 SDFHx1_ASAP7_75t_L + PLACED ( 225400 70200 ) N ;
 - chain7_stage0 SDFHx1_ASAP7_75t_L + PLACED ( 240000 70200 ) N ;
 - chain7_stage1 SDFHx1_ASAP7_75t_L + PLACED ( 245400 70200 ) N ;
+- clock_gate0 ICGx1_ASAP7_75t_L + PLACED ( 100000 75600 ) N ;
+- clock_gate1 ICGx1_ASAP7_75t_L + PLACED ( 110800 75600 ) N ;
 END COMPONENTS
 PINS 22 ;
 - cap_valid + NET cap_valid + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( 0 -12 ) ( 48 12 ) + FIXED ( 0 70000 ) N ;
@@ -117,9 +119,9 @@ NETS 30 ;
 - scan_in[7] ( PIN scan_in[7] ) ( chain7_stage0 SI ) ;
 - link7 ( chain7_stage0 QN ) ( chain7_stage1 SI ) ;
 - scan_out[7] ( PIN scan_out[7] ) ( chain7_stage1 QN ) ;
+- scan_en ( PIN scan_en ) ( chain0_stage0 SE ) ( chain0_stage1 SE ) ( chain1_stage0 SE ) ( chain1_stage1 SE ) ( chain2_stage0 SE ) ( chain2_stage1 SE ) ( chain3_stage0 SE ) ( chain3_stage1 SE ) ( chain4_stage0 SE ) ( chain4_stage1 SE ) ( chain5_stage0 SE ) ( chain5_stage1 SE ) ( chain6_stage0 SE ) ( chain6_stage1 SE ) ( chain7_stage0 SE ) ( chain7_stage1 SE ) ( clock_gate0 SE ) ( clock_gate1 SE ) ;
 - clk ( PIN clk ) ;
 - apb_psel ( PIN apb_psel ) ;
-- scan_en ( PIN scan_en ) ;
 - cap_valid ( PIN cap_valid ) ;
 - res_valid ( PIN res_valid ) ;
 - wgt_valid ( PIN wgt_valid ) ;
