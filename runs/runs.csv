@@ -6,3 +6,5 @@ r03_place_repair,2026-12-24,1f7298b,place,-89.8,-160.0,-13.9,,,25242.6,179490
 r04_lane_regions,2026-12-24,1f7298b,place,-272.5,-117338.1,,,,24918.7,175757
 r05_lane_regions_tall,2026-12-24,1f7298b,place,-2419.8,-8314936.1,,,,,
 r06_four_lanes,2026-12-24,c0966b9,place,-90.5,-207.9,-14.3,0.0993,,18518.0,130442
+r07_clock_gates_8,2026-12-24,c0966b9,place,-40.2,-40.2,-11.6,,,16730.1,109117
+r07_clock_gates,2026-12-24,c0966b9,place,19.9,0.0,-14.3,,,16555.8,108804
