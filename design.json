@@ -58,7 +58,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=weights",
+      "+test=framing",
+      "+test=floor",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets"
     ],
     "timescale": "1ns/1ps"
   },

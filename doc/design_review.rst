@@ -25,7 +25,7 @@ Plan review
      - ``wgt_ready`` drives the load enable of the output register directly, as
        the output stage of a two-entry skid buffer. Its pin path has 479 ps at
        1.15 GHz and 458 ps at 1.2 GHz.
-     - Bench run ``test=backpressure``: ready always high, alternating, random
+     - Bench run ``test=weights``: ready always high, alternating, random
        and long stalls, every beat once and in order, ``wgt_last`` on the 16th.
    * - Clock gates closed by a synchronous reset keep their registers'
        power-up values, so ``wgt_valid`` can be 1 after reset, and a register
@@ -34,7 +34,7 @@ Plan review
      - Every gate is held open while its unit's reset is asserted. Each reset's
        minimum length is stated in both clocks in *Almach-DPD interface*,
        *Resets*.
-     - Bench runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``
+     - Bench runs ``test=core_reset``, ``test=apb_reset`` and ``test=both_resets``
        at the minimum lengths; gate-level runs from random start states; the
        four-state reset simulation.
    * - Zero feedback or zero damping divides 0 by 0. With y ≡ 0 and λ > 0, w
@@ -92,7 +92,7 @@ Plan review
      - Sticky bits live in the APB domain. The core sends error events that it
        clears on the handshake's acknowledge, and a set and a clear in one
        cycle leave the bit set.
-     - Bench run ``test=errors``: an error raised, cleared and staying clear
+     - Bench run ``test=framing``: an error raised, cleared and staying clear
        over the next captures.
    * - SRAMs placed R0 and MY put ``clk`` 84 um from the logic, giving 60 to
        77 ps of clock slew against ASAP7's 60 ps limit.
@@ -128,7 +128,7 @@ Second review cases
        cycles), which covers the request falling, both synchronizers and the
        acknowledge falling. A request rises only while the synchronized
        acknowledge is low, and status is sent continuously, not on change.
-     - Bench run ``test=reset_core``: a reset at each phase of the status
+     - Bench run ``test=core_reset``: a reset at each phase of the status
        handshake, with ``STATUS`` back to idle afterwards.
    * - After a missing ``cap_last`` or a chain change, the beats that follow had
        no defined residual or capture boundary, so the residual monitor could
@@ -138,7 +138,7 @@ Second review cases
      - Every accepted beat gives a residual against the weights loaded for beat
        0 of its capture. After a long capture or a chain change, beats are
        discarded through the next ``cap_last``.
-     - Bench run ``test=errors``: a 600-beat capture, and 200 beats of one chain
+     - Bench run ``test=framing``: a 600-beat capture, and 200 beats of one chain
        followed by 512 of another.
    * - A plain read-write clear-warm-starts bit is lost if software clears it
        before a capture starts, or repeats on every capture if left set.
