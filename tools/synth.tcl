@@ -54,8 +54,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
 # Synthesize
+# A folder named by SYNTH_HINTS gets the inner stages for the equivalence check. They leave the netlist as it is.
 puts "synth: mapping $top at $::env(NUM_CORES) threads"
-synthesize -effort $::env(SYNTH_EFFORT)
+set stages {}
+if {[info exists ::env(SYNTH_HINTS)]} {
+    set stages [list -stages $::env(SYNTH_HINTS)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 # Write the netlist and reports
 write_netlist $netlist
@@ -65,3 +70,9 @@ report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_checks -path_count 10 > $reports/synth_paths.txt
 report_results
 puts "synth: wrote $netlist"
+
+# Write the hints for the equivalence check
+if {[info exists ::env(SYNTH_HINTS)]} {
+    write_hints $::env(SYNTH_HINTS)
+    puts "synth: wrote the stages and hints in $::env(SYNTH_HINTS)"
+}
