@@ -63,6 +63,13 @@ module dpd_lane
   logic signed [6:0] shift_a1, shift_a2, shift_a3;
   logic signed [6:0] shift_c1, shift_c2, shift_c3;
 
+  // Norms that follow a normalize
+  logic [3:1] follow_valid;
+  logic [SLOT_BITS-1:0] follow_slot [3:1];
+  logic [3:1] follow_first;
+  logic [3:1] follow_last;
+  logic [3:1] follow_p;
+
   // Pipeline data
   logic signed [16:0] a_re1, a_im1;
   logic signed [23:0] b_re1, b_im1;
@@ -106,7 +113,7 @@ module dpd_lane
 
   assign capture_shift = (cmd.op == OP_CAPTURE) && cmd.shift;
   assign word_load = capture_shift || (cmd.op == OP_CLEAR) || read_pending;
-  assign lane_enable = (cmd.op != OP_NOP) || cmd.rd || (op1 != OP_NOP) || (op2 != OP_NOP)
+  assign lane_enable = (cmd.op != OP_NOP) || cmd.rd || (|follow_valid) || (op1 != OP_NOP) || (op2 != OP_NOP)
                        || (op3 != OP_NOP) || (op4 != OP_NOP) || (op5 != OP_NOP) || (op6 != OP_NOP)
                        || mem_ce_a || mem_ce_b || read_pending || sum_valid || max_valid || rst_q;
   assign acc_enable = (op3 == OP_COLUMN) || (op5 == OP_SCALE) || rst_q;
@@ -180,6 +187,52 @@ module dpd_lane
     element = word[32*order +: 32];
   end
 
+  // Follow a normalized column with its norm
+  // The norm of column j enters the multiplier three cycles after its normalize command, once j is written.
+
+  always_ff @(posedge lane_clk) begin
+    if (rst_q)
+      follow_valid <= '0;
+    else
+      follow_valid <= {follow_valid[2:1], (cmd.op == OP_NORMALIZE) && cmd.norm_after};
+  end
+
+  always_ff @(posedge lane_clk) begin
+    follow_slot[1] <= slot;
+    follow_first[1] <= cmd.first;
+    follow_last[1] <= cmd.last;
+    follow_p[1] <= cmd.target == VECTOR_P;
+    for (int k = 2; k <= 3; k++) begin
+      follow_slot[k] <= follow_slot[k - 1];
+      follow_first[k] <= follow_first[k - 1];
+      follow_last[k] <= follow_last[k - 1];
+      follow_p[k] <= follow_p[k - 1];
+    end
+  end
+
+  // Choose the operation that enters the multiplier
+  lane_op_t issue_op;
+  logic [SLOT_BITS-1:0] issue_slot;
+  logic issue_first;
+  logic issue_last;
+  logic issue_p;
+
+  always_comb begin
+    if (follow_valid[3]) begin
+      issue_op = OP_NORM;
+      issue_slot = follow_slot[3];
+      issue_first = follow_first[3];
+      issue_last = follow_last[3];
+      issue_p = follow_p[3];
+    end else begin
+      issue_op = cmd.op;
+      issue_slot = slot;
+      issue_first = cmd.first;
+      issue_last = cmd.last;
+      issue_p = cmd.select_b == VECTOR_P;
+    end
+  end
+
   // Form the norm factor
   logic signed [23:0] norm_re;
   logic signed [23:0] norm_im;
@@ -196,8 +249,8 @@ module dpd_lane
   endfunction
 
   always_comb begin
-    norm_re = (cmd.select_b == VECTOR_P) ? p_re[slot] : s_re[slot];
-    norm_im = (cmd.select_b == VECTOR_P) ? p_im[slot] : s_im[slot];
+    norm_re = issue_p ? p_re[issue_slot] : s_re[issue_slot];
+    norm_im = issue_p ? p_im[issue_slot] : s_im[issue_slot];
     factor_re = norm_factor(norm_re);
     factor_im = norm_factor(norm_im);
   end
@@ -213,7 +266,7 @@ module dpd_lane
     b_re = w_re[slot];
     b_im = w_im[slot];
     conj = 1'b0;
-    case (cmd.op)
+    case (issue_op)
       OP_COLUMN: begin
         b_re = cmd.data_re;
         b_im = cmd.data_im;
@@ -251,14 +304,14 @@ module dpd_lane
     if (rst_q)
       op1 <= OP_NOP;
     else
-      op1 <= (cmd.op == OP_NORMALIZE || cmd.op == OP_LOAD || cmd.op == OP_CLEAR || cmd.op == OP_COPY)
-             ? OP_NOP : cmd.op;
+      op1 <= (issue_op == OP_NORMALIZE || issue_op == OP_LOAD || issue_op == OP_CLEAR || issue_op == OP_COPY)
+             ? OP_NOP : issue_op;
   end
 
   always_ff @(posedge lane_clk) begin
-    slot1 <= slot;
-    first1 <= cmd.first;
-    last1 <= cmd.last;
+    slot1 <= issue_slot;
+    first1 <= issue_first;
+    last1 <= issue_last;
     conj1 <= conj;
     negate1 <= cmd.negate;
     select_a1 <= cmd.select_a;

@@ -60,6 +60,7 @@ package dpd_pkg;
     logic [1:0] select_b;
     logic [1:0] target;
     logic negate;
+    logic norm_after;
     logic [15:0] scale;
     logic signed [6:0] shift_a;
     logic signed [6:0] shift_c;

@@ -74,8 +74,6 @@ module dpd_scalar
   scalar_t lambda, gamma, gamma_next, beta, alpha, divisor, norm_p, norm_q, damped;
   logic first;
   logic signed [12:0] vector_ex;
-  logic signed [12:0] vector_ea;
-  logic signed [12:0] vector_ceb;
   logic [1:0] vector_kind;
   logic signed [6:0] shift_r;
   logic signed [6:0] shift_q;
@@ -87,7 +85,7 @@ module dpd_scalar
 
   assign gamma_zero = gamma_next.m == '0;
   assign divisor_zero = divisor.m == '0;
-  assign normalize_shift = shift_clamp(13'(max_len_q) - 13'sd23);
+  assign normalize_shift = shift_clamp(13'(tree_max_valid ? tree_max_len : max_len_q) - 13'sd23);
 
   // Operation control
   logic [3:0] op_q;
@@ -124,9 +122,16 @@ module dpd_scalar
 
   // Steps of each operation
   // A chained operation ends early where the solve stops, or where the first iteration needs no beta.
-  logic vector_step;
-  logic setup_step;
-  logic second_half;
+  // The divisor chain reports its end once w can be scaled, and finishes the column setup after that.
+  logic [3:0] op_now;
+  logic       active;
+  logic       vector_step;
+  logic       setup_step;
+  logic       second_half;
+  logic       report_step;
+
+  assign active = running || op_start;
+  assign op_now = op_start ? op : op_q;
 
   always_comb begin
     float_needed = 1'b0;
@@ -140,7 +145,8 @@ module dpd_scalar
     vector_step = 1'b0;
     setup_step = 1'b0;
     second_half = 1'b0;
-    case (op_q)
+    report_step = 1'b0;
+    case (op_now)
       SC_INIT: begin
         float_needed = 1'b1;
         float_x = 50'(damping_mant);
@@ -154,8 +160,7 @@ module dpd_scalar
       end
       SC_VECTOR_SETUP: begin
         vector_step = 1'b1;
-        second_half = step == 4'd1;
-        last_step = second_half;
+        last_step = 1'b1;
       end
       SC_NORM_S: begin
         case (step)
@@ -169,8 +174,7 @@ module dpd_scalar
           end
           default: begin
             vector_step = 1'b1;
-            second_half = step == 4'd3;
-            last_step = second_half;
+            last_step = 1'b1;
           end
         endcase
       end
@@ -202,13 +206,13 @@ module dpd_scalar
             float_func = FUNC_DIV;
             float_b = divisor;
           end
-          4'd4, 4'd5: begin
+          4'd4: begin
             vector_step = 1'b1;
-            second_half = step == 4'd5;
+            report_step = 1'b1;
           end
           default: begin
             setup_step = 1'b1;
-            second_half = step == 4'd7;
+            second_half = step == 4'd6;
             last_step = second_half;
           end
         endcase
@@ -223,35 +227,40 @@ module dpd_scalar
     endcase
   end
 
-  assign float_start = running && !waiting && float_needed;
+  assign float_start = active && !waiting && float_needed;
 
   // Step through an operation
   logic step_ends;
+  logic op_reported;
 
-  assign step_ends = running && (waiting ? float_done : !float_needed);
+  assign step_ends = active && (waiting ? float_done : !float_needed);
 
   always_ff @(posedge scalar_clk) begin
     if (rst_q) begin
       running <= 1'b0;
       waiting <= 1'b0;
       op_done <= 1'b0;
+      op_reported <= 1'b0;
       step <= '0;
     end else begin
       op_done <= 1'b0;
       if (op_start) begin
         running <= 1'b1;
+        op_reported <= 1'b0;
+      end
+      if (float_start)
+        waiting <= 1'b1;
+      if (step_ends) begin
         waiting <= 1'b0;
-        step <= '0;
-      end else begin
-        if (float_start)
-          waiting <= 1'b1;
-        if (step_ends) begin
-          waiting <= 1'b0;
-          step <= step + 1'b1;
-          if (last_step || (waiting && stop_now)) begin
-            running <= 1'b0;
-            op_done <= 1'b1;
-          end
+        step <= step + 1'b1;
+        if (report_step) begin
+          op_done <= 1'b1;
+          op_reported <= 1'b1;
+        end
+        if (last_step || (waiting && stop_now)) begin
+          running <= 1'b0;
+          step <= '0;
+          op_done <= !(op_reported && !op_start) && !report_step;
         end
       end
     end
@@ -263,12 +272,14 @@ module dpd_scalar
   end
 
   // Exponent choices
+  logic [1:0]         kind_now;
   logic signed [12:0] top_r;
   logic signed [12:0] top_q;
   logic signed [12:0] vector_top_a;
   logic signed [12:0] vector_top_c;
-  logic signed [12:0] vector_top;
-  logic signed [12:0] vector_ea_next;
+  logic signed [12:0] vector_ex_next;
+  logic signed [12:0] vector_ea;
+  logic signed [12:0] vector_ceb;
   scalar_t            vector_c;
   logic signed [12:0] vector_eb;
   logic signed [12:0] normalized_e;
@@ -277,28 +288,33 @@ module dpd_scalar
   assign top_q = 13'sd16 + 13'(alpha.e) + 13'(mq) + eq;
 
   always_comb begin
-    case (vector_kind)
+    if (op_start)
+      kind_now = (op == SC_NORM_S) ? KIND_P : (op == SC_DIVISOR) ? KIND_W : kind;
+    else
+      kind_now = vector_kind;
+    case (kind_now)
       KIND_S: begin
-        vector_ea_next = er + 13'sd8;
+        vector_ea = er + 13'sd8;
         vector_top_a = er + 13'sd57;
         vector_c = lambda;
         vector_eb = ew;
       end
       KIND_P: begin
-        vector_ea_next = es;
+        vector_ea = es;
         vector_top_a = es + 13'sd23;
         vector_c = beta;
         vector_eb = ep;
       end
       default: begin
-        vector_ea_next = ew;
+        vector_ea = ew;
         vector_top_a = ew + 13'sd23;
         vector_c = alpha;
         vector_eb = ep;
       end
     endcase
-    vector_top_c = 13'sd39 + 13'(vector_c.e) + vector_eb;
-    vector_top = ((vector_c.m != '0) && (vector_top_c > vector_top_a)) ? vector_top_c : vector_top_a;
+    vector_ceb = 13'(vector_c.e) + vector_eb;
+    vector_top_c = 13'sd39 + vector_ceb;
+    vector_ex_next = (((vector_c.m != '0) && (vector_top_c > vector_top_a)) ? vector_top_c : vector_top_a) - 13'sd50;
     normalized_e = (tree_max_len == '0) ? -13'sd512 : 13'(esat(vector_ex + 13'(tree_max_len) - 13'sd23));
   end
 
@@ -320,39 +336,29 @@ module dpd_scalar
         end
       end
       if (vector_step) begin
-        if (!second_half) begin
-          vector_ex <= vector_top + 13'sd1 - 13'sd51;
-          vector_ea <= vector_ea_next;
-          vector_ceb <= 13'(vector_c.e) + vector_eb;
-          scale <= vector_c.m;
-        end else begin
-          shift_a <= shift_clamp(vector_ex - vector_ea);
-          shift_c <= shift_clamp(vector_ex - vector_ceb);
-        end
+        vector_ex <= vector_ex_next;
+        scale <= vector_c.m;
+        shift_a <= shift_clamp(vector_ex_next - vector_ea);
+        shift_c <= shift_clamp(vector_ex_next - vector_ceb);
       end
-      if (op_q == SC_DIVISOR && step == 4'd0) begin
+      if (op_now == SC_DIVISOR && step == 4'd0) begin
         eq <= ep + 13'sd13;
         mq <= magnitude_q_length[5:0];
       end
     end
 
     if (op_start) begin
-      case (op)
-        SC_INIT: begin
-          er <= -13'sd8;
-          mr <= capture_mr;
-          alpha <= SCALAR_ZERO;
-          gamma <= SCALAR_ZERO;
-          eq <= '0;
-          mq <= '0;
-          ew <= -13'sd21;
-          first <= 1'b1;
-        end
-        SC_VECTOR_SETUP: vector_kind <= kind;
-        SC_NORM_S: vector_kind <= KIND_P;
-        SC_DIVISOR: vector_kind <= KIND_W;
-        default: ;
-      endcase
+      vector_kind <= kind_now;
+      if (op == SC_INIT) begin
+        er <= -13'sd8;
+        mr <= capture_mr;
+        alpha <= SCALAR_ZERO;
+        gamma <= SCALAR_ZERO;
+        eq <= '0;
+        mq <= '0;
+        ew <= -13'sd21;
+        first <= 1'b1;
+      end
     end
 
     // Take each float result

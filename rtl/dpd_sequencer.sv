@@ -130,7 +130,6 @@ module dpd_sequencer
   logic       issued;
   logic       finished;
   logic [1:0] kind;
-  logic       norm_of_p;
   logic       norm_arrived;
   logic [5:0] step_count;
   logic [9:0] wait_count;
@@ -313,17 +312,22 @@ module dpd_sequencer
         cmd_next.first = step_count == '0;
         cmd_next.last = step_count == 6'(COLUMNS - 1);
       end
-      S_VECTOR_NORMALIZE: begin
-        cmd_next.op = OP_NORMALIZE;
-        cmd_next.slot = step_count[2:0];
-        cmd_next.shift_a = normalize_shift;
+      S_VECTOR_MAX, S_VECTOR_NORMALIZE: begin
+        if (state == S_VECTOR_NORMALIZE || tree_max_valid) begin
+          cmd_next.op = OP_NORMALIZE;
+          cmd_next.slot = step_count[2:0];
+          cmd_next.shift_a = normalize_shift;
+          cmd_next.norm_after = kind != KIND_W;
+          cmd_next.first = step_count == '0;
+          cmd_next.last = step_count == 6'(COLUMNS - 1);
+        end
       end
       S_NORM_ISSUE: begin
         cmd_next.op = OP_NORM;
         cmd_next.slot = step_count[2:0];
         cmd_next.first = step_count == '0;
         cmd_next.last = step_count == 6'(COLUMNS - 1);
-        cmd_next.select_b = norm_of_p ? VECTOR_P : VECTOR_S;
+        cmd_next.select_b = VECTOR_P;
       end
       S_COPY: cmd_next.op = OP_COPY;
       S_OUTPUT_SETUP, S_OUTPUT_STREAM, S_OUTPUT_RESULT, S_OUTPUT_WAIT: begin
@@ -356,7 +360,10 @@ module dpd_sequencer
     case (state)
       S_INIT: scalar_op = SC_INIT;
       S_COLUMN_SETUP, S_OUTPUT_SETUP: scalar_op = SC_COLUMN_SETUP;
-      S_COLUMN_PASS: scalar_op = SC_VECTOR_SETUP;
+      S_COLUMN_PASS: begin
+        scalar_op = SC_VECTOR_SETUP;
+        op_state = !stream_start;
+      end
       S_NORM_S: scalar_op = SC_NORM_S;
       S_ROW_PASS: begin
         scalar_op = SC_NORM_P;
@@ -385,7 +392,7 @@ module dpd_sequencer
       S_COPY, S_ROW_PASS, S_DIVISOR: status_phase = PHASE_ROW;
       S_OUTPUT_START, S_OUTPUT_SETUP, S_OUTPUT_STREAM, S_OUTPUT_RESULT, S_OUTPUT_WAIT: status_phase = PHASE_OUTPUT;
       S_VECTOR_SCALE, S_VECTOR_MAX, S_VECTOR_NORMALIZE: status_phase = (kind == KIND_S) ? PHASE_COLUMN : PHASE_ROW;
-      S_NORM_ISSUE: status_phase = norm_of_p ? PHASE_ROW : PHASE_COLUMN;
+      S_NORM_ISSUE: status_phase = PHASE_ROW;
       default: status_phase = PHASE_COLUMN;
     endcase
   end
@@ -529,19 +536,24 @@ module dpd_sequencer
         end
         S_VECTOR_MAX: begin
           step_count <= '0;
-          if (tree_max_valid)
+          if (tree_max_valid) begin
+            step_count <= 6'd1;
             next = S_VECTOR_NORMALIZE;
+          end
         end
+        // The lanes follow each normalized column of s or p with its norm.
         S_VECTOR_NORMALIZE: begin
           step_count <= step_count + 1'b1;
           if (step_count == 6'(COLUMNS - 1)) begin
             step_count <= '0;
-            if (kind == KIND_S) begin
-              norm_of_p <= 1'b0;
-              next = S_NORM_ISSUE;
-            end else if (kind == KIND_P) begin
-              norm_of_p <= 1'b1;
-              next = S_NORM_ISSUE;
+            if (kind == KIND_S)
+              next = S_NORM_WAIT;
+            else if (kind == KIND_P) begin
+              norm_arrived <= 1'b0;
+              pass_op <= OP_ROW;
+              pass_begin <= 1'b1;
+              wait_count <= '0;
+              next = S_ROW_PASS;
             end else if (iteration == iterations)
               next = S_OUTPUT_START;
             else begin
@@ -555,18 +567,18 @@ module dpd_sequencer
           end
         end
 
-        // Norm of s or p; the row pass follows the norm of p at once
+        // Norm of p in the first iteration; the row pass follows at once
         // The first row slot follows five cycles after the pass begins, behind the last norm command.
         S_NORM_ISSUE: begin
           step_count <= step_count + 1'b1;
-          if (norm_of_p && step_count == 6'(COLUMNS - 4)) begin
+          if (step_count == 6'(COLUMNS - 4)) begin
             norm_arrived <= 1'b0;
             pass_op <= OP_ROW;
             pass_begin <= 1'b1;
             wait_count <= '0;
           end
           if (step_count == 6'(COLUMNS - 1))
-            next = norm_of_p ? S_ROW_PASS : S_NORM_WAIT;
+            next = S_ROW_PASS;
         end
         S_NORM_WAIT: begin
           if (tree_valid && !tree_row)
@@ -584,10 +596,7 @@ module dpd_sequencer
               next = S_VECTOR_SCALE;
           end
         end
-        S_COPY: begin
-          norm_of_p <= 1'b1;
-          next = S_NORM_ISSUE;
-        end
+        S_COPY: next = S_NORM_ISSUE;
 
         // Row pass
         S_ROW_PASS: begin
