@@ -29,6 +29,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     # Hold scan_en low, so that the scan muxes pass functional data
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Drop setup from scan_en into the APB domain
+    # Only shift mode uses these paths, and there clk clocks the APB registers at the shift period.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
 source [file join [file dirname [info script]] common.sdc]
