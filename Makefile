@@ -85,14 +85,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 # Show the steps and the flow scripts' own figures while the whole output goes to a log
-PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|scan_replace|scan_stitch|\[ERROR|Error)'
+PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|scan_replace|scan_stitch|scan_order|pre_cts|post_cts: (clk|register|pass 4)|\[ERROR|Error)'
 
 FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
-                    flow/tapcell.tcl flow/pdn.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+                    flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/wire_rc.tcl
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,grt,flow/config.mk))
 
 # Floorplan, SRAMs, pins, taps and power grid
 .PHONY: floorplan
@@ -115,12 +118,53 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha | check-t
 	echo "place: done in $$(( $$(date +%s) - start )) s"
 
 # Placed DEF for the early sign-off, and the placed timing at both corners
-$(FLOW_WORK)/almach_dpd.placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl flow/report_timing.tcl
+$(FLOW_WORK)/almach_dpd.placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl flow/report_timing.tcl flow/wire_rc.tcl
 	@echo "place: writing $@"
 	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1 || { tail $(FLOW_WORK)/write_def.log; exit 1; }
 	@$(call report_timing,$<,place,slow,SS)
 	@$(call report_timing,$<,place,fast,FF)
 	@$(call report_timing,$<,place,slow_833,SS,REPORT_PERIOD=833.333)
+
+# Clock trees, SRAM clocks and the repair after the tree
+.PHONY: cts
+cts: $(REPORTS)/cts_fast.txt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha | check-tools
+	@echo "cts: log in $(FLOW_WORK)/cts.log, step logs in $(LOGS)"
+	@start=$$(date +%s); \
+	$(ORFS) do-cts 2>&1 | tee $(FLOW_WORK)/cts.log | $(PROGRESS); \
+	echo "cts: done in $$(( $$(date +%s) - start )) s"
+
+$(REPORTS)/cts_fast.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl flow/wire_rc.tcl
+	@$(call report_timing,$<,cts,slow,SS,REPORT_CLOCK_TREE=1)
+	@$(call report_timing,$<,cts,fast,FF,REPORT_CLOCK_TREE=1)
+
+# Global route and the repair on its wires
+# The route stops here if any global routing cell has more wires than tracks. Edges over the derated capacity
+# that still have free tracks are reported, since detailed routing can use those tracks.
+.PHONY: grt
+grt: $(REPORTS)/grt_fast.txt
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha | check-tools
+	@echo "grt: log in $(FLOW_WORK)/grt.log, step logs in $(LOGS)"
+	@start=$$(date +%s); \
+	$(ORFS) do-5_1_grt 2>&1 | tee $(FLOW_WORK)/grt.log | $(PROGRESS); \
+	echo "grt: done in $$(( $$(date +%s) - start )) s"
+
+$(REPORTS)/grt_fast.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl flow/wire_rc.tcl | $(REPORTS)/cts_fast.txt
+	@total=$$(grep -E "^Total " $(LOGS)/5_1_grt.log | tail -1 | awk '{print $$NF}'); \
+	test -n "$$total" || { echo "grt: FAIL, no congestion report in $(LOGS)/5_1_grt.log"; exit 1; }; \
+	last=$$(grep -E "GRT-9010" $(LOGS)/5_1_grt.log | tail -1); \
+	if [ -z "$$last" ]; then \
+	    test "$$total" = 0 || { echo "grt: FAIL, overflow $$total without a final overflow line"; exit 1; }; \
+	    echo "grt: no overflow"; \
+	elif echo "$$last" | grep -q "all have free tracks"; then \
+	    echo "grt: no edge short of tracks; over the derated capacity: $${last#*] }"; \
+	else \
+	    echo "grt: FAIL, $${last#*] }"; exit 1; \
+	fi
+	@$(call report_timing,$<,grt,slow,SS,REPORT_CLOCK_TREE=1 REPORT_GUIDES=$(RESULTS)/route.guide)
+	@$(call report_timing,$<,grt,fast,FF,REPORT_CLOCK_TREE=1 REPORT_GUIDES=$(RESULTS)/route.guide)
 
 # Report a stage at one corner: database, stage, name, library corner, other settings
 # The report at 833.333 ps counts the instances on paths that the timing ECO would have to mend.
@@ -130,7 +174,7 @@ $(5) REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraint
 REPORT_FILE=$(REPORTS)/$(2)_$(3).txt PLATFORM_DIR=$(PLATFORM_DIR) \
 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(REPORTS)/$(2)_$(3).log 2>&1 \
     || { tail $(REPORTS)/$(2)_$(3).log; exit 1; }; \
-grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^slvt|^failing" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
+grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^(clock|hold)_buffers|^sram_hold|^slvt|^failing" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
 endef
 
 # ==============================================================================

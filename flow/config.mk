@@ -22,6 +22,9 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # Barred cells
 # The platform's list is kept. Flops without a scan twin are barred, so every flop can become an SDFH cell.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
@@ -48,6 +51,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -59,12 +63,19 @@ export SCAN_CHAINS = 8
 export SCAN_BAND_UM = 5.4
 
 # Repair
-# Setup is repaired 20 ps past the sign-off clock, so that paths keep room for the later clock.
+# Setup is repaired 20 ps past the sign-off clock, so that paths keep room for the later clock. Hold keeps 5 ps,
+# because a margin of 10 ps doubled the endpoints that the repair after the tree had to buffer.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Clock tree
+# The SRAMs leave clk before the tree is built and join it above the register leaves afterwards. The tree's skew
+# is bounded at 30 ps. The trunk gets its rule of double width and spacing after the tree, so the builder adds none.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -max_skew 30 -apply_ndr none
+
+# Repair after the tree
 # The tree step repairs nothing itself. POST_CTS_TCL reads the constraints again against the built tree and repairs then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -152,3 +152,18 @@ foreach boxes [list $north_boxes $south_boxes] {
     }
 }
 puts "macro_place: $blocked narrow row segments blocked"
+
+# Keep logic out of the east margin of the basis row
+# Logic there draws the read data of the last lane's SRAMs east across the row on M6, the only horizontal
+# layer over the SRAMs, and global routing overflowed over the last pair. The blockage is soft, because the
+# margin's rows hold tap and end cells.
+set north_ly [expr {max($core_ly, [tcl::mathfunc::min {*}[lmap box $north_boxes {lindex $box 1}]] - $halo)}]
+set north_ux [tcl::mathfunc::max {*}[lmap box $north_boxes {lindex $box 2}]]
+if {$core_ux - $north_ux - $halo >= $narrow} {
+    set block [ord::get_db_block]
+    set margin [odb::dbBlockage_create $block [expr {round($north_ux * $dbu)}] [expr {round($north_ly * $dbu)}] \
+        [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]]
+    $margin setSoft
+    puts [format "macro_place: soft blockage over the east margin of the basis row, x %.2f to %.2f um, y %.2f to %.2f um" \
+        $north_ux $core_ux $north_ly $core_uy]
+}

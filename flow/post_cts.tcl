@@ -1,10 +1,166 @@
 # Repair after the clock tree
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # Read the constraints again against the built tree
 # Port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 set ::scan_en_free 1
 source $::env(FLOW_SDC)
+
+# Order the scan chains by clock leaf
+source [file join $::env(FLOW_DIR) scan_order.tcl]
+estimate_parasitics -placement
+
+# Arrival of the rising clk edge at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "post_cts: no rising clk edge reaches [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Walk the ungated clk tree from the port
+# Each net keeps its parity of inversions, so that only nets in phase with clk feed an SRAM.
+set clk_net [[$block findBTerm clk] getNet]
+set tree [list [list $clk_net 0]]
+set trunk {}
+set branches {}
+for {set next 0} {$next < [llength $tree]} {incr next} {
+    lassign [lindex $tree $next] net inverted
+    set tree_loads {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend tree_loads $iterm
+            set parity [expr {[string match INV* $master] ? 1 - $inverted : $inverted}]
+            lappend tree [list [[$inst findITerm Y] getNet] $parity]
+        } else {
+            incr sinks
+        }
+    }
+    if {[llength $tree_loads] && !$sinks} {
+        lappend trunk $net
+    }
+    if {[llength $tree_loads] && !$inverted} {
+        lappend branches [list $net [lindex $tree_loads 0]]
+    }
+}
+puts "post_cts: clk tree of [llength $tree] ungated nets, [llength $trunk] trunk nets, [llength $branches] branches"
+
+# Give the trunk a rule of double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Measure the registers and every branch at the fast corner
+set register_mean [mean_clock_arrival clk fast]
+set candidates {}
+foreach branch $branches {
+    lassign $branch net iterm
+    lassign [$iterm getAvgXY] found x y
+    set arrival [clock_arrival [sta::db_to_sta_pin $iterm] fast]
+    lappend candidates [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts [format "post_cts: register mean at the fast corner %.1f ps, %d branches measured" $register_mean [llength $candidates]]
+
+# Give each SRAM a clock buffer and a tap
+# The SRAM's clock pin carries 25 fF, as much as 50 flops. A strong buffer beside the pin drives it with a sharp
+# edge, and a small tap buffer beside the tree cell that it feeds from adds little load to that branch.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set halo $::env(MACRO_HALO_UM)
+set srams {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} {
+        error "post_cts: [$inst getName] is still on [[$pin getNet] getName]"
+    }
+    set index [llength $srams]
+    lassign [$pin getAvgXY] found x y
+    set box [$inst getBBox]
+    set gap [expr {round(($halo + 0.5) * $dbu)}]
+    set buffer_y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $gap - [$buffer_master getHeight] : [$box yMax] + $gap}]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    $buffer setLocation $x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+    $tap setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_tap_$index]
+    $net setSigType CLOCK
+    [$tap findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    lappend srams [list $inst $tap [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+global_connect
+
+# Feed each SRAM's tap from the branch nearest to its aim
+# The aim is 35 ps before the register mean at the fast corner, where SRAM inputs need 58 ps of hold against
+# about 30 ps of flop clock-to-output. The first pass takes the two buffers and their wires at 25 ps and
+# 0.25 ps/um, and each later pass corrects an SRAM that missed 25 to 45 ps by what it measured. Branches over
+# 60 um from the SRAM pay 1 ps/um.
+set early 35.0
+set corrections [lrepeat [llength $srams] 25.0]
+set chosen [lrepeat [llength $srams] {}]
+set settled [lrepeat [llength $srams] 0]
+foreach pass {1 2 3 4} {
+    set index 0
+    foreach sram $srams {
+        lassign $sram inst tap pin_x pin_y
+        if {[lindex $settled $index]} {
+            incr index
+            continue
+        }
+        set best ""
+        set best_cost 1e9
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set estimate [expr {$arrival + [lindex $corrections $index] + 0.25 * $distance}]
+            set cost [expr {abs($register_mean - $early - $estimate) + max(0.0, $distance - 60.0)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $candidate
+            }
+        }
+        lassign $best net arrival x y
+        set input [$tap findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        lset chosen $index $best
+        incr index
+    }
+    estimate_parasitics -placement
+
+    # Measure how early each SRAM is clocked
+    set index 0
+    foreach sram $srams {
+        lassign $sram inst tap pin_x pin_y
+        lassign [lindex $chosen $index] net arrival x y
+        set actual [clock_arrival [sta::db_to_sta_pin [$inst findITerm clk]] fast]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set lead [expr {$register_mean - $actual}]
+        lset corrections $index [expr {$actual - $arrival - 0.25 * $distance}]
+        lset settled $index [expr {$lead >= 25.0 && $lead <= 45.0}]
+        puts [format "post_cts: pass %d, %s on %s, %.1f um away, clocked %.1f ps before the register mean" \
+            $pass [$inst getName] [$net getName] $distance $lead]
+        incr index
+    }
+}
 
 # Repair setup and hold, then legalize
 repair_timing_helper

@@ -12,13 +12,23 @@ if {[info exists ::env(REPORT_CLOCK_TREE)]} {
     set ::clock_tree_built 1
 }
 source $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source [file join [file dirname [info script]] wire_rc.tcl]
+
+# Annotate the wires
+# A routed layout is extracted, a globally routed one is estimated from its guides, and any other from placement.
+if {[info exists ::env(REPORT_EXTRACT)]} {
+    extract_parasitics -ext_model_file $::env(REPORT_EXTRACT) -for_timing
+} elseif {[info exists ::env(REPORT_GUIDES)]} {
+    read_guides $::env(REPORT_GUIDES)
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Count cells by kind and threshold
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create instances 0 cells 0 macros 0 taps 0 flops 0 lvt 0 slvt 0]
+set counts [dict create instances 0 cells 0 macros 0 taps 0 flops 0 clock_gates 0 clock_buffers 0 hold_buffers 0 lvt 0 slvt 0]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -36,6 +46,12 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regexp {^(SDF|DFF)} $name]} {
         dict incr counts flops
+    } elseif {[string match ICG* $name]} {
+        dict incr counts clock_gates
+    } elseif {[regexp {^(clkbuf|clkload|clkinv|sram_clock_)} [$inst getName]]} {
+        dict incr counts clock_buffers
+    } elseif {[regexp {^hold\d+$} [$inst getName]]} {
+        dict incr counts hold_buffers
     }
     if {[string match *_ASAP7_75t_SL $name]} {
         dict incr counts slvt
@@ -56,6 +72,12 @@ dict for {name count} $counts {
 }
 puts $out [format "cell_area_um2 %.1f" $area]
 puts $out [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+
+# Hold at the SRAM inputs
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "direction == input"]
+set sram_paths [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1 -endpoint_path_count 1]
+set sram_hold [expr {[llength $sram_paths] ? [get_property [lindex $sram_paths 0] slack] : "none"}]
+puts $out "sram_hold_wns_ps [expr {$sram_hold eq "none" ? $sram_hold : [format %.1f $sram_hold]}]"
 
 # Count the instances on failing paths
 # At the ECO period this is the work that the ECO would face, against its budget of 5% of instances.
