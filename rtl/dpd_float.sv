@@ -32,6 +32,8 @@ module dpd_float
   logic [5:0]         length;
   logic signed [12:0] exponent;
   logic [31:0]        product;
+  logic [15:0]        factor_a;
+  logic [15:0]        factor_b;
   logic [15:0]        larger;
   logic [15:0]        aligned;
   logic [17:0]        remainder;
@@ -42,7 +44,7 @@ module dpd_float
   logic               pass_through;
 
   // Accept an operation
-  // Every function but the division ends at the edge that loads its operands.
+  // The conversion and the addition end at the edge that loads their operands, the product one edge later.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -51,12 +53,12 @@ module dpd_float
     end else begin
       done <= 1'b0;
       if (start) begin
-        busy <= func == FUNC_DIV;
-        done <= func != FUNC_DIV;
+        busy <= (func == FUNC_DIV) || (func == FUNC_MUL);
+        done <= (func == FUNC_FLT) || (func == FUNC_ADD);
         step <= '0;
       end else if (busy) begin
         step <= step + 1'b1;
-        if (step == 4'd8) begin
+        if (active_func == FUNC_MUL || step == 4'd8) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
@@ -71,7 +73,7 @@ module dpd_float
   logic [12:0] difference;
 
   assign value_length = bit_length(64'(x));
-  assign full_product = a.m * b.m;
+  assign full_product = factor_a * factor_b;
   assign a_larger = a.e >= b.e;
   assign difference = a_larger ? 13'(a.e) - 13'(b.e) : 13'(b.e) - 13'(a.e);
 
@@ -105,7 +107,8 @@ module dpd_float
           zero <= x == '0;
         end
         FUNC_MUL: begin
-          product <= full_product;
+          factor_a <= a.m;
+          factor_b <= b.m;
           exponent <= 13'(a.e) + 13'(b.e);
           zero <= (a.m == '0) || (b.m == '0);
         end
@@ -126,6 +129,8 @@ module dpd_float
           zero <= (a.m == '0) || (b.m == '0);
         end
       endcase
+    end else if (busy && active_func == FUNC_MUL) begin
+      product <= full_product;
     end else if (busy) begin
       quotient <= (step == 4'd0) ? {16'd0, digit[0]} : {quotient[14:0], digit};
       remainder <= {reduced[16:0], 1'b0};

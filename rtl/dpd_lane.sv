@@ -73,8 +73,8 @@ module dpd_lane
   // Pipeline data
   logic signed [16:0] a_re1, a_im1;
   logic signed [23:0] b_re1, b_im1;
-  logic signed [29:0] ii_lo2, qq_lo2, iq_lo2, qi_lo2;
-  logic signed [28:0] ii_hi2, qq_hi2, iq_hi2, qi_hi2;
+  logic signed [32:0] ii_lo2, qq_lo2, iq_lo2, qi_lo2;
+  logic signed [32:0] ii_hi2, qq_hi2, iq_hi2, qi_hi2;
   logic signed [41:0] product_re3, product_im3;
   logic signed [52:0] align_a_re4, align_a_im4, align_c_re4, align_c_im4;
   logic round_a4, round_c4;
@@ -189,19 +189,20 @@ module dpd_lane
 
   // Follow a normalized column with its norm
   // The norm of column j enters the multiplier three cycles after its normalize command, once j is written.
+  // A norm command takes the same delay, so that the multiplier reads its operands only from these registers.
 
   always_ff @(posedge lane_clk) begin
     if (rst_q)
       follow_valid <= '0;
     else
-      follow_valid <= {follow_valid[2:1], (cmd.op == OP_NORMALIZE) && cmd.norm_after};
+      follow_valid <= {follow_valid[2:1], ((cmd.op == OP_NORMALIZE) && cmd.norm_after) || (cmd.op == OP_NORM)};
   end
 
   always_ff @(posedge lane_clk) begin
     follow_slot[1] <= slot;
     follow_first[1] <= cmd.first;
     follow_last[1] <= cmd.last;
-    follow_p[1] <= cmd.target == VECTOR_P;
+    follow_p[1] <= (cmd.op == OP_NORM) ? (cmd.select_b == VECTOR_P) : (cmd.target == VECTOR_P);
     for (int k = 2; k <= 3; k++) begin
       follow_slot[k] <= follow_slot[k - 1];
       follow_first[k] <= follow_first[k - 1];
@@ -229,7 +230,7 @@ module dpd_lane
       issue_slot = slot;
       issue_first = cmd.first;
       issue_last = cmd.last;
-      issue_p = cmd.select_b == VECTOR_P;
+      issue_p = 1'b0;
     end
   end
 
@@ -304,8 +305,8 @@ module dpd_lane
     if (rst_q)
       op1 <= OP_NOP;
     else
-      op1 <= (issue_op == OP_NORMALIZE || issue_op == OP_LOAD || issue_op == OP_CLEAR || issue_op == OP_COPY)
-             ? OP_NOP : issue_op;
+      op1 <= (follow_valid[3] || issue_op == OP_CAPTURE || issue_op == OP_COLUMN || issue_op == OP_ROW
+              || issue_op == OP_SCALE || issue_op == OP_READ_OUT) ? issue_op : OP_NOP;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -324,13 +325,14 @@ module dpd_lane
   end
 
   // Multiply, first stage
-  logic signed [12:0] b_re_low, b_im_low;
-  logic signed [11:0] b_re_high, b_im_high;
+  // Split the narrow operand into bytes, so that each partial product has few rows
+  logic signed [8:0] a_re_low, a_im_low;
+  logic signed [8:0] a_re_high, a_im_high;
 
-  assign b_re_low = {1'b0, b_re1[11:0]};
-  assign b_im_low = {1'b0, b_im1[11:0]};
-  assign b_re_high = b_re1[23:12];
-  assign b_im_high = b_im1[23:12];
+  assign a_re_low = {1'b0, a_re1[7:0]};
+  assign a_im_low = {1'b0, a_im1[7:0]};
+  assign a_re_high = a_re1[16:8];
+  assign a_im_high = a_im1[16:8];
 
   always_ff @(posedge lane_clk) begin
     if (rst_q)
@@ -348,23 +350,23 @@ module dpd_lane
     select_a2 <= select_a1;
     shift_a2 <= shift_a1;
     shift_c2 <= shift_c1;
-    ii_lo2 <= a_re1 * b_re_low;
-    ii_hi2 <= a_re1 * b_re_high;
-    qq_lo2 <= a_im1 * b_im_low;
-    qq_hi2 <= a_im1 * b_im_high;
-    iq_lo2 <= a_re1 * b_im_low;
-    iq_hi2 <= a_re1 * b_im_high;
-    qi_lo2 <= a_im1 * b_re_low;
-    qi_hi2 <= a_im1 * b_re_high;
+    ii_lo2 <= a_re_low * b_re1;
+    ii_hi2 <= a_re_high * b_re1;
+    qq_lo2 <= a_im_low * b_im1;
+    qq_hi2 <= a_im_high * b_im1;
+    iq_lo2 <= a_re_low * b_im1;
+    iq_hi2 <= a_re_high * b_im1;
+    qi_lo2 <= a_im_low * b_re1;
+    qi_hi2 <= a_im_high * b_re1;
   end
 
   // Multiply, second stage
   logic signed [41:0] ii, qq, iq, qi;
 
-  assign ii = (42'(ii_hi2) <<< 12) + 42'(ii_lo2);
-  assign qq = (42'(qq_hi2) <<< 12) + 42'(qq_lo2);
-  assign iq = (42'(iq_hi2) <<< 12) + 42'(iq_lo2);
-  assign qi = (42'(qi_hi2) <<< 12) + 42'(qi_lo2);
+  assign ii = (42'(ii_hi2) <<< 8) + 42'(ii_lo2);
+  assign qq = (42'(qq_hi2) <<< 8) + 42'(qq_lo2);
+  assign iq = (42'(iq_hi2) <<< 8) + 42'(iq_lo2);
+  assign qi = (42'(qi_hi2) <<< 8) + 42'(qi_lo2);
 
   always_ff @(posedge lane_clk) begin
     if (rst_q)

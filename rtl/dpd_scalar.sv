@@ -491,8 +491,8 @@ module dpd_scalar
 
   // Update r by alpha and q
   logic signed [31:0] r_in_re, r_in_im, q_in_re, q_in_im;
-  logic signed [31:0] q_low_re, q_low_im;
-  logic signed [32:0] q_high_re, q_high_im;
+  logic signed [40:0] q_low_re, q_low_im;
+  logic signed [40:0] q_high_re, q_high_im;
   logic signed [63:0] r_align_re, r_align_im;
   logic signed [48:0] q_product_re, q_product_im;
   logic signed [62:0] r_term_re, r_term_im;
@@ -520,16 +520,16 @@ module dpd_scalar
 
   always_ff @(posedge scalar_clk) begin
     if (stream_stage[3]) begin
-      q_low_re <= $signed({1'b0, alpha.m} * {16'd0, q_in_re[15:0]});
-      q_low_im <= $signed({1'b0, alpha.m} * {16'd0, q_in_im[15:0]});
-      q_high_re <= $signed({1'b0, alpha.m}) * $signed(q_in_re[31:16]);
-      q_high_im <= $signed({1'b0, alpha.m}) * $signed(q_in_im[31:16]);
+      q_low_re <= $signed({1'b0, alpha.m[7:0]}) * q_in_re;
+      q_low_im <= $signed({1'b0, alpha.m[7:0]}) * q_in_im;
+      q_high_re <= $signed({1'b0, alpha.m[15:8]}) * q_in_re;
+      q_high_im <= $signed({1'b0, alpha.m[15:8]}) * q_in_im;
       r_align_re <= align(49'(r_in_re), shift_r, 7'd33);
       r_align_im <= align(49'(r_in_im), shift_r, 7'd33);
     end
     if (stream_stage[4]) begin
-      q_product_re <= (49'(q_high_re) <<< 16) + 49'($unsigned(q_low_re));
-      q_product_im <= (49'(q_high_im) <<< 16) + 49'($unsigned(q_low_im));
+      q_product_re <= (49'(q_high_re) <<< 8) + 49'(q_low_re);
+      q_product_im <= (49'(q_high_im) <<< 8) + 49'(q_low_im);
       r_term_re <= r_rounded_re[62:0];
       r_term_im <= r_rounded_im[62:0];
     end

@@ -567,18 +567,16 @@ module dpd_sequencer
           end
         end
 
-        // Norm of p in the first iteration; the row pass follows at once
-        // The first row slot follows five cycles after the pass begins, behind the last norm command.
+        // Norm of p in the first iteration; the row pass follows at once, behind the last norm
         S_NORM_ISSUE: begin
           step_count <= step_count + 1'b1;
-          if (step_count == 6'(COLUMNS - 4)) begin
+          if (step_count == 6'(COLUMNS - 1)) begin
             norm_arrived <= 1'b0;
             pass_op <= OP_ROW;
             pass_begin <= 1'b1;
             wait_count <= '0;
-          end
-          if (step_count == 6'(COLUMNS - 1))
             next = S_ROW_PASS;
+          end
         end
         S_NORM_WAIT: begin
           if (tree_valid && !tree_row)

@@ -244,18 +244,13 @@ module dpd_weight_store (
       skid_valid <= 1'b1;
   end
 
+  // The skid register takes every fetched word, and holds it only when the port register is busy.
   always_ff @(posedge clk) begin
     if (load_out) begin
-      if (skid_valid) begin
-        wgt_data <= skid_data;
-        wgt_last <= skid_last;
-        skid_data <= rdata;
-        skid_last <= pending_word == 4'd15;
-      end else begin
-        wgt_data <= rdata;
-        wgt_last <= pending_word == 4'd15;
-      end
-    end else if (push) begin
+      wgt_data <= skid_valid ? skid_data : rdata;
+      wgt_last <= skid_valid ? skid_last : (pending_word == 4'd15);
+    end
+    if (push) begin
       skid_data <= rdata;
       skid_last <= pending_word == 4'd15;
     end
