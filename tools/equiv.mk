@@ -1,0 +1,26 @@
+# Equivalence of the latest layout with the RTL
+
+EQUIV_WORK := build/equiv
+EQUIV_THREADS := 4
+EQUIV_COMMIT ?= HEAD
+EQUIV_CASES := $(wildcard tests/cases/equiv/*.recipe)
+
+# Settings of the synthesis rule
+# The check synthesizes the RTL again with these, and needs the same netlist as the flow byte for byte.
+EQUIV_ENV = EQUIV_WORK=$(EQUIV_WORK) EQUIV_RESULTS=$(RESULTS) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_COMMIT=$(EQUIV_COMMIT) \
+            EQUIV_SYNTH_RECORD=$(SYNTH_DIR)/synth.run.json \
+            EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CASES="$(EQUIV_CASES)" \
+            SYNTH_SDC=constraints/func.sdc SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+            SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS)
+
+.PHONY: equiv equiv-selftest
+
+# Prove the latest layout equal to the RTL of HEAD
+equiv:
+	@$(EQUIV_ENV) tools/eqcheck/equiv.sh prepare
+	@$(EQUIV_ENV) tools/eqcheck/equiv.sh prove
+
+# Expect the check to prove a difference on each bad copy of the netlist
+equiv-selftest:
+	@$(EQUIV_ENV) tools/eqcheck/equiv.sh prepare
+	@$(EQUIV_ENV) tools/eqcheck/equiv.sh selftest
