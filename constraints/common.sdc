@@ -10,7 +10,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 
 # Drive every input, clocks included
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written with ::timing_views set and no driver, because a driver at the ports would
+# count into every arc of the views and again at the parent's own drivers.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Load every output
 set_load 10 [all_outputs]
