@@ -85,7 +85,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 # Show the steps and the flow scripts' own figures while the whole output goes to a log
-PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|scan_replace|scan_stitch|scan_order|pre_cts|post_cts: (clk|register|pass 4)|\[ERROR|Error)'
+PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|scan_replace|scan_stitch|scan_order|pre_cts|post_cts: (clk|register|pass 4)|\[INFO DRT-0199\]|\[ERROR|Error)'
 
 FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
@@ -96,6 +96,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,grt,flow/config.mk))
+$(eval $(call stamp,route,flow/config.mk flow/post_route.tcl constraints/func.sdc constraints/common.sdc))
 
 # Floorplan, SRAMs, pins, taps and power grid
 .PHONY: floorplan
@@ -166,6 +167,85 @@ $(REPORTS)/grt_fast.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl flow/wire
 	@$(call report_timing,$<,grt,slow,SS,REPORT_CLOCK_TREE=1 REPORT_GUIDES=$(RESULTS)/route.guide)
 	@$(call report_timing,$<,grt,fast,FF,REPORT_CLOCK_TREE=1 REPORT_GUIDES=$(RESULTS)/route.guide)
 
+# Detailed routing and filler cells, only on a clean global route
+.PHONY: route
+route: $(REPORTS)/route_fast.txt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha | $(REPORTS)/grt_fast.txt check-tools
+	@echo "route: log in $(FLOW_WORK)/route.log, step logs in $(LOGS)"
+	@start=$$(date +%s); \
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(FLOW_WORK)/route.log | $(PROGRESS); \
+	echo "route: done in $$(( $$(date +%s) - start )) s"
+
+$(REPORTS)/route_fast.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
+	@test -f $(REPORTS)/5_route_drc.rpt || { echo "route: FAIL, the router wrote no DRC report"; exit 1; }
+	@markers=$$(grep -c "violation type" $(REPORTS)/5_route_drc.rpt || true); \
+	echo "route: $$markers DRC markers from the router"; \
+	test "$$markers" = 0 || { echo "route: FAIL, the router left DRC markers, see $(REPORTS)/5_route_drc.rpt"; exit 1; }
+	@$(call report_timing,$<,route,slow,SS,REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,route,fast,FF,REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,route,slow_833,SS,REPORT_PERIOD=833.333 REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+
+# Final report, merged GDS and the final DEF for sign-off
+# The flow's final step writes 6_final.odb, its DEF, netlist and parasitics; the GDS is merged from that DEF.
+.PHONY: final gds
+final gds: $(FLOW_WORK)/almach_dpd.final.def $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/layer_rc.tcl | $(REPORTS)/route_fast.txt check-tools
+	@echo "final: log in $(FLOW_WORK)/final.log, step logs in $(LOGS)"
+	@start=$$(date +%s); \
+	$(ORFS) do-finish 2>&1 | tee $(FLOW_WORK)/final.log | $(PROGRESS); \
+	echo "final: done in $$(( $$(date +%s) - start )) s"
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@echo "gds: log in $(FLOW_WORK)/gds.log"
+	@start=$$(date +%s); \
+	$(ORFS) do-gds > $(FLOW_WORK)/gds.log 2>&1 || { tail -20 $(FLOW_WORK)/gds.log; exit 1; }; \
+	echo "gds: done in $$(( $$(date +%s) - start )) s"
+
+$(FLOW_WORK)/almach_dpd.final.def: $(RESULTS)/6_final.odb flow/write_def.tcl
+	@echo "final: writing $@"
+	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_final_def.log 2>&1 \
+	    || { tail $(FLOW_WORK)/write_final_def.log; exit 1; }
+
+# Hand-off views: GDS, abstract, timing models and parasitics of each corner, netlist and constraints of each mode
+VIEWS := $(FLOW_WORK)/views
+view = VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(1) \
+       $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(VIEWS)/$(2).log 2>&1 \
+       || { tail $(VIEWS)/$(2).log; exit 1; }; grep "^write_views:" $(VIEWS)/$(2).log
+
+.PHONY: views
+views: $(VIEWS)/almach_dpd_shift.sdc
+
+$(VIEWS)/almach_dpd_shift.sdc: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb flow/write_views.tcl \
+                               constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	@mkdir -p $(VIEWS)
+	@echo "views: writing into $(VIEWS)"
+	@start=$$(date +%s); \
+	cp $(RESULTS)/6_final.gds $(VIEWS)/almach_dpd.gds; \
+	cp $(RESULTS)/6_final.v $(VIEWS)/almach_dpd.v; \
+	$(call view,VIEW_CORNER=slow VIEW_LEF=1 VIEW_LIBS="$(call corner_libs,SS)" VIEW_SDC=constraints/func.sdc,slow); \
+	$(call view,VIEW_CORNER=fast VIEW_LIBS="$(call corner_libs,FF)" VIEW_SDC=constraints/func.sdc,fast); \
+	$(call view,VIEW_MODE=func VIEW_LIBS="$(call corner_libs,SS)" VIEW_SDC=constraints/func.sdc,func); \
+	$(call view,VIEW_MODE=shift VIEW_LIBS="$(call corner_libs,SS)" VIEW_SDC=constraints/shift.sdc,shift); \
+	echo "views: done in $$(( $$(date +%s) - start )) s"; \
+	ls -l $(VIEWS) | grep -v "\.log$$"
+
+# Layout pictures of the placed and the routed design
+IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMAGE_DEF=$(1) IMAGE_FILE=$(2) \
+        openroad -no_init -exit flow/layout_image.tcl > $(FLOW_WORK)/$(notdir $(2)).log 2>&1 \
+        || { tail $(FLOW_WORK)/$(notdir $(2)).log; exit 1; }; \
+        python3 flow/png_note.py $(2) "Drawn by flow/layout_image.tcl from $(notdir $(1)), make pictures"
+
+.PHONY: pictures
+pictures: doc/layout_placed.png doc/layout_routed.png
+
+doc/layout_placed.png: $(FLOW_WORK)/almach_dpd.placed.def flow/layout_image.tcl flow/png_note.py
+	@$(call IMAGE,$<,$@)
+
+doc/layout_routed.png: $(FLOW_WORK)/almach_dpd.final.def flow/layout_image.tcl flow/png_note.py
+	@$(call IMAGE,$<,$@)
+
 # Report a stage at one corner: database, stage, name, library corner, other settings
 # The report at 833.333 ps counts the instances on paths that the timing ECO would have to mend.
 define report_timing
@@ -174,7 +254,7 @@ $(5) REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraint
 REPORT_FILE=$(REPORTS)/$(2)_$(3).txt PLATFORM_DIR=$(PLATFORM_DIR) \
 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(REPORTS)/$(2)_$(3).log 2>&1 \
     || { tail $(REPORTS)/$(2)_$(3).log; exit 1; }; \
-grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^(clock|hold)_buffers|^sram_hold|^slvt|^failing" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
+grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^fillers|^(clock|hold)_buffers|^sram_hold|^slvt|^failing" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"
 endef
 
 # ==============================================================================

@@ -81,5 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
+# Detailed routing
+# POST_DETAIL_ROUTE_TCL reads the constraints again and repairs hold on the extracted wires, to the margin below.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ROUTED_HOLD_MARGIN = 5
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -28,7 +28,7 @@ if {[info exists ::env(REPORT_EXTRACT)]} {
 # Count cells by kind and threshold
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create instances 0 cells 0 macros 0 taps 0 flops 0 clock_gates 0 clock_buffers 0 hold_buffers 0 lvt 0 slvt 0]
+set counts [dict create instances 0 cells 0 macros 0 taps 0 fillers 0 flops 0 clock_gates 0 clock_buffers 0 hold_buffers 0 lvt 0 slvt 0]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
     }
     if {[string match TAPCELL* $name]} {
         dict incr counts taps
+        continue
+    }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+        dict incr counts fillers
         continue
     }
     dict incr counts cells
