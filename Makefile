@@ -313,6 +313,7 @@ check-floorplan-selftest:
 include model/model.mk
 include checks.mk
 include project.mk
+include tools/equiv.mk
 
 .PHONY: clean-flow
 clean-flow:
