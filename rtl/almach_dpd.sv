@@ -129,6 +129,7 @@ module almach_dpd
   logic               waiting;
   logic [3:0]         waiting_chain;
   logic               beat;
+  logic               slot_tick;
   logic [8:0]         beat_index;
   logic               capture_active;
   logic               capture_draining;
@@ -157,7 +158,8 @@ module almach_dpd
     .clk(clk), .rst(core_rst), .scan_en(scan_en),
     .cap_valid(cap_valid), .cap_ready(cap_ready), .cap_data(cap_data), .cap_chain(cap_chain), .cap_last(cap_last),
     .res_valid(res_valid), .res_data(res_data),
-    .start(capture_start), .waiting(waiting), .waiting_chain(waiting_chain), .beat(beat), .beat_index(beat_index),
+    .start(capture_start), .waiting(waiting), .waiting_chain(waiting_chain), .beat(beat), .slot_tick(slot_tick),
+    .beat_index(beat_index),
     .active(capture_active), .draining(capture_draining), .ended(capture_ended), .good(capture_good),
     .error_short(error_short), .error_long(error_long), .error_chain(error_chain),
     .y_re(y_re), .y_im(y_im), .tree_re(tree_re), .tree_im(tree_im),
@@ -277,7 +279,8 @@ module almach_dpd
     .snap_iterations(snap_iterations), .snap_floor(snap_floor), .snap_clear_warm(snap_clear_warm),
     .status_phase(status_phase), .status_chain(status_chain), .status_iteration(status_iteration),
     .error_event(error_event), .result_event(result_event),
-    .waiting(waiting), .waiting_chain(waiting_chain), .beat(beat), .capture_active(capture_active),
+    .waiting(waiting), .waiting_chain(waiting_chain), .beat(beat), .slot_tick(slot_tick), .beat_index(beat_index),
+    .capture_active(capture_active),
     .capture_draining(capture_draining), .capture_ended(capture_ended), .capture_good(capture_good),
     .error_short(error_short), .error_long(error_long), .error_chain(error_chain), .capture_start(capture_start),
     .energy(energy),

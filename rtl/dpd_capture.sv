@@ -23,6 +23,7 @@ module dpd_capture #(
   output logic               waiting,
   output logic [3:0]         waiting_chain,
   output logic               beat,
+  output logic               slot_tick,
   output logic [8:0]         beat_index,
   output logic               active,
   output logic               draining,
@@ -50,8 +51,8 @@ module dpd_capture #(
   localparam int D = 8 / LANES;
   localparam int PERIOD = 32 / LANES;
   localparam int TREE_LEVELS = $clog2(LANES);
-  localparam int TREE_EDGE = 8 + 4 * D + TREE_LEVELS;
-  localparam int LATENCY = 19 + 4 * (D - 1);
+  localparam int TREE_EDGE = 12 + TREE_LEVELS;
+  localparam int LATENCY = 19;
   localparam int PAD = LATENCY - TREE_EDGE - 4;
   localparam int U_READ_EDGE = 11;
 
@@ -103,7 +104,7 @@ module dpd_capture #(
     if (rst || rst_q)
       ready_q <= 1'b0;
     else
-      ready_q <= active && !ended && (pace == PACE_LAST);
+      ready_q <= slot_tick;
   end
 
   always_ff @(posedge clk) begin
@@ -116,8 +117,9 @@ module dpd_capture #(
     end
   end
 
-  // Accept a beat
+  // Accept a beat, and announce each slot two cycles ahead
   assign beat = cap_valid_q && ready_d;
+  assign slot_tick = active && !ended && (pace == PACE_LAST);
 
   // Check the framing
   logic [LATENCY:1] beat_delay;

@@ -27,6 +27,8 @@ module dpd_sequencer
   input  logic               waiting,
   input  logic [3:0]         waiting_chain,
   input  logic               beat,
+  input  logic               slot_tick,
+  input  logic [8:0]         beat_index,
   input  logic               capture_active,
   input  logic               capture_draining,
   input  logic               capture_ended,
@@ -85,6 +87,10 @@ module dpd_sequencer
   localparam int COLUMN_SLOT = 9;
   localparam int ROW_SLOT = 3;
   localparam int CAPTURE_DELAY = 4 - LEVELS;
+
+  // Capture slots at two delays a lane
+  // The columns of the older delay need no new basis word, so they run first, while the beat is still on
+  // its way; they start at every pacing slot, and only the last slot of an accepted beat shifts the word in.
 
   // Waits after the last command of a step
   localparam int ROW_DRAIN = 2 * LEVELS + 8;
@@ -159,7 +165,7 @@ module dpd_sequencer
     case (pass_op)
       OP_CAPTURE: begin
         rd_pulse = 1'b0;
-        slot_start = beat_delay[CAPTURE_DELAY];
+        slot_start = (D == 1) ? beat_delay[CAPTURE_DELAY] : slot_tick;
       end
       OP_COLUMN: begin
         rd_pulse = sample_delay[COLUMN_READ];
@@ -182,7 +188,7 @@ module dpd_sequencer
   logic pass_clk;
 
   dpd_clock_gate u_gate (
-    .clk(clk), .enable(pass_busy || beat || rst_q), .test_enable(scan_en), .gated_clk(pass_clk)
+    .clk(clk), .enable(pass_busy || beat || slot_tick || rst_q), .test_enable(scan_en), .gated_clk(pass_clk)
   );
 
   // Issue samples every period
@@ -203,7 +209,7 @@ module dpd_sequencer
       beat_delay <= {beat_delay[3:1], beat && (pass_op == OP_CAPTURE)};
       if (slot_start)
         slot_busy <= COLUMNS > 1;
-      else if (slot_busy && slot_j == 3'(COLUMNS - 1))
+      else if (slot_busy && slot_index == 3'(COLUMNS - 1))
         slot_busy <= 1'b0;
     end
   end
@@ -231,13 +237,26 @@ module dpd_sequencer
       slot_j <= slot_j + 1'b1;
   end
 
+  logic [2:0] slot_index;
   logic [2:0] slot_now;
   logic       slot_issue;
   logic [8:0] slot_sample;
+  logic       slot_beat;
+  logic [8:0] slot_beat_index;
 
   assign slot_issue = slot_start || slot_busy;
-  assign slot_now = slot_start ? 3'd0 : slot_j;
+  assign slot_index = slot_start ? 3'd0 : slot_j;
+  assign slot_now = (pass_op == OP_CAPTURE && D == 2) ? (slot_index ^ 3'd4) : slot_index;
   assign slot_sample = slot_start ? slot_count : slot_count - 1'b1;
+
+  always_ff @(posedge pass_clk) begin
+    if (slot_start)
+      slot_beat <= 1'b0;
+    else if (beat) begin
+      slot_beat <= 1'b1;
+      slot_beat_index <= beat_index;
+    end
+  end
 
   // Compose the lane command
   lane_cmd_t cmd_next;
@@ -283,11 +302,11 @@ module dpd_sequencer
     if (slot_issue) begin
       cmd_next.op = pass_op;
       cmd_next.slot = slot_now;
-      cmd_next.first = (pass_op == OP_COLUMN) ? (slot_sample == '0) : (slot_now == '0);
-      cmd_next.last = slot_now == 3'(COLUMNS - 1);
-      cmd_next.shift = (pass_op == OP_CAPTURE) && (slot_now == 3'(COLUMNS - 1));
+      cmd_next.first = (pass_op == OP_COLUMN) ? (slot_sample == '0) : (slot_index == '0);
+      cmd_next.last = slot_index == 3'(COLUMNS - 1);
+      cmd_next.shift = (pass_op == OP_CAPTURE) && (slot_index == 3'(COLUMNS - 1)) && (D == 1 || slot_beat);
       if (pass_op == OP_CAPTURE)
-        cmd_next.addr = slot_sample;
+        cmd_next.addr = (D == 1) ? slot_sample : slot_beat_index;
     end
 
     // Column steps of the solver and the output
