@@ -90,13 +90,14 @@ PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_plac
 FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/wire_rc.tcl
-CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/shift_mode.tcl flow/wire_rc.tcl \
+              constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
-$(eval $(call stamp,grt,flow/config.mk))
-$(eval $(call stamp,route,flow/config.mk flow/post_route.tcl constraints/func.sdc constraints/common.sdc))
+$(eval $(call stamp,grt,flow/config.mk flow/pre_grt.tcl flow/shift_mode.tcl))
+$(eval $(call stamp,route,flow/config.mk flow/post_route.tcl flow/shift_mode.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc))
 
 # Floorplan, SRAMs, pins, taps and power grid
 .PHONY: floorplan
@@ -185,6 +186,8 @@ $(REPORTS)/route_fast.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
 	@$(call report_timing,$<,route,slow,SS,REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@$(call report_timing,$<,route,fast,FF,REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@$(call report_timing,$<,route,slow_833,SS,REPORT_PERIOD=833.333 REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,route,shift_slow,SS,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,route,shift_fast,FF,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
 
 # Final report, merged GDS and the final DEF for sign-off
 # The flow's final step writes 6_final.odb, its DEF, netlist and parasitics; the GDS is merged from that DEF.
@@ -246,12 +249,12 @@ doc/layout_placed.png: $(FLOW_WORK)/almach_dpd.placed.def flow/layout_image.tcl 
 doc/layout_routed.png: $(FLOW_WORK)/almach_dpd.final.def flow/layout_image.tcl flow/png_note.py
 	@$(call IMAGE,$<,$@)
 
-# Report a stage at one corner: database, stage, name, library corner, other settings
+# Report a stage at one corner: database, stage, name, library corner, settings that replace the defaults
 # The report at 833.333 ps counts the instances on paths that the timing ECO would have to mend.
 define report_timing
 echo "$(2): timing $(3) in $(REPORTS)/$(2)_$(3).txt"; \
-$(5) REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraints/func.sdc REPORT_CORNER=$(3) \
-REPORT_FILE=$(REPORTS)/$(2)_$(3).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+REPORT_LIBS="$(call corner_libs,$(4))" REPORT_DB=$(1) REPORT_SDC=constraints/func.sdc REPORT_CORNER=$(3) \
+REPORT_FILE=$(REPORTS)/$(2)_$(3).txt PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
 $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(REPORTS)/$(2)_$(3).log 2>&1 \
     || { tail $(REPORTS)/$(2)_$(3).log; exit 1; }; \
 grep -E "^(setup|hold)_(wns|tns)|^instances|^cells |^fillers|^(clock|hold)_buffers|^sram_hold|^slvt|^failing" $(REPORTS)/$(2)_$(3).txt | sed "s/^/    /"

@@ -81,6 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
+# Global routing
+# PRE_GLOBAL_ROUTE_TCL adds the shift mode, so that the repair on the global routes times both modes.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+
 # Detailed routing
 # POST_DETAIL_ROUTE_TCL reads the constraints again and repairs hold on the extracted wires, to the margin below.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl

@@ -3,11 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the constraints again against the built tree
+# Read the constraints of both modes again against the built tree
 # Port budgets count from the mean clock arrival at the registers, which exists only now.
-set ::clock_tree_built 1
-set ::scan_en_free 1
-source $::env(FLOW_SDC)
+source [file join $::env(FLOW_DIR) shift_mode.tcl]
 
 # Order the scan chains by clock leaf
 source [file join $::env(FLOW_DIR) scan_order.tcl]

@@ -14,13 +14,19 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Name a new object after a port, without brackets
+# A bracket in a name of the flow's own would be read back from the DEF as a bus index, and parasitics would miss it.
+proc port_based_name {port_name suffix} {
+    return "[string map {[ _ ] {}} $port_name]_$suffix"
+}
+
 # Add a port buffer beside a scan pin
 # Port buffering ran before the chains existed, when scan_in had no loads and got no buffer.
 proc new_port_buffer {port} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set pin [$port getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$port getName].scan_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [port_based_name [$port getName] buffer]]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
@@ -65,7 +71,7 @@ proc scan_out_pin {name} {
         $port disconnect
     }
     set buffer [new_port_buffer $port]
-    set net [odb::dbNet_create $block "$name.scan_port"]
+    set net [odb::dbNet_create $block [port_based_name $name port]]
     $port connect $net
     [$buffer findITerm Y] connect $net
     return [$buffer findITerm A]
