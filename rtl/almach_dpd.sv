@@ -211,7 +211,8 @@ module almach_dpd
   logic               stream_read;
   logic               stream_write;
   logic               column_end;
-  logic signed [6:0]  normalize_shift;
+  logic [5:0]         normalize_shift;
+  logic               normalize_lift;
   logic               result_mode;
   logic               gamma_zero;
   logic               divisor_zero;
@@ -226,8 +227,8 @@ module almach_dpd
   logic [63:0]        q_wdata;
   logic [63:0]        q_rdata;
   logic [15:0]        scale;
-  logic signed [6:0]  shift_a;
-  logic signed [6:0]  shift_c;
+  logic [5:0]         shift_a;
+  logic [5:0]         shift_c;
   logic signed [23:0] r24_re;
   logic signed [23:0] r24_im;
   logic signed [6:0]  out_shift;
@@ -242,8 +243,8 @@ module almach_dpd
     .tree_max_len(tree_max_len), .tree_max_valid(tree_max_valid),
     .r_read(r_read), .r_write(r_write), .r_addr(r_addr), .r_wdata(r_wdata), .r_rdata(r_rdata),
     .q_read(q_read), .q_write(q_write), .q_addr(q_addr), .q_wdata(q_wdata), .q_rdata(q_rdata),
-    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift), .r24_re(r24_re),
-    .r24_im(r24_im), .out_shift(out_shift), .result(result)
+    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift),
+    .normalize_lift(normalize_lift), .r24_re(r24_re), .r24_im(r24_im), .out_shift(out_shift), .result(result)
   );
 
   dpd_vector_store u_vector_store (
@@ -288,8 +289,8 @@ module almach_dpd
     .scalar_op(scalar_op), .scalar_start(scalar_start), .scalar_kind(scalar_kind), .scalar_done(scalar_done),
     .column_end(column_end), .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write),
     .result_mode(result_mode), .gamma_zero(gamma_zero), .divisor_zero(divisor_zero),
-    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift), .r24_re(r24_re),
-    .r24_im(r24_im), .clear_flags(clear_flags), .warm_valid(warm_valid), .prior_read(prior_read), .prior_word(prior_word),
+    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift),
+    .normalize_lift(normalize_lift), .r24_re(r24_re), .r24_im(r24_im), .clear_flags(clear_flags), .warm_valid(warm_valid), .prior_read(prior_read), .prior_word(prior_word),
     .prior_data(prior_data), .collect(collect), .weights_done(weights_done), .stall_event(stall_event)
   );
 

@@ -60,8 +60,8 @@ module dpd_lane
   logic negate1, negate2, negate3, negate4, negate5;
   logic [1:0] select_a1, select_a2, select_a3;
   logic [1:0] target4, target5;
-  logic signed [6:0] shift_a1, shift_a2, shift_a3;
-  logic signed [6:0] shift_c1, shift_c2, shift_c3;
+  logic [5:0] shift_a1, shift_a2, shift_a3;
+  logic [5:0] shift_c1, shift_c2, shift_c3;
 
   // Norms that follow a normalize
   logic [3:1] follow_valid;
@@ -412,22 +412,20 @@ module dpd_lane
 
   // Align a term for a rounded shift
   // The result is twice the shifted value before rounding, so that one increment and one halving finish it.
-  function automatic logic signed [52:0] align(input logic signed [51:0] x, input logic signed [6:0] s);
-    logic [6:0] left;
-    logic [6:0] right;
-    left = 7'(-s);
-    right = 7'(s - 7'sd1);
-    if (s <= 0)
-      return $signed({x, 1'b0}) <<< left;
-    return $signed({x[51], x}) >>> right;
+  function automatic logic signed [52:0] align(input logic signed [51:0] x, input logic [5:0] s);
+    if (s == '0)
+      return $signed({x, 1'b0});
+    return $signed({x[51], x}) >>> (s - 6'd1);
   endfunction
 
   // Read the A term of a vector operation
+  // Each source is lifted by a fixed amount, 27 places for a 24-bit vector and one for an accumulator, so that
+  // every shift that the exponents allow is a right shift. A normalize of a short column lifts by 23 places.
   logic signed [51:0] source_re;
   logic signed [51:0] source_im;
   logic [SLOT_BITS-1:0] source_slot;
   logic [1:0] source_select;
-  logic signed [6:0] source_shift;
+  logic [5:0] source_shift;
   logic normalize_now;
 
   assign normalize_now = cmd.op == OP_NORMALIZE;
@@ -438,16 +436,24 @@ module dpd_lane
   always_comb begin
     case (source_select)
       VECTOR_S: begin
-        source_re = 52'(s_re[source_slot]);
-        source_im = 52'(s_im[source_slot]);
+        source_re = 52'(s_re[source_slot]) <<< 27;
+        source_im = 52'(s_im[source_slot]) <<< 27;
       end
       VECTOR_W: begin
-        source_re = 52'(w_re[source_slot]);
-        source_im = 52'(w_im[source_slot]);
+        source_re = 52'(w_re[source_slot]) <<< 27;
+        source_im = 52'(w_im[source_slot]) <<< 27;
       end
       default: begin
-        source_re = acc_re[source_slot];
-        source_im = acc_im[source_slot];
+        if (!normalize_now) begin
+          source_re = acc_re[source_slot] <<< 1;
+          source_im = acc_im[source_slot] <<< 1;
+        end else if (cmd.lift) begin
+          source_re = acc_re[source_slot] <<< 23;
+          source_im = acc_im[source_slot] <<< 23;
+        end else begin
+          source_re = acc_re[source_slot];
+          source_im = acc_im[source_slot];
+        end
       end
     endcase
   end
@@ -488,8 +494,8 @@ module dpd_lane
     align_a_re4 <= align(source_re, source_shift);
     align_a_im4 <= align(source_im, source_shift);
     round_a4 <= source_shift > 0;
-    align_c_re4 <= align(52'(product_re3), shift_c3);
-    align_c_im4 <= align(52'(product_im3), shift_c3);
+    align_c_re4 <= align(52'(product_re3) <<< 11, shift_c3);
+    align_c_im4 <= align(52'(product_im3) <<< 11, shift_c3);
     round_c4 <= shift_c3 > 0;
   end
 

@@ -61,9 +61,10 @@ package dpd_pkg;
     logic [1:0] target;
     logic negate;
     logic norm_after;
+    logic lift;
     logic [15:0] scale;
-    logic signed [6:0] shift_a;
-    logic signed [6:0] shift_c;
+    logic [5:0] shift_a;
+    logic [5:0] shift_c;
     logic signed [23:0] data_re;
     logic signed [23:0] data_im;
   } lane_cmd_t;
@@ -94,6 +95,15 @@ package dpd_pkg;
     if (s < -13'sd64)
       return -7'sd64;
     return s[6:0];
+  endfunction
+
+  // Clamp a right shift amount to six bits
+  function automatic logic [5:0] right_clamp(input logic signed [12:0] s);
+    if (s > 13'sd63)
+      return 6'd63;
+    if (s < 13'sd0)
+      return 6'd0;
+    return s[5:0];
   endfunction
 
   // Count the bits of a magnitude

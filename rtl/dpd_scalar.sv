@@ -47,9 +47,10 @@ module dpd_scalar
 
   // Lane parameters and results
   output logic [15:0]        scale,
-  output logic signed [6:0]  shift_a,
-  output logic signed [6:0]  shift_c,
-  output logic signed [6:0]  normalize_shift,
+  output logic [5:0]         shift_a,
+  output logic [5:0]         shift_c,
+  output logic [5:0]         normalize_shift,
+  output logic               normalize_lift,
   output logic signed [23:0] r24_re,
   output logic signed [23:0] r24_im,
   output logic signed [6:0]  out_shift,
@@ -75,8 +76,8 @@ module dpd_scalar
   logic first;
   logic signed [12:0] vector_ex;
   logic [1:0] vector_kind;
-  logic signed [6:0] shift_r;
-  logic signed [6:0] shift_q;
+  logic [5:0] shift_r;
+  logic [5:0] shift_q;
   logic [5:0] max_len_q;
   logic [49:0] tree_sum;
   logic [49:0] norm_sum;
@@ -85,7 +86,12 @@ module dpd_scalar
 
   assign gamma_zero = gamma_next.m == '0;
   assign divisor_zero = divisor.m == '0;
-  assign normalize_shift = shift_clamp(13'(tree_max_valid ? tree_max_len : max_len_q) - 13'sd23);
+  // Normalize a short vector from a lift of 23 places, so that its shift is a right shift too
+  logic [5:0] max_len_now;
+
+  assign max_len_now = tree_max_valid ? tree_max_len : max_len_q;
+  assign normalize_lift = max_len_now < 6'd23;
+  assign normalize_shift = normalize_lift ? max_len_now : max_len_now - 6'd23;
 
   // Operation control
   logic [3:0] op_q;
@@ -331,15 +337,15 @@ module dpd_scalar
         if (!second_half)
           er_next <= 13'(esat((((alpha.m != '0) && (top_q > top_r)) ? top_q : top_r) - 13'sd30));
         else begin
-          shift_r <= shift_clamp(er_next - er);
-          shift_q <= shift_clamp(er_next - 13'(alpha.e) - eq);
+          shift_r <= right_clamp(er_next - er + 13'sd31);
+          shift_q <= right_clamp(er_next - 13'(alpha.e) - eq + 13'sd15);
         end
       end
       if (vector_step) begin
         vector_ex <= vector_ex_next;
         scale <= vector_c.m;
-        shift_a <= shift_clamp(vector_ex_next - vector_ea);
-        shift_c <= shift_clamp(vector_ex_next - vector_ceb);
+        shift_a <= right_clamp(vector_ex_next - vector_ea + ((kind_now == KIND_S) ? 13'sd1 : 13'sd27));
+        shift_c <= right_clamp(vector_ex_next - vector_ceb + 13'sd11);
       end
       if (op_now == SC_DIVISOR && step == 4'd0) begin
         eq <= ep + 13'sd13;
@@ -427,15 +433,11 @@ module dpd_scalar
     out_shift <= shift_clamp(-13'sd13 - ew);
 
   // Align a store value for a rounded shift
-  function automatic logic signed [63:0] align(input logic signed [48:0] x, input logic signed [6:0] s,
-                                               input logic [6:0] left_limit);
-    logic [6:0] left;
-    logic [6:0] right;
-    left = (7'(-s) + 7'd1 > left_limit) ? left_limit : 7'(-s) + 7'd1;
-    right = 7'(s - 7'sd1);
-    if (s <= 0)
-      return 64'(x) <<< left;
-    return 64'(x) >>> right;
+  // Each term is lifted first, r by 31 places and alpha times q by 15, so that every shift is a right shift.
+  function automatic logic signed [63:0] align(input logic signed [62:0] x, input logic [5:0] s);
+    if (s == '0)
+      return $signed({x, 1'b0});
+    return $signed({x[62], x}) >>> (s - 6'd1);
   endfunction
 
   function automatic logic signed [31:0] sat32(input logic signed [63:0] x);
@@ -506,10 +508,12 @@ module dpd_scalar
 
   assign r_in_re = r_rdata[31:0];
   assign r_in_im = r_rdata[63:32];
-  assign q_in_re = q_rdata[31:0];
-  assign q_in_im = q_rdata[63:32];
-  assign round_r = {63'd0, shift_r > 0};
-  assign round_q = {63'd0, shift_q > 0};
+  // Take q only with a live alpha
+  // A first column pass reads q words that no row pass has written, and a zero alpha must not multiply them.
+  assign q_in_re = (alpha.m != '0) ? q_rdata[31:0] : '0;
+  assign q_in_im = (alpha.m != '0) ? q_rdata[63:32] : '0;
+  assign round_r = {63'd0, shift_r != '0};
+  assign round_q = {63'd0, shift_q != '0};
 
   logic signed [63:0] r_rounded_re, r_rounded_im, q_rounded_re, q_rounded_im;
 
@@ -524,8 +528,8 @@ module dpd_scalar
       q_low_im <= $signed({1'b0, alpha.m[7:0]}) * q_in_im;
       q_high_re <= $signed({1'b0, alpha.m[15:8]}) * q_in_re;
       q_high_im <= $signed({1'b0, alpha.m[15:8]}) * q_in_im;
-      r_align_re <= align(49'(r_in_re), shift_r, 7'd33);
-      r_align_im <= align(49'(r_in_im), shift_r, 7'd33);
+      r_align_re <= align(63'(r_in_re) <<< 31, shift_r);
+      r_align_im <= align(63'(r_in_im) <<< 31, shift_r);
     end
     if (stream_stage[4]) begin
       q_product_re <= (49'(q_high_re) <<< 8) + 49'(q_low_re);
@@ -534,8 +538,8 @@ module dpd_scalar
       r_term_im <= r_rounded_im[62:0];
     end
     if (stream_stage[5]) begin
-      q_align_re <= align(q_product_re, shift_q, 7'd16);
-      q_align_im <= align(q_product_im, shift_q, 7'd16);
+      q_align_re <= align(63'(q_product_re) <<< 15, shift_q);
+      q_align_im <= align(63'(q_product_im) <<< 15, shift_q);
       r_term2_re <= r_term_re;
       r_term2_im <= r_term_im;
     end

@@ -58,9 +58,10 @@ module dpd_sequencer
   input  logic               gamma_zero,
   input  logic               divisor_zero,
   input  logic [15:0]        scale,
-  input  logic signed [6:0]  shift_a,
-  input  logic signed [6:0]  shift_c,
-  input  logic signed [6:0]  normalize_shift,
+  input  logic [5:0]         shift_a,
+  input  logic [5:0]         shift_c,
+  input  logic [5:0]         normalize_shift,
+  input  logic               normalize_lift,
   input  logic signed [23:0] r24_re,
   input  logic signed [23:0] r24_im,
 
@@ -82,15 +83,15 @@ module dpd_sequencer
   localparam int SAMPLE_BITS = $clog2(PERIOD);
 
   // Pass offsets from a sample's start
-  // A column pass waits for the scalar unit's r24 of the sample; a row pass needs only the basis words.
+  // A column pass waits for the scalar unit's r24 of the sample. A row pass needs only the basis words.
   localparam int COLUMN_READ = 6;
   localparam int COLUMN_SLOT = 9;
   localparam int ROW_SLOT = 3;
   localparam int CAPTURE_DELAY = 4 - LEVELS;
 
   // Capture slots at two delays a lane
-  // The columns of the older delay need no new basis word, so they run first, while the beat is still on
-  // its way; they start at every pacing slot, and only the last slot of an accepted beat shifts the word in.
+  // The columns of the older delay need no new basis word, so they run first, while the beat is still in
+  // the basis generator. They start at every pacing slot, and only the last slot of an accepted beat shifts.
 
   // Waits after the last command of a step
   localparam int ROW_DRAIN = 2 * LEVELS + 8;
@@ -250,7 +251,7 @@ module dpd_sequencer
   assign slot_sample = slot_start ? slot_count : slot_count - 1'b1;
 
   always_ff @(posedge pass_clk) begin
-    if (slot_start)
+    if (rst_q || slot_start)
       slot_beat <= 1'b0;
     else if (beat) begin
       slot_beat <= 1'b1;
@@ -336,6 +337,7 @@ module dpd_sequencer
           cmd_next.op = OP_NORMALIZE;
           cmd_next.slot = step_count[2:0];
           cmd_next.shift_a = normalize_shift;
+          cmd_next.lift = normalize_lift;
           cmd_next.norm_after = kind != KIND_W;
           cmd_next.first = step_count == '0;
           cmd_next.last = step_count == 6'(COLUMNS - 1);
@@ -426,6 +428,7 @@ module dpd_sequencer
       state <= S_IDLE;
       chain <= '0;
       iteration <= '0;
+      kind <= KIND_S;
       issued <= 1'b0;
       finished <= 1'b0;
       norm_arrived <= 1'b0;
@@ -586,7 +589,8 @@ module dpd_sequencer
           end
         end
 
-        // Norm of p in the first iteration; the row pass follows at once, behind the last norm
+        // Take the norm of p in the first iteration
+        // The row pass begins with the last norm command, and its first slot comes after the delayed norms.
         S_NORM_ISSUE: begin
           step_count <= step_count + 1'b1;
           if (step_count == 6'(COLUMNS - 1)) begin
