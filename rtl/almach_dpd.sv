@@ -83,14 +83,34 @@ module almach_dpd
   logic [9:0]  result_exp_apb;
 
   dpd_apb_regs #(.LANES(LANES)) u_apb_regs (
-    .pclk(pclk), .rst(apb_rst),
-    .psel(apb_psel), .penable(apb_penable), .pwrite(apb_pwrite), .paddr(apb_paddr), .pwdata(apb_pwdata),
-    .pstrb(apb_pstrb), .pprot(apb_pprot), .prdata(apb_prdata), .pready(apb_pready), .pslverr(apb_pslverr),
-    .ctrl_run(ctrl_run), .chain_en(chain_en), .iterations(iterations), .damping_mant(damping_mant),
-    .damping_exp(damping_exp), .feedback_floor(feedback_floor), .clear_warm_pending(clear_warm_pending),
-    .clear_warm_taken(clear_warm_taken), .status_update(status_update), .status_phase(status_phase_apb),
-    .status_chain(status_chain_apb), .status_iteration(status_iteration_apb), .error_events(error_events_apb),
-    .result_update(result_update), .result_chain(result_chain_apb), .result_mant(result_mant_apb),
+    .pclk(pclk),
+    .rst(apb_rst),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .pstrb(apb_pstrb),
+    .pprot(apb_pprot),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr),
+    .ctrl_run(ctrl_run),
+    .chain_en(chain_en),
+    .iterations(iterations),
+    .damping_mant(damping_mant),
+    .damping_exp(damping_exp),
+    .feedback_floor(feedback_floor),
+    .clear_warm_pending(clear_warm_pending),
+    .clear_warm_taken(clear_warm_taken),
+    .status_update(status_update),
+    .status_phase(status_phase_apb),
+    .status_chain(status_chain_apb),
+    .status_iteration(status_iteration_apb),
+    .error_events(error_events_apb),
+    .result_update(result_update),
+    .result_chain(result_chain_apb),
+    .result_mant(result_mant_apb),
     .result_exp(result_exp_apb)
   );
 
@@ -111,18 +131,44 @@ module almach_dpd
   scalar_t     result;
 
   dpd_cdc u_cdc (
-    .clk(clk), .core_rst(core_rst), .pclk(pclk), .apb_rst(apb_rst),
-    .ctrl_run(ctrl_run), .chain_en(chain_en), .iterations(iterations), .damping_mant(damping_mant),
-    .damping_exp(damping_exp), .feedback_floor(feedback_floor), .clear_warm_pending(clear_warm_pending),
-    .clear_warm_taken(clear_warm_taken), .status_update(status_update), .status_phase_apb(status_phase_apb),
-    .status_chain_apb(status_chain_apb), .status_iteration_apb(status_iteration_apb),
-    .error_events_apb(error_events_apb), .result_update(result_update), .result_chain_apb(result_chain_apb),
-    .result_mant_apb(result_mant_apb), .result_exp_apb(result_exp_apb),
-    .run(run), .snap_start(snap_start), .snap_done(snap_done), .snap_chain_en(snap_chain_en),
-    .snap_iterations(snap_iterations), .snap_damping_mant(snap_damping_mant), .snap_damping_exp(snap_damping_exp),
-    .snap_floor(snap_floor), .snap_clear_warm(snap_clear_warm), .status_phase(status_phase),
-    .status_chain(status_chain), .status_iteration(status_iteration), .error_event(error_event),
-    .result_event(result_event), .result_chain(status_chain), .result_mant(result.m), .result_exp(result.e)
+    .clk(clk),
+    .core_rst(core_rst),
+    .pclk(pclk),
+    .apb_rst(apb_rst),
+    .ctrl_run(ctrl_run),
+    .chain_en(chain_en),
+    .iterations(iterations),
+    .damping_mant(damping_mant),
+    .damping_exp(damping_exp),
+    .feedback_floor(feedback_floor),
+    .clear_warm_pending(clear_warm_pending),
+    .clear_warm_taken(clear_warm_taken),
+    .status_update(status_update),
+    .status_phase_apb(status_phase_apb),
+    .status_chain_apb(status_chain_apb),
+    .status_iteration_apb(status_iteration_apb),
+    .error_events_apb(error_events_apb),
+    .result_update(result_update),
+    .result_chain_apb(result_chain_apb),
+    .result_mant_apb(result_mant_apb),
+    .result_exp_apb(result_exp_apb),
+    .run(run),
+    .snap_start(snap_start),
+    .snap_done(snap_done),
+    .snap_chain_en(snap_chain_en),
+    .snap_iterations(snap_iterations),
+    .snap_damping_mant(snap_damping_mant),
+    .snap_damping_exp(snap_damping_exp),
+    .snap_floor(snap_floor),
+    .snap_clear_warm(snap_clear_warm),
+    .status_phase(status_phase),
+    .status_chain(status_chain),
+    .status_iteration(status_iteration),
+    .error_event(error_event),
+    .result_event(result_event),
+    .result_chain(status_chain),
+    .result_mant(result.m),
+    .result_exp(result.e)
   );
 
   // Capture and basis
@@ -155,20 +201,49 @@ module almach_dpd
   logic               tree_max_valid;
 
   dpd_capture #(.LANES(LANES)) u_capture (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en),
-    .cap_valid(cap_valid), .cap_ready(cap_ready), .cap_data(cap_data), .cap_chain(cap_chain), .cap_last(cap_last),
-    .res_valid(res_valid), .res_data(res_data),
-    .start(capture_start), .waiting(waiting), .waiting_chain(waiting_chain), .beat(beat), .slot_tick(slot_tick),
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .cap_valid(cap_valid),
+    .cap_ready(cap_ready),
+    .cap_data(cap_data),
+    .cap_chain(cap_chain),
+    .cap_last(cap_last),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .start(capture_start),
+    .waiting(waiting),
+    .waiting_chain(waiting_chain),
+    .beat(beat),
+    .slot_tick(slot_tick),
     .beat_index(beat_index),
-    .active(capture_active), .draining(capture_draining), .ended(capture_ended), .good(capture_good),
-    .error_short(error_short), .error_long(error_long), .error_chain(error_chain),
-    .y_re(y_re), .y_im(y_im), .tree_re(tree_re), .tree_im(tree_im),
-    .r_write(capture_r_write), .r_addr(capture_r_addr), .r_wdata(capture_r_wdata), .mr(capture_mr)
+    .active(capture_active),
+    .draining(capture_draining),
+    .ended(capture_ended),
+    .good(capture_good),
+    .error_short(error_short),
+    .error_long(error_long),
+    .error_chain(error_chain),
+    .y_re(y_re),
+    .y_im(y_im),
+    .tree_re(tree_re),
+    .tree_im(tree_im),
+    .r_write(capture_r_write),
+    .r_addr(capture_r_addr),
+    .r_wdata(capture_r_wdata),
+    .mr(capture_mr)
   );
 
   dpd_basis u_basis (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en), .valid(beat), .y_re(y_re), .y_im(y_im),
-    .energy_clear(capture_start), .taps(taps), .energy(energy)
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .valid(beat),
+    .y_re(y_re),
+    .y_im(y_im),
+    .energy_clear(capture_start),
+    .taps(taps),
+    .energy(energy)
   );
 
   // Broadcast, lanes and reduction
@@ -183,23 +258,48 @@ module almach_dpd
   logic               lane_len_valid [LANES];
 
   dpd_broadcast #(.LANES(LANES)) u_broadcast (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en), .cmd_in(cmd), .cmd_out(lane_cmd)
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .cmd_in(cmd),
+    .cmd_out(lane_cmd)
   );
 
   assign lane_basis[0] = taps;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     dpd_lane #(.LANES(LANES), .INDEX(l)) u_lane (
-      .clk(clk), .rst(core_rst), .scan_en(scan_en), .cmd(lane_cmd[l]), .basis_in(lane_basis[l]),
-      .basis_out(lane_basis[l+1]), .sum_re(lane_re[l]), .sum_im(lane_im[l]), .sum_valid(lane_sum_valid[l]),
-      .sum_row(lane_sum_row[l]), .max_len(lane_len[l]), .max_valid(lane_len_valid[l])
+      .clk(clk),
+      .rst(core_rst),
+      .scan_en(scan_en),
+      .cmd(lane_cmd[l]),
+      .basis_in(lane_basis[l]),
+      .basis_out(lane_basis[l+1]),
+      .sum_re(lane_re[l]),
+      .sum_im(lane_im[l]),
+      .sum_valid(lane_sum_valid[l]),
+      .sum_row(lane_sum_row[l]),
+      .max_len(lane_len[l]),
+      .max_valid(lane_len_valid[l])
     );
   end
 
   dpd_reduce #(.LANES(LANES)) u_reduce (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en), .lane_re(lane_re), .lane_im(lane_im),
-    .lane_sum_valid(lane_sum_valid[0]), .lane_sum_row(lane_sum_row[0]), .lane_len(lane_len), .lane_len_valid(lane_len_valid[0]),
-    .sum_re(tree_re), .sum_im(tree_im), .sum_valid(tree_valid), .sum_row(tree_row), .max_len(tree_max_len), .max_valid(tree_max_valid)
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .lane_re(lane_re),
+    .lane_im(lane_im),
+    .lane_sum_valid(lane_sum_valid[0]),
+    .lane_sum_row(lane_sum_row[0]),
+    .lane_len(lane_len),
+    .lane_len_valid(lane_len_valid[0]),
+    .sum_re(tree_re),
+    .sum_im(tree_im),
+    .sum_valid(tree_valid),
+    .sum_row(tree_row),
+    .max_len(tree_max_len),
+    .max_valid(tree_max_valid)
   );
 
   // Scalar unit and vector store
@@ -234,24 +334,67 @@ module almach_dpd
   logic signed [6:0]  out_shift;
 
   dpd_scalar u_scalar (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en),
-    .op(scalar_op), .op_start(scalar_start), .kind(scalar_kind), .op_done(scalar_done), .column_end(column_end),
-    .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write),
-    .result_mode(result_mode), .gamma_zero(gamma_zero), .divisor_zero(divisor_zero),
-    .damping_mant(snap_damping_mant), .damping_exp(snap_damping_exp), .capture_mr(capture_mr),
-    .tree_re(tree_re), .tree_im(tree_im), .tree_valid(tree_valid), .tree_row(tree_row),
-    .tree_max_len(tree_max_len), .tree_max_valid(tree_max_valid),
-    .r_read(r_read), .r_write(r_write), .r_addr(r_addr), .r_wdata(r_wdata), .r_rdata(r_rdata),
-    .q_read(q_read), .q_write(q_write), .q_addr(q_addr), .q_wdata(q_wdata), .q_rdata(q_rdata),
-    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift),
-    .normalize_lift(normalize_lift), .r24_re(r24_re), .r24_im(r24_im), .out_shift(out_shift), .result(result)
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .op(scalar_op),
+    .op_start(scalar_start),
+    .kind(scalar_kind),
+    .op_done(scalar_done),
+    .column_end(column_end),
+    .stream_start(stream_start),
+    .stream_read(stream_read),
+    .stream_write(stream_write),
+    .result_mode(result_mode),
+    .gamma_zero(gamma_zero),
+    .divisor_zero(divisor_zero),
+    .damping_mant(snap_damping_mant),
+    .damping_exp(snap_damping_exp),
+    .capture_mr(capture_mr),
+    .tree_re(tree_re),
+    .tree_im(tree_im),
+    .tree_valid(tree_valid),
+    .tree_row(tree_row),
+    .tree_max_len(tree_max_len),
+    .tree_max_valid(tree_max_valid),
+    .r_read(r_read),
+    .r_write(r_write),
+    .r_addr(r_addr),
+    .r_wdata(r_wdata),
+    .r_rdata(r_rdata),
+    .q_read(q_read),
+    .q_write(q_write),
+    .q_addr(q_addr),
+    .q_wdata(q_wdata),
+    .q_rdata(q_rdata),
+    .scale(scale),
+    .shift_a(shift_a),
+    .shift_c(shift_c),
+    .normalize_shift(normalize_shift),
+    .normalize_lift(normalize_lift),
+    .r24_re(r24_re),
+    .r24_im(r24_im),
+    .out_shift(out_shift),
+    .result(result)
   );
 
   dpd_vector_store u_vector_store (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en),
-    .capture_write(capture_r_write), .capture_addr(capture_r_addr), .capture_wdata(capture_r_wdata),
-    .r_read(r_read), .r_write(r_write), .r_addr(r_addr), .r_wdata(r_wdata), .r_rdata(r_rdata),
-    .q_read(q_read), .q_write(q_write), .q_addr(q_addr), .q_wdata(q_wdata), .q_rdata(q_rdata)
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .capture_write(capture_r_write),
+    .capture_addr(capture_r_addr),
+    .capture_wdata(capture_r_wdata),
+    .r_read(r_read),
+    .r_write(r_write),
+    .r_addr(r_addr),
+    .r_wdata(r_wdata),
+    .r_rdata(r_rdata),
+    .q_read(q_read),
+    .q_write(q_write),
+    .q_addr(q_addr),
+    .q_wdata(q_wdata),
+    .q_rdata(q_rdata)
   );
 
   // Weight store and port
@@ -265,33 +408,91 @@ module almach_dpd
   logic        stall_event;
 
   dpd_weight_store u_weight_store (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en),
-    .wgt_valid(wgt_valid), .wgt_ready(wgt_ready), .wgt_data(wgt_data), .wgt_chain(wgt_chain), .wgt_last(wgt_last),
-    .clear_flags(clear_flags), .warm_valid(warm_valid), .prior_read(prior_read), .prior_chain(status_chain),
-    .prior_word(prior_word), .prior_data(prior_data),
-    .collect(collect), .chain(status_chain), .out_shift(out_shift), .tree_re(tree_re), .tree_im(tree_im),
-    .tree_valid(tree_valid), .done(weights_done), .stall_event(stall_event)
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .wgt_valid(wgt_valid),
+    .wgt_ready(wgt_ready),
+    .wgt_data(wgt_data),
+    .wgt_chain(wgt_chain),
+    .wgt_last(wgt_last),
+    .clear_flags(clear_flags),
+    .warm_valid(warm_valid),
+    .prior_read(prior_read),
+    .prior_chain(status_chain),
+    .prior_word(prior_word),
+    .prior_data(prior_data),
+    .collect(collect),
+    .chain(status_chain),
+    .out_shift(out_shift),
+    .tree_re(tree_re),
+    .tree_im(tree_im),
+    .tree_valid(tree_valid),
+    .done(weights_done),
+    .stall_event(stall_event)
   );
 
   // Sequencer
   dpd_sequencer #(.LANES(LANES)) u_sequencer (
-    .clk(clk), .rst(core_rst), .scan_en(scan_en),
-    .run(run), .snap_start(snap_start), .snap_done(snap_done), .snap_chain_en(snap_chain_en),
-    .snap_iterations(snap_iterations), .snap_floor(snap_floor), .snap_clear_warm(snap_clear_warm),
-    .status_phase(status_phase), .status_chain(status_chain), .status_iteration(status_iteration),
-    .error_event(error_event), .result_event(result_event),
-    .waiting(waiting), .waiting_chain(waiting_chain), .beat(beat), .slot_tick(slot_tick), .beat_index(beat_index),
+    .clk(clk),
+    .rst(core_rst),
+    .scan_en(scan_en),
+    .run(run),
+    .snap_start(snap_start),
+    .snap_done(snap_done),
+    .snap_chain_en(snap_chain_en),
+    .snap_iterations(snap_iterations),
+    .snap_floor(snap_floor),
+    .snap_clear_warm(snap_clear_warm),
+    .status_phase(status_phase),
+    .status_chain(status_chain),
+    .status_iteration(status_iteration),
+    .error_event(error_event),
+    .result_event(result_event),
+    .waiting(waiting),
+    .waiting_chain(waiting_chain),
+    .beat(beat),
+    .slot_tick(slot_tick),
+    .beat_index(beat_index),
     .capture_active(capture_active),
-    .capture_draining(capture_draining), .capture_ended(capture_ended), .capture_good(capture_good),
-    .error_short(error_short), .error_long(error_long), .error_chain(error_chain), .capture_start(capture_start),
+    .capture_draining(capture_draining),
+    .capture_ended(capture_ended),
+    .capture_good(capture_good),
+    .error_short(error_short),
+    .error_long(error_long),
+    .error_chain(error_chain),
+    .capture_start(capture_start),
     .energy(energy),
-    .cmd(cmd), .tree_valid(tree_valid), .tree_row(tree_row), .tree_max_valid(tree_max_valid),
-    .scalar_op(scalar_op), .scalar_start(scalar_start), .scalar_kind(scalar_kind), .scalar_done(scalar_done),
-    .column_end(column_end), .stream_start(stream_start), .stream_read(stream_read), .stream_write(stream_write),
-    .result_mode(result_mode), .gamma_zero(gamma_zero), .divisor_zero(divisor_zero),
-    .scale(scale), .shift_a(shift_a), .shift_c(shift_c), .normalize_shift(normalize_shift),
-    .normalize_lift(normalize_lift), .r24_re(r24_re), .r24_im(r24_im), .clear_flags(clear_flags), .warm_valid(warm_valid), .prior_read(prior_read), .prior_word(prior_word),
-    .prior_data(prior_data), .collect(collect), .weights_done(weights_done), .stall_event(stall_event)
+    .cmd(cmd),
+    .tree_valid(tree_valid),
+    .tree_row(tree_row),
+    .tree_max_valid(tree_max_valid),
+    .scalar_op(scalar_op),
+    .scalar_start(scalar_start),
+    .scalar_kind(scalar_kind),
+    .scalar_done(scalar_done),
+    .column_end(column_end),
+    .stream_start(stream_start),
+    .stream_read(stream_read),
+    .stream_write(stream_write),
+    .result_mode(result_mode),
+    .gamma_zero(gamma_zero),
+    .divisor_zero(divisor_zero),
+    .scale(scale),
+    .shift_a(shift_a),
+    .shift_c(shift_c),
+    .normalize_shift(normalize_shift),
+    .normalize_lift(normalize_lift),
+    .r24_re(r24_re),
+    .r24_im(r24_im),
+    .clear_flags(clear_flags),
+    .warm_valid(warm_valid),
+    .prior_read(prior_read),
+    .prior_word(prior_word),
+    .prior_data(prior_data),
+    .collect(collect),
+    .weights_done(weights_done),
+    .stall_event(stall_event)
   );
 
 endmodule

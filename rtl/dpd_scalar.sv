@@ -440,6 +440,17 @@ module dpd_scalar
     return $signed({x[62], x}) >>> (s - 6'd1);
   endfunction
 
+  // Saturate a term to 35 bits before the subtraction
+  // Either term stays below 2**30 unless the residual exponent saturates, so the bound changes no result
+  // that the exponents can reach, and it keeps the subtraction short.
+  function automatic logic signed [34:0] sat35(input logic signed [63:0] x);
+    if (x > 64'sd17179869183)
+      return 35'sh3ffffffff;
+    if (x < -64'sd17179869184)
+      return 35'sh400000000;
+    return x[34:0];
+  endfunction
+
   function automatic logic signed [31:0] sat32(input logic signed [63:0] x);
     if (x > 64'sd2147483647)
       return 32'sh7fffffff;
@@ -499,9 +510,9 @@ module dpd_scalar
   logic signed [48:0] q_product_re, q_product_im;
   logic signed [62:0] r_term_re, r_term_im;
   logic signed [63:0] q_align_re, q_align_im;
-  logic signed [62:0] r_term2_re, r_term2_im;
-  logic signed [62:0] q_term_re, q_term_im;
-  logic signed [62:0] r_term3_re, r_term3_im;
+  logic signed [34:0] r_term2_re, r_term2_im;
+  logic signed [34:0] q_term_re, q_term_im;
+  logic signed [34:0] r_term3_re, r_term3_im;
   logic signed [31:0] r_new_re, r_new_im;
   logic signed [63:0] round_r;
   logic signed [63:0] round_q;
@@ -540,12 +551,12 @@ module dpd_scalar
     if (stream_stage[5]) begin
       q_align_re <= align(63'(q_product_re) <<< 15, shift_q);
       q_align_im <= align(63'(q_product_im) <<< 15, shift_q);
-      r_term2_re <= r_term_re;
-      r_term2_im <= r_term_im;
+      r_term2_re <= sat35(64'(r_term_re));
+      r_term2_im <= sat35(64'(r_term_im));
     end
     if (stream_stage[6]) begin
-      q_term_re <= q_rounded_re[62:0];
-      q_term_im <= q_rounded_im[62:0];
+      q_term_re <= sat35(q_rounded_re);
+      q_term_im <= sat35(q_rounded_im);
       r_term3_re <= r_term2_re;
       r_term3_im <= r_term2_im;
     end
