@@ -102,7 +102,7 @@ A discarded capture keeps the prior weights, starts no solve, sends no weights
 and leaves ``RESULT`` as it was.
 
 A good capture of a chain whose ``CHAIN_EN`` bit was 0 in the snapshot gives
-its residuals and nothing else. A good capture whose feedback energy F lies
+its residuals and nothing else, not even a low-feedback error. A good capture whose feedback energy F lies
 below ``FEEDBACK_FLOOR`` raises ``ERRORS.LOW_FEEDBACK``, keeps the prior
 weights, starts no solve and sends no weights. A good capture of an enabled
 chain with F ≥ ``FEEDBACK_FLOOR`` is refitted.
@@ -110,8 +110,8 @@ chain with F ≥ ``FEEDBACK_FLOOR`` is refitted.
 Residual port
 ~~~~~~~~~~~~~
 
-``res_valid`` is high for one cycle per accepted beat, exactly 19 cycles (at 8
-lanes) after the edge at which the beat was accepted. The port has no
+``res_valid`` is high for one cycle per accepted beat, exactly 19 cycles after
+the edge at which the beat was accepted, at either lane count. The port has no
 back-pressure. ``res_data`` is only meaningful while ``res_valid`` is high.
 
 Weight port
@@ -125,8 +125,9 @@ any cycle, mid-chain included. No beat is lost, repeated or reordered, because
 the output register loads only when ``wgt_ready`` is high or ``wgt_valid`` is
 low, and a second register holds the next beat meanwhile.
 
-The 16 words are written into the weight store as they enter the output stage,
-and the chain's warm start becomes valid when the 16th has been written. If
+The 16 words are written into the weight store first and then read back into
+the port's output stage. The chain's warm start becomes valid when the 16th word
+has been written, which can be before the port has sent it. If
 ``wgt_valid`` stays high with ``wgt_ready`` low for 1024 consecutive cycles,
 ``ERRORS.WEIGHT_STALL`` is raised once for that refit. The transfer still
 completes when ``wgt_ready`` returns.

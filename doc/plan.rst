@@ -394,8 +394,9 @@ Total, against the limit of 22                              19
 ==========================================================  ======
 
 The latency is fixed for every beat of a capture, including beats that a framing
-error discards. At 4 lanes it is the 8-lane figure plus the extra columns of
-lane 0's second delay.
+error discards. At 4 lanes it is also 19 cycles, because each lane issues the
+columns of its older delay first, while the new sample's orders are still being
+formed.
 
 Clocks and resets
 -----------------
