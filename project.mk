@@ -1,9 +1,9 @@
 # Verification and sign-off targets
 
 SIGNOFF_CONFIG := signoff/almach_dpd.toml
-SIGNOFF_OUT := build/signoff
+FLOW_REPORTS := $(REPORTS)
 
-.PHONY: bench early-signoff signoff-full ci
+.PHONY: bench bench-mutants early-signoff signoff-full check-flow-slack selftest-flow-slack ci signoff
 
 # Bench, mutants and the lock in the sign-off command
 bench:
@@ -16,9 +16,28 @@ bench-mutants:
 early-signoff: $(FLOW_WORK)/almach_dpd.placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/almach_dpd.placed.def
 
+# Negative slack of the routed base, unless listed as pending
+ROUTE_REPORTS := $(foreach corner,slow fast shift_slow shift_fast,$(FLOW_REPORTS)/route_$(corner).txt)
+
+check-flow-slack: $(FLOW_REPORTS)/route_fast.txt
+	python3 scripts/check_flow_slack.py signoff/pending $(ROUTE_REPORTS)
+
+selftest-flow-slack:
+	@if python3 scripts/check_flow_slack.py /dev/null tests/cases/flow_slack/negative_setup.txt; then \
+	    echo "selftest-flow-slack: FAIL, the gate passed a negative slack"; exit 1; \
+	else echo "selftest-flow-slack: PASS, the gate failed on a negative slack"; fi
+
+# Whole sign-off of the final layout with the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory project-checks check-flow-slack equiv
+
 # Test command of the README
-CI_STEPS := model:model-selftest bench:bench-mutants synth:synth place:place \
-            floorplan-check:check-floorplan floorplan-selftest:check-floorplan-selftest early:early-signoff
+CI_STEPS := model:model-selftest bench:bench-mutants route:route floorplan-check:check-floorplan \
+            floorplan-selftest:check-floorplan-selftest flow-slack:check-flow-slack \
+            flow-slack-selftest:selftest-flow-slack equiv:equiv early:early-signoff \
+            vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
+            lanes:check-lanes reset-x:check-reset-x
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
