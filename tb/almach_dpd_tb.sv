@@ -667,15 +667,15 @@ module almach_dpd_tb;
     port_beat_t beat;
     bit out_of_reset;
 
-    // Take the beat that the last rising edge accepted
-    if (seen_cap_valid === 1 && seen_cap_ready === 1) begin
+    // Take the beat that the last rising edge accepted, judging nothing before the first reset has acted
+    if (core_out_of_reset && seen_cap_valid === 1 && seen_cap_ready === 1) begin
       beat = source_queue.pop_front();
       source_presenting = 0;
       beat_accepted(beat, e);
     end
 
     // Take the weight beat that the last rising edge accepted
-    if (seen_wgt_valid === 1 && seen_wgt_ready === 1)
+    if (core_out_of_reset && seen_wgt_valid === 1 && seen_wgt_ready === 1)
       weight_taken(seen_wgt_data, seen_wgt_chain, seen_wgt_last, e);
 
     out_of_reset = core_out_of_reset && !core_in_reset_window(e);
@@ -690,7 +690,7 @@ module almach_dpd_tb;
     end
 
     // Count a weight stall
-    if (seen_wgt_valid === 1 && seen_wgt_ready === 0)
+    if (core_out_of_reset && seen_wgt_valid === 1 && seen_wgt_ready === 0)
       weight_stall++;
     else
       weight_stall = 0;
@@ -1266,7 +1266,7 @@ module almach_dpd_tb;
     progress("configure chains 0 to 15, two iterations, small damping, chain 9 disabled");
     write_register(ADDR_DAMPING, {6'd0, 10'd6, 16'h8000});
     write_register(ADDR_ITERATIONS, 2);
-    write_register(ADDR_CHAIN_EN, 16'hFDFF);
+    write_register(ADDR_CHAIN_EN, 32'h0000FDFF);
     write_register(ADDR_CTRL, 1);
     status_watch_on = 1;
     fork
@@ -1451,7 +1451,7 @@ module almach_dpd_tb;
 
     write_register(ADDR_ITERATIONS, 1);
     write_register(ADDR_DAMPING, {6'd0, 10'd5, 16'h9000});
-    write_register(ADDR_CHAIN_EN, 16'hF7FF);
+    write_register(ADDR_CHAIN_EN, 32'h0000F7FF);
     write_register(ADDR_CTRL, 1);
 
     progress("first refit of chain 10 after reset, from the identity weights");
@@ -1548,6 +1548,12 @@ module almach_dpd_tb;
     if (!last_low_feedback)
       fail("the model did not give LOW_FEEDBACK for zero feedback");
     write_register(ADDR_ERRORS, 32'h1F);
+
+    progress("all-zero feedback on a disabled chain: residuals only, no LOW_FEEDBACK");
+    write_register(ADDR_CHAIN_EN, 32'h0000FFEF);
+    send(zero_feedback_capture(4));
+    checkpoint("zero feedback on a disabled chain");
+    write_register(ADDR_CHAIN_EN, 16'hFFFF);
 
     progress("all-zero feedback with FEEDBACK_FLOOR 0 and DAMPING 0");
     write_register(ADDR_FLOOR, 0);
@@ -1807,7 +1813,7 @@ module almach_dpd_tb;
 
     // Reset at every phase of the handshakes, with RUN written back to 0 while the core is in reset
     progress("core reset swept over the snapshot and status handshakes");
-    write_register(ADDR_CHAIN_EN, 16'hFFBF);
+    write_register(ADDR_CHAIN_EN, 32'h0000FFBF);
     write_register(ADDR_CTRL, 0);
     send(amplifier_capture(6));
     for (int step = 0; step < 48; step++) begin
