@@ -1016,6 +1016,7 @@ module almach_dpd_tb;
   // Wait until nothing is left in hand
   task automatic wait_quiet(int timeout);
     int waited = 0;
+    logic [31:0] status;
     while (source_queue.size() > 0 || current_beats.size() > 0 || weight_expected.size() > 0
            || residual_wait.size() > 0) begin
       waited++;
@@ -1028,11 +1029,16 @@ module almach_dpd_tb;
       @(posedge clk);
     end
 
-    // Give a possible refit its time before deciding that none comes
+    // Give a possible refit its time, or see the core idle well after the capture ended
     waited = 0;
     while (undecided_may_refit() && waited < refit_bound(8)) begin
-      waited++;
-      @(posedge clk);
+      cycles(200);
+      waited += 200;
+      if (clk_edges - undecided_close_edge > 250 && undecided_may_refit()) begin
+        read_register(ADDR_STATUS, status);
+        if (status[0] === 0 && undecided_may_refit())
+          break;
+      end
     end
     while (weight_expected.size() > 0) begin
       waited++;
@@ -1875,7 +1881,7 @@ module almach_dpd_tb;
 
   task automatic test_apb_reset();
     logic [31:0] data;
-    int offset;
+    int captures_before;
 
     write_register(ADDR_ITERATIONS, 1);
     write_register(ADDR_DAMPING, {6'd0, 10'd5, 16'h8000});
@@ -1929,22 +1935,29 @@ module almach_dpd_tb;
     write_register(ADDR_CTRL, 0);
     checkpoint("after the APB reset in the weight output");
 
-    // Reset the APB side at times around a snapshot request
-    progress("APB reset swept over the snapshot handshake");
+    // Reset the APB side at edges around the write of RUN, so that RUN may be lost or the snapshot pending
+    progress("APB reset swept over the write of RUN and the snapshot handshake");
     write_register(ADDR_FLOOR, 0);
     write_register(ADDR_DAMPING, 0);
     write_register(ADDR_ITERATIONS, 1);
-    for (int step = 0; step < 6; step++) begin
-      offset = 8 * step + rng.range(0, 7);
+    for (int step = 0; step < 8; step++) begin
+      captures_before = capture_count;
       send(zero_feedback_capture(6));
       cycles(20);
-      write_register(ADDR_CTRL, 1);
-      cycles(offset);
-      apb_reset();
+      fork
+        write_register(ADDR_CTRL, 1);
+        begin
+          while (!(apb_psel === 1 && apb_penable === 0))
+            @(negedge apb_pclk);
+          repeat (step + 1)
+            @(negedge apb_pclk);
+          apb_reset_request = apb_reset_minimum();
+        end
+      join
       wait_apb_reset_end();
-      progress($sformatf("APB reset %0d cycles after RUN", offset));
+      progress($sformatf("APB reset %0d apb_pclk cycles after the setup phase of the write of RUN", step + 1));
       cycles(400);
-      if (current_beats.size() == 0 && source_presenting)
+      if (capture_count == captures_before)
         progress("no capture started");
       else
         checkpoint($sformatf("capture around an APB reset, point %0d", step));
