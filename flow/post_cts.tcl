@@ -70,7 +70,8 @@ puts [format "post_cts: register mean at the fast corner %.1f ps, %d branches me
 
 # Give each SRAM a clock buffer and a tap
 # The SRAM's clock pin carries 25 fF, as much as 50 flops. A strong buffer beside the pin drives it with a sharp
-# edge, and a small tap buffer beside the tree cell that it feeds from adds little load to that branch.
+# edge, and a small tap buffer beside the tree cell that it feeds from adds little load to that branch. No net is
+# named like an instance, since parasitics files would then read the net's inner nodes as the instance's pins.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set halo $::env(MACRO_HALO_UM)
@@ -95,7 +96,7 @@ foreach inst [$block getInsts] {
     $pin connect $net
     set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
     $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_tap_$index]
+    set net [odb::dbNet_create $block sram_clock_feed_$index]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
     [$buffer findITerm A] connect $net

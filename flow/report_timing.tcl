@@ -84,7 +84,7 @@ set sram_hold [expr {[llength $sram_paths] ? [get_property [lindex $sram_paths 0
 puts $out "sram_hold_wns_ps [expr {$sram_hold eq "none" ? $sram_hold : [format %.1f $sram_hold]}]"
 
 # Count the instances on failing paths
-# At the ECO period this is the work that the ECO would face, against its budget of 5% of instances.
+# At the ECO period this is the work that the ECO would face, against its budget of 5% of instances, fillers aside.
 set failing {}
 foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
     foreach point [get_property $end points] {
@@ -94,7 +94,8 @@ foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10
     }
 }
 puts $out "failing_path_instances [dict size $failing]"
-puts $out [format "failing_path_instances_pct %.2f" [expr {100.0 * [dict size $failing] / [dict get $counts instances]}]]
+puts $out [format "failing_path_instances_pct %.2f" \
+    [expr {100.0 * [dict size $failing] / ([dict get $counts instances] - [dict get $counts fillers])}]]
 close $out
 puts [read [open $::env(REPORT_FILE)]]
 
