@@ -8,3 +8,7 @@ r05_lane_regions_tall,2026-12-24,1f7298b,place,-2419.8,-8314936.1,,,,,
 r06_four_lanes,2026-12-24,c0966b9,place,-90.5,-207.9,-14.3,0.0993,,18518.0,130442
 r07_clock_gates_8,2026-12-24,c0966b9,place,-40.2,-40.2,-11.6,,,16730.1,109117
 r07_clock_gates,2026-12-24,c0966b9,place,19.9,0.0,-14.3,,,16555.8,108804
+r08_clock_tree,2026-12-24,0f41ad3,cts,27.0,0.0,7.3,,,17538.5,117300
+r09_global_route,2026-12-24,0f41ad3,grt,19.7,0.0,8.6,9,,17661.3,118613
+r10_routed_base,2026-12-24,0f41ad3,route,25.9,0.0,9.2,9,0,17661.3,118613
+r10_routed_base_833,2026-12-24,0f41ad3,route,-10.3,-198.2,9.2,9,0,17661.3,118613
