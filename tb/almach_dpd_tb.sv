@@ -1190,6 +1190,15 @@ module almach_dpd_tb;
     return frame(samples, chain, 511);
   endfunction
 
+  // Feedback of at most one LSB, so that q rounds away in normq
+  function automatic beat_list_t tiny_feedback_capture(int chain);
+    logic [63:0] samples[$];
+    for (int n = 0; n < 512; n++)
+      samples.push_back(pack_beat(16'(data_rng.range(-2000, 2000)), 16'(data_rng.range(-2000, 2000)),
+                                  16'(data_rng.range(-1, 1)), 16'(data_rng.range(-1, 1))));
+    return frame(samples, chain, 511);
+  endfunction
+
   // Sixteen samples of one level and one of four times that level, the residual zero at the larger
   function automatic beat_list_t growth_capture(int chain);
     logic [63:0] samples[$];
@@ -1474,6 +1483,10 @@ module almach_dpd_tb;
     watch_drain_phase(560);
     checkpoint("long capture");
 
+    progress("1100-beat capture on chain 10: the drain goes on past 1024 beats");
+    send(random_capture(10, 1100, 1099));
+    checkpoint("capture of 1100 beats");
+
     progress("chain 6 stops after 200 beats, 512 good beats of chain 7 follow");
     first = amplifier_capture(6, 200, -1);
     second = amplifier_capture(7);
@@ -1602,6 +1615,35 @@ module almach_dpd_tb;
     checkpoint("floor just below the energy");
     if (!last_refit)
       fail("the floor case below the energy did not refit in the model");
+
+    progress("feedback of one LSB with DAMPING 0: the divisor is zero and the solve keeps its weights");
+    write_register(ADDR_FLOOR, 0);
+    write_register(ADDR_DAMPING, 0);
+    write_register(ADDR_ITERATIONS, 3);
+    send(tiny_feedback_capture(10));
+    checkpoint("zero divisor");
+    if (model.trace.size() == 0 || model.trace[0].gamma.m == 0 || model.trace[0].divisor.m != 0)
+      fail("the one-LSB case does not reach a zero divisor with a nonzero gamma in the model");
+
+    // Take a damping as large as the row-pass norm, so that the divisor adds two equal terms
+    progress("DAMPING as large as the data's own scale");
+    data = amplifier_capture(7, 512, 511, 0.25);
+    begin
+      dpd_model trial = new model;
+      beat_t beats[$];
+      snapshot_t snapshot = snapshot_of(registers);
+      scalar_t lambda;
+      foreach (data[i])
+        beats.push_back(beat_from_port(data[i].data, data[i].chain, data[i].last));
+      snapshot.iterations = 1;
+      trial.process_capture(beats, snapshot);
+      lambda = fdiv(trial.trace[0].divisor, norm(trial.p_history[0]));
+      progress($sformatf("lambda %0d * 2^%0d", lambda.m, lambda.e));
+      write_register(ADDR_DAMPING, {6'd0, 10'(lambda.e), 16'(lambda.m)});
+    end
+    write_register(ADDR_ITERATIONS, 2);
+    send(data);
+    checkpoint("damping of the data's scale");
 
     progress("a residual sample that grows under the exact update");
     write_register(ADDR_FLOOR, 16);
