@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
-# Follow a net through buffers and inverters to the scan input or scan output port that it feeds
+# Follow a net through buffers and inverters, clock cells too, to the scan input or scan output that it feeds
 # Returns {input PIN} or {output PORT}, or nothing where the value reaches neither.
 proc scan_successor {net} {
     set nets [list $net]
@@ -22,7 +22,7 @@ proc scan_successor {net} {
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
                 return [list input $iterm]
             }
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }

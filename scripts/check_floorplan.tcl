@@ -67,7 +67,7 @@ proc reached {net} {
     return [list $pins $ports]
 }
 
-# Follow a net through buffers and inverters, counting the inversions
+# Follow a net through buffers and inverters, clock cells among them, counting the inversions
 # Returns the pins that the value reaches past them, each with 0 where it arrives true and 1 where inverted.
 proc reached_polarity {net} {
     set pins [dict create]
@@ -80,9 +80,9 @@ proc reached_polarity {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
+            if {[regexp {^(CK)?BUF} $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] $inverted]
-            } elseif {[string match INV* $master]} {
+            } elseif {[regexp {^(CK)?INV} $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $inverted}]]
             } else {
                 dict set pins "$inst [[$iterm getMTerm] getName]" $inverted
