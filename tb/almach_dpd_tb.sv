@@ -1199,6 +1199,15 @@ module almach_dpd_tb;
     return frame(samples, chain, 511);
   endfunction
 
+  // Feedback equal to the drive, which the identity weights fit exactly
+  function automatic beat_list_t exact_fit_capture(int chain, real rms);
+    logic [63:0] samples[$];
+    amplifier_samples(data_rng, 512, rms, 1.0, samples);
+    foreach (samples[n])
+      samples[n][31:0] = samples[n][63:32];
+    return frame(samples, chain, 511);
+  endfunction
+
   // Sixteen samples of one level and one of four times that level, the residual zero at the larger
   function automatic beat_list_t growth_capture(int chain);
     logic [63:0] samples[$];
@@ -1387,31 +1396,33 @@ module almach_dpd_tb;
       status_watch();
     join_none
 
+    // Each refit takes another amplifier gain, so that the weight updates differ in size
     progress("wgt_ready always high");
     ready_mode = READY_HIGH;
-    warm_chain(3, "ready high");
+    send(amplifier_capture(3, 512, 511, 0.25, 0.5));
+    checkpoint("ready high");
 
     progress("wgt_ready alternating");
     ready_mode = READY_ALTERNATE;
-    send(amplifier_capture(3));
+    send(amplifier_capture(3, 512, 511, 0.25, 0.7));
     checkpoint("ready alternating");
 
     progress("wgt_ready high, high, low, high");
     ready_mode = READY_PATTERN;
     ready_pattern = 4'b1011;
     ready_step = 0;
-    send(amplifier_capture(4));
+    send(amplifier_capture(4, 512, 511, 0.25, 0.85));
     checkpoint("ready pattern");
 
     progress("wgt_ready random, one chance in three");
     ready_mode = READY_RANDOM;
     ready_percent = 33;
-    send(amplifier_capture(3, 512, 511, 0.3));
+    send(amplifier_capture(3, 512, 511, 0.3, 0.98));
     checkpoint("ready random");
 
     progress("wgt_ready low before the first beat, then a stall of 1022 cycles at beat 5");
     ready_mode = READY_LOW;
-    send(amplifier_capture(4, 512, 511, 0.2));
+    send(amplifier_capture(4, 512, 511, 0.2, 0.995));
     wait_first_weight(refit_bound(1));
     cycles(50);
     ready_mode = READY_RANDOM;
@@ -1439,7 +1450,7 @@ module almach_dpd_tb;
     progress("a new refit raises WEIGHT_STALL again");
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    send(amplifier_capture(7, 512, 511, 0.35));
+    send(amplifier_capture(7, 512, 511, 0.35, 1.3));
     wait_first_weight(refit_bound(1));
     wait_weight_beats(8, 2000);
     stall_weights(1200);
@@ -1644,6 +1655,19 @@ module almach_dpd_tb;
     write_register(ADDR_ITERATIONS, 2);
     send(data);
     checkpoint("damping of the data's scale");
+
+    // With r zero at the start, the exponent of r follows alpha times q alone
+    progress("feedback equal to the drive, with damping 2^-15 and 2^-30");
+    write_register(ADDR_FLOOR, 16);
+    write_register(ADDR_ITERATIONS, 3);
+    write_register(ADDR_DAMPING, {6'd0, 10'(-30), 16'h8000});
+    send(exact_fit_capture(12, 0.25));
+    checkpoint("exact fit, damping 2^-15");
+    write_register(ADDR_DAMPING, {6'd0, 10'(-45), 16'h8000});
+    send(exact_fit_capture(13, 0.25));
+    checkpoint("exact fit, damping 2^-30");
+    foreach (model.trace[i])
+      progress(trace_line(model.trace[i]));
 
     progress("a residual sample that grows under the exact update");
     write_register(ADDR_FLOOR, 16);
