@@ -1208,6 +1208,19 @@ module almach_dpd_tb;
     return frame(samples, chain, 511);
   endfunction
 
+  // Feedback equal to the drive within a few LSB, so that q stays under 2^14
+  function automatic beat_list_t small_exact_fit_capture(int chain, int level);
+    logic [63:0] samples[$];
+    logic [15:0] y_i;
+    logic [15:0] y_q;
+    for (int n = 0; n < 512; n++) begin
+      y_i = 16'(data_rng.range(-level, level));
+      y_q = 16'(data_rng.range(-level, level));
+      samples.push_back(pack_beat(y_i, y_q, y_i, y_q));
+    end
+    return frame(samples, chain, 511);
+  endfunction
+
   // Sixteen samples of one level and one of four times that level, the residual zero at the larger
   function automatic beat_list_t growth_capture(int chain);
     logic [63:0] samples[$];
@@ -1668,6 +1681,14 @@ module almach_dpd_tb;
     checkpoint("exact fit, damping 2^-30");
     foreach (model.trace[i])
       progress(trace_line(model.trace[i]));
+    progress("feedback equal to the drive within 4 LSB, FEEDBACK_FLOOR 0, damping 2^-15");
+    write_register(ADDR_FLOOR, 0);
+    write_register(ADDR_DAMPING, {6'd0, 10'(-30), 16'h8000});
+    send(small_exact_fit_capture(14, 4));
+    checkpoint("small exact fit");
+    foreach (model.trace[i])
+      progress(trace_line(model.trace[i]));
+    write_register(ADDR_FLOOR, 16);
 
     progress("a residual sample that grows under the exact update");
     write_register(ADDR_FLOOR, 16);
