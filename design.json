@@ -65,7 +65,11 @@
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=framing +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=core_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=both_resets +seed=4 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=weights +seed=5 +verilator+rand+reset+2 +verilator+seed+17"
     ],
     "timescale": "1ns/1ps"
   },

@@ -241,9 +241,11 @@ own domain and one more register in each unit. The unit's flops are reset at the
 fourth rising edge of its clock after the pin falls, and leave reset at the
 fourth rising edge after the pin rises. Both clocks must run during a reset.
 
-No port accepts a transfer while the logic behind it is in reset. From the
-fourth ``clk`` edge after ``rst_n`` falls until the fourth after it rises,
-``cap_ready``, ``res_valid`` and ``wgt_valid`` are low. From the third
+No port accepts a transfer while the logic behind it is in reset. The port
+registers take the synchronized reset one edge ahead of the rest, so from the
+third ``clk`` edge after ``rst_n`` falls until the fourth after it rises,
+``cap_ready``, ``res_valid`` and ``wgt_valid`` are low. A residual or weight
+beat that is due from the third edge on is not sent. From the third
 ``apb_pclk`` edge after ``apb_presetn`` falls until the fourth after it rises,
 ``apb_pready`` is low and no register is written.
 

@@ -252,9 +252,9 @@ module almach_dpd_tb;
 
   // Helpers
 
-  // Core flops are in reset from the fourth edge after the pin falls until the fourth after it rises
+  // Core ports are low from the third edge after the pin falls until the fourth after it rises
   function automatic bit core_in_reset_window(longint e);
-    if (e < core_reset_fall + 4)
+    if (e < core_reset_fall + 3)
       return 0;
     return core_reset_rise < 0 || e <= core_reset_rise + 3;
   endfunction
@@ -741,8 +741,8 @@ module almach_dpd_tb;
     if (scan_out !== 8'h00)
       fail($sformatf("scan_out %h at clk cycle %0d, expected 00 in functional mode", scan_out, e));
 
-    // Abandon the work in hand when the reset reaches the logic
-    if (core_out_of_reset && e == core_reset_fall + 4)
+    // Abandon the work in hand when the reset reaches the ports
+    if (core_out_of_reset && e == core_reset_fall + 3)
       core_reset_takes_effect(e);
     if (!core_out_of_reset && core_reset_rise >= 0 && e == core_reset_rise + 4)
       core_out_of_reset = 1;
