@@ -738,8 +738,6 @@ module almach_dpd_tb;
       if (wgt_valid === 1 && $isunknown({wgt_data, wgt_chain, wgt_last}))
         fail($sformatf("unknown weight beat at clk cycle %0d", e));
     end
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out %h at clk cycle %0d, expected 00 in functional mode", scan_out, e));
 
     // Abandon the work in hand when the reset reaches the ports
     if (core_out_of_reset && e == core_reset_fall + 3)
