@@ -91,7 +91,7 @@ module dpd_lane
 
   assign slot = cmd.slot[SLOT_BITS-1:0];
   assign order = cmd.slot[1:0];
-  assign delay = (D == 1) ? '0 : cmd.slot[2];
+  assign delay = (D == 1) ? '0 : $bits(delay)'(cmd.slot[2]);
   assign owner = (int'(cmd.column) / COLUMNS) == INDEX;
   assign local_column = cmd.column[SLOT_BITS-1:0];
 
@@ -182,7 +182,7 @@ module dpd_lane
   always_comb begin
     word = (cmd.op == OP_CAPTURE) ? basis_in : delay_word[0];
     for (int d = 1; d < D; d++)
-      if (delay == d)
+      if (int'(delay) == d)
         word = (cmd.op == OP_CAPTURE) ? delay_word[d - 1] : delay_word[d];
     element = word[32*order +: 32];
   end
