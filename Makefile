@@ -156,7 +156,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha | check-tools
 $(REPORTS)/grt_fast.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl flow/wire_rc.tcl | $(REPORTS)/cts_fast.txt
 	@total=$$(grep -E "^Total " $(LOGS)/5_1_grt.log | tail -1 | awk '{print $$NF}'); \
 	test -n "$$total" || { echo "grt: FAIL, no congestion report in $(LOGS)/5_1_grt.log"; exit 1; }; \
-	last=$$(grep -E "GRT-9010" $(LOGS)/5_1_grt.log | tail -1); \
+	last=$$(grep -E "GRT-9010" $(LOGS)/5_1_grt.log | tail -1 || true); \
 	if [ -z "$$last" ]; then \
 	    test "$$total" = 0 || { echo "grt: FAIL, overflow $$total without a final overflow line"; exit 1; }; \
 	    echo "grt: no overflow"; \
