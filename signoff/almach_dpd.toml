@@ -4,10 +4,13 @@ include = "signoff/almach_dpd.limits.toml"
 design = "design.json"
 patience = 2
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/almach_dpd/base/1_2_yosys.v"
-def = "build/flow/almach_dpd.final.def"
-gds = "build/flow/results/asap7/almach_dpd/base/6_final.gds"
+synth = "$flow/results/asap7/almach_dpd/base/1_2_yosys.v"
+def = "$flow/almach_dpd.final.def"
+gds = "$flow/results/asap7/almach_dpd/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -60,9 +63,3 @@ reason = "the APB side holds the snapshot copy while its acknowledge is high, an
 scheme = "qualified"
 from = ["u_cdc.sent_phase", "u_cdc.sent_chain", "u_cdc.sent_iteration", "u_cdc.sent_errors", "u_cdc.sent_result", "u_cdc.sent_result_chain", "u_cdc.sent_result_mant", "u_cdc.sent_result_exp"]
 reason = "the core holds the status word while its request is high, and the APB side copies it only on the synchronized request"
-
-[[crossing]]
-scheme = "static"
-from = ["u_apb_regs.done_q"]
-to = ["scan_out"]
-reason = "a scan chain ends on this APB-domain flop; scan_out carries data only in shift mode, where both domains run from clk"
