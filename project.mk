@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/almach_dpd.toml
 FLOW_REPORTS := $(REPORTS)
 
-.PHONY: bench bench-mutants early-signoff signoff-full check-flow-slack selftest-flow-slack ci signoff
+.PHONY: bench bench-mutants bench-ci early-signoff signoff-full check-flow-slack selftest-flow-slack ci signoff
 
 # Bench, mutants and the lock in the sign-off command
 bench:
@@ -11,6 +11,10 @@ bench:
 
 bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Coverage joins from RTL freeze on
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed layout
 early-signoff: $(FLOW_WORK)/almach_dpd.placed.def
@@ -33,7 +37,7 @@ signoff: final
 	$(MAKE) --no-print-directory project-checks check-flow-slack equiv
 
 # Test command of the README
-CI_STEPS := model:model-selftest bench:bench-mutants route:route floorplan-check:check-floorplan \
+CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
             floorplan-selftest:check-floorplan-selftest flow-slack:check-flow-slack \
             flow-slack-selftest:selftest-flow-slack equiv:equiv early:early-signoff \
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \

@@ -14,3 +14,4 @@ r10_routed_base,2026-12-24,0f41ad3,route,25.9,0.0,9.2,9,0,17661.3,118613
 r10_routed_base_833,2026-12-24,0f41ad3,route,-10.3,-198.2,9.2,9,0,17661.3,118613
 r11_rtl_ce54416,2026-12-24,ce54416,route,1.8,0.0,10.3,4,0,17507.6,117830
 r11_rtl_ce54416_833,2026-12-24,ce54416,route,-34.5,-1068.1,10.3,4,0,17507.6,117830
+r12_signoff,2026-12-24,423e3db,signoff,7.3,0.0,10.2,,0,17507.6,113327
