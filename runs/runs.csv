@@ -15,3 +15,4 @@ r10_routed_base_833,2026-12-24,0f41ad3,route,-10.3,-198.2,9.2,9,0,17661.3,118613
 r11_rtl_ce54416,2026-12-24,ce54416,route,1.8,0.0,10.3,4,0,17507.6,117830
 r11_rtl_ce54416_833,2026-12-24,ce54416,route,-34.5,-1068.1,10.3,4,0,17507.6,117830
 r12_signoff,2026-12-24,423e3db,signoff,7.3,0.0,10.2,,0,17507.6,113327
+r13_signoff_fixed,2026-12-24,5f1c32d,signoff,19.7,0.0,7.2,,0,17355.4,115770

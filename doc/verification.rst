@@ -1,0 +1,110 @@
+Almach-DPD verification
+=======================
+
+The block is verified against a bit-accurate reference model, which is the
+executable form of *Almach-DPD design plan*. The self-checking top-level
+testbench compares every residual, weight beat and register read of the RTL with
+that model, and the sign-off command runs the same bench on the synthesized and
+the final netlists, for coverage and for mutants.
+
+Reference model
+---------------
+
+``model/dpd_model_pkg.sv`` holds the primitives of the specification (rounding,
+saturation, scalar float, basis, norms, vector operation) and a class that keeps
+the weight store and valid flags and processes one capture at a time: framing,
+residuals, solve, output words and ``RESULT``. ``make model-selftest`` checks
+the primitives on hand-computed cases, and ``make model-converge`` compares the
+fixed-point solver with double precision on a synthetic amplifier (see
+*Almach-DPD design plan*, *Convergence of the fixed-point solver*).
+
+Testbench
+---------
+
+The bench drives the capture stream, the APB port, the weight port's ready and
+both resets, with ``clk`` at the period that the sign-off gives and
+``apb_pclk`` at 10 ns with a random phase. It slices the accepted beats into
+captures, runs the model with the snapshot that the register writes allow, and
+checks:
+
+- every residual's value, and its latency of exactly 19 cycles,
+- the capture pacing of exactly 32/``LANES`` cycles with an always-valid source,
+- every weight beat once, in order, with ``wgt_last`` on the 16th and stable
+  while ``wgt_ready`` is low,
+- two wait states and the right ``apb_pslverr`` on every APB transfer,
+- ``STATUS``, ``ERRORS``, ``RESULT`` and ``CTRL`` after each capture,
+- ports low inside each reset window and no unknown control output after reset.
+
+Where the specification leaves the outcome free (a register write in the cycle
+of a snapshot copy, a clear of an ``ERRORS`` bit in the cycle of its event), the
+bench accepts each outcome that the specification allows and checks that later
+reads agree with the one taken.
+
+============================================================  ==============================================
+Run (plusargs)                                                Adds
+============================================================  ==============================================
+``+test=workload``                                            six captures on several chains, 2 to 4
+                                                              iterations, a disabled chain, a warm start; the
+                                                              throughput figures and the activity for power
+``+test=weights``                                             ready always high, alternating, high-high-low-
+                                                              high, random, and stalls of 1022 and 1100
+                                                              cycles (``WEIGHT_STALL``)
+``+test=framing``                                             short, 600-beat and 1100-beat captures, 200
+                                                              beats of one chain followed by 512 of another,
+                                                              errors inside a drain, ``ERRORS`` cleared
+``+test=floor``                                               zero feedback, floor at F−1, F and F+1,
+                                                              ``DAMPING`` 0, a zero divisor, exact fits and
+                                                              a growing residual
+``+test=registers``                                           reset values, strobes, ``apb_pslverr``,
+                                                              ``ITERATIONS`` 0, ``CTRL.CLEAR_WARM``
+``+test=core_reset``                                          ``rst_n`` at its minimum in a capture, a solve
+                                                              and a stalled output, swept over every phase
+                                                              of both handshakes, with accesses in the first
+                                                              cycle after it
+``+test=apb_reset``                                           ``apb_presetn`` at its minimum in a capture, a
+                                                              solve and the output, and over a write of RUN
+``+test=both_resets``                                         both resets together at their minimum lengths
+Four runs with ``+verilator+rand+reset+2``                    framing, core reset, both resets and weights
+                                                              from random start states
+============================================================  ==============================================
+
+The twelve runs take about 8 s in the simulator. The bench's own checkers were
+seen to fail with ``+inject=residual``, ``weight``, ``errors`` and ``latency``,
+which change one expectation each and are kept out of the twelve runs.
+
+Figures of the workload run at four lanes:
+
+=====================================  ==========  ==============
+Figure                                 Measured    Limit
+=====================================  ==========  ==============
+Residual latency                       19 cycles   22
+Capture interval                       8 cycles    8 (32/LANES)
+Iteration                              8348        8392
+=====================================  ==========  ==============
+
+Each added iteration adds the same 8348 cycles (solve time 47 + K x 8348), so
+the solve time is the sum of its iterations' times.
+
+The project's own checks
+------------------------
+
+These cover what the sign-off command does not measure. Each has a self-test
+that runs it on a bad input under ``tests/cases/`` and passes only if the check
+fails there.
+
+======================  ==========================================================
+Target                  Check
+======================  ==========================================================
+``check-reset-x``       four-state simulation of the RTL from unknown state: no
+                        control output unknown after both resets
+``check-vt-mix``        SLVT share of cells, at most 32% (warns above 20%)
+``check-lanes``         elaboration and lint at 8 and 4 lanes pass, at 6 they fail
+``check-scan-shift``    patterns shifted through all eight chains of the stitched
+                        netlist arrive after each chain's length
+``check-clock-tree``    skew, insertion delay and clock-pin slew of each clock at
+                        each corner and mode, over every register and SRAM pin
+``check-floorplan``     utilization, blockages, pin sides, SRAM order and
+                        orientation, chains, routing layers, scan enables
+``check-flow-slack``    no negative setup or hold slack on the routed base
+``equiv``               the flow's last netlist equal to the RTL, scan held off
+======================  ==========================================================
