@@ -126,11 +126,12 @@ prepare() {
     local synthesized=$results/1_2_yosys.v
     [ -f "$synthesized" ] || fail "$synthesized does not exist, run make place"
 
-    # Find the latest layout
+    # Find the latest layout, unless EQUIV_LAYOUT names one
     # A stage older than the netlist or than an earlier stage is left over from an earlier run and is passed over.
-    local layout=
+    local layout=${EQUIV_LAYOUT:-}
     local newest=$synthesized
-    for stage in 3_place 4_cts 5_route 6_final; do
+    [ -z "$layout" ] || [ -f "$layout" ] || fail "$layout does not exist"
+    [ -n "$layout" ] || for stage in 3_place 4_cts 5_route 6_final; do
         local candidate=$results/$stage.odb
         [ -f "$candidate" ] || continue
         if [ "$candidate" -ot "$newest" ]; then
