@@ -97,7 +97,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,grt,flow/config.mk flow/pre_grt.tcl flow/shift_mode.tcl))
-$(eval $(call stamp,route,flow/config.mk flow/post_route.tcl flow/shift_mode.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc))
+$(eval $(call stamp,route,flow/config.mk tools/post_route.tcl flow/shift_mode.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc))
 
 # Floorplan, SRAMs, pins, taps and power grid
 .PHONY: floorplan

@@ -87,7 +87,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
 # Detailed routing
 # POST_DETAIL_ROUTE_TCL reads the constraints again and repairs hold on the extracted wires, to the margin below.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 export ROUTED_HOLD_MARGIN = 5
 
 # Final report
