@@ -53,24 +53,42 @@ Run (plusargs)                                                Adds
                                                               beats of one chain followed by 512 of another,
                                                               errors inside a drain, ``ERRORS`` cleared
 ``+test=floor``                                               zero feedback, floor at F−1, F and F+1,
-                                                              ``DAMPING`` 0, a zero divisor, exact fits and
-                                                              a growing residual
+                                                              ``DAMPING`` 0, a zero divisor, exact fits, a
+                                                              growing residual, and feedback in the last six
+                                                              samples only after a warm start on delay 7
 ``+test=registers``                                           reset values, strobes, ``apb_pslverr``,
                                                               ``ITERATIONS`` 0, ``CTRL.CLEAR_WARM``
 ``+test=core_reset``                                          ``rst_n`` at its minimum in a capture, a solve
                                                               and a stalled output, swept over every phase
                                                               of both handshakes, with accesses in the first
-                                                              cycle after it
+                                                              cycle after it, and a stall of 1100 cycles in
+                                                              the first refit after it (``WEIGHT_STALL``)
 ``+test=apb_reset``                                           ``apb_presetn`` at its minimum in a capture, a
                                                               solve and the output, and over a write of RUN
-``+test=both_resets``                                         both resets together at their minimum lengths
+``+test=both_resets``                                         both resets together at their minimum lengths,
+                                                              then test mode with ``scan_en`` low and
+                                                              ``apb_pclk`` stopped: register reset values,
+                                                              writes and reads, a short capture and a refit
 Four runs with ``+verilator+rand+reset+2``                    framing, core reset, both resets and weights
                                                               from random start states
 ============================================================  ==============================================
 
-The twelve runs take about 8 s in the simulator. The bench's own checkers were
+The late-feedback captures of the floor run keep every q below 2\ :sup:`10`,
+so that the bit length Mq of q sets the exponent of r in the result pass, and
+``RESULT`` is compared bit for bit. The bench checks in the model that each of
+these captures reaches that case.
+
+For test mode, *Almach-DPD design plan*, *Test*, says only that the APB domain
+runs on ``clk``. The bench therefore drives the APB port from ``clk`` there,
+stops ``apb_pclk``, and judges no reset timing in test mode. It enters test
+mode inside both resets, holds them far beyond their minimum, and offers
+nothing until they have ended.
+
+The twelve runs take about 11 s in the simulator. The bench's own checkers were
 seen to fail with ``+inject=residual``, ``weight``, ``errors`` and ``latency``,
-which change one expectation each and are kept out of the twelve runs.
+which change one expectation each, and with ``+inject=late_feedback``, which
+spreads the late feedback over the whole capture so that the floor run's case
+misses its aim. These are kept out of the twelve runs.
 
 Figures of the workload run at four lanes:
 

@@ -82,6 +82,7 @@ module almach_dpd_tb;
   bench_random data_rng;
   dpd_model model;
   bit bench_ready = 0;
+  bit apb_clock_running = 1;
 
   // Design figures read from ID
   int lanes = 8;
@@ -859,16 +860,25 @@ module almach_dpd_tb;
     end
   endfunction
 
+  // Falling edge of the APB domain's clock
+  // In test mode the APB domain runs on clk, so the transfers follow clk there.
+  task automatic apb_falling_edge();
+    if (test_mode === 1)
+      @(negedge clk);
+    else
+      @(negedge apb_pclk);
+  endtask
+
   // One APB4 transfer, accepting any number of wait states
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
     int waits = 0;
     while (apb_lock)
-      @(negedge apb_pclk);
+      apb_falling_edge();
     apb_lock = 1;
 
     // Setup phase
-    @(negedge apb_pclk);
+    apb_falling_edge();
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -878,19 +888,19 @@ module almach_dpd_tb;
     apb_pprot = 3'(rng.next());
 
     // Access phase
-    @(negedge apb_pclk);
+    apb_falling_edge();
     apb_penable = 1;
     while (apb_pready !== 1) begin
       if (waits > 200) begin
         fail($sformatf("APB transfer to %h: apb_pready did not rise in 200 cycles", address));
         break;
       end
-      @(negedge apb_pclk);
+      apb_falling_edge();
       waits++;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
-    @(negedge apb_pclk);
+    apb_falling_edge();
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 1'(rng.next());
@@ -1579,6 +1589,8 @@ module almach_dpd_tb;
     beat_list_t data;
     logic [63:0] samples[$];
     longint energy;
+    bench_random case_rng = new(longint'(seed) + 2000);
+    int late_levels[2] = '{28, 32};
 
     write_register(ADDR_ITERATIONS, 3);
     write_register(ADDR_CTRL, 1);
@@ -1698,6 +1710,31 @@ module almach_dpd_tb;
       progress(trace_line(model.trace[i]));
     if (model.trace.size() < 2 || model.trace[1].mr + model.trace[1].er <= model.trace[0].mr + model.trace[0].er)
       fail("the growth case does not raise the residual peak in the model");
+
+    // Weight delay 7 alone, then leave its basis column empty under strong damping
+    // The row pass then gives q below 2^10, and the alpha q term sets the exponent of r in the result pass.
+    progress("warm starts on delay 7 for chains 5 and 6, from the identity weights");
+    write_register(ADDR_FLOOR, 0);
+    write_register(ADDR_DAMPING, 0);
+    write_register(ADDR_ITERATIONS, 2);
+    write_register(ADDR_CTRL, 3);
+    delayed_drive_samples(case_rng, 100, samples);
+    send(frame(samples, 5, 511));
+    send(frame(samples, 6, 511));
+    checkpoint("warm starts on delay 7");
+    write_register(ADDR_ITERATIONS, 1);
+    write_register(ADDR_DAMPING, {6'd0, 10'd0, 16'hC000});
+    foreach (late_levels[i]) begin
+      progress($sformatf("feedback of up to %0d LSB in the last six samples of chain %0d", late_levels[i], 5 + i));
+      late_feedback_samples(case_rng, late_levels[i], inject == "late_feedback" ? 0 : 506, samples);
+      send(frame(samples, 5 + i, 511));
+      checkpoint($sformatf("late feedback on chain %0d", 5 + i));
+      progress(trace_line(model.trace[0]));
+      if (!model.refit || model.alpha.m == 0 || model.mq > 10
+          || model.er != esat(16 + model.alpha.e + model.mq + model.eq + 1 - 31))
+        fail("the late-feedback case does not let a q below 2^10 set the exponent of r in the model");
+    end
+    write_register(ADDR_FLOOR, 16);
   endtask
 
   // Run 5: registers
@@ -1939,6 +1976,14 @@ module almach_dpd_tb;
     core_reset();
     send(amplifier_capture(1, 512, 511, 0.2));
     checkpoint("chain 1 after another reset");
+
+    progress("stall of 1100 cycles in the first refit after a core reset raises WEIGHT_STALL");
+    write_register(ADDR_ERRORS, 32'h1F);
+    core_reset();
+    send(amplifier_capture(2, 512, 511, 0.25, 0.9));
+    wait_first_weight(refit_bound(1));
+    stall_weights(1100);
+    checkpoint("stall in the first refit after a core reset");
   endtask
 
   // Run 7: APB reset alone
@@ -2108,6 +2153,66 @@ module almach_dpd_tb;
     progress("chain 8 starts again from the identity weights");
     send(amplifier_capture(8, 512, 511, 0.2));
     checkpoint("chain 8 after both resets");
+    test_mode_phase();
+  endtask
+
+  // Test mode with scan_en low
+  // Only the clock of the APB domain is judged here. The reset path in test mode is not,
+  // so both resets last far beyond their minimum and nothing is offered until they have ended.
+  task automatic test_mode_phase();
+    int target;
+
+    progress("test mode inside both resets, with apb_pclk stopped");
+    core_reset_request = core_reset_minimum() + 400;
+    apb_reset_request = 100;
+    while (!(core_reset_active && clk_edges > core_reset_fall + 4 && apb_reset_active
+             && pclk_edges > apb_reset_fall + 4))
+      @(negedge clk);
+    test_mode = 1;
+    apb_clock_running = 0;
+    cycles(100);
+
+    // Release the APB reset by hand, since apb_pclk no longer runs
+    @(negedge clk);
+    apb_presetn = 1;
+    apb_reset_active = 0;
+    wait_core_reset_end();
+    cycles(20);
+
+    progress("registers in test mode, clocked from clk");
+    check_register(ADDR_ID, {24'hA1D500, 8'(lanes)}, "ID in test mode");
+    check_register(ADDR_CTRL, 0, "CTRL reset value in test mode");
+    check_register(ADDR_CHAIN_EN, 32'h0000FFFF, "CHAIN_EN reset value in test mode");
+    check_register(ADDR_ITERATIONS, 4, "ITERATIONS reset value in test mode");
+    check_register(ADDR_FLOOR, 16, "FEEDBACK_FLOOR reset value in test mode");
+    check_register(ADDR_ERRORS, 0, "ERRORS reset value in test mode");
+    check_register(ADDR_RESULT, 0, "RESULT reset value in test mode");
+    write_register(ADDR_CHAIN_EN, 32'h00005AFF);
+    write_register(ADDR_ITERATIONS, 1);
+    write_register(ADDR_DAMPING, {6'd0, 10'd5, 16'h9000});
+    check_register(ADDR_CHAIN_EN, 32'h00005AFF, "CHAIN_EN written in test mode");
+    check_register(ADDR_ITERATIONS, 1, "ITERATIONS written in test mode");
+    check_register(ADDR_DAMPING, {6'd0, 10'd5, 16'h9000}, "DAMPING written in test mode");
+    write_register(ADDR_CTRL, 1);
+
+    progress("short capture of 48 beats on chain 9 in test mode");
+    target = capture_count + 1;
+    send(random_capture(9, 48, 47));
+    wait_captures(target, capture_bound());
+    if (failures > 0)
+      return;
+
+    // Allow ten times as many STATUS reads, because a transfer on clk takes a tenth of the time
+    wait_quiet(capture_bound());
+    wait_status_idle(4000, "short capture in test mode");
+    checkpoint("short capture in test mode");
+    write_register(ADDR_ERRORS, 32'(ERROR_SHORT));
+
+    progress("refit of chain 9 in test mode, one iteration");
+    send(amplifier_capture(9));
+    wait_quiet(refit_bound(1));
+    wait_status_idle(4000, "refit in test mode");
+    checkpoint("refit in test mode");
   endtask
 
   // Power-up and run selection
@@ -2188,7 +2293,7 @@ module almach_dpd_tb;
         forever begin
           pclk_edges++;
           pclk_rise_time = $realtime;
-          apb_pclk = 1;
+          apb_pclk = apb_clock_running;
           #5.0;
           apb_pclk = 0;
           #5.0;

@@ -243,6 +243,34 @@ package dpd_tb_pkg;
       samples.push_back(64'(rng.next()));
   endfunction
 
+  // Drive of twice the feedback of seven samples before, which a refit fits with the weight of delay 7
+  function automatic void delayed_drive_samples(bench_random rng, int level, ref logic [63:0] samples[$]);
+    int y_i[$];
+    int y_q[$];
+    samples.delete();
+    for (int n = 0; n < SAMPLES; n++) begin
+      y_i.push_back(rng.range(-level, level));
+      y_q.push_back(rng.range(-level, level));
+    end
+    for (int n = 0; n < SAMPLES; n++) begin
+      if (n < 7)
+        samples.push_back(pack_beat(16'd0, 16'd0, 16'(y_i[n]), 16'(y_q[n])));
+      else
+        samples.push_back(pack_beat(16'(2 * y_i[n - 7]), 16'(2 * y_q[n - 7]), 16'(y_i[n]), 16'(y_q[n])));
+    end
+  endfunction
+
+  // Feedback in the last samples only and no drive, which leaves the basis column of delay 7 empty
+  function automatic void late_feedback_samples(bench_random rng, int level, int first, ref logic [63:0] samples[$]);
+    samples.delete();
+    for (int n = 0; n < SAMPLES; n++) begin
+      if (n < first)
+        samples.push_back(64'd0);
+      else
+        samples.push_back(pack_beat(16'd0, 16'd0, 16'(rng.range(-level, level)), 16'(rng.range(-level, level))));
+    end
+  endfunction
+
   // Feedback energy F of the first 512 samples
   function automatic longint feedback_energy(logic [63:0] samples[$]);
     longint sum = 0;
