@@ -315,6 +315,7 @@ check-floorplan-selftest:
 
 include model/model.mk
 include checks.mk
+include eco/eco.mk
 include project.mk
 include tools/equiv.mk
 

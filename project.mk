@@ -31,17 +31,22 @@ selftest-flow-slack:
 	    echo "selftest-flow-slack: FAIL, the gate passed a negative slack"; exit 1; \
 	else echo "selftest-flow-slack: PASS, the gate failed on a negative slack"; fi
 
-# Whole sign-off of the final layout with the project's own checks
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory project-checks check-flow-slack equiv
+# Whole sign-off of the base and of the ECO revision, with the project's own checks
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
+signoff: final eco $(ECO_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco equiv-eco check-clock-tree-eco
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
             floorplan-selftest:check-floorplan-selftest flow-slack:check-flow-slack \
             flow-slack-selftest:selftest-flow-slack equiv:equiv early:early-signoff \
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
-            lanes:check-lanes reset-x:check-reset-x
+            lanes:check-lanes reset-x:check-reset-x eco:eco eco-check:check-eco \
+            eco-selftest:check-eco-selftest eco-equiv:equiv-eco
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

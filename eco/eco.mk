@@ -1,0 +1,110 @@
+# Timing ECO to 1.2 GHz on the routed base
+
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/almach_dpd/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/almach_dpd/eco
+ECO_PERIOD := 833.333
+
+# Moves and margins
+# Scan flops may change threshold voltage or size here, which synthesis left to the layout flow's swap.
+ECO_SETUP_MOVES := vt_swap size swap
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 5
+ECO_DONT_USE := $(filter-out SDF*,$(SYNTH_DONT_USE))
+ECO_ADVANCE := u_sequencer.state* BUFx12f_ASAP7_75t_L
+
+ECO_INPUTS := eco/timing_eco.tcl eco/eco.mk flow/shift_mode.tcl flow/wire_rc.tcl \
+              constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+# Round 1: setup and hold at 833.333 ps
+.PHONY: eco
+eco: $(FLOW_WORK)/almach_dpd_eco.final.def $(ECO_RESULTS)/6_final.gds $(REPORTS)/eco_fast.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS) | check-tools
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	@echo "eco: round 1 on $(notdir $<), log in $(FLOW_WORK)/eco.log"
+	@start=$$(date +%s); \
+	ECO_START=$< ECO_OUT=$@ ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_TOUCHED=$(ECO_RESULTS)/round1_touched.tsv \
+	ECO_DRC_REPORT=$(ECO_RESULTS)/round1_drc.rpt ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) \
+	ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" ECO_DONT_USE="$(ECO_DONT_USE)" \
+	ECO_ADVANCE="$(ECO_ADVANCE)" ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/timing_eco.tcl > $(FLOW_WORK)/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }; \
+	grep "^timing_eco:" $(FLOW_WORK)/eco.log | sed "s/^timing_eco: /    /"; \
+	echo "eco: done in $$(( $$(date +%s) - start )) s"
+	@markers=$$(grep -c "violation type" $(ECO_RESULTS)/round1_drc.rpt || true); \
+	echo "eco: $$markers DRC markers from the router"; \
+	test "$$markers" = 0 || { echo "eco: FAIL, the router left DRC markers"; exit 1; }
+
+# Final report, netlist and parasitics of the ECO database
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb flow/layer_rc.tcl
+	@echo "eco: final report, log in $(FLOW_WORK)/eco_final.log"
+	@cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@$(ORFS) FLOW_VARIANT=eco do-6_report > $(FLOW_WORK)/eco_final.log 2>&1 || { tail -20 $(FLOW_WORK)/eco_final.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	@echo "eco: merging the GDS, log in $(FLOW_WORK)/eco_gds.log"
+	@$(ORFS) FLOW_VARIANT=eco do-gds > $(FLOW_WORK)/eco_gds.log 2>&1 || { tail -20 $(FLOW_WORK)/eco_gds.log; exit 1; }
+
+$(FLOW_WORK)/almach_dpd_eco.final.def: $(ECO_RESULTS)/6_final.odb flow/write_def.tcl
+	@echo "eco: writing $@"
+	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_eco_def.log 2>&1 \
+	    || { tail $(FLOW_WORK)/write_eco_def.log; exit 1; }
+
+# Timing of the ECO database at the new period, and of the shift mode
+$(REPORTS)/eco_fast.txt: $(ECO_RESULTS)/6_final.odb flow/report_timing.tcl
+	@$(call report_timing,$<,eco,slow,SS,REPORT_PERIOD=$(ECO_PERIOD) REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,eco,fast,FF,REPORT_PERIOD=$(ECO_PERIOD) REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,eco,shift_slow,SS,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,eco,shift_fast,FF,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+
+# Design description of the 1.2 GHz revision
+# The ECO keeps the RTL and the bench, and only the core clock's period changes.
+ECO_DESIGN := $(BUILD)/eco/design.json
+
+$(ECO_DESIGN): design.json eco/eco.mk
+	@mkdir -p $(dir $@)
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    [c.update(period_ns=$(ECO_PERIOD) / 1000, target_ns=$(ECO_PERIOD) / 1000) for c in d["clocks"] if c["port"] == "clk"]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+	@echo "eco: wrote $@"
+
+# Limits of the ECO: touched instances, cell area and SLVT share
+ECO_TOUCHED := eco/round1_touched.tsv
+ECO_CASES := tests/cases/eco
+
+.PHONY: check-eco check-eco-selftest eco-record equiv-eco
+check-eco: $(REPORTS)/eco_fast.txt
+	@cmp -s $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED) \
+	    || { echo "check-eco: FAIL, $(ECO_TOUCHED) is not the list of the built ECO, run make eco-record"; exit 1; }
+	@$(RUN_CHECK) eco $(CHECKS_WORK)/eco/run.log python3 scripts/check_eco.py $(REPORTS)/route_slow.txt $(REPORTS)/eco_slow.txt $(ECO_TOUCHED)
+	@python3 scripts/check_flow_slack.py signoff/pending $(foreach corner,slow fast shift_slow shift_fast,$(REPORTS)/eco_$(corner).txt)
+
+# Expect the check to fail on each bad case
+check-eco-selftest:
+	@$(RUN_CHECK) eco $(CHECKS_WORK)/eco/good.log python3 scripts/check_eco.py $(ECO_CASES)/base.txt $(ECO_CASES)/eco_good.txt $(ECO_CASES)/touched_good.tsv
+	@for run in base.txt:eco_area.txt:touched_good.tsv base.txt:eco_slvt.txt:touched_good.tsv \
+	            base.txt:eco_good.txt:touched_many.tsv base.txt:eco_good.txt:touched_bad.tsv \
+	            base_no_fillers.txt:eco_good.txt:touched_good.tsv; do \
+	    IFS=: read base eco touched <<< "$$run"; \
+	    $(RUN_CHECK) --expect-fail eco $(CHECKS_WORK)/eco/$${eco%.txt}.$${touched%.tsv}.log \
+	        python3 scripts/check_eco.py $(ECO_CASES)/$$base $(ECO_CASES)/$$eco $(ECO_CASES)/$$touched || exit 1; \
+	done
+
+# Copy the built list of touched instances into the repository
+eco-record: $(ECO_RESULTS)/6_1_fill.odb
+	@cp $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED)
+	@echo "eco-record: wrote $(ECO_TOUCHED), $$(grep -vc '^#' $(ECO_TOUCHED)) instances"
+
+# Prove the ECO database equal to the RTL
+equiv-eco: $(ECO_RESULTS)/6_final.odb
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$(ECO_RESULTS)/6_final.odb tools/eqcheck/equiv.sh prepare
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$(ECO_RESULTS)/6_final.odb tools/eqcheck/equiv.sh prove
+
+# Skew, insertion delay and clock slew of the ECO database
+# The tree does not depend on the period, so the constraints are read at their own.
+.PHONY: check-clock-tree-eco
+check-clock-tree-eco: $(ECO_RESULTS)/6_final.odb
+	@$(RUN_CHECK) clock-tree $(CLOCK_TREE_WORK)/eco.log \
+	    $(call clock_tree_check,$(CLOCK_TREE_WORK)/eco,$<,$(ECO_RESULTS)/6_final.spef,func:constraints/func.sdc shift:constraints/shift.sdc)

@@ -1,0 +1,31 @@
+# Sign-off configuration of the 1.2 GHz revision, after the timing ECO
+
+include = ["signoff/almach_dpd.limits.toml", "signoff/almach_dpd.common.toml"]
+name = "almach_dpd_eco"
+design = "build/eco/design.json"
+patience = 2
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/results/asap7/almach_dpd/base/1_2_yosys.v"
+def = "$flow/almach_dpd_eco.final.def"
+gds = "$flow/results/asap7/almach_dpd/eco/6_final.gds"
+
+# Core clock at 833.333 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { core_period = "833.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Items that the ECO keeps from the routed base
+[frozen]
+start = "$flow/almach_dpd.final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = ["clkbuf_leaf_64_clk"]
+reason = "the ECO sizes cells, swaps threshold voltages and adds hold buffers, and sizes the one leaf buffer of the clock tree that clocks the sequencer state, whose place and sinks stay"

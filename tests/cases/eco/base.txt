@@ -1,0 +1,6 @@
+corner slow
+setup_wns_ps 5.0
+instances 1200
+fillers 200
+cell_area_um2 100.0
+slvt_pct 17.0
