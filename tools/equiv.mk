@@ -13,7 +13,7 @@ EQUIV_ENV = EQUIV_WORK=$(EQUIV_WORK) EQUIV_RESULTS=$(RESULTS) EQUIV_THREADS=$(EQ
             SYNTH_SDC=constraints/func.sdc SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
             SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS)
 
-.PHONY: equiv equiv-selftest
+.PHONY: equiv equiv-selftest equiv-eco
 
 # Prove the latest layout equal to the RTL of HEAD
 equiv:
@@ -24,3 +24,8 @@ equiv:
 equiv-selftest:
 	@$(EQUIV_ENV) tools/eqcheck/equiv.sh prepare
 	@$(EQUIV_ENV) tools/eqcheck/equiv.sh selftest
+
+# Prove the ECO database equal to the RTL of HEAD
+equiv-eco: $(ECO_RESULTS)/6_final.odb
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prepare
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prove

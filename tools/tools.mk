@@ -15,6 +15,7 @@ check-tools:
 	@test -x "$(OPENROAD_EXE)" || { echo "tools: the place and route tool is not installed"; exit 1; }
 	@test -x "$(SYNTH_TOOL)" || { echo "tools: the synthesis tool is not installed"; exit 1; }
 	@test -x "$(SIM_TOOL)" || { echo "tools: the simulator is not installed"; exit 1; }
+	@command -v eqcheck > /dev/null || { echo "tools: the equivalence checker is not installed"; exit 1; }
 
 # Simulation
 # Run a testbench from a file list in four states: file list, top, threads.
