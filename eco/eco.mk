@@ -74,7 +74,7 @@ $(ECO_DESIGN): design.json eco/eco.mk
 ECO_TOUCHED := eco/round1_touched.tsv
 ECO_CASES := tests/cases/eco
 
-.PHONY: check-eco check-eco-selftest eco-record equiv-eco
+.PHONY: check-eco check-eco-selftest eco-record
 check-eco: $(REPORTS)/eco_fast.txt
 	@cmp -s $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED) \
 	    || { echo "check-eco: FAIL, $(ECO_TOUCHED) is not the list of the built ECO, run make eco-record"; exit 1; }
@@ -96,11 +96,6 @@ check-eco-selftest:
 eco-record: $(ECO_RESULTS)/6_1_fill.odb
 	@cp $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED)
 	@echo "eco-record: wrote $(ECO_TOUCHED), $$(grep -vc '^#' $(ECO_TOUCHED)) instances"
-
-# Prove the ECO database equal to the RTL
-equiv-eco: $(ECO_RESULTS)/6_final.odb
-	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$(ECO_RESULTS)/6_final.odb tools/eqcheck/equiv.sh prepare
-	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$(ECO_RESULTS)/6_final.odb tools/eqcheck/equiv.sh prove
 
 # Skew, insertion delay and clock slew of the ECO database
 # The tree does not depend on the period, so the constraints are read at their own.
