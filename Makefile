@@ -212,27 +212,31 @@ $(FLOW_WORK)/almach_dpd.final.def: $(RESULTS)/6_final.odb flow/write_def.tcl
 	    || { tail $(FLOW_WORK)/write_final_def.log; exit 1; }
 
 # Hand-off views: GDS, abstract, timing models and parasitics of each corner, netlist and constraints of each mode
+# Each revision has its own rule: folder, results, settings of every session.
 VIEWS := $(FLOW_WORK)/views
-view = VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(1) \
-       $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(VIEWS)/$(2).log 2>&1 \
-       || { tail $(VIEWS)/$(2).log; exit 1; }; grep "^write_views:" $(VIEWS)/$(2).log
+view = VIEW_DIR=$(1) VIEW_DB=$(2)/6_final.odb VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(3) $(4) \
+       $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(1)/$(5).log 2>&1 \
+       || { tail $(1)/$(5).log; exit 1; }; grep "^write_views:" $(1)/$(5).log
+
+define views_rule
+$(1)/almach_dpd_shift.sdc: $(2)/6_final.gds $(2)/6_final.odb flow/write_views.tcl \
+                           constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	@mkdir -p $(1)
+	@echo "views: writing into $(1)"
+	@start=$$$$(date +%s); \
+	cp $(2)/6_final.gds $(1)/almach_dpd.gds; \
+	cp $(2)/6_final.v $(1)/almach_dpd.v; \
+	$$(call view,$(1),$(2),$(3),VIEW_CORNER=slow VIEW_LEF=1 VIEW_LIBS="$$(call corner_libs,SS)" VIEW_SDC=constraints/func.sdc,slow); \
+	$$(call view,$(1),$(2),$(3),VIEW_CORNER=fast VIEW_LIBS="$$(call corner_libs,FF)" VIEW_SDC=constraints/func.sdc,fast); \
+	$$(call view,$(1),$(2),$(3),VIEW_MODE=func VIEW_LIBS="$$(call corner_libs,SS)" VIEW_SDC=constraints/func.sdc,func); \
+	$$(call view,$(1),$(2),$(3),VIEW_MODE=shift VIEW_LIBS="$$(call corner_libs,SS)" VIEW_SDC=constraints/shift.sdc,shift); \
+	echo "views: done in $$$$(( $$$$(date +%s) - start )) s"; \
+	ls -l $(1) | grep -v "\.log$$$$"
+endef
 
 .PHONY: views
 views: $(VIEWS)/almach_dpd_shift.sdc
-
-$(VIEWS)/almach_dpd_shift.sdc: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb flow/write_views.tcl \
-                               constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-	@mkdir -p $(VIEWS)
-	@echo "views: writing into $(VIEWS)"
-	@start=$$(date +%s); \
-	cp $(RESULTS)/6_final.gds $(VIEWS)/almach_dpd.gds; \
-	cp $(RESULTS)/6_final.v $(VIEWS)/almach_dpd.v; \
-	$(call view,VIEW_CORNER=slow VIEW_LEF=1 VIEW_LIBS="$(call corner_libs,SS)" VIEW_SDC=constraints/func.sdc,slow); \
-	$(call view,VIEW_CORNER=fast VIEW_LIBS="$(call corner_libs,FF)" VIEW_SDC=constraints/func.sdc,fast); \
-	$(call view,VIEW_MODE=func VIEW_LIBS="$(call corner_libs,SS)" VIEW_SDC=constraints/func.sdc,func); \
-	$(call view,VIEW_MODE=shift VIEW_LIBS="$(call corner_libs,SS)" VIEW_SDC=constraints/shift.sdc,shift); \
-	echo "views: done in $$(( $$(date +%s) - start )) s"; \
-	ls -l $(VIEWS) | grep -v "\.log$$"
+$(eval $(call views_rule,$(VIEWS),$(RESULTS),))
 
 # Layout pictures of the placed and the routed design
 IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMAGE_DEF=$(1) IMAGE_FILE=$(2) \

@@ -59,6 +59,13 @@ $(REPORTS)/eco_fast.txt: $(ECO_RESULTS)/6_final.odb flow/report_timing.tcl
 	@$(call report_timing,$<,eco,shift_slow,SS,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
 	@$(call report_timing,$<,eco,shift_fast,FF,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
 
+# Hand-off views of the 1.2 GHz revision
+ECO_VIEWS := $(FLOW_WORK)/views_eco
+
+.PHONY: views-eco
+views-eco: $(ECO_VIEWS)/almach_dpd_shift.sdc
+$(eval $(call views_rule,$(ECO_VIEWS),$(ECO_RESULTS),VIEW_PERIOD=$(ECO_PERIOD)))
+
 # Design description of the 1.2 GHz revision
 # The ECO keeps the RTL and the bench, and only the core clock's period changes.
 ECO_DESIGN := $(BUILD)/eco/design.json

@@ -4,6 +4,11 @@ set views $::env(VIEW_DIR)
 file mkdir $views
 set ::clock_tree_built 1
 
+# Read the constraints at the ECO period where one is given
+if {[info exists ::env(VIEW_PERIOD)]} {
+    set ::core_period $::env(VIEW_PERIOD)
+}
+
 # Constraints of one mode, as the timer holds them against the routed tree
 if {[info exists ::env(VIEW_MODE)]} {
     read_db $::env(VIEW_DB)
