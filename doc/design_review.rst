@@ -53,8 +53,9 @@ Plan review
      - Each SRAM is clocked 25 to 40 ps early, from a tree level above its
        lane's register leaves. The figures are estimates, since the SRAM view is
        typical-only.
-     - The first clock-tree run at both corners, with the hold slack at SRAM
-       inputs, the hold buffer count and the instance count in its run record.
+     - Run r08, *Clock tree with early SRAM clocks*: the hold slack at SRAM
+       inputs, the hold buffer count and the instance count at both corners.
+       Run r14, *Whole sign-off of the frozen RTL*: hold at every corner.
    * - A base repaired to just meet 869.565 ps leaves every path on its slack
        wall to the ECO. One lane multiplier stage alone is about 2,300 instances
        against the ECO limit of 4,250.
@@ -62,8 +63,11 @@ Plan review
      - The base flow repairs with a setup margin of about 20 ps and keeps SLVT
        under 20% of cells. The instances on paths failing 833.333 ps are counted
        at RTL freeze and on every routed base.
-     - The placement run records and the routed base's timing report at
-       833.333 ps, with the count of instances on failing paths.
+     - The routed base's timing report at 833.333 ps with the count of
+       instances on failing paths, in runs r10, *Routed base and hand-off*, and
+       r11, *Routed base on the RTL of commit ce54416*, and in every flow run.
+       Run r15, *Timing ECO to 1.2 GHz*: the ECO's touched instances against
+       its limit.
    * - An initial column pass plus K full iterations is 2K+1 passes, and the
        last column pass is wasted; three iterations take about 14,950 cycles
        against 3 x 4,296.
@@ -99,14 +103,16 @@ Plan review
      - moderate
      - The pair is placed R180 (west) and MX (east), so that clock, enables and
        address sit at the south end beside the logic.
-     - The floorplan check of macro orientation and the sign-off clock slew at
-       every SRAM clock pin.
+     - The floorplan check of macro orientation in CI, and the sign-off clock
+       slew at every SRAM clock pin in run r14, *Whole sign-off of the frozen
+       RTL*.
    * - Rows under 14 um beside a macro get no taps, and the placer fills them.
      - moderate
      - Hard placement blockages over every row segment under 14 um in the macro
        bands, and the basis row is flush with the west core edge.
      - The floorplan check and the early sign-off tap rule on every placed
-       database.
+       database in CI, and the placement check of run r14, *Whole sign-off of
+       the frozen RTL*.
 
 Second review cases
 -------------------

@@ -485,7 +485,8 @@ The ECO then finds the last 36 ps on the routed database by swapping LVT for
 SLVT cells of the same footprint and by sizing, with no new pipeline stage. All
 ECO rounds together touch at most 5% of instances and add at most 2% of cell
 area. The netlist's function, the floorplan, the macros, the pins, the power grid
-and the clock tree topology are frozen.
+and the clock tree topology are frozen, while a leaf buffer of the tree may be
+sized. *Almach-DPD timing ECO to 1.2 GHz* describes the round.
 
 Test
 ----

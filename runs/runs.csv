@@ -16,3 +16,7 @@ r11_rtl_ce54416,2026-12-24,ce54416,route,1.8,0.0,10.3,4,0,17507.6,117830
 r11_rtl_ce54416_833,2026-12-24,ce54416,route,-34.5,-1068.1,10.3,4,0,17507.6,117830
 r12_signoff,2026-12-24,423e3db,signoff,7.3,0.0,10.2,,0,17507.6,113327
 r13_signoff_fixed,2026-12-24,5f1c32d,signoff,19.7,0.0,7.2,,0,17355.4,115770
+r14_signoff_frozen,2026-12-24,a016fa9,signoff,19.7,0.0,7.2,,0,17355.4,115770
+r15_eco,2026-12-24,363d588,eco route at 833 ps,6.4,0.0,7.4,,0,17383.9,116111
+r16_signoff_both,2026-12-24,363d588,signoff,19.7,0.0,7.2,,0,17355.4,115770
+r16_signoff_both_eco,2026-12-24,363d588,signoff at 833 ps,13.2,0.0,7.2,,0,17383.9,116111

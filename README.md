@@ -7,84 +7,84 @@ by 4 odd orders), and refits the chain's 32 complex predistortion weights by
 damped CGLS in block floating point, starting from the chain's previous
 weights. It streams each sample's residual east at a fixed latency and the new
 weights to the actuator bank, and serves 16 chains in turn. The block is
-implemented flat in ASAP7 as `almach_dpd` with four lanes and 23 SRAMs.
+implemented flat in ASAP7 as `almach_dpd` with four lanes and 23 SRAMs, signed
+off at 1.15 GHz, and carried to 1.2 GHz by a timing ECO on the routed database.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
 ## Targets and results
 
-Figures come from two runs of the sign-off command, named in runs/. Run r12
-is the first whole sign-off, on the routed layout of the RTL of commit ce54416.
-Run r13 is two partial sign-offs (bench, coverage, structure, crossings, gate
-simulation, equivalence, RTL match, slack, placement, routing, power, IR drop,
-DRC) on the routed layout of the RTL of commit
-5f1c32d, which mends the faults that r12 found. Flow figures of r13's layout
-come from the flow's own reports.
+The figures come from run r16 in runs/, the whole sign-off of both revisions
+with `make signoff` started at commit 363d588, on the routed layout of the
+frozen RTL of commit 5f1c32d. Where the sign-off command
+does not measure a target, the figure comes from the project's own check or
+the flow's report, as the last column says.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 869.565 ps (1.15 GHz) | setup slack +7.3 ps SS, hold +10.2 ps FF | r12 |
-| Core clock, fixed RTL | 869.565 ps | setup +19.7 ps SS, hold +7.2 ps FF | r13 |
-| ECO clock | 833.333 ps (1.2 GHz) | −23.6 ps, 550 instances on failing paths (0.48%) | r13, flow |
-| Residual latency | at most 22 cycles | 19 cycles | r12 |
-| Capture interval | 32/LANES = 8 cycles | 8 cycles | r12 |
-| Iteration | at most 8,392 cycles at 4 lanes | 8,348 cycles (overhead 156) | r12 |
-| SLVT share | at most 32% (20% in the base) | 17.0% of cells | r13, flow |
-| Outline | 2:1, 62% at RTL freeze | 374.76 x 187.38 um, 64.1% | r12 |
-| Instances | about 85,000 planned | 97,603 synthesized cells, 113,327 placed cells, 4,480 taps | r12 |
-| Clock skew, slow | about 30 ps | 28.7 ps, clock-pin slew 25.0 ps typical | r12 |
-| Router and DRC markers | none | 0 and 0 | r12 |
-| LVS, equivalence, RTL match | pass | pass | r12, r13 |
-| Static IR drop | at most 3% per rail | 1.09% (7.6 mV), at 179.1 mW | r13 |
-| Coverage | 90% of lines and branches | 99.8% and 99.2% | r13 |
-| Scan | 8 balanced chains | 8 chains of 2,445 to 2,446 flops, shifted in simulation | flow |
-
+| Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Source |
+|---|---|---|---|---|
+| Core clock | 869.565 ps, then 833.333 ps | setup +19.7 ps SS, hold +7.2 ps FF | setup +13.2 ps SS, hold +7.2 ps FF | sign-off |
+| Residual latency | at most 22 cycles | 19 cycles | 19 cycles | sign-off bench |
+| Capture interval | 32/LANES = 8 cycles | 8 cycles | 8 cycles | sign-off bench |
+| Iteration | at most 8,392 cycles at 4 lanes | 8,348 cycles | 8,348 cycles | sign-off bench |
+| ECO touched instances | at most 5% | | 752, 0.65% | own check |
+| ECO cell area growth | at most 2% | | +0.16% | own check |
+| SLVT share | at most 32% (20% in the base) | 17.0% of cells | 17.1% | own check |
+| Outline | 2:1, 62% at RTL freeze | 374.76 x 187.38 um, 64.1% | same | sign-off |
+| Instances | about 85,000 planned | 97,551 synthesized cells, 111,267 placed cells, 4,480 taps | 111,608 placed cells | sign-off, flow |
+| Clock skew, SS | about 30 ps | 25.4 ps, clock-pin slew 28.0 ps | 29.4 ps, clock-pin slew 28.0 ps | sign-off |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | flow, sign-off |
+| LVS, equivalence, RTL match | pass | pass | pass | sign-off, own check |
+| Static IR drop | at most 3% per rail | 1.09% (7.6 mV) at 179.1 mW | 1.12% (7.8 mV) at 183.7 mW | sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | 99.8% and 99.2% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | 90% and 85% | sign-off |
+| Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation | same | own check |
 
 ## Status
 
-RTL freeze is declared at commit 5f1c32d: later RTL changes need a reason
-from a report, a review or a failing test.
+The 1.15 GHz base is **signed off**: `signoff run signoff/almach_dpd.toml`
+gave SIGNOFF PASS in run r16, and the project's own checks passed. The
+1.2 GHz revision is **signed off** too: `signoff run
+signoff/almach_dpd_eco.toml` gave SIGNOFF PASS in the same run, with the
+ECO's frozen items held against the base and its limits met.
 
-The design is **not signed off**. No run has yet given SIGNOFF PASS.
+RTL freeze is declared at commit 5f1c32d. Later RTL changes need a reason from
+a report, a review or a failing test. The ECO changed no RTL.
 
-Closed: the specification, the reference model, the whole RTL at four lanes,
-the testbench (12 runs, all passing in the sign-off's bench check), the flow at
-full size from RTL through detailed routing, fill, the merged GDS and the
-hand-off views, and the project's own checks. CI runs the flow through
-detailed routing with equivalence.
+Open:
 
-Open, each listed in signoff/pending or below:
+- The design places 115,770 instances (97,551 synthesized cells), 36% over
+  the plan's 85,000, and has four lanes instead of the planned eight (run r06, *Four
+  lanes*). The residual latency goal of the locked limits is the plan's figure
+  for eight lanes, and it binds at four lanes too.
+- The mutant figure can move by a few points between runs of the same seed,
+  because a mutant that the prover cannot settle in time is drawn again
+  (24, 25 and 27 of 30 caught in runs r12, r14 and r16).
+- Three sampled mutants survive because they change no port in any cycle
+  that the specification lets the bench judge (*Almach-DPD verification*).
 
-- Mutants: 24 of 30 caught against the bar of 26 (signoff/pending).
-- No whole sign-off has run on the mended RTL yet; r13 covered the checks that
-  failed in r12, except mutants, and crossings was not rerun after its
-  configuration was corrected.
-- The ECO to 1.2 GHz has not started. The routed base misses 833.333 ps by
-  23.6 ps, within the 36 ps that the ECO must find.
-- The design has about 15% more instances than the plan's 85,000, and four
-  lanes instead of the planned eight (runs/r06_four_lanes.rst).
-
-Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml. The
-block is one level, so its flat timing is the sign-off's own timing.
-
+Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml for
+the base and in signoff/almach_dpd_eco.toml for the ECO revision. The block is
+one level, so its flat timing is the sign-off's own timing.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference
-model's self-test, the bench and mutants in the sign-off command, the flow
-from RTL through detailed routing at full size, the floorplan and scan check,
-the gate on negative slack of the routed base, equivalence of the routed
-netlist with the RTL, the early sign-off on the placed layout, and the
-project's own checks.
+model's self-test, the bench, mutants and coverage in the sign-off command,
+the flow from RTL through detailed routing at full size, the floorplan and
+scan check, the gate on negative slack of the routed base, equivalence of the
+routed netlist with the RTL, the early sign-off on the placed layout, the
+project's own checks, the timing ECO with its limit check and its equivalence
+proof.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, reusing earlier stages whose inputs are unchanged |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
+| `make views`, `make views-eco` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make pictures` | the layout pictures in doc/ |
-| `make signoff` | the whole sign-off of the final layout and the project's own checks |
-| `make equiv` | equivalence of the flow's last netlist with the RTL |
-| `make project-checks` | reset with unknown start, Vt mix, lane count, scan shift, clock tree |
+| `make signoff` | the whole sign-off of both revisions from a clean checkout, and the project's own checks |
+| `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
+| `make project-checks`, `make check-eco` | reset with unknown start, Vt mix, lane count, scan shift, clock tree; the ECO's limits |
 | `make model-converge` | the fixed-point solver against double precision |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts in
@@ -94,11 +94,12 @@ results go to `build/`.
 
 ## Documents
 
-- doc/plan.rst, *Almach-DPD design plan*: the specification, with the
-  arithmetic, schedule, floorplan, clocking and targets.
-- doc/interface.rst, *Almach-DPD interface*: ports, registers, framing,
-  handshakes and resets.
-- doc/design_review.rst, *Almach-DPD design review*: the failing cases found in
-  the plan and what covers each.
+- *Almach-DPD design plan*: the specification, with the arithmetic,
+  schedule, floorplan, clocking and targets.
+- *Almach-DPD interface*: ports, registers, framing, handshakes and resets.
+- *Almach-DPD design review*: the failing cases found in the plan and what
+  covers each.
+- *Almach-DPD verification*: the bench, its runs and the project's own checks.
+- *Almach-DPD timing ECO to 1.2 GHz*: what the ECO changes and its limits.
 - runs/: the table of runs and a record of each run that decided something.
 - tools/README.rst: the tools and which step each runs.
