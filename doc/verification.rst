@@ -90,6 +90,32 @@ which change one expectation each, and with ``+inject=late_feedback``, which
 spreads the late feedback over the whole capture so that the floor run's case
 misses its aim. These are kept out of the twelve runs.
 
+Three control mutants of the sign-off's draw survive because no port changes
+with them, so the bench has nothing to judge. Each was simulated in all twelve
+runs, and every output port matched that of the unchanged RTL in every cycle.
+
+=============================================  ======================================================
+Mutant                                         Why no port changes
+=============================================  ======================================================
+The weight store keeps its sending flag        The flag that marks the sixteenth fetch as issued
+after the last beat                            holds off every further fetch until the next chain
+                                               is written or the unit is reset. The sending flag
+                                               then only keeps the store's clock running.
+The exponent of s is loaded outside the        The scalar unit reads this exponent only in the norm
+normalization of s                             of s. The exponent takes the right value at every
+                                               clocked edge after the normalization of s, and the
+                                               norm of s starts only after its first term arrives.
+The rounded residual of the column pass is     The residual changes only at the edge before the one
+loaded at every edge                           that loads the register, so both take the same
+                                               value. They differ only after a core reset that
+                                               falls between those two edges, and the next column
+                                               or result pass loads the register before using it.
+=============================================  ======================================================
+
+The runs reach the second and third cases. The exponent took another value on
+thousands of edges in every run, and the residual register did so after the
+resets of the reset runs, but never while the unit used it.
+
 Figures of the workload run at four lanes:
 
 =====================================  ==========  ==============
