@@ -69,6 +69,11 @@ port in a cycle that the specification lets the bench judge:
 - The reset value of ``u_weight_store.stall_reported`` inverted is cleared at
   the start of every output phase before any beat can wait.
 
+The three control survivors, in the weight store's sending flag, the exponent
+of s and the residual register of the column pass, were simulated in all
+twelve runs afterwards, and every output port matched the unchanged RTL in
+every cycle (*Almach-DPD verification*).
+
 Own checks
 ----------
 

@@ -59,8 +59,10 @@ Open:
 - The mutant figure can move by a few points between runs of the same seed,
   because a mutant that the prover cannot settle in time is drawn again
   (24, 25 and 27 of 30 caught in runs r12, r14 and r16).
-- Three sampled mutants survive because they change no port in any cycle
-  that the specification lets the bench judge (*Almach-DPD verification*).
+- Six sampled mutants survive, three of them in the control draw, with both
+  bars met. Each changes no port in any cycle that the specification lets the
+  bench judge (*Almach-DPD verification*, *Testbench*). For the three control
+  mutants, port traces of all twelve runs equal those of the unchanged RTL.
 
 Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml for
 the base and in signoff/almach_dpd_eco.toml for the ECO revision. The block is
