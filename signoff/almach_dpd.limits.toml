@@ -107,3 +107,8 @@ max = 0
 [[goal]]
 figure = "bench_residual_latency_cycles"
 max = 22
+
+# outline fixed at RTL freeze: 2:1 east-west, 62% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 72670
