@@ -15,14 +15,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Select the test clock for the APB domain
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan enable high, so that every register shifts
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable is left free
+# Shift and capture are both timed in this mode. With scan_en free, the scan data paths, the functional paths of the
+# capture cycle (core to APB registers included, which clk clocks through the test clock mux) and the scan-enable
+# tree into the scan muxes and the clock gates' test enables are all timed at the shift period.
 
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 
 # Every port on clk
-# apb_pclk is no clock in this mode, so it is timed like any other input.
+# apb_pclk is no clock in this mode, so it is timed like any other input. scan_en gets the same budget.
 set port_delay [expr {0.40 * $shift_period}]
 set timed_inputs [get_ports -filter "direction == input" *]
 set timed_inputs [lsearch -all -inline -not -exact $timed_inputs [get_ports clk]]
