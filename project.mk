@@ -38,7 +38,7 @@ SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
 signoff: final eco $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco equiv-eco check-clock-tree-eco
+	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-frozen-grid equiv-eco check-clock-tree-eco
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
@@ -46,7 +46,8 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             flow-slack-selftest:selftest-flow-slack equiv:equiv early:early-signoff \
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
             lanes:check-lanes reset-x:check-reset-x eco:eco eco-check:check-eco \
-            eco-selftest:check-eco-selftest eco-equiv:equiv-eco
+            eco-selftest:check-eco-selftest eco-equiv:equiv-eco \
+            frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

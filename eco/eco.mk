@@ -99,6 +99,25 @@ check-eco-selftest:
 	        python3 scripts/check_eco.py $(ECO_CASES)/$$base $(ECO_CASES)/$$eco $(ECO_CASES)/$$touched || exit 1; \
 	done
 
+# SRAMs and power grid of the ECO against the base
+# The sign-off's frozen table holds the grid's own layers, but its placement item would hold every cell, so the
+# 23 SRAMs' places and orientations and the supply nets' special wiring are compared here.
+FROZEN_GRID_CASES := tests/cases/frozen_grid
+FROZEN_GRID_CHECK = python3 scripts/check_frozen_grid.py $(1) $(2) --count $(3)
+
+.PHONY: check-frozen-grid check-frozen-grid-selftest
+check-frozen-grid: $(FLOW_WORK)/almach_dpd.final.def $(FLOW_WORK)/almach_dpd_eco.final.def
+	@$(RUN_CHECK) frozen-grid $(CHECKS_WORK)/frozen_grid/run.log $(call FROZEN_GRID_CHECK,$(word 1,$^),$(word 2,$^),23)
+
+# Expect the check to pass on a good ECO and fail on each bad one
+check-frozen-grid-selftest:
+	@$(RUN_CHECK) frozen-grid $(CHECKS_WORK)/frozen_grid/good.log \
+	    $(call FROZEN_GRID_CHECK,$(FROZEN_GRID_CASES)/base.def,$(FROZEN_GRID_CASES)/eco_good.def,2)
+	@for case in eco_sram_moved eco_sram_flipped eco_strap_moved eco_via_changed eco_no_grid; do \
+	    $(RUN_CHECK) --expect-fail frozen-grid $(CHECKS_WORK)/frozen_grid/$$case.log \
+	        $(call FROZEN_GRID_CHECK,$(FROZEN_GRID_CASES)/base.def,$(FROZEN_GRID_CASES)/$$case.def,2) || exit 1; \
+	done
+
 # Copy the built list of touched instances into the repository
 eco-record: $(ECO_RESULTS)/6_1_fill.odb
 	@cp $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED)
