@@ -491,9 +491,16 @@ sized. *Almach-DPD timing ECO to 1.2 GHz* describes the round.
 Test
 ----
 
-In ``shift`` mode ``test_mode`` and ``scan_en`` are held at 1, and the test clock
-mux in ``dpd_clock_mux`` clocks the APB domain from ``clk``, so the eight chains
-of about 2,000 flops each need no lockup latches. The flow swaps flops for scan
+In ``shift`` mode ``test_mode`` is held at 1, and the test clock mux in
+``dpd_clock_mux`` clocks the APB domain from ``clk``, so the eight chains of
+about 2,000 flops each need no lockup latches. ``scan_en`` is left free in this
+mode, with the port budget of 40% of the 10 ns test clock period that every port
+has there. The mode therefore times both cycles of scan test at 100 MHz, at the
+slow and the fast corner: the shift paths through the scan muxes, and the capture
+cycle, in which the functional paths run between registers of one clock,
+including the paths between the core and the APB registers. The scan-enable tree
+into the scan muxes and into the test enables of the clock gates is timed in the
+same mode. Every repair after the clock tree times this mode beside ``func``. The flow swaps flops for scan
 flops after the floorplan and stitches the chains by location after global
 placement. Clock gates are the kit's ICG cells behind ``dpd_clock_gate``, one per
 lane, per unit and per wide register bank, with the test enable on ``scan_en``.
