@@ -1,6 +1,8 @@
 // Almach-DPD top-level testbench
 
-module almach_dpd_tb;
+module almach_dpd_tb #(
+  parameter int LANES = 4
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -40,7 +42,7 @@ module almach_dpd_tb;
   logic [7:0] scan_in = 0;
   logic [7:0] scan_out;
 
-  almach_dpd dut (
+  almach_dpd #(.LANES(LANES)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .apb_pclk(apb_pclk),
@@ -85,7 +87,7 @@ module almach_dpd_tb;
   bit apb_clock_running = 1;
 
   // Design figures read from ID
-  int lanes = 8;
+  int lanes = LANES;
   int beat_interval = 4;
   int residual_latency = 19;
 
@@ -2231,8 +2233,8 @@ module almach_dpd_tb;
     core_out_of_reset = 1;
     apb_out_of_reset = 1;
     read_register(ADDR_ID, id);
-    if (id[31:8] !== 24'hA1D500 || (id[7:0] !== 8 && id[7:0] !== 4))
-      fail($sformatf("ID reads %h, expected A1D50008 or A1D50004", id));
+    if (id !== {24'hA1D500, 8'(LANES)})
+      fail($sformatf("ID reads %h, expected %h for a design built at %0d lanes", id, {24'hA1D500, 8'(LANES)}, LANES));
     else
       lanes = int'(id[7:0]);
     beat_interval = 32 / lanes;
