@@ -124,6 +124,27 @@ selftest-lanes:
 	done
 
 # ==============================================================================
+# Bench at eight lanes
+
+BENCH_LANES8_WORK := $(CHECKS_WORK)/bench_lanes8
+BENCH_LANES8_SOURCES := model/dpd_model_pkg.sv tb/dpd_tb_pkg.sv tb/almach_dpd_tb.sv
+BENCH_LANES8_RUNS := workload weights framing floor registers core_reset apb_reset both_resets \
+                     framing:3 core_reset:2 both_resets:4 weights:5
+BENCH_LANES8_LATENCY_LIMIT := 22
+
+# Run the bench at 8 lanes from a file list: file list, work folder
+bench_lanes8 = env BENCH_SIMULATE="$(call simulate,$(1),almach_dpd_tb,$(CHECKS_THREADS),LANES=8) {plusargs}" \
+               python3 scripts/check_bench_lanes.py --lanes 8 --latency-limit $(BENCH_LANES8_LATENCY_LIMIT) \
+               --work $(2) $(BENCH_LANES8_RUNS)
+
+.PHONY: bench-lanes8
+bench-lanes8:
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set)),simulation)
+	@mkdir -p $(BENCH_LANES8_WORK)
+	@{ cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } > $(BENCH_LANES8_WORK)/files.f
+	@$(RUN_CHECK) bench-lanes8 $(BENCH_LANES8_WORK)/run.log $(call bench_lanes8,$(BENCH_LANES8_WORK)/files.f,$(BENCH_LANES8_WORK))
+
+# ==============================================================================
 # Scan shift of the stitched layout
 
 SCAN_WORK := $(CHECKS_WORK)/scan_shift
