@@ -34,7 +34,8 @@ checks_need = test -n "$(strip $(2))" || { echo "$(1): FAIL, tools/tools.mk sets
 
 .PHONY: project-checks project-selftests
 project-checks: check-reset-x check-vt-mix check-lanes check-scan-shift check-clock-tree
-project-selftests: selftest-reset-x selftest-vt-mix selftest-lanes selftest-scan-shift selftest-clock-tree
+project-selftests: selftest-reset-x selftest-vt-mix selftest-lanes selftest-bench-lanes8 selftest-scan-shift \
+                   selftest-clock-tree
 
 # ==============================================================================
 # Reset from an unknown start
@@ -131,18 +132,40 @@ BENCH_LANES8_SOURCES := model/dpd_model_pkg.sv tb/dpd_tb_pkg.sv tb/almach_dpd_tb
 BENCH_LANES8_RUNS := workload weights framing floor registers core_reset apb_reset both_resets \
                      framing:3 core_reset:2 both_resets:4 weights:5
 BENCH_LANES8_LATENCY_LIMIT := 22
+BENCH_LANES8_CASES := $(wildcard tests/cases/lanes8/*.patch)
 
 # Run the bench at 8 lanes from a file list: file list, work folder
 bench_lanes8 = env BENCH_SIMULATE="$(call simulate,$(1),almach_dpd_tb,$(CHECKS_THREADS),LANES=8) {plusargs}" \
                python3 scripts/check_bench_lanes.py --lanes 8 --latency-limit $(BENCH_LANES8_LATENCY_LIMIT) \
                --work $(2) $(BENCH_LANES8_RUNS)
 
-.PHONY: bench-lanes8
+.PHONY: bench-lanes8 selftest-bench-lanes8
 bench-lanes8:
 	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set)),simulation)
 	@mkdir -p $(BENCH_LANES8_WORK)
 	@{ cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } > $(BENCH_LANES8_WORK)/files.f
 	@$(RUN_CHECK) bench-lanes8 $(BENCH_LANES8_WORK)/run.log $(call bench_lanes8,$(BENCH_LANES8_WORK)/files.f,$(BENCH_LANES8_WORK))
+
+# Spoil a copy of the RTL or of the bench at 8 lanes alone and expect the runs to fail
+# Each case names on its first line, after "expect:", the text that its failure must print.
+selftest-bench-lanes8:
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set)),simulation)
+	@test -n "$(BENCH_LANES8_CASES)" || { echo "$@: FAIL, no cases in tests/cases/lanes8"; exit 1; }
+	@for patch in $(BENCH_LANES8_CASES); do \
+	    copy=$(BENCH_LANES8_WORK)/$$(basename $$patch .patch); \
+	    expect=$$(sed -n '1s/^expect: //p' $$patch); \
+	    test -n "$$expect" || { echo "$@: FAIL, $$patch names no expected failure on its first line"; exit 1; }; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp -r rtl tb model $$copy/; \
+	    echo "$@: applying $$patch to a copy of the RTL and the bench in $$copy"; \
+	    patch -s -p1 -d $$copy --no-backup-if-mismatch < $$patch || { echo "$@: FAIL, $$patch does not apply"; exit 1; }; \
+	    { cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } | sed "s|^|$$copy/|" > $$copy/files.f; \
+	    $(RUN_CHECK) --expect-fail bench-lanes8 $$copy/run.log $(call bench_lanes8,$$copy/files.f,$$copy/runs) || exit 1; \
+	    grep -qF "$$expect" $$copy/run.log \
+	        && echo "$@: PASS, $$(basename $$patch) failed with \"$$expect\"" \
+	        || { echo "$@: FAIL, $$(basename $$patch) did not fail with \"$$expect\""; exit 1; }; \
+	done
 
 # ==============================================================================
 # Scan shift of the stitched layout
