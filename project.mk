@@ -45,7 +45,7 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             floorplan-selftest:check-floorplan-selftest flow-slack:check-flow-slack \
             flow-slack-selftest:selftest-flow-slack equiv:equiv early:early-signoff \
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
-            lanes:check-lanes reset-x:check-reset-x eco:eco eco-check:check-eco \
+            lanes:check-lanes lanes8:bench-lanes8 reset-x:check-reset-x eco:eco eco-check:check-eco \
             eco-selftest:check-eco-selftest eco-equiv:equiv-eco
 
 ci:
