@@ -20,3 +20,4 @@ r14_signoff_frozen,2026-12-24,a016fa9,signoff,19.7,0.0,7.2,,0,17355.4,115770
 r15_eco,2026-12-24,363d588,eco route at 833 ps,6.4,0.0,7.4,,0,17383.9,116111
 r16_signoff_both,2026-12-24,363d588,signoff,19.7,0.0,7.2,,0,17355.4,115770
 r16_signoff_both_eco,2026-12-24,363d588,signoff at 833 ps,13.2,0.0,7.2,,0,17383.9,116111
+r17_bench_eight_lanes,2026-12-24,806880b,bench at 8 lanes,,,,,,,
