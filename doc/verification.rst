@@ -129,6 +129,31 @@ Iteration                              8348        8392
 Each added iteration adds the same 8348 cycles (solve time 47 + K x 8348), so
 the solve time is the sum of its iterations' times.
 
+Eight lanes
+-----------
+
+The sign-off bench builds the design at four lanes, the configuration that is
+laid out. ``make bench-lanes8`` builds the same bench with its ``LANES``
+parameter at 8, which it passes to the design, and runs the eight tests and
+the four seeded reruns in the simulator. The lane-dependent expectations
+follow the lane count that ID reads, and ID must match the lane count that the
+bench built. The target fails if any run fails or gives no verdict, or if a
+figure misses its limit at eight lanes.
+
+Figures of run r17, *Bench at eight lanes*, at commit 806880b:
+
+=====================================  ==========  ==============
+Figure                                 Measured    Limit
+=====================================  ==========  ==============
+Residual latency                       19 cycles   22
+Capture interval                       4 cycles    4 (32/LANES)
+Iteration                              4238        4296
+=====================================  ==========  ==============
+
+All twelve runs pass, in about 13 s at four threads. The solve time is
+51 + K x 4238 cycles. Coverage, mutants and the netlist simulations are
+judged at four lanes only.
+
 The project's own checks
 ------------------------
 
@@ -143,6 +168,8 @@ Target                  Check
                         control output unknown after both resets
 ``check-vt-mix``        SLVT share of cells, at most 32% (warns above 20%)
 ``check-lanes``         elaboration and lint at 8 and 4 lanes pass, at 6 they fail
+``bench-lanes8``        the bench's twelve runs pass on the RTL at 8 lanes, within
+                        the latency, capture and iteration limits at 8 lanes
 ``check-scan-shift``    patterns shifted through all eight chains of the stitched
                         netlist arrive after each chain's length
 ``check-clock-tree``    skew, insertion delay and clock-pin slew of each clock at
