@@ -38,15 +38,15 @@ SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
 signoff: final eco $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-frozen-grid equiv-eco check-clock-tree-eco
+	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-frozen-grid equiv-eco check-clock-tree-eco bench-lanes8
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
             floorplan-selftest:check-floorplan-selftest flow-slack:check-flow-slack \
             flow-slack-selftest:selftest-flow-slack equiv:equiv early:early-signoff \
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
-            lanes:check-lanes reset-x:check-reset-x eco:eco eco-check:check-eco \
-            eco-selftest:check-eco-selftest eco-equiv:equiv-eco \
+            lanes:check-lanes lanes8:bench-lanes8 lanes8-selftest:selftest-bench-lanes8 reset-x:check-reset-x \
+            eco:eco eco-check:check-eco eco-selftest:check-eco-selftest eco-equiv:equiv-eco \
             frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest
 
 ci:
