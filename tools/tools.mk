@@ -18,9 +18,9 @@ check-tools:
 	@command -v eqcheck > /dev/null || { echo "tools: the equivalence checker is not installed"; exit 1; }
 
 # Simulation
-# Run a testbench from a file list in four states: file list, top, threads, optional parameters of the top (NAME=VALUE).
+# Run a testbench from a file list in four states: file list, top, threads.
 SIM_TOOL := $(shell command -v poppy)
-simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(3)$(foreach parameter,$(4), -G $(parameter))
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(3)
 
 # Run a testbench on a gate netlist with untimed cell models: file list, top, threads
 simulate_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(3) -nospecify
