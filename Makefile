@@ -22,6 +22,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FORCE:
 
 include tools/tools.mk
+include tools/bench.mk
 
 # Input stamps
 # A stamp changes only when the content of its inputs changes, so a stage is rebuilt only then.

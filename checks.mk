@@ -135,13 +135,13 @@ BENCH_LANES8_LATENCY_LIMIT := 22
 BENCH_LANES8_CASES := $(wildcard tests/cases/lanes8/*.patch)
 
 # Run the bench at 8 lanes from a file list: file list, work folder
-bench_lanes8 = env BENCH_SIMULATE="$(call simulate,$(1),almach_dpd_tb,$(CHECKS_THREADS),LANES=8) {plusargs}" \
+bench_lanes8 = env BENCH_SIMULATE="$(call simulate_top,$(1),almach_dpd_tb,$(CHECKS_THREADS),LANES=8) {plusargs}" \
                python3 scripts/check_bench_lanes.py --lanes 8 --latency-limit $(BENCH_LANES8_LATENCY_LIMIT) \
                --work $(2) $(BENCH_LANES8_RUNS)
 
 .PHONY: bench-lanes8 selftest-bench-lanes8
 bench-lanes8:
-	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set)),simulation)
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate_top),set)),simulation)
 	@mkdir -p $(BENCH_LANES8_WORK)
 	@{ cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } > $(BENCH_LANES8_WORK)/files.f
 	@$(RUN_CHECK) bench-lanes8 $(BENCH_LANES8_WORK)/run.log $(call bench_lanes8,$(BENCH_LANES8_WORK)/files.f,$(BENCH_LANES8_WORK))
@@ -149,7 +149,7 @@ bench-lanes8:
 # Spoil a copy of the RTL or of the bench at 8 lanes alone and expect the runs to fail
 # Each case names on its first line, after "expect:", the text that its failure must print.
 selftest-bench-lanes8:
-	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate),set)),simulation)
+	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate_top),set)),simulation)
 	@test -n "$(BENCH_LANES8_CASES)" || { echo "$@: FAIL, no cases in tests/cases/lanes8"; exit 1; }
 	@for patch in $(BENCH_LANES8_CASES); do \
 	    copy=$(BENCH_LANES8_WORK)/$$(basename $$patch .patch); \
