@@ -154,3 +154,49 @@ Second review cases
        it loads the prior weights.
      - Bench run ``test=registers``: the bit set, a write of 0, the next capture
        from identity weights, and the bit clear afterwards.
+
+Closure review cases
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Shift mode held ``scan_en`` at 1 and functional mode held it at 0, so no
+       signed-off mode timed the scan-enable tree, the clock gates' test enables
+       against it, or the capture cycle of scan test. A capture that fails hold
+       at the fast corner fails on the tester.
+     - serious
+     - Shift mode holds only ``test_mode`` at 1 and leaves ``scan_en`` free, with
+       the port budget of 40% of the 10 ns period, so that shift and capture are
+       both timed at 100 MHz at both corners. Every repair after the clock tree
+       times that mode (*Almach-DPD design plan*, *Test*).
+     - Run r18, *Base rebuilt with scan_en free in shift mode*: 20,524
+       scan-enable endpoints added to the hold checks, their worst slack, and
+       the hold buffers before and after. Run r19, *Whole sign-off with the
+       capture cycle timed*: shift-mode setup and hold at every corner.
+   * - The eight-lane configuration, for which the residual latency limit of 22
+       cycles is stated, was elaborated and linted but never simulated.
+     - moderate
+     - The bench builds the design at a lane count of its own, and CI runs the
+       eight bench tests and four seeded reruns at 8 lanes against the model
+       (``make bench-lanes8``).
+     - Run r17, *Bench at eight lanes*: latency 19 of 22 cycles, capture
+       interval 4 cycles, iteration 4,238 of 4,296 cycles, and the check seen
+       to fail on two bad inputs.
+   * - The ECO's frozen table held ports, logic, clock tree, pins, pin order and
+       outline, but nothing held the SRAMs or the power grid, which the
+       specification freezes too.
+     - moderate
+     - The frozen table holds the wires and vias of V7 to M9, which carry only
+       the grid. ``make check-frozen-grid`` compares the 23 SRAMs' places and
+       orientations, the supply nets' special wiring and the grid's via
+       definitions of the ECO's final DEF with the base's, since the sign-off's
+       placement item would hold every cell that the ECO must move.
+     - Run r19, *Whole sign-off with the capture cycle timed*: the frozen check
+       of the ECO revision and ``check-frozen-grid`` on the routed pair; the
+       check seen to fail on five bad DEFs in ``check-frozen-grid-selftest``.
