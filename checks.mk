@@ -134,6 +134,13 @@ BENCH_LANES8_RUNS := workload weights framing floor registers core_reset apb_res
 BENCH_LANES8_LATENCY_LIMIT := 22
 BENCH_LANES8_CASES := $(wildcard tests/cases/lanes8/*.patch)
 
+# Copy the top with 8 lanes as its default: top, copy
+# The bench leaves the design's parameters alone, because the sign-off's mutant runs rebuild the design without
+# them, so the lane count goes into a copy of the top. The copy must hold the new default exactly once.
+lanes8_top = sed 's/^  parameter int LANES = 4$$/  parameter int LANES = 8/' $(1) > $(2) && \
+             test "$$(grep -c '^  parameter int LANES = 8$$' $(2))" = 1 \
+             || { echo "bench-lanes8: FAIL, $(1) does not set LANES = 4 on a line of its own"; exit 1; }
+
 # Run the bench at 8 lanes from a file list: file list, work folder
 bench_lanes8 = env BENCH_SIMULATE="$(call simulate_top,$(1),almach_dpd_tb,$(CHECKS_THREADS),LANES=8) {plusargs}" \
                python3 scripts/check_bench_lanes.py --lanes 8 --latency-limit $(BENCH_LANES8_LATENCY_LIMIT) \
@@ -143,7 +150,9 @@ bench_lanes8 = env BENCH_SIMULATE="$(call simulate_top,$(1),almach_dpd_tb,$(CHEC
 bench-lanes8:
 	@$(call checks_need,$@,$(and $(SIM_TOOL),$(if $(value simulate_top),set)),simulation)
 	@mkdir -p $(BENCH_LANES8_WORK)
-	@{ cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } > $(BENCH_LANES8_WORK)/files.f
+	@$(call lanes8_top,rtl/almach_dpd.sv,$(BENCH_LANES8_WORK)/almach_dpd.sv)
+	@{ sed 's|^rtl/almach_dpd.sv$$|$(BENCH_LANES8_WORK)/almach_dpd.sv|' rtl/files.f; ls tb/models/*.sv; \
+	   printf '%s\n' $(BENCH_LANES8_SOURCES); } > $(BENCH_LANES8_WORK)/files.f
 	@$(RUN_CHECK) bench-lanes8 $(BENCH_LANES8_WORK)/run.log $(call bench_lanes8,$(BENCH_LANES8_WORK)/files.f,$(BENCH_LANES8_WORK))
 
 # Spoil a copy of the RTL or of the bench at 8 lanes alone and expect the runs to fail
@@ -160,7 +169,9 @@ selftest-bench-lanes8:
 	    cp -r rtl tb model $$copy/; \
 	    echo "$@: applying $$patch to a copy of the RTL and the bench in $$copy"; \
 	    patch -s -p1 -d $$copy --no-backup-if-mismatch < $$patch || { echo "$@: FAIL, $$patch does not apply"; exit 1; }; \
-	    { cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } | sed "s|^|$$copy/|" > $$copy/files.f; \
+	    $(call lanes8_top,$$copy/rtl/almach_dpd.sv,$$copy/almach_dpd.sv); \
+	    { cat rtl/files.f; ls tb/models/*.sv; printf '%s\n' $(BENCH_LANES8_SOURCES); } | sed "s|^|$$copy/|" \
+	        | sed "s|^$$copy/rtl/almach_dpd.sv$$|$$copy/almach_dpd.sv|" > $$copy/files.f; \
 	    $(RUN_CHECK) --expect-fail bench-lanes8 $$copy/run.log $(call bench_lanes8,$$copy/files.f,$$copy/runs) || exit 1; \
 	    grep -qF "$$expect" $$copy/run.log \
 	        && echo "$@: PASS, $$(basename $$patch) failed with \"$$expect\"" \

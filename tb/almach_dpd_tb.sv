@@ -1,6 +1,7 @@
 // Almach-DPD top-level testbench
 
 module almach_dpd_tb #(
+  // Lane count that ID must report; the design keeps its own parameter, set in its top
   parameter int LANES = 4
 );
 
@@ -42,7 +43,7 @@ module almach_dpd_tb #(
   logic [7:0] scan_in = 0;
   logic [7:0] scan_out;
 
-  almach_dpd #(.LANES(LANES)) dut (
+  almach_dpd dut (
     .clk(clk),
     .rst_n(rst_n),
     .apb_pclk(apb_pclk),
