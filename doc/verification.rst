@@ -133,11 +133,13 @@ Eight lanes
 -----------
 
 The sign-off bench builds the design at four lanes, the configuration that is
-laid out. ``make bench-lanes8`` builds the same bench with its ``LANES``
-parameter at 8, which it passes to the design, and runs the eight tests and
-the four seeded reruns in the simulator. The lane-dependent expectations
-follow the lane count that ID reads, and ID must match the lane count that the
-bench built. The target fails if any run fails or gives no verdict, or if a
+laid out. ``make bench-lanes8`` builds the design from a copy of its top
+whose ``LANES`` default is 8, sets the bench's own ``LANES`` parameter (the
+count that ID must read) to 8, and runs the eight tests and the four seeded
+reruns in the simulator. The design's parameter is not overridden from the
+bench, because the sign-off's mutant runs rebuild the design without
+parameters. The lane-dependent expectations follow the lane count that ID
+reads. The target fails if any run fails or gives no verdict, or if a
 figure misses its limit at eight lanes.
 
 Figures of run r17, *Bench at eight lanes*, at commit 806880b:

@@ -3,8 +3,8 @@ Bench at eight lanes
 
 This run was ``make bench-lanes8`` at commit 806880b, on the frozen RTL of
 commit 5f1c32d built with ``LANES`` = 8 and the bench of commit 566fec2. The
-bench takes the lane count as a parameter of its own, which defaults to 4 and
-is passed to the design, so the sign-off bench still builds four lanes. The
+bench took the lane count as a parameter of its own, which defaulted to 4 and
+was passed to the design, so the sign-off bench still built four lanes. The
 target ran the eight bench tests and the four seeded reruns of the sign-off's
 list in the simulator, at four threads, from unknown start states.
 
@@ -61,6 +61,18 @@ tests/cases/lanes8, each of which the four-lane bench passes. A capture
 pipeline sized for the four-lane reduction tree gave an unknown residual at
 the first beat, and a bench that builds the design at its default gave
 ``ID reads a1d50004, expected a1d50008`` and beats 8 cycles apart.
+
+Change after the run
+--------------------
+
+The parameter override stopped the sign-off's mutant runs, which rebuild the
+design from Yosys's reading without its parameters
+(``Parameter not found: 'LANES'``). The bench therefore no longer overrides the
+design's parameter: its ``LANES`` gives only the lane count that ID must read,
+and ``make bench-lanes8`` builds the design from a copy of the top whose
+default is 8. The second bad case became an ID register that reports four lanes
+at any lane count. The target, rerun on that form, passed all twelve runs with
+the same figures in 9 s, and the self-test failed it on both cases.
 
 Not checked at eight lanes: coverage, mutants, the synthesized and final
 netlists, and timing, since the layout is built at four lanes. The seeded
