@@ -322,6 +322,7 @@ include checks.mk
 include eco/eco.mk
 include project.mk
 include tools/equiv.mk
+include integration.mk
 
 .PHONY: clean-flow
 clean-flow:

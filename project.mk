@@ -47,7 +47,8 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
             lanes:check-lanes lanes8:bench-lanes8 lanes8-selftest:selftest-bench-lanes8 reset-x:check-reset-x \
             eco:eco eco-check:check-eco eco-selftest:check-eco-selftest eco-equiv:equiv-eco \
-            frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest
+            frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest \
+            integration-selftest:integration-figures-selftest
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
