@@ -76,7 +76,7 @@ the flow from RTL through detailed routing at full size, the floorplan and
 scan check, the gate on negative slack of the routed base, equivalence of the
 routed netlist with the RTL, the early sign-off on the placed layout, the
 project's own checks, the timing ECO with its limit check and its equivalence
-proof.
+proof, and the self-test of the integration figures.
 
 | Command | What it does |
 |---|---|
@@ -84,6 +84,7 @@ proof.
 | `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
 | `make views`, `make views-eco` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make pictures` | the layout pictures in doc/ |
+| `make integration-figures` | clock insertion delay, port-register arrival, pins and scan chains of both revisions, for *Almach-DPD integration notes* |
 | `make signoff` | the whole sign-off of both revisions from a clean checkout, and the project's own checks |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
 | `make project-checks`, `make check-eco` | reset with unknown start, Vt mix, lane count, scan shift, clock tree; the ECO's limits |
@@ -103,5 +104,7 @@ results go to `build/`.
   covers each.
 - *Almach-DPD verification*: the bench, its runs and the project's own checks.
 - *Almach-DPD timing ECO to 1.2 GHz*: what the ECO changes and its limits.
+- *Almach-DPD integration notes*: how to place, connect, time and test the
+  block in the SoC.
 - runs/: the table of runs and a record of each run that decided something.
 - tools/README.rst: the tools and which step each runs.
