@@ -12,7 +12,7 @@ interface*, which these notes cite rather than repeat.
 
 The layout figures below (clock insertion delay, arrival at the port
 registers, pins and scan chains) come from ``make integration-figures`` at
-commit d071382, run on the routed databases and views of run r16. Power, IR
+commit fb8dc04, run on the routed databases and views of run r16. Power, IR
 drop and slack come from the sign-off reports of run r16.
 
 Revisions
