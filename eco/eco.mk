@@ -64,7 +64,7 @@ ECO_VIEWS := $(FLOW_WORK)/views_eco
 
 .PHONY: views-eco
 views-eco: $(ECO_VIEWS)/almach_dpd_shift.sdc
-$(eval $(call views_rule,$(ECO_VIEWS),$(ECO_RESULTS),VIEW_PERIOD=$(ECO_PERIOD)))
+$(eval $(call views_rule,$(ECO_VIEWS),$(ECO_RESULTS),VIEW_PERIOD=$(ECO_PERIOD),views-eco,the timing ECO at $(ECO_PERIOD) ps))
 
 # Design description of the 1.2 GHz revision
 # The ECO keeps the RTL and the bench, and only the core clock's period changes.
