@@ -32,10 +32,11 @@ selftest-flow-slack:
 	else echo "selftest-flow-slack: PASS, the gate failed on a negative slack"; fi
 
 # Whole sign-off of the base and of the ECO revision, with the project's own checks
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The views are built first, because the
+# sign-off compares the committed ones with them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
-signoff: final eco $(ECO_DESIGN)
+signoff: final eco views views-eco $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco equiv-eco check-clock-tree-eco

@@ -12,6 +12,15 @@ synth = "$flow/results/asap7/almach_dpd/base/1_2_yosys.v"
 def = "$flow/almach_dpd.final.def"
 gds = "$flow/results/asap7/almach_dpd/base/6_final.gds"
 
+# Committed abstract and timing models, against the ones just built
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "$flow/views/almach_dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/base/almach_dpd.lef"
+built = "$flow/views/almach_dpd.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -13,6 +13,15 @@ synth = "$flow/results/asap7/almach_dpd/base/1_2_yosys.v"
 def = "$flow/almach_dpd_eco.final.def"
 gds = "$flow/results/asap7/almach_dpd/eco/6_final.gds"
 
+# Committed abstract and timing models, against the ones just built
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "$flow/views_eco/almach_dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/almach_dpd.lef"
+built = "$flow/views_eco/almach_dpd.lef"
+
 # Core clock at 833.333 ps
 [[mode]]
 name = "func"
