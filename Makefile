@@ -259,6 +259,22 @@ views-commit: views views-eco
 	    echo "views-commit: copied $(COMMITTED_VIEWS) from $$built into $$folder"; \
 	done
 
+# Read the timing models of a revision back under the block's constraints and compare each port with the block
+# A layout and its views are taken from the build unless CHECK_VIEWS_LAYOUT and CHECK_VIEWS_DIR name others.
+VIEWS_CHECK_WORK := build/checks/views
+CHECK_VIEWS_LAYOUT ?= $(RESULTS)/6_final.odb
+CHECK_VIEWS_DIR ?= $(VIEWS)
+
+# Check the models of a revision: work folder, revision, layout, views, core period, corners
+views_check = env LAYOUT_TOOL="$(OPENROAD_EXE)" VIEWS_CORNERS="$(6)" VIEWS_SDC=constraints/func.sdc VIEWS_PERIOD=$(5) \
+              VIEWS_LIBS_slow="$(call corner_libs,SS)" VIEWS_LIBS_fast="$(call corner_libs,FF)" \
+              VIEWS_THREADS=$(CHECKS_THREADS) scripts/check_views.sh $(1) $(2) $(3) $(4)
+
+.PHONY: check-views
+check-views:
+	@$(RUN_CHECK) views $(VIEWS_CHECK_WORK)/base/run.log \
+	    $(call views_check,$(VIEWS_CHECK_WORK)/base,base,$(CHECK_VIEWS_LAYOUT),$(CHECK_VIEWS_DIR),,slow fast)
+
 # Layout pictures of the placed and the routed design
 IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMAGE_DEF=$(1) IMAGE_FILE=$(2) \
         openroad -no_init -exit flow/layout_image.tcl > $(FLOW_WORK)/$(notdir $(2)).log 2>&1 \

@@ -66,6 +66,15 @@ ECO_VIEWS := $(FLOW_WORK)/views_eco
 views-eco: $(ECO_VIEWS)/almach_dpd_shift.sdc
 $(eval $(call views_rule,$(ECO_VIEWS),$(ECO_RESULTS),VIEW_PERIOD=$(ECO_PERIOD),views-eco,the timing ECO at $(ECO_PERIOD) ps))
 
+# Read the timing models of the 1.2 GHz revision back, at its own period
+CHECK_VIEWS_ECO_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
+CHECK_VIEWS_ECO_DIR ?= $(ECO_VIEWS)
+
+.PHONY: check-views-eco
+check-views-eco:
+	@$(RUN_CHECK) views $(VIEWS_CHECK_WORK)/eco/run.log \
+	    $(call views_check,$(VIEWS_CHECK_WORK)/eco,eco,$(CHECK_VIEWS_ECO_LAYOUT),$(CHECK_VIEWS_ECO_DIR),$(ECO_PERIOD),slow fast)
+
 # Design description of the 1.2 GHz revision
 # The ECO keeps the RTL and the bench, and only the core clock's period changes.
 ECO_DESIGN := $(BUILD)/eco/design.json
