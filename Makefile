@@ -262,6 +262,7 @@ views-commit: views views-eco
 # Read the timing models of a revision back under the block's constraints and compare each port with the block
 # A layout and its views are taken from the build unless CHECK_VIEWS_LAYOUT and CHECK_VIEWS_DIR name others.
 VIEWS_CHECK_WORK := build/checks/views
+VIEWS_CASES := tests/cases/views
 CHECK_VIEWS_LAYOUT ?= $(RESULTS)/6_final.odb
 CHECK_VIEWS_DIR ?= $(VIEWS)
 
@@ -270,10 +271,39 @@ views_check = env LAYOUT_TOOL="$(OPENROAD_EXE)" VIEWS_CORNERS="$(6)" VIEWS_SDC=c
               VIEWS_LIBS_slow="$(call corner_libs,SS)" VIEWS_LIBS_fast="$(call corner_libs,FF)" \
               VIEWS_THREADS=$(CHECKS_THREADS) scripts/check_views.sh $(1) $(2) $(3) $(4)
 
-.PHONY: check-views
+.PHONY: check-views selftest-check-views
 check-views:
 	@$(RUN_CHECK) views $(VIEWS_CHECK_WORK)/base/run.log \
 	    $(call views_check,$(VIEWS_CHECK_WORK)/base,base,$(CHECK_VIEWS_LAYOUT),$(CHECK_VIEWS_DIR),,slow fast)
+
+# Spoil the slow model of the base by each recipe and expect the check to fail at the ports that the recipe names
+# The block is timed once, by the run on the unspoiled model, and each spoiled model is compared with its figures.
+selftest-check-views:
+	@test -n "$(wildcard $(VIEWS_CASES)/*.recipe)" || { echo "$@: FAIL, no recipes in $(VIEWS_CASES)"; exit 1; }
+	@$(RUN_CHECK) views $(VIEWS_CHECK_WORK)/selftest/good.log \
+	    $(call views_check,$(VIEWS_CHECK_WORK)/selftest/good,base,$(CHECK_VIEWS_LAYOUT),$(CHECK_VIEWS_DIR),,slow)
+	@for recipe in $(wildcard $(VIEWS_CASES)/*.recipe); do \
+	    work=$(VIEWS_CHECK_WORK)/selftest/$$(basename $$recipe .recipe); \
+	    mkdir -p $$work; \
+	    echo "$@: spoiling the slow model by $$recipe"; \
+	    python3 scripts/spoil_liberty.py $(CHECK_VIEWS_DIR) slow $$recipe $$work/almach_dpd_slow.lib || exit 1; \
+	    VIEWS_BLOCK_slow=$(VIEWS_CHECK_WORK)/selftest/good/slow/block.txt VIEWS_LIBERTY_slow=$$work/almach_dpd_slow.lib \
+	    $(RUN_CHECK) --expect-fail views $$work/run.log \
+	        $(call views_check,$$work,base,$(CHECK_VIEWS_LAYOUT),$(CHECK_VIEWS_DIR),,slow) || exit 1; \
+	    for port in $$(sed -n "s/^expect //p" $$recipe); do \
+	        grep -qF "FAIL $$port " $$work/slow/ports.txt || { echo "$@: FAIL, $$recipe did not fail at $$port"; exit 1; }; \
+	    done; \
+	done
+# Expect the comparison to pass on small good figures, and to fail on a garbled, a cut and a spoiled figures file
+	@VIEWS_BLOCK_slow=$(VIEWS_CASES)/block_figures.txt VIEWS_MODEL_slow=$(VIEWS_CASES)/model_figures.txt \
+	    $(RUN_CHECK) views $(VIEWS_CHECK_WORK)/selftest/figures.log \
+	    $(call views_check,$(VIEWS_CHECK_WORK)/selftest/figures,figures,none,none,,slow)
+	@for figures in model_garbled model_cut model_slow; do \
+	    VIEWS_BLOCK_slow=$(VIEWS_CASES)/block_figures.txt VIEWS_MODEL_slow=$(VIEWS_CASES)/$$figures.txt \
+	    $(RUN_CHECK) --expect-fail views $(VIEWS_CHECK_WORK)/selftest/$$figures.log \
+	        $(call views_check,$(VIEWS_CHECK_WORK)/selftest/$$figures,figures,none,none,,slow) || exit 1; \
+	done
+	@echo "$@: PASS, the check failed on every spoiled model and figures file"
 
 # Layout pictures of the placed and the routed design
 IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMAGE_DEF=$(1) IMAGE_FILE=$(2) \
