@@ -151,4 +151,35 @@ Target                  Check
                         orientation, chains, routing layers, scan enables
 ``check-flow-slack``    no negative setup or hold slack on the routed base
 ``equiv``               the flow's last netlist equal to the RTL, scan held off
+``check-views``         setup and hold slack of every port through each Liberty
+                        view equal to that of the routed block, at both corners
+                        (``check-views-eco`` for the ECO revision)
 ======================  ==========================================================
+
+Read-back of the timing views
+-----------------------------
+
+The LEF and the Liberty views of both revisions are committed in views/, and
+the sign-off compares them with the ones that ``make views`` and
+``make views-eco`` have just built. After a new layout you copy the built ones
+in with ``make views-commit``.
+
+``make check-views`` times the routed block of each corner with the parasitics
+of its view. In a session of its own it then links the Liberty view of that
+corner under a wrapper with the block's ports and times it under the same
+constraints. Both sessions read the functional constraints as the views are
+written, except that the port budgets count from the clock ports and not from
+the mean clock arrival, because the view has no register whose clock pin could
+serve as the reference. Their slacks are therefore not the sign-off's. A figure
+may differ by 1% of the arc of the view that sets it, or by 0.5 ps, which is
+what the sign-off allows between a committed and a rebuilt view. A port that
+is missing from the view, or timed in one session only, fails the check, and
+so does a port that the block leaves untimed for a reason other than a clock,
+case analysis or a missing load.
+
+The two resets are bounded with ``set_max_delay -ignore_clock_latency``,
+which a timing model cannot express. Their setup arcs count from the block's
+clock pin, so the view's setup slack is larger by the early clock arrival at
+the first synchronizer stage, and the check expects that difference.
+A parent that bounds the reset wires the same way must therefore subtract
+that arrival from its bound.

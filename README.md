@@ -83,6 +83,8 @@ proof.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, reusing earlier stages whose inputs are unchanged |
 | `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
 | `make views`, `make views-eco` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views-commit` | copies the LEF and both Liberty views of each revision into views/, where the sign-off compares them with the ones just built |
+| `make check-views`, `make check-views-eco` | reads each Liberty view back under the block's constraints and compares the setup and hold slack of every port with the routed block |
 | `make pictures` | the layout pictures in doc/ |
 | `make signoff` | the whole sign-off of both revisions from a clean checkout, and the project's own checks |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
