@@ -79,6 +79,11 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
 	@printf '# Flow constraints, written by make synth\nset ::scan_en_free 1\nsource %s\n' $(abspath constraints/func.sdc) > $(RESULTS)/1_2_yosys.sdc
 	@cp $(SYNTH_DIR)/almach_dpd.v $@
 
+# Default goal: the routed base and its hand-off views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: final views
+
 # ==============================================================================
 # Layout
 

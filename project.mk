@@ -39,7 +39,8 @@ SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
 signoff: final eco views views-eco $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-frozen-grid equiv-eco check-clock-tree-eco bench-lanes8
+	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-frozen-grid equiv-eco check-clock-tree-eco bench-lanes8 \
+	    check-views check-views-eco
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
@@ -49,6 +50,8 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             lanes:check-lanes lanes8:bench-lanes8 lanes8-selftest:selftest-bench-lanes8 reset-x:check-reset-x \
             eco:eco eco-check:check-eco eco-selftest:check-eco-selftest eco-equiv:equiv-eco \
             frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest \
+            views:views views-eco:views-eco views-check:check-views views-eco-check:check-views-eco \
+            views-selftest:selftest-check-views \
             integration-selftest:integration-figures-selftest
 
 ci:

@@ -22,7 +22,7 @@ Revisions
 Item                       Base                                  ECO revision
 =========================  ====================================  ====================================
 Core clock                 869.565 ps (1.15 GHz)                 833.333 ps (1.2 GHz)
-Built by                   ``make final``                        ``make eco``, on the base
+Built by                   ``make``                              ``make eco``, on the base
 Routed database            ``build/flow/results/asap7/``         ``build/flow/results/asap7/``
                            ``almach_dpd/base/6_final.odb``       ``almach_dpd/eco/6_final.odb``
 Final DEF                  ``build/flow/almach_dpd.final.def``   ``build/flow/almach_dpd_eco.final.def``
@@ -34,9 +34,10 @@ Setup, SS, and hold, FF    +19.7 ps and +7.2 ps                  +13.2 ps and +7
 
 The base is made from the frozen RTL (commit 5f1c32d), the constraints in
 ``constraints/``, the layout settings and scripts in ``flow/``, and the
-synthesis script and flow hooks in ``tools/``. ``make final`` runs synthesis,
-floorplan, placement, clock tree, routing and the final step, and writes the
-database, netlist, parasitics, merged GDS and final DEF.
+synthesis script and flow hooks in ``tools/``. ``make`` runs synthesis,
+floorplan, placement, clock tree, routing and the final step, writes the
+database, netlist, parasitics, merged GDS and final DEF, and then the views.
+``make final`` stops before the views.
 
 The ECO revision is the base's routed database with one ECO round applied.
 ``eco/timing_eco.tcl`` runs the round and ``eco/eco.mk`` holds its period,
