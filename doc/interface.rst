@@ -45,7 +45,8 @@ apb_pslverr    out    1      apb_pclk  high for an address that holds no registe
 scan_en        in     1                scan shift enable, 0 in functional mode
 test_mode      in     1                test mode, 0 in functional mode
 scan_in        in     8                scan chain inputs
-scan_out       out    8                scan chain outputs, low until scan insertion
+scan_out       out    8                scan chain outputs, tied low in the RTL and driven by the
+                                       last flop of each chain after stitching
 =============  =====  =====  ========  ==============================================
 
 All values are two's complement unless the register table says otherwise.
@@ -249,17 +250,17 @@ beat that is due from the third edge on is not sent. From the third
 ``apb_pclk`` edge after ``apb_presetn`` falls until the fourth after it rises,
 ``apb_pready`` is low and no register is written.
 
-==============  ===========================  ============================  ==================
-Reset           Minimum length               Covers                        In the other clock
-==============  ===========================  ============================  ==================
-``rst_n``       70 ns: 81 ``clk`` cycles     core synchronizer and unit    7 ``apb_pclk``
-                                             register, both handshakes     cycles
-                                             returning to idle through
-                                             both synchronizers
-``apb_presetn`` 50 ns: 5 ``apb_pclk``        APB synchronizer and unit     58 ``clk`` cycles
-                cycles                       register, clock-gate latch,
-                                             one more edge
-==============  ===========================  ============================  ==================
+===============  ===========================  ============================  ==================
+Reset            Minimum length               Covers                        In the other clock
+===============  ===========================  ============================  ==================
+``rst_n``        70 ns: 81 ``clk`` cycles     core synchronizer and unit    7 ``apb_pclk``
+                                              register, both handshakes     cycles
+                                              returning to idle through
+                                              both synchronizers
+``apb_presetn``  50 ns: 5 ``apb_pclk``        APB synchronizer and unit     58 ``clk`` cycles
+                 cycles                       register, clock-gate latch,
+                                              one more edge
+===============  ===========================  ============================  ==================
 
 The ``rst_n`` minimum is set by the handshakes. The core's request falls at the
 fourth ``clk`` edge of the reset, the APB side sees it after its two-stage
