@@ -34,14 +34,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 $timed_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $port_delay [all_outputs]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
 
-# Bound the core reset within one shift period
-# rst_n is asynchronous and enters a two-stage synchronizer, so only its wire is bounded and hold is not checked.
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]
-# Drop hold on the asynchronous core reset
-set_false_path -hold -from [get_ports rst_n]
-
-# Bound the APB reset within one shift period
-# apb_presetn is asynchronous and enters a two-stage synchronizer, so only its wire is bounded and hold is not checked.
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports apb_presetn]
-# Drop hold on the asynchronous APB reset
-set_false_path -hold -from [get_ports apb_presetn]
+# Resets
+# In test mode each reset synchronizer passes its pin straight through to the unit resets, so that the tester drives
+# rst_n and apb_presetn like any other input. Both are therefore timed on clk with setup and hold, with the port
+# budget above, and carry none of the exceptions that functional mode gives an asynchronous reset.
