@@ -23,3 +23,4 @@ r16_signoff_both_eco,2026-12-24,363d588,signoff at 833 ps,13.2,0.0,7.2,,0,17383.
 r17_bench_eight_lanes,2026-12-24,806880b,bench at 8 lanes,,,,,,,
 r18_scan_capture,2026-12-24,edb9b7e,route,11.6,0.0,6.8,,0,17323.2,115680
 r18_scan_capture_eco,2026-12-24,edb9b7e,eco route at 833 ps,9.5,0.0,9.2,,0,17348.6,115971
+r19_signoff_reset_crossings,2026-12-24,62cf497,signoff stopped,,,,,,,
