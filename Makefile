@@ -23,6 +23,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/bench.mk
+include tools/lanes.mk
 
 # Input stamps
 # A stamp changes only when the content of its inputs changes, so a stage is rebuilt only then.
@@ -59,6 +60,11 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
 SYNTH_CLOCK_GATE_MIN_BITS ?= 16
 
+# Settings that the synthesis script reads from the environment
+SYNTH_SETTINGS = DESIGN_NAME=almach_dpd SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+                 SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+                 SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS)
+
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_CORE_PERIOD) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS)))
 
 .PHONY: synth
@@ -69,10 +75,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
 	@mkdir -p $(RESULTS) $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) RTL files, $(NUM_CORES) threads, log in $(SYNTH_DIR)/synth.log"
 	@start=$$(date +%s); \
-	DESIGN_NAME=almach_dpd SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
-	SYNTH_NETLIST=$(SYNTH_DIR)/almach_dpd.v SYNTH_REPORTS=$(SYNTH_DIR) \
+	$(SYNTH_SETTINGS) SYNTH_NETLIST=$(SYNTH_DIR)/almach_dpd.v SYNTH_REPORTS=$(SYNTH_DIR) \
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth: done in $$(( $$(date +%s) - start )) s"
 	@grep -A12 "^cells " $(SYNTH_DIR)/synth.log | head -12
@@ -325,6 +328,42 @@ doc/layout_placed.png: $(FLOW_WORK)/almach_dpd.placed.def flow/layout_image.tcl 
 
 doc/layout_routed.png: $(FLOW_WORK)/almach_dpd.final.def flow/layout_image.tcl flow/png_note.py
 	@$(call IMAGE,$<,$@)
+
+# ==============================================================================
+# Design figures
+
+# Cells and area of each unit, from the synthesized netlist and a synthesis at eight lanes
+FIGURES_KIT = --libs "$(SYNTH_LIBS)" --lefs "$(CHECK_LEFS)"
+UNIT_NETLIST ?= $(RESULTS)/1_2_yosys.v
+LANES_8_DIR := $(BUILD)/lanes_8
+UNIT_CASES := tests/cases/unit_size
+
+.PHONY: unit-table selftest-unit-table
+
+unit-table: $(UNIT_NETLIST) $(LANES_8_DIR)/almach_dpd.v
+	@python3 scripts/unit_size.py --netlist 4:$(UNIT_NETLIST) --netlist 8:$(LANES_8_DIR)/almach_dpd.v \
+	    $(FIGURES_KIT) --output doc/unit_size.rst
+
+$(LANES_8_DIR)/almach_dpd.v: $(RTL_FILES) tools/synth.tcl tools/lanes.mk constraints/func.sdc constraints/common.sdc | check-tools
+	@mkdir -p $(LANES_8_DIR)
+	@echo "unit-table: synthesis at eight lanes, $(NUM_CORES) threads, log in $(LANES_8_DIR)/synth.log"
+	@$(SYNTH_SETTINGS) SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(LANES_8_DIR) $(call synthesize_lanes,8,$(LANES_8_DIR)) \
+	    > $(LANES_8_DIR)/synth.log 2>&1 || { tail -20 $(LANES_8_DIR)/synth.log; exit 1; }
+	@grep "^cells " $(LANES_8_DIR)/synth.log
+	@mv $@.new $@
+
+# Expect the small netlist's table, and a failure on each bad netlist
+selftest-unit-table:
+	@mkdir -p $(BUILD)/selftest
+	@$(RUN_CHECK) unit-table $(BUILD)/selftest/unit_small.log python3 scripts/unit_size.py \
+	    --netlist 4:$(UNIT_CASES)/small.v $(FIGURES_KIT) --output $(BUILD)/selftest/unit_small.rst
+	@tail -n +2 $(BUILD)/selftest/unit_small.rst | diff - $(UNIT_CASES)/small.rst \
+	    && echo "$@: PASS, the small netlist gives its expected table" \
+	    || { echo "$@: FAIL, the small netlist's table differs from $(UNIT_CASES)/small.rst"; exit 1; }
+	@for netlist in stray_instance.v unknown_cell.v missing_lane.v; do \
+	    $(RUN_CHECK) --expect-fail unit-table $(BUILD)/selftest/unit_$$netlist.log python3 scripts/unit_size.py \
+	        --netlist 4:$(UNIT_CASES)/$$netlist $(FIGURES_KIT) --output $(BUILD)/selftest/unit_bad.rst || exit 1; \
+	done
 
 # Report a stage at one corner: database, stage, name, library corner, settings that replace the defaults
 # The report at 833.333 ps counts the instances on paths that the timing ECO would have to mend.
