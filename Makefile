@@ -321,13 +321,21 @@ IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMA
         python3 flow/png_note.py $(2) "Drawn by flow/layout_image.tcl from $(notdir $(1)), make pictures"
 
 .PHONY: pictures
-pictures: doc/layout_placed.png doc/layout_routed.png
+pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_units.png
 
 doc/layout_placed.png: $(FLOW_WORK)/almach_dpd.placed.def flow/layout_image.tcl flow/png_note.py
 	@$(call IMAGE,$<,$@)
 
 doc/layout_routed.png: $(FLOW_WORK)/almach_dpd.final.def flow/layout_image.tcl flow/png_note.py
 	@$(call IMAGE,$<,$@)
+
+# Units of the routed layout in colours, drawn by KLayout's Python module
+FIGURES_PYTHON := $(or $(PYTHON_EXE),python3)
+LAYOUT_DEF ?= $(FLOW_WORK)/almach_dpd.final.def
+
+doc/layout_units.png: $(LAYOUT_DEF) scripts/unit_picture.py scripts/units.py flow/png_note.py
+	@$(FIGURES_PYTHON) scripts/unit_picture.py --def $< $(FIGURES_KIT) --output $@
+	@python3 flow/png_note.py $@ "Drawn by scripts/unit_picture.py from $(notdir $<), make pictures"
 
 # ==============================================================================
 # Design figures
@@ -338,7 +346,7 @@ UNIT_NETLIST ?= $(RESULTS)/1_2_yosys.v
 LANES_8_DIR := $(BUILD)/lanes_8
 UNIT_CASES := tests/cases/unit_size
 
-.PHONY: unit-table selftest-unit-table
+.PHONY: unit-table selftest-unit-table layout-table selftest-layout-table
 
 unit-table: $(UNIT_NETLIST) $(LANES_8_DIR)/almach_dpd.v
 	@python3 scripts/unit_size.py --netlist 4:$(UNIT_NETLIST) --netlist 8:$(LANES_8_DIR)/almach_dpd.v \
@@ -363,6 +371,20 @@ selftest-unit-table:
 	@for netlist in stray_instance.v unknown_cell.v missing_lane.v; do \
 	    $(RUN_CHECK) --expect-fail unit-table $(BUILD)/selftest/unit_$$netlist.log python3 scripts/unit_size.py \
 	        --netlist 4:$(UNIT_CASES)/$$netlist $(FIGURES_KIT) --output $(BUILD)/selftest/unit_bad.rst || exit 1; \
+	done
+
+# Lane placement and SRAM wires of the routed layout
+LAYOUT_CASES := tests/cases/layout_figures
+
+layout-table: $(LAYOUT_DEF)
+	@python3 scripts/layout_figures.py --def $(LAYOUT_DEF) $(FIGURES_KIT) --output doc/layout_figures.rst
+
+# Expect a failure on each bad layout
+selftest-layout-table:
+	@mkdir -p $(BUILD)/selftest
+	@for layout in few_srams.def unplaced.def; do \
+	    $(RUN_CHECK) --expect-fail layout-table $(BUILD)/selftest/layout_$$layout.log python3 scripts/layout_figures.py \
+	        --def $(LAYOUT_CASES)/$$layout $(FIGURES_KIT) --output $(BUILD)/selftest/layout_bad.rst || exit 1; \
 	done
 
 # Report a stage at one corner: database, stage, name, library corner, settings that replace the defaults

@@ -52,7 +52,8 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest \
             views:views views-eco:views-eco views-check:check-views views-eco-check:check-views-eco \
             views-selftest:selftest-check-views \
-            integration-selftest:integration-figures-selftest
+            integration-selftest:integration-figures-selftest \
+            unit-selftest:selftest-unit-table layout-selftest:selftest-layout-table
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
