@@ -34,9 +34,12 @@ Uncertainty                            25 ps setup, 8 ps hold
 Port delays at 1.2 GHz                 capture 375 ps, residual 415 ps, weight
                                        port 350 ps, APB 4.0 ns; the same fractions
                                        of the period at 1.15 GHz
-Residual latency                       at most 22 cycles at 8 lanes
+Residual latency                       at most 22 cycles
 Capture rate                           one pair every 32/``LANES`` cycles
 Iteration                              at most 32,768/``LANES`` + 200 cycles
+Size                                   97,551 cells and 14,667 um² of cells at
+                                       4 lanes (141,997 and 20,892 um² at 8 lanes),
+                                       see Size
 Modes                                  functional, and scan shift at 100 MHz on
                                        eight balanced chains
 Vt mix                                 SLVT at most 32% of cells (20% in the base
@@ -66,7 +69,7 @@ Top module, sign-off level    ``almach_dpd``
 Core clock and reset          ``clk``, ``rst_n`` (active low)
 APB clock and reset           ``apb_pclk``, ``apb_presetn`` (active low)
 Modes                         ``func``, ``shift``
-Sizing parameter              ``LANES``, 4 or 8 (planned 8)
+Sizing parameter              ``LANES``, 4 or 8 (4 in this design)
 Module prefix                 ``dpd_``
 ============================  =============================================
 
@@ -108,6 +111,35 @@ columns. Lane *L* owns delays *D·L* to *D·L+D−1*. Each delay has an SRAM pai
 SRAM A holds samples 0 to 255 and SRAM B samples 256 to 511, at address
 *n* mod 256. The design holds 16 basis SRAMs at either lane count, and 23 SRAMs
 in all.
+
+Size
+----
+
+The design is built with four lanes. Synthesis of the frozen RTL gives
+97,551 cells with 14,667 um² of cell area at four lanes and 141,997 cells with
+20,892 um² at eight, beside 23 SRAMs of 27,387 um² at either count. The first
+estimate of about 85,000 instances was made for eight lanes, which come out
+67% larger. Four lanes is the legal setting nearest that estimate, and the one
+that sign-off fits, because sign-off fits this machine up to about 110,000
+synthesized cells in one level (*First placement of the full RTL*). Both
+settings have the same function and the same SRAMs. At four lanes each lane
+works through two delays, so a pass takes twice the cycles (see Schedule).
+
+The four-lane columns come from the netlist of run r16 (*Whole sign-off of both
+revisions*), synthesized from the frozen RTL of commit 5f1c32d. The eight-lane
+columns come from the same synthesis script and constraints at ``LANES=8``.
+``make unit-table`` writes the table from both netlists.
+
+.. include:: unit_size.rst
+
+Registers, SRAMs and the RTL's own clock gates keep the names of their RTL
+instances, so they are counted in their own unit. Every other cell, the clock
+gates that synthesis adds among them, is counted in the unit whose registers,
+SRAMs and clock gates its outputs reach. A cell whose outputs
+reach several units, such as a buffer on a broadcast net, is counted in the one
+unit that drives it. The few cells that neither rule places are counted under
+Top level, with the clock mux and the reset synchronizers. The SRAM area is
+that of the macros' LEF outlines.
 
 Data formats
 ------------
@@ -359,16 +391,17 @@ more than six iterations.
 Schedule
 --------
 
-Phases and their cycle counts at 8 lanes:
+Phases and their cycle budgets at each lane count:
 
-====================  ==============  =====================================================
-Phase                 Cycles          Work
-====================  ==============  =====================================================
-Prior weights         about 20        weight store to the lanes' w registers
-Capture               2048            512 beats, one every 32/LANES cycles, residual r0
-Iteration, repeated   at most 4296    column pass, s, γ′, β, p; row pass, q, α, w
-Output                16 beats        weights east and into the weight store, RESULT pass
-====================  ==============  =====================================================
+====================  ==============  ==============  ====================================================
+Phase                 4 lanes         8 lanes         Work
+====================  ==============  ==============  ====================================================
+Prior weights         38              38              weight store to the lanes' w registers, after the
+                                                      snapshot of the registers
+Capture               4,096           2,048           512 beats, one every 32/``LANES`` cycles, residual r0
+Iteration, repeated   at most 8,392   at most 4,296   column pass, s, γ′, β, p; row pass, q, α, w
+Output                16 beats        16 beats        weights east and into the weight store, RESULT pass
+====================  ==============  ==============  ====================================================
 
 A row pass and a column pass each take 512 samples at one sample every
 32/``LANES`` cycles, which is 16,384/``LANES`` cycles. In a column pass each lane
@@ -376,27 +409,43 @@ accumulates one product a cycle. An iteration is timed from the start of its
 column pass to the end of its w update, so it takes 32,768/``LANES`` cycles plus
 an overhead of at most 200 cycles. The overhead covers pipeline fill and drain,
 two divisions, three vector operations of a few cycles per column each, and the
-exponent choices.
+exponent choices. The prior weights take one clear command and 37 load steps,
+which do not depend on the lane count. The snapshot before them waits for its
+handshake with the APB domain.
 
-Residual latency at 8 lanes, from the clock edge at which a beat is accepted to
-the edge at which ``res_valid`` rises with its residual:
+At four lanes the bench measured 8,348 cycles an iteration in run r16. The
+eight-lane budgets follow from the RTL and have not yet been measured by the
+bench.
 
-==========================================================  ======
-Stage                                                       Cycles
-==========================================================  ======
-Input register                                              1
-Basis orders, order 7 last                                  8
-Lane 0, four columns in order of readiness, multiply, sum   4
-Reduction tree, three levels                                3
-Subtract from the delayed u, round, saturate                2
-Output register                                             1
-Total, against the limit of 22                              19
-==========================================================  ======
+The residual latency is counted from the clock edge at which the port accepts a
+beat, which also loads the port registers, to the edge at which ``res_valid``
+rises with its residual:
+
+===============================================  =======  =======
+Stage                                            4 lanes  8 lanes
+===============================================  =======  =======
+Basis orders, order 7 last                       8        8
+Lane, last column multiplied and row summed      4        4
+Reduction tree, one level per halving            2        3
+Subtract from the delayed u                      1        1
+Round to r0                                      1        1
+Saturate to the port width                       1        1
+Padding register                                 1        0
+Output register                                  1        1
+Total, against the limit of 22                   19       19
+===============================================  =======  =======
 
 The latency is fixed for every beat of a capture, including beats that a framing
-error discards. At 4 lanes it is also 19 cycles, because each lane issues the
-columns of its older delay first, while the new sample's orders are still being
-formed.
+error discards. A lane issues its columns so that the last one, order 7 of the
+new sample, enters its multiplier in the cycle after the basis generator forms
+it. At eight lanes a lane has one delay, and the sequencer starts its four
+columns one cycle after the beat, so that they leave the broadcast's three
+levels as the orders become ready. At four lanes each lane
+issues the columns of its older delay first, while the new sample's orders are
+still being formed. The capture unit pads the residual pipeline to 19 cycles at
+either lane count, and elaboration stops if the tree leaves no room for the
+padding. The bench measured 19 cycles at four lanes in run r16. The eight-lane
+column is derived from the RTL and has not yet been measured by the bench.
 
 Clocks and resets
 -----------------
@@ -421,30 +470,78 @@ Floorplan
 
 The core is a 2:1 rectangle, east-west, sized for 62% utilization (cells, taps
 and macros over the core) once the RTL is frozen. The macros take 27,387 um²
-(16 x 1,404.5 um² and 7 x 702.2 um²). With the plan's estimate of about
-15,000 um² of cells, the core is about 370 um by 185 um. The floorplan script
-derives the outline from the synthesized area and prints it, and the figure is
-fixed at RTL freeze.
+(16 x 1,404.5 um² and 7 x 702.2 um²). The floorplan script derives the outline
+from the synthesized cell area and the growth of the scan flops, and prints it.
+For the frozen RTL it printed, in run r16:
+
+.. code-block:: text
+
+   core_area: cells 14666.8 um2, scan growth 1429.1 um2, macros 27387.4 um2
+   core_area: core 374.760 x 187.380 um, utilization 61.9% (target 62%)
 
 The 16 basis SRAMs form one row along the north edge, in lane order from west
-to east. The two SRAMs of a pair face each other across a pin channel of about
-8 um, the west one (A) turned R180 and the east one (B) mirrored MX, so that
-``clk``, ``ce_in``, ``we_in`` and ``addr_in`` sit at the south end beside the
-lane logic and ``rd_out`` at the far end. A pair is 41.4 um wide, and
-neighbouring pairs stand back to back at a pitch of about 43 um, so the row
-spans about 343 um. The row is flush with the west edge of the core, which
-leaves an east margin of about 27 um, wide enough for tapped rows.
+to east. The two SRAMs of a pair face each other across a pin channel of 8 um,
+the west one (A) turned R180 and the east one (B) mirrored MX, so that ``clk``,
+``ce_in``, ``we_in`` and ``addr_in`` sit at the south end beside the band of
+logic and ``rd_out`` at the far end. A pair is 41.44 um wide, and neighbouring
+pairs stand back to back at a pitch of 43.04 um, so the row spans 342.72 um
+and each lane's two pairs take 86.08 um of it. The row is flush with the west
+edge of the core, which leaves an east margin of 32.04 um. A soft placement
+blockage covers that margin beside the row, so that placement puts logic
+there only where it has no better place.
 
 Rows narrower than 14 um beside a macro get no tap cells, so every row segment
 in the macro bands that is narrower than 14 um (pin channels, back-to-back gaps)
 gets a hard placement blockage.
 
-Each lane's logic lies directly south of its SRAMs. The broadcast pipeline and
-the reduction tree run east-west along the band below the lanes, with their
-register levels at the lane pair, quad and centre points. The 256x64 SRAMs stand
-along the south edge: the capture pair at the west end near the capture pins,
-the vector store either side of the centre under the scalar unit, and the weight
-store at the east end near the weight port.
+The 256x64 SRAMs stand along the south edge: the capture pair at the west end
+near the capture pins, the vector store 20 um either side of the centre, and the
+weight store at the east end near the weight port.
+
+The lanes and the other units are placed freely, in the band between the two
+macro rows. Regions that held each lane under its own SRAM pair made timing
+worse, at -272.5 ps of setup slack against -89.8 ps without them, because the
+lane and the broadcast stages crowd each other in a column 43 um wide
+(*Lane regions under the basis SRAMs*, run r04). The figure shows the routed
+base of run r16 by unit, as ``make pictures`` draws it from the final DEF.
+
+.. figure:: layout_units.png
+   :width: 800
+
+   Cells of the routed base of run r16 in the colours of their units, with the
+   SRAMs outlined.
+
+Each lane keeps a thin strip of cells along the pin edge of its own SRAMs, and
+the rest of the lane lies further south in the band. The table gives, for each
+unit that has SRAMs, the centre of its SRAMs and of its cells, the distance
+between the two, how far east of its SRAMs its cells lie, the standard
+deviation of the cells' places in x and y, and the share of its cells that
+lie within the east-west span of its own SRAMs. ``make layout-table`` writes it
+from the final DEF of run r16.
+
+.. include:: layout_figures.rst
+   :start-after: .. Placement
+   :end-before: .. Wires
+
+The lanes' cells lie 91 to 113 um from the centres of their SRAMs. Lanes 0, 2
+and 3 lie 34 to 62 um east of their SRAMs, and lane 1 lies 38 um west of its
+SRAMs, below lane 0 and down between the capture and vector stores. From 17%
+(lane 2) to 61% (lane 3) of a lane's cells lie under its own SRAMs. The capture
+unit spreads along the band, because its residual path ends at the east pins.
+
+The second table gives the longest routed wire from an SRAM pin to the logic
+cell or register at its other end, through the buffers and inverters between
+them, for the read data, write data, and address and control pins. The last
+column is the mean over all of the unit's SRAM pins except the clock.
+
+.. include:: layout_figures.rst
+   :start-after: .. Wires
+
+The longest wires are 244 um of write data into a basis SRAM of lane 2 and
+178 um of address into those of lane 0. They are the routing risk that
+run r04 left open. In run r16 the routed base has no router or DRC markers and
+meets 869.565 ps with 19.7 ps of setup slack at the slow corner (*Whole sign-off
+of both revisions*).
 
 Capture pins lie on the west edge, and residual and weight pins on the east
 edge, all in the band between the two macro rows. APB, clock, reset and scan
@@ -478,7 +575,8 @@ Logic depth is designed for 833 ps from the first RTL. The base flow repairs wit
 a setup margin of about 20 ps over its 869.565 ps constraints, mostly in LVT,
 with SLVT kept under 20% of cells in the base. At RTL freeze and on the routed
 base, the instances on paths that fail at 833.333 ps are counted. The count must
-stay well under the ECO's budget of 5% of instances (about 4,250), because every
+stay well under the ECO's budget of 5% of instances (about 5,800 of the 115,770
+instances of run r16), because every
 path that just meets 869.565 ps becomes ECO work.
 
 The ECO then finds the last 36 ps on the routed database by swapping LVT for
