@@ -16,12 +16,12 @@ def shown(path):
     return path if relative.startswith("..") else relative
 
 
-def single_input(layout, owner, name):
+def single_input(layout, name):
     """A buffer or inverter that no name of the RTL places"""
     return units.unit_of_name(name) is None and len(layout.inputs_of[name]) == 1 and len(layout.outputs_of[name]) == 1
 
 
-def reach_back(layout, owner, net):
+def reach_back(layout, net):
     """Routed wire from a logic cell through buffers and inverters to a pin on the net"""
     length = 0.0
     seen = set()
@@ -29,13 +29,13 @@ def reach_back(layout, owner, net):
         seen.add(net)
         length += layout.wire_length.get(net, 0.0)
         drivers = layout.drivers.get(net, [])
-        if len(drivers) != 1 or not single_input(layout, owner, drivers[0]):
+        if len(drivers) != 1 or not single_input(layout, drivers[0]):
             break
         net = next(iter(layout.inputs_of[drivers[0]]))
     return length
 
 
-def reach_forward(layout, owner, net, seen=None):
+def reach_forward(layout, net, seen=None):
     """Longest routed wire from the driver of a net through buffers and inverters to a logic cell"""
     seen = set() if seen is None else seen
     if net in seen:
@@ -43,8 +43,8 @@ def reach_forward(layout, owner, net, seen=None):
     seen.add(net)
     longest = 0.0
     for load, _ in layout.loads.get(net, []):
-        if single_input(layout, owner, load):
-            longest = max(longest, reach_forward(layout, owner, next(iter(layout.outputs_of[load])), seen))
+        if single_input(layout, load):
+            longest = max(longest, reach_forward(layout, next(iter(layout.outputs_of[load])), seen))
     return layout.wire_length.get(net, 0.0) + longest
 
 
@@ -141,7 +141,7 @@ def main():
                 kind = PIN_CLASSES.get(pin.split("[")[0])
                 if kind is None:
                     continue
-                length = reach_forward(layout, owner, net) if kind == "read" else reach_back(layout, owner, net)
+                length = reach_forward(layout, net) if kind == "read" else reach_back(layout, net)
                 reach[kind].append(length)
                 if length > longest.get(kind, (0, ""))[0]:
                     longest[kind] = (length, f"{name} {pin}")

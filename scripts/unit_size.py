@@ -98,7 +98,7 @@ def main():
     # Write the table
     main_lanes, main_path, main_rows = measured[0]
     others = measured[1:]
-    header = [f"Unit", f"Cells, {main_lanes} lanes", "Registers", "Cell area (um²)", "SRAMs", "SRAM area (um²)"]
+    header = ["Unit", f"Cells, {main_lanes} lanes", "Registers", "Cell area (um²)", "SRAMs", "SRAM area (um²)"]
     for lanes, _, _ in others:
         header += [f"Cells, {lanes} lanes", "Cell area (um²)"]
     keys = units.row_keys(max(lanes for lanes, _, _ in measured))
