@@ -413,9 +413,9 @@ exponent choices. The prior weights take one clear command and 37 load steps,
 which do not depend on the lane count. The snapshot before them waits for its
 handshake with the APB domain.
 
-At four lanes the bench measured 8,348 cycles an iteration in run r16. The
-eight-lane budgets follow from the RTL and have not yet been measured by the
-bench.
+The bench measured 8,348 cycles an iteration at four lanes in run r16, and
+4,238 cycles with beats 4 cycles apart at eight lanes in run r17 (*Bench at
+eight lanes*).
 
 The residual latency is counted from the clock edge at which the port accepts a
 beat, which also loads the port registers, to the edge at which ``res_valid``
@@ -444,8 +444,8 @@ levels as the orders become ready. At four lanes each lane
 issues the columns of its older delay first, while the new sample's orders are
 still being formed. The capture unit pads the residual pipeline to 19 cycles at
 either lane count, and elaboration stops if the tree leaves no room for the
-padding. The bench measured 19 cycles at four lanes in run r16. The eight-lane
-column is derived from the RTL and has not yet been measured by the bench.
+padding. The bench measured 19 cycles at four lanes in run r16 and at eight
+lanes in run r17.
 
 Clocks and resets
 -----------------
