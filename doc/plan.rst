@@ -101,7 +101,8 @@ Unit                   Contents                                  Memories
 ``dpd_sequencer``      Chain loop, phases, iterations, status    none
 ``dpd_apb_regs``       APB4 registers (``apb_pclk`` domain)      none
 ``dpd_cdc``            Snapshot and status handshakes            none
-Wrappers               ``dpd_sram_256x64``, ``dpd_sram_256x128``, kit cells and macros
+Wrappers               ``dpd_sram_256x64``,                      kit cells and macros
+                       ``dpd_sram_256x128``,
                        ``dpd_clock_gate``, ``dpd_sync``,
                        ``dpd_reset_sync``, ``dpd_clock_mux``
 =====================  ========================================  ====================
@@ -207,7 +208,7 @@ value m·2\ :sup:`e`. It is normalized (2\ :sup:`15` ≤ m < 2\ :sup:`16`) or ze
 
 ``flt(X, E)``
    Of a non-negative integer *X* with exponent *E*. Zero gives zero. Otherwise,
-   with *b* the bit length of *X*, m = ⌊X / 2\ :sup:`b−16`⌋ and e = E + b − 16
+   with *b* the bit length of *X*, m = ⌊X / 2\ :sup:`b−16`\ ⌋ and e = E + b − 16
    (a left shift where b < 16).
 
 ``fmul(a, b)``
