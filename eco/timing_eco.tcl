@@ -84,6 +84,21 @@ if {$::env(ECO_ADVANCE) ne ""} {
     puts [format "timing_eco: after the clock change setup %.1f ps" [worst_slack -max]]
 }
 
+# Swap the capture registers of the worst paths to SLVT
+# The repair below works on the gates of a path and leaves its capture register alone, though an SLVT scan flop
+# needs a few ps less setup time than the LVT one of the same size and footprint.
+set capture_swaps 0
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set register [get_property $pin instance]
+    set master [get_property $register ref_name]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)L$} $master -> stem]} continue
+    replace_cell $register ${stem}SL
+    incr capture_swaps
+}
+puts [format "timing_eco: %d capture registers to SLVT, setup %.1f ps" $capture_swaps [worst_slack -max]]
+
 # Repair setup by threshold voltage and size
 # Only sizes, threshold swaps and swaps of like pins are allowed, so the logic stays as it was proved.
 repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
