@@ -177,8 +177,20 @@ Closure review cases
        times that mode (*Almach-DPD design plan*, *Test*).
      - Run r18, *Base rebuilt with scan_en free in shift mode*: 20,524
        scan-enable endpoints added to the hold checks, their worst slack, and
-       the hold buffers before and after. Run r19, *Whole sign-off with the
-       capture cycle timed*: shift-mode setup and hold at every corner.
+       the hold buffers before and after. Run r21, *Release 1.0 sign-off*:
+       shift-mode setup and hold at every corner.
+   * - With ``scan_en`` free, shift mode still bounded ``rst_n`` and
+       ``apb_presetn`` as asynchronous pins with no hold check, though the
+       reset synchronizers pass both pins straight through in test mode. The
+       crossing search then found 21 unlisted crossings, and the resets' hold
+       was short by up to 38 ps once timed.
+     - serious
+     - In shift mode both resets are ordinary inputs on ``clk``, timed with
+       setup and hold at the port budget, and the flow repairs their hold.
+     - Run r19, *Sign-off stopped at the test-mode resets*: the failing
+       crossings and the measured hold. Run r20, *Base rebuilt with the resets
+       timed in shift mode*: hold met by 15.9 ps or more. Run r21: the crossing
+       check in both modes.
    * - The eight-lane configuration, for which the residual latency limit of 22
        cycles is stated, was elaborated and linted but never simulated.
      - moderate
@@ -197,6 +209,6 @@ Closure review cases
        orientations, the supply nets' special wiring and the grid's via
        definitions of the ECO's final DEF with the base's, since the sign-off's
        placement item would hold every cell that the ECO must move.
-     - Run r19, *Whole sign-off with the capture cycle timed*: the frozen check
-       of the ECO revision and ``check-frozen-grid`` on the routed pair; the
-       check seen to fail on five bad DEFs in ``check-frozen-grid-selftest``.
+     - Run r21, *Release 1.0 sign-off*: the frozen check of the ECO revision
+       and ``check-frozen-grid`` on the routed pair; the check seen to fail on
+       five bad DEFs in ``check-frozen-grid-selftest``.
