@@ -126,8 +126,9 @@ synthesized cells in one level (*First placement of the full RTL*). Both
 settings have the same function and the same SRAMs. At four lanes each lane
 works through two delays, so a pass takes twice the cycles (see Schedule).
 
-The four-lane columns come from the netlist of run r16 (*Whole sign-off of both
-revisions*), synthesized from the frozen RTL of commit 5f1c32d. The eight-lane
+The four-lane columns come from the synthesized netlist of the frozen RTL of
+commit 5f1c32d, which every layout run since RTL freeze has used (run r20,
+*Base rebuilt with the resets timed in shift mode*, among them). The eight-lane
 columns come from the same synthesis script and constraints at ``LANES=8``.
 ``make unit-table`` writes the table from both netlists.
 
@@ -414,7 +415,8 @@ exponent choices. The prior weights take one clear command and 37 load steps,
 which do not depend on the lane count. The snapshot before them waits for its
 handshake with the APB domain.
 
-The bench measured 8,348 cycles an iteration at four lanes in run r16, and
+The bench measured 8,348 cycles an iteration at four lanes in run r16 (*Whole
+sign-off of both revisions*), and
 4,238 cycles with beats 4 cycles apart at eight lanes in run r17 (*Bench at
 eight lanes*).
 
@@ -473,7 +475,8 @@ The core is a 2:1 rectangle, east-west, sized for 62% utilization (cells, taps
 and macros over the core) once the RTL is frozen. The macros take 27,387 um²
 (16 x 1,404.5 um² and 7 x 702.2 um²). The floorplan script derives the outline
 from the synthesized cell area and the growth of the scan flops, and prints it.
-For the frozen RTL it printed, in run r16:
+For the frozen RTL it printed (run r18, *Base rebuilt with scan_en free in
+shift mode*, gives the whole printout):
 
 .. code-block:: text
 
@@ -504,12 +507,13 @@ macro rows. Regions that held each lane under its own SRAM pair made timing
 worse, at -272.5 ps of setup slack against -89.8 ps without them, because the
 lane and the broadcast stages crowd each other in a column 43 um wide
 (*Lane regions under the basis SRAMs*, run r04). The figure shows the routed
-base of run r16 by unit, as ``make pictures`` draws it from the final DEF.
+base of run r20 (*Base rebuilt with the resets timed in shift mode*) by unit,
+as ``make pictures`` draws it from the final DEF.
 
 .. figure:: layout_units.png
    :width: 800
 
-   Cells of the routed base of run r16 in the colours of their units, with the
+   Cells of the routed base of run r20 in the colours of their units, with the
    SRAMs outlined.
 
 Each lane keeps a thin strip of cells along the pin edge of its own SRAMs, and
@@ -518,7 +522,7 @@ unit that has SRAMs, the centre of its SRAMs and of its cells, the distance
 between the two, how far east of its SRAMs its cells lie, the standard
 deviation of the cells' places in x and y, and the share of its cells that
 lie within the east-west span of its own SRAMs. ``make layout-table`` writes it
-from the final DEF of run r16.
+from the final DEF of run r20.
 
 .. include:: layout_figures.rst
    :start-after: .. Placement
@@ -538,11 +542,11 @@ column is the mean over all of the unit's SRAM pins except the clock.
 .. include:: layout_figures.rst
    :start-after: .. Wires
 
-The longest wires are 244 um of write data into a basis SRAM of lane 2 and
-178 um of address into those of lane 0. They are the routing risk that
-run r04 left open. In run r16 the routed base has no router or DRC markers and
-meets 869.565 ps with 19.7 ps of setup slack at the slow corner (*Whole sign-off
-of both revisions*).
+The longest wires are 243 um of write data into a basis SRAM of lane 2 and
+179 um of address into those of lane 0. They are the routing risk that
+run r04 left open. In run r20 the routed base has no router or DRC markers, and
+it meets 869.565 ps with @@R21:base_setup@@ of setup slack at the slow corner in
+run r21 (*Release 1.0 sign-off*).
 
 Capture pins lie on the west edge, and residual and weight pins on the east
 edge, all in the band between the two macro rows. APB, clock, reset and scan
@@ -559,7 +563,7 @@ typical-only view and are estimates.
 Power grid and clock tree
 -------------------------
 
-Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+Signal routing uses M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps
 over the whole core including the SRAMs (joined to their M4 stripes), and M8
 and M9 straps that are the block's supply pins. Static IR drop is at most 3% on
 each of VDD and VSS, counting 3.5 mW for each 256x128 and 2.0 mW for each
@@ -576,12 +580,12 @@ Logic depth is designed for 833 ps from the first RTL. The base flow repairs wit
 a setup margin of about 20 ps over its 869.565 ps constraints, mostly in LVT,
 with SLVT kept under 20% of cells in the base. At RTL freeze and on the routed
 base, the instances on paths that fail at 833.333 ps are counted. The count must
-stay well under the ECO's budget of 5% of instances (about 5,800 of the 115,770
-instances of run r16), because every
-path that just meets 869.565 ps becomes ECO work.
+stay well under the ECO's budget of 5% of instances (about 5,770 of the 115,345
+instances of run r20), because every path that just meets 869.565 ps becomes
+ECO work.
 
 The ECO then finds the last 36 ps on the routed database by swapping LVT for
-SLVT cells of the same footprint and by sizing, with no new pipeline stage. All
+SLVT cells of the same footprint, capture registers included, and by sizing, with no new pipeline stage. All
 ECO rounds together touch at most 5% of instances and add at most 2% of cell
 area. The netlist's function, the floorplan, the macros, the pins, the power grid
 and the clock tree topology are frozen, while a leaf buffer of the tree may be
