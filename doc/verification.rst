@@ -183,6 +183,13 @@ Target                  Check
 ``check-views``         setup and hold slack of every port through each Liberty
                         view equal to that of the routed block, at both corners
                         (``check-views-eco`` for the ECO revision)
+``check-eco``           the ECO's touched instances, cell area growth and SLVT
+                        share, and no negative slack in its flow reports
+``check-frozen-grid``   the 23 SRAMs' places and orientations, the supply nets'
+                        special wiring and the grid's vias of the ECO revision
+                        equal to the base's
+``unit-table``,         the generated tables of the plan from a small netlist
+``layout-table``        and DEF against their expected tables
 ======================  ==========================================================
 
 Read-back of the timing views
