@@ -68,8 +68,8 @@ sign-off*.
 ===============================  ================  ==============  ==============
 Item                             Limit             Flow            Sign-off
 ===============================  ================  ==============  ==============
-Setup slack at 833.333 ps, SS    not negative      +2.7 ps         @@R21:eco_setup@@
-Hold slack, func and shift, FF   not negative      +9.2 ps         @@R21:eco_hold@@
+Setup slack at 833.333 ps, SS    not negative      +2.7 ps         +5.4 ps
+Hold slack, func and shift, FF   not negative      +9.2 ps         +9.0 ps
 Touched instances                5% of instances   619, 0.54%
 Cell area growth                 2%                +0.12%
 SLVT cells                       32%               12.9%

@@ -5,15 +5,16 @@ Almach-DPD integration notes
 inside, 379.08 um by 191.70 um, with 23 SRAMs and four lanes. It exists in two
 revisions of the same netlist function: the base, signed off at 1.15 GHz, and
 the ECO revision, the same routed layout carried to 1.2 GHz by a timing ECO.
-Both gave SIGNOFF PASS in run r16, *Whole sign-off of both revisions*. These
-notes give what you need to place, connect, time and test the block. Its ports
-and registers, framing, handshakes and reset behaviour are in *Almach-DPD
+Both gave SIGNOFF PASS in run r21, *Release 1.0 sign-off*. These notes give
+what you need to place, connect, time and test the block. Its ports and
+registers, framing, handshakes and reset behaviour are in *Almach-DPD
 interface*, which these notes cite rather than repeat.
 
 The layout figures below (clock insertion delay, arrival at the port
 registers, pins and scan chains) come from ``make integration-figures`` at
-commit fb8dc04, run on the routed databases and views of run r16. Power, IR
-drop and slack come from the sign-off reports of run r16.
+commit fb8dc04, run on the routed databases and views of run r20, *Base
+rebuilt with the resets timed in shift mode*. Power, IR drop and slack come
+from the sign-off reports of run r21.
 
 Revisions
 ---------
@@ -28,8 +29,8 @@ Routed database            ``build/flow/results/asap7/``         ``build/flow/re
 Final DEF                  ``build/flow/almach_dpd.final.def``   ``build/flow/almach_dpd_eco.final.def``
 Views                      ``make views``                        ``make views-eco``
 Sign-off configuration     ``signoff/almach_dpd.toml``           ``signoff/almach_dpd_eco.toml``
-Setup, SS, and hold, FF    +19.7 ps and +7.2 ps                  +13.2 ps and +7.2 ps
-(run r16)
+Setup slack, SS (run r21)  +13.9 ps                              +5.4 ps
+Hold slack, FF (run r21)   +6.8 ps                               +9.0 ps
 =========================  ====================================  ====================================
 
 The base is made from the frozen RTL (commit 5f1c32d), the constraints in
@@ -41,8 +42,9 @@ database, netlist, parasitics, merged GDS and final DEF, and then the views.
 
 The ECO revision is the base's routed database with one ECO round applied.
 ``eco/timing_eco.tcl`` runs the round and ``eco/eco.mk`` holds its period,
-moves and margins. The round sizes one leaf clock buffer, swaps thresholds and
-like pins, sizes cells and adds hold buffers, and then legalizes and routes
+moves and margins. The round sizes one leaf clock buffer, swaps the capture
+registers of its worst paths to SLVT, repairs setup by threshold swaps, sizes
+and swaps of like pins, and adds hold buffers. It then legalizes and routes
 again only what it changed. The netlist's function, floorplan, SRAMs, pins,
 power grid and clock tree topology are those of the base, so the two
 revisions are interchangeable in your floorplan.
@@ -51,16 +53,18 @@ revisions are interchangeable in your floorplan.
 The list of touched instances is ``eco/round1_touched.tsv``, one line per
 instance with the change and the cell before and after. ``make check-eco``
 fails if it differs from the list that the built round wrote, and ``make
-eco-record`` copies the built list over it. There is one round.
+eco-record`` copies the built list over it. There is one round. In run r20 it
+touched 0.54% of the base's instances and added 0.12% to the cell area. Of its
+threshold swaps, 177 are capture registers.
 
 ============================  =========
-Change in round 1             Instances
+Change in round 1 (run r20)   Instances
 ============================  =========
-Threshold swap, LVT to SLVT   229
-Size change                   178
-Hold buffer added             341
+Threshold swap, LVT to SLVT   275
+Size change                   96
+Hold buffer added             244
 Moved by legalization         4
-All, of 115,770               752
+All, of 115,345               619
 ============================  =========
 
 Views
@@ -70,7 +74,8 @@ Views
 ``make views-eco`` those of the ECO revision into ``build/flow/views_eco``, at
 833.333 ps. The LEF and the Liberty views of each revision are also committed
 under ``views/base`` and ``views/eco``, so that you can read them without a
-build.
+build. The first line of each names the make target that wrote it, and the
+sign-off compares the committed views with the ones it builds.
 
 ========================  ====================================================
 File                      Contents
@@ -98,8 +103,8 @@ Note the following when you use the views:
   clock tree arcs of ``clk`` and ``apb_pclk``.
 - The timing models leave out path exceptions that name a through or end
   point, so they can be somewhat tighter than the block.
-- In the views of run r16, the base model sets a minimum period of 857.6 ps
-  on ``clk`` at the slow corner and the ECO model 827.6 ps. Above 1.15 GHz,
+- In the views of run r20, the base model sets a minimum period of 864.0 ps
+  on ``clk`` at the slow corner and the ECO model 831.3 ps. Above 1.15 GHz,
   use the ECO views.
 - The kit has no layout of its SRAMs (``fakeram_256x128`` and
   ``fakeram_256x64``), so the GDS holds them as black boxes, and the sign-off's
@@ -155,23 +160,35 @@ measures it. The port registers are the 209 registers on ``clk`` and the 78 on
 ==============================================  ================  ================  ================
 Figure, base                                    Slow              Typical           Fast
 ==============================================  ================  ================  ================
-``clk``, mean over 19,259 registers             309.4 ps          228.3 ps          182.6 ps
-``clk``, range over the registers               297.6 to 324.0    219.8 to 237.2    173.6 to 189.0
-``clk``, range over the 23 SRAM clock pins      238.0 to 278.4    173.7 to 202.6    137.2 to 160.7
-``clk``, range over the port registers          302.0 to 319.5    223.7 to 235.2    179.0 to 187.7
-``clk``, port registers, most from the mean     10.0 ps           6.9 ps            5.1 ps
-``clk``, the five clock gates of ``wgt_ready``  275.0 to 275.5    203.5 to 204.1    163.1 to 163.7
-``apb_pclk``, mean over 344 registers           138.5 ps          102.3 ps          81.9 ps
-``apb_pclk``, range over the registers          133.8 to 144.0    98.6 to 106.2     78.5 to 85.3
-``apb_pclk``, range over the port registers     133.8 to 139.0    98.6 to 102.0     78.5 to 81.1
-``apb_pclk``, port registers, most from mean    4.7 ps            3.7 ps            3.4 ps
+``clk``, mean over 19,259 registers             309.0 ps          228.0 ps          182.4 ps
+``clk``, range over the registers               297.8 to 324.6    219.9 to 237.7    173.7 to 189.2
+``clk``, range over the 23 SRAM clock pins      238.8 to 276.5    174.4 to 203.0    137.7 to 161.1
+``clk``, range over the port registers          302.0 to 318.6    223.8 to 234.7    179.3 to 188.3
+``clk``, port registers, most from the mean     9.7 ps            6.7 ps            5.9 ps
+``clk``, the five clock gates of ``wgt_ready``  274.2 to 274.7    203.0 to 203.6    162.7 to 163.3
+``apb_pclk``, mean over 344 registers           139.5 ps          103.0 ps          82.5 ps
+``apb_pclk``, range over the registers          134.8 to 145.0    99.4 to 106.9     79.1 to 85.9
+``apb_pclk``, range over the port registers     134.8 to 139.7    99.4 to 102.7     79.1 to 81.7
+``apb_pclk``, port registers, most from mean    4.7 ps            3.6 ps            3.4 ps
 ==============================================  ================  ================  ================
 
-The ECO revision has the same figures within 0.1 ps, except that its earliest
-``clk`` register is clocked at 294.6 ps at the slow corner and 219.1 ps at the
-typical corner, because of the one leaf buffer that the ECO sized. The
-sign-off's own measurement in run r16 gives a ``clk`` mean about 2.5 ps later
-(311.9 ps at SS) and the port registers at most 10.7 ps from it.
+The ECO revision has the same figures within 0.1 ps, except for those below.
+Its earliest ``clk`` register is clocked earlier because of the one leaf
+buffer that the ECO sized. Its weight port registers and the clock gates of
+``wgt_ready`` are clocked up to 0.8 ps later than in the base.
+
+==============================================  ================  ================  ================
+Figure, ECO revision                            Slow              Typical           Fast
+==============================================  ================  ================  ================
+``clk``, range over the registers               295.2 to 324.6    219.7 to 237.7    173.7 to 189.2
+``clk``, range over the port registers          302.0 to 319.4    223.8 to 235.2    179.3 to 188.3
+``clk``, port registers, most from the mean     10.3 ps           7.2 ps            5.9 ps
+``clk``, the five clock gates of ``wgt_ready``  274.9 to 275.5    203.5 to 204.1    163.1 to 163.7
+==============================================  ================  ================  ================
+
+The sign-off's own measurement in run r21 gives a ``clk`` mean about
+3.3 ps later (312.3 ps at SS), and a port
+skew of 14.1 ps in the base and 15.2 ps in the ECO revision.
 
 Every port budget below is counted from the clock edge at the register nearest
 the mean arrival, not from the clock pin. Build your tree so that the
@@ -220,16 +237,21 @@ enable of the weight port's output register directly. Inside the block its
 path has 479 ps from the pin at 1.15 GHz and 458 ps at 1.2 GHz. It ends at
 four control flops of the weight port and at the enables of five clock gates,
 which clock the port's output and holding registers and are clocked about
-34 ps ahead of the mean at the slow corner. The sign-off met this path in both
-revisions, but it is the one port whose path inside the block passes logic.
+34 ps ahead of the mean at the slow corner. The sign-off of run r21
+met this path in both revisions, but it is the one port whose
+path inside the block passes logic.
 
 ``test_mode`` and ``scan_en`` are static in functional mode, and the views'
 functional constraints hold both at 0.
 
-Each reset is asynchronous at its pin and enters a two-stage synchronizer. Its
-wire from the pin is bounded to one period of its own clock (869.565 ps or
-833.333 ps for ``rst_n``, 10 ns for ``apb_presetn``), and hold is not checked
-on it.
+In functional mode each reset is asynchronous at its pin and enters a
+two-stage synchronizer. Its wire from the pin is bounded to one period of its
+own clock (869.565 ps or 833.333 ps for ``rst_n``, 10 ns for
+``apb_presetn``), and hold is not checked on it. In test mode each synchronizer
+passes its pin straight through to the resets of the units, so the shift-mode
+constraints time ``rst_n`` and ``apb_presetn`` on ``clk`` with setup and hold,
+with the same budget as every other port. Your tester must therefore drive
+both resets like any other input.
 
 The block's constraints drive every input, clocks included, from a
 ``BUFx4_ASAP7_75t_L``, and load every output with 10 fF. Keep your drivers and
@@ -286,37 +308,37 @@ need no lockup latches, and ``apb_pclk`` is not used. ``scan_en`` at 1 shifts
 the chains and at 0 captures. It is also the test enable of every clock gate,
 so the gates are open while the chains shift. The shift clock is ``clk`` at
 100 MHz (10 ns), and a full load of the longest chain takes 2,451 cycles, or
-24.51 us. The shift-mode constraints leave ``scan_en`` free, so both the shift
-and the capture cycles are timed at 100 MHz at both corners. In functional
-mode hold ``test_mode`` and ``scan_en`` at 0, and ignore ``scan_out``, which
-then follows the last flop of each chain.
+24.51 us. The shift-mode constraints leave ``scan_en`` free and time every
+port on ``clk``, the resets included, so both the shift and the capture cycles
+are timed at 100 MHz at every corner. In functional mode hold ``test_mode``
+and ``scan_en`` at 0, and ignore ``scan_out``, which then follows the last
+flop of each chain.
 
 Power and IR drop
 -----------------
 
 The power figures are those of the bench's workload run (six captures on
 several chains) at the typical corner in functional mode, from the sign-off of
-run r16. The IR drop is static, with ideal supplies at the 18 M9 straps of
+run r21. The IR drop is static, with ideal supplies at the 18 M9 straps of
 each net, and the limit is 3% of 0.7 V (21 mV) on each rail, shared between
 the block and the SoC.
 
-=================================  ====================  ====================
-Figure (run r16)                   Base, 1.15 GHz        ECO, 1.2 GHz
-=================================  ====================  ====================
-Workload power                     179.1 mW              183.7 mW
-Of it in the 23 SRAMs              144.6 mW, 80.7%       147.7 mW, 80.4%
-Clock tree                         6.4 mW                6.7 mW
-Registers and logic                28.2 mW               29.4 mW
-Static IR drop, VDD                1.05% (7.4 mV)        1.08% (7.6 mV)
-Static IR drop, VSS                1.09% (7.6 mV)        1.12% (7.8 mV)
-Left to the SoC, VDD               1.95% (13.6 mV)       1.92% (13.4 mV)
-Left to the SoC, VSS               1.91% (13.4 mV)       1.88% (13.2 mV)
-=================================  ====================  ====================
+=================================  ================  ================
+Figure (run r21)                   Base, 1.15 GHz    ECO, 1.2 GHz
+=================================  ================  ================
+Workload power                     178.8 mW          183.4 mW
+Of it in the 23 SRAMs              144.6 mW, 80.9%   147.7 mW, 80.5%
+Clock tree                         6.4 mW            6.6 mW
+Registers and logic                27.9 mW           29.1 mW
+Static IR drop, VDD                1.05% (7.37 mV)   1.08% (7.56 mV)
+Static IR drop, VSS                1.09% (7.61 mV)   1.12% (7.82 mV)
+Left to the SoC, VDD               1.95% (13.6 mV)   1.92% (13.4 mV)
+Left to the SoC, VSS               1.91% (13.4 mV)   1.88% (13.2 mV)
+=================================  ================  ================
 
-The worst drop lies at the two capture SRAMs in the south-west corner of the
-block (about x 10 um to 35 um, y 23 um). Your grid must therefore bring each
-rail to the block's straps within the share that is left to the SoC, there
-too.
+The worst drop lies at the two capture SRAMs in the south-west corner, at
+about x 10 to 35 um and y 23 um. Your grid must therefore bring each rail to
+the block's straps within the share that is left to the SoC, there too.
 
 Estimates
 ---------
@@ -328,22 +350,25 @@ estimates:
 
 - timing at the SRAM pins, both the hold at their inputs, for which the
   SRAMs are clocked ahead of the registers, and the read and write paths,
-- the SRAMs' power, and with it 80% of the workload power and the IR drop.
+- the SRAMs' power, and with it 81% of the workload power and
+  the IR drop.
 
 No port path passes an SRAM, so the port budgets and the timing models' port
 arcs do not rest on these views.
 
-Open items
-----------
+Open items and weaknesses
+-------------------------
 
-- The design places 115,770 instances (97,551 synthesized cells), 36% over the
-  plan's 85,000, and has four lanes instead of the planned eight (run r06,
-  *Four lanes*). ``ID`` therefore reads 0xA1D50004. The residual latency goal
-  of the locked limits is the plan's figure for eight lanes, and it binds at
-  four lanes too.
+No item of either revision is open in the sign-off. These are listed because
+they were found.
+
+- The block is built with four lanes, the size that *Almach-DPD design plan*
+  (Size) gives, so ``ID`` reads 0xA1D50004. The eight-lane configuration is
+  simulated on its RTL only (run r17, *Bench at eight lanes*), and is not laid
+  out.
 - The mutant figure can move by a few points between runs of the same seed,
   because a mutant that the prover cannot settle in time is drawn again
   (24, 25 and 27 of 30 caught in runs r12, r14 and r16).
-- Six sampled mutants survive, three of them in the control draw, with both
-  bars met. None changes a port in any cycle that the specification lets the
-  bench judge (*Almach-DPD verification*, *Testbench*).
+- In run r16, six sampled mutants survived, three of them in the control draw,
+  with both bars met. None changes a port in any cycle that the specification
+  lets the bench judge (*Almach-DPD verification*, *Testbench*).

@@ -545,7 +545,7 @@ column is the mean over all of the unit's SRAM pins except the clock.
 The longest wires are 243 um of write data into a basis SRAM of lane 2 and
 179 um of address into those of lane 0. They are the routing risk that
 run r04 left open. In run r20 the routed base has no router or DRC markers, and
-it meets 869.565 ps with @@R21:base_setup@@ of setup slack at the slow corner in
+it meets 869.565 ps with 13.9 ps of setup slack at the slow corner in
 run r21 (*Release 1.0 sign-off*).
 
 Capture pins lie on the west edge, and residual and weight pins on the east
