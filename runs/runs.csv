@@ -26,3 +26,5 @@ r18_scan_capture_eco,2026-12-24,edb9b7e,eco route at 833 ps,9.5,0.0,9.2,,0,17348
 r19_signoff_reset_crossings,2026-12-24,62cf497,signoff stopped,,,,,,,
 r20_reset_timing,2026-12-24,f62d65f,route,6.3,0.0,6.8,,0,17265.9,115345
 r20_reset_timing_eco,2026-12-24,251e7e1,eco route at 833 ps,2.7,0.0,9.2,,0,17285.9,115589
+r21_release,2026-12-24,46e0c4c,signoff,13.9,0.0,6.8,,0,17265.9,115345
+r21_release_eco,2026-12-24,46e0c4c,signoff at 833 ps,5.4,0.0,9.0,,0,17285.9,115589
