@@ -12,61 +12,82 @@ off at 1.15 GHz, and carried to 1.2 GHz by a timing ECO on the routed database.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit 46e0c4c. Run r21, *Release 1.0 sign-off*, cloned
+that commit into an empty folder and ran `make signoff SIGNOFF_FLAGS=--record`
+there: the whole flow from RTL, the ECO round, the views of both revisions,
+`signoff run --record` on each configuration, and the project's own checks.
+It then ran `signoff run --release` on each configuration, whose record check
+compares the figures with the runs/signoff.csv that the first runs wrote.
+Later commits change documents and run records only.
+
+Release 1.0 is **signed off**: the first runs gave SIGNOFF PASS for
+almach_dpd (29 checks) and almach_dpd_eco (30 checks, frozen items included),
+the project's own checks all passed, and `signoff run --release` then gave
+SIGNOFF PASS for both (30 and 31 checks, record included) with nothing open.
+
+Open items: none in signoff/pending. The weaknesses below are listed because
+they were found, and none of them fails a check.
+
+- The mutant figure can move by a few points between runs of the same seed,
+  because a mutant that the prover cannot settle in time is drawn again.
+- Six sampled mutants survive, three of them in the control draw, with both
+  bars met. They are the six survivors of run r16, and each changes no port in
+  any cycle that the specification lets the bench judge (*Almach-DPD
+  verification*, *Testbench*).
+- The bench judges no reset timing in test mode, which the specification does
+  not state.
+- The SRAM timing views are typical only, so every SRAM figure is an estimate
+  with a 10% derate.
+- Coverage, mutants and the netlist simulations are judged at four lanes only.
+  The eight-lane configuration is simulated on its RTL (run r17).
+
 ## Targets and results
 
-The figures come from run r16 in runs/, the whole sign-off of both revisions
-with `make signoff` started at commit 363d588, on the routed layout of the
-frozen RTL of commit 5f1c32d. Where the sign-off command
-does not measure a target, the figure comes from the project's own check or
-the flow's report, as the last column says.
+The figures come from run r21 at commit 46e0c4c, except where the last
+column names another run. The base and the ECO revision are the same RTL and
+bench, so the bench figures apply to both.
 
 | Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock | 869.565 ps, then 833.333 ps | setup +19.7 ps SS, hold +7.2 ps FF | setup +13.2 ps SS, hold +7.2 ps FF | sign-off |
-| Residual latency | at most 22 cycles | 19 cycles | 19 cycles | sign-off bench |
-| Capture interval | 32/LANES = 8 cycles | 8 cycles | 8 cycles | sign-off bench |
-| Iteration | at most 8,392 cycles at 4 lanes | 8,348 cycles | 8,348 cycles | sign-off bench |
-| ECO touched instances | at most 5% | | 752, 0.65% | own check |
-| ECO cell area growth | at most 2% | | +0.16% | own check |
-| SLVT share | at most 32% (20% in the base) | 17.0% of cells | 17.1% | own check |
-| Outline | 2:1, 62% at RTL freeze | 374.76 x 187.38 um, 64.1% | same | sign-off |
-| Instances | about 85,000 planned | 97,551 synthesized cells, 111,267 placed cells, 4,480 taps | 111,608 placed cells | sign-off, flow |
-| Clock skew, SS | about 30 ps | 25.4 ps, clock-pin slew 28.0 ps | 29.4 ps, clock-pin slew 28.0 ps | sign-off |
+| Core clock | 869.565 ps, then 833.333 ps | setup +13.9 ps SS, hold +6.8 ps FF | setup +5.4 ps SS, hold +9.0 ps FF | sign-off |
+| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.53 ns SS, hold +6.8 ps FF | setup +5.53 ns SS, hold +9.0 ps FF | sign-off |
+| Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | sign-off bench |
+| Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | sign-off bench |
+| Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | sign-off bench |
+| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | own check, run r17 |
+| Size | 97,551 synthesized cells at 4 lanes (141,997 at 8), *Almach-DPD design plan*, Size | 97,551 synthesized cells, 110,842 placed cells, 4,480 taps | 111,086 placed cells | sign-off, `make unit-table` |
+| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.8% after repair and the tree | same | floorplan step (run r18), sign-off |
+| ECO touched instances | at most 5% | | 619, 0.54% | own check, run r20 |
+| ECO cell area growth | at most 2% | | +0.12% | own check, run r20 |
+| SLVT share | at most 32% (20% in the base) | 12.7% of cells | 12.9% | own check, run r20 |
+| Clock skew, SS | about 30 ps | 26.0 ps, clock-pin slew 27.9 ps | 29.2 ps, clock-pin slew 27.9 ps | sign-off |
 | Router and DRC markers | none | 0 and 0 | 0 and 0 | flow, sign-off |
 | LVS, equivalence, RTL match | pass | pass | pass | sign-off, own check |
-| Static IR drop | at most 3% per rail | 1.09% (7.6 mV) at 179.1 mW | 1.12% (7.8 mV) at 183.7 mW | sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 99.2% | 99.8% and 99.2% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | 90% and 85% | sign-off |
+| Static IR drop | at most 3% per rail | 1.09% (7.6 mV) at 178.8 mW, 144.6 mW of it in the SRAMs | 1.12% (7.8 mV) at 183.4 mW, 147.7 mW in the SRAMs | sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 17 of 20 (85%) | same | sign-off |
 | Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation | same | own check |
+| Committed views | equal to the rebuilt ones | LEF and Liberty at SS and FF | same | sign-off, `make check-views` |
+
+The outline's 61.9% counts the synthesized cells, the growth of the scan flops
+and the SRAMs over the core, as the floorplan step printed it. The figure after
+repair and the tree counts the placed cells with taps and the SRAMs over the
+same core, as the sign-off's placement check gives it.
 
 ## Status
 
-The 1.15 GHz base is **signed off**: `signoff run signoff/almach_dpd.toml`
-gave SIGNOFF PASS in run r16, and the project's own checks passed. The
-1.2 GHz revision is **signed off** too: `signoff run
-signoff/almach_dpd_eco.toml` gave SIGNOFF PASS in the same run, with the
-ECO's frozen items held against the base and its limits met.
-
-RTL freeze is declared at commit 5f1c32d. Later RTL changes need a reason from
-a report, a review or a failing test. The ECO changed no RTL.
-
-Open:
-
-- The design places 115,770 instances (97,551 synthesized cells), 36% over
-  the plan's 85,000, and has four lanes instead of the planned eight (run r06, *Four
-  lanes*). The residual latency goal of the locked limits is the plan's figure
-  for eight lanes, and it binds at four lanes too.
-- The mutant figure can move by a few points between runs of the same seed,
-  because a mutant that the prover cannot settle in time is drawn again
-  (24, 25 and 27 of 30 caught in runs r12, r14 and r16).
-- Six sampled mutants survive, three of them in the control draw, with both
-  bars met. Each changes no port in any cycle that the specification lets the
-  bench judge (*Almach-DPD verification*, *Testbench*). For the three control
-  mutants, port traces of all twelve runs equal those of the unchanged RTL.
+Both revisions are signed off in release 1.0 (run r21). RTL freeze is declared at commit
+5f1c32d, and the ECO changed no RTL. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml for
-the base and in signoff/almach_dpd_eco.toml for the ECO revision. The block is
-one level, so its flat timing is the sign-off's own timing.
+the base and in signoff/almach_dpd_eco.toml for the ECO revision, which holds
+the base's ports, logic, clock tree, pins, outline and the grid's own layers
+frozen. The block is one level, so its flat timing is the sign-off's own
+timing. Where the sign-off does not measure a target, the figure comes from
+the project's own check or the flow's report, as the table's last column says.
 
 ## Building and testing
 
@@ -75,38 +96,41 @@ model's self-test, the bench, mutants and coverage in the sign-off command,
 the flow from RTL through detailed routing at full size, the floorplan and
 scan check, the gate on negative slack of the routed base, equivalence of the
 routed netlist with the RTL, the early sign-off on the placed layout, the
-project's own checks, the timing ECO with its limit check and its equivalence
-proof, and the self-test of the integration figures.
+project's own checks with their self-tests, the bench at eight lanes, the
+timing ECO with its limit check, its frozen SRAMs and grid and its
+equivalence proof, and the views of both revisions with their read-back check.
 
 | Command | What it does |
 |---|---|
+| `make` | the routed base and its views |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, reusing earlier stages whose inputs are unchanged |
 | `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
 | `make views`, `make views-eco` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make views-commit` | copies the LEF and both Liberty views of each revision into views/, where the sign-off compares them with the ones just built |
-| `make check-views`, `make check-views-eco` | reads each Liberty view back under the block's constraints and compares the setup and hold slack of every port with the routed block |
+| `make views-commit` | copies the built LEF and Liberty of both revisions into views/ |
 | `make pictures` | the layout pictures in doc/ |
-| `make integration-figures` | clock insertion delay, port-register arrival, pins and scan chains of both revisions, for *Almach-DPD integration notes* |
-| `make signoff` | the whole sign-off of both revisions from a clean checkout, and the project's own checks |
+| `make signoff` | the whole sign-off of both revisions, and the project's own checks |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
-| `make project-checks`, `make check-eco` | reset with unknown start, Vt mix, lane count, scan shift, clock tree; the ECO's limits |
+| `make project-checks`, `make check-eco`, `make check-frozen-grid` | reset with unknown start, Vt mix, lane count, scan shift, clock tree; the ECO's limits; its SRAMs and grid |
+| `make bench-lanes8` | the bench on the RTL at eight lanes |
+| `make check-views`, `make check-views-eco` | the timing models read back against the block's own port timing |
+| `make unit-table`, `make layout-table`, `make integration-figures` | the generated tables and figures of the documents |
 | `make model-converge` | the fixed-point solver against double precision |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts in
-`$FLOW_HOME` with the ASAP7 platform, OpenROAD, Verilator, and the synthesis,
-layout, simulation and equivalence tools that tools/README.rst names. Build
-results go to `build/`.
+`$FLOW_HOME` with the ASAP7 platform, OpenROAD, Verilator, KLayout's Python
+module for one picture, and the synthesis, layout, simulation and equivalence
+tools that tools/README.rst names. Build results go to `build/`.
 
 ## Documents
 
 - *Almach-DPD design plan*: the specification, with the arithmetic,
-  schedule, floorplan, clocking and targets.
+  schedule, size, floorplan, clocking and targets.
 - *Almach-DPD interface*: ports, registers, framing, handshakes and resets.
+- *Almach-DPD integration notes*: the two revisions, their views, pins,
+  clocks, port budgets, resets, scan and power, for placing the block.
 - *Almach-DPD design review*: the failing cases found in the plan and what
   covers each.
 - *Almach-DPD verification*: the bench, its runs and the project's own checks.
 - *Almach-DPD timing ECO to 1.2 GHz*: what the ECO changes and its limits.
-- *Almach-DPD integration notes*: how to place, connect, time and test the
-  block in the SoC.
 - runs/: the table of runs and a record of each run that decided something.
 - tools/README.rst: the tools and which step each runs.
