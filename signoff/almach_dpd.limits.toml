@@ -112,3 +112,8 @@ max = 22
 [[goal]]
 figure = "die_area_um2"
 max = 72670
+
+# workload power of each revision at the typical corner, the fixed SRAM share included
+[[goal]]
+figure = "power_mw"
+max = 120
