@@ -291,3 +291,19 @@ A reset of the APB side alone (``apb_presetn``):
 - does not disturb the core's capture, solve or weight output.
 
 When both resets are asserted together, each must meet its own minimum.
+
+Test
+----
+
+In functional use, ``scan_en`` and ``test_mode`` must be held at 0. For scan
+test, ``test_mode`` is held at 1, which clocks the APB domain from ``clk`` and
+bypasses both reset synchronizers, so that ``rst_n`` and ``apb_presetn`` reach
+the flops directly. The eight chains are shifted from ``scan_in`` to
+``scan_out`` on ``clk`` with ``scan_en`` at 1, and capture with ``scan_en`` at 0.
+
+``scan_en`` also forces every clock gate open, the 23 gates in front of the
+SRAMs included. The SRAMs are therefore clocked on every shift edge and write
+wherever the shifting chip-enable, write-enable and address registers point.
+SRAM contents are undefined after scan test, and the block must be reset and
+refitted before functional use. As after any ``rst_n``, each chain's next refit
+then starts from the identity weights.

@@ -255,11 +255,11 @@ module dpd_capture #(
   end
 
   dpd_sram_256x64 u_store_a (
-    .clk(clk), .ce(mem_ce_a), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(rdata_a)
+    .clk(clk), .scan_en(scan_en), .ce(mem_ce_a), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(rdata_a)
   );
 
   dpd_sram_256x64 u_store_b (
-    .clk(clk), .ce(mem_ce_b), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(rdata_b)
+    .clk(clk), .scan_en(scan_en), .ce(mem_ce_b), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(rdata_b)
   );
 
   // Subtract the basis sum from u

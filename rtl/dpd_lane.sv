@@ -132,10 +132,10 @@ module dpd_lane
   // Basis stores
   for (genvar d = 0; d < D; d++) begin : g_delay
     dpd_sram_256x128 u_basis_a (
-      .clk(clk), .ce(mem_ce_a), .we(mem_we), .addr(mem_addr), .wdata(delay_word[d]), .rdata(rdata_a[d])
+      .clk(clk), .scan_en(scan_en), .ce(mem_ce_a), .we(mem_we), .addr(mem_addr), .wdata(delay_word[d]), .rdata(rdata_a[d])
     );
     dpd_sram_256x128 u_basis_b (
-      .clk(clk), .ce(mem_ce_b), .we(mem_we), .addr(mem_addr), .wdata(delay_word[d]), .rdata(rdata_b[d])
+      .clk(clk), .scan_en(scan_en), .ce(mem_ce_b), .we(mem_we), .addr(mem_addr), .wdata(delay_word[d]), .rdata(rdata_b[d])
     );
   end
 

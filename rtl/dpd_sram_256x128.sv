@@ -2,6 +2,7 @@
 
 module dpd_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,8 +10,14 @@ module dpd_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // Clock the macro only on the edges that access it
+  // The chip enable is a register, so the gate passes exactly the edges at which the macro samples it high.
+  dpd_clock_gate u_gate (.clk(clk), .enable(ce), .test_enable(scan_en), .gated_clk(macro_clk));
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -87,10 +87,10 @@ module dpd_vector_store (
   end
 
   // Memories
-  dpd_sram_256x64 u_r_a (.clk(clk), .ce(r_ce_a), .we(r_we), .addr(r_mem_addr), .wdata(r_mem_wdata), .rdata(r_rdata_a));
-  dpd_sram_256x64 u_r_b (.clk(clk), .ce(r_ce_b), .we(r_we), .addr(r_mem_addr), .wdata(r_mem_wdata), .rdata(r_rdata_b));
-  dpd_sram_256x64 u_q_a (.clk(clk), .ce(q_ce_a), .we(q_we), .addr(q_mem_addr), .wdata(q_mem_wdata), .rdata(q_rdata_a));
-  dpd_sram_256x64 u_q_b (.clk(clk), .ce(q_ce_b), .we(q_we), .addr(q_mem_addr), .wdata(q_mem_wdata), .rdata(q_rdata_b));
+  dpd_sram_256x64 u_r_a (.clk(clk), .scan_en(scan_en), .ce(r_ce_a), .we(r_we), .addr(r_mem_addr), .wdata(r_mem_wdata), .rdata(r_rdata_a));
+  dpd_sram_256x64 u_r_b (.clk(clk), .scan_en(scan_en), .ce(r_ce_b), .we(r_we), .addr(r_mem_addr), .wdata(r_mem_wdata), .rdata(r_rdata_b));
+  dpd_sram_256x64 u_q_a (.clk(clk), .scan_en(scan_en), .ce(q_ce_a), .we(q_we), .addr(q_mem_addr), .wdata(q_mem_wdata), .rdata(q_rdata_a));
+  dpd_sram_256x64 u_q_b (.clk(clk), .scan_en(scan_en), .ce(q_ce_b), .we(q_we), .addr(q_mem_addr), .wdata(q_mem_wdata), .rdata(q_rdata_b));
 
   // Register what was read
   always_ff @(posedge store_clk) begin

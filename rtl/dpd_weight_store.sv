@@ -220,7 +220,7 @@ module dpd_weight_store (
       prior_data <= rdata;
   end
 
-  dpd_sram_256x64 u_store (.clk(clk), .ce(mem_ce), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(rdata));
+  dpd_sram_256x64 u_store (.clk(clk), .scan_en(scan_en), .ce(mem_ce), .we(mem_we), .addr(mem_addr), .wdata(mem_wdata), .rdata(rdata));
 
   // Port registers and the skid register
   // wgt_ready comes straight from its pin into the load enable of the port registers.
