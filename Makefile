@@ -457,6 +457,7 @@ include eco/eco.mk
 include project.mk
 include tools/equiv.mk
 include integration.mk
+include power.mk
 
 .PHONY: clean-flow
 clean-flow:

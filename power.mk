@@ -1,0 +1,59 @@
+# Power breakdown of the sign-off's workload
+
+POWER_LIBS = $(call corner_libs,TT)
+POWER_LIMITS := signoff/almach_dpd.limits.toml
+POWER_CASES := tests/cases/power_table
+POWER_SELFTEST := $(BUILD)/selftest/power
+
+# One revision of one run: make power-breakdown RUN=r21 REVISION=eco SIGNOFF=folder
+REVISION ?= base
+SIGNOFF ?= $(BUILD)/signoff/$(if $(filter eco,$(REVISION)),almach_dpd_eco,almach_dpd)
+RUN ?=
+
+# Breakdowns in the order of the table's columns, each with its release
+POWER_CSVS ?= 1.0:runs/power/r21_base.csv 1.0:runs/power/r21_eco.csv
+
+.PHONY: power-breakdown power-table power-table-selftest
+
+power-breakdown:
+	@test -n "$(RUN)" || { echo "power-breakdown: FAIL, name the run, as in make power-breakdown RUN=r21"; exit 1; }
+	@mkdir -p runs/power
+	@python3 scripts/power_breakdown.py --signoff $(SIGNOFF) --libs "$(POWER_LIBS)" --limits $(POWER_LIMITS) \
+	    --revision $(REVISION) --run $(RUN) --output runs/power/$(RUN)_$(REVISION).csv
+
+power-table:
+	@python3 scripts/power_table.py $(addprefix --input ,$(POWER_CSVS)) --output doc/power_table.rst
+
+# Expect the small sign-off folder's breakdown and table, and a failure on each bad case
+# A bad folder is the small one with the files of its case laid over it, or with its activity removed.
+POWER_SMALL_LIBS = $(foreach group,INVBUF SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_TT_nldm_2*.lib*))
+POWER_BAD_FOLDERS := unread_line no_clock_energy wrong_total no_activity
+POWER_BAD_TABLES := unread_line.csv no_gating.csv
+power_small = python3 scripts/power_breakdown.py --signoff $(1) --libs "$(POWER_SMALL_LIBS)" \
+    --limits $(POWER_CASES)/limits.toml --revision base --run small --output $(2)
+
+power-table-selftest:
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
+	@$(RUN_CHECK) power-breakdown $(POWER_SELFTEST)/small.log \
+	    $(call power_small,$(POWER_CASES)/small,$(POWER_SELFTEST)/small.csv)
+	@tail -n +2 $(POWER_SELFTEST)/small.csv | diff - $(POWER_CASES)/small.csv \
+	    && echo "$@: PASS, the small folder gives its expected breakdown" \
+	    || { echo "$@: FAIL, the small folder's breakdown differs from $(POWER_CASES)/small.csv"; exit 1; }
+	@$(RUN_CHECK) power-table $(POWER_SELFTEST)/table.log python3 scripts/power_table.py \
+	    --input 1.0:$(POWER_SELFTEST)/small.csv --output $(POWER_SELFTEST)/small.rst
+	@tail -n +2 $(POWER_SELFTEST)/small.rst | diff - $(POWER_CASES)/small.rst \
+	    && echo "$@: PASS, the small breakdown gives its expected tables" \
+	    || { echo "$@: FAIL, the small breakdown's tables differ from $(POWER_CASES)/small.rst"; exit 1; }
+	@for case in $(POWER_BAD_FOLDERS); do \
+	    cp -r $(POWER_CASES)/small $(POWER_SELFTEST)/$$case; \
+	    if [ -d $(POWER_CASES)/$$case ]; then cp -r $(POWER_CASES)/$$case/. $(POWER_SELFTEST)/$$case; fi; \
+	done
+	@rm $(POWER_SELFTEST)/no_activity/activity/activity.tcl
+	@for case in $(POWER_BAD_FOLDERS); do \
+	    $(RUN_CHECK) --expect-fail power-breakdown $(POWER_SELFTEST)/$$case.log \
+	        $(call power_small,$(POWER_SELFTEST)/$$case,$(POWER_SELFTEST)/bad.csv) || exit 1; \
+	done
+	@for table in $(POWER_BAD_TABLES); do \
+	    $(RUN_CHECK) --expect-fail power-table $(POWER_SELFTEST)/$$table.log python3 scripts/power_table.py \
+	        --input 1.0:$(POWER_CASES)/$$table --output $(POWER_SELFTEST)/bad.rst || exit 1; \
+	done
