@@ -312,6 +312,7 @@ class Sum:
         self.switching = 0.0
         self.leakage = 0.0
         self.fixed = 0.0
+        self.toggles = 0.0
 
     def add(self, internal=0.0, switching=0.0, leakage=0.0, fixed=0.0, count=1):
         self.instances += count
@@ -416,7 +417,13 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
                 raise PowerError(f"register {name}: no single clock pin")
             source = clock_source(design, tree, net)
             gated = "gated" if source is not None and design.masters[source] in gates else "ungated"
-            gating.setdefault(unit, {"gated": Sum(), "ungated": Sum()})[gated].add(internal, switching, leakage)
+            pin = next(pin for pin, pin_net in design.pin_nets[name] if pin_net == net)
+            edges = activity.get(f"{name}.{pin}")
+            if edges is None:
+                raise PowerError(f"register {name}: no activity on its clock pin {pin}")
+            sums = gating.setdefault(unit, {"gated": Sum(), "ungated": Sum()})
+            sums[gated].add(internal, switching, leakage)
+            sums[gated].toggles += edges[0]
         elif cell in gates:
             add(unit, "clock_gates", internal=internal, switching=switching, leakage=leakage)
         elif name in tree:
@@ -466,7 +473,8 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
         row("sram", key, "leakage", group["leakage"])
     for unit in sorted(gating):
         for key in ("gated", "ungated"):
-            row("gating", unit, key, gating[unit][key])
+            value = gating[unit][key]
+            row("gating", unit, key, value, f"{value.toggles / value.instances:.6g}" if value.instances else "")
     for part in ("trunk", "gated", "sram_feed"):
         row("clock_tree", part, "buffers", tree_sums.get(part, Sum()))
 

@@ -73,6 +73,8 @@ class Breakdown:
         for part in PART_TITLES:
             self.need("clock_tree", part, "buffers")
         self.report = self.need("check", "all", "report")
+        if not self.report["toggles_per_s"]:
+            raise TableError(f"{path}: no clock rate in the report row")
 
         # Add the classes up against the sign-off and each other
         whole = sum(self.value("class", "all", key) for key in power_breakdown.CLASSES)
@@ -112,7 +114,9 @@ class Breakdown:
 
     def value(self, section, unit, item, field="total_mw"):
         row = self.rows.get((section, unit, item))
-        return row[field] if row is not None else 0.0
+        if row is None or row[field] is None:
+            return 0
+        return row[field]
 
     def units(self):
         return {unit for section, unit, _ in self.rows if section == "unit"}
@@ -214,12 +218,17 @@ def register_table(breakdowns):
             ungated = sum(breakdown.value("gating", unit, "ungated", "instances") for unit in wanted)
             internal = sum(breakdown.value("gating", unit, item, "internal_mw") for unit in wanted
                            for item in ("gated", "ungated"))
+            edges = sum(breakdown.value("gating", unit, item, "toggles_per_s") * breakdown.value(
+                "gating", unit, item, "instances") for unit in wanted for item in ("gated", "ungated"))
             registers = gated + ungated
-            row += [f"{registers:,}", f"{100 * gated / registers:.2f}%" if registers else "",
-                    milliwatts(internal) if registers else ""]
+            if not registers:
+                row += ["", "", "", ""]
+                continue
+            row += [f"{registers:,}", f"{100 * gated / registers:.2f}%",
+                    f"{100 * edges / registers / breakdown.report['toggles_per_s']:.1f}%", milliwatts(internal)]
         rows.append(row)
     return table(["Revision", "Unit"], [breakdown.title for breakdown in breakdowns],
-                 ["Registers", "Gated", "Internal mW"], rows)
+                 ["Registers", "Gated", "Clocked", "Internal mW"], rows)
 
 
 def tree_table(breakdowns):

@@ -5,6 +5,8 @@ set "::so::activity(res_data)" {1e+08 0.25}
 set "::so::activity(res_valid)" {5e+07 0.5}
 set "::so::activity(u_capture.data_q\[0\]\$_DFF_P_.CLK)" {2e+08 0.05}
 set "::so::activity(u_capture.data_q\[0\]\$_DFF_P_.D)" {2e+08 0.5}
+set "::so::activity(u_capture.data_q\[1\]\$_DFF_P_.CLK)" {2e+08 0.05}
+set "::so::activity(u_basis.state_q\$_DFF_P_.CLK)" {2e+09 0.5}
 set "::so::activity(u_capture.u_store_a.u_macro.ce_in)" {1e+08 0.1}
 set "::so::activity(u_capture.u_store_a.u_macro.clk)" {2e+09 0.5}
 set "::so::activity(u_capture.u_store_a.u_macro.rd_out)" {5e+07 0.5}
