@@ -573,6 +573,99 @@ The ``clk`` tree is one tree from the south centre, with the SRAM clock pins on
 it, a non-default rule on the trunk, and a skew target of about 30 ps at the
 slow corner. The ``apb_pclk`` tree is small and local to the register file.
 
+Power
+-----
+
+The power goal is at most 120 mW of workload power for each revision at the
+typical corner. The sign-off runs the bench's workload on the final netlist at
+the signed-off period and computes the Liberty power of every instance with the
+extracted parasitics. The specification then adds a fixed share of 3.5 mW for
+each 256x128 SRAM and 2.0 mW for each 256x64, which is 70 mW for the 23 SRAMs.
+In run r21 (*Release 1.0 sign-off*) the workload took 178.8 mW in the base at
+1.15 GHz and 183.4 mW in the ECO revision at 1.2 GHz, about 60 mW over the goal.
+
+The breakdown puts every instance into exactly one class:
+
+=========================  ====================================================
+Class                      Contents
+=========================  ====================================================
+SRAM clock pins            Internal power on the SRAM ``clk`` pins, which is
+                           the pin's toggles in the workload times the view's
+                           1.345 pJ for each rising and each falling edge
+SRAM access                The rest of the SRAMs' internal power, and their
+                           switching power
+SRAM leakage               Leakage of the SRAMs
+Fixed SRAM share           The specification's share of each SRAM
+Registers                  Flops, all of them scan flops
+Clock gates                The kit's ICG cells
+Clock tree                 Buffers and inverters whose outputs reach clock
+                           pins, the SRAM clock taps and buffers among them
+Combinational              Every other cell with signal pins, the test clock
+                           mux among them
+Taps, fillers, decaps      Cells without signal pins, listed at 0 mW
+=========================  ====================================================
+
+``make power-breakdown`` reads the sign-off's power of each instance, the
+workload's activity, the SRAM views and the final netlist of one revision. It
+stops unless its classes add up to the sign-off's power within 0.05 mW. ``make
+power-table`` writes the tables of this section from the breakdowns of both
+revisions in run r21. For a later run you break down each revision with its
+run name and sign-off folder, and add the breakdowns to the table's list.
+
+.. include:: power_table.rst
+   :start-after: .. Classes
+   :end-before: .. Units
+
+The SRAM clock pins take 71.1 mW of the base, which is 65% of its 108.8 mW of
+Liberty power. Every SRAM clock pin toggles on every core clock edge, and the
+SRAM views charge the clock-pin energy whether or not ``ce_in`` is asserted.
+The chip enables are asserted in 6.0% of the cycles in the lane stores, and in
+0.2% to 6.9% in the other stores, so nearly 95% of that power is spent on
+edges that access nothing. Clocked only in the cycles in which ``ce_in`` is
+asserted, the SRAM clock pins would take about 3.9 mW at the duties of
+run r21. Reads, writes and leakage take 3.5 mW of the SRAMs' power, and the
+fixed share does not depend on the design.
+
+.. include:: power_table.rst
+   :start-after: .. SRAMs
+   :end-before: .. Registers
+
+The logic takes 34.2 mW of the base. Each lane takes 5.9 to 6.5 mW, and its
+four SRAMs another 13.0 mW with 14.0 mW of fixed share. In the unit table the
+SRAM column holds the SRAMs' Liberty power, and the logic column holds the
+unit's registers, clock gates and other cells.
+
+.. include:: power_table.rst
+   :start-after: .. Units
+   :end-before: .. SRAMs
+
+The registers take 12.1 mW, 10.8 mW of it internal power, which is mostly
+drawn at their clock pins. A register counts as gated when its clock pin is
+fed from an ICG cell, directly or through tree buffers. The clocked share is
+the mean toggle rate at the unit's register clock pins against that of
+``clk``. 97% of the registers are gated, but their gates are open for much of
+the workload. The lanes' registers see 32.3% of the core clock edges, and the
+gated broadcast pipeline sees 96.6%. Three quarters of the sequencer's
+registers are not gated. The register file is clocked by ``apb_pclk``, and its
+clocked share is also taken against ``clk``.
+
+.. include:: power_table.rst
+   :start-after: .. Registers
+   :end-before: .. Clock tree
+
+The clock tree takes 6.1 mW in 1,822 buffers. The 1,640 buffers behind the
+clock gates take 4.6 mW, and the 136 buffers of the trunk 1.0 mW. The 46 taps
+and buffers that feed the SRAM clock pins take 0.55 mW, because they switch on
+every edge.
+
+.. include:: power_table.rst
+   :start-after: .. Clock tree
+
+The ECO revision runs the same workload with a clock that is 4.3% faster, and
+its dynamic power grows by about that ratio. The SRAM clock pins take 74.2 mW
+there. The 244 cells that the ECO round adds and its SLVT swaps add little
+beyond the ratio.
+
 Timing plan and ECO
 -------------------
 
