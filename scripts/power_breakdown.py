@@ -274,7 +274,7 @@ def clock_pin_net(design, cells, name):
 
 
 def tree_parts(design, tree, gates, srams):
-    """Part of the clock tree that each buffer is in: behind a clock gate, feeding SRAMs alone, or the trunk"""
+    """Part of the clock tree that each buffer is in: feeding SRAMs alone, behind a clock gate, or the trunk"""
     def sinks(name):
         found = set()
         stack = [name]
@@ -293,10 +293,10 @@ def tree_parts(design, tree, gates, srams):
     parts = {}
     for name in tree:
         source = clock_source(design, tree, next(iter(design.inputs_of[name])))
-        if source is not None and design.masters[source] in gates:
-            parts[name] = "gated"
-        elif sinks(name) == {"sram"}:
+        if sinks(name) == {"sram"}:
             parts[name] = "sram_feed"
+        elif source is not None and design.masters[source] in gates:
+            parts[name] = "gated"
         else:
             parts[name] = "trunk"
     return parts
