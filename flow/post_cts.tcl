@@ -68,19 +68,22 @@ foreach branch $branches {
 }
 puts [format "post_cts: register mean at the fast corner %.1f ps, %d branches measured" $register_mean [llength $candidates]]
 
-# Give each SRAM a clock buffer and a tap
-# The SRAM's clock pin carries 25 fF, as much as 50 flops. A strong buffer beside the pin drives it with a sharp
-# edge, and a small tap buffer beside the tree cell that it feeds from adds little load to that branch. No net is
-# named like an instance, since parasitics files would then read the net's inner nodes as the instance's pins.
+# Give each SRAM gate a clock buffer, a place and a tap
+# The SRAM's clock pin carries 25 fF, as much as 50 flops, and the gate is an x1 cell. A strong buffer beside the
+# pin drives it with a sharp edge, the gate stands beside that buffer, and a tap buffer beside the tree cell that it
+# feeds from drives the wire to the gate. No net is named like an instance, since parasitics files would then read
+# the net's inner nodes as the instance's pins.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set halo $::env(MACRO_HALO_UM)
 set srams {}
 foreach inst [$block getInsts] {
     if {![string match fakeram_* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm clk]
-    if {[$pin getNet] ne "NULL"} {
-        error "post_cts: [$inst getName] is still on [[$pin getNet] getName]"
+    set gated [$pin getNet]
+    set gate [[$gated getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne "NULL"} {
+        error "post_cts: [$inst getName] is not clocked by a gate that is off the tree"
     }
     set index [llength $srams]
     lassign [$pin getAvgXY] found x y
@@ -90,30 +93,79 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
     $buffer setLocation $x $buffer_y
     $buffer setPlacementStatus PLACED
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $buffer_y
+    $gate setPlacementStatus PLACED
     set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
     $tap setPlacementStatus PLACED
     set net [odb::dbNet_create $block sram_clock_feed_$index]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
-    [$buffer findITerm A] connect $net
+    [$gate findITerm CLK] connect $net
     lappend srams [list $inst $tap [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 global_connect
 
+# Sample the register clock pins of each SRAM's unit
+# An SRAM is timed against the registers of its own lane or unit, whose mean arrival differs from the block's by
+# up to 10 ps. Up to 200 pins a unit, spread over its registers, give that mean to a fraction of a picosecond.
+proc sram_unit {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^(g_lane\[\d+\]\.u_lane)\.} $name -> unit] || [regexp {^([^.]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return top
+}
+set unit_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict lappend unit_pins [sram_unit [$inst getName]] [$inst findITerm CLK]
+    }
+}
+set sram_units {}
+foreach sram $srams {
+    set unit [sram_unit [[lindex $sram 0] getName]]
+    if {![dict exists $unit_pins $unit]} {
+        error "post_cts: no register shares the unit $unit of [[lindex $sram 0] getName]"
+    }
+    set pins [dict get $unit_pins $unit]
+    set step [expr {max(1, [llength $pins] / 200)}]
+    set sample {}
+    for {set next 0} {$next < [llength $pins]} {incr next $step} {
+        lappend sample [lindex $pins $next]
+    }
+    dict set unit_pins $unit $sample
+    lappend sram_units $unit
+}
+
+proc unit_means {unit_pins} {
+    set means [dict create]
+    dict for {unit pins} $unit_pins {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [clock_arrival [sta::db_to_sta_pin $pin] fast]}]
+        }
+        dict set means $unit [expr {$total / [llength $pins]}]
+    }
+    return $means
+}
+
 # Feed each SRAM's tap from the branch nearest to its aim
-# The aim is 35 ps before the register mean at the fast corner, where SRAM inputs need 58 ps of hold against
-# about 30 ps of flop clock-to-output. The first pass takes the two buffers and their wires at 25 ps and
-# 0.25 ps/um, and each later pass corrects an SRAM that missed 25 to 45 ps by what it measured. Branches over
+# The aim is 32.5 ps before the unit's register mean at the fast corner, where SRAM inputs need 58 ps of hold against
+# about 30 ps of flop clock-to-output. The first pass takes the tap, the gate, the buffer and their wires at 45 ps
+# and 0.25 ps/um, and each later pass corrects an SRAM that missed 25 to 40 ps by what it measured. Branches over
 # 60 um from the SRAM pay 1 ps/um.
-set early 35.0
-set corrections [lrepeat [llength $srams] 25.0]
+set early 32.5
+set corrections [lrepeat [llength $srams] 45.0]
 set chosen [lrepeat [llength $srams] {}]
 set settled [lrepeat [llength $srams] 0]
 foreach pass {1 2 3 4} {
+    set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
     set index 0
     foreach sram $srams {
         lassign $sram inst tap pin_x pin_y
@@ -127,7 +179,7 @@ foreach pass {1 2 3 4} {
             lassign $candidate net arrival x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set estimate [expr {$arrival + [lindex $corrections $index] + 0.25 * $distance}]
-            set cost [expr {abs($register_mean - $early - $estimate) + max(0.0, $distance - 60.0)}]
+            set cost [expr {abs([dict get $means [lindex $sram_units $index]] - $early - $estimate) + max(0.0, $distance - 60.0)}]
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best $candidate
@@ -146,16 +198,17 @@ foreach pass {1 2 3 4} {
     estimate_parasitics -placement
 
     # Measure how early each SRAM is clocked
+    set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
     set index 0
     foreach sram $srams {
         lassign $sram inst tap pin_x pin_y
         lassign [lindex $chosen $index] net arrival x y
         set actual [clock_arrival [sta::db_to_sta_pin [$inst findITerm clk]] fast]
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set lead [expr {$register_mean - $actual}]
+        set lead [expr {[dict get $means [lindex $sram_units $index]] - $actual}]
         lset corrections $index [expr {$actual - $arrival - 0.25 * $distance}]
-        lset settled $index [expr {$lead >= 25.0 && $lead <= 45.0}]
-        puts [format "post_cts: pass %d, %s on %s, %.1f um away, clocked %.1f ps before the register mean" \
+        lset settled $index [expr {$lead >= 25.0 && $lead <= 40.0}]
+        puts [format "post_cts: pass %d, %s on %s, %.1f um away, clocked %.1f ps before its unit's registers" \
             $pass [$inst getName] [$net getName] $distance $lead]
         incr index
     }

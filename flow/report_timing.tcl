@@ -78,10 +78,32 @@ puts $out [format "cell_area_um2 %.1f" $area]
 puts $out [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 
 # Hold at the SRAM inputs
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "direction == input"]
+set sram_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "direction == input"] {
+    if {![regexp {/clk$} [get_full_name $pin]]} {
+        lappend sram_inputs $pin
+    }
+}
 set sram_paths [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 1 -endpoint_path_count 1]
 set sram_hold [expr {[llength $sram_paths] ? [get_property [lindex $sram_paths 0] slack] : "none"}]
 puts $out "sram_hold_wns_ps [expr {$sram_hold eq "none" ? $sram_hold : [format %.1f $sram_hold]}]"
+puts $out "sram_inputs [llength $sram_inputs]"
+
+# Count the hold buffers in front of the SRAM inputs
+# A hold buffer stands in front of an SRAM input when a chain of hold buffers alone leads from it to the pin.
+set sram_hold_buffers [dict create]
+foreach pin $sram_inputs {
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne ""} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} break
+        set inst [get_cells -of_objects $drivers]
+        if {![regexp {^hold\d+$} [get_name $inst]] || [dict exists $sram_hold_buffers [get_name $inst]]} break
+        dict set sram_hold_buffers [get_name $inst] 1
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+}
+puts $out "sram_hold_buffers [dict size $sram_hold_buffers]"
 
 # Count the instances on failing paths
 # At the ECO period this is the work that the ECO would face, against its budget of 5% of instances, fillers aside.
