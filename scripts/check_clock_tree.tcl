@@ -139,6 +139,36 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Unit of an instance, its name up to the lane or the top-level unit
+proc macro_unit {name} {
+    if {[regexp {^(g_lane\[\d+\]\.u_lane)\.} $name -> unit] || [regexp {^([^.]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return top
+}
+
+# Clock pin of the gate that feeds a macro, through buffers and inverters
+proc macro_gate_pin {pin} {
+    while 1 {
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            set driver $candidate
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        if {[string match ICG* $cell]} {
+            return [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+        }
+        if {![regexp {^(BUF|INV|HB|CKBUF|CKINV)} $cell]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $inst -filter "lib_pin_name == A"]
+    }
+}
+
 # Report each clock
 set failures {}
 foreach clock [all_clocks] {
@@ -187,6 +217,40 @@ foreach clock [all_clocks] {
             $label $name [tcl::mathfunc::min {*}$register_late] [tcl::mathfunc::max {*}$register_late] \
             [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late] \
             [expr {[mean $register_late] - [mean $macro_late]}]]
+    }
+
+    # Lead and slew at each macro
+    # A macro leads the registers of its own unit, the instances that share its name up to the unit, and its gate
+    # is the clock gate met first on the way back from its clock pin.
+    if {[llength $macros] && [llength $registers]} {
+        set register_slews {}
+        foreach pin $registers {
+            lappend register_slews [get_property $pin slew_max]
+        }
+        puts [format "clock-tree: %s %s: register clock pins slew %.1f ps mean, %.1f ps worst" \
+            $label $name [mean $register_slews] [tcl::mathfunc::max {*}$register_slews]]
+        set unit_arrivals [dict create]
+        foreach pin $registers {
+            set unit [macro_unit [get_full_name [get_cells -of_objects $pin]]]
+            dict lappend unit_arrivals $unit [get_property $pin arrival_max_rise]
+        }
+        foreach pin $macros {
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            set unit [macro_unit $inst]
+            if {![dict exists $unit_arrivals $unit]} {
+                lappend failures "$inst: no register of its unit $unit is on $name"
+                continue
+            }
+            set gate_pin [macro_gate_pin $pin]
+            set gate_text "no clock gate"
+            if {$gate_pin ne ""} {
+                set gate_text [format "gate %s slew %.1f ps" [get_full_name $gate_pin] [get_property $gate_pin slew_max]]
+            }
+            puts [format "clock-tree: %s %s: macro %s leads its unit's %d registers by %.1f ps, pin slew %.1f ps, %s" \
+                $label $name $inst [llength [dict get $unit_arrivals $unit]] \
+                [expr {[mean [dict get $unit_arrivals $unit]] - [get_property $pin arrival_max_rise]}] \
+                [get_property $pin slew_max] $gate_text]
+        }
     }
 
     # Slew at every pin of the tree
