@@ -177,12 +177,69 @@ def check_structure(top, chains, listing):
         faults.append("the netlist has no scan flops")
     if left_out:
         faults.append(f"{len(left_out)} scan flops are on no chain, such as {', '.join(left_out[:3])}")
+    faults += check_gates(top)
     if listing is not None:
         for chain in chains:
             expected = listing.get(chain["index"])
             found = len(chain["stages"])
             if not chain["fault"] and expected != found:
                 faults.append(f"chain {chain['index']}: {found} stages, but the flow's listing has {expected}")
+    return faults
+
+
+def source_port(nets, net):
+    """Port that drives a net through buffers and inverters, and whether it arrives inverted"""
+    inverted = False
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if nets.ports.get(net):
+            return nets.ports[net][0], inverted
+        drivers = [instance for instance, pin in nets.pins.get(net, [])
+                   if pin == "Y" and instance.cell.startswith(PASS_CELLS + INVERT_CELLS)]
+        if len(drivers) != 1:
+            return None, inverted
+        inverted = inverted != drivers[0].cell.startswith(INVERT_CELLS)
+        net = nets.net_of(drivers[0], "A")
+        if net is None:
+            return None, inverted
+    return None, inverted
+
+
+def reaches_macro(nets, net):
+    """Whether a gated clock reaches a macro clock pin through buffers"""
+    frontier = [net]
+    seen = {net}
+    while frontier:
+        net = frontier.pop()
+        for instance, pin in nets.pins.get(net, []):
+            if pin == "clk" and instance.cell.startswith("fakeram"):
+                return True
+            if pin == "A" and instance.cell.startswith(PASS_CELLS):
+                after = nets.net_of(instance, "Y")
+                if after is not None and after not in seen:
+                    seen.add(after)
+                    frontier.append(after)
+    return False
+
+
+def check_gates(top, scan_enable="scan_en"):
+    """Faults in the test enables of the clock gates, which must all come from the scan enable"""
+    nets = Nets(top)
+    gates = [instance for instance in top.instances if instance.cell.startswith("ICG")]
+    faults = []
+    macro_gates = 0
+    for gate in gates:
+        net = nets.net_of(gate, "SE")
+        port, inverted = source_port(nets, net) if net is not None else (None, False)
+        if port != scan_enable or inverted:
+            faults.append(f"the clock gate {gate.name} takes its test enable from {port or net or 'nothing'}"
+                          f"{' inverted' if inverted else ''}, not from {scan_enable}")
+        clock = nets.net_of(gate, "GCLK")
+        if clock is not None and reaches_macro(nets, clock):
+            macro_gates += 1
+    print(f"scan-shift: {len(gates)} clock gates, {macro_gates} of them in front of SRAMs, "
+          f"{len(gates) - len(faults)} with the test enable on {scan_enable}", flush=True)
     return faults
 
 
@@ -334,7 +391,7 @@ def command_check(args):
     if faults:
         for fault in faults:
             print(f"scan-shift: {fault}")
-        print(f"scan-shift: FAIL, {len(faults)} faults in the chains")
+        print(f"scan-shift: FAIL, {len(faults)} faults in the chains and clock gates")
         return 1
     if args.testbench:
         write_testbench(args.testbench, top, chains, args.netlist, args)
@@ -403,6 +460,12 @@ def command_mutate(args):
         elif action == "scan-enable":
             replace_pin(lines, first, "SE", "1'b0")
             change = f"scan enable of {first.name} tied low"
+        elif action == "gate-enable":
+            gates = [instance for instance in top.instances if instance.cell.startswith("ICG")]
+            if not gates:
+                raise netlist.NetlistError("the netlist has no clock gate")
+            replace_pin(lines, gates[-1], "SE", "1'b0")
+            change = f"test enable of the clock gate {gates[-1].name} tied low"
         else:
             raise netlist.NetlistError(f"{args.recipe}: unknown action {action}")
         with open(args.output, "w") as handle:
