@@ -39,8 +39,8 @@ SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
 signoff: final eco views views-eco $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-frozen-grid equiv-eco check-clock-tree-eco bench-lanes8 \
-	    check-views check-views-eco
+	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-eco-exception check-frozen-grid equiv-eco \
+	    check-clock-tree-eco bench-lanes8 check-views check-views-eco
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
@@ -49,6 +49,7 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             vt-mix:check-vt-mix scan-shift:check-scan-shift clock-tree:check-clock-tree \
             lanes:check-lanes lanes8:bench-lanes8 lanes8-selftest:selftest-bench-lanes8 reset-x:check-reset-x \
             eco:eco eco-check:check-eco eco-selftest:check-eco-selftest eco-equiv:equiv-eco \
+            eco-exception:check-eco-exception eco-exception-selftest:check-eco-exception-selftest \
             frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest \
             views:views views-eco:views-eco views-check:check-views views-eco-check:check-views-eco \
             views-selftest:selftest-check-views \

@@ -10,9 +10,11 @@ ECO_SETUP_MOVES := vt_swap size swap
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 5
 ECO_DONT_USE := $(filter-out SDF*,$(SYNTH_DONT_USE))
-ECO_ADVANCE := u_sequencer.state* BUFx12f_ASAP7_75t_L
+ECO_ADVANCE := u_sequencer.state* 0 BUFx12f_ASAP7_75t_L
+ECO_DELAY := u_scalar.shift_c* BUFx2_ASAP7_75t_L u_scalar.shift_a* BUFx2_ASAP7_75t_L
 
-ECO_INPUTS := eco/timing_eco.tcl eco/eco.mk flow/shift_mode.tcl flow/wire_rc.tcl \
+ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+ECO_INPUTS := eco/timing_eco.tcl eco/eco.mk $(ECO_REPAIR_SETTINGS) flow/shift_mode.tcl flow/wire_rc.tcl \
               constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 # Round 1: setup and hold at 833.333 ps
@@ -26,7 +28,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS) | check-tools
 	ECO_START=$< ECO_OUT=$@ ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_TOUCHED=$(ECO_RESULTS)/round1_touched.tsv \
 	ECO_DRC_REPORT=$(ECO_RESULTS)/round1_drc.rpt ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) \
 	ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" ECO_DONT_USE="$(ECO_DONT_USE)" \
-	ECO_ADVANCE="$(ECO_ADVANCE)" ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_ADVANCE="$(ECO_ADVANCE)" ECO_DELAY="$(ECO_DELAY)" ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/timing_eco.tcl > $(FLOW_WORK)/eco.log 2>&1 \
@@ -127,10 +129,33 @@ check-frozen-grid-selftest:
 	        $(call FROZEN_GRID_CHECK,$(FROZEN_GRID_CASES)/base.def,$(FROZEN_GRID_CASES)/$$case.def,2) || exit 1; \
 	done
 
-# Copy the built list of touched instances into the repository
+# Copy the built list of touched instances into the repository, with the clock-tree cells that it names
 eco-record: $(ECO_RESULTS)/6_1_fill.odb
 	@cp $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED)
 	@echo "eco-record: wrote $(ECO_TOUCHED), $$(grep -vc '^#' $(ECO_TOUCHED)) instances"
+	@python3 scripts/eco_exception.py $(ECO_TOUCHED) $(ECO_CONFIG) --write
+
+# Clock-tree exception of the frozen table against the round's list
+# The tree builder names its buffers afresh on each rebuild of the base, so the exception must follow the list.
+ECO_CONFIG := signoff/almach_dpd_eco.toml
+ECO_EXCEPTION_CASES := tests/cases/eco_exception
+
+.PHONY: check-eco-exception check-eco-exception-selftest
+check-eco-exception: $(ECO_RESULTS)/6_1_fill.odb
+	@cmp -s $(ECO_RESULTS)/round1_touched.tsv $(ECO_TOUCHED) \
+	    || { echo "eco-exception: FAIL, $(ECO_TOUCHED) is not the list of the built ECO, run make eco-record"; exit 1; }
+	@$(RUN_CHECK) eco-exception $(CHECKS_WORK)/eco_exception/run.log python3 scripts/eco_exception.py $(ECO_TOUCHED) $(ECO_CONFIG)
+
+# Expect the check to pass on a matching table and fail on each bad case
+check-eco-exception-selftest:
+	@$(RUN_CHECK) eco-exception $(CHECKS_WORK)/eco_exception/good.log \
+	    python3 scripts/eco_exception.py $(ECO_EXCEPTION_CASES)/touched.tsv $(ECO_EXCEPTION_CASES)/config_good.toml
+	@for run in touched:config_stale touched:config_no_except touched:config_split \
+	            touched_unreadable:config_good touched_tree_removed:config_good; do \
+	    IFS=: read touched config <<< "$$run"; \
+	    $(RUN_CHECK) --expect-fail eco-exception $(CHECKS_WORK)/eco_exception/$$touched.$$config.log \
+	        python3 scripts/eco_exception.py $(ECO_EXCEPTION_CASES)/$$touched.tsv $(ECO_EXCEPTION_CASES)/$$config.toml || exit 1; \
+	done
 
 # Skew, insertion delay and clock slew of the ECO database
 # The tree does not depend on the period, so the constraints are read at their own.

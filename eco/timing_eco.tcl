@@ -58,30 +58,111 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Advance the clock of the late launch registers
-# The sequencer state launches the longest paths, into the shift counts of the scalar unit, and its leaf buffer
-# is the slowest stage of its branch. A larger leaf buffer clocks those registers earlier, while the tree keeps its
-# topology. The change is taken back if any input of the leaf's registers then misses setup.
-if {$::env(ECO_ADVANCE) ne ""} {
-    foreach {pattern master} $::env(ECO_ADVANCE) {
-        set clock_pin [lindex [get_pins -of_objects [lindex [get_cells $pattern] 0] -filter "name == CLK"] 0]
-        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-        set old_master [get_property $leaf ref_name]
-        replace_cell $leaf $master
-        set worst_input 1e9
-        foreach sink [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
-            foreach data [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == input && name != CLK"] {
-                set worst_input [expr {min($worst_input, [get_property $data slack_max])}]
+# One clock pin on each leaf net that clocks cells of a pattern
+proc leaf_clock_pins {pattern} {
+    set pins [dict create]
+    foreach cell [get_cells $pattern] {
+        set clock_pin [lindex [get_pins -of_objects $cell -filter "name == CLK"] 0]
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        if {![dict exists $pins $net]} {
+            dict set pins $net $clock_pin
+        }
+    }
+    return [dict values $pins]
+}
+
+# Tree buffer a number of levels above a clock pin
+proc tree_buffer {clock_pin levels} {
+    set pin $clock_pin
+    for {set level 0} {$level <= $levels} {incr level} {
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set pin [get_pins -of_objects $buffer -filter "name == A"]
+    }
+    return $buffer
+}
+
+# Worst setup slack at the data inputs of the registers below a tree buffer
+proc cone_input_slack {buffer} {
+    set worst 1e9
+    foreach sink [cone_clock_pins $buffer] {
+        foreach data [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == input && name != CLK"] {
+            set worst [expr {min($worst, [get_property $data slack_max])}]
+        }
+    }
+    return $worst
+}
+
+# Register clock pins below a tree buffer, through buffers
+proc cone_clock_pins {buffer} {
+    set sinks {}
+    set frontier [list $buffer]
+    while {[llength $frontier]} {
+        set cell [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set next [get_cells -of_objects $load]
+            if {[regexp {^BUF} [get_property $next ref_name]]} {
+                lappend frontier $next
+            } else {
+                lappend sinks $load
             }
         }
-        puts [format "timing_eco: leaf %s of %s from %s to %s, worst setup slack at its sinks' inputs %.1f ps" \
-            [get_full_name $leaf] $pattern $old_master $master $worst_input]
-        if {$worst_input < 0} {
-            replace_cell $leaf $old_master
-            puts "timing_eco: leaf [get_full_name $leaf] taken back to $old_master"
+    }
+    return $sinks
+}
+
+# Advance the clock of the late launch registers
+# The sequencer state launches the longest paths, into the shift counts of the scalar unit, and its leaf buffers
+# and the single-load buffers above them are the slowest stages of their branches. Larger buffers clock those
+# registers earlier, while the tree keeps its topology. A change is taken back if an input of a register below
+# the buffer then misses setup by more than before.
+if {$::env(ECO_ADVANCE) ne ""} {
+    foreach {pattern levels master} $::env(ECO_ADVANCE) {
+        foreach clock_pin [leaf_clock_pins $pattern] {
+            set leaf [tree_buffer $clock_pin $levels]
+            set old_master [get_property $leaf ref_name]
+            set before [cone_input_slack $leaf]
+            replace_cell $leaf $master
+            set worst_input [cone_input_slack $leaf]
+            puts [format "timing_eco: tree buffer %s, %d levels above %s, from %s to %s, worst setup slack at its sinks' inputs %.1f ps" \
+                [get_full_name $leaf] $levels $pattern $old_master $master $worst_input]
+            if {$worst_input < 0 && $worst_input < $before} {
+                replace_cell $leaf $old_master
+                puts [format "timing_eco: %s taken back to %s, its sinks' worst was %.1f ps before" \
+                    [get_full_name $leaf] $old_master $before]
+            }
         }
     }
     puts [format "timing_eco: after the clock change setup %.1f ps" [worst_slack -max]]
+}
+
+# Delay the clock of the early capture registers
+# The shift counts of the scalar unit sit behind clock gates whose branches reach them about 50 ps before the
+# sequencer state that launches their longest paths. A smaller leaf buffer behind each gate clocks them later,
+# and their own outputs have setup to spare. The change is taken back if any output of the leaf's registers then
+# misses setup. Hold at their inputs is repaired below.
+if {$::env(ECO_DELAY) ne ""} {
+    foreach {pattern master} $::env(ECO_DELAY) {
+        foreach clock_pin [leaf_clock_pins $pattern] {
+            set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+            set old_master [get_property $leaf ref_name]
+            replace_cell $leaf $master
+            set worst_output 1e9
+            foreach sink [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+                foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"] {
+                    set worst_output [expr {min($worst_output, [get_property $output slack_max])}]
+                }
+            }
+            puts [format "timing_eco: leaf %s of %s from %s to %s, worst setup slack at its sinks' outputs %.1f ps" \
+                [get_full_name $leaf] $pattern $old_master $master $worst_output]
+            if {$worst_output < 0} {
+                replace_cell $leaf $old_master
+                puts "timing_eco: leaf [get_full_name $leaf] taken back to $old_master"
+            }
+        }
+    }
+    puts [format "timing_eco: after the capture clock change setup %.1f ps" [worst_slack -max]]
 }
 
 # Swap the capture registers of the worst paths to SLVT
@@ -101,6 +182,9 @@ puts [format "timing_eco: %d capture registers to SLVT, setup %.1f ps" $capture_
 
 # Repair setup by threshold voltage and size
 # Only sizes, threshold swaps and swaps of like pins are allowed, so the logic stays as it was proved.
+if {$::env(ECO_REPAIR_SETTINGS) ne ""} {
+    source $::env(ECO_REPAIR_SETTINGS)
+}
 repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 puts [format "timing_eco: after setup repair setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
