@@ -70,10 +70,13 @@ export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The SRAMs leave clk before the tree is built and join it above the register leaves afterwards. The tree's skew
-# is bounded at 30 ps. The trunk gets its rule of double width and spacing after the tree, so the builder adds none.
+# The SRAMs' clock gates leave clk before the tree is built and join it above the register leaves afterwards.
+# The tree builder keeps about 48 ps of its skew bound back for legalization and routing, so a bound of 30 ps left
+# it no room: it built a tree one level deeper, with 2,396 buffers and 20 ps more insertion delay. At 60 ps it
+# builds 1,605 buffers with 27.5 ps of skew. The trunk gets its rule of double width and spacing after the tree,
+# so the builder adds none.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_ARGS = -max_skew 30 -apply_ndr none
+export CTS_ARGS = -max_skew 60 -apply_ndr none
 
 # Repair after the tree
 # The tree step repairs nothing itself. POST_CTS_TCL reads the constraints again against the built tree and repairs then.

@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
     [$gate findITerm CLK] connect $net
-    lappend srams [list $inst $tap [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend srams [list $inst $tap [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $gate]
 }
 global_connect
 
@@ -155,20 +155,48 @@ proc unit_means {unit_pins} {
     return $means
 }
 
+# Add or take out the delay stage between an SRAM's tap and its gate
+# Without it the tap drives the gate's clock pin. With it a BUFx2 beside the tap comes between them.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc set_delay_stage {block master index tap gate wanted} {
+    set delay [$block findInst sram_clock_delay_$index]
+    set feed [[$tap findITerm Y] getNet]
+    if {$wanted && $delay eq "NULL"} {
+        set delay [odb::dbInst_create $block $master sram_clock_delay_$index]
+        $delay setPlacementStatus PLACED
+        [$gate findITerm CLK] disconnect
+        [$delay findITerm A] connect $feed
+        set late [odb::dbNet_create $block sram_clock_late_$index]
+        $late setSigType CLOCK
+        [$delay findITerm Y] connect $late
+        [$gate findITerm CLK] connect $late
+    } elseif {!$wanted && $delay ne "NULL"} {
+        set late [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $late
+        [$gate findITerm CLK] connect $feed
+    }
+    if {$wanted} {
+        $delay setLocation {*}[$tap getLocation]
+    }
+}
+
 # Feed each SRAM's tap from the branch nearest to its aim
 # The aim is 32.5 ps before the unit's register mean at the fast corner, where SRAM inputs need 58 ps of hold against
 # about 30 ps of flop clock-to-output. The first pass takes the tap, the gate, the buffer and their wires at 45 ps
 # and 0.25 ps/um, and each later pass corrects an SRAM that missed 25 to 40 ps by what it measured. Branches over
-# 60 um from the SRAM pay 1 ps/um.
+# 100 um from the SRAM pay 1 ps/um. Tree levels lie about 25 ps apart, more than the window of 15 ps, so each
+# branch is also offered with the delay stage, taken at 12 ps.
 set early 32.5
+set delay_step 12.0
 set corrections [lrepeat [llength $srams] 45.0]
 set chosen [lrepeat [llength $srams] {}]
 set settled [lrepeat [llength $srams] 0]
-foreach pass {1 2 3 4} {
+foreach pass {1 2 3 4 5 6} {
     set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
     set index 0
     foreach sram $srams {
-        lassign $sram inst tap pin_x pin_y
+        lassign $sram inst tap pin_x pin_y gate
         if {[lindex $settled $index]} {
             incr index
             continue
@@ -178,20 +206,23 @@ foreach pass {1 2 3 4} {
         foreach candidate $candidates {
             lassign $candidate net arrival x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            set estimate [expr {$arrival + [lindex $corrections $index] + 0.25 * $distance}]
-            set cost [expr {abs([dict get $means [lindex $sram_units $index]] - $early - $estimate) + max(0.0, $distance - 60.0)}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $candidate
+            foreach stage {0 1} {
+                set estimate [expr {$arrival + [lindex $corrections $index] + 0.25 * $distance + $stage * $delay_step}]
+                set cost [expr {abs([dict get $means [lindex $sram_units $index]] - $early - $estimate) + max(0.0, $distance - 100.0)}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list {*}$candidate $stage]
+                }
             }
         }
-        lassign $best net arrival x y
+        lassign $best net arrival x y stage
         set input [$tap findITerm A]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
         $input connect $net
         $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        set_delay_stage $block $delay_master $index $tap $gate $stage
         lset chosen $index $best
         incr index
     }
@@ -202,16 +233,42 @@ foreach pass {1 2 3 4} {
     set index 0
     foreach sram $srams {
         lassign $sram inst tap pin_x pin_y
-        lassign [lindex $chosen $index] net arrival x y
+        lassign [lindex $chosen $index] net arrival x y stage
         set actual [clock_arrival [sta::db_to_sta_pin [$inst findITerm clk]] fast]
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set lead [expr {[dict get $means [lindex $sram_units $index]] - $actual}]
-        lset corrections $index [expr {$actual - $arrival - 0.25 * $distance}]
+        lset corrections $index [expr {$actual - $arrival - 0.25 * $distance - $stage * $delay_step}]
         lset settled $index [expr {$lead >= 25.0 && $lead <= 40.0}]
-        puts [format "post_cts: pass %d, %s on %s, %.1f um away, clocked %.1f ps before its unit's registers" \
-            $pass [$inst getName] [$net getName] $distance $lead]
+        puts [format "post_cts: pass %d, %s on %s%s, %.1f um away, clocked %.1f ps before its unit's registers" \
+            $pass [$inst getName] [$net getName] [expr {$stage ? " with the delay stage" : ""}] $distance $lead]
         incr index
     }
+}
+
+# Trim each SRAM that is still outside the window by the size of its tap
+# A size moves the clock by a few ps either way, and the one that brings the lead nearest the aim is kept.
+set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
+set index 0
+foreach sram $srams {
+    lassign $sram inst tap
+    if {![lindex $settled $index]} {
+        set mean [dict get $means [lindex $sram_units $index]]
+        set pin [sta::db_to_sta_pin [$inst findITerm clk]]
+        set best_size [[$tap getMaster] getName]
+        set best_lead [expr {$mean - [clock_arrival $pin fast]}]
+        foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+            replace_cell [$tap getName] $size
+            set lead [expr {$mean - [clock_arrival $pin fast]}]
+            if {abs($lead - $early) < abs($best_lead - $early)} {
+                set best_size $size
+                set best_lead $lead
+            }
+        }
+        replace_cell [$tap getName] $best_size
+        puts [format "post_cts: trim, %s with a %s tap, clocked %.1f ps before its unit's registers" \
+            [$inst getName] $best_size $best_lead]
+    }
+    incr index
 }
 
 # Repair setup and hold, then legalize

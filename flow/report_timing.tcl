@@ -105,6 +105,32 @@ foreach pin $sram_inputs {
 }
 puts $out "sram_hold_buffers [dict size $sram_hold_buffers]"
 
+# Setup at the enables of the SRAM clock gates
+# Each gate is clocked ahead of its unit's registers, so its enable has that much less of the period.
+set gate_enables {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "direction == input"] {
+    if {![regexp {/clk$} [get_full_name $pin]]} continue
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            lappend gate_enables [get_pins -of_objects $cell -filter "direction == input && name == ENA"]
+            break
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+set gate_setup none
+if {[llength $gate_enables]} {
+    set gate_paths [find_timing_paths -path_delay max -to $gate_enables -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $gate_paths]} {
+        set gate_setup [format %.1f [get_property [lindex $gate_paths 0] slack]]
+    }
+}
+puts $out "sram_gates [llength $gate_enables]"
+puts $out "sram_gate_setup_wns_ps $gate_setup"
+
 # Count the instances on failing paths
 # At the ECO period this is the work that the ECO would face, against its budget of 5% of instances, fillers aside.
 set failing {}
