@@ -54,7 +54,7 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             views:views views-eco:views-eco views-check:check-views views-eco-check:check-views-eco \
             views-selftest:selftest-check-views \
             integration-selftest:integration-figures-selftest \
-            unit-selftest:selftest-unit-table layout-selftest:selftest-layout-table
+            unit-selftest:selftest-unit-table layout-selftest:selftest-layout-table power-selftest:power-table-selftest
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -163,34 +163,44 @@ These cover what the sign-off command does not measure. Each has a self-test
 that runs it on a bad input under ``tests/cases/`` and passes only if the check
 fails there.
 
-======================  ==========================================================
-Target                  Check
-======================  ==========================================================
-``check-reset-x``       four-state simulation of the RTL from unknown state: no
-                        control output unknown after both resets
-``check-vt-mix``        SLVT share of cells, at most 32% (warns above 20%)
-``check-lanes``         elaboration and lint at 8 and 4 lanes pass, at 6 they fail
-``bench-lanes8``        the bench's twelve runs pass on the RTL at 8 lanes, within
-                        the latency, capture and iteration limits at 8 lanes
-``check-scan-shift``    patterns shifted through all eight chains of the stitched
-                        netlist arrive after each chain's length
-``check-clock-tree``    skew, insertion delay and clock-pin slew of each clock at
-                        each corner and mode, over every register and SRAM pin
-``check-floorplan``     utilization, blockages, pin sides, SRAM order and
-                        orientation, chains, routing layers, scan enables
-``check-flow-slack``    no negative setup or hold slack on the routed base
-``equiv``               the flow's last netlist equal to the RTL, scan held off
-``check-views``         setup and hold slack of every port through each Liberty
-                        view equal to that of the routed block, at both corners
-                        (``check-views-eco`` for the ECO revision)
-``check-eco``           the ECO's touched instances, cell area growth and SLVT
-                        share, and no negative slack in its flow reports
-``check-frozen-grid``   the 23 SRAMs' places and orientations, the supply nets'
-                        special wiring and the grid's vias of the ECO revision
-                        equal to the base's
-``unit-table``,         the generated tables of the plan from a small netlist
-``layout-table``        and DEF against their expected tables
-======================  ==========================================================
+=========================  ==========================================================
+Target                     Check
+=========================  ==========================================================
+``check-reset-x``          four-state simulation of the RTL from unknown state: no
+                           control output unknown after both resets
+``check-vt-mix``           SLVT share of cells, at most 32% (warns above 20%)
+``check-lanes``            elaboration and lint at 8 and 4 lanes pass, at 6 they fail
+``bench-lanes8``           the bench's twelve runs pass on the RTL at 8 lanes, within
+                           the latency, capture and iteration limits at 8 lanes
+``check-scan-shift``       patterns shifted through all eight chains of the stitched
+                           netlist arrive after each chain's length, and every clock
+                           gate, the 23 in front of the SRAMs among them, takes its
+                           test enable from ``scan_en``
+``check-clock-tree``       skew, insertion delay and clock-pin slew of each clock at
+                           each corner and mode, over every register and SRAM pin,
+                           with each SRAM's lead over its unit's registers and the
+                           slew at its clock pin and at its gate
+``check-floorplan``        utilization, blockages, pin sides, SRAM order and
+                           orientation, chains, routing layers, scan enables
+``check-flow-slack``       no negative setup or hold slack on the routed base
+``equiv``                  the flow's last netlist equal to the RTL, scan held off
+``check-views``            setup and hold slack of every port through each Liberty
+                           view equal to that of the routed block, at both corners
+                           (``check-views-eco`` for the ECO revision)
+``check-eco``              the ECO's touched instances, cell area growth and SLVT
+                           share, and no negative slack in its flow reports
+``check-frozen-grid``      the 23 SRAMs' places and orientations, the supply nets'
+                           special wiring and the grid's vias of the ECO revision
+                           equal to the base's
+``check-eco-exception``    the frozen table's clock-tree exception names exactly the
+                           clock-tree cells in the ECO round's list of touched
+                           instances
+``power-table``            the power breakdown and its tables from a small sign-off
+                           folder against their expected files, and a failure on an
+                           unread line, a missing section or a wrong total
+``unit-table``,            the generated tables of the plan from a small netlist
+``layout-table``           and DEF against their expected tables
+=========================  ==========================================================
 
 Read-back of the timing views
 -----------------------------
