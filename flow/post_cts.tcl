@@ -156,7 +156,8 @@ proc unit_means {unit_pins} {
 }
 
 # Add or take out the delay stage between an SRAM's tap and its gate
-# Without it the tap drives the gate's clock pin. With it a BUFx2 beside the tap comes between them.
+# Without it the tap drives the gate's clock pin. With it a BUFx2 beside the gate comes between them, so that the
+# tap still drives the long wire and the gate's clock pin keeps a sharp edge.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 proc set_delay_stage {block master index tap gate wanted} {
     set delay [$block findInst sram_clock_delay_$index]
@@ -177,21 +178,48 @@ proc set_delay_stage {block master index tap gate wanted} {
         [$gate findITerm CLK] connect $feed
     }
     if {$wanted} {
-        $delay setLocation {*}[$tap getLocation]
+        $delay setLocation {*}[$gate getLocation]
     }
 }
 
+# Hang an SRAM's tap on a branch, with or without the delay stage
+# A tap over 60 um from its SRAM is a BUFx8, else a BUFx4f.
+proc connect_tap {block delay_master index sram choice} {
+    lassign $sram inst tap pin_x pin_y gate
+    lassign $choice net arrival x y stage
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    replace_cell [$tap getName] [expr {$distance > 60.0 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+    set dbu [$block getDbUnitsPerMicron]
+    $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set_delay_stage $block $delay_master $index $tap $gate $stage
+}
+
 # Feed each SRAM's tap from the branch nearest to its aim
-# The aim is 32.5 ps before the unit's register mean at the fast corner, where SRAM inputs need 58 ps of hold against
+# The aim is 31.5 ps before the unit's register mean at the fast corner, where SRAM inputs need 58 ps of hold against
 # about 30 ps of flop clock-to-output. The first pass takes the tap, the gate, the buffer and their wires at 45 ps
-# and 0.25 ps/um, and each later pass corrects an SRAM that missed 25 to 40 ps by what it measured. Branches over
-# 100 um from the SRAM pay 1 ps/um. Tree levels lie about 25 ps apart, more than the window of 15 ps, so each
-# branch is also offered with the delay stage, taken at 12 ps.
-set early 32.5
+# and 0.25 ps/um, and each later pass corrects an SRAM that missed its window by what it measured. Branches over
+# 100 um from the SRAM pay 1 ps/um, and each tap already on a branch 3 ps, so that the taps spread over the tree.
+# An estimate more than 4 ps from the aim pays four times the excess, so that a crowded or distant branch wins over
+# a lead outside the window. Tree levels lie about 25 ps apart, more than the window, so each branch is also
+# offered with the delay stage, taken at 12 ps. A tap over 60 um away always gets the stage, so that the gate's
+# clock pin is driven from beside it and not through the long wire (run r23's first base: 50 to 60 ps at SS there,
+# against 41 ps at the worst register pin).
+# The routed leads of run r23's tries came out up to 5 ps either side of the placement estimate, 1 ps more on
+# average, and 25 to 40 ps must hold after routing. The aim here is therefore 31.5 ps, within 28 to 35 ps.
+set early 31.5
+set settle_low 28.0
+set settle_high 35.0
 set delay_step 12.0
 set corrections [lrepeat [llength $srams] 45.0]
 set chosen [lrepeat [llength $srams] {}]
 set settled [lrepeat [llength $srams] 0]
+set best_miss [lrepeat [llength $srams] 1e9]
+set best_choice [lrepeat [llength $srams] {}]
 foreach pass {1 2 3 4 5 6} {
     set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
     set index 0
@@ -203,26 +231,30 @@ foreach pass {1 2 3 4 5 6} {
         }
         set best ""
         set best_cost 1e9
+        set input [$tap findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
         foreach candidate $candidates {
             lassign $candidate net arrival x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            foreach stage {0 1} {
+            set taps 0
+            foreach iterm [$net getITerms] {
+                if {[string match sram_clock_tap_* [[$iterm getInst] getName]]} {
+                    incr taps
+                }
+            }
+            foreach stage [expr {$distance > 60.0 ? {1} : {0 1}}] {
                 set estimate [expr {$arrival + [lindex $corrections $index] + 0.25 * $distance + $stage * $delay_step}]
-                set cost [expr {abs([dict get $means [lindex $sram_units $index]] - $early - $estimate) + max(0.0, $distance - 100.0)}]
+                set miss [expr {abs([dict get $means [lindex $sram_units $index]] - $early - $estimate)}]
+                set cost [expr {$miss + 4.0 * max(0.0, $miss - 4.0) + max(0.0, $distance - 100.0) + 3.0 * $taps}]
                 if {$cost < $best_cost} {
                     set best_cost $cost
                     set best [list {*}$candidate $stage]
                 }
             }
         }
-        lassign $best net arrival x y stage
-        set input [$tap findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        set_delay_stage $block $delay_master $index $tap $gate $stage
+        connect_tap $block $delay_master $index $sram $best
         lset chosen $index $best
         incr index
     }
@@ -238,38 +270,87 @@ foreach pass {1 2 3 4 5 6} {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set lead [expr {[dict get $means [lindex $sram_units $index]] - $actual}]
         lset corrections $index [expr {$actual - $arrival - 0.25 * $distance - $stage * $delay_step}]
-        lset settled $index [expr {$lead >= 25.0 && $lead <= 40.0}]
+        lset settled $index [expr {$lead >= $settle_low && $lead <= $settle_high}]
+        if {abs($lead - $early) < [lindex $best_miss $index]} {
+            lset best_miss $index [expr {abs($lead - $early)}]
+            lset best_choice $index [lindex $chosen $index]
+        }
         puts [format "post_cts: pass %d, %s on %s%s, %.1f um away, clocked %.1f ps before its unit's registers" \
             $pass [$inst getName] [$net getName] [expr {$stage ? " with the delay stage" : ""}] $distance $lead]
         incr index
     }
 }
 
-# Trim each SRAM that is still outside the window by the size of its tap
-# A size moves the clock by a few ps either way, and the one that brings the lead nearest the aim is kept.
+# Go back to the best branch that a pass measured
+# A pass moves every unsettled SRAM at once, and taps on a shared branch slow each other, so a later pass can end
+# further from the aim than an earlier one.
+set index 0
+set restored 0
+foreach sram $srams {
+    if {[lindex $best_choice $index] ne [lindex $chosen $index]} {
+        connect_tap $block $delay_master $index $sram [lindex $best_choice $index]
+        lset chosen $index [lindex $best_choice $index]
+        incr restored
+    }
+    lset settled $index [expr {[lindex $best_miss $index] <= max($early - $settle_low, $settle_high - $early)}]
+    incr index
+}
+if {$restored} {
+    estimate_parasitics -placement
+}
+puts "post_cts: $restored SRAMs taken back to the branch of an earlier pass"
+
+# Trim each SRAM that is still outside the window by the size of its tap and the threshold of its feed
+# A size moves the clock by a few ps either way, and SLVT in place of LVT in the tap, the delay stage, the gate and the
+# pin buffer clocks the SRAM 4 to 6 ps earlier (run r23's third try), with the same footprints. Of these eight
+# combinations the one that brings the lead nearest the aim is kept. Sizes under BUFx4f are left out: a BUFx2 tap on
+# 114 um of wire gave its delay stage 110 ps of slew at SS in run r23's second try.
 set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
 set index 0
+set slvt_cells 0
 foreach sram $srams {
-    lassign $sram inst tap
+    lassign $sram inst tap pin_x pin_y gate
     if {![lindex $settled $index]} {
         set mean [dict get $means [lindex $sram_units $index]]
         set pin [sta::db_to_sta_pin [$inst findITerm clk]]
-        set best_size [[$tap getMaster] getName]
+        set others [list $gate [$block findInst sram_clock_buffer_$index]]
+        set delay [$block findInst sram_clock_delay_$index]
+        if {$delay ne "NULL"} {
+            lappend others $delay
+        }
+        set bases {}
+        foreach cell $others {
+            lappend bases [regsub {_L$} [[$cell getMaster] getName] {}]
+        }
+        set best [list [regsub {_L$} [[$tap getMaster] getName] {}] L]
         set best_lead [expr {$mean - [clock_arrival $pin fast]}]
-        foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
-            replace_cell [$tap getName] $size
-            set lead [expr {$mean - [clock_arrival $pin fast]}]
-            if {abs($lead - $early) < abs($best_lead - $early)} {
-                set best_size $size
-                set best_lead $lead
+        foreach vt {L SL} {
+            foreach cell $others base $bases {
+                replace_cell [$cell getName] ${base}_$vt
+            }
+            foreach size {BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx12f_ASAP7_75t} {
+                replace_cell [$tap getName] ${size}_$vt
+                set lead [expr {$mean - [clock_arrival $pin fast]}]
+                if {abs($lead - $early) < abs($best_lead - $early)} {
+                    set best [list $size $vt]
+                    set best_lead $lead
+                }
             }
         }
-        replace_cell [$tap getName] $best_size
-        puts [format "post_cts: trim, %s with a %s tap, clocked %.1f ps before its unit's registers" \
-            [$inst getName] $best_size $best_lead]
+        lassign $best size vt
+        replace_cell [$tap getName] ${size}_$vt
+        foreach cell $others base $bases {
+            replace_cell [$cell getName] ${base}_$vt
+        }
+        if {$vt eq "SL"} {
+            incr slvt_cells [expr {1 + [llength $others]}]
+        }
+        puts [format "post_cts: trim, %s with a %s tap%s, clocked %.1f ps before its unit's registers" \
+            [$inst getName] ${size}_$vt [expr {$vt eq "SL" ? " and an SLVT feed" : ""}] $best_lead]
     }
     incr index
 }
+puts "post_cts: $slvt_cells SRAM feed cells in SLVT"
 
 # Repair setup and hold, then legalize
 repair_timing_helper
