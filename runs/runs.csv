@@ -28,3 +28,10 @@ r20_reset_timing,2026-12-24,f62d65f,route,6.3,0.0,6.8,,0,17265.9,115345
 r20_reset_timing_eco,2026-12-24,251e7e1,eco route at 833 ps,2.7,0.0,9.2,,0,17285.9,115589
 r21_release,2026-12-24,46e0c4c,signoff,13.9,0.0,6.8,,0,17265.9,115345
 r21_release_eco,2026-12-24,46e0c4c,signoff at 833 ps,5.4,0.0,9.0,,0,17285.9,115589
+r22_sram_clock_gates,2026-12-25,5301bc8,route,0.7,,,,0,,
+r23a_sram_clock_aim,2026-12-25,01c51d9,"route, try a",11.9,0.0,6.2,,0,,115677
+r23b_sram_clock_aim,2026-12-25,01c51d9,"route, try b",12.9,0.0,2.9,,0,,115842
+r23c_sram_clock_aim,2026-12-25,01c51d9,"route, try c",7.8,0.0,9.0,,0,,116514
+r23d_sram_clock_aim,2026-12-25,01c51d9,"route, try d",8.0,0.0,7.7,,0,,
+r23e_sram_clock_aim,2026-12-25,5cb62c5,"route, try e",15.5,0.0,8.9,,0,17296.4,115612
+r23e_sram_clock_aim_eco,2026-12-25,5cb62c5,"eco route at 833 ps, try e",9.8,0.0,8.1,,0,17321.6,115922
