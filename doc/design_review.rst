@@ -212,3 +212,71 @@ Closure review cases
      - Run r21, *Release 1.0 sign-off*: the frozen check of the ECO revision
        and ``check-frozen-grid`` on the routed pair; the check seen to fail on
        five bad DEFs in ``check-frozen-grid-selftest``.
+
+Release 1.1 review cases
+------------------------
+
+Release 1.1 gates the clock of every SRAM, which changes the frozen RTL. The
+reason is the workload power of release 1.0 (run r21), 178.8 mW in the base and
+183.4 mW in the 1.2 GHz revision against the goal of 120 mW, of which the SRAM
+clock pins took 71.1 and 74.2 mW on edges that accessed nothing
+(*Almach-DPD design plan*, *Power*). The cases below were worked through
+before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An ICGx1 in front of an SRAM adds 15 to 35 ps at the fast corner, which
+       uses up the SRAM clock lead of 25 to 40 ps over its unit's registers.
+       Hold at most of the 2,726 SRAM inputs would fall to about −15 to −30 ps
+       and need thousands of buffers. Left on the tree, the gate would be
+       balanced to the register leaves and clock the SRAM late.
+     - serious
+     - The gate's clock pin leaves ``clk`` before the tree is built, as the SRAM
+       pins did, and is fed from a branch aimed earlier by the gate's and its
+       buffer's delay, with an optional delay stage and a trim of the tap's
+       size, so that the lead is measured at the SRAM pin.
+     - Run r23, *SRAM clock aim on the gated base*: the lead of each SRAM
+       at the fast corner before and after, hold at the 2,726 SRAM inputs and
+       the hold buffers in front of them; ``check-clock-tree``, which reports
+       the lead, the pin slew and the gate's clock slew of every SRAM; run r24,
+       *Release 1.1 sign-off*, for setup and hold at every corner.
+   * - During shift the scan swap holds every clock gate open through its test
+       enable, these 23 included, so every SRAM is clocked and writes wherever
+       the shifting registers point. The specification said nothing of it.
+     - moderate
+     - The SRAM gates take ``scan_en`` like every other gate, and the interface
+       specification's test section states that SRAM contents are undefined
+       after scan test.
+     - ``check-scan-shift``, which fails unless every clock gate, the 23 SRAM
+       gates counted among them, takes its test enable from ``scan_en``, and
+       its selftest recipe ``gate_enable_low``, which spoils one SRAM gate's
+       test enable and is seen to fail; *Almach-DPD interface*, *Test*.
+   * - The ECO's frozen table excepted ``clkbuf_leaf_64_clk``, a name that the
+       tree builder gave on the netlist of release 1.0. A base rebuilt with 23
+       more gates numbers its buffers afresh, so the frozen check would flag the
+       buffer that the ECO resizes, or except another.
+     - moderate
+     - ``make eco-record`` writes the except list from the round's own list of
+       touched instances, and ``check-eco-exception`` fails when the two
+       differ.
+     - ``check-eco-exception`` in ``make signoff`` and CI, and its selftest,
+       which fails on a stale except list, a missing one, a split one, an
+       unreadable list of touched instances and a removed tree buffer; the frozen check of the ECO
+       revision in run r24, *Release 1.1 sign-off*.
+   * - The first power target of 125 mW was loose, and the register item was
+       empty. The fixed SRAM share of 70 mW cannot be reduced, and the SRAM
+       gates alone were estimated to give 111.5 mW in the base and 113.2 mW at
+       1.2 GHz. Synthesis already gates every enable shared by 16 bits or more,
+       and smaller groups cost about 60 ps at 833.333 ps.
+     - moderate
+     - The goal is 120 mW for each revision, the fixed share included. Register
+       gating is reported by unit and not extended.
+     - The power tables of *Almach-DPD design plan*, *Power*, before and
+       after, from the sign-off of runs r21 and r24; the goal of 120 mW judged
+       by the sign-off's power item on both revisions in run r24.

@@ -19,43 +19,54 @@ What the round does
 
 The round reads the base at both corners and in both modes, with the
 functional constraints at a core period of 833.333 ps, and extracts the
-routed wires. It then makes four kinds of change:
+routed wires. It then makes five kinds of change:
 
-1. It sizes up the leaf clock buffer of the sequencer state registers.
-2. It swaps the capture register of every path under the setup margin of
+1. It sizes up the leaf clock buffers of the sequencer state registers
+   (``ECO_ADVANCE`` in ``eco/eco.mk``), so that they launch earlier.
+2. It sizes down the gated leaf buffers of the scalar unit's shift counts
+   (``ECO_DELAY``), so that they capture later.
+3. It swaps the capture register of every path under the setup margin of
    10 ps from an LVT to the SLVT scan flop of the same size. The repair in the
    next step works on a path's gates and leaves its registers alone, though the
    SLVT flop needs a few ps less setup time.
-3. It repairs setup with threshold swaps (LVT to SLVT of the same footprint),
-   sizes and swaps of like pins, with the same margin.
-4. It repairs hold at the fast corner, in both modes, to a margin of 5 ps with
+4. It repairs setup with threshold swaps (LVT to SLVT of the same footprint),
+   sizes and swaps of like pins, with the same margin, at the area price that
+   ``tools/eco_repair.tcl`` sets.
+5. It repairs hold at the fast corner, in both modes, to a margin of 5 ps with
    hold buffers.
 
-Only the changed and new cells are legalized, while every other cell is
-locked. The wires of the nets on resized, moved and new cells are removed
-and routed again, incrementally. A threshold swap keeps the cell's outline and
-pins, so its nets keep their wires. The rows are then filled again with the
-same filler and decap cells.
+Each clock change is taken back if a register below the buffer then misses
+setup by more than before. Only the changed and new cells are legalized, while
+every other cell is locked. The wires of the nets on resized, moved and new
+cells are removed and routed again, incrementally. A threshold swap keeps the
+cell's outline and pins, so its nets keep their wires. The rows are then
+filled again with the same filler and decap cells.
 
-Why a clock buffer
-------------------
+Why clock buffers
+-----------------
 
 The worst paths of the base at 833.333 ps run from the sequencer state
 (``u_sequencer.state``) into the shift counts of the scalar unit
 (``u_scalar.shift_a`` and ``shift_c``), through 34 gates that are already all
-SLVT. On the base of run r16 they missed by 23.6 ps, and setup repair by
-threshold swaps and sizes alone reached only −18.6 ps. The launch registers are clocked 43 ps after the
-capture registers, and their leaf buffer, a BUFx4 that drives nine registers,
-is the slowest stage of their branch at 40 ps. A BUFx12f in its place clocks
-those nine registers about 17 ps earlier, which brings the miss to −6.3 ps, and
-the repair closes the rest. On the current base (run r20, *Base rebuilt with
-the resets timed in shift mode*) the miss is 29.9 ps, the buffer brings it to
-−14.4 ps, and the repair alone stopped at −2.7 ps, because the worst capture
-register was an LVT scan flop. Swapping the capture registers first gives
-the repair the last few ps. The nine registers keep 37.0 ps of setup slack at
-their own inputs. The tree keeps its cells, places and sinks apart from that
-one buffer, which the ECO's sign-off configuration lists as the only
-exception to its frozen clock tree.
+SLVT. The shift counts sit behind clock gates, whose branches reach them
+about 50 ps before the leaves of the sequencer state. In release 1.0 one leaf
+buffer of the state, sized up, gave the repair enough (run r20, *Base rebuilt
+with the resets timed in shift mode*). The base of release 1.1 has a tree
+rebuilt around 23 more clock gates (run r22, *SRAM clock gates on the base*),
+and on it (run r23, *SRAM clock aim on the gated base*) the paths missed by
+20.7 ps in the flow's report. Both leaves of the state sized up to BUFx12f
+brought that to −13.6 ps, the two gated leaves of the shift counts sized down
+to BUFx2 to −7.2 ps, and the repair closed the rest. The registers below the
+four buffers keep at least 36.8 ps of setup slack at their own inputs and
+90.6 ps at their outputs. The tree keeps its cells, places and sinks apart
+from those four buffers' sizes.
+
+The tree builder names its buffers afresh on each rebuild of the base, so the
+frozen table of the ECO's sign-off configuration cannot name them by hand.
+``make eco-record`` copies the round's list of touched instances to
+``eco/round1_touched.tsv`` and writes the clock-tree cells on it into the
+except list of the frozen clock tree, and ``check-eco-exception`` fails when
+the two differ (*Almach-DPD design review*, *Release 1.1 review cases*).
 
 Limits and results
 ------------------

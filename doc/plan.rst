@@ -127,7 +127,7 @@ settings have the same function and the same SRAMs. At four lanes each lane
 works through two delays, so a pass takes twice the cycles (see Schedule).
 
 The four-lane columns come from the synthesized netlist of the frozen RTL of
-commit 5f1c32d, which every layout run since RTL freeze has used (run r20,
+commit 5f1c32d, which every layout run of release 1.0 used (run r20,
 *Base rebuilt with the resets timed in shift mode*, among them). The eight-lane
 columns come from the same synthesis script and constraints at ``LANES=8``.
 ``make unit-table`` writes the table from both netlists.
@@ -142,6 +142,19 @@ reach several units, such as a buffer on a broadcast net, is counted in the one
 unit that drives it. The few cells that neither rule places are counted under
 Top level, with the clock mux and the reset synchronizers. The SRAM area is
 that of the macros' LEF outlines.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze was declared at commit 5f1c32d for release 1.0. Release 1.1 changes
+the frozen RTL once, at commit d210fbb, for the reason that the power table of
+release 1.0 gives (see Power): the SRAM clock pins took 71.1 of the 108.8 mW of
+Liberty power in the base, on edges that mostly accessed nothing. Each SRAM
+wrapper gains a clock gate and a ``scan_en`` port, and the four units that hold
+SRAMs pass ``scan_en`` on. The bench, the model and every port stay as they
+were, and the bench's runs, coverage and mutants are unchanged (run r22,
+*SRAM clock gates on the base*). Synthesis of the changed RTL gives 97,647
+cells at four lanes. The unit table above is that of release 1.0's netlist.
 
 Data formats
 ------------
@@ -569,9 +582,37 @@ and M9 straps that are the block's supply pins. Static IR drop is at most 3% on
 each of VDD and VSS, counting 3.5 mW for each 256x128 and 2.0 mW for each
 256x64, which is 70 mW of SRAM power in all.
 
-The ``clk`` tree is one tree from the south centre, with the SRAM clock pins on
-it, a non-default rule on the trunk, and a skew target of about 30 ps at the
-slow corner. The ``apb_pclk`` tree is small and local to the register file.
+The ``clk`` tree is one tree from the south centre, with a non-default rule on
+the trunk and a skew of about 30 ps at the slow corner. The tree builder is
+given a bound of 60 ps, because it holds about 48 ps of its bound back for
+legalization and routing. With a bound of 30 ps it built a tree one level
+deeper, with 2,396 buffers, 20 ps more insertion delay and 50 ps between the
+sequencer state and the gated shift counts of the scalar unit (run r22,
+*SRAM clock gates on the base*). The ``apb_pclk`` tree is small and local to
+the register file.
+
+Every SRAM is clocked through a clock gate of its own in its wrapper
+(``dpd_sram_256x64``, ``dpd_sram_256x128``), enabled by the SRAM's chip-enable
+register, so the macro sees exactly the edges at which it is accessed. A read is
+captured one edge later under a pending flag, as before. The SRAM inputs need
+58 ps of hold at the fast corner against about 30 ps of flop clock-to-output,
+so each SRAM is clocked 25 to 40 ps ahead of its own unit's registers. The
+gate's clock pin is therefore taken off ``clk`` before the tree is built. After
+the tree, a tap buffer on a tree branch drives the gate, which stands beside
+the SRAM with a BUFx8 that drives the SRAM's 25 fF clock pin. The branch is
+chosen for an aim of 31.5 ps ahead at the fast corner, within 28 to 35 ps, over
+up to six measured passes, and the best branch that a pass measured is kept.
+Because tree levels lie about 25 ps apart, a BUFx2 delay stage beside the gate
+may follow the tap, and a tap over 60 um from its SRAM always has it, so that
+the gate's clock pin never hangs on the long wire. An SRAM that is still
+outside that window gets the tap size, and the threshold of its feed (tap,
+stage, gate and pin buffer in LVT or all in SLVT), that bring it nearest the
+aim. Routing moves the leads by up to 5 ps either way. On the routed base of
+release 1.1 the SRAMs lead their units' registers by 25.6 to 36.6 ps at the
+fast corner, their clock pins see 31.9 to 38.3 ps of slew at the slow corner
+against 33.3 ps on average and 40.6 ps at worst at the register pins, and the
+gates' clock pins 13.5 to 22.3 ps (run r23, *SRAM clock aim on the gated
+base*).
 
 Power
 -----
@@ -699,4 +740,9 @@ into the scan muxes and into the test enables of the clock gates is timed in the
 same mode. Every repair after the clock tree times this mode beside ``func``. The flow swaps flops for scan
 flops after the floorplan and stitches the chains by location after global
 placement. Clock gates are the kit's ICG cells behind ``dpd_clock_gate``, one per
-lane, per unit and per wide register bank, with the test enable on ``scan_en``.
+lane, per unit, per wide register bank and per SRAM, with the test enable on
+``scan_en``. During shift every SRAM is therefore clocked and writes wherever the
+shifting chip-enable, write-enable and address registers point, so SRAM contents
+are undefined after scan test (*Almach-DPD interface*, *Test*). The scan check
+counts the 23 SRAM gates among the gates whose test enable must come from
+``scan_en``.
