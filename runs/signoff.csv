@@ -4,36 +4,36 @@ almach_dpd,bench_iteration_cycles,8348
 almach_dpd,bench_lanes,4
 almach_dpd,bench_residual_latency_cycles,19
 almach_dpd,capture_interval_excess_cycles,0
-almach_dpd,cell_area_um2,17265.9
+almach_dpd,cell_area_um2,17296.4
 almach_dpd,core_area_um2,70222.5
 almach_dpd,die_area_um2,72669.6
-almach_dpd,excepted_endpoints,328
+almach_dpd,excepted_endpoints,324
 almach_dpd,exceptions,11
-almach_dpd,hold_slack_ns,0.006788
+almach_dpd,hold_slack_ns,0.008731
 almach_dpd,iteration_overhead_cycles,156
 almach_dpd,max_delays_ns,10.8696
 almach_dpd,period_ns,0.869565
-almach_dpd,power_mw,178.794
-almach_dpd,setup_slack_ns,0.013933
-almach_dpd,synth_cells,97551
-almach_dpd,timed_endpoints,106528
-almach_dpd,wire_length_um,998132
+almach_dpd,power_mw,110.699
+almach_dpd,setup_slack_ns,0.022604
+almach_dpd,synth_cells,97624
+almach_dpd,timed_endpoints,106597
+almach_dpd,wire_length_um,1.01472e+06
 almach_dpd_eco,bench_capture_interval_cycles,8
 almach_dpd_eco,bench_iteration_cycles,8348
 almach_dpd_eco,bench_lanes,4
 almach_dpd_eco,bench_residual_latency_cycles,19
 almach_dpd_eco,capture_interval_excess_cycles,0
-almach_dpd_eco,cell_area_um2,17285.9
+almach_dpd_eco,cell_area_um2,17321.6
 almach_dpd_eco,core_area_um2,70222.5
 almach_dpd_eco,die_area_um2,72669.6
-almach_dpd_eco,excepted_endpoints,328
+almach_dpd_eco,excepted_endpoints,324
 almach_dpd_eco,exceptions,11
-almach_dpd_eco,hold_slack_ns,0.009011
+almach_dpd_eco,hold_slack_ns,0.008052
 almach_dpd_eco,iteration_overhead_cycles,156
 almach_dpd_eco,max_delays_ns,10.8333
 almach_dpd_eco,period_ns,0.833333
-almach_dpd_eco,power_mw,183.411
-almach_dpd_eco,setup_slack_ns,0.005362
-almach_dpd_eco,synth_cells,97551
-almach_dpd_eco,timed_endpoints,106528
-almach_dpd_eco,wire_length_um,999051
+almach_dpd_eco,power_mw,112.383
+almach_dpd_eco,setup_slack_ns,0.013968
+almach_dpd_eco,synth_cells,97624
+almach_dpd_eco,timed_endpoints,106597
+almach_dpd_eco,wire_length_um,1.01633e+06
