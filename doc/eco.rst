@@ -72,26 +72,34 @@ Limits and results
 ------------------
 
 The flow's figures come from its own reports on the ECO database, from
-``make eco`` at commit 251e7e1 (run r20, *Base rebuilt with the resets timed
-in shift mode*). The sign-off figures come from run r21, *Release 1.0
-sign-off*.
+``make eco`` at commit 5cb62c5 (run r23, *SRAM clock aim on the gated base*),
+which run r24 rebuilt byte for byte from a clean clone. The sign-off figures
+come from run r24, *Release 1.1 sign-off*. Release 1.0's round (run r20, and
+run r21 for the sign-off) is given beside them.
 
-===============================  ================  ==============  ==============
-Item                             Limit             Flow            Sign-off
-===============================  ================  ==============  ==============
-Setup slack at 833.333 ps, SS    not negative      +2.7 ps         +5.4 ps
-Hold slack, func and shift, FF   not negative      +9.2 ps         +9.0 ps
-Touched instances                5% of instances   619, 0.54%
-Cell area growth                 2%                +0.12%
-SLVT cells                       32%               12.9%
-Router and DRC markers           none              0               0
-Frozen items                     unchanged                         pass
-===============================  ================  ==============  ==============
+===============================  ================  ==============  ==============  ==============
+Item                             Limit             Flow            Sign-off        Release 1.0
+===============================  ================  ==============  ==============  ==============
+Setup slack at 833.333 ps, SS    not negative      +9.8 ps         +14.0 ps        +5.4 ps
+Hold slack, func and shift, FF   not negative      +8.1 ps         +8.1 ps         +9.0 ps
+Touched instances                5% of instances   627, 0.54%                      619, 0.54%
+Cell area growth                 2%                +0.15%                          +0.12%
+SLVT cells                       32%               14.9%                           12.9%
+Router and DRC markers           none              0               0               0
+Frozen items                     unchanged                         pass            pass
+===============================  ================  ==============  ==============  ==============
 
-The base missed 833.333 ps by 29.9 ps in the flow's report. The 619 touched
-instances are 275 threshold swaps (177 of them capture registers), 96 size
-changes (the clock buffer among them), 244 hold buffers and 4 cells that
-legalization moved, out of 115,345 instances in the base.
+The base missed 833.333 ps by 20.7 ps in the flow's report. The 627 touched
+instances are 241 threshold swaps (174 of them capture registers), 72 size
+changes (the four clock buffers among them), 310 hold buffers and 4 cells
+that legalization moved, out of 115,612 instances in the base. The frozen
+check excepted exactly the four tree buffers that the round resized.
+
+The two shift-count leaves sized down to BUFx2 give their registers the
+block's slowest register clock edge: 61.9 ps of slew at SS in
+``check-clock-tree-eco``, where the base's register clock pins see 40.6 ps at
+worst. The sign-off's clock-pin slew at the typical corner is 41.1 ps against
+its limit of 60 ps (27.0 ps in the base).
 
 Checks
 ------

@@ -5,16 +5,19 @@ Almach-DPD integration notes
 inside, 379.08 um by 191.70 um, with 23 SRAMs and four lanes. It exists in two
 revisions of the same netlist function: the base, signed off at 1.15 GHz, and
 the ECO revision, the same routed layout carried to 1.2 GHz by a timing ECO.
-Both gave SIGNOFF PASS in run r21, *Release 1.0 sign-off*. These notes give
+These notes describe release 1.1, which gates the clock of every SRAM; both
+revisions gave SIGNOFF PASS in run r24, *Release 1.1 sign-off*. Release 1.0
+(run r21, *Release 1.0 sign-off*, commit 46e0c4c) has the same ports, pins,
+outline, grid and budgets. These notes give
 what you need to place, connect, time and test the block. Its ports and
 registers, framing, handshakes and reset behaviour are in *Almach-DPD
 interface*, which these notes cite rather than repeat.
 
 The layout figures below (clock insertion delay, arrival at the port
 registers, pins and scan chains) come from ``make integration-figures`` at
-commit fb8dc04, run on the routed databases and views of run r20, *Base
-rebuilt with the resets timed in shift mode*. Power, IR drop and slack come
-from the sign-off reports of run r21.
+commit b6f9264, run on the routed databases and views of run r23, *SRAM clock
+aim on the gated base*, which run r24 rebuilt from a clean clone. Power, IR
+drop and slack come from the sign-off reports of run r24.
 
 Revisions
 ---------
@@ -29,11 +32,12 @@ Routed database            ``build/flow/results/asap7/``         ``build/flow/re
 Final DEF                  ``build/flow/almach_dpd.final.def``   ``build/flow/almach_dpd_eco.final.def``
 Views                      ``make views``                        ``make views-eco``
 Sign-off configuration     ``signoff/almach_dpd.toml``           ``signoff/almach_dpd_eco.toml``
-Setup slack, SS (run r21)  +13.9 ps                              +5.4 ps
-Hold slack, FF (run r21)   +6.8 ps                               +9.0 ps
+Setup slack, SS (run r24)  +22.6 ps                              +14.0 ps
+Hold slack, FF (run r24)   +8.7 ps                               +8.1 ps
 =========================  ====================================  ====================================
 
-The base is made from the frozen RTL (commit 5f1c32d), the constraints in
+The base is made from the RTL of release 1.1 (commit d210fbb, the frozen RTL of
+commit 5f1c32d with a clock gate in each SRAM wrapper), the constraints in
 ``constraints/``, the layout settings and scripts in ``flow/``, and the
 synthesis script and flow hooks in ``tools/``. ``make`` runs synthesis,
 floorplan, placement, clock tree, routing and the final step, writes the
@@ -42,8 +46,9 @@ database, netlist, parasitics, merged GDS and final DEF, and then the views.
 
 The ECO revision is the base's routed database with one ECO round applied.
 ``eco/timing_eco.tcl`` runs the round and ``eco/eco.mk`` holds its period,
-moves and margins. The round sizes one leaf clock buffer, swaps the capture
-registers of its worst paths to SLVT, repairs setup by threshold swaps, sizes
+moves and margins. The round sizes up the two leaf clock buffers of the
+sequencer state and sizes down two gated leaves of the scalar unit's shift
+counts, swaps the capture registers of its worst paths to SLVT, repairs setup by threshold swaps, sizes
 and swaps of like pins, and adds hold buffers. It then legalizes and routes
 again only what it changed. The netlist's function, floorplan, SRAMs, pins,
 power grid and clock tree topology are those of the base, so the two
@@ -53,18 +58,19 @@ revisions are interchangeable in your floorplan.
 The list of touched instances is ``eco/round1_touched.tsv``, one line per
 instance with the change and the cell before and after. ``make check-eco``
 fails if it differs from the list that the built round wrote, and ``make
-eco-record`` copies the built list over it. There is one round. In run r20 it
-touched 0.54% of the base's instances and added 0.12% to the cell area. Of its
-threshold swaps, 177 are capture registers.
+eco-record`` copies the built list over it, and writes the clock-tree cells on
+it into the except list of the ECO's frozen clock tree. There is one round. In
+run r23 it touched 0.54% of the base's instances and added 0.15% to the cell
+area. Of its threshold swaps, 174 are capture registers.
 
 ============================  =========
-Change in round 1 (run r20)   Instances
+Change in round 1 (run r23)   Instances
 ============================  =========
-Threshold swap, LVT to SLVT   275
-Size change                   96
-Hold buffer added             244
+Threshold swap, LVT to SLVT   241
+Size change                   72
+Hold buffer added             310
 Moved by legalization         4
-All, of 115,345               619
+All, of 115,612               627
 ============================  =========
 
 Views
@@ -103,8 +109,8 @@ Note the following when you use the views:
   clock tree arcs of ``clk`` and ``apb_pclk``.
 - The timing models leave out path exceptions that name a through or end
   point, so they can be somewhat tighter than the block.
-- In the views of run r20, the base model sets a minimum period of 864.0 ps
-  on ``clk`` at the slow corner and the ECO model 831.3 ps. Above 1.15 GHz,
+- In the views of run r23, the base model sets a minimum period of 854.4 ps
+  on ``clk`` at the slow corner and the ECO model 823.5 ps. Above 1.15 GHz,
   use the ECO views.
 - The kit has no layout of its SRAMs (``fakeram_256x128`` and
   ``fakeram_256x64``), so the GDS holds them as black boxes, and the sign-off's
@@ -122,7 +128,7 @@ grid, and both revisions have the same pins in the same places.
 =====  =====  ====  ======================================  ======================
 Edge   Layer  Pins  Ports                                   Span
 =====  =====  ====  ======================================  ======================
-West   M4     71    ``cap_*``                               y 45.228 to 66.732 um
+West   M4     71    ``cap_*``                               y 45.228 to 70.284 um
 East   M4     120   ``res_*`` (y 45.228 to 52.524 um),      y 45.228 to 81.612 um
                     ``wgt_*`` (y 74.892 to 81.612 um)
 South  M5     110   ``apb_*`` data, then ``rst_n``,         x 171.948 to 193.740 um
@@ -160,35 +166,26 @@ measures it. The port registers are the 209 registers on ``clk`` and the 78 on
 ==============================================  ================  ================  ================
 Figure, base                                    Slow              Typical           Fast
 ==============================================  ================  ================  ================
-``clk``, mean over 19,259 registers             309.0 ps          228.0 ps          182.4 ps
-``clk``, range over the registers               297.8 to 324.6    219.9 to 237.7    173.7 to 189.2
-``clk``, range over the 23 SRAM clock pins      238.8 to 276.5    174.4 to 203.0    137.7 to 161.1
-``clk``, range over the port registers          302.0 to 318.6    223.8 to 234.7    179.3 to 188.3
-``clk``, port registers, most from the mean     9.7 ps            6.7 ps            5.9 ps
-``clk``, the five clock gates of ``wgt_ready``  274.2 to 274.7    203.0 to 203.6    162.7 to 163.3
-``apb_pclk``, mean over 344 registers           139.5 ps          103.0 ps          82.5 ps
-``apb_pclk``, range over the registers          134.8 to 145.0    99.4 to 106.9     79.1 to 85.9
-``apb_pclk``, range over the port registers     134.8 to 139.7    99.4 to 102.7     79.1 to 81.7
-``apb_pclk``, port registers, most from mean    4.7 ps            3.6 ps            3.4 ps
+``clk``, mean over 19,259 registers             289.1 ps          214.6 ps          172.8 ps
+``clk``, range over the registers               267.9 to 304.4    199.9 to 225.6    159.7 to 182.4
+``clk``, range over the 23 SRAM clock pins      217.0 to 256.9    166.6 to 187.6    138.7 to 148.7
+``clk``, range over the port registers          276.3 to 302.0    205.0 to 224.6    165.1 to 181.1
+``clk``, port registers, most from the mean     12.9 ps           10.0 ps           8.3 ps
+``clk``, the five clock gates of ``wgt_ready``  241.1 to 242.5    179.8 to 181.1    144.6 to 145.8
+``apb_pclk``, mean over 344 registers           129.7 ps          94.7 ps           75.3 ps
+``apb_pclk``, range over the registers          120.6 to 138.7    88.5 to 101.6     70.0 to 81.3
+``apb_pclk``, range over the port registers     122.7 to 125.3    89.0 to 91.5      70.0 to 72.3
+``apb_pclk``, port registers, most from mean    7.1 ps            5.7 ps            5.3 ps
 ==============================================  ================  ================  ================
 
-The ECO revision has the same figures within 0.1 ps, except for those below.
-Its earliest ``clk`` register is clocked earlier because of the one leaf
-buffer that the ECO sized. Its weight port registers and the clock gates of
-``wgt_ready`` are clocked up to 0.8 ps later than in the base.
+The ECO revision has the same figures within 0.2 ps. Its four resized tree
+buffers clock the sequencer state earlier and the scalar unit's shift counts
+later, and neither group faces a port.
 
-==============================================  ================  ================  ================
-Figure, ECO revision                            Slow              Typical           Fast
-==============================================  ================  ================  ================
-``clk``, range over the registers               295.2 to 324.6    219.7 to 237.7    173.7 to 189.2
-``clk``, range over the port registers          302.0 to 319.4    223.8 to 235.2    179.3 to 188.3
-``clk``, port registers, most from the mean     10.3 ps           7.2 ps            5.9 ps
-``clk``, the five clock gates of ``wgt_ready``  274.9 to 275.5    203.5 to 204.1    163.1 to 163.7
-==============================================  ================  ================  ================
-
-The sign-off's own measurement in run r21 gives a ``clk`` mean about
-3.3 ps later (312.3 ps at SS), and a port
-skew of 14.1 ps in the base and 15.2 ps in the ECO revision.
+The sign-off's own measurement in run r24 gives a ``clk`` mean of 291.8 ps
+at SS, and a port skew at the 209 ``clk`` port registers of 13.6 ps in the
+base and 13.7 ps in the ECO revision in functional mode, against a limit of
+43.5 ps and 41.7 ps.
 
 Every port budget below is counted from the clock edge at the register nearest
 the mean arrival, not from the clock pin. Build your tree so that the
@@ -237,7 +234,7 @@ enable of the weight port's output register directly. Inside the block its
 path has 479 ps from the pin at 1.15 GHz and 458 ps at 1.2 GHz. It ends at
 four control flops of the weight port and at the enables of five clock gates,
 which clock the port's output and holding registers and are clocked about
-34 ps ahead of the mean at the slow corner. The sign-off of run r21
+47 ps ahead of the mean at the slow corner. The sign-off of run r24
 met this path in both revisions, but it is the one port whose
 path inside the block passes logic.
 
@@ -306,7 +303,10 @@ For test, hold ``test_mode`` at 1 throughout. The test clock mux then clocks
 the APB domain from ``clk``, so one clock reaches every flop and the chains
 need no lockup latches, and ``apb_pclk`` is not used. ``scan_en`` at 1 shifts
 the chains and at 0 captures. It is also the test enable of every clock gate,
-so the gates are open while the chains shift. The shift clock is ``clk`` at
+the 23 SRAM gates included, so the gates are open while the chains shift. Every
+SRAM is then clocked and writes wherever the shifting chip-enable, write-enable
+and address registers point, so SRAM contents are undefined after scan test
+(*Almach-DPD interface*, *Test*). The shift clock is ``clk`` at
 100 MHz (10 ns), and a full load of the longest chain takes 2,451 cycles, or
 24.51 us. The shift-mode constraints leave ``scan_en`` free and time every
 port on ``clk``, the resets included, so both the shift and the capture cycles
@@ -319,26 +319,31 @@ Power and IR drop
 
 The power figures are those of the bench's workload run (six captures on
 several chains) at the typical corner in functional mode, from the sign-off of
-run r21. The IR drop is static, with ideal supplies at the 18 M9 straps of
-each net, and the limit is 3% of 0.7 V (21 mV) on each rail, shared between
-the block and the SoC.
+run r24, *Release 1.1 sign-off*. They include the specification's fixed share
+of 70 mW for the 23 SRAMs. The IR drop is static, with ideal supplies at the
+18 M9 straps of each net, and the limit is 3% of 0.7 V (21 mV) on each rail,
+shared between the block and the SoC. Release 1.0 (run r21) drew 178.8 mW in
+the base and 183.4 mW in the ECO revision, with drops of up to 1.12%, because
+its SRAM clock pins toggled on every edge.
 
 =================================  ================  ================
-Figure (run r21)                   Base, 1.15 GHz    ECO, 1.2 GHz
+Figure (run r24)                   Base, 1.15 GHz    ECO, 1.2 GHz
 =================================  ================  ================
-Workload power                     178.8 mW          183.4 mW
-Of it in the 23 SRAMs              144.6 mW, 80.9%   147.7 mW, 80.5%
-Clock tree                         6.4 mW            6.6 mW
-Registers and logic                27.9 mW           29.1 mW
-Static IR drop, VDD                1.05% (7.37 mV)   1.08% (7.56 mV)
-Static IR drop, VSS                1.09% (7.61 mV)   1.12% (7.82 mV)
-Left to the SoC, VDD               1.95% (13.6 mV)   1.92% (13.4 mV)
-Left to the SoC, VSS               1.91% (13.4 mV)   1.88% (13.2 mV)
+Workload power                     110.7 mW          112.4 mW
+Of it in the 23 SRAMs              77.1 mW, 69.6%    77.2 mW, 68.7%
+Clock tree and clock gates         5.6 mW            5.9 mW
+Registers and logic                28.0 mW           29.3 mW
+Static IR drop, VDD                0.74% (5.21 mV)   0.78% (5.44 mV)
+Static IR drop, VSS                0.83% (5.83 mV)   0.87% (6.09 mV)
+Left to the SoC, VDD               2.26% (15.8 mV)   2.22% (15.6 mV)
+Left to the SoC, VSS               2.17% (15.2 mV)   2.13% (14.9 mV)
 =================================  ================  ================
 
-The worst drop lies at the two capture SRAMs in the south-west corner, at
-about x 10 to 35 um and y 23 um. Your grid must therefore bring each rail to
-the block's straps within the share that is left to the SoC, there too.
+The worst drop of the base lies in the logic band under lane 2, at about
+x 259 um and y 58 um, on both rails. Your grid must therefore bring each rail
+to the block's straps within the share that is left to the SoC, there too.
+*Almach-DPD design plan*, *Power*, breaks the workload power down by class and
+by unit for both releases.
 
 Estimates
 ---------
@@ -350,7 +355,7 @@ estimates:
 
 - timing at the SRAM pins, both the hold at their inputs, for which the
   SRAMs are clocked ahead of the registers, and the read and write paths,
-- the SRAMs' power, and with it 81% of the workload power and
+- the SRAMs' power, and with it 69% of the workload power and
   the IR drop.
 
 No port path passes an SRAM, so the port budgets and the timing models' port

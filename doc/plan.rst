@@ -153,8 +153,9 @@ Liberty power in the base, on edges that mostly accessed nothing. Each SRAM
 wrapper gains a clock gate and a ``scan_en`` port, and the four units that hold
 SRAMs pass ``scan_en`` on. The bench, the model and every port stay as they
 were, and the bench's runs, coverage and mutants are unchanged (run r22,
-*SRAM clock gates on the base*). Synthesis of the changed RTL gives 97,647
-cells at four lanes. The unit table above is that of release 1.0's netlist.
+*SRAM clock gates on the base*). The sign-off counts 97,624
+synthesized cells at four lanes (run r24, *Release 1.1 sign-off*), against
+97,551 in release 1.0. The unit table above is that of release 1.0's netlist.
 
 Data formats
 ------------
@@ -526,8 +527,8 @@ as ``make pictures`` draws it from the final DEF.
 .. figure:: layout_units.png
    :width: 800
 
-   Cells of the routed base of run r20 in the colours of their units, with the
-   SRAMs outlined.
+   Cells of the routed base of run r23 (release 1.1) in the colours of their
+   units, with the SRAMs outlined.
 
 Each lane keeps a thin strip of cells along the pin edge of its own SRAMs, and
 the rest of the lane lies further south in the band. The table gives, for each
@@ -535,17 +536,19 @@ unit that has SRAMs, the centre of its SRAMs and of its cells, the distance
 between the two, how far east of its SRAMs its cells lie, the standard
 deviation of the cells' places in x and y, and the share of its cells that
 lie within the east-west span of its own SRAMs. ``make layout-table`` writes it
-from the final DEF of run r20.
+from the final DEF of run r23, *SRAM clock aim on the gated base*, the base of
+release 1.1.
 
 .. include:: layout_figures.rst
    :start-after: .. Placement
    :end-before: .. Wires
 
-The lanes' cells lie 91 to 113 um from the centres of their SRAMs. Lanes 0, 2
-and 3 lie 34 to 62 um east of their SRAMs, and lane 1 lies 38 um west of its
-SRAMs, below lane 0 and down between the capture and vector stores. From 17%
-(lane 2) to 61% (lane 3) of a lane's cells lie under its own SRAMs. The capture
-unit spreads along the band, because its residual path ends at the east pins.
+The lanes' cells lie 87 to 101 um from the centres of their SRAMs. Lanes 0, 2
+and 3 lie 26 to 60 um east of their SRAMs, and lane 1 lies 3 um west of its
+SRAMs. From 21% (lane 2) to all (lane 1) of a lane's cells lie under its own
+SRAMs. The capture unit spreads along the band, because its residual path ends
+at the east pins. In release 1.0's base (run r20) the lanes lay 91 to 113 um
+from their SRAMs, with 17% to 61% of their cells under them.
 
 The second table gives the longest routed wire from an SRAM pin to the logic
 cell or register at its other end, through the buffers and inverters between
@@ -555,11 +558,11 @@ column is the mean over all of the unit's SRAM pins except the clock.
 .. include:: layout_figures.rst
    :start-after: .. Wires
 
-The longest wires are 243 um of write data into a basis SRAM of lane 2 and
-179 um of address into those of lane 0. They are the routing risk that
-run r04 left open. In run r20 the routed base has no router or DRC markers, and
-it meets 869.565 ps with 13.9 ps of setup slack at the slow corner in
-run r21 (*Release 1.0 sign-off*).
+The longest wires are 249 um of write data into a basis SRAM of lane 2 and
+187 um of address into those of lane 0. They are the routing risk that
+run r04 left open. In run r23 the routed base has no router or DRC markers, and
+it meets 869.565 ps with 22.6 ps of setup slack at the slow corner in
+run r24 (*Release 1.1 sign-off*).
 
 Capture pins lie on the west edge, and residual and weight pins on the east
 edge, all in the band between the two macro rows. APB, clock, reset and scan
@@ -568,8 +571,8 @@ pins lie on the south edge near the centre.
 SRAM pins are on M4 along one long edge, so wiring from the pins runs over the
 SRAMs on M5 to M7. The SRAM inputs need 50 ps of hold plus 8 ps of uncertainty
 at the fast corner, against 28 to 35 ps of flop clock-to-output. Each SRAM is
-therefore clocked 25 to 40 ps early, from a tree level above its lane's
-register leaves. This helps both hold at its inputs and its read path, while the
+therefore clocked 25 to 40 ps early, through its own clock gate fed from a tree
+branch above its lane's register leaves (see *Power grid and clock tree*). This helps both hold at its inputs and its read path, while the
 write path keeps over 500 ps of slack. These figures rest on the SRAMs' single
 typical-only view and are estimates.
 
@@ -583,9 +586,11 @@ each of VDD and VSS, counting 3.5 mW for each 256x128 and 2.0 mW for each
 256x64, which is 70 mW of SRAM power in all.
 
 The ``clk`` tree is one tree from the south centre, with a non-default rule on
-the trunk and a skew of about 30 ps at the slow corner. The tree builder is
-given a bound of 60 ps, because it holds about 48 ps of its bound back for
-legalization and routing. With a bound of 30 ps it built a tree one level
+the trunk and a skew target of about 30 ps at the slow corner. The tree builder
+is given a bound of 60 ps, because it holds about 48 ps of its bound back for
+legalization and routing. Release 1.1 misses the target: the sign-off's clock
+skew is 37.9 ps in the base (run r24, *Release 1.1 sign-off*; release 1.0:
+26.0 ps), while skew at the port registers stays at 13.6 ps. With a bound of 30 ps it built a tree one level
 deeper, with 2,396 buffers, 20 ps more insertion delay and 50 ps between the
 sequencer state and the gated shift counts of the scalar unit (run r22,
 *SRAM clock gates on the base*). The ``apb_pclk`` tree is small and local to
@@ -624,6 +629,9 @@ extracted parasitics. The specification then adds a fixed share of 3.5 mW for
 each 256x128 SRAM and 2.0 mW for each 256x64, which is 70 mW for the 23 SRAMs.
 In run r21 (*Release 1.0 sign-off*) the workload took 178.8 mW in the base at
 1.15 GHz and 183.4 mW in the ECO revision at 1.2 GHz, about 60 mW over the goal.
+Release 1.1 gates the clock of every SRAM, and in run r24 (*Release 1.1
+sign-off*) the workload took 110.7 mW in the base and 112.4 mW in the ECO
+revision, 9.3 and 7.6 mW under the goal.
 
 The breakdown puts every instance into exactly one class:
 
@@ -638,9 +646,10 @@ SRAM access                The rest of the SRAMs' internal power, and their
 SRAM leakage               Leakage of the SRAMs
 Fixed SRAM share           The specification's share of each SRAM
 Registers                  Flops, all of them scan flops
-Clock gates                The kit's ICG cells
+Clock gates                The kit's ICG cells, the SRAM gates among them
 Clock tree                 Buffers and inverters whose outputs reach clock
-                           pins, the SRAM clock taps and buffers among them
+                           pins, the SRAM clock taps, delay stages and buffers
+                           among them
 Combinational              Every other cell with signal pins, the test clock
                            mux among them
 Taps, fillers, decaps      Cells without signal pins, listed at 0 mW
@@ -648,64 +657,77 @@ Taps, fillers, decaps      Cells without signal pins, listed at 0 mW
 
 ``make power-breakdown`` reads the sign-off's power of each instance, the
 workload's activity, the SRAM views and the final netlist of one revision. It
-stops unless its classes add up to the sign-off's power within 0.05 mW. ``make
-power-table`` writes the tables of this section from the breakdowns of both
-revisions in run r21. For a later run you break down each revision with its
-run name and sign-off folder, and add the breakdowns to the table's list.
+stops unless its classes add up to the sign-off's power within 0.05 mW, and on
+any line that it cannot read. ``make power-table`` writes the tables of this
+section from the breakdowns of both revisions in runs r21 (release 1.0, before
+the SRAM gates) and r24 (release 1.1, after). For a later run you break down
+each revision with its run name and sign-off folder, and add the breakdowns to
+the table's list.
 
 .. include:: power_table.rst
    :start-after: .. Classes
    :end-before: .. Units
 
-The SRAM clock pins take 71.1 mW of the base, which is 65% of its 108.8 mW of
-Liberty power. Every SRAM clock pin toggles on every core clock edge, and the
-SRAM views charge the clock-pin energy whether or not ``ce_in`` is asserted.
-The chip enables are asserted in 6.0% of the cycles in the lane stores, and in
-0.2% to 6.9% in the other stores, so nearly 95% of that power is spent on
-edges that access nothing. Clocked only in the cycles in which ``ce_in`` is
-asserted, the SRAM clock pins would take about 3.9 mW at the duties of
-run r21. Reads, writes and leakage take 3.5 mW of the SRAMs' power, and the
-fixed share does not depend on the design.
+In release 1.0 the SRAM clock pins took 71.1 mW of the base, 65% of its
+108.8 mW of Liberty power. Every SRAM clock pin toggled on every core clock
+edge, and the SRAM views charge the clock-pin energy whether or not ``ce_in``
+is asserted. The chip enables are asserted in 6.0% of the cycles in the lane
+stores, and in 0.2% to 6.9% in the other stores, so nearly 95% of that power
+was spent on edges that accessed nothing. With a gate in front of each SRAM,
+the clock pins take 3.9 mW in the base and 4.1 mW in the ECO revision, the
+figure that the duties predicted. Reads, writes and leakage take about 3.2 mW
+of the SRAMs' power, and the fixed share does not depend on the design. The
+fixed share is now 63% of the base's workload power.
 
 .. include:: power_table.rst
    :start-after: .. SRAMs
    :end-before: .. Registers
 
-The logic takes 34.2 mW of the base. Each lane takes 5.9 to 6.5 mW, and its
-four SRAMs another 13.0 mW with 14.0 mW of fixed share. In the unit table the
-SRAM column holds the SRAMs' Liberty power, and the logic column holds the
-unit's registers, clock gates and other cells.
+The logic takes 33.6 mW of the base in release 1.1, against 34.2 mW. Each
+lane takes 6.0 to 6.5 mW, and its four SRAMs another 1.3 mW with 14.0 mW of
+fixed share. In the unit table the SRAM column holds the SRAMs' Liberty power,
+and the logic column holds the unit's registers, clock gates and other cells.
 
 .. include:: power_table.rst
    :start-after: .. Units
    :end-before: .. SRAMs
 
-The registers take 12.1 mW, 10.8 mW of it internal power, which is mostly
+The registers take 12.1 mW, 10.7 mW of it internal power, which is mostly
 drawn at their clock pins. A register counts as gated when its clock pin is
 fed from an ICG cell, directly or through tree buffers. The clocked share is
 the mean toggle rate at the unit's register clock pins against that of
 ``clk``. 97% of the registers are gated, but their gates are open for much of
 the workload. The lanes' registers see 32.3% of the core clock edges, and the
 gated broadcast pipeline sees 96.6%. Three quarters of the sequencer's
-registers are not gated. The register file is clocked by ``apb_pclk``, and its
-clocked share is also taken against ``clk``.
+registers are not gated, but they are clocked on 99% of the edges and take
+0.35 mW. Synthesis gates every enable shared by 16 bits or more, and smaller
+groups cost about 60 ps at 833.333 ps (run r07). No unit in the table has
+registers that are both ungated and idle through most of the workload with
+more than 0.35 mW at stake: the register file (14% gated, clocked on 7% of
+the edges) takes 0.02 mW, and the top level 0.003 mW. Release 1.1 therefore
+extends no register gating. The register file is clocked by ``apb_pclk``,
+and its clocked share is also taken against ``clk``.
 
 .. include:: power_table.rst
    :start-after: .. Registers
    :end-before: .. Clock tree
 
-The clock tree takes 6.1 mW in 1,822 buffers. The 1,640 buffers behind the
-clock gates take 4.6 mW, and the 136 buffers of the trunk 1.0 mW. The 46 taps
-and buffers that feed the SRAM clock pins take 0.55 mW, because they switch on
-every edge.
+The clock tree takes 5.3 mW in 1,671 buffers in release 1.1, against 6.1 mW
+in 1,822 buffers. The tree builder's skew bound of 60 ps gave it 151 fewer
+buffers (run r22, *SRAM clock gates on the base*). About 3.2 uW a buffer is
+spent on average, 2.9 uW behind the clock gates and 6.7 uW on the trunk, whose
+buffers switch on every edge and drive the longest wires. The SRAM taps and
+delay stages now sit on the trunk's branches and count with it; the 23 pin
+buffers behind the SRAM gates take 0.02 mW, against 0.55 mW for the 46
+ungated SRAM feeds of release 1.0. Since the tree is 5% of the workload power
+and its buffer count already fell, it is left as built.
 
 .. include:: power_table.rst
    :start-after: .. Clock tree
 
 The ECO revision runs the same workload with a clock that is 4.3% faster, and
-its dynamic power grows by about that ratio. The SRAM clock pins take 74.2 mW
-there. The 244 cells that the ECO round adds and its SLVT swaps add little
-beyond the ratio.
+its dynamic power grows by about that ratio, 1.7 mW in release 1.1. The cells
+that the ECO round adds and its SLVT swaps add little beyond the ratio.
 
 Timing plan and ECO
 -------------------

@@ -156,6 +156,28 @@ All twelve runs pass, in about 13 s at four threads. The solve time is
 51 + K x 4238 cycles. Coverage, mutants and the netlist simulations are
 judged at four lanes only.
 
+Release 1.1
+-----------
+
+Release 1.1 gives every SRAM wrapper a clock gate (commit d210fbb). The bench,
+its package, its models and the reference model are locked for that work and
+stayed byte for byte as they were, so the RTL change was judged by the same
+runs. A gate that missed an access edge would lose a write or a read, which
+the bench checks through the residuals, the weight beats and ``RESULT``. A gate
+held open is no functional fault: the sign-off set aside its one mutant of
+that kind (the vector store's SRAM gate enable held at 1), which changes only
+the power, and the power item is what shows it. On the
+gated RTL the bench passed its 16 runs in run r22, *SRAM clock gates on the
+base*, with line and branch coverage at 99.8% and 99.2% and the same six
+surviving mutants as before, and the sign-off of run r24, *Release 1.1
+sign-off*, gave the same 16 runs, 24 gate-level runs, 99.8% and 99.2% and 27
+of 30 mutants caught (17 of 20 in the control draw) in both revisions, with
+the same six survivors. The scan check counts the 23 SRAM gates among the
+gates whose test enable must come from ``scan_en``, and its selftest spoils
+one of them. The clock-tree check reports each SRAM's lead over its
+unit's registers, which release 1.1 keeps at 25 to 40 ps at the fast corner,
+and the slews at its clock pin and at its gate.
+
 The project's own checks
 ------------------------
 

@@ -18,7 +18,9 @@ RTL
 The bench on the new RTL (``make bench-ci``, commit d210fbb) passed all 16
 runs. Line and branch coverage stayed at 99.8% and 99.2%, and the mutants at
 27 of 30 and 17 of 20 control mutants, the same six survivors as before.
-Synthesis gave 97,647 cells against 97,551.
+Synthesis reported 97,647 cells in its own log; the sign-off of the same
+netlist counts 97,624 synthesized cells (run r24), against 97,551 in
+release 1.0.
 
 Power
 -----

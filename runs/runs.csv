@@ -35,3 +35,5 @@ r23c_sram_clock_aim,2026-12-25,01c51d9,"route, try c",7.8,0.0,9.0,,0,,116514
 r23d_sram_clock_aim,2026-12-25,01c51d9,"route, try d",8.0,0.0,7.7,,0,,
 r23e_sram_clock_aim,2026-12-25,5cb62c5,"route, try e",15.5,0.0,8.9,,0,17296.4,115612
 r23e_sram_clock_aim_eco,2026-12-25,5cb62c5,"eco route at 833 ps, try e",9.8,0.0,8.1,,0,17321.6,115922
+r24_release,2026-12-25,b6f9264,signoff,22.6,0.0,8.7,,0,17296.4,115612
+r24_release_eco,2026-12-25,b6f9264,signoff at 833 ps,14.0,0.0,8.1,,0,17321.6,115922
