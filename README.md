@@ -12,15 +12,77 @@ off at 1.15 GHz, and carried to 1.2 GHz by a timing ECO on the routed database.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
+## Release 1.1
+
+Release 1.1 is commit b6f9264. It gates the clock of every SRAM, which brings
+the workload power of each revision under the goal of 120 mW. Run r24,
+*Release 1.1 sign-off*, cloned that commit into an empty folder and ran
+`make signoff SIGNOFF_FLAGS=--record` there, then `signoff run --release` on
+each configuration. Later commits change documents and run records only.
+
+Release 1.1 is **signed off**: the first runs gave SIGNOFF PASS for
+almach_dpd (29 checks) and almach_dpd_eco (30 checks, frozen items included),
+the project's own checks all passed, and `signoff run --release` then gave
+SIGNOFF PASS for both (30 and 31 checks, record included) with nothing open
+in signoff/pending. The workload power is 110.7 mW in the base and 112.4 mW in
+the ECO revision, against the goal of 120 mW and 178.8 and 183.4 mW in
+release 1.0.
+
+What changed from release 1.0:
+
+- Each SRAM wrapper has its own clock gate, enabled by the SRAM's registered
+  chip enable, with its test enable on `scan_en` (RTL commit d210fbb, the one
+  change to the frozen RTL; *Almach-DPD design plan*, *RTL freeze*). The
+  interface specification's *Test* section states that SRAM contents are
+  undefined after scan test, and the scan check counts the 23 gates.
+- The tree builder takes a skew bound of 60 ps instead of 30 (run r22). Each
+  SRAM gate is taken off `clk` before the tree and fed from an aimed tap on a
+  tree branch afterwards, so that every SRAM still leads its unit's registers
+  by 25 to 40 ps at the fast corner (run r23: 25.6 to 36.6 ps, against 22.5 to
+  50.2 ps in release 1.0).
+- The ECO round sizes up the sequencer state's two leaf buffers and sizes
+  down the scalar shift counts' two gated leaves, and its frozen clock tree
+  excepts exactly the tree cells in the round's own list of touched instances,
+  written by `make eco-record` and compared by `check-eco-exception`.
+- The plan has a *Power* section with tables by class and by unit before and
+  after, generated from the sign-off's per-instance power by
+  `make power-breakdown` and `make power-table`.
+
+Open items: none in signoff/pending. These weaknesses are listed because they
+were found, and none of them fails a check:
+
+- The sign-off's clock skew figure is 37.9 ps in the base and 38.2 ps in the
+  ECO revision at SS, against 26.0 and 29.2 ps in release 1.0 and the plan's
+  tree target of about 30 ps. The tree builder's skew bound went from 30 to
+  60 ps, because at 30 it built a tree one level deeper whose ECO round did
+  not close (run r22). Skew at the port registers, which the sign-off judges,
+  is 13.6 and 13.7 ps against limits of 43.5 and 41.7 ps.
+- The ECO's two shift-count leaves, sized down to BUFx2, give their registers
+  61.9 ps of clock slew at SS, where every other register pin sees at most
+  40.6 ps; the sign-off's clock-pin slew at TT is 41.1 ps against 60 ps.
+- A fault that holds an SRAM gate open changes the power and not the
+  function, so no bench run can catch it: the sign-off set aside its one such
+  mutant (run r24), and only the power item would show it.
+- The SRAM clock aim is measured at placement and moves by up to 5 ps in
+  routing; the routed leads are 25.6 to 36.6 ps, 0.6 ps inside the window at
+  the low end (run r23). A trim after routing was tried and taken out because
+  its measurement disagreed with the clock-tree check's (run r23, try c).
+- The weaknesses of release 1.0 below still stand: six surviving mutants, a
+  mutant figure that can move by a few points, no reset timing judged in test
+  mode, typical-only SRAM views (every SRAM figure, power included, is an
+  estimate), and coverage and mutants judged at four lanes only.
+- The unit size table of the plan is that of release 1.0's netlist.
+
 ## Release 1.0
 
-Release 1.0 is commit 46e0c4c. Run r21, *Release 1.0 sign-off*, cloned
+Release 1.0 is commit 46e0c4c, and stays as it was signed off. Run r21,
+*Release 1.0 sign-off*, cloned
 that commit into an empty folder and ran `make signoff SIGNOFF_FLAGS=--record`
 there: the whole flow from RTL, the ECO round, the views of both revisions,
 `signoff run --record` on each configuration, and the project's own checks.
 It then ran `signoff run --release` on each configuration, whose record check
 compares the figures with the runs/signoff.csv that the first runs wrote.
-Later commits change documents and run records only.
+Release 1.1 above then changed the RTL, the flow and the ECO round.
 
 Release 1.0 is **signed off**: the first runs gave SIGNOFF PASS for
 almach_dpd (29 checks) and almach_dpd_eco (30 checks, frozen items included),
@@ -45,30 +107,34 @@ they were found, and none of them fails a check.
 
 ## Targets and results
 
-The figures come from run r21 at commit 46e0c4c, except where the last
-column names another run. The base and the ECO revision are the same RTL and
-bench, so the bench figures apply to both.
+The figures are those of release 1.1 and come from run r24 at commit b6f9264,
+except where the last column names another run. Release 1.0's figures are in
+run r21, *Release 1.0 sign-off*. The base and the ECO revision are the same
+RTL and bench, so the bench figures apply to both.
 
 | Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock | 869.565 ps, then 833.333 ps | setup +13.9 ps SS, hold +6.8 ps FF | setup +5.4 ps SS, hold +9.0 ps FF | sign-off |
-| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.53 ns SS, hold +6.8 ps FF | setup +5.53 ns SS, hold +9.0 ps FF | sign-off |
+| Core clock | 869.565 ps, then 833.333 ps | setup +22.6 ps SS, hold +8.7 ps FF | setup +14.0 ps SS, hold +8.1 ps FF | sign-off |
+| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.51 ns SS, hold +8.7 ps FF | setup +5.50 ns SS, hold +8.1 ps FF | sign-off |
+| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.7 mW (release 1.0: 178.8 mW) | 112.4 mW (release 1.0: 183.4 mW) | sign-off, `make power-breakdown` |
 | Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | sign-off bench |
 | Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | sign-off bench |
 | Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | sign-off bench |
-| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | own check, run r17 |
-| Size | 97,551 synthesized cells at 4 lanes (141,997 at 8), *Almach-DPD design plan*, Size | 97,551 synthesized cells, 110,842 placed cells, 4,480 taps | 111,086 placed cells | sign-off, `make unit-table` |
-| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.8% after repair and the tree | same | floorplan step (run r18), sign-off |
-| ECO touched instances | at most 5% | | 619, 0.54% | own check, run r20 |
-| ECO cell area growth | at most 2% | | +0.12% | own check, run r20 |
-| SLVT share | at most 32% (20% in the base) | 12.7% of cells | 12.9% | own check, run r20 |
-| Clock skew, SS | about 30 ps | 26.0 ps, clock-pin slew 27.9 ps | 29.2 ps, clock-pin slew 27.9 ps | sign-off |
+| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | own check, run r24 |
+| Size | 97,551 synthesized cells at 4 lanes (141,997 at 8), *Almach-DPD design plan*, Size | 97,624 synthesized cells, 111,109 placed cells, 4,480 taps | 111,419 placed cells | sign-off |
+| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.8% after repair and the tree | same die, 63.9% | floorplan step, sign-off |
+| ECO touched instances | at most 5% | | 627, 0.54% | own check, run r23 |
+| ECO cell area growth | at most 2% | | +0.15% | own check, run r23 |
+| SLVT share | at most 32% (20% in the base) | 14.8% of cells | 14.9% | flow report, run r23 |
+| SRAM clock lead over the unit's registers, FF | 25 to 40 ps | 25.6 to 36.6 ps (release 1.0: 22.5 to 50.2 ps) | same tree | own check, run r23 |
+| Clock skew, SS | about 30 ps (plan) | 37.9 ps, clock-pin slew 27.0 ps | 38.2 ps, clock-pin slew 41.1 ps | sign-off; open, see Release 1.1 |
+| Port skew, func, SS | at most 5% of the period | 13.6 ps | 13.7 ps | sign-off |
 | Router and DRC markers | none | 0 and 0 | 0 and 0 | flow, sign-off |
 | LVS, equivalence, RTL match | pass | pass | pass | sign-off, own check |
-| Static IR drop | at most 3% per rail | 1.09% (7.6 mV) at 178.8 mW, 144.6 mW of it in the SRAMs | 1.12% (7.8 mV) at 183.4 mW, 147.7 mW in the SRAMs | sign-off |
+| Static IR drop | at most 3% per rail | 0.83% (5.83 mV) at 110.7 mW, 77.1 mW of it in the SRAMs | 0.87% (6.09 mV) at 112.4 mW, 77.2 mW in the SRAMs | sign-off |
 | Coverage | 90% of lines and branches | 99.8% and 99.2% | same | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 17 of 20 (85%) | same | sign-off |
-| Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation | same | own check |
+| Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation; all 944 clock gates, 23 SRAM gates among them, on scan_en | same | own check |
 | Committed views | equal to the rebuilt ones | LEF and Liberty at SS and FF | same | sign-off, `make check-views` |
 
 The outline's 61.9% counts the synthesized cells, the growth of the scan flops
@@ -78,16 +144,19 @@ same core, as the sign-off's placement check gives it.
 
 ## Status
 
-Both revisions are signed off in release 1.0 (run r21). RTL freeze is declared at commit
-5f1c32d, and the ECO changed no RTL. Later RTL changes need a reason from a
-report, a review or a failing test.
+Both revisions are signed off in release 1.1 (run r24), as they were in
+release 1.0 (run r21). RTL freeze was declared at commit 5f1c32d, and release
+1.1 changed the frozen RTL once, at commit d210fbb, for the power table's
+reason (*Almach-DPD design plan*, *RTL freeze*). The ECO changed no RTL. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml for
 the base and in signoff/almach_dpd_eco.toml for the ECO revision, which holds
 the base's ports, logic, clock tree, pins, outline and the grid's own layers
-frozen. The block is one level, so its flat timing is the sign-off's own
-timing. Where the sign-off does not measure a target, the figure comes from
-the project's own check or the flow's report, as the table's last column says.
+frozen, except the tree buffers that the ECO round resizes. The block is one
+level, so its flat timing is the sign-off's own timing. Where the sign-off
+does not measure a target, the figure comes from the project's own check or
+the flow's report, as the table's last column says.
 
 ## Building and testing
 
@@ -97,23 +166,26 @@ the flow from RTL through detailed routing at full size, the floorplan and
 scan check, the gate on negative slack of the routed base, equivalence of the
 routed netlist with the RTL, the early sign-off on the placed layout, the
 project's own checks with their self-tests, the bench at eight lanes, the
-timing ECO with its limit check, its frozen SRAMs and grid and its
-equivalence proof, and the views of both revisions with their read-back check.
+timing ECO with its limit check, its clock-tree exception, its frozen SRAMs
+and grid and its equivalence proof, the views of both revisions with their
+read-back check, and the self-test of the power tables.
 
 | Command | What it does |
 |---|---|
 | `make` | the routed base and its views |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, reusing earlier stages whose inputs are unchanged |
 | `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
+| `make eco-record` | copies the round's list of touched instances to eco/ and writes its clock-tree cells into the frozen table's except list |
 | `make views`, `make views-eco` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make views-commit` | copies the built LEF and Liberty of both revisions into views/ |
 | `make pictures` | the layout pictures in doc/ |
 | `make signoff` | the whole sign-off of both revisions, and the project's own checks |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
-| `make project-checks`, `make check-eco`, `make check-frozen-grid` | reset with unknown start, Vt mix, lane count, scan shift, clock tree; the ECO's limits; its SRAMs and grid |
+| `make project-checks`, `make check-eco`, `make check-eco-exception`, `make check-frozen-grid` | reset with unknown start, Vt mix, lane count, scan shift and clock-gate test enables, clock tree with each SRAM's lead; the ECO's limits; its clock-tree exception; its SRAMs and grid |
 | `make bench-lanes8` | the bench on the RTL at eight lanes |
 | `make check-views`, `make check-views-eco` | the timing models read back against the block's own port timing |
 | `make unit-table`, `make layout-table`, `make integration-figures` | the generated tables and figures of the documents |
+| `make power-breakdown RUN=... REVISION=... SIGNOFF=...`, `make power-table` | one revision's power by class and unit from a sign-off folder, and the plan's power tables from the breakdowns |
 | `make model-converge` | the fixed-point solver against double precision |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts in
