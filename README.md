@@ -54,8 +54,8 @@ were found, and none of them fails a check:
 - The sign-off's clock skew figure is 37.9 ps in the base and 38.2 ps in the
   ECO revision at SS, against 26.0 and 29.2 ps in release 1.0 and the plan's
   tree target of about 30 ps. The tree builder's skew bound went from 30 to
-  60 ps, because at 30 it built a tree one level deeper whose ECO round did
-  not close (run r22). Skew at the port registers, which the sign-off judges,
+  60 ps, because at 30 it built a tree one level deeper, on which the best ECO
+  round met 833.333 ps by only 0.8 ps (run r22). Skew at the port registers, which the sign-off judges,
   is 13.6 and 13.7 ps against limits of 43.5 and 41.7 ps.
 - The ECO's two shift-count leaves, sized down to BUFx2, give their registers
   61.9 ps of clock slew at SS, where every other register pin sees at most
