@@ -115,3 +115,10 @@ The clock skew of 37.9 and 38.2 ps is above the plan's tree target of about
 30 ps; no locked limit judges it, and skew at the port registers is 13.6 and
 13.7 ps against 43.5 and 41.7 ps. The ECO's BUFx2 leaves give 61.9 ps of clock
 slew at SS at their registers (``check-clock-tree-eco``).
+
+Test command
+------------
+
+``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 4b4a71a, which
+differs from the release commit in documents and run records only, passed all
+33 steps of ``make ci`` in 24 minutes.
