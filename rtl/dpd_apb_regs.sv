@@ -46,7 +46,7 @@ module dpd_apb_regs #(
   localparam logic [9:0] WORD_ERRORS = 10'd6;
   localparam logic [9:0] WORD_RESULT = 10'd7;
   localparam logic [9:0] WORD_FEEDBACK_FLOOR = 10'd8;
-  localparam logic [23:0] ID_CODE = 24'hA1D500;
+  localparam logic [19:0] ID_CODE = 20'hA1D50;
 
   // Check the lane count
   if (LANES != 4 && LANES != 8) begin : g_lanes_check
@@ -269,6 +269,13 @@ module dpd_apb_regs #(
     end
   end
 
+  // Read the metal revision
+  logic [3:0] metal_revision;
+
+  dpd_metal_revision u_metal_revision (
+    .revision(metal_revision)
+  );
+
   // Select the read word
   // RESULT reads 0 until its first update, so its data flops need no reset.
   logic [31:0] read_word;
@@ -276,7 +283,7 @@ module dpd_apb_regs #(
   always_comb begin
     read_word = 32'd0;
     case (word_q)
-      WORD_ID: read_word = {ID_CODE, 8'(LANES)};
+      WORD_ID: read_word = {ID_CODE, metal_revision, 8'(LANES)};
       WORD_CTRL: read_word[1:0] = {clear_warm_q, run_q};
       WORD_CHAIN_EN: read_word[15:0] = chain_en_q;
       WORD_ITERATIONS: read_word[7:0] = iterations_q;

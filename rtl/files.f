@@ -5,6 +5,7 @@ rtl/dpd_clock_gate.sv
 rtl/dpd_clock_mux.sv
 rtl/dpd_sram_256x64.sv
 rtl/dpd_sram_256x128.sv
+rtl/dpd_metal_revision.sv
 rtl/dpd_apb_regs.sv
 rtl/dpd_cdc.sv
 rtl/dpd_float.sv

@@ -1,0 +1,9 @@
+// High tie cell model
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule

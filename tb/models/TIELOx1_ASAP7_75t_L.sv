@@ -1,0 +1,9 @@
+// Low tie cell model
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
