@@ -48,6 +48,12 @@ export SOUTH_PIN_PITCH_UM = 0.192
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# Spare cells
+# Groups of spare gates stand on a grid over the rows, fixed before global placement. The floorplan check holds
+# every register within reach of a group.
+export SPARE_PITCH_UM = 25
+export SPARE_REACH_UM = 20
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -57,7 +63,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_BAND_UM = 5.4

@@ -55,3 +55,18 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margi
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 puts "core_area: CORE_AREA $::env(CORE_AREA)"
 puts "core_area: DIE_AREA $::env(DIE_AREA)"
+
+# Hold the metal revision ties
+# The tie repair would replace each low tie by a new one at its load, and dead logic removal would delete the high
+# ties, whose outputs are open. A metal revision needs both cells where they are.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match u_apb_regs.u_metal_revision.u_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+if {$revision_ties != 8} {
+    error "core_area: $revision_ties metal revision ties found, 8 expected"
+}
+puts "core_area: $revision_ties metal revision ties held"

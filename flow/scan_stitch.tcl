@@ -176,9 +176,11 @@ foreach members $order {
 close $listing
 
 # Remove tie cells left without loads
+# The spare groups' ties and the metal revision's high ties are left, since a metal change needs them.
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] || [string match u_apb_regs.u_metal_revision.u_* [$inst getName]]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

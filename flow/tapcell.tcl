@@ -8,3 +8,6 @@ tapcell -distance 25 \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) \
     -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
     -row_min_width $::env(NARROW_ROW_UM)
+
+# Place the spare groups among the taps
+source $::env(FLOW_DIR)/spare_cells.tcl
