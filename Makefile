@@ -250,13 +250,13 @@ endef
 views: $(VIEWS)/almach_dpd_shift.sdc
 $(eval $(call views_rule,$(VIEWS),$(RESULTS),,views,the routed base at 869.565 ps))
 
-# Copy the abstract and the timing models of both revisions into views/
+# Copy the abstract and the timing models of the three revisions into views/
 # The sign-off compares the committed files with the ones just built, so copy them again after the views change.
 COMMITTED_VIEWS := almach_dpd.lef almach_dpd_slow.lib almach_dpd_fast.lib
 
 .PHONY: views-commit
-views-commit: views views-eco
-	@for revision in base:$(VIEWS) eco:$(ECO_VIEWS); do \
+views-commit: views views-eco views-metal
+	@for revision in base:$(VIEWS) eco:$(ECO_VIEWS) metal:$(METAL_VIEWS); do \
 	    folder=views/$${revision%%:*}; \
 	    built=$${revision#*:}; \
 	    mkdir -p $$folder; \
@@ -454,6 +454,7 @@ check-floorplan-selftest:
 include model/model.mk
 include checks.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 include project.mk
 include tools/equiv.mk
 include integration.mk

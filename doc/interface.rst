@@ -4,7 +4,8 @@ Almach-DPD interface
 This document gives everything that can be seen at the ports and registers of
 ``almach_dpd``, fully enough to verify the block from it. The arithmetic that
 produces the residuals, weights and results is in *Almach-DPD design plan*,
-*Data formats* to *Output and result*.
+*Data formats* to *Output and result*. The base, the 1.2 GHz revision and the
+metal revision behave alike except where *Revisions* says otherwise.
 
 Ports
 -----
@@ -41,7 +42,7 @@ apb_pstrb      in     4      apb_pclk  byte enables of a write
 apb_pprot      in     3      apb_pclk  ignored
 apb_prdata     out    32     apb_pclk
 apb_pready     out    1      apb_pclk
-apb_pslverr    out    1      apb_pclk  high for an address that holds no register
+apb_pslverr    out    1      apb_pclk  error response, see *Registers*
 scan_en        in     1                scan shift enable, 0 in functional mode
 test_mode      in     1                test mode, 0 in functional mode
 scan_in        in     8                scan chain inputs
@@ -145,12 +146,14 @@ doing, core reset included. Each transfer takes exactly two wait states:
 the third. A write takes effect at the edge that ends the transfer. ``apb_pstrb``
 selects the bytes written. Bits not listed read 0 and ignore writes. An address
 with no register reads 0, ignores a write and answers with ``apb_pslverr`` high.
-``apb_pprot`` is ignored.
+A write to a read-only register is ignored, and whether it answers with
+``apb_pslverr`` high depends on the revision. ``apb_pprot`` is ignored.
 
 ===========  ==================  ======  =======  =================================================
 Offset       Name                Access  Reset    Fields
 ===========  ==================  ======  =======  =================================================
-0x000        ID                  RO      note 1   [31:8] 0xA1D500, [7:0] LANES
+0x000        ID                  RO      note 1   [31:12] 0xA1D50, [11:8] METAL_REVISION,
+                                                  [7:0] LANES
 0x004        CTRL                RW      0        [0] RUN, [1] CLEAR_WARM (write 1 to set)
 0x008        CHAIN_EN            RW      0xFFFF   [15:0] refit enable of each chain
 0x00C        ITERATIONS          RW      4        [7:0] iterations, 1 to 255; a write of 0 stores 1
@@ -163,7 +166,8 @@ Offset       Name                Access  Reset    Fields
 0x020        FEEDBACK_FLOOR      RW      16       [24:0] least feedback energy that is refitted
 ===========  ==================  ======  =======  =================================================
 
-Note 1: ID reads 0xA1D50008 at 8 lanes and 0xA1D50004 at 4 lanes.
+Note 1: ID reads 0xA1D50004 at 4 lanes and 0xA1D50008 at 8 lanes with
+METAL_REVISION at 0. The metal revision reads 0xA1D50104 at 4 lanes.
 
 ``CTRL.RUN`` lets the adapter start new captures. Clearing it stops nothing
 that has started; the adapter finishes the chain in hand and then waits. It
@@ -233,6 +237,28 @@ previous one has ended, so that the APB copy follows the core within about
 acknowledged, and an event that occurs meanwhile waits for the next transfer.
 Both handshakes are four-phase: a request rises only while the synchronized
 acknowledge is low.
+
+Revisions
+~~~~~~~~~
+
+The block is signed off in three revisions. The 1.2 GHz revision is the routed
+base after a timing ECO, and the metal revision is the 1.2 GHz revision's layout
+with a change on the metal layers alone. At the ports and registers they differ
+only as the table shows.
+
+================  ==========  ==============  ===========================================
+Revision          Core clock  METAL_REVISION  Write to ``ID``, ``STATUS`` or ``RESULT``
+================  ==========  ==============  ===========================================
+Base              1.15 GHz    0               ignored, completes with ``apb_pslverr`` low
+1.2 GHz revision  1.2 GHz     0               ignored, completes with ``apb_pslverr`` low
+Metal revision    1.2 GHz     1               ignored, completes with ``apb_pslverr`` high
+================  ==========  ==============  ===========================================
+
+In the metal revision such a write still takes the usual two wait states and
+changes nothing that a read can see, as a write to an address with no register
+does. Reads, and writes to the other registers, answer without error in all
+three revisions. You can tell the metal revision from the other two by
+``ID[11:8]``.
 
 Resets
 ------

@@ -109,6 +109,13 @@ check-eco-selftest:
 	    $(RUN_CHECK) --expect-fail eco $(CHECKS_WORK)/eco/$${eco%.txt}.$${touched%.tsv}.log \
 	        python3 scripts/check_eco.py $(ECO_CASES)/$$base $(ECO_CASES)/$$eco $(ECO_CASES)/$$touched || exit 1; \
 	done
+# Expect both rounds to be counted together: each list alone keeps the limit, the two together do not
+	@$(RUN_CHECK) eco $(CHECKS_WORK)/eco/metal_few.log python3 scripts/check_eco.py $(ECO_CASES)/base.txt \
+	    $(ECO_CASES)/eco_good.txt $(ECO_CASES)/touched_good.tsv $(ECO_CASES)/touched_metal_few.tsv
+	@$(RUN_CHECK) eco $(CHECKS_WORK)/eco/metal_alone.log python3 scripts/check_eco.py $(ECO_CASES)/base.txt \
+	    $(ECO_CASES)/eco_good.txt $(ECO_CASES)/touched_metal.tsv
+	@$(RUN_CHECK) --expect-fail eco $(CHECKS_WORK)/eco/metal_both.log python3 scripts/check_eco.py $(ECO_CASES)/base.txt \
+	    $(ECO_CASES)/eco_good.txt $(ECO_CASES)/touched_good.tsv $(ECO_CASES)/touched_metal.tsv
 
 # SRAMs and power grid of the ECO against the base
 # The sign-off's frozen table holds the grid's own layers, but its placement item would hold every cell, so the
@@ -163,3 +170,80 @@ check-eco-exception-selftest:
 check-clock-tree-eco: $(ECO_RESULTS)/6_final.odb
 	@$(RUN_CHECK) clock-tree $(CLOCK_TREE_WORK)/eco.log \
 	    $(call clock_tree_check,$(CLOCK_TREE_WORK)/eco,$<,$(ECO_RESULTS)/6_final.spef,func:constraints/func.sdc shift:constraints/shift.sdc)
+
+# ==============================================================================
+# Metal-only change on the 1.2 GHz database
+
+METAL_RESULTS := $(FLOW_WORK)/results/asap7/almach_dpd/metal
+METAL_TOUCHED := eco/metal_touched.tsv
+METAL_INPUTS := eco/metal_change.tcl eco/eco.mk flow/shift_mode.tcl flow/wire_rc.tcl \
+                constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+.PHONY: metal metal-record
+metal: $(FLOW_WORK)/almach_dpd_metal.final.def $(METAL_RESULTS)/6_final.gds $(REPORTS)/metal_fast.txt
+
+# Spares and the revision tie, wired by database edits and routed
+$(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(METAL_INPUTS) | check-tools
+	@mkdir -p $(METAL_RESULTS)
+	@echo "metal: change on $(notdir $<) of the 1.2 GHz revision, log in $(FLOW_WORK)/metal.log"
+	@start=$$(date +%s); \
+	METAL_START=$< METAL_OUT=$@ METAL_SDC=$(METAL_RESULTS)/6_1_fill.sdc METAL_TOUCHED=$(METAL_RESULTS)/metal_touched.tsv \
+	METAL_DRC_REPORT=$(METAL_RESULTS)/metal_drc.rpt METAL_PERIOD=$(ECO_PERIOD) \
+	METAL_SLOW_LIBS="$(call corner_libs,SS)" METAL_FAST_LIBS="$(call corner_libs,FF)" \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit eco/metal_change.tcl > $(FLOW_WORK)/metal.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/metal.log; exit 1; }; \
+	grep "^metal_change:" $(FLOW_WORK)/metal.log | sed "s/^metal_change: /    /"; \
+	echo "metal: done in $$(( $$(date +%s) - start )) s"
+	@markers=$$(grep -c "violation type" $(METAL_RESULTS)/metal_drc.rpt || true); \
+	echo "metal: $$markers DRC markers from the router"; \
+	test "$$markers" = 0 || { echo "metal: FAIL, the router left DRC markers"; exit 1; }
+
+# Final report, netlist and parasitics of the metal revision
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb flow/layer_rc.tcl
+	@echo "metal: final report, log in $(FLOW_WORK)/metal_final.log"
+	@cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	@$(ORFS) FLOW_VARIANT=metal do-6_report > $(FLOW_WORK)/metal_final.log 2>&1 || { tail -20 $(FLOW_WORK)/metal_final.log; exit 1; }
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb
+	@echo "metal: merging the GDS, log in $(FLOW_WORK)/metal_gds.log"
+	@$(ORFS) FLOW_VARIANT=metal do-gds > $(FLOW_WORK)/metal_gds.log 2>&1 || { tail -20 $(FLOW_WORK)/metal_gds.log; exit 1; }
+
+$(FLOW_WORK)/almach_dpd_metal.final.def: $(METAL_RESULTS)/6_final.odb flow/write_def.tcl
+	@echo "metal: writing $@"
+	@DB=$< DEF=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/write_metal_def.log 2>&1 \
+	    || { tail $(FLOW_WORK)/write_metal_def.log; exit 1; }
+
+# Timing of the metal revision at the 1.2 GHz period, and of the shift mode
+$(REPORTS)/metal_fast.txt: $(METAL_RESULTS)/6_final.odb flow/report_timing.tcl
+	@$(call report_timing,$<,metal,slow,SS,REPORT_PERIOD=$(ECO_PERIOD) REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,metal,fast,FF,REPORT_PERIOD=$(ECO_PERIOD) REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,metal,shift_slow,SS,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+	@$(call report_timing,$<,metal,shift_fast,FF,REPORT_SDC=constraints/shift.sdc REPORT_CLOCK_TREE=1 REPORT_EXTRACT=$(PLATFORM_DIR)/rcx_patterns.rules)
+
+# Limits of both rounds on the metal revision
+# The metal round adds no cell, so its area is that of the 1.2 GHz revision, and its touched instances count
+# together with the timing round's.
+.PHONY: check-eco-metal
+check-eco-metal: $(REPORTS)/metal_fast.txt
+	@cmp -s $(METAL_RESULTS)/metal_touched.tsv $(METAL_TOUCHED) \
+	    || { echo "check-eco-metal: FAIL, $(METAL_TOUCHED) is not the list of the built metal round, run make metal-record"; exit 1; }
+	@$(RUN_CHECK) eco $(CHECKS_WORK)/eco/metal.log python3 scripts/check_eco.py $(REPORTS)/route_slow.txt $(REPORTS)/metal_slow.txt \
+	    $(ECO_TOUCHED) $(METAL_TOUCHED)
+	@python3 scripts/check_flow_slack.py signoff/pending $(foreach corner,slow fast shift_slow shift_fast,$(REPORTS)/metal_$(corner).txt)
+
+# Copy the built list of the metal round's touched instances into the repository
+metal-record: $(METAL_RESULTS)/6_1_fill.odb
+	@cp $(METAL_RESULTS)/metal_touched.tsv $(METAL_TOUCHED)
+	@echo "metal-record: wrote $(METAL_TOUCHED), $$(grep -vc '^#' $(METAL_TOUCHED)) instances"
+
+# Hand-off views of the metal revision
+METAL_VIEWS := $(FLOW_WORK)/views_metal
+
+.PHONY: views-metal check-views-metal
+views-metal: $(METAL_VIEWS)/almach_dpd_shift.sdc
+$(eval $(call views_rule,$(METAL_VIEWS),$(METAL_RESULTS),VIEW_PERIOD=$(ECO_PERIOD),views-metal,the metal revision at $(ECO_PERIOD) ps))
+
+check-views-metal:
+	@$(RUN_CHECK) views $(VIEWS_CHECK_WORK)/metal/run.log \
+	    $(call views_check,$(VIEWS_CHECK_WORK)/metal,metal,$(METAL_RESULTS)/6_final.odb,$(METAL_VIEWS),$(ECO_PERIOD),slow fast)

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Limits of the timing ECO"""
+"""Limits of the ECO rounds"""
 # Usage: check_eco.py BASE_REPORT ECO_REPORT TOUCHED...
 # The reports are stage reports of the flow (lines 'name value'), and each TOUCHED file is one round's list of
-# touched instances (instance, change, from, to, parted by tabs).
+# touched instances (instance, change, from, to, parted by tabs). An instance that two rounds touch counts once.
 import argparse
 import sys
 from pathlib import Path
@@ -10,7 +10,7 @@ from pathlib import Path
 MAX_TOUCHED_PCT = 5.0
 MAX_AREA_GROWTH_PCT = 2.0
 MAX_SLVT_PCT = 32.0
-CHANGES = ("threshold", "size", "added", "moved", "removed")
+CHANGES = ("threshold", "size", "added", "moved", "removed", "spare", "pin", "revision")
 
 
 class Unreadable(Exception):
