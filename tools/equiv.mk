@@ -13,7 +13,7 @@ EQUIV_ENV = EQUIV_WORK=$(EQUIV_WORK) EQUIV_RESULTS=$(RESULTS) EQUIV_THREADS=$(EQ
             SYNTH_SDC=constraints/func.sdc SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
             SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS)
 
-.PHONY: equiv equiv-selftest equiv-eco
+.PHONY: equiv equiv-selftest equiv-eco equiv-metal
 
 # Prove the latest layout equal to the RTL of HEAD
 equiv:
@@ -29,3 +29,9 @@ equiv-selftest:
 equiv-eco: $(ECO_RESULTS)/6_final.odb
 	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prepare
 	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prove
+
+# Prove the metal revision equal to the patched RTL
+# Its layout comes from the netlist of HEAD, and its function from the patch in eco/metal.
+equiv-metal: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN)
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_metal EQUIV_LAYOUT=$< EQUIV_REFERENCE_DIR=$(METAL_SOURCES) tools/eqcheck/equiv.sh prepare
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_metal EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prove

@@ -186,6 +186,19 @@ prepare() {
     fi
     echo "equiv: synthesis gives the layout's netlist byte for byte"
 
+    # Take the reference from a patched copy of the RTL, where one is named
+    # A metal revision is built from the commit's netlist, so the hints come from the commit, and only the
+    # reference follows the patched function.
+    local reference=("${sources[@]}")
+    if [ -n "${EQUIV_REFERENCE_DIR:-}" ]; then
+        reference=()
+        for file in $files; do
+            [ -f "$EQUIV_REFERENCE_DIR/$file" ] || fail "$EQUIV_REFERENCE_DIR/$file does not exist"
+            reference+=("$EQUIV_REFERENCE_DIR/$file")
+        done
+        echo "equiv: the reference is the RTL in $EQUIV_REFERENCE_DIR, $(diff -rq "$work/source/rtl" "$EQUIV_REFERENCE_DIR/rtl" | wc -l) files differ from the commit"
+    fi
+
     # Write the reference
     # The scan outputs are tied low in the RTL and come from the chains in the layout, so both sides leave them out.
     echo "equiv: writing the reference of the RTL"
@@ -194,7 +207,7 @@ prepare() {
         options+=(--lib "$library")
     done
     gatesyn ref --top almach_dpd "${options[@]}" --remove-port scan_out --findings "$run/in/findings.txt" \
-        -o "$run/in/ref.v" "${sources[@]}" > "$run/ref.log" 2>&1 \
+        -o "$run/in/ref.v" "${reference[@]}" > "$run/ref.log" 2>&1 \
         || { tail -n 10 "$run/ref.log" | sed 's/^/    /'; fail "the reference could not be written"; }
     grep -q "^stop" "$run/in/findings.txt" && fail "the reference stopped, see $run/in/findings.txt"
 
