@@ -31,7 +31,9 @@ equiv-eco: $(ECO_RESULTS)/6_final.odb
 	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_eco EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prove
 
 # Prove the metal revision equal to the patched RTL
-# Its layout comes from the netlist of HEAD, and its function from the patch in eco/metal.
-equiv-metal: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN)
-	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_metal EQUIV_LAYOUT=$< EQUIV_REFERENCE_DIR=$(METAL_SOURCES) tools/eqcheck/equiv.sh prepare
+# The reference and the hints come from the patched RTL, whose synthesis must give the netlist that the sign-off
+# compares with.
+equiv-metal: $(METAL_RESULTS)/6_final.odb $(METAL_SYNTH_DIR)/almach_dpd.v
+	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_metal EQUIV_LAYOUT=$< EQUIV_REFERENCE_DIR=$(METAL_SOURCES) \
+	    EQUIV_SYNTHESIZED=$(METAL_SYNTH_DIR)/almach_dpd.v tools/eqcheck/equiv.sh prepare
 	@$(EQUIV_ENV) EQUIV_WORK=build/equiv_metal EQUIV_LAYOUT=$< tools/eqcheck/equiv.sh prove

@@ -167,6 +167,20 @@ prepare() {
     local edited=$(git diff --name-only "$commit" -- $files $constraints | wc -l)
     echo "equiv: RTL and constraints of commit $commit, ${#sources[@]} RTL files, $edited files differ in the working tree"
 
+    # Take the RTL from a patched copy, where one is named
+    # A metal revision changes the function of the commit's layout, so its reference and hints come from the patched
+    # RTL, and its synthesis is held to the netlist that the flow made of that RTL.
+    if [ -n "${EQUIV_REFERENCE_DIR:-}" ]; then
+        sources=()
+        for file in $files; do
+            [ -f "$EQUIV_REFERENCE_DIR/$file" ] || fail "$EQUIV_REFERENCE_DIR/$file does not exist"
+            sources+=("$EQUIV_REFERENCE_DIR/$file")
+        done
+        synthesized=${EQUIV_SYNTHESIZED:?EQUIV_SYNTHESIZED names no netlist of the patched RTL}
+        [ -f "$synthesized" ] || fail "$synthesized does not exist"
+        echo "equiv: the RTL is the patched copy in $EQUIV_REFERENCE_DIR, $(diff -rq "$work/source/rtl" "$EQUIV_REFERENCE_DIR/rtl" | wc -l) files differ from the commit"
+    fi
+
     # Synthesize again with hints
     # The same script and settings give the same netlist byte for byte, which ties the layout to this RTL and the hints to the layout.
     rm -rf "$run"
@@ -182,22 +196,10 @@ prepare() {
         if [ -f "$EQUIV_SYNTH_RECORD" ] && origin=$(python3 "$tools/built_from.py" "$EQUIV_SYNTH_RECORD" $files); then
             echo "equiv: the flow synthesized the RTL of commit $origin, which make equiv EQUIV_COMMIT=$origin checks"
         fi
+        [ -z "${EQUIV_REFERENCE_DIR:-}" ] || fail "the synthesis of the patched RTL differs from $synthesized"
         fail "the layout's netlist is not the synthesis of commit $commit, run make place to build it from this commit"
     fi
-    echo "equiv: synthesis gives the layout's netlist byte for byte"
-
-    # Take the reference from a patched copy of the RTL, where one is named
-    # A metal revision is built from the commit's netlist, so the hints come from the commit, and only the
-    # reference follows the patched function.
-    local reference=("${sources[@]}")
-    if [ -n "${EQUIV_REFERENCE_DIR:-}" ]; then
-        reference=()
-        for file in $files; do
-            [ -f "$EQUIV_REFERENCE_DIR/$file" ] || fail "$EQUIV_REFERENCE_DIR/$file does not exist"
-            reference+=("$EQUIV_REFERENCE_DIR/$file")
-        done
-        echo "equiv: the reference is the RTL in $EQUIV_REFERENCE_DIR, $(diff -rq "$work/source/rtl" "$EQUIV_REFERENCE_DIR/rtl" | wc -l) files differ from the commit"
-    fi
+    echo "equiv: synthesis gives $(basename "$synthesized") byte for byte"
 
     # Write the reference
     # The scan outputs are tied low in the RTL and come from the chains in the layout, so both sides leave them out.
@@ -207,7 +209,7 @@ prepare() {
         options+=(--lib "$library")
     done
     gatesyn ref --top almach_dpd "${options[@]}" --remove-port scan_out --findings "$run/in/findings.txt" \
-        -o "$run/in/ref.v" "${reference[@]}" > "$run/ref.log" 2>&1 \
+        -o "$run/in/ref.v" "${sources[@]}" > "$run/ref.log" 2>&1 \
         || { tail -n 10 "$run/ref.log" | sed 's/^/    /'; fail "the reference could not be written"; }
     grep -q "^stop" "$run/in/findings.txt" && fail "the reference stopped, see $run/in/findings.txt"
 
@@ -220,7 +222,11 @@ prepare() {
 
     write_job "$run" "$run/in"
     echo "$layout" > "$run/layout.txt"
-    echo "$commit" > "$run/commit.txt"
+    if [ -n "${EQUIV_REFERENCE_DIR:-}" ]; then
+        echo "the RTL of commit $commit patched in $EQUIV_REFERENCE_DIR" > "$run/commit.txt"
+    else
+        echo "the RTL of commit $commit" > "$run/commit.txt"
+    fi
     echo "equiv: prepared in $(( $(date +%s) - start )) s"
 }
 
@@ -237,7 +243,7 @@ case $command in
         status=$?
         layout=$(cat "$run/layout.txt")
         if [ $status -eq 0 ]; then
-            echo "equiv: PASS, $(basename "$layout") is equivalent to the RTL of commit $(cat "$run/commit.txt")"
+            echo "equiv: PASS, $(basename "$layout") is equivalent to $(cat "$run/commit.txt")"
             exit 0
         fi
         case $status in
