@@ -99,8 +99,8 @@ PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_plac
 FLOORPLAN_INPUTS := flow/config.mk flow/core_area.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pin_place.tcl \
                     flow/tapcell.tcl flow/spare_cells.tcl flow/site_search.tcl flow/pdn.tcl flow/fastroute.tcl constraints/func.sdc constraints/common.sdc tools/tools.mk
 PLACE_INPUTS := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/revision_ties.tcl flow/site_search.tcl flow/place_repair.tcl flow/wire_rc.tcl
-CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/shift_mode.tcl flow/wire_rc.tcl \
-              constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl tools/even_clock_tree.tcl flow/scan_order.tcl flow/shift_mode.tcl \
+              flow/wire_rc.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))

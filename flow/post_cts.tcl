@@ -352,6 +352,11 @@ foreach sram $srams {
 }
 puts "post_cts: $slvt_cells SRAM feed cells in SLVT"
 
+# Even out the register leaves after the SRAM taps
+# The taps load branches of the built tree, which spread the register arrivals from the builder's 25 ps to 40 ps at
+# the slow corner. Evening the tree brings them back to 30 ps (run r26).
+source [file join $::env(PROJECT_DIR) tools even_clock_tree.tcl]
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
