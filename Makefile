@@ -422,6 +422,9 @@ FLOORPLAN_RUNS := good.def:good.mk:pass \
                   bad_pins.def:good.mk:pins \
                   bad_chains.def:good.mk:scan \
                   bad_test_enable.def:good.mk:test \
+                  bad_spare_chain.def:good.mk:spare \
+                  bad_spare_missing.def:good.mk:spare \
+                  bad_revision.def:good.mk:revision \
                   good.def:bad_layers.mk:signal \
                   good.def:bad_utilization.mk:utilization
 

@@ -44,15 +44,17 @@ proc setting {name} {
 }
 
 # Follow a net through buffers and inverters
-# Returns the pins and ports that the value reaches past them.
+# Returns the pins and ports that the value reaches past them, and the nets on the way.
 proc reached {net} {
     set pins {}
     set ports {}
+    set passed {}
     set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         if {$net eq "NULL"} continue
+        lappend passed $net
         lappend ports {*}[$net getBTerms]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -64,7 +66,7 @@ proc reached {net} {
             }
         }
     }
-    return [list $pins $ports]
+    return [list $pins $ports $passed]
 }
 
 # Follow a net through buffers and inverters, clock cells among them, counting the inversions
@@ -393,6 +395,7 @@ proc check {} {
     # Scan chains
     set chains [setting SCAN_CHAINS]
     set seen {}
+    set scan_nets {}
     set lengths {}
     set bad {}
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -405,7 +408,10 @@ proc check {} {
         set length 0
         set last ""
         while 1 {
-            lassign [reached $net] pins ports
+            lassign [reached $net] pins ports passed
+            foreach item $passed {
+                dict set scan_nets $item 1
+            }
             set next {}
             foreach pin $pins {
                 if {[[$pin getMTerm] getName] eq "SI"} {
@@ -455,8 +461,13 @@ proc check {} {
             }
         }
     }
+
+    # Count the flops left out of the chains
+    # Spare flops are not counted, because their clocks are tied low and they have no function until a metal
+    # revision connects them.
     set plain 0
     set scan 0
+    set spares 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
@@ -465,7 +476,11 @@ proc check {} {
                 lappend bad "[$inst getName] is in no chain"
             }
         } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
-            incr plain
+            if {[string match spare_* [$inst getName]]} {
+                incr spares
+            } else {
+                incr plain
+            }
         }
     }
     if {$plain} {
@@ -481,7 +496,8 @@ proc check {} {
     if {[llength $bad]} {
         fail "scan: [join [lrange $bad 0 4] {; }]"
     } else {
-        pass "scan: $chains chains of $lengths flops, every flop a scan flop"
+        pass "scan: $chains chains of $lengths flops, every flop a scan flop but $spares spare flops,\
+            which stay off the chains because their clocks are tied low and they have no function until a metal revision connects them"
     }
 
     # Test enables of scan flops and clock gates
@@ -515,6 +531,253 @@ proc check {} {
         fail "test enables: [llength $bad] of [expr {$flops + $gates}] off scan_en, such as [join [lrange $bad 0 4] {; }]"
     } else {
         pass "test enables: $flops scan flops and $gates clock gates on scan_en"
+    }
+
+    # Spare groups
+    # Each group holds these cells, with every input on the group's own low or high tie net.
+    set group_cells {
+        inv0 INVx2 low
+        inv1 INVx2 low
+        buf BUFx4 low
+        nand0 NAND2x1 high
+        nand1 NAND2x1 high
+        nor0 NOR2x1 low
+        nor1 NOR2x1 low
+        aoi AOI22x1 high
+        oai OAI22x1 low
+        xor XOR2x1 low
+        dff DFFHQNx1 low
+        tiehi TIEHIx1 {}
+        tielo TIELOx1 {}
+    }
+    set bad {}
+    set members {}
+    foreach inst $cells {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {[regexp {^(spare_\d+_\d+)_(\w+)$} $name -> group suffix]} {
+            dict set members $group $suffix $inst
+        } else {
+            lappend bad "$name belongs to no spare group"
+        }
+    }
+
+    # Keep spare flops off the scan nets
+    # A scan tool that took a spare flop would load the chain with a cell whose clock never toggles.
+    set port [$block findBTerm scan_en]
+    if {$port ne "NULL"} {
+        lassign [reached [$port getNet]] pins ports passed
+        foreach item $passed {
+            dict set scan_nets $item 1
+        }
+    }
+    set spare_flops 0
+    dict for {group found} $members {
+        dict for {suffix inst} $found {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} continue
+            incr spare_flops
+            if {[string match SDF* $master]} {
+                lappend bad "[$inst getName] is a scan flop ($master)"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [dict exists $scan_nets $net]} {
+                    lappend bad "[$inst getName] [[$iterm getMTerm] getName] is on the scan net [$net getName]"
+                }
+            }
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getName] ne "${group}_low"} {
+                lappend bad "the clock of [$inst getName] is not on ${group}_low"
+            }
+        }
+    }
+
+    # Check each group is complete, fixed and in one row
+    set centres {}
+    dict for {group found} $members {
+        set problems {}
+        foreach {suffix cell tie} $group_cells {
+            if {![dict exists $found $suffix]} {
+                lappend problems "has no $suffix"
+                continue
+            }
+            set inst [dict get $found $suffix]
+            set found [dict remove $found $suffix]
+            if {![string match ${cell}_ASAP7_75t_L [[$inst getMaster] getName]]} {
+                lappend problems "has $suffix as [[$inst getMaster] getName], not ${cell}_ASAP7_75t_L"
+            }
+            if {![$inst isFixed]} {
+                lappend problems "has $suffix not fixed"
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getName] ne "${group}_$tie"} {
+                    lappend problems "has $suffix [[$iterm getMTerm] getName] off ${group}_$tie"
+                }
+            }
+        }
+        foreach {suffix pin tie} {tiehi H high tielo L low} {
+            if {![dict exists $members $group $suffix]} continue
+            set iterm [[dict get $members $group $suffix] findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_$tie"} {
+                lappend problems "has $suffix $pin not driving ${group}_$tie"
+            }
+        }
+        foreach suffix [dict keys $found] {
+            lappend problems "has an unknown cell $suffix"
+        }
+        if {[llength $problems]} {
+            lappend bad "$group [join $problems {, }]"
+            continue
+        }
+
+        # Cells side by side in one row
+        set boxes [lmap inst [dict values [dict get $members $group]] {$inst getBBox}]
+        set lx [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set ux [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set width [tcl::mathop::+ {*}[lmap box $boxes {$box getDX}]]
+        if {[llength [lsort -unique [lmap box $boxes {$box yMin}]]] != 1 || $ux - $lx != $width} {
+            lappend bad "$group is not side by side in one row"
+            continue
+        }
+        regexp {^spare_(\d+)_(\d+)$} $group -> column row
+        lappend centres [list $group [scan $column %d] [scan $row %d] \
+            [um [expr {($lx + $ux) / 2.0}]] [um [expr {([[lindex $boxes 0] yMin] + [[lindex $boxes 0] yMax]) / 2.0}]]]
+    }
+
+    # Groups on their grid points
+    # Groups stand within half a pitch of their points, so the offsets of the centres from column and row times the
+    # pitch spread over one pitch at most.
+    set pitch [setting SPARE_PITCH_UM]
+    if {[llength $centres]} {
+        set offsets_x [lmap entry $centres {expr {[lindex $entry 3] - $pitch * [lindex $entry 1]}}]
+        set offsets_y [lmap entry $centres {expr {[lindex $entry 4] - $pitch * [lindex $entry 2]}}]
+        foreach axis {x y} offsets [list $offsets_x $offsets_y] {
+            set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
+            if {$spread > $pitch + 0.01} {
+                lappend bad [format "group centres stray %.2f um in %s from a %s um grid" $spread $axis $pitch]
+            }
+        }
+    }
+
+    # Registers within reach of a complete group
+    set spare_reach [setting SPARE_REACH_UM]
+    set centres_x [lmap entry $centres {lindex $entry 3}]
+    set centres_y [lmap entry $centres {lindex $entry 4}]
+    set farthest 0.0
+    set farthest_name ""
+    set beyond 0
+    set registers 0
+    if {![llength $centres]} {
+        lappend bad "the layout holds no complete group"
+    }
+    foreach inst $cells {
+        if {![llength $centres] || ![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
+            || [string match spare_* [$inst getName]]} continue
+        incr registers
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set nearest 1e12
+        foreach group_x $centres_x group_y $centres_y {
+            set nearest [expr {min($nearest, ($group_x - $x) ** 2 + ($group_y - $y) ** 2)}]
+        }
+        set nearest [expr {sqrt($nearest)}]
+        if {$nearest > $spare_reach} {
+            incr beyond
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+    if {$beyond} {
+        lappend bad [format "%d of %d registers lie farther than %s um from a complete group, %s the farthest at %.1f um" \
+            $beyond $registers $spare_reach $farthest_name $farthest]
+    }
+    if {[llength $bad]} {
+        fail "spare: [join [lrange $bad 0 4] {; }]"
+    } else {
+        pass [format "spare: %d groups of %d cells on a %s um grid, %d spare flops tied off the scan nets, registers at most %.1f um from a group (reach %s um)" \
+            [llength $centres] [expr {[llength $group_cells] / 3}] $pitch $spare_flops $farthest $spare_reach]
+    }
+
+    # Metal revision ties
+    # A metal revision moves a bit's net from its low tie to the open high tie that abuts it, so both stay fixed in
+    # one row beside the load.
+    set ties {}
+    foreach inst $cells {
+        if {[regexp {^u_apb_regs[./]u_metal_revision[./]u_(lo|hi)(\d+)$} [$inst getName] -> kind bit]} {
+            dict set ties $bit $kind $inst
+        }
+    }
+    set bad {}
+    set farthest 0.0
+    foreach bit {0 1 2 3} {
+        set pair {}
+        foreach {kind cell} {lo TIELOx1 hi TIEHIx1} {
+            if {![dict exists $ties $bit $kind]} {
+                lappend bad "bit $bit has no $cell"
+                continue
+            }
+            set inst [dict get $ties $bit $kind]
+            if {![string match ${cell}_* [[$inst getMaster] getName]]} {
+                lappend bad "[$inst getName] is [[$inst getMaster] getName], not $cell"
+            } elseif {![$inst isFixed]} {
+                lappend bad "[$inst getName] is not fixed"
+            }
+            lappend pair $inst
+        }
+        if {[llength $pair] != 2} continue
+        lassign $pair low high
+        set low_box [$low getBBox]
+        set high_box [$high getBBox]
+        if {[$low_box yMin] != [$high_box yMin] || [$low_box xMax] != [$high_box xMin]} {
+            lappend bad "bit $bit has its high tie not abutting the east side of its low tie in one row"
+        }
+
+        # Output of the high tie open
+        set iterm [$high findITerm H]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+            && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+            lappend bad "[$high getName] drives [[$iterm getNet] getName]"
+        }
+
+        # Loads of the low tie near the pair
+        set iterm [$low findITerm L]
+        set loads {}
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [$load getInst]
+                }
+            }
+        }
+        if {![llength $loads]} {
+            lappend bad "[$low getName] drives no load"
+            continue
+        }
+        set lx [um [$low_box xMin]]
+        set ly [um [$low_box yMin]]
+        set ux [um [$high_box xMax]]
+        set uy [um [$high_box yMax]]
+        foreach load $loads {
+            set box [$load getBBox]
+            set dx [expr {max(0.0, $lx - [um [$box xMax]], [um [$box xMin]] - $ux)}]
+            set dy [expr {max(0.0, $ly - [um [$box yMax]], [um [$box yMin]] - $uy)}]
+            set distance [expr {hypot($dx, $dy)}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > 10.0} {
+                lappend bad [format "bit %d stands %.1f um from its load %s" $bit $distance [$load getName]]
+            }
+        }
+    }
+    if {[llength $bad]} {
+        fail "revision ties: [join [lrange $bad 0 4] {; }]"
+    } else {
+        pass [format "revision ties: 4 pairs fixed and abutting, high ties open, low ties at most %.1f um from their loads (limit 10 um)" $farthest]
     }
 }
 

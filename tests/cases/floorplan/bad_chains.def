@@ -1,4 +1,4 @@
-# Written by generate.tcl in this folder, case bad_chains
+# Written by generate.tcl in this folder (tclsh generate.tcl), case bad_chains
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -7,7 +7,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 362880 183600 ) ;
 ROW ROW_bottom asap7sc7p5t 2160 2160 N DO 6640 BY 1 STEP 54 0 ;
 ROW ROW_top asap7sc7p5t 2160 181170 FS DO 6640 BY 1 STEP 54 0 ;
-COMPONENTS 41 ;
+COMPONENTS 144 ;
 - g_lane\[0\].u_lane.g_delay\[0\].u_basis_a.u_macro fakeram_256x128 + FIXED ( 2160 97440 ) S + HALO 1000 1000 1000 1000 ;
 - g_lane\[0\].u_lane.g_delay\[0\].u_basis_b.u_macro fakeram_256x128 + FIXED ( 26880 97440 ) FS + HALO 1000 1000 1000 1000 ;
 - g_lane\[1\].u_lane.g_delay\[0\].u_basis_a.u_macro fakeram_256x128 + FIXED ( 45200 97440 ) S + HALO 1000 1000 1000 1000 ;
@@ -31,6 +31,109 @@ COMPONENTS 41 ;
 - u_vector_store.u_q_a.u_macro fakeram_256x64 + FIXED ( 201440 2160 ) FN + HALO 1000 1000 1000 1000 ;
 - u_vector_store.u_q_b.u_macro fakeram_256x64 + FIXED ( 226160 2160 ) N + HALO 1000 1000 1000 1000 ;
 - u_weight_store.u_store.u_macro fakeram_256x64 + FIXED ( 344000 2160 ) N + HALO 1000 1000 1000 1000 ;
+- spare_04_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 97362 52380 ) N ;
+- spare_04_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 97578 52380 ) N ;
+- spare_04_02_buf BUFx4_ASAP7_75t_L + FIXED ( 97794 52380 ) N ;
+- spare_04_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 98172 52380 ) N ;
+- spare_04_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 98496 52380 ) N ;
+- spare_04_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 98820 52380 ) N ;
+- spare_04_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 99144 52380 ) N ;
+- spare_04_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 99468 52380 ) N ;
+- spare_04_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 100008 52380 ) N ;
+- spare_04_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 100548 52380 ) N ;
+- spare_04_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 101196 52380 ) N ;
+- spare_04_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 102276 52380 ) N ;
+- spare_04_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 102438 52380 ) N ;
+- spare_05_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 122364 52380 ) N ;
+- spare_05_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 122580 52380 ) N ;
+- spare_05_02_buf BUFx4_ASAP7_75t_L + FIXED ( 122796 52380 ) N ;
+- spare_05_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 123174 52380 ) N ;
+- spare_05_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 123498 52380 ) N ;
+- spare_05_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 123822 52380 ) N ;
+- spare_05_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 124146 52380 ) N ;
+- spare_05_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 124470 52380 ) N ;
+- spare_05_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 125010 52380 ) N ;
+- spare_05_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 125550 52380 ) N ;
+- spare_05_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 126198 52380 ) N ;
+- spare_05_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 127278 52380 ) N ;
+- spare_05_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 127440 52380 ) N ;
+- spare_06_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 147366 52380 ) N ;
+- spare_06_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 147582 52380 ) N ;
+- spare_06_02_buf BUFx4_ASAP7_75t_L + FIXED ( 147798 52380 ) N ;
+- spare_06_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 148176 52380 ) N ;
+- spare_06_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 148500 52380 ) N ;
+- spare_06_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 148824 52380 ) N ;
+- spare_06_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 149148 52380 ) N ;
+- spare_06_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 149472 52380 ) N ;
+- spare_06_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 150012 52380 ) N ;
+- spare_06_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 150552 52380 ) N ;
+- spare_06_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 151200 52380 ) N ;
+- spare_06_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 152280 52380 ) N ;
+- spare_06_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 152442 52380 ) N ;
+- spare_07_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 172368 52380 ) N ;
+- spare_07_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 172584 52380 ) N ;
+- spare_07_02_buf BUFx4_ASAP7_75t_L + FIXED ( 172800 52380 ) N ;
+- spare_07_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 173178 52380 ) N ;
+- spare_07_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 173502 52380 ) N ;
+- spare_07_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 173826 52380 ) N ;
+- spare_07_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 174150 52380 ) N ;
+- spare_07_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 174474 52380 ) N ;
+- spare_07_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 175014 52380 ) N ;
+- spare_07_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 175554 52380 ) N ;
+- spare_07_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 176202 52380 ) N ;
+- spare_07_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 177282 52380 ) N ;
+- spare_07_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 177444 52380 ) N ;
+- spare_08_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 197370 52380 ) N ;
+- spare_08_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 197586 52380 ) N ;
+- spare_08_02_buf BUFx4_ASAP7_75t_L + FIXED ( 197802 52380 ) N ;
+- spare_08_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 198180 52380 ) N ;
+- spare_08_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 198504 52380 ) N ;
+- spare_08_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 198828 52380 ) N ;
+- spare_08_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 199152 52380 ) N ;
+- spare_08_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 199476 52380 ) N ;
+- spare_08_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 200016 52380 ) N ;
+- spare_08_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 200556 52380 ) N ;
+- spare_08_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 201204 52380 ) N ;
+- spare_08_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 202284 52380 ) N ;
+- spare_08_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 202446 52380 ) N ;
+- spare_09_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 222372 52380 ) N ;
+- spare_09_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 222588 52380 ) N ;
+- spare_09_02_buf BUFx4_ASAP7_75t_L + FIXED ( 222804 52380 ) N ;
+- spare_09_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 223182 52380 ) N ;
+- spare_09_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 223506 52380 ) N ;
+- spare_09_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 223830 52380 ) N ;
+- spare_09_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 224154 52380 ) N ;
+- spare_09_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 224478 52380 ) N ;
+- spare_09_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 225018 52380 ) N ;
+- spare_09_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 225558 52380 ) N ;
+- spare_09_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 226206 52380 ) N ;
+- spare_09_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 227286 52380 ) N ;
+- spare_09_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 227448 52380 ) N ;
+- spare_10_02_inv0 INVx2_ASAP7_75t_L + FIXED ( 247374 52380 ) N ;
+- spare_10_02_inv1 INVx2_ASAP7_75t_L + FIXED ( 247590 52380 ) N ;
+- spare_10_02_buf BUFx4_ASAP7_75t_L + FIXED ( 247806 52380 ) N ;
+- spare_10_02_nand0 NAND2x1_ASAP7_75t_L + FIXED ( 248184 52380 ) N ;
+- spare_10_02_nand1 NAND2x1_ASAP7_75t_L + FIXED ( 248508 52380 ) N ;
+- spare_10_02_nor0 NOR2x1_ASAP7_75t_L + FIXED ( 248832 52380 ) N ;
+- spare_10_02_nor1 NOR2x1_ASAP7_75t_L + FIXED ( 249156 52380 ) N ;
+- spare_10_02_aoi AOI22x1_ASAP7_75t_L + FIXED ( 249480 52380 ) N ;
+- spare_10_02_oai OAI22x1_ASAP7_75t_L + FIXED ( 250020 52380 ) N ;
+- spare_10_02_xor XOR2x1_ASAP7_75t_L + FIXED ( 250560 52380 ) N ;
+- spare_10_02_dff DFFHQNx1_ASAP7_75t_L + FIXED ( 251208 52380 ) N ;
+- spare_10_02_tiehi TIEHIx1_ASAP7_75t_L + FIXED ( 252288 52380 ) N ;
+- spare_10_02_tielo TIELOx1_ASAP7_75t_L + FIXED ( 252450 52380 ) N ;
+- u_apb_regs.id_read_inv0 INVx1_ASAP7_75t_L + PLACED ( 280000 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_lo0 TIELOx1_ASAP7_75t_L + FIXED ( 280162 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_hi0 TIEHIx1_ASAP7_75t_L + FIXED ( 280324 75600 ) N ;
+- u_apb_regs.id_read_inv1 INVx1_ASAP7_75t_L + PLACED ( 288000 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_lo1 TIELOx1_ASAP7_75t_L + FIXED ( 288162 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_hi1 TIEHIx1_ASAP7_75t_L + FIXED ( 288324 75600 ) N ;
+- u_apb_regs.id_read_inv2 INVx1_ASAP7_75t_L + PLACED ( 296000 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_lo2 TIELOx1_ASAP7_75t_L + FIXED ( 296162 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_hi2 TIEHIx1_ASAP7_75t_L + FIXED ( 296324 75600 ) N ;
+- u_apb_regs.id_read_inv3 INVx1_ASAP7_75t_L + PLACED ( 304000 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_lo3 TIELOx1_ASAP7_75t_L + FIXED ( 304162 75600 ) N ;
+- u_apb_regs.u_metal_revision.u_hi3 TIEHIx1_ASAP7_75t_L + FIXED ( 304324 75600 ) N ;
 - chain0_stage0 SDFHx1_ASAP7_75t_L + PLACED ( 100000 70200 ) N ;
 - chain0_stage1 SDFHx1_ASAP7_75t_L + PLACED ( 105400 70200 ) N ;
 - chain1_stage0 SDFHx1_ASAP7_75t_L + PLACED ( 120000 70200 ) N ;
@@ -94,7 +197,25 @@ BLOCKAGES 18 ;
 - PLACEMENT RECT ( 136720 2160 ) ( 144720 44160 ) ;
 - PLACEMENT RECT ( 218160 2160 ) ( 226160 44160 ) ;
 END BLOCKAGES
-NETS 30 ;
+NETS 48 ;
+- spare_04_02_low ( spare_04_02_tielo L ) ( spare_04_02_inv0 A ) ( spare_04_02_inv1 A ) ( spare_04_02_buf A ) ( spare_04_02_nor0 A ) ( spare_04_02_nor0 B ) ( spare_04_02_nor1 A ) ( spare_04_02_nor1 B ) ( spare_04_02_oai A1 ) ( spare_04_02_oai A2 ) ( spare_04_02_oai B1 ) ( spare_04_02_oai B2 ) ( spare_04_02_xor A ) ( spare_04_02_xor B ) ( spare_04_02_dff CLK ) ( spare_04_02_dff D ) ;
+- spare_04_02_high ( spare_04_02_tiehi H ) ( spare_04_02_nand0 A ) ( spare_04_02_nand0 B ) ( spare_04_02_nand1 A ) ( spare_04_02_nand1 B ) ( spare_04_02_aoi A1 ) ( spare_04_02_aoi A2 ) ( spare_04_02_aoi B1 ) ( spare_04_02_aoi B2 ) ;
+- spare_05_02_low ( spare_05_02_tielo L ) ( spare_05_02_inv0 A ) ( spare_05_02_inv1 A ) ( spare_05_02_buf A ) ( spare_05_02_nor0 A ) ( spare_05_02_nor0 B ) ( spare_05_02_nor1 A ) ( spare_05_02_nor1 B ) ( spare_05_02_oai A1 ) ( spare_05_02_oai A2 ) ( spare_05_02_oai B1 ) ( spare_05_02_oai B2 ) ( spare_05_02_xor A ) ( spare_05_02_xor B ) ( spare_05_02_dff CLK ) ( spare_05_02_dff D ) ;
+- spare_05_02_high ( spare_05_02_tiehi H ) ( spare_05_02_nand0 A ) ( spare_05_02_nand0 B ) ( spare_05_02_nand1 A ) ( spare_05_02_nand1 B ) ( spare_05_02_aoi A1 ) ( spare_05_02_aoi A2 ) ( spare_05_02_aoi B1 ) ( spare_05_02_aoi B2 ) ;
+- spare_06_02_low ( spare_06_02_tielo L ) ( spare_06_02_inv0 A ) ( spare_06_02_inv1 A ) ( spare_06_02_buf A ) ( spare_06_02_nor0 A ) ( spare_06_02_nor0 B ) ( spare_06_02_nor1 A ) ( spare_06_02_nor1 B ) ( spare_06_02_oai A1 ) ( spare_06_02_oai A2 ) ( spare_06_02_oai B1 ) ( spare_06_02_oai B2 ) ( spare_06_02_xor A ) ( spare_06_02_xor B ) ( spare_06_02_dff CLK ) ( spare_06_02_dff D ) ;
+- spare_06_02_high ( spare_06_02_tiehi H ) ( spare_06_02_nand0 A ) ( spare_06_02_nand0 B ) ( spare_06_02_nand1 A ) ( spare_06_02_nand1 B ) ( spare_06_02_aoi A1 ) ( spare_06_02_aoi A2 ) ( spare_06_02_aoi B1 ) ( spare_06_02_aoi B2 ) ;
+- spare_07_02_low ( spare_07_02_tielo L ) ( spare_07_02_inv0 A ) ( spare_07_02_inv1 A ) ( spare_07_02_buf A ) ( spare_07_02_nor0 A ) ( spare_07_02_nor0 B ) ( spare_07_02_nor1 A ) ( spare_07_02_nor1 B ) ( spare_07_02_oai A1 ) ( spare_07_02_oai A2 ) ( spare_07_02_oai B1 ) ( spare_07_02_oai B2 ) ( spare_07_02_xor A ) ( spare_07_02_xor B ) ( spare_07_02_dff CLK ) ( spare_07_02_dff D ) ;
+- spare_07_02_high ( spare_07_02_tiehi H ) ( spare_07_02_nand0 A ) ( spare_07_02_nand0 B ) ( spare_07_02_nand1 A ) ( spare_07_02_nand1 B ) ( spare_07_02_aoi A1 ) ( spare_07_02_aoi A2 ) ( spare_07_02_aoi B1 ) ( spare_07_02_aoi B2 ) ;
+- spare_08_02_low ( spare_08_02_tielo L ) ( spare_08_02_inv0 A ) ( spare_08_02_inv1 A ) ( spare_08_02_buf A ) ( spare_08_02_nor0 A ) ( spare_08_02_nor0 B ) ( spare_08_02_nor1 A ) ( spare_08_02_nor1 B ) ( spare_08_02_oai A1 ) ( spare_08_02_oai A2 ) ( spare_08_02_oai B1 ) ( spare_08_02_oai B2 ) ( spare_08_02_xor A ) ( spare_08_02_xor B ) ( spare_08_02_dff CLK ) ( spare_08_02_dff D ) ;
+- spare_08_02_high ( spare_08_02_tiehi H ) ( spare_08_02_nand0 A ) ( spare_08_02_nand0 B ) ( spare_08_02_nand1 A ) ( spare_08_02_nand1 B ) ( spare_08_02_aoi A1 ) ( spare_08_02_aoi A2 ) ( spare_08_02_aoi B1 ) ( spare_08_02_aoi B2 ) ;
+- spare_09_02_low ( spare_09_02_tielo L ) ( spare_09_02_inv0 A ) ( spare_09_02_inv1 A ) ( spare_09_02_buf A ) ( spare_09_02_nor0 A ) ( spare_09_02_nor0 B ) ( spare_09_02_nor1 A ) ( spare_09_02_nor1 B ) ( spare_09_02_oai A1 ) ( spare_09_02_oai A2 ) ( spare_09_02_oai B1 ) ( spare_09_02_oai B2 ) ( spare_09_02_xor A ) ( spare_09_02_xor B ) ( spare_09_02_dff CLK ) ( spare_09_02_dff D ) ;
+- spare_09_02_high ( spare_09_02_tiehi H ) ( spare_09_02_nand0 A ) ( spare_09_02_nand0 B ) ( spare_09_02_nand1 A ) ( spare_09_02_nand1 B ) ( spare_09_02_aoi A1 ) ( spare_09_02_aoi A2 ) ( spare_09_02_aoi B1 ) ( spare_09_02_aoi B2 ) ;
+- spare_10_02_low ( spare_10_02_tielo L ) ( spare_10_02_inv0 A ) ( spare_10_02_inv1 A ) ( spare_10_02_buf A ) ( spare_10_02_nor0 A ) ( spare_10_02_nor0 B ) ( spare_10_02_nor1 A ) ( spare_10_02_nor1 B ) ( spare_10_02_oai A1 ) ( spare_10_02_oai A2 ) ( spare_10_02_oai B1 ) ( spare_10_02_oai B2 ) ( spare_10_02_xor A ) ( spare_10_02_xor B ) ( spare_10_02_dff CLK ) ( spare_10_02_dff D ) ;
+- spare_10_02_high ( spare_10_02_tiehi H ) ( spare_10_02_nand0 A ) ( spare_10_02_nand0 B ) ( spare_10_02_nand1 A ) ( spare_10_02_nand1 B ) ( spare_10_02_aoi A1 ) ( spare_10_02_aoi A2 ) ( spare_10_02_aoi B1 ) ( spare_10_02_aoi B2 ) ;
+- u_apb_regs.metal_revision[0] ( u_apb_regs.u_metal_revision.u_lo0 L ) ( u_apb_regs.id_read_inv0 A ) ;
+- u_apb_regs.metal_revision[1] ( u_apb_regs.u_metal_revision.u_lo1 L ) ( u_apb_regs.id_read_inv1 A ) ;
+- u_apb_regs.metal_revision[2] ( u_apb_regs.u_metal_revision.u_lo2 L ) ( u_apb_regs.id_read_inv2 A ) ;
+- u_apb_regs.metal_revision[3] ( u_apb_regs.u_metal_revision.u_lo3 L ) ( u_apb_regs.id_read_inv3 A ) ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain0_stage0 SI ) ;
 - link0 ( chain0_stage0 QN ) ( chain0_stage1 SI ) ;
 - scan_out[0] ( PIN scan_out[0] ) ( chain0_stage1 QN ) ;

@@ -1,5 +1,5 @@
 # Settings that route signals on M9
-# The cases hold SRAMs and a few flops only, so their utilization target is that of the SRAMs alone.
+# The cases hold SRAMs and a few small cells only, so their utilization target is that of the SRAMs alone.
 
 export CORE_UTILIZATION_TARGET = 42
 export MACRO_HALO_UM = 1.0
@@ -8,3 +8,5 @@ export SOUTH_PIN_GAP_UM = 40.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9
 export SCAN_CHAINS = 8
+export SPARE_PITCH_UM = 25
+export SPARE_REACH_UM = 25

@@ -1,7 +1,8 @@
 # Floorplan check cases
 
 # Write one small placed DEF for each case
-# Every case holds the 23 SRAMs, a few pins and 8 scan chains of 2 flops. Each bad case breaks one rule.
+# Every case holds the 23 SRAMs, a few pins, 8 scan chains of 2 flops, a row of spare groups and the metal revision
+# ties. Each bad case breaks one rule.
 proc write_case {case} {
     set nm 1000
     set core_lx 2.16
@@ -53,7 +54,62 @@ proc write_case {case} {
         lappend blockages [list $x $core_ly [expr {$x + 8.0}] [expr {$core_ly + 42.0}]]
     }
 
+    # Spare groups in one row south of the flops, on a 25 um grid
+    # Every flop has a group within 25 um, but only while all seven are there.
+    set spare_cells {
+        inv0 INVx2 0.216 {A} low
+        inv1 INVx2 0.216 {A} low
+        buf BUFx4 0.378 {A} low
+        nand0 NAND2x1 0.324 {A B} high
+        nand1 NAND2x1 0.324 {A B} high
+        nor0 NOR2x1 0.324 {A B} low
+        nor1 NOR2x1 0.324 {A B} low
+        aoi AOI22x1 0.540 {A1 A2 B1 B2} high
+        oai OAI22x1 0.540 {A1 A2 B1 B2} low
+        xor XOR2x1 0.648 {A B} low
+        dff DFFHQNx1 1.080 {CLK D} low
+        tiehi TIEHIx1 0.162 {} {}
+        tielo TIELOx1 0.162 {} {}
+    }
+    set group_width 0.0
+    foreach {suffix cell width inputs tie} $spare_cells {
+        set group_width [expr {$group_width + $width}]
+    }
+    foreach column {4 5 6 7 8 9 10} {
+        set group [format spare_%02d_02 $column]
+        if {$case eq "bad_spare_missing" && $column == 5} continue
+        set x [expr {$core_lx + round((25.0 * $column - $group_width / 2 - $core_lx) / 0.054) * 0.054}]
+        set tied [dict create low "( ${group}_tielo L )" high "( ${group}_tiehi H )"]
+        foreach {suffix cell width inputs tie} $spare_cells {
+            lappend components [format {- %s_%s %s_ASAP7_75t_L + FIXED ( %d 52380 ) N ;} \
+                $group $suffix $cell [expr {round($x * $nm)}]]
+            foreach pin $inputs {
+                if {$case eq "bad_spare_chain" && $column == 7 && "$suffix $pin" eq "dff D"} continue
+                dict append tied $tie " ( ${group}_$suffix $pin )"
+            }
+            set x [expr {$x + $width}]
+        }
+        dict for {tie connections} $tied {
+            lappend nets "- ${group}_$tie $connections ;"
+        }
+    }
+
+    # Metal revision ties, each pair east of its load
+    foreach bit {0 1 2 3} {
+        set x [expr {280.0 + 8.0 * $bit}]
+        lappend components [format {- u_apb_regs.id_read_inv%d INVx1_ASAP7_75t_L + PLACED ( %d 75600 ) N ;} \
+            $bit [expr {round($x * $nm)}]]
+        lappend components [format {- u_apb_regs.u_metal_revision.u_lo%d TIELOx1_ASAP7_75t_L + FIXED ( %d 75600 ) N ;} \
+            $bit [expr {round(($x + 0.162) * $nm)}]]
+        if {!($case eq "bad_revision" && $bit == 2)} {
+            lappend components [format {- u_apb_regs.u_metal_revision.u_hi%d TIEHIx1_ASAP7_75t_L + FIXED ( %d 75600 ) N ;} \
+                $bit [expr {round(($x + 0.324) * $nm)}]]
+        }
+        lappend nets "- u_apb_regs.metal_revision\[$bit\] ( u_apb_regs.u_metal_revision.u_lo$bit L ) ( u_apb_regs.id_read_inv$bit A ) ;"
+    }
+
     # Scan chains of two flops each
+    # In bad_spare_chain the D input of a spare flop hangs on the link of chain 3.
     for {set chain 0} {$chain < 8} {incr chain} {
         set second [expr {$case eq "bad_chains" && $chain == 7 ? 6 : $chain}]
         foreach stage {0 1} {
@@ -72,7 +128,8 @@ proc write_case {case} {
             lappend nets "- scan_out\[$chain\] ( PIN scan_out\[$chain\] ) ( chain7_stage0 QN ) ;"
         } else {
             lappend nets "- scan_in\[$chain\] ( PIN scan_in\[$chain\] ) ( chain${chain}_stage0 SI ) ;"
-            lappend nets "- link$chain ( chain${chain}_stage0 QN ) ( chain${chain}_stage1 SI ) ;"
+            set tap [expr {$case eq "bad_spare_chain" && $chain == 3 ? " ( spare_07_02_dff D )" : ""}]
+            lappend nets "- link$chain ( chain${chain}_stage0 QN ) ( chain${chain}_stage1 SI )$tap ;"
             lappend nets "- scan_out\[$chain\] ( PIN scan_out\[$chain\] ) ( chain${chain}_stage1 QN ) ;"
         }
     }
@@ -113,7 +170,7 @@ proc write_case {case} {
     }
 
     # Assemble the DEF
-    lappend lines "# Written by generate.tcl in this folder, case $case"
+    lappend lines "# Written by generate.tcl in this folder (tclsh generate.tcl), case $case"
     lappend lines "VERSION 5.8 ;" {DIVIDERCHAR "/" ;} {BUSBITCHARS "[]" ;} "DESIGN almach_dpd ;" "UNITS DISTANCE MICRONS 1000 ;"
     lappend lines [format "DIEAREA ( 0 0 ) ( %d %d ) ;" [expr {round($die_ux * $nm)}] [expr {round($die_uy * $nm)}]]
     set sites [expr {round(($core_ux - $core_lx) / 0.054)}]
@@ -141,6 +198,6 @@ proc write_case {case} {
     puts "generate: wrote $case.def"
 }
 
-foreach case {good bad_orientation bad_order bad_blockage bad_pins bad_chains bad_test_enable} {
+foreach case {good bad_orientation bad_order bad_blockage bad_pins bad_chains bad_test_enable bad_spare_chain bad_spare_missing bad_revision} {
     write_case $case
 }
