@@ -69,6 +69,17 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
 }
 lassign [$pslverr getLocation] target_x target_y
 
+# Worst setup and hold slack of the paths through a net, in ps
+proc net_slacks {net} {
+    set slacks {}
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -through [get_nets [$net getName]]] 0]
+        lappend slacks [format %.1f [get_property $path slack]]
+    }
+    return $slacks
+}
+puts "metal_change: before, the error register's data input has setup and hold slack [join [net_slacks $error_now] { and }] ps"
+
 # Gather the spare groups by distance from the error register
 set groups {}
 foreach inst [$block getInsts] {
@@ -210,6 +221,7 @@ check_placement
 # Time the routed result
 extract_parasitics -ext_model_file $rules -for_timing
 puts [format "metal_change: routed setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts "metal_change: after, the error register's data input has setup and hold slack [join [net_slacks $error_next] { and }] ps"
 report_checks -path_delay min_max -through [get_nets [$error_next getName]] -format full_clock_expanded
 write_db $::env(METAL_OUT)
 write_sdc -no_timestamp $::env(METAL_SDC)
