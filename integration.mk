@@ -12,6 +12,9 @@ INTEGRATION_BASE_DEF ?= $(FLOW_WORK)/almach_dpd.final.def
 INTEGRATION_ECO_DB ?= $(ECO_RESULTS)/6_final.odb
 INTEGRATION_ECO_VIEWS ?= $(ECO_VIEWS)
 INTEGRATION_ECO_DEF ?= $(FLOW_WORK)/almach_dpd_eco.final.def
+INTEGRATION_METAL_DB ?= $(METAL_RESULTS)/6_final.odb
+INTEGRATION_METAL_VIEWS ?= $(METAL_VIEWS)
+INTEGRATION_METAL_DEF ?= $(FLOW_WORK)/almach_dpd_metal.final.def
 
 # Time one revision at one corner: revision, database, parasitics, libraries, period, corner
 # The kit's extraction rules hold one process corner, so the typical session reads the slow parasitics.
@@ -38,9 +41,10 @@ endef
 .PHONY: integration-figures integration-figures-selftest
 integration-figures: | check-tools
 	@mkdir -p $(INTEGRATION_WORK)
-	@for file in $(INTEGRATION_BASE_DB) $(INTEGRATION_ECO_DB) $(INTEGRATION_BASE_DEF) $(INTEGRATION_ECO_DEF) \
-	             $(foreach views,$(INTEGRATION_BASE_VIEWS) $(INTEGRATION_ECO_VIEWS),$(foreach name,.lef .v _slow.spef _fast.spef,$(views)/almach_dpd$(name))); do \
-	    test -f $$file || { echo "integration-figures: FAIL, $$file is missing; make final eco views views-eco builds it"; exit 1; }; \
+	@for file in $(INTEGRATION_BASE_DB) $(INTEGRATION_ECO_DB) $(INTEGRATION_METAL_DB) \
+	             $(INTEGRATION_BASE_DEF) $(INTEGRATION_ECO_DEF) $(INTEGRATION_METAL_DEF) \
+	             $(foreach views,$(INTEGRATION_BASE_VIEWS) $(INTEGRATION_ECO_VIEWS) $(INTEGRATION_METAL_VIEWS),$(foreach name,.lef .v _slow.spef _fast.spef,$(views)/almach_dpd$(name))); do \
+	    test -f $$file || { echo "integration-figures: FAIL, $$file is missing; make final eco metal views views-eco views-metal builds it"; exit 1; }; \
 	done
 	@rm -f $(INTEGRATION_FIGURES).new
 	@$(call integration_session,base,$(INTEGRATION_BASE_DB),$(INTEGRATION_BASE_VIEWS)/almach_dpd_slow.spef,$(call corner_libs,SS),,slow)
@@ -49,8 +53,12 @@ integration-figures: | check-tools
 	@$(call integration_session,eco,$(INTEGRATION_ECO_DB),$(INTEGRATION_ECO_VIEWS)/almach_dpd_slow.spef,$(call corner_libs,SS),$(ECO_PERIOD),slow)
 	@$(call integration_session,eco,$(INTEGRATION_ECO_DB),$(INTEGRATION_ECO_VIEWS)/almach_dpd_fast.spef,$(call corner_libs,FF),$(ECO_PERIOD),fast)
 	@$(call integration_session,eco,$(INTEGRATION_ECO_DB),$(INTEGRATION_ECO_VIEWS)/almach_dpd_slow.spef,$(call corner_libs,TT),$(ECO_PERIOD),typical)
+	@$(call integration_session,metal,$(INTEGRATION_METAL_DB),$(INTEGRATION_METAL_VIEWS)/almach_dpd_slow.spef,$(call corner_libs,SS),$(ECO_PERIOD),slow)
+	@$(call integration_session,metal,$(INTEGRATION_METAL_DB),$(INTEGRATION_METAL_VIEWS)/almach_dpd_fast.spef,$(call corner_libs,FF),$(ECO_PERIOD),fast)
+	@$(call integration_session,metal,$(INTEGRATION_METAL_DB),$(INTEGRATION_METAL_VIEWS)/almach_dpd_slow.spef,$(call corner_libs,TT),$(ECO_PERIOD),typical)
 	@$(call integration_layout,base,$(INTEGRATION_BASE_VIEWS),$(INTEGRATION_BASE_DEF))
 	@$(call integration_layout,eco,$(INTEGRATION_ECO_VIEWS),$(INTEGRATION_ECO_DEF))
+	@$(call integration_layout,metal,$(INTEGRATION_METAL_VIEWS),$(INTEGRATION_METAL_DEF))
 	@mv $(INTEGRATION_FIGURES).new $(INTEGRATION_FIGURES)
 	@echo "integration-figures: PASS, figures in $(INTEGRATION_FIGURES)"
 

@@ -7,7 +7,7 @@ POWER_SELFTEST := $(BUILD)/selftest/power
 
 # One revision of one run: make power-breakdown RUN=r21 REVISION=eco SIGNOFF=folder
 REVISION ?= base
-SIGNOFF ?= $(BUILD)/signoff/$(if $(filter eco,$(REVISION)),almach_dpd_eco,almach_dpd)
+SIGNOFF ?= $(BUILD)/signoff/$(if $(filter base,$(REVISION)),almach_dpd,almach_dpd_$(REVISION))
 RUN ?=
 
 # Breakdowns in the order of the table's columns, each with its release

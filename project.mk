@@ -31,16 +31,18 @@ selftest-flow-slack:
 	    echo "selftest-flow-slack: FAIL, the gate passed a negative slack"; exit 1; \
 	else echo "selftest-flow-slack: PASS, the gate failed on a negative slack"; fi
 
-# Whole sign-off of the base and of the ECO revision, with the project's own checks
+# Whole sign-off of the base, the ECO and the metal revision, with the project's own checks
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. The views are built first, because the
 # sign-off compares the committed ones with them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_CONFIG := signoff/almach_dpd_eco.toml
-signoff: final eco views views-eco $(ECO_DESIGN)
+SIGNOFF_METAL_CONFIG := signoff/almach_dpd_metal.toml
+signoff: final eco metal views views-eco views-metal $(ECO_DESIGN) $(METAL_DESIGN) metal-synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-eco-exception check-frozen-grid equiv-eco \
-	    check-clock-tree-eco bench-lanes8 check-views check-views-eco
+	    check-clock-tree-eco bench-lanes8 check-views check-views-eco check-eco-metal equiv-metal check-views-metal metal-bench
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
@@ -53,6 +55,7 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             frozen-grid:check-frozen-grid frozen-grid-selftest:check-frozen-grid-selftest \
             views:views views-eco:views-eco views-check:check-views views-eco-check:check-views-eco \
             views-selftest:selftest-check-views \
+            metal:metal metal-check:check-eco-metal metal-equiv:equiv-metal metal-bench-selftest:metal-bench-selftest \
             integration-selftest:integration-figures-selftest \
             unit-selftest:selftest-unit-table layout-selftest:selftest-layout-table power-selftest:power-table-selftest
 
