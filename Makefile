@@ -377,6 +377,21 @@ selftest-unit-table:
 	        --netlist 4:$(UNIT_CASES)/$$netlist $(FIGURES_KIT) --output $(BUILD)/selftest/unit_bad.rst || exit 1; \
 	done
 
+# Spare groups of the routed layout, with the cells that the metal revision uses
+SPARE_MAP_CASES := tests/cases/spare_map
+
+.PHONY: spare-map selftest-spare-map
+spare-map: $(LAYOUT_DEF) $(METAL_TOUCHED)
+	@python3 scripts/spare_map.py --def $(LAYOUT_DEF) --used $(METAL_TOUCHED) --output doc/spare_map.rst
+
+# Expect the map of two complete groups, and a failure where a group lacks a cell
+selftest-spare-map:
+	@mkdir -p $(BUILD)/selftest
+	@$(RUN_CHECK) spare-map $(BUILD)/selftest/spare_map_good.log python3 scripts/spare_map.py \
+	    --def $(SPARE_MAP_CASES)/good.def --output $(BUILD)/selftest/spare_map.rst
+	@$(RUN_CHECK) --expect-fail spare-map $(BUILD)/selftest/spare_map_missing_flop.log python3 scripts/spare_map.py \
+	    --def $(SPARE_MAP_CASES)/missing_flop.def --output $(BUILD)/selftest/spare_map.rst
+
 # Lane placement and SRAM wires of the routed layout
 LAYOUT_CASES := tests/cases/layout_figures
 

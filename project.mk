@@ -56,6 +56,7 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             views:views views-eco:views-eco views-check:check-views views-eco-check:check-views-eco \
             views-selftest:selftest-check-views \
             metal:metal metal-check:check-eco-metal metal-equiv:equiv-metal metal-bench-selftest:metal-bench-selftest \
+            metal-synth-selftest:metal-synth-selftest spare-map-selftest:selftest-spare-map \
             integration-selftest:integration-figures-selftest \
             unit-selftest:selftest-unit-table layout-selftest:selftest-layout-table power-selftest:power-table-selftest
 
