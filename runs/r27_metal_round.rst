@@ -18,7 +18,7 @@ error term, and the error register's data input moves to the OAI22. Revision
 bit 0 moves from its low tie to the high tie beside it.
 
 The script took the nearest free spare of each kind, counted from the error
-register. Four groups served: 9 cells of ``spare_06_00``, 3 of ``spare_07_00``,
+register. Four groups served: 8 cells of ``spare_06_00``, 3 of ``spare_07_00``,
 2 of ``spare_06_01`` and 1 of ``spare_08_00``. No cell was added, removed,
 moved or resized, and the fill stayed. The script stops if any of these
 happens.
