@@ -11,7 +11,10 @@ SIGNOFF ?= $(BUILD)/signoff/$(if $(filter base,$(REVISION)),almach_dpd,almach_dp
 RUN ?=
 
 # Breakdowns in the order of the table's columns, each with its release
-POWER_CSVS ?= 1.0:runs/power/r21_base.csv 1.0:runs/power/r21_eco.csv
+# The first tables compare release 1.0 with 1.1, before and after the SRAM clock gates, and the second give the three
+# revisions of release 1.2.
+POWER_CSVS ?= 1.0:runs/power/r21_base.csv 1.0:runs/power/r21_eco.csv 1.1:runs/power/r24_base.csv 1.1:runs/power/r24_eco.csv
+POWER_CSVS_RELEASE ?= 1.2:runs/power/r28_base.csv 1.2:runs/power/r28_eco.csv 1.2:runs/power/r28_metal.csv
 
 .PHONY: power-breakdown power-table power-table-selftest
 
@@ -23,6 +26,7 @@ power-breakdown:
 
 power-table:
 	@python3 scripts/power_table.py $(addprefix --input ,$(POWER_CSVS)) --output doc/power_table.rst
+	@python3 scripts/power_table.py $(addprefix --input ,$(POWER_CSVS_RELEASE)) --output doc/power_table_release.rst
 
 # Expect the small sign-off folder's breakdown and table, and a failure on each bad case
 # A bad folder is the small one with the files of its case laid over it, or with its activity removed.

@@ -4,36 +4,55 @@ almach_dpd,bench_iteration_cycles,8348
 almach_dpd,bench_lanes,4
 almach_dpd,bench_residual_latency_cycles,19
 almach_dpd,capture_interval_excess_cycles,0
-almach_dpd,cell_area_um2,17296.4
+almach_dpd,cell_area_um2,17386
 almach_dpd,core_area_um2,70222.5
 almach_dpd,die_area_um2,72669.6
-almach_dpd,excepted_endpoints,324
+almach_dpd,excepted_endpoints,336
 almach_dpd,exceptions,11
-almach_dpd,hold_slack_ns,0.008731
+almach_dpd,hold_slack_ns,0.007801
 almach_dpd,iteration_overhead_cycles,156
 almach_dpd,max_delays_ns,10.8696
 almach_dpd,period_ns,0.869565
-almach_dpd,power_mw,110.699
-almach_dpd,setup_slack_ns,0.022604
-almach_dpd,synth_cells,97624
+almach_dpd,power_mw,110.669
+almach_dpd,setup_slack_ns,0.021644
+almach_dpd,synth_cells,97615
 almach_dpd,timed_endpoints,106597
-almach_dpd,wire_length_um,1.01472e+06
+almach_dpd,wire_length_um,1.02054e+06
 almach_dpd_eco,bench_capture_interval_cycles,8
 almach_dpd_eco,bench_iteration_cycles,8348
 almach_dpd_eco,bench_lanes,4
 almach_dpd_eco,bench_residual_latency_cycles,19
 almach_dpd_eco,capture_interval_excess_cycles,0
-almach_dpd_eco,cell_area_um2,17321.6
+almach_dpd_eco,cell_area_um2,17407.5
 almach_dpd_eco,core_area_um2,70222.5
 almach_dpd_eco,die_area_um2,72669.6
-almach_dpd_eco,excepted_endpoints,324
+almach_dpd_eco,excepted_endpoints,336
 almach_dpd_eco,exceptions,11
-almach_dpd_eco,hold_slack_ns,0.008052
+almach_dpd_eco,hold_slack_ns,0.009133
 almach_dpd_eco,iteration_overhead_cycles,156
 almach_dpd_eco,max_delays_ns,10.8333
 almach_dpd_eco,period_ns,0.833333
-almach_dpd_eco,power_mw,112.383
-almach_dpd_eco,setup_slack_ns,0.013968
-almach_dpd_eco,synth_cells,97624
+almach_dpd_eco,power_mw,112.407
+almach_dpd_eco,setup_slack_ns,0.013339
+almach_dpd_eco,synth_cells,97615
 almach_dpd_eco,timed_endpoints,106597
-almach_dpd_eco,wire_length_um,1.01633e+06
+almach_dpd_eco,wire_length_um,1.02134e+06
+almach_dpd_metal,bench_capture_interval_cycles,8
+almach_dpd_metal,bench_iteration_cycles,8348
+almach_dpd_metal,bench_lanes,4
+almach_dpd_metal,bench_residual_latency_cycles,19
+almach_dpd_metal,capture_interval_excess_cycles,0
+almach_dpd_metal,cell_area_um2,17407.5
+almach_dpd_metal,core_area_um2,70222.5
+almach_dpd_metal,die_area_um2,72669.6
+almach_dpd_metal,excepted_endpoints,336
+almach_dpd_metal,exceptions,11
+almach_dpd_metal,hold_slack_ns,0.009133
+almach_dpd_metal,iteration_overhead_cycles,156
+almach_dpd_metal,max_delays_ns,10.8333
+almach_dpd_metal,period_ns,0.833333
+almach_dpd_metal,power_mw,112.407
+almach_dpd_metal,setup_slack_ns,0.011409
+almach_dpd_metal,synth_cells,97975
+almach_dpd_metal,timed_endpoints,106597
+almach_dpd_metal,wire_length_um,1.02182e+06
