@@ -280,3 +280,82 @@ before the change.
      - The power tables of *Almach-DPD design plan*, *Power*, before and
        after, from the sign-off of runs r21 and r24; the goal of 120 mW judged
        by the sign-off's power item on both revisions in run r24.
+
+Release 1.2 review cases
+------------------------
+
+Release 1.2 adds spare cells and four metal revision bits to the base, and
+proves the spares with a change on the metal layers alone of the 1.2 GHz
+revision (*Almach-DPD design plan*, *Release 1.2*). The revision bits change
+the frozen RTL, though no value at any port or register. The cases below were
+worked through on the plan of that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The revision ties do not survive the flow. The floorplan's tie repair
+       replaces each low tie of ``dpd_metal_revision`` by a new tie at its
+       load and deletes the old one, and the scan stitch deletes every tie
+       without a load. The four open high ties would be gone from the routed
+       base, and the metal revision would need a new cell, which frozen base
+       layers forbid. In the build, dead logic removal at the floorplan also
+       deleted the open high ties, synthesis dropped them until they got the
+       ``keep`` attribute, and the scan order's sweep of buffers without loads
+       deleted the spare inverters and buffers until it skipped them.
+     - serious
+     - The eight revision ties are set ``dont_touch`` before the tie repair,
+       and the sweeps of the scan stitch and the scan order skip them and
+       every ``spare_*`` cell by name. After global placement each pair is
+       fixed beside its input of the read multiplexer, with the high tie
+       abutting the east side of the low tie. The floorplan check confirms the
+       four pairs.
+     - The floorplan check on the placed and routed base, and its selftest
+       case ``bad_revision``, which lacks one high tie and is seen to fail. The
+       frozen check of the metal revision.
+   * - Unscanned spare flops fail the floorplan and scan check ("80 flops are
+       no scan flops"). Inserted before the scan swap, the spares would be
+       swapped for scan flops and stitched into the chains.
+     - serious
+     - The spares are placed after the macros and the scan swap, and before
+       global placement. The floorplan and scan checks leave the ``spare_*``
+       flops out of the scan count for a written reason, their clocks being
+       tied low. The check fails a spare flop that is a scan flop, sits on a
+       scan net or has its clock off its group's low tie.
+     - The floorplan and scan check in CI on the base with spares, and its
+       selftest case ``bad_spare_chain``, which hangs a spare flop on a chain
+       and is seen to fail. The scan shift simulation of the eight chains.
+   * - The metal revision's bench cannot be the locked bench with one run
+       added. Its APB task fails every transfer whose ``apb_pslverr`` differs
+       from "unmapped address", the register run writes every word with
+       ``ID`` among them, six ID expectations hold bits 11:8 at 0, and the
+       bench already has the twelve runs that the sign-off allows.
+     - moderate
+     - A patch in ``eco/metal`` changes those expectations in a copy of the
+       bench and adds the new cases to the existing register run. No run or
+       check is removed.
+     - The sign-off bench, coverage and mutants of ``almach_dpd_metal``, and
+       ``metal-bench-selftest``, in which the patched bench is seen to fail
+       on the unpatched RTL.
+   * - The tie cells have no simulation models. The reset, lane-count and
+       eight-lane checks take their kit-cell models from ``tb/models`` only.
+     - moderate
+     - Models of TIEHIx1 and TIELOx1 are added to ``tb/models`` as new files,
+       and the locked files stay as they were.
+     - ``check-reset-x``, ``check-lanes`` and ``bench-lanes8`` in CI on the
+       base with revision bits.
+   * - The metal round's touched instances were not counted, though the round
+       connects spares, moves pins of existing cells and moves a revision
+       bit's net.
+     - minor
+     - The metal round's list names every spare that it connects, every cell
+       whose pin moved and both ties of the moved revision bit. The ECO limit
+       check counts both rounds together, and an instance that both touch
+       counts once.
+     - ``make check-eco-metal`` on the metal revision, 892 of 116,571
+       instances (0.77%) in run r27, *Metal round on the 1.2 GHz revision*.
+       The two-round cases of ``check-eco-selftest``.

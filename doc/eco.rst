@@ -12,7 +12,8 @@ base.
 You run it with ``make eco``. It writes the database, netlist, parasitics,
 merged GDS and final DEF of the ``eco`` flow variant beside the base, and the
 list of touched instances, which ``make eco-record`` copies to
-``eco/round1_touched.tsv``.
+``eco/round1_touched.tsv``. The metal revision is built on the database of
+this revision and described in *Almach-DPD metal revision*.
 
 What the round does
 -------------------
@@ -57,9 +58,17 @@ and on it (run r23, *SRAM clock aim on the gated base*) the paths missed by
 20.7 ps in the flow's report. Both leaves of the state sized up to BUFx12f
 brought that to −13.6 ps, the two gated leaves of the shift counts sized down
 to BUFx2 to −7.2 ps, and the repair closed the rest. The registers below the
-four buffers keep at least 36.8 ps of setup slack at their own inputs and
-90.6 ps at their outputs. The tree keeps its cells, places and sinks apart
-from those four buffers' sizes.
+four buffers kept at least 36.8 ps of setup slack at their own inputs and
+90.6 ps at their outputs.
+
+The base of release 1.2 has its register leaves evened out after the SRAM aim,
+and it missed 833.333 ps by 21.4 ps in the flow's report, with 1,354 instances
+on failing paths (run r26, *Clock skew on the base with spares*). Its round
+sized one leaf of the state (``clkbuf_leaf_61_clk``) up from BUFx3 to BUFx12f
+and the two gated leaves of the shift counts (``clkbuf_0__022218_`` and
+``clkbuf_0__022219_``) down from BUFx5 to BUFx2, as its list of touched
+instances shows, and the repair closed the rest. The tree keeps its cells,
+places and sinks apart from those three buffers' sizes.
 
 The tree builder names its buffers afresh on each rebuild of the base, so the
 frozen table of the ECO's sign-off configuration cannot name them by hand.
@@ -71,35 +80,50 @@ the two differ (*Almach-DPD design review*, *Release 1.1 review cases*).
 Limits and results
 ------------------
 
-The flow's figures come from its own reports on the ECO database, from
-``make eco`` at commit 5cb62c5 (run r23, *SRAM clock aim on the gated base*),
-which run r24 rebuilt byte for byte from a clean clone. The sign-off figures
-come from run r24, *Release 1.1 sign-off*. Release 1.0's round (run r20, and
-run r21 for the sign-off) is given beside them.
+The flow's figures come from its own reports on the ECO database of
+release 1.2, built from commit 897a775 (run r26, *Clock skew on the base with
+spares*, and run r27, *Metal round on the 1.2 GHz revision*). The sign-off
+figures of release 1.2 come from run r28, *Release 1.2 figures*. Release 1.1's round is given beside
+them, with the sign-off's figures of run r24, *Release 1.1 sign-off*, and the
+flow's of run r23, *SRAM clock aim on the gated base*, where the sign-off has
+none.
 
 ===============================  ================  ==============  ==============  ==============
-Item                             Limit             Flow            Sign-off        Release 1.0
+Item                             Limit             Flow            Sign-off        Release 1.1
 ===============================  ================  ==============  ==============  ==============
-Setup slack at 833.333 ps, SS    not negative      +9.8 ps         +14.0 ps        +5.4 ps
-Hold slack, func and shift, FF   not negative      +8.1 ps         +8.1 ps         +9.0 ps
-Touched instances                5% of instances   627, 0.54%                      619, 0.54%
-Cell area growth                 2%                +0.15%                          +0.12%
-SLVT cells                       32%               14.9%                           12.9%
-Router and DRC markers           none              0               0               0
+Setup slack at 833.333 ps, SS    not negative      +8.8 ps         +13.3 ps        +14.0 ps
+Hold slack, func and shift, FF   not negative      +9.4 ps         +9.1 ps         +8.1 ps
+Touched instances                5% of instances   875, 0.75%                      627, 0.54%
+Cell area growth                 2%                +0.12%                          +0.15%
+SLVT cells                       32%               14.8%                           14.9%
+Router and DRC markers           none              0               0 and 0         0
 Frozen items                     unchanged                         pass            pass
 ===============================  ================  ==============  ==============  ==============
 
-The base missed 833.333 ps by 20.7 ps in the flow's report. The 627 touched
-instances are 241 threshold swaps (174 of them capture registers), 72 size
-changes (the four clock buffers among them), 310 hold buffers and 4 cells
-that legalization moved, out of 115,612 instances in the base. The frozen
-check excepted exactly the four tree buffers that the round resized.
+The setup slack is that of run r26, and the hold slack that of the ECO database
+as the metal round read it in run r27. The cell area growth is the one that
+``make check-eco-metal`` reported in run r27, since the metal round adds no
+cell. The 875 touched instances (run r26) are 499 threshold swaps (341 of them
+registers), 132 size changes (the three clock buffers among them), 241 hold
+buffers and 3 cells that legalization moved. The round's own report counts them
+against the 116,812 instances after the round, and the limit check against the
+base's 116,571, which gives 0.75% either way. On the base without the evening
+the same round touched 149 fewer (run r26). The except list of the frozen clock
+tree names exactly the three tree buffers that the round resized.
 
-The two shift-count leaves sized down to BUFx2 give their registers the
-block's slowest register clock edge: 61.9 ps of slew at SS in
-``check-clock-tree-eco``, where the base's register clock pins see 40.6 ps at
-worst. The sign-off's clock-pin slew at the typical corner is 41.1 ps against
-its limit of 60 ps (27.0 ps in the base).
+In release 1.1 the two shift-count leaves sized down to BUFx2 gave their
+registers the block's slowest register clock edge, 61.9 ps of slew at SS in
+``check-clock-tree-eco``, where the base's register clock pins saw 40.6 ps at
+worst. The sign-off's clock-pin slew at the typical corner was 41.1 ps against
+its limit of 60 ps (27.0 ps in the base). The round of release 1.2 sizes the
+same two leaves down. In run r28 the leaf of the shift counts gives its
+registers the highest clock-pin slew of the ECO revision at the typical corner,
+44.7 ps at ``u_scalar.vector_ex[6]``, against the limit of 60 ps (28.2 ps in
+the base).
+
+The limits count every round together. In the metal revision the check
+therefore counts this round's list and the metal round's, 892 instances in all
+(*Almach-DPD metal revision*).
 
 Checks
 ------

@@ -2,86 +2,118 @@ Almach-DPD integration notes
 ============================
 
 ``almach_dpd`` is placed in the radio SoC as one hard block of ASAP7, flat
-inside, 379.08 um by 191.70 um, with 23 SRAMs and four lanes. It exists in two
-revisions of the same netlist function: the base, signed off at 1.15 GHz, and
-the ECO revision, the same routed layout carried to 1.2 GHz by a timing ECO.
-These notes describe release 1.1, which gates the clock of every SRAM; both
-revisions gave SIGNOFF PASS in run r24, *Release 1.1 sign-off*. Release 1.0
-(run r21, *Release 1.0 sign-off*, commit 46e0c4c) has the same ports, pins,
-outline, grid and budgets. These notes give
-what you need to place, connect, time and test the block. Its ports and
-registers, framing, handshakes and reset behaviour are in *Almach-DPD
-interface*, which these notes cite rather than repeat.
+inside, 379.08 um by 191.70 um, with 23 SRAMs and four lanes. It exists in
+three revisions. The base is signed off at 1.15 GHz. The ECO revision is the
+same routed layout carried to 1.2 GHz by a timing ECO, with the same function.
+The metal revision is the ECO revision's layout with one change on the routing
+layers alone, in which a write to a read-only register answers with an error
+(*Almach-DPD interface*, *Revisions*). These notes describe release 1.2, which
+adds spare cells and revision bits to the base and makes the metal revision
+from them. Its figures come from run r28, *Release 1.2 figures*, and its
+release sign-off is run r29, *Release 1.2 sign-off*. Release 1.1 (run r24, *Release 1.1
+sign-off*) and release 1.0 (run r21, *Release 1.0 sign-off*) have the same
+ports, outline, grid and budgets. These notes give what you need to place,
+connect, time and test the block. Its ports and registers, framing, handshakes
+and reset behaviour are in *Almach-DPD interface*, which these notes cite
+rather than repeat.
 
-The layout figures below (clock insertion delay, arrival at the port
-registers, pins and scan chains) come from ``make integration-figures`` at
-commit b6f9264, run on the routed databases and views of run r23, *SRAM clock
-aim on the gated base*, which run r24 rebuilt from a clean clone. Power, IR
-drop and slack come from the sign-off reports of run r24.
+The clock, pin, supply and scan figures below (clock insertion delay, arrival
+at the port registers, pin spans, supply straps and scan chains) come from
+``make integration-figures`` at commit 0a5b7d0. It was run on the routed
+databases and views of all three revisions of release 1.2, which run r28
+signs off. The pin size and grid come from the abstracts of release 1.2
+that are committed under ``views/`` (commit 87ed2ce). Power, IR drop and slack
+at sign-off come from run r28, *Release 1.2 figures*.
 
 Revisions
 ---------
 
-=========================  ====================================  ====================================
-Item                       Base                                  ECO revision
-=========================  ====================================  ====================================
-Core clock                 869.565 ps (1.15 GHz)                 833.333 ps (1.2 GHz)
-Built by                   ``make``                              ``make eco``, on the base
-Routed database            ``build/flow/results/asap7/``         ``build/flow/results/asap7/``
-                           ``almach_dpd/base/6_final.odb``       ``almach_dpd/eco/6_final.odb``
-Final DEF                  ``build/flow/almach_dpd.final.def``   ``build/flow/almach_dpd_eco.final.def``
-Views                      ``make views``                        ``make views-eco``
-Sign-off configuration     ``signoff/almach_dpd.toml``           ``signoff/almach_dpd_eco.toml``
-Setup slack, SS (run r24)  +22.6 ps                              +14.0 ps
-Hold slack, FF (run r24)   +8.7 ps                               +8.1 ps
-=========================  ====================================  ====================================
+==========================  ==================================  ==================================  ==================================
+Item                        Base                                ECO revision                        Metal revision
+==========================  ==================================  ==================================  ==================================
+Core clock                  869.565 ps (1.15 GHz)               833.333 ps (1.2 GHz)                833.333 ps (1.2 GHz)
+``METAL_REVISION``          0                                   0                                   1
+Write to ``ID``,            ignored, ``apb_pslverr`` low        ignored, ``apb_pslverr`` low        ignored, ``apb_pslverr`` high
+``STATUS`` or ``RESULT``
+Built by                    ``make``                            ``make eco``, on the base           ``make metal``, on the ECO
+                                                                                                    revision
+Routed database             ``build/flow/results/asap7/``       ``build/flow/results/asap7/``       ``build/flow/results/asap7/``
+                            ``almach_dpd/base/6_final.odb``     ``almach_dpd/eco/6_final.odb``      ``almach_dpd/metal/6_final.odb``
+Final DEF                   ``build/flow/``                     ``build/flow/``                     ``build/flow/``
+                            ``almach_dpd.final.def``            ``almach_dpd_eco.final.def``        ``almach_dpd_metal.final.def``
+Views                       ``make views``                      ``make views-eco``                  ``make views-metal``
+Sign-off configuration      ``signoff/almach_dpd.toml``         ``signoff/almach_dpd_eco.toml``     ``signoff/almach_dpd_metal.toml``
+Instances touched by ECO    none                                875, 0.75% (run r26)                892, 0.77%, both rounds
+rounds                                                                                              (run r27)
+Setup slack, SS, flow       +14.8 ps (run r26)                  +8.8 ps (run r26)                   +8.8 ps (run r27)
+Hold slack, FF, flow        +8.0 ps (run r26)                   +9.4 ps (run r27)                   +9.4 ps (run r27)
+Setup slack, SS, sign-off   +21.6 ps (run r28)                  +13.3 ps (run r28)                  +11.4 ps (run r28)
+Hold slack, FF, sign-off    +7.8 ps (run r28)                   +9.1 ps (run r28)                   +9.1 ps (run r28)
+Clock skew, SS, sign-off    29.8 ps (run r28)                   30.0 ps (run r28)                   30.0 ps (run r28)
+Workload power              110.7 mW (run r28)                  112.4 mW (run r28)                  112.4 mW (run r28)
+Static IR drop, VDD, VSS    0.61%, 0.58% (run r28)              0.64%, 0.61% (run r28)              0.64%, 0.61% (run r28)
+==========================  ==================================  ==================================  ==================================
 
-The base is made from the RTL of release 1.1 (commit d210fbb, the frozen RTL of
-commit 5f1c32d with a clock gate in each SRAM wrapper), the constraints in
-``constraints/``, the layout settings and scripts in ``flow/``, and the
-synthesis script and flow hooks in ``tools/``. ``make`` runs synthesis,
-floorplan, placement, clock tree, routing and the final step, writes the
-database, netlist, parasitics, merged GDS and final DEF, and then the views.
-``make final`` stops before the views.
+The flow's slacks are those of its own reports, the base's at 869.565 ps and
+the other two at 833.333 ps. Release 1.1 signed off with +22.6 and +14.0 ps of
+setup slack at SS and +8.7 and +8.1 ps of hold slack at FF in the base and the
+ECO revision (run r24).
+
+The base is made from the RTL of release 1.2 (commit 53beda2, the frozen RTL
+of commit 5f1c32d with a clock gate in each SRAM wrapper and the metal revision
+bits), the constraints in ``constraints/``, the layout settings and scripts in
+``flow/``, and the synthesis script and flow hooks in ``tools/``. ``make``
+runs synthesis, floorplan, placement, clock tree, routing and the final step,
+writes the database, netlist, parasitics, merged GDS and final DEF, and then
+the views. ``make final`` stops before the views.
 
 The ECO revision is the base's routed database with one ECO round applied.
 ``eco/timing_eco.tcl`` runs the round and ``eco/eco.mk`` holds its period,
-moves and margins. The round sizes up the two leaf clock buffers of the
-sequencer state and sizes down two gated leaves of the scalar unit's shift
-counts, swaps the capture registers of its worst paths to SLVT, repairs setup by threshold swaps, sizes
-and swaps of like pins, and adds hold buffers. It then legalizes and routes
-again only what it changed. The netlist's function, floorplan, SRAMs, pins,
-power grid and clock tree topology are those of the base, so the two
-revisions are interchangeable in your floorplan.
-*Almach-DPD timing ECO to 1.2 GHz* describes the round.
+moves and margins. The round sizes up a leaf clock buffer of the sequencer
+state and sizes down the two gated leaves of the scalar unit's shift counts,
+swaps the capture registers of its worst paths to SLVT, repairs setup by
+threshold swaps, sizes and swaps of like pins, and adds hold buffers. It then
+legalizes and routes again only what it changed. *Almach-DPD timing ECO to
+1.2 GHz* describes the round.
+
+The metal revision is the ECO revision's routed database with the change that
+``eco/metal_change.tcl`` makes from spare cells and one revision tie, on the
+routing layers alone. *Almach-DPD metal revision* describes it, and *Making a
+metal change* below tells you how to make another. All three revisions have
+the floorplan, SRAMs, pins, power grid and clock tree topology of the base, so
+they are interchangeable in your floorplan.
 
 The list of touched instances is ``eco/round1_touched.tsv``, one line per
 instance with the change and the cell before and after. ``make check-eco``
 fails if it differs from the list that the built round wrote, and ``make
 eco-record`` copies the built list over it, and writes the clock-tree cells on
-it into the except list of the ECO's frozen clock tree. There is one round. In
-run r23 it touched 0.54% of the base's instances and added 0.15% to the cell
-area. Of its threshold swaps, 174 are capture registers.
+it into the except list of the ECO's frozen clock tree. The timing round of
+release 1.2 touched 875 instances, 0.75% of the base's 116,571 (run r26), and
+added 0.12% to the cell area (run r27). Of its threshold swaps, 341 are
+registers. The metal round's list is ``eco/metal_touched.tsv``, and
+``make check-eco-metal`` counts both lists together.
 
 ============================  =========
-Change in round 1 (run r23)   Instances
+Change in round 1 (run r26)   Instances
 ============================  =========
-Threshold swap, LVT to SLVT   241
-Size change                   72
-Hold buffer added             310
-Moved by legalization         4
-All, of 115,612               627
+Threshold swap, LVT to SLVT   499
+Size change                   132
+Hold buffer added             241
+Moved by legalization         3
+All                           875
 ============================  =========
 
 Views
 -----
 
-``make views`` writes the views of the base into ``build/flow/views`` and
-``make views-eco`` those of the ECO revision into ``build/flow/views_eco``, at
-833.333 ps. The LEF and the Liberty views of each revision are also committed
-under ``views/base`` and ``views/eco``, so that you can read them without a
-build. The first line of each names the make target that wrote it, and the
-sign-off compares the committed views with the ones it builds.
+``make views`` writes the views of the base into ``build/flow/views``,
+``make views-eco`` those of the ECO revision into ``build/flow/views_eco`` and
+``make views-metal`` those of the metal revision into
+``build/flow/views_metal``, the last two at 833.333 ps. The LEF and the Liberty
+views of each revision are also committed under ``views/base``, ``views/eco``
+and ``views/metal``, so that you can read them without a build. The first line
+of each names the make target that wrote it, and the sign-off compares the
+committed views with the ones it builds.
 
 ========================  ====================================================
 File                      Contents
@@ -109,9 +141,9 @@ Note the following when you use the views:
   clock tree arcs of ``clk`` and ``apb_pclk``.
 - The timing models leave out path exceptions that name a through or end
   point, so they can be somewhat tighter than the block.
-- In the views of run r23, the base model sets a minimum period of 854.4 ps
-  on ``clk`` at the slow corner and the ECO model 823.5 ps. Above 1.15 GHz,
-  use the ECO views.
+- In the views of release 1.1 (run r23), the base model set a minimum period
+  of 854.4 ps on ``clk`` at the slow corner and the ECO model 823.5 ps. Above
+  1.15 GHz, use the views of the ECO or the metal revision.
 - The kit has no layout of its SRAMs (``fakeram_256x128`` and
   ``fakeram_256x64``), so the GDS holds them as black boxes, and the sign-off's
   DRC and LVS took them as their LEF pins.
@@ -123,17 +155,20 @@ The die is 379.08 um by 191.70 um, with the core inset by 2.16 um on every
 side. The 16 basis SRAMs stand in a row along the north edge and the seven
 256x64 SRAMs along the south edge (*Almach-DPD design plan*, *Floorplan*).
 Every signal pin is 0.024 um wide and 0.084 um deep, placed on a 0.096 um
-grid, and both revisions have the same pins in the same places.
+grid. In run r28 all three revisions have the same 301 signal pins in the
+same places, and each abstract agrees with its final DEF. Release 1.2 keeps
+every pin on the edge and layer of release 1.1, but most pins stand elsewhere
+along their edge, so the spans below are those of release 1.2 (run r28).
 
 =====  =====  ====  ======================================  ======================
 Edge   Layer  Pins  Ports                                   Span
 =====  =====  ====  ======================================  ======================
-West   M4     71    ``cap_*``                               y 45.228 to 70.284 um
-East   M4     120   ``res_*`` (y 45.228 to 52.524 um),      y 45.228 to 81.612 um
+West   M4     71    ``cap_*``                               y 45.420 to 72.684 um
+East   M4     120   ``res_*`` (y 45.228 to 56.748 um),      y 45.228 to 81.612 um
                     ``wgt_*`` (y 74.892 to 81.612 um)
-South  M5     110   ``apb_*`` data, then ``rst_n``,         x 171.948 to 193.740 um
-                    ``apb_presetn``, ``apb_pclk``, ``clk``
-                    (x 188.844 to 190.284 um), then
+South  M5     110   ``apb_*`` data, then ``apb_pclk``,      x 171.948 to 193.740 um
+                    ``apb_presetn``, ``rst_n``, ``clk``
+                    (x 188.844 to 189.132 um), then
                     ``scan_*`` and ``test_mode``
 North               none
 =====  =====  ====  ======================================  ======================
@@ -141,7 +176,9 @@ North               none
 Signal routing inside the block uses M2 to M7 (``MIN_ROUTING_LAYER`` and
 ``MAX_ROUTING_LAYER`` of the flow), and M1 carries only the rails. The power
 grid has M1 and M2 rails, M5 and M6 straps over the whole core and the SRAMs,
-sparse M7 straps, and M8 and M9 straps, which are the supply pins.
+sparse M7 straps, and M8 and M9 straps, which are the supply pins. The
+supply pins and obstructions below are the same in all three revisions
+(run r28).
 
 ========  =====  =========================  ======  =======
 Net       Layer  Straps                     Width   Pitch
@@ -164,28 +201,51 @@ measures it. The port registers are the 209 registers on ``clk`` and the 78 on
 ``apb_pclk`` that capture an input or launch an output.
 
 ==============================================  ================  ================  ================
-Figure, base                                    Slow              Typical           Fast
+Figure, base (run r28)                          Slow              Typical           Fast
 ==============================================  ================  ================  ================
-``clk``, mean over 19,259 registers             289.1 ps          214.6 ps          172.8 ps
-``clk``, range over the registers               267.9 to 304.4    199.9 to 225.6    159.7 to 182.4
-``clk``, range over the 23 SRAM clock pins      217.0 to 256.9    166.6 to 187.6    138.7 to 148.7
-``clk``, range over the port registers          276.3 to 302.0    205.0 to 224.6    165.1 to 181.1
-``clk``, port registers, most from the mean     12.9 ps           10.0 ps           8.3 ps
-``clk``, the five clock gates of ``wgt_ready``  241.1 to 242.5    179.8 to 181.1    144.6 to 145.8
-``apb_pclk``, mean over 344 registers           129.7 ps          94.7 ps           75.3 ps
-``apb_pclk``, range over the registers          120.6 to 138.7    88.5 to 101.6     70.0 to 81.3
-``apb_pclk``, range over the port registers     122.7 to 125.3    89.0 to 91.5      70.0 to 72.3
-``apb_pclk``, port registers, most from mean    7.1 ps            5.7 ps            5.3 ps
+``clk``, mean over 19,259 registers             312.8 ps          228.2 ps          180.5 ps
+``clk``, range over the registers               299.4 to 327.7    217.5 to 240.5    169.4 to 191.8
+``clk``, range over the 23 SRAM clock pins      235.7 to 277.4    173.6 to 202.2    137.6 to 159.2
+``clk``, range over the port registers          300.2 to 327.7    218.1 to 238.4    171.8 to 188.2
+``clk``, port registers, most from the mean     14.9 ps           10.2 ps           8.8 ps
+``clk``, the five clock gates of ``wgt_ready``  264.4 to 265.0    193.0 to 193.6    152.8 to 153.5
+``apb_pclk``, mean over 344 registers           155.7 ps          113.5 ps          89.6 ps
+``apb_pclk``, range over the registers          145.6 to 165.6    106.0 to 120.8    83.2 to 95.5
+``apb_pclk``, range over the port registers     147.2 to 154.9    106.4 to 113.1    83.2 to 89.6
+``apb_pclk``, port registers, most from mean    8.5 ps            7.1 ps            6.4 ps
 ==============================================  ================  ================  ================
 
-The ECO revision has the same figures within 0.2 ps. Its four resized tree
-buffers clock the sequencer state earlier and the scalar unit's shift counts
-later, and neither group faces a port.
+The 19,259 registers on ``clk`` and the 344 on ``apb_pclk`` add up to the
+19,603 flops on the scan chains. The figures leave out 78 register clock pins
+that take no single clock, as many as there are spare flops, whose clocks are
+tied low.
 
-The sign-off's own measurement in run r24 gives a ``clk`` mean of 291.8 ps
-at SS, and a port skew at the 209 ``clk`` port registers of 13.6 ps in the
-base and 13.7 ps in the ECO revision in functional mode, against a limit of
-43.5 ps and 41.7 ps.
+The ECO revision resizes three buffers of the base's clock tree (*Almach-DPD
+timing ECO to 1.2 GHz*), and the metal revision keeps the ECO revision's tree
+(*Almach-DPD metal revision*). In run r28 both agree with the base within
+0.1 ps in every figure of the table above except those in the table below. The
+largest difference in the clock figures is at the 49 registers behind the
+``res_*`` ports, which the ECO and the metal revision clock up to 2.1 ps later
+than the base at the slow corner. These registers lie inside the range of all
+209 port registers, which therefore stays within 0.1 ps of the base's. The
+metal revision differs from the ECO revision only on ``apb_pclk``, by at most
+0.4 ps.
+
+============================================  =======  ===============  ===============  ===============
+Figure (run r28)                              Corner   Base             ECO revision     Metal revision
+============================================  =======  ===============  ===============  ===============
+``clk``, range over the registers             slow     299.4 to 327.7   299.4 to 328.7   299.4 to 328.7
+``clk``, the 49 ``res_*`` port registers      slow     304.1 to 313.0   304.1 to 315.1   304.1 to 315.1
+``clk``, the 49 ``res_*`` port registers      typical  220.8 to 227.9   220.9 to 229.3   220.9 to 229.3
+``clk``, the 49 ``res_*`` port registers      fast     173.9 to 179.9   174.0 to 181.0   174.0 to 181.0
+``apb_pclk``, range over the port registers   slow     147.2 to 154.9   147.2 to 154.9   147.3 to 155.3
+============================================  =======  ===============  ===============  ===============
+
+In release 1.1 the sign-off measured a port skew of 13.6 ps in the base and
+13.7 ps in the ECO revision at the 209 ``clk`` port registers in functional
+mode, against limits of 43.5 ps and 41.7 ps (run r24). The sign-off's skew of
+release 1.2 is 16.3 ps in the base and 16.4 ps in the ECO and metal
+revisions, against the same limits (run r28).
 
 Every port budget below is counted from the clock edge at the register nearest
 the mean arrival, not from the clock pin. Build your tree so that the
@@ -234,8 +294,8 @@ enable of the weight port's output register directly. Inside the block its
 path has 479 ps from the pin at 1.15 GHz and 458 ps at 1.2 GHz. It ends at
 four control flops of the weight port and at the enables of five clock gates,
 which clock the port's output and holding registers and are clocked about
-47 ps ahead of the mean at the slow corner. The sign-off of run r24
-met this path in both revisions, but it is the one port whose
+48 ps ahead of the mean at the slow corner (run r28). The sign-off of run r24
+met this path in both revisions of release 1.1, but it is the one port whose
 path inside the block passes logic.
 
 ``test_mode`` and ``scan_en`` are static in functional mode, and the views'
@@ -280,8 +340,10 @@ resets are asserted, which is the one way the bench has verified.
 Scan
 ----
 
-Every flop of the block is a scan flop on one of eight chains, stitched by
-location. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+Every functional flop of the block is a scan flop on one of eight chains,
+stitched by location. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+The table gives the chains of release 1.2, which are the same in all three
+revisions (run r28).
 
 =====  ======  ===========
 Chain  Flops   Inverting
@@ -296,8 +358,10 @@ Chain  Flops   Inverting
 7      2,451   yes
 =====  ======  ===========
 
-The eight chains hold all 19,603 flops. Chains 2, 5 and 7 invert, so a bit
-leaves ``scan_out`` inverted from the way it entered ``scan_in``.
+The eight chains hold all 19,603 functional flops. Chains 2, 5 and 7 invert,
+so a bit leaves ``scan_out`` inverted from the way it entered ``scan_in``. The
+78 spare flops of release 1.2 are on no chain, and their clock and data are
+tied low.
 
 For test, hold ``test_mode`` at 1 throughout. The test clock mux then clocks
 the APB domain from ``clk``, so one clock reaches every flop and the chains
@@ -318,32 +382,135 @@ Power and IR drop
 -----------------
 
 The power figures are those of the bench's workload run (six captures on
-several chains) at the typical corner in functional mode, from the sign-off of
-run r24, *Release 1.1 sign-off*. They include the specification's fixed share
-of 70 mW for the 23 SRAMs. The IR drop is static, with ideal supplies at the
+several chains) at the typical corner in functional mode. The table gives
+three revisions of release 1.2, from run r28, *Release 1.2 figures*. They include
+the specification's fixed share of 70 mW for the 23 SRAMs. The IR drop is static, with ideal supplies at the
 18 M9 straps of each net, and the limit is 3% of 0.7 V (21 mV) on each rail,
 shared between the block and the SoC. Release 1.0 (run r21) drew 178.8 mW in
 the base and 183.4 mW in the ECO revision, with drops of up to 1.12%, because
 its SRAM clock pins toggled on every edge.
 
-=================================  ================  ================
-Figure (run r24)                   Base, 1.15 GHz    ECO, 1.2 GHz
-=================================  ================  ================
-Workload power                     110.7 mW          112.4 mW
-Of it in the 23 SRAMs              77.1 mW, 69.6%    77.2 mW, 68.7%
-Clock tree and clock gates         5.6 mW            5.9 mW
-Registers and logic                28.0 mW           29.3 mW
-Static IR drop, VDD                0.74% (5.21 mV)   0.78% (5.44 mV)
-Static IR drop, VSS                0.83% (5.83 mV)   0.87% (6.09 mV)
-Left to the SoC, VDD               2.26% (15.8 mV)   2.22% (15.6 mV)
-Left to the SoC, VSS               2.17% (15.2 mV)   2.13% (14.9 mV)
-=================================  ================  ================
+=================================  ================  ================  ================
+Figure (run r28)                   Base, 1.15 GHz    ECO, 1.2 GHz      Metal, 1.2 GHz
+=================================  ================  ================  ================
+Workload power                     110.7 mW          112.4 mW          112.4 mW
+Of it in the 23 SRAMs              77.1 mW, 69.6%    77.2 mW, 68.7%    77.2 mW, 68.7%
+Clock tree and clock gates         5.6 mW            5.9 mW            5.9 mW
+Registers and logic                28.0 mW           29.3 mW           29.3 mW
+Static IR drop, VDD                0.61% (4.25 mV)   0.64% (4.45 mV)   0.64% (4.45 mV)
+Static IR drop, VSS                0.58% (4.06 mV)   0.61% (4.25 mV)   0.61% (4.25 mV)
+Left to the SoC, VDD               2.39% (16.8 mV)   2.36% (16.6 mV)   2.36% (16.6 mV)
+Left to the SoC, VSS               2.42% (16.9 mV)   2.39% (16.8 mV)   2.39% (16.8 mV)
+=================================  ================  ================  ================
 
-The worst drop of the base lies in the logic band under lane 2, at about
-x 259 um and y 58 um, on both rails. Your grid must therefore bring each rail
+Release 1.1 drew the same 110.7 and 112.4 mW, with drops of up to 0.83% and
+0.87% (run r24, *Release 1.1 sign-off*). The metal revision's change adds a
+few gates on the APB unit's error path and no measurable power.
+
+The worst drop of release 1.2 lies at the east end of the logic band, at
+about x 361 um and y 82 um, on both rails and in every revision (run r28). Your grid must therefore bring each rail
 to the block's straps within the share that is left to the SoC, there too.
 *Almach-DPD design plan*, *Power*, breaks the workload power down by class and
-by unit for both releases.
+by unit for every release.
+
+Spare cells
+-----------
+
+The base of release 1.2 holds 78 groups of spare cells (run r25, *Sign-off
+probe of the base with spares*), so that a revision can change the logic on the
+routing layers alone. The groups stand on a grid of 25 um, each at the free
+place nearest to its grid point, and every register lies within 20 um of a
+complete group (*Almach-DPD design plan*, *Floorplan*). A group is 5.238 um of
+one row and holds 13 LVT cells, fixed and side by side.
+
+====================  =====================  ============================
+Cells                 Kit cell               Inputs
+====================  =====================  ============================
+``inv0``, ``inv1``    INVx2_ASAP7_75t_L      low tie
+``buf``               BUFx4_ASAP7_75t_L      low tie
+``nand0``, ``nand1``  NAND2x1_ASAP7_75t_L    high tie
+``nor0``, ``nor1``    NOR2x1_ASAP7_75t_L     low tie
+``aoi``               AOI22x1_ASAP7_75t_L    high tie
+``oai``               OAI22x1_ASAP7_75t_L    low tie
+``xor``               XOR2x1_ASAP7_75t_L     low tie
+``dff``               DFFHQNx1_ASAP7_75t_L   low tie, clock and data
+``tiehi``             TIEHIx1_ASAP7_75t_L    drives the high tie net
+``tielo``             TIELOx1_ASAP7_75t_L    drives the low tie net
+====================  =====================  ============================
+
+Each cell is named ``spare_CC_RR_`` followed by its role, where *CC* and *RR*
+are the column and row of the group's grid point, for example
+``spare_06_00_oai``. The
+tie nets are ``spare_CC_RR_high`` and ``spare_CC_RR_low``. Every output is
+open. The cells and their tie nets are ``dont_touch``, and the spare flops are
+plain flops on no scan chain. The 1,014 cells take about 110 um² in all.
+
+``make spare-map`` writes the map of the groups to ``doc/spare_map.rst``, from
+the routed base's DEF and the metal revision's list of touched instances. It
+gives the place of each group and the cells of it that the metal revision
+uses. The metal revision of release 1.2 uses 14 cells of four groups,
+``spare_06_00``, ``spare_07_00``, ``spare_08_00`` and ``spare_06_01``.
+
+Revision field
+--------------
+
+``ID[11:8]`` is ``METAL_REVISION``. It reads 0 in the base and the ECO
+revision, and 1 in the metal revision. ``ID`` therefore reads 0xA1D50004,
+0xA1D50004 and 0xA1D50104 at four lanes.
+
+Each bit *N* of the field comes from a low tie,
+``u_apb_regs.u_metal_revision.u_loN``, and beside it stands a high tie,
+``u_hiN``, whose output is open. Each pair is fixed in one row beside its load,
+an inverter of the ``ID`` read multiplexer, with the high tie abutting the east
+side of the low tie. The four pairs stand at about x 181 to 184 um and y 67.5
+to 68.6 um. To set a bit on metal alone, the bit's net is taken off the ``L``
+pin of ``u_loN`` and put on the ``H`` pin of ``u_hiN``, which leaves the low
+tie's output open. The RTL of such a revision makes the same move in
+``dpd_metal_revision``. The metal revision of release 1.2 moves bit 0.
+
+Making a metal change
+---------------------
+
+A metal change starts from the routed database of the ECO revision and keeps
+every cell where it is. You describe it in the RTL, the bench and the database
+edits, and the project checks that the three agree.
+
+1. Write the RTL change as ``eco/metal/rtl.patch``, against ``rtl/``, and give
+   the revision field its new value in ``dpd_metal_revision`` in the same
+   patch.
+2. Write the bench change as ``eco/metal/bench.patch``, against ``tb/``.
+   Change the expectations that the new behaviour breaks, and add the new cases
+   to an existing run, because the bench already has the twelve runs that the
+   sign-off allows. Remove no run or check. Both patches must apply without
+   fuzz, and the locked RTL, bench and models stay as they are.
+3. Run ``make metal-bench`` and ``make metal-bench-selftest``. The selftest
+   must see the patched bench fail on the unpatched RTL and the locked bench
+   fail on the patched RTL, each with messages that you name in
+   ``eco/metal/metal.mk``.
+4. Run ``make metal-synth``. It synthesizes the patched RTL as the reference
+   of the equivalence check and checks that the ties give the revision that
+   ``eco/metal/metal.mk`` expects.
+5. Write the database edits as ``eco/metal_change.tcl`` does. Find the change's
+   signals by the names of registers and their pins, and take each spare by
+   query, the nearest free one of its kind. Move a spare's inputs from its tie
+   nets to their new nets, and lift ``dont_touch`` on one net or cell at a time.
+   Never add, move, resize or remove a cell, since the frozen placement and
+   base layers forbid it. If hold must be mended, mend it only with spares.
+6. Route only the changed nets. Run ``make metal``, which stops on any router
+   DRC marker and on any cell added, moved, resized or removed. Then run
+   ``make metal-record``, which copies the list of touched instances to
+   ``eco/metal_touched.tsv``.
+7. Run ``make check-eco-metal``, which counts the timing round and the metal
+   round together against the ECO limits, and ``make equiv-metal``, which
+   proves the metal layout against the patched RTL.
+8. Run ``make spare-map``, ``make views-metal`` and ``make views-commit``, and
+   sign off with ``signoff/almach_dpd_metal.toml``. Its frozen table holds the
+   placement, base layers, ports, pins, pin order, outline and clock tree, and
+   the wires and vias from V7 to M9, to the ECO revision's final DEF.
+   ``make signoff`` signs off all three revisions and runs the project's own
+   checks.
+
+The tool commands behind these steps are in ``tools/README.rst``.
 
 Estimates
 ---------
@@ -364,11 +531,12 @@ arcs do not rest on these views.
 Open items and weaknesses
 -------------------------
 
-No item of either revision is open in the sign-off. These are listed because
-they were found.
+No item of either revision of release 1.1 was open in its sign-off (run r24).
+These are listed because they were found.
 
 - The block is built with four lanes, the size that *Almach-DPD design plan*
-  (Size) gives, so ``ID`` reads 0xA1D50004. The eight-lane configuration is
+  (Size) gives, so ``ID`` reads 0xA1D50004 in the base and the ECO revision
+  and 0xA1D50104 in the metal revision. The eight-lane configuration is
   simulated on its RTL only (run r17, *Bench at eight lanes*), and is not laid
   out.
 - The mutant figure can move by a few points between runs of the same seed,

@@ -27,7 +27,8 @@ Targets
 Target                                 Value
 =====================================  ============================================
 Core clock                             1.15 GHz (869.565 ps), then 1.2 GHz
-                                       (833.333 ps) after the ECO
+                                       (833.333 ps) after the ECO and in the
+                                       metal revision
 APB clock                              100 MHz, asynchronous
 Corners                                SS, 0.63 V, 100 °C with OCV; hold also at FF
 Uncertainty                            25 ps setup, 8 ps hold
@@ -37,8 +38,8 @@ Port delays at 1.2 GHz                 capture 375 ps, residual 415 ps, weight
 Residual latency                       at most 22 cycles
 Capture rate                           one pair every 32/``LANES`` cycles
 Iteration                              at most 32,768/``LANES`` + 200 cycles
-Size                                   97,551 cells and 14,667 um² of cells at
-                                       4 lanes (141,997 and 20,892 um² at 8 lanes),
+Size                                   97,615 cells and 14,666 um² of cells at
+                                       4 lanes (142,228 and 20,896 um² at 8 lanes),
                                        see Size
 Modes                                  functional, and scan shift at 100 MHz on
                                        eight balanced chains
@@ -52,6 +53,8 @@ Signal routing                         M1 to M7
 Static IR drop                         at most 3% per rail
 ECO                                    all rounds together touch at most 5% of
                                        instances and grow cell area at most 2%
+Spare cells                            every register within 20 um of a complete
+                                       spare group
 =====================================  ============================================
 
 Block and names
@@ -116,9 +119,9 @@ in all.
 Size
 ----
 
-The design is built with four lanes. Synthesis of the frozen RTL gives
-97,551 cells with 14,667 um² of cell area at four lanes and 141,997 cells with
-20,892 um² at eight, beside 23 SRAMs of 27,387 um² at either count. The first
+The design is built with four lanes. Synthesis of the RTL of release 1.2 gives
+97,615 cells with 14,666 um² of cell area at four lanes and 142,228 cells with
+20,896 um² at eight, beside 23 SRAMs of 27,387 um² at either count. The first
 estimate of about 85,000 instances was made for eight lanes, which come out
 67% larger. Four lanes is the legal setting nearest that estimate, and the one
 that sign-off fits, because sign-off fits this machine up to about 110,000
@@ -126,10 +129,10 @@ synthesized cells in one level (*First placement of the full RTL*). Both
 settings have the same function and the same SRAMs. At four lanes each lane
 works through two delays, so a pass takes twice the cycles (see Schedule).
 
-The four-lane columns come from the synthesized netlist of the frozen RTL of
-commit 5f1c32d, which every layout run of release 1.0 used (run r20,
-*Base rebuilt with the resets timed in shift mode*, among them). The eight-lane
-columns come from the same synthesis script and constraints at ``LANES=8``.
+The four-lane columns come from the synthesized netlist of the RTL of
+commit 53beda2, which every layout run of release 1.2 used (runs r25 to r27).
+The eight-lane columns come from the same synthesis script and constraints at
+``LANES=8``.
 ``make unit-table`` writes the table from both netlists.
 
 .. include:: unit_size.rst
@@ -155,7 +158,18 @@ SRAMs pass ``scan_en`` on. The bench, the model and every port stay as they
 were, and the bench's runs, coverage and mutants are unchanged (run r22,
 *SRAM clock gates on the base*). The sign-off counts 97,624
 synthesized cells at four lanes (run r24, *Release 1.1 sign-off*), against
-97,551 in release 1.0. The unit table above is that of release 1.0's netlist.
+97,551 in release 1.0.
+
+Release 1.2 changes the frozen RTL once more, at commit 53beda2, so that
+software can tell a revision made on the metal layers alone. Such a revision
+can set a bit only where a tie cell of the other value already stands in the
+layout. ``ID[11:8]``, which read 0, therefore becomes ``METAL_REVISION`` and
+comes from ``dpd_metal_revision`` in the APB unit. Four low ties
+(``u_lo0`` to ``u_lo3``) drive the bits, and beside each stands a high tie
+(``u_hi0`` to ``u_hi3``) whose output is open. The ``keep`` attribute holds
+all eight through synthesis. The bits read 0 in the base, so no value at any
+port or register changes, and the locked bench passes unchanged on the new
+RTL. The unit table counts 97,615 cells in the netlist of this RTL.
 
 Data formats
 ------------
@@ -521,14 +535,14 @@ macro rows. Regions that held each lane under its own SRAM pair made timing
 worse, at -272.5 ps of setup slack against -89.8 ps without them, because the
 lane and the broadcast stages crowd each other in a column 43 um wide
 (*Lane regions under the basis SRAMs*, run r04). The figure shows the routed
-base of run r20 (*Base rebuilt with the resets timed in shift mode*) by unit,
-as ``make pictures`` draws it from the final DEF.
+base of release 1.2 (commit 897a775, as run r27 built it) by unit, as
+``make pictures`` draws it from the final DEF.
 
 .. figure:: layout_units.png
    :width: 800
 
-   Cells of the routed base of run r23 (release 1.1) in the colours of their
-   units, with the SRAMs outlined.
+   Cells of the routed base of release 1.2 in the colours of their units, with
+   the SRAMs outlined.
 
 Each lane keeps a thin strip of cells along the pin edge of its own SRAMs, and
 the rest of the lane lies further south in the band. The table gives, for each
@@ -536,19 +550,20 @@ unit that has SRAMs, the centre of its SRAMs and of its cells, the distance
 between the two, how far east of its SRAMs its cells lie, the standard
 deviation of the cells' places in x and y, and the share of its cells that
 lie within the east-west span of its own SRAMs. ``make layout-table`` writes it
-from the final DEF of run r23, *SRAM clock aim on the gated base*, the base of
-release 1.1.
+from the final DEF of the same base.
 
 .. include:: layout_figures.rst
    :start-after: .. Placement
    :end-before: .. Wires
 
-The lanes' cells lie 87 to 101 um from the centres of their SRAMs. Lanes 0, 2
-and 3 lie 26 to 60 um east of their SRAMs, and lane 1 lies 3 um west of its
-SRAMs. From 21% (lane 2) to all (lane 1) of a lane's cells lie under its own
+The lanes' cells lie 71 to 140 um from the centres of their SRAMs. Lanes 0, 2
+and 3 lie 18 to 84 um east of their SRAMs, and lane 1 lies 38 um west of its
+SRAMs. From 10% (lane 2) to 70% (lane 3) of a lane's cells lie under its own
 SRAMs. The capture unit spreads along the band, because its residual path ends
-at the east pins. In release 1.0's base (run r20) the lanes lay 91 to 113 um
-from their SRAMs, with 17% to 61% of their cells under them.
+at the east pins. In release 1.1's base (run r23, *SRAM clock aim on the gated
+base*) the lanes lay 87 to 101 um from their SRAMs, with 21% to all of their
+cells under them, and in release 1.0's (run r20) 91 to 113 um, with 17% to
+61%.
 
 The second table gives the longest routed wire from an SRAM pin to the logic
 cell or register at its other end, through the buffers and inverters between
@@ -558,11 +573,14 @@ column is the mean over all of the unit's SRAM pins except the clock.
 .. include:: layout_figures.rst
    :start-after: .. Wires
 
-The longest wires are 249 um of write data into a basis SRAM of lane 2 and
-187 um of address into those of lane 0. They are the routing risk that
-run r04 left open. In run r23 the routed base has no router or DRC markers, and
-it meets 869.565 ps with 22.6 ps of setup slack at the slow corner in
-run r24 (*Release 1.1 sign-off*).
+The longest wires are 244 um of write data into a basis SRAM of lane 2 and
+178 um of address into those of lane 0. They are the routing risk that
+run r04 left open. The routed base of release 1.2 meets 869.565 ps with
+14.8 ps of setup slack at the slow corner in the flow's report (run r26,
+*Clock skew on the base with spares*), and +21.6 ps at sign-off (run r28,
+*Release 1.2 figures*). Release
+1.1's base had no router or DRC markers (run r23) and met 869.565 ps with
+22.6 ps at sign-off (run r24, *Release 1.1 sign-off*).
 
 Capture pins lie on the west edge, and residual and weight pins on the east
 edge, all in the band between the two macro rows. APB, clock, reset and scan
@@ -576,6 +594,51 @@ branch above its lane's register leaves (see *Power grid and clock tree*). This 
 write path keeps over 500 ps of slack. These figures rest on the SRAMs' single
 typical-only view and are estimates.
 
+Spare cells and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base carries spare cells, so that a later revision can change the logic on
+the metal layers alone. A spare group holds 13 LVT cells side by side in one
+row: two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an
+XOR2x1, a DFFHQNx1, a TIEHIx1 and a TIELOx1. A group is 5.238 um wide and
+takes 1.414 um².
+
+The groups stand on a grid of 25 um (``SPARE_PITCH_UM``) with 15 by 8 points,
+centred on the core. Each group is placed at the free place in the rows nearest
+to its point, clear of taps, SRAMs and hard blockages. A soft blockage may hold
+a group, because the placer still puts registers under the east margin of the
+basis row. A point with no free row within half a pitch gets no group, which is
+the case for the 42 points inside the SRAMs and their halos. The base therefore
+holds 78 groups with 1,014 cells (run r25, *Sign-off probe of the base with
+spares*), which take about 110 um², against the estimate of about 80 groups and
+1,000 cells. The outline is sized before the spares are placed and does not
+count them. Every register lies within 17.6 um of a complete group in the
+floorplan check of the release 1.2 base, against the limit of 20 um
+(``SPARE_REACH_UM``).
+
+The groups are placed fixed at the end of the tap cell step, after the SRAMs
+and the scan swap and before global placement. The scan swap therefore never
+sees a spare flop, and the placer works around the groups. Every input is tied
+to one of the group's own tie nets. The inputs of the NAND2 and AOI22 cells
+are on the high tie's net ``spare_CC_RR_high``, and every other input, the
+flop's clock and data included, is on the low tie's net ``spare_CC_RR_low``.
+The outputs are left open. *CC* and *RR* are the column and row of the grid
+point, and each cell is named after its group and its role, for example
+``spare_06_00_nand0`` or ``spare_06_00_dff``. The cells and the tie nets are
+``dont_touch``, so that no repair or sweep of the flow changes them.
+
+The four tie pairs of ``METAL_REVISION`` are placed fixed after global
+placement, each beside its load, an inverter of the ``ID`` read multiplexer.
+The low tie drives the bit, and the high tie abuts its east side, so that a
+metal revision moves the bit's net by one cell. In the release 1.2 base the
+pairs stand at about x 181 to 184 um and y 67.5 to 68.6 um. The ties are set
+``dont_touch`` before the floorplan's tie repair, which would replace each low
+tie by a new one at its load, and before dead logic removal, which would
+delete the open high ties. The scan stitch's sweep of unloaded ties and the
+scan order's sweep of unloaded buffers skip the spares and the revision ties by
+name. The floorplan check confirms complete groups on their grid points, the
+reach of every register and the four abutting pairs.
+
 Power grid and clock tree
 -------------------------
 
@@ -588,13 +651,30 @@ each of VDD and VSS, counting 3.5 mW for each 256x128 and 2.0 mW for each
 The ``clk`` tree is one tree from the south centre, with a non-default rule on
 the trunk and a skew target of about 30 ps at the slow corner. The tree builder
 is given a bound of 60 ps, because it holds about 48 ps of its bound back for
-legalization and routing. Release 1.1 misses the target: the sign-off's clock
-skew is 37.9 ps in the base (run r24, *Release 1.1 sign-off*; release 1.0:
-26.0 ps), while skew at the port registers stays at 13.6 ps. With a bound of 30 ps it built a tree one level
+legalization and routing. With a bound of 30 ps it built a tree one level
 deeper, with 2,396 buffers, 20 ps more insertion delay and 50 ps between the
 sequencer state and the gated shift counts of the scalar unit (run r22,
-*SRAM clock gates on the base*). The ``apb_pclk`` tree is small and local to
-the register file.
+*SRAM clock gates on the base*). A bound of 45 ps gives the same tree as
+60 ps (run r26, *Clock skew on the base with spares*). The ``apb_pclk`` tree
+is small and local to the register file.
+
+Release 1.1 missed the skew target. The sign-off's clock skew was 37.9 ps in
+the base (run r24, *Release 1.1 sign-off*), against 26.0 ps in release 1.0,
+while skew at the port registers stayed at 13.6 ps. Run r26 found the cause on
+the base of release 1.2. The builder reports 25.2 ps of skew among the
+register clock pins, but the SRAM taps that are hung on its branches afterwards
+load those branches and spread the register arrivals over 40.3 ps at the slow
+corner. No bound of the builder can remove a spread that arises after it has
+finished. The flow therefore evens out the register leaves of the tree after
+the SRAM aim and before the repair. At the tree stage this brings the register
+skew at the slow corner from 40.3 to 29.7 ps, and on the routed base the
+flow's setup slack at 869.565 ps rises from +2.2 to +14.8 ps (run r26). The
+sign-off's clock skew of release 1.2 is 29.8 ps in the base and 30.0 ps in the
+metal revision (run r28, *Release 1.2 figures*), on target. The evening has a
+cost. The SRAM aim sets its taps before the tree is evened, and the evening
+clocks the registers later, so the SRAM leads at the fast corner grew to 28.9
+to 49.8 ps, and four of the 23 SRAMs lie above the window of 25 to 40 ps
+(run r28). Hold at the SRAM inputs is met in every revision.
 
 Every SRAM is clocked through a clock gate of its own in its wrapper
 (``dpd_sram_256x64``, ``dpd_sram_256x128``), enabled by the SRAM's chip-enable
@@ -617,7 +697,8 @@ release 1.1 the SRAMs lead their units' registers by 25.6 to 36.6 ps at the
 fast corner, their clock pins see 31.9 to 38.3 ps of slew at the slow corner
 against 33.3 ps on average and 40.6 ps at worst at the register pins, and the
 gates' clock pins 13.5 to 22.3 ps (run r23, *SRAM clock aim on the gated
-base*).
+base*). The leads and slews on the routed base of release 1.2, after the
+evening of the tree, were not measured in runs r26 and r27.
 
 Power
 -----
@@ -631,7 +712,11 @@ In run r21 (*Release 1.0 sign-off*) the workload took 178.8 mW in the base at
 1.15 GHz and 183.4 mW in the ECO revision at 1.2 GHz, about 60 mW over the goal.
 Release 1.1 gates the clock of every SRAM, and in run r24 (*Release 1.1
 sign-off*) the workload took 110.7 mW in the base and 112.4 mW in the ECO
-revision, 9.3 and 7.6 mW under the goal.
+revision, 9.3 and 7.6 mW under the goal. Release 1.2 keeps these figures. In
+run r28 (*Release 1.2 figures*) the base took 110.7 mW, and the ECO and metal
+revisions 112.4 mW each. The spare cells draw only their leakage, since every
+input is tied, and the tree evening moved the clock tree's power by less than
+0.1 mW.
 
 The breakdown puts every instance into exactly one class:
 
@@ -660,11 +745,16 @@ workload's activity, the SRAM views and the final netlist of one revision. It
 stops unless its classes add up to the sign-off's power within 0.05 mW, and on
 any line that it cannot read. ``make power-table`` writes the tables of this
 section from the breakdowns of both revisions in runs r21 (release 1.0, before
-the SRAM gates) and r24 (release 1.1, after). For a later run you break down
+the SRAM gates) and r24 (release 1.1, after), and a second set of tables from
+the three revisions of release 1.2 in run r28. For a later run you break down
 each revision with its run name and sign-off folder, and add the breakdowns to
 the table's list.
 
 .. include:: power_table.rst
+   :start-after: .. Classes
+   :end-before: .. Units
+
+.. include:: power_table_release.rst
    :start-after: .. Classes
    :end-before: .. Units
 
@@ -740,12 +830,20 @@ stay well under the ECO's budget of 5% of instances (about 5,770 of the 115,345
 instances of run r20), because every path that just meets 869.565 ps becomes
 ECO work.
 
-The ECO then finds the last 36 ps on the routed database by swapping LVT for
-SLVT cells of the same footprint, capture registers included, and by sizing, with no new pipeline stage. All
-ECO rounds together touch at most 5% of instances and add at most 2% of cell
-area. The netlist's function, the floorplan, the macros, the pins, the power grid
-and the clock tree topology are frozen, while a leaf buffer of the tree may be
-sized. *Almach-DPD timing ECO to 1.2 GHz* describes the round.
+The ECO then finds the rest on the routed database by swapping LVT for SLVT
+cells of the same footprint, capture registers included, and by sizing, with no
+new pipeline stage. The base of release 1.2 misses 833.333 ps by 21.4 ps in the
+flow's report, with 1,354 instances on failing paths (run r26). All ECO rounds
+together touch at most 5% of instances and add at most 2% of cell area. The
+netlist's function, the floorplan, the macros, the pins, the power grid and the
+clock tree topology are frozen, while a leaf buffer of the tree may be sized.
+*Almach-DPD timing ECO to 1.2 GHz* describes the round.
+
+A metal revision changes the function of the 1.2 GHz revision on the routing
+layers alone, from spare cells and revision ties. It adds, moves, resizes and
+removes no cell, and its touched instances count toward the ECO limits
+together with those of the timing round. *Almach-DPD metal revision*
+describes the one of release 1.2.
 
 Test
 ----
@@ -768,3 +866,29 @@ shifting chip-enable, write-enable and address registers point, so SRAM contents
 are undefined after scan test (*Almach-DPD interface*, *Test*). The scan check
 counts the 23 SRAM gates among the gates whose test enable must come from
 ``scan_en``.
+
+The spare flops are plain flops with their clock and data tied low. They are
+placed after the scan swap, stay off the chains, and are left out of the scan
+check's count of flops, since they have no function until a metal revision
+connects them.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the block ready for changes on the metal layers alone, and
+tries this out with one such change. It adds the revision bits to the RTL and
+the spare groups to the layout (see *RTL freeze* and *Floorplan*), evens out
+the clock tree after the SRAM aim (see *Power grid and clock tree*), and
+rebuilds the base at 1.15 GHz (configuration ``almach_dpd``) and the 1.2 GHz
+revision (``almach_dpd_eco``). The metal revision (``almach_dpd_metal``) is
+the layout of the 1.2 GHz revision with one change made from spares on the
+routing layers. In it a write to a read-only register answers with
+``apb_pslverr``, and ``METAL_REVISION`` reads 1 (*Almach-DPD interface*,
+*Revisions*).
+
+The release must meet these targets:
+
+- SIGNOFF PASS of all three configurations,
+- at most 120 mW of workload power in each of them,
+- every limit of release 1.1, with the ECO limits counted over both rounds in
+  the metal revision.

@@ -178,12 +178,85 @@ one of them. The clock-tree check reports each SRAM's lead over its
 unit's registers, which release 1.1 keeps at 25 to 40 ps at the fast corner,
 and the slews at its clock pin and at its gate.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the metal revision bits to the APB unit (commit 53beda2).
+They read 0 in the base and the ECO revision, so no value at any port or
+register changes, and the locked bench passes unchanged on the new RTL. The
+bits come from kit tie cells, so ``tb/models`` gains models of TIEHIx1 and
+TIELOx1 as new files, and the locked files stay as they were. The reset,
+lane-count and eight-lane checks take their kit-cell models from there.
+
+The spare cells have no function. On the base with spares, the sign-off's
+structure, equivalence, RTL and gate-level checks passed with no allowance
+for them (run r25, *Sign-off probe of the base with spares*). A spare's output
+has no net, so the structure check sees no constant output, and the unscanned
+spare flops are not among the registers that the RTL holds.
+
+Metal revision
+--------------
+
+The metal revision answers a write to ``ID``, ``STATUS`` or ``RESULT`` with
+``apb_pslverr`` and reads 1 in ``METAL_REVISION`` (*Almach-DPD interface*,
+*Revisions*). It is verified on a copy of the RTL with ``eco/metal/rtl.patch``
+applied, by a copy of the bench with ``eco/metal/bench.patch`` applied. The
+locked bench cannot serve unchanged. Its APB task expects ``apb_pslverr`` at
+unmapped addresses only, its register run writes every word with ``ID`` among
+them, and six of its expectations hold ``ID[11:8]`` at 0. It already has the
+twelve runs that the sign-off allows, so the patch changes those expectations
+and adds the new cases to ``+test=registers``. No run or check is removed.
+
+The patched bench differs from the locked one as follows:
+
+- The APB task expects ``apb_pslverr`` for an unmapped address and for a write
+  to 0x000, 0x014 or 0x01C.
+- The six ``ID`` expectations take ``24'hA1D501`` above the lane count.
+- ``+test=registers`` reads each read-only register, writes it with the
+  inverse of its value, expects the error, and reads it back unchanged. It
+  then writes ``CTRL``, the four writable registers and ``ERRORS`` each with a
+  value that changes nothing, and expects no error. The APB task checks the
+  two wait states of these writes, as it does on every transfer.
+
+``make metal-bench`` runs all twelve runs of the patched bench on the patched
+RTL, and all pass. ``make metal-bench-selftest`` runs the register run twice
+more and expects each to fail with two messages, one for each side of the
+change.
+
+================================  ==================================  ==========================================
+RTL                               Bench                               Expected messages
+================================  ==================================  ==========================================
+unpatched                         patched                             ``apb_pslverr 0, expected 1``,
+                                                                      ``ID reads a1d50004,``
+patched                           locked                              ``apb_pslverr 1, expected 0``,
+                                                                      ``ID reads a1d50104,``
+================================  ==================================  ==========================================
+
+``make metal-synth`` synthesizes the patched RTL with the settings of the
+flow's synthesis. The netlist is the reference of the equivalence check and of
+the sign-off of ``almach_dpd_metal``. ``scripts/check_revision_ties.py`` then
+follows the tie cells of ``u_apb_regs.u_metal_revision`` to the read flops of
+``ID[11:8]`` and fails unless they give revision 1. Its selftest
+(``make metal-synth-selftest``) passes a small netlist of revision 1 and fails
+one with bit 0 left on its low tie and one whose bit 0 reaches no read flop.
+
+``make equiv-metal`` proves the netlist of the metal layout equal to the
+patched RTL, with its hints from the synthesis of the patched RTL
+(*Almach-DPD metal revision*, *Limits and checks*). It passed in run r27,
+*Metal round on the 1.2 GHz revision*. The sign-off of ``almach_dpd_metal``
+runs the patched bench for coverage and mutants, and the gate-level runs on
+the metal revision's netlists. In run r28, *Release 1.2 figures*, coverage was
+99.8% of lines and 99.2% of branches, and 27 of 30 mutants and 17 of 20 in
+the control draw were caught, as in the base.
+
 The project's own checks
 ------------------------
 
 These cover what the sign-off command does not measure. Each has a self-test
 that runs it on a bad input under ``tests/cases/`` and passes only if the check
-fails there.
+fails there. The metal revision's bench is tested against the unpatched RTL
+instead, and its proof and views share the self-tests of ``equiv`` and
+``check-views``.
 
 =========================  ==========================================================
 Target                     Check
@@ -203,7 +276,12 @@ Target                     Check
                            with each SRAM's lead over its unit's registers and the
                            slew at its clock pin and at its gate
 ``check-floorplan``        utilization, blockages, pin sides, SRAM order and
-                           orientation, chains, routing layers, scan enables
+                           orientation, chains, routing layers, scan enables,
+                           complete spare groups on their grid points with every
+                           register within 20 um of one, spare flops off the
+                           scan nets, and the four revision tie pairs fixed and
+                           abutting, with open high ties, within 10 um of their
+                           loads
 ``check-flow-slack``       no negative setup or hold slack on the routed base
 ``equiv``                  the flow's last netlist equal to the RTL, scan held off
 ``check-views``            setup and hold slack of every port through each Liberty
@@ -211,6 +289,10 @@ Target                     Check
                            (``check-views-eco`` for the ECO revision)
 ``check-eco``              the ECO's touched instances, cell area growth and SLVT
                            share, and no negative slack in its flow reports
+``check-eco-metal``        both rounds' touched instances together and the cell
+                           area growth of the metal revision, the committed list
+                           of the metal round against the built one, and no
+                           negative slack in the metal revision's flow reports
 ``check-frozen-grid``      the 23 SRAMs' places and orientations, the supply nets'
                            special wiring and the grid's vias of the ECO revision
                            equal to the base's
@@ -222,7 +304,27 @@ Target                     Check
                            unread line, a missing section or a wrong total
 ``unit-table``,            the generated tables of the plan from a small netlist
 ``layout-table``           and DEF against their expected tables
+``spare-map``              the map of the spare groups from the routed base's DEF,
+                           with the cells that the metal revision uses (selftest
+                           ``selftest-spare-map``: a small DEF of two complete
+                           groups, and a failure on a group without its flop)
+``metal-bench``            the patched bench's twelve runs on the patched RTL
+                           (selftest ``metal-bench-selftest``)
+``metal-synth``            the revision that the ties give in the synthesized
+                           patched RTL (selftest ``metal-synth-selftest``)
+``equiv-metal``            the metal revision's netlist equal to the patched RTL,
+                           scan held off
+``check-views-metal``      the read-back of the metal revision's views
 =========================  ==========================================================
+
+The floorplan check has three cases for the spares and the revision ties. In
+``bad_spare_chain`` a spare flop hangs on the link of a chain, in
+``bad_spare_missing`` one group is missing, and in ``bad_revision`` one high
+tie is missing. Each must fail the spare or revision rule and no other. The
+ECO check's selftest has three cases for the two rounds, on a base of 1,000
+instances. A metal list of 7 beside a timing list of 40 keeps the limits, and
+so does a metal list of 15 alone, but the lists of 40 and 15 together exceed
+5% and must fail.
 
 Read-back of the timing views
 -----------------------------

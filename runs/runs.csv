@@ -37,3 +37,10 @@ r23e_sram_clock_aim,2026-12-25,5cb62c5,"route, try e",15.5,0.0,8.9,,0,17296.4,11
 r23e_sram_clock_aim_eco,2026-12-25,5cb62c5,"eco route at 833 ps, try e",9.8,0.0,8.1,,0,17321.6,115922
 r24_release,2026-12-25,b6f9264,signoff,22.6,0.0,8.7,,0,17296.4,115612
 r24_release_eco,2026-12-25,b6f9264,signoff at 833 ps,14.0,0.0,8.1,,0,17321.6,115922
+r25_spare_probe,2026-12-25,88d3230,"sign-off probe: structure, equiv, rtl, gatesim",,,,,,,
+r26_clock_skew,2026-12-25,897a775,route with the tree evened,14.8,0.0,8.0,,0,17386.0,116571
+r26_clock_skew_eco,2026-12-25,897a775,eco route at 833 ps,8.8,0.0,9.4,,0,17407.5,116812
+r27_metal_round,2026-12-25,897a775,metal round at 833 ps,8.8,0.0,9.4,,0,17407.5,116812
+r28_release_figures,2026-12-25,0a5b7d0,signoff,21.6,0.0,7.8,,0,17386.0,116571
+r28_release_figures_eco,2026-12-25,0a5b7d0,signoff at 833 ps,13.3,0.0,9.1,,0,17407.5,116812
+r28_release_figures_metal,2026-12-25,0a5b7d0,signoff at 833 ps,11.4,0.0,9.1,,0,17407.5,116812
