@@ -287,8 +287,11 @@ Release 1.2 review cases
 Release 1.2 adds spare cells and four metal revision bits to the base, and
 proves the spares with a change on the metal layers alone of the 1.2 GHz
 revision (*Almach-DPD design plan*, *Release 1.2*). The revision bits change
-the frozen RTL, though no value at any port or register. The cases below were
-worked through on the plan of that release.
+the frozen RTL at commit 53beda2, though no value at any port or register. The
+reason is that software must tell a revision made on the metal layers alone
+from the base, and such a revision can set a bit only where a tie of the other
+value already stands (*Almach-DPD design plan*, *RTL freeze*). The cases below
+were worked through on the plan of that release.
 
 .. list-table::
    :header-rows: 1
