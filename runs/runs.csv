@@ -44,3 +44,6 @@ r27_metal_round,2026-12-25,897a775,metal round at 833 ps,8.8,0.0,9.4,,0,17407.5,
 r28_release_figures,2026-12-25,0a5b7d0,signoff,21.6,0.0,7.8,,0,17386.0,116571
 r28_release_figures_eco,2026-12-25,0a5b7d0,signoff at 833 ps,13.3,0.0,9.1,,0,17407.5,116812
 r28_release_figures_metal,2026-12-25,0a5b7d0,signoff at 833 ps,11.4,0.0,9.1,,0,17407.5,116812
+r29_release,2026-12-25,91f5059,signoff --release,21.6,0.0,7.8,,0,17386.0,116571
+r29_release_eco,2026-12-25,91f5059,signoff --release at 833 ps,13.3,0.0,9.1,,0,17407.5,116812
+r29_release_metal,2026-12-25,91f5059,signoff --release at 833 ps,11.4,0.0,9.1,,0,17407.5,116812

@@ -9,16 +9,95 @@ weights. It streams each sample's residual east at a fixed latency and the new
 weights to the actuator bank, and serves 16 chains in turn. The block is
 implemented flat in ASAP7 as `almach_dpd` with four lanes and 23 SRAMs, signed
 off at 1.15 GHz, and carried to 1.2 GHz by a timing ECO on the routed database.
+A metal revision of the 1.2 GHz layout, built from the spare cells of the base,
+shows that a functional change can be made on the routing layers alone.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
+## Release 1.2
+
+Release 1.2 is commit 91f5059. It adds spare cells and metal revision bits to
+the base, rebuilds the base and the 1.2 GHz revision on it, and proves the
+spares with a metal-only functional change of the 1.2 GHz revision, signed off
+as a third configuration, almach_dpd_metal. Run r28, *Release 1.2 figures*,
+signed off the three configurations in the working build of commit 0a5b7d0
+with `--record`. Run r29, *Release 1.2 sign-off*, cloned commit 0a5b7d0 into
+an empty folder, built there every prerequisite of `make signoff` (the flow
+from RTL, the ECO round, the metal round, the views of the three revisions and
+the patched RTL's synthesis), moved the clone to commit 91f5059, which adds
+only run r28's records and the documents, and then ran `signoff run --release`
+on each configuration, with the project's own checks of `make signoff` beside
+them. The clone's three final DEFs are byte for byte those of run r28. Later
+commits change documents and run records only.
+
+Release 1.2 is **signed off**: `signoff run --release` gave SIGNOFF PASS for
+almach_dpd (30 checks), almach_dpd_eco (31 checks) and almach_dpd_metal (31
+checks, frozen base layers and placement included), each with its record check
+of 21 figures against run r28, with nothing open in signoff/pending, and the
+project's own checks of `make signoff` all passed. The workload power is
+110.7 mW in the base and 112.4 mW in the ECO and metal revisions, against the
+goal of 120 mW.
+
+What changed from release 1.1:
+
+- Spare cells: 78 groups of 13 LVT cells (two INVx2, BUFx4, two NAND2x1, two
+  NOR2x1, AOI22x1, OAI22x1, XOR2x1, DFFHQNx1, TIEHIx1, TIELOx1) on a 25 um grid
+  over the rows, fixed after the SRAMs, taps and scan swap and before global
+  placement, with every input tied, outputs open and the flop off the scan
+  chains. Every register lies within 17.6 um of a group (limit 20 um). The
+  map is in doc/spare_map.rst (*Almach-DPD design plan*, *Floorplan*;
+  *Almach-DPD integration notes*, *Spare cells*).
+- `ID[11:8]` is `METAL_REVISION`, read from four low ties with a high tie
+  beside each (RTL commit 53beda2, which changes no value at any port or
+  register). The ties survive synthesis, tie repair and the sweeps of the flow,
+  and stand fixed in abutting pairs beside the read multiplexer.
+- The flow evens out the register leaves of the clock tree after the SRAM
+  taps. The sign-off's clock skew is 29.8 ps in the base, 30.0 ps in the ECO
+  revision and 30.0 ps in the metal revision, against 37.9 and 38.2 ps in
+  release 1.1 and the plan's target of about 30 ps (runs r26 and r28). A tree
+  bound of 45 ps gave the same tree as 60 ps (run r26).
+- The timing ECO round was redone on the new base: 875 instances touched
+  (0.75%), cell area +0.12%, and the frozen clock tree excepts the three tree
+  cells that the round resized.
+- The metal revision (eco/, `make metal`): a write to `ID`, `STATUS` or
+  `RESULT` answers with `apb_pslverr`, and `ID` reads 0xA1D50104. Fourteen
+  spare gates and the revision tie of bit 0 carry the change, 35 nets are
+  routed again, and no cell is added, moved or resized (run r27). The two ECO
+  rounds touch 892 of 116,571 instances (0.77%). The patched RTL proves equal
+  to the layout (`make equiv-metal` and the sign-off's equiv and rtl), and the
+  patched bench passes all twelve runs and fails on the unpatched RTL.
+
+Open items: none in signoff/pending. These weaknesses are listed because they
+were found, and none of them fails a check:
+
+- The tree evening clocks the registers later after the SRAM aim has set its
+  taps, so the SRAM leads at the fast corner are now 28.9 to 49.8 ps, and four
+  of the 23 SRAMs lie above the plan's window of 25 to 40 ps (run r28; release
+  1.1: 25.6 to 36.6 ps). Hold at the SRAM inputs is met, and no locked limit
+  judges the window. The SRAM gates' clock pins see up to 42.4 ps of slew at
+  SS (22.3 ps in release 1.1).
+- The metal revision's frozen figures count one cell removed, while the
+  placement and the base layers show no change. The low tie `u_lo0`, left
+  without a connection, is the likely cause; this was not confirmed (run r28).
+- The revision bench checks the two wait states of a read-only write through
+  the APB task's check of every transfer, and checks `STATUS` and `RESULT`
+  unchanged only while the block is idle.
+- The weaknesses of releases 1.0 and 1.1 still stand: six surviving mutants,
+  a mutant figure that can move by a few points, no reset timing judged in
+  test mode, typical-only SRAM views (every SRAM figure, power included, is an
+  estimate), coverage and mutants judged at four lanes only, and an SRAM gate
+  held open that no bench run can catch.
+- The ECO's two shift-count leaves, sized down to BUFx2, give the highest
+  register clock-pin slew, 44.7 ps at TT in the sign-off (limit 60 ps).
+
 ## Release 1.1
 
-Release 1.1 is commit b6f9264. It gates the clock of every SRAM, which brings
+Release 1.1 is commit b6f9264, and stays as it was signed off. It gates the clock of every SRAM, which brings
 the workload power of each revision under the goal of 120 mW. Run r24,
 *Release 1.1 sign-off*, cloned that commit into an empty folder and ran
 `make signoff SIGNOFF_FLAGS=--record` there, then `signoff run --release` on
-each configuration. Later commits change documents and run records only.
+each configuration. Release 1.2 above then changed the RTL, the flow and the ECO
+round.
 
 Release 1.1 is **signed off**: the first runs gave SIGNOFF PASS for
 almach_dpd (29 checks) and almach_dpd_eco (30 checks, frozen items included),
@@ -107,53 +186,63 @@ they were found, and none of them fails a check.
 
 ## Targets and results
 
-The figures are those of release 1.1 and come from run r24 at commit b6f9264,
-except where the last column names another run. Release 1.0's figures are in
-run r21, *Release 1.0 sign-off*. The base and the ECO revision are the same
-RTL and bench, so the bench figures apply to both.
+The figures are those of release 1.2 and come from run r28, *Release 1.2
+figures*, at commit 0a5b7d0, except where the last column names another run.
+Releases 1.1 and 1.0 are in runs r24 and r21. The base and the ECO revision
+are the same RTL and bench; the metal revision is judged with the patched RTL
+and bench (eco/metal).
 
-| Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Source |
-|---|---|---|---|---|
-| Core clock | 869.565 ps, then 833.333 ps | setup +22.6 ps SS, hold +8.7 ps FF | setup +14.0 ps SS, hold +8.1 ps FF | sign-off |
-| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.51 ns SS, hold +8.7 ps FF | setup +5.50 ns SS, hold +8.1 ps FF | sign-off |
-| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.7 mW (release 1.0: 178.8 mW) | 112.4 mW (release 1.0: 183.4 mW) | sign-off, `make power-breakdown` |
-| Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | sign-off bench |
-| Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | sign-off bench |
-| Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | sign-off bench |
-| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | own check, run r24 |
-| Size | 97,551 synthesized cells at 4 lanes (141,997 at 8), *Almach-DPD design plan*, Size | 97,624 synthesized cells, 111,109 placed cells, 4,480 taps | 111,419 placed cells | sign-off |
-| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.8% after repair and the tree | same die, 63.9% | floorplan step, sign-off |
-| ECO touched instances | at most 5% | | 627, 0.54% | own check, run r23 |
-| ECO cell area growth | at most 2% | | +0.15% | own check, run r23 |
-| SLVT share | at most 32% (20% in the base) | 14.8% of cells | 14.9% | flow report, run r23 |
-| SRAM clock lead over the unit's registers, FF | 25 to 40 ps | 25.6 to 36.6 ps (release 1.0: 22.5 to 50.2 ps) | same tree | own check, run r23 |
-| Clock skew, SS | about 30 ps (plan) | 37.9 ps, clock-pin slew 27.0 ps | 38.2 ps, clock-pin slew 41.1 ps | sign-off; open, see Release 1.1 |
-| Port skew, func, SS | at most 5% of the period | 13.6 ps | 13.7 ps | sign-off |
-| Router and DRC markers | none | 0 and 0 | 0 and 0 | flow, sign-off |
-| LVS, equivalence, RTL match | pass | pass | pass | sign-off, own check |
-| Static IR drop | at most 3% per rail | 0.83% (5.83 mV) at 110.7 mW, 77.1 mW of it in the SRAMs | 0.87% (6.09 mV) at 112.4 mW, 77.2 mW in the SRAMs | sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 17 of 20 (85%) | same | sign-off |
-| Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation; all 944 clock gates, 23 SRAM gates among them, on scan_en | same | own check |
-| Committed views | equal to the rebuilt ones | LEF and Liberty at SS and FF | same | sign-off, `make check-views` |
+| Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Metal, 1.2 GHz | Source |
+|---|---|---|---|---|---|
+| Core clock | 869.565 ps, then 833.333 ps | setup +21.6 ps SS, hold +7.8 ps FF | setup +13.3 ps SS, hold +9.1 ps FF | setup +11.4 ps SS, hold +9.1 ps FF | sign-off |
+| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.35 ns SS, hold +7.8 ps FF | setup +5.35 ns SS, hold +9.1 ps FF | same as ECO | sign-off |
+| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.7 mW | 112.4 mW | 112.4 mW | sign-off, `make power-breakdown` |
+| Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | 19 cycles | sign-off bench |
+| Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | 8 cycles | sign-off bench |
+| Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | 8,348 cycles | sign-off bench |
+| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | not run | own check, CI of commit 0a5b7d0 |
+| Size | 97,551 synthesized cells at 4 lanes (141,997 at 8), *Almach-DPD design plan*, Size | 97,615 synthesized cells, 112,068 placed cells, 4,480 taps | 112,309 placed cells | 112,309 placed cells, 97,975 in the patched RTL's synthesis | sign-off |
+| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.9% after repair and the tree | same die, 64.0% | same as ECO | floorplan step, sign-off |
+| ECO touched instances, all rounds | at most 5% | | 875, 0.75% | 892, 0.77% | own check, runs r26 and r27 |
+| ECO cell area growth | at most 2% | | +0.12% | +0.12%, the metal round adds none | own check |
+| SLVT share | at most 32% (20% in the base) | 14.4% of cells | 14.8% | 14.8% | flow report, run r26 |
+| Spare cells | every register within about 20 um of a group | 78 groups of 13 cells, registers at most 17.6 um from one | same | 14 spares used | own check |
+| SRAM clock lead over the unit's registers, FF | 25 to 40 ps (plan) | 28.9 to 49.8 ps, 4 of 23 above 40 (release 1.1: 25.6 to 36.6 ps) | same tree | same tree | own check; open, see Release 1.2 |
+| Clock skew, SS | about 30 ps (plan) | 29.8 ps, clock-pin slew 28.2 ps | 30.0 ps, clock-pin slew 44.7 ps | 30.0 ps, 44.7 ps | sign-off |
+| Port skew, func, SS | at most 5% of the period | 16.3 ps | 16.4 ps | 16.4 ps | sign-off |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | flow, sign-off |
+| LVS, equivalence, RTL match | pass | pass | pass | pass, against the patched RTL | sign-off, own check |
+| Frozen items | unchanged | | ports, logic, tree, pins, outline, V7 to M9 | base layers, placement, ports, pins, outline, tree, V7 to M9 | sign-off |
+| Static IR drop | at most 3% per rail | 0.61% (4.25 mV) at 110.7 mW, 77.1 mW of it in the SRAMs | 0.64% (4.45 mV) at 112.4 mW | 0.64% (4.45 mV) | sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | 99.8% and 99.2% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 17 of 20 (85%) | same | 27 of 30 and 17 of 20 | sign-off |
+| Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation; all 944 clock gates on scan_en; the 78 spare flops off the chains | same | same | own check |
+| Committed views | equal to the rebuilt ones | LEF and Liberty at SS and FF | same | same | sign-off, `make check-views` |
 
 The outline's 61.9% counts the synthesized cells, the growth of the scan flops
-and the SRAMs over the core, as the floorplan step printed it. The figure after
-repair and the tree counts the placed cells with taps and the SRAMs over the
-same core, as the sign-off's placement check gives it.
+and the SRAMs over the core, as the floorplan step printed it; the spare cells
+are placed after it. The figure after repair and the tree counts the placed
+cells with taps and the SRAMs over the same core, as the sign-off's placement
+check gives it.
 
 ## Status
 
-Both revisions are signed off in release 1.1 (run r24), as they were in
-release 1.0 (run r21). RTL freeze was declared at commit 5f1c32d, and release
-1.1 changed the frozen RTL once, at commit d210fbb, for the power table's
-reason (*Almach-DPD design plan*, *RTL freeze*). The ECO changed no RTL. Later
-RTL changes need a reason from a report, a review or a failing test.
+The three revisions are signed off in release 1.2 (run r29), as the base and
+the ECO revision were in releases 1.1 and 1.0 (runs r24 and r21). RTL freeze was declared at commit 5f1c32d. Release 1.1 changed the
+frozen RTL once, at commit d210fbb, for the power table's reason, and release
+1.2 once, at commit 53beda2, for the metal revision bits, which change no value
+at any port or register (*Almach-DPD design plan*, *RTL freeze*). The ECO and
+the metal revision change no RTL of the base; the metal revision's function is
+the patch in eco/metal. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml for
-the base and in signoff/almach_dpd_eco.toml for the ECO revision, which holds
+the base, in signoff/almach_dpd_eco.toml for the ECO revision, which holds
 the base's ports, logic, clock tree, pins, outline and the grid's own layers
-frozen, except the tree buffers that the ECO round resizes. The block is one
+frozen, except the tree buffers that the ECO round resizes, and in
+signoff/almach_dpd_metal.toml for the metal revision, which holds the ECO
+revision's base layers, placement, ports, pins, outline, clock tree and grid
+layers frozen and is judged against the patched RTL. The block is one
 level, so its flat timing is the sign-off's own timing. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
@@ -168,7 +257,11 @@ routed netlist with the RTL, the early sign-off on the placed layout, the
 project's own checks with their self-tests, the bench at eight lanes, the
 timing ECO with its limit check, its clock-tree exception, its frozen SRAMs
 and grid and its equivalence proof, the views of both revisions with their
-read-back check, and the self-test of the power tables.
+read-back check, the metal round with the limit check of both rounds, its
+proof against the patched RTL and the self-tests of its bench and its
+revision ties, and the self-tests of the spare map and the power tables. On
+commit 0a5b7d0 `.ci/run` passed 39 of 39 steps in 62 minutes, while two
+sign-off runs and a flow shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -176,15 +269,17 @@ read-back check, and the self-test of the power tables.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, reusing earlier stages whose inputs are unchanged |
 | `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
 | `make eco-record` | copies the round's list of touched instances to eco/ and writes its clock-tree cells into the frozen table's except list |
-| `make views`, `make views-eco` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make views-commit` | copies the built LEF and Liberty of both revisions into views/ |
+| `make metal`, `make metal-record` | the metal revision on the 1.2 GHz database (*Almach-DPD metal revision*), and the copy of its touched list to eco/ |
+| `make metal-bench`, `make metal-synth`, `make equiv-metal`, `make check-eco-metal` | the patched bench, the patched RTL's synthesis with its revision-tie check, the proof of the metal layout against it, and the limits of both ECO rounds |
+| `make views`, `make views-eco`, `make views-metal` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views-commit` | copies the built LEF and Liberty of the three revisions into views/ |
 | `make pictures` | the layout pictures in doc/ |
-| `make signoff` | the whole sign-off of both revisions, and the project's own checks |
+| `make signoff` | the whole sign-off of the three revisions, and the project's own checks |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
 | `make project-checks`, `make check-eco`, `make check-eco-exception`, `make check-frozen-grid` | reset with unknown start, Vt mix, lane count, scan shift and clock-gate test enables, clock tree with each SRAM's lead; the ECO's limits; its clock-tree exception; its SRAMs and grid |
 | `make bench-lanes8` | the bench on the RTL at eight lanes |
 | `make check-views`, `make check-views-eco` | the timing models read back against the block's own port timing |
-| `make unit-table`, `make layout-table`, `make integration-figures` | the generated tables and figures of the documents |
+| `make unit-table`, `make layout-table`, `make spare-map`, `make integration-figures` | the generated tables and figures of the documents |
 | `make power-breakdown RUN=... REVISION=... SIGNOFF=...`, `make power-table` | one revision's power by class and unit from a sign-off folder, and the plan's power tables from the breakdowns |
 | `make model-converge` | the fixed-point solver against double precision |
 
@@ -198,11 +293,14 @@ tools that tools/README.rst names. Build results go to `build/`.
 - *Almach-DPD design plan*: the specification, with the arithmetic,
   schedule, size, floorplan, clocking and targets.
 - *Almach-DPD interface*: ports, registers, framing, handshakes and resets.
-- *Almach-DPD integration notes*: the two revisions, their views, pins,
-  clocks, port budgets, resets, scan and power, for placing the block.
+- *Almach-DPD integration notes*: the three revisions, their views, pins,
+  clocks, port budgets, resets, scan, power, spare cells and how to make a
+  metal change, for placing the block.
 - *Almach-DPD design review*: the failing cases found in the plan and what
   covers each.
 - *Almach-DPD verification*: the bench, its runs and the project's own checks.
 - *Almach-DPD timing ECO to 1.2 GHz*: what the ECO changes and its limits.
+- *Almach-DPD metal revision*: the metal-only change, its spares, limits and
+  checks.
 - runs/: the table of runs and a record of each run that decided something.
 - tools/README.rst: the tools and which step each runs.
