@@ -9,6 +9,11 @@ runs r26, *Clock skew on the base with spares*, and r27, *Metal round on the
 1.2 GHz revision*. Run r29 repeats the sign-off from a clean clone with the
 release bars, and its record check holds its figures to these.
 
+The first run of the ECO revision was killed by the machine's out-of-memory
+killer during its timing checks, while a CI run and a flow in a clone shared
+the machine. It was run again, alone with the flow, and passed; its figures are
+those below.
+
 Verdicts
 --------
 
