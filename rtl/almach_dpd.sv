@@ -3,7 +3,8 @@
 module almach_dpd
   import dpd_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit LANE_TILES = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,6 +51,14 @@ module almach_dpd
   if (LANES != 4 && LANES != 8) begin : g_lanes_check
     $error("LANES must be 4 or 8");
   end
+
+  if (LANE_TILES && LANES != 8) begin : g_tiles_check
+    $error("lane tiles are built for LANES = 8");
+  end
+
+  // Command stages ahead of the lanes
+  // Each lane tile registers its command at its pins, one stage after the broadcast.
+  localparam int CMD_STAGES = LANE_TILES ? 1 : 0;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -267,7 +276,7 @@ module almach_dpd
 
   assign lane_basis[0] = taps;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
+  for (genvar l = 0; l < (LANE_TILES ? 0 : LANES); l++) begin : g_lane
     dpd_lane #(.LANES(LANES), .INDEX(l)) u_lane (
       .clk(clk),
       .rst(core_rst),
@@ -282,6 +291,31 @@ module almach_dpd
       .max_len(lane_len[l]),
       .max_valid(lane_len_valid[l])
     );
+  end
+
+  // Lane tiles
+  // A tile takes its lane number from lane_index, so every tile has the same layout. Its scan pins are stitched after
+  // placement.
+  if (LANE_TILES) begin : g_tiles
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      dpd_lane_tile u_lane (
+        .clk(clk),
+        .rst(core_rst),
+        .scan_en(scan_en),
+        .scan_in(1'b0),
+        .scan_out(),
+        .lane_index(3'(l)),
+        .cmd(lane_cmd[l]),
+        .basis_in(lane_basis[l]),
+        .basis_out(lane_basis[l+1]),
+        .sum_re(lane_re[l]),
+        .sum_im(lane_im[l]),
+        .sum_valid(lane_sum_valid[l]),
+        .sum_row(lane_sum_row[l]),
+        .max_len(lane_len[l]),
+        .max_valid(lane_len_valid[l])
+      );
+    end
   end
 
   dpd_reduce #(.LANES(LANES)) u_reduce (
@@ -433,7 +467,7 @@ module almach_dpd
   );
 
   // Sequencer
-  dpd_sequencer #(.LANES(LANES)) u_sequencer (
+  dpd_sequencer #(.LANES(LANES), .CMD_STAGES(CMD_STAGES)) u_sequencer (
     .clk(clk),
     .rst(core_rst),
     .scan_en(scan_en),

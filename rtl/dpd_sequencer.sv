@@ -3,7 +3,8 @@
 module dpd_sequencer
   import dpd_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int CMD_STAGES = 0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -87,14 +88,14 @@ module dpd_sequencer
   localparam int COLUMN_READ = 6;
   localparam int COLUMN_SLOT = 9;
   localparam int ROW_SLOT = 3;
-  localparam int CAPTURE_DELAY = 4 - LEVELS;
+  localparam int CAPTURE_DELAY = 4 - LEVELS - CMD_STAGES;
 
   // Capture slots at two delays a lane
   // The columns of the older delay need no new basis word, so they run first, while the beat is still in
   // the basis generator. They start at every pacing slot, and only the last slot of an accepted beat shifts.
 
   // Waits after the last command of a step
-  localparam int ROW_DRAIN = 2 * LEVELS + 8;
+  localparam int ROW_DRAIN = 2 * LEVELS + CMD_STAGES + 8;
   localparam int RESULT_DRAIN = 18;
 
   typedef enum logic [4:0] {
@@ -154,6 +155,7 @@ module dpd_sequencer
   logic [8:0]             rd_count;
   logic [8:0]             slot_count;
   logic [4:1]             beat_delay;
+  logic [4:0]             beat_line;
   logic                   slot_start;
   logic                   slot_busy;
   logic [2:0]             slot_j;
@@ -162,11 +164,13 @@ module dpd_sequencer
   logic                   pass_done;
   logic                   result_read;
 
+  assign beat_line = {beat_delay, beat};
+
   always_comb begin
     case (pass_op)
       OP_CAPTURE: begin
         rd_pulse = 1'b0;
-        slot_start = (D == 1) ? beat_delay[CAPTURE_DELAY] : slot_tick;
+        slot_start = (D == 1) ? beat_line[CAPTURE_DELAY] : slot_tick;
       end
       OP_COLUMN: begin
         rd_pulse = sample_delay[COLUMN_READ];
