@@ -90,6 +90,10 @@ module dpd_sequencer
   localparam int ROW_SLOT = 3;
   localparam int CAPTURE_DELAY = 4 - LEVELS - CMD_STAGES;
 
+  if (CAPTURE_DELAY < 0) begin : g_capture_check
+    $error("the capture command cannot reach the lanes with its basis word");
+  end
+
   // Capture slots at two delays a lane
   // The columns of the older delay need no new basis word, so they run first, while the beat is still in
   // the basis generator. They start at every pacing slot, and only the last slot of an accepted beat shifts.
