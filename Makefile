@@ -482,6 +482,11 @@ include tools/equiv.mk
 include integration.mk
 include power.mk
 
+# ==============================================================================
+# Eight-lane derivative
+
+include dpd8/bench.mk
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)
