@@ -486,6 +486,7 @@ include power.mk
 # Eight-lane derivative
 
 include dpd8/bench.mk
+include dpd8/tile.mk
 
 .PHONY: clean-flow
 clean-flow:
