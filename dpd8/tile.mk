@@ -246,7 +246,7 @@ tile_view = VIEW_DIR=$(TILE_VIEWS) VIEW_NAME=dpd_lane_tile VIEW_DB=$(TILE_RESULT
             || { tail $(TILE_VIEWS)/$(2).log; exit 1; }; grep "^write_views:" $(TILE_VIEWS)/$(2).log
 
 .PHONY: tile-views
-tile-views: $(TILE_VIEWS)/dpd_lane_tile_shift.sdc
+tile-views: $(TILE_VIEWS)/dpd_lane_tile_shift.sdc $(TILE_WORK)/almach_dpd8_lane.final.def
 
 $(TILE_VIEWS)/dpd_lane_tile_shift.sdc: $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.odb flow/tile/write_views.tcl \
                                        scripts/view_header.py $(TILE_ABSTRACT)/dpd_lane_tile.lef \

@@ -28,6 +28,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the tile's chain from scan_in to scan_out after global placement"
 
+# Command bit that eight lanes leave unused
+[[allow]]
+what = "unread_input"
+names = ["cmd[105]"]
+reason = "cmd[105] is bit 2 of the command's slot field, which selects the older of two delays in a lane; at eight lanes each lane holds one delay, so the lane reads only slot bits 1 and 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]
