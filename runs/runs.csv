@@ -47,3 +47,8 @@ r28_release_figures_metal,2026-12-25,0a5b7d0,signoff at 833 ps,11.4,0.0,9.1,,0,1
 r29_release,2026-12-25,91f5059,signoff --release,21.6,0.0,7.8,,0,17386.0,116571
 r29_release_eco,2026-12-25,91f5059,signoff --release at 833 ps,13.3,0.0,9.1,,0,17407.5,116812
 r29_release_metal,2026-12-25,91f5059,signoff --release at 833 ps,11.4,0.0,9.1,,0,17407.5,116812
+r30_dpd8_rtl,2026-12-25,3f2e4ab,synth (four-lane netlists unchanged),,,,,,,
+r31_tile_synth,2026-12-25,72fbc2f,synth (tile),-37.9,-680.6,,,,1896.8,13071
+r31_tile_place,2026-12-25,72fbc2f,place (tile),43.0,0.0,11.0,,,,14296
+r31_tile_route,2026-12-25,72fbc2f,route (tile),32.2,0.0,10.6,0,0,2336.0,15439
+r31_tile_signoff,2026-12-25,72fbc2f,signoff --record (tile),37.7,0.0,10.1,,0,2332.4,15439
