@@ -487,6 +487,7 @@ include power.mk
 
 include dpd8/bench.mk
 include dpd8/tile.mk
+include dpd8/top.mk
 
 .PHONY: clean-flow
 clean-flow:
