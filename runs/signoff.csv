@@ -22,18 +22,18 @@ almach_dpd8_lane,bench_capture_interval_cycles,4
 almach_dpd8_lane,bench_iteration_cycles,4243
 almach_dpd8_lane,bench_lanes,8
 almach_dpd8_lane,bench_residual_latency_cycles,19
-almach_dpd8_lane,cell_area_um2,2332.39
+almach_dpd8_lane,cell_area_um2,2347.67
 almach_dpd8_lane,core_area_um2,3268.69
 almach_dpd8_lane,die_area_um2,7076.09
 almach_dpd8_lane,excepted_endpoints,0
 almach_dpd8_lane,exceptions,1
-almach_dpd8_lane,hold_slack_ns,0.010116
+almach_dpd8_lane,hold_slack_ns,0.010222
 almach_dpd8_lane,period_ns,0.833333
-almach_dpd8_lane,power_mw,15.1154
-almach_dpd8_lane,setup_slack_ns,0.037682
+almach_dpd8_lane,power_mw,15.2908
+almach_dpd8_lane,setup_slack_ns,0.037219
 almach_dpd8_lane,synth_cells,13069
 almach_dpd8_lane,timed_endpoints,13126
-almach_dpd8_lane,wire_length_um,112518
+almach_dpd8_lane,wire_length_um,112531
 almach_dpd_eco,bench_capture_interval_cycles,8
 almach_dpd_eco,bench_iteration_cycles,8348
 almach_dpd_eco,bench_lanes,4

@@ -9,9 +9,10 @@ name = ["cmd*", "basis_in*", "rst"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
 
-# Basis word, sums and lengths, to the spine
+# Basis word, sums, lengths and the chain's end, to the spine
+# scan_out feeds one of the top's scan_out ports, whose own budget is 40%, so it takes the spine budget too.
 [[timing.port]]
-name = ["basis_out*", "sum_*", "max_*"]
+name = ["basis_out*", "sum_*", "max_*", "scan_out"]
 modes = ["func"]
 output_pct = [0.0, 60.0]
 
@@ -23,10 +24,9 @@ input_pct = [0.0, 0.0]
 
 # Scan data and enable, as at the top
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in", "scan_en"]
 modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
 
 # Every other port during shift
 [[timing.port]]

@@ -9,7 +9,7 @@ from pathlib import Path
 # Inputs not named here and every output take the spine budget.
 SPINE_SHARE = 0.60
 INPUT_SHARES = {"lane_index": 0.0, "scan_in": 0.40, "scan_en": 0.40}
-OUTPUT_SHARES = {"scan_out": 0.40}
+OUTPUT_SHARES = {}
 
 # Corners of the kit
 CORNERS = {
