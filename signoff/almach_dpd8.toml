@@ -32,10 +32,10 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # Scan is stitched in the layout flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "dpd_lane_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps flops for scan flops after the floorplan and stitches eight chains after global placement, each through one eighth of the top's flops and then one lane tile"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches eight chains after global placement, each through one eighth of the top's flops and then one lane tile. The RTL ties each tile's scan_in low, and the stitch connects it to the last flop of the top's segment; inside the tile it reaches only the scan input of the tile's first flop, which is used only while scan_en is 1"
 
 [[mode]]
 name = "func"
