@@ -321,7 +321,7 @@ IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMA
         python3 flow/png_note.py $(2) "Drawn by flow/layout_image.tcl from $(notdir $(1)), make pictures"
 
 .PHONY: pictures
-pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_units.png doc/metal_change.png
+pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_units.png doc/metal_change.png pictures-dpd8
 
 doc/layout_placed.png: $(FLOW_WORK)/almach_dpd.placed.def flow/layout_image.tcl flow/png_note.py
 	@$(call IMAGE,$<,$@)
@@ -332,6 +332,17 @@ doc/layout_routed.png: $(FLOW_WORK)/almach_dpd.final.def flow/layout_image.tcl f
 # Region of the metal change, framed on its touched instances, with its new nets highlighted
 doc/metal_change.png: $(FLOW_WORK)/almach_dpd_metal.final.def eco/metal_touched.tsv flow/layout_image.tcl flow/png_note.py
 	@IMAGE_FOCUS=eco/metal_touched.tsv IMAGE_NETS="u_apb_regs.metal_*" $(call IMAGE,$<,$@)
+
+# Routed levels of the eight-lane derivative, the top with its tiles drawn as their abstracts
+.PHONY: pictures-dpd8
+pictures-dpd8: doc/layout_dpd8_tile.png doc/layout_dpd8_top.png
+
+doc/layout_dpd8_tile.png: build/dpd8/tile/almach_dpd8_lane.final.def flow/layout_image.tcl flow/png_note.py
+	@$(call IMAGE,$<,$@)
+
+doc/layout_dpd8_top.png: CHECK_LEFS += $(abspath build/dpd8/tile/views/dpd_lane_tile.lef)
+doc/layout_dpd8_top.png: build/dpd8/top/almach_dpd8.final.def flow/layout_image.tcl flow/png_note.py
+	@$(call IMAGE,$<,$@)
 
 # Units of the routed layout in colours, drawn by KLayout's Python module
 FIGURES_PYTHON := $(or $(PYTHON_EXE),python3)

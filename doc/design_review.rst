@@ -362,3 +362,97 @@ were worked through on the plan of that release.
      - ``make check-eco-metal`` on the metal revision, 892 of 116,571
        instances (0.77%) in run r27, *Metal round on the 1.2 GHz revision*.
        The two-round cases of ``check-eco-selftest``.
+
+Eight-lane derivative review cases
+----------------------------------
+
+The eight-lane derivative builds the planned eight lanes as a lane tile placed
+eight times under a top level (*Almach-DPD design plan*, *Eight-lane
+derivative*). The first group of cases was worked through on the plan of the
+derivative before its RTL was written. The second group was found in its
+first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The east end column cannot hold its SRAMs. Four tiles of 82 um leave
+       end columns of 41 um, and the four vector-store SRAMs and the weight
+       store need 5 x 42 = 210 um in single file against a 205 um column. Two
+       abreast back to back leave strips of 7.6 um, where no register can
+       stand at their pins.
+     - serious
+     - A centre column splits each row into two pairs of tiles and holds the
+       vector store beside the scalar unit, the r pair north of the spine and
+       the q pair south of it. The west column holds the capture pair, the
+       east column the weight store.
+     - The top's floorplan check and its first placement and routing, run
+       r32, *Top level of the eight-lane derivative*.
+   * - The tile's pin edge and density. The SRAM pair reaches within 2 um of
+       the spine edge, so half of that edge lies beside the SRAMs, and the
+       logic half holds about 2,300 um2 of cells in about 3,500 um2.
+     - moderate
+     - Every pin stands on the logic half of the spine edge, the basis hop runs
+       in the spine between registers, and the tile routes on M1 to M7 with its
+       supply pins on M7. Its congestion is judged at its first placement
+       against a stated limit.
+     - The tile's first placement and global route in run r31, *Lane tile,
+       first full pass* (no edge short of tracks, M3 at 35.3%), and the
+       floorplan check of its pins.
+   * - The tile has no typical view, so the top cannot link at TT, where the
+       sign-off judges clock slew, power and IR drop.
+     - moderate
+     - The tile's Liberty is written at SS, TT and FF.
+     - The top's first whole sign-off run, run r33, *First sign-off of the
+       eight-lane derivative*.
+   * - A registered ``scan_en`` in the tile lags the top's by one edge, so each
+       chain would lose a bit where it enters its tile.
+     - moderate
+     - ``clk``, ``scan_en`` and ``lane_index`` are exempt from the tile's
+       register rule, and ``scan_en`` drives the scan multiplexers and the
+       clock gates' test enables directly.
+     - ``make dpd8-scan-shift``, the shift simulation through all eight
+       chains of the flat netlist.
+   * - The CI time was eased to 90 minutes, against the 30 that the
+       requirements aim at, and the top could start only after the tile's
+       views.
+     - moderate
+     - CI lays out the top on the tile's early abstract and budget model
+       while the tile routes, and the sign-off uses the routed tile's views.
+       The measured time and any excess stand in the README.
+     - The time of ``.ci/run`` on an otherwise idle machine, in run r34,
+       *CI time with the eight-lane derivative*.
+   * - Flat timing covered setup at SS and hold at FF only, and not the tile
+       to top clock latency.
+     - moderate
+     - The flat timing reports setup and hold at SS and FF in both modes, and
+       the latency of the tiles' registers against the top's at both corners.
+     - ``make dpd8-flat-timing`` in ``make signoff``, with its selftest on a
+       spoiled input.
+   * - The plan gave two cell counts for eight lanes.
+     - minor
+     - The plan gives 142,228 cells from the unit size table and says why the
+       first trial synthesis gave 139,180.
+     - None needed.
+   * - The tile's pins on M3 and M5 cannot stand at R180. Mirrored in x, an M3
+       pin lands on the top's tracks only with the tile's mirrored edge at
+       0.018 um modulo 0.036 um, and an M5 pin only at 0.024 um modulo
+       0.048 um, so the macro placer stops with MPL-0005 on the south row.
+     - serious
+     - Every tile pin stands on M5, on the free tracks between the tile's M5
+       straps.
+     - The top's macro placement in run r32, and the floorplan check, which
+       holds the tile's pins to M5.
+   * - The added command stage would make the residual latency 20 cycles, but
+       the locked bench holds the latency at exactly 19 and fails every
+       residual at 20.
+     - serious
+     - The sequencer issues each capture command one cycle earlier, so that
+       it reaches the lanes at the same edge as in the flat design, and the
+       row drain takes one more cycle.
+     - ``make dpd8-bench`` and the sign-off's bench at eight lanes (latency
+       19, iteration 4,243), run r30.

@@ -324,8 +324,10 @@ Test
 In functional use, ``scan_en`` and ``test_mode`` must be held at 0. For scan
 test, ``test_mode`` is held at 1, which clocks the APB domain from ``clk`` and
 bypasses both reset synchronizers, so that ``rst_n`` and ``apb_presetn`` reach
-the flops directly. The eight chains are shifted from ``scan_in`` to
-``scan_out`` on ``clk`` with ``scan_en`` at 1, and capture with ``scan_en`` at 0.
+the flops directly. ``apb_pclk`` is not used while ``test_mode`` is 1, and may
+stay at either level or keep running. The eight chains are shifted from
+``scan_in`` to ``scan_out`` on ``clk`` with ``scan_en`` at 1, and capture with
+``scan_en`` at 0.
 
 ``scan_en`` also forces every clock gate open, the 23 gates in front of the
 SRAMs included. The SRAMs are therefore clocked on every shift edge and write

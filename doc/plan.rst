@@ -892,3 +892,216 @@ The release must meet these targets:
 - at most 120 mW of workload power in each of them,
 - every limit of release 1.1, with the ECO limits counted over both rounds in
   the metal revision.
+
+Eight-lane derivative
+---------------------
+
+The derivative ``almach_dpd8`` is the planned eight-lane configuration, built
+as a hierarchy so that each level fits one sign-off run. One hardened lane
+tile, ``almach_dpd8_lane``, stands eight times under a top level that holds
+everything else. It refits a chain in about half the time of the four-lane
+block (4,243 against 8,348 cycles an iteration) and accepts a capture pair
+every 4 cycles. It is designed for 1.2 GHz (833.333 ps) from its first run,
+with no ECO. The released ``almach_dpd``, ``almach_dpd_eco`` and
+``almach_dpd_metal`` are unchanged, and their synthesized netlists are byte
+for byte those of release 1.2 (run r30, *Eight-lane derivative RTL and the
+released netlists*).
+
+=============================  ==============================================
+Item                           Name
+=============================  ==============================================
+Top level and configuration    ``almach_dpd8``, module ``almach_dpd8``
+Tile level and configuration   ``almach_dpd8_lane``, module ``dpd_lane_tile``
+Tile instances                 ``u_dpd.g_tiles.g_lane[L].u_lane``, L = 0 to 7
+Clocks                         ``clk`` at 833.333 ps, ``apb_pclk`` at 10 ns
+                               (top only)
+Modes                          ``func``, ``shift`` at 100 MHz
+=============================  ==============================================
+
+Hierarchy
+~~~~~~~~~
+
+``almach_dpd8`` has the ports of ``almach_dpd`` and holds one instance of it,
+``u_dpd``, at ``LANES`` = 8 with ``LANE_TILES`` set. With ``LANE_TILES`` set,
+``almach_dpd`` places ``dpd_lane_tile`` in the generate block ``g_tiles`` in
+place of ``dpd_lane``, and the four-lane loop runs zero times, so the names of
+the released block do not change. Each tile takes its lane number from its
+``lane_index`` port, which the top ties to L, and wraps ``dpd_lane`` built as
+lane 0 at eight lanes. The tile subtracts 4 x ``lane_index`` from the
+command's column, so the lane owns its columns 0 to 3 exactly when the block's
+columns 4L to 4L + 3 are addressed. The subtraction wraps, which keeps every
+other lane's columns outside 0 to 3. One GDS therefore serves all eight lanes.
+
+Every tile input enters a register beside its pin, with at most a multiplexer
+in front of it, and every output leaves a register. The lane's outputs, its
+reset register and its basis word register already are built so, and the
+basis word also reaches the operand registers through the lane's word, element
+and operand multiplexers only. The command drives the lane's decode directly,
+so the tile registers it at its pins. That register runs on the free clock,
+because a clock gate would place the command's decode between the pins and the
+gate's enable latch. ``clk``, ``scan_en`` and ``lane_index`` are exempt.
+``scan_en`` drives the scan multiplexers and the clock gates' test enables
+directly, because a registered enable would lag the top's by one edge.
+
+The command register is one more broadcast stage. The sequencer therefore
+issues each capture command one cycle earlier, so that it still reaches the
+lanes with its basis word, and the row drain waits one cycle longer. The
+residual latency stays at 19 cycles, since the tree's sums return at the same
+edge as in the flat design, and an iteration takes 4,243 cycles against 4,238.
+The capture interval is 4 cycles. ``ID`` reads 0xA1D50008.
+
+Tile ports:
+
+========================  ====  =====  ========================================
+Port                      Dir   Width  Description
+========================  ====  =====  ========================================
+``clk``                   in    1      core clock
+``rst``                   in    1      core reset from the top's synchronizer
+``scan_en``               in    1      scan enable
+``scan_in``               in    1      scan chain input
+``scan_out``              out   1      scan chain output
+``lane_index``            in    3      lane number, tied at the top
+``cmd``                   in    110    packed lane command
+``basis_in``              in    128    basis word from the previous lane
+``basis_out``             out   128    basis word to the next lane
+``sum_re``, ``sum_im``    out   48     row sums to the reduction
+``sum_valid``             out   1      row sum valid
+``sum_row``               out   1      row sum belongs to a row pass
+``max_len``               out   6      longest element length
+``max_valid``             out   1      length valid
+========================  ====  =====  ========================================
+
+
+Lane tile floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The tile is 81.644 by 86.670 um. Its south edge is the spine edge, since
+lanes 0 to 3 stand at R0 north of the spine. The SRAM pair stands on the east
+half, A at R180 and B mirrored MX across an 8 um pin channel, so that their
+control pins and the clock pins face south. The pair reaches to within 1.85 um
+of the spine edge. The logic half is 38.1 um wide, sized by the tile's
+floorplan script for 65% from the synthesized cell area and the scan growth:
+
+.. code-block:: text
+
+   core_area: cells 1953.9 um2, scan growth 172.6 um2, SRAM pair 41.44 x 84.00 um
+   core_area: logic half 38.124 x 85.860 um at 65.0% (target 65%)
+   core_area: tile 81.644 x 86.670 um, utilization 69.7% with the SRAMs
+
+All 479 pins stand on M5 on the logic half of the spine edge, on the free
+tracks between the M5 straps. The order from west to east is ``basis_in``,
+``cmd``, ``lane_index``, ``rst``, ``scan_en``, ``scan_in``, ``clk``,
+``scan_out``, the sums, the length and ``basis_out``, so that one lane's
+``basis_out`` lines up bit for bit with the next lane's ``basis_in``. The plan
+first put the pins on M3 and M5, but the south row stands at R180, mirrored
+in x, where an M3 pin lands on the top's tracks only if the tile's mirrored
+edge is at 0.018 um modulo 0.036 um and an M5 pin only at 0.024 um modulo
+0.048 um. No position meets both, so one vertical layer serves.
+
+The tile routes on M1 to M7. Its grid has M5 straps every 2.7 um, M6 every
+5.4 um and M7 every 5.4 um, and its 15 pairs of M7 straps are its supply pins,
+which the top's M8 and M9 join. The base's pitches left 3.4% of drop in the
+flow's own analysis against the tile's share of 1%. The congestion limit of
+the tile is no global-route edge short of tracks and no layer above 50% of its
+tracks. Spare groups stand on the 25 um grid, and one scan chain runs from
+``scan_in`` to ``scan_out`` through all 2,368 flops.
+
+The tile's tree clocks its two SRAMs from a tap on ``clk`` beside the clock
+pin, since the tile's shallow tree has no root buffer near the SRAMs, and aims
+them 25 to 40 ps ahead of the registers at the fast corner (34.3 and 36.7 ps
+after routing).
+
+The tile keeps 40% of the period inside for each input and output, and gives
+the top 60% for its register and its wire. ``lane_index`` is static, and the
+scan ports get 40% as at the top. These budgets stand in
+``signoff/almach_dpd8_lane.budgets.toml`` and in the tile's constraints. The
+tile's views are written from the routed tile: LEF, GDS, and Liberty at SS, TT
+and FF, each corner in a session of its own and with no driving cell on the
+clock port. An early abstract is written from the floorplan, with a timing
+model from the budgets and the tile's insertion delay, so that the top can be
+laid out while the tile routes. Its outline and pins equal the final LEF's,
+which ``make tile-views`` checks.
+
+Top level floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The tiles stand in two rows of four. Lanes 0 to 3 stand north, west to east,
+at R0 with their spine edge south, and lanes 4 to 7 stand south, east to west,
+at R180 with their spine edge north. The basis chain therefore runs in a U
+from the basis generator at the west end, across the spine at the east end,
+and back, each hop from one tile's ``basis_out`` to the next tile's
+``basis_in`` about 45 um long in the spine. The spine between the rows holds
+the broadcast, the reduction tree with its centre in the middle, the scalar
+unit, the sequencer and most of the top's other logic.
+
+A centre column 33.45 um wide splits each row into two pairs of tiles. It
+holds the vector store beside the scalar unit, the r pair stacked north of the
+spine and the q pair south of it. The west column, 22 um wide, holds the
+capture pair, stacked, beside the capture pins, and the east column, 28 um
+wide, holds the weight store. Each 256x64 SRAM is 16.72 um wide, so the
+columns leave 5.3, 16.7 and 11.3 um beside it, which the 14 um tap rule and
+the halos block. The top's logic therefore stands in the spine, and each
+stacked pair stands 0.5 um apart, since abutting SRAMs left M4 spacing faults
+at their end pins. Capture pins are on the west edge, residual and weight pins
+on the east edge, and APB, clock, reset and scan pins on the south edge under
+the east column.
+
+The tiles obstruct M1 to M7, so the top routes no signal over a tile and every
+east-west net of the top runs in the spine on M2, M4 and M6. The planned spine
+of about 33 um routed only with detours that cost about 300 ps at global route
+(run r32, *Top level of the eight-lane derivative*), so the first pass uses a
+spine of 48.6 um. Its core is 410.022 by 221.940 um and its die 414.342 by
+226.260 um, 1.83:1 and not 2:1. The top's grid adds M8 and M9 straps that
+cross the tiles and join their M7 supply pins.
+
+The top's tree treats each tile's ``clk`` pin as a sink that carries the
+tile's insertion delay from its timing view, and is built from SLVT buffers,
+with the clock gates copied for each patch of about 50 um of registers, since
+synthesis gives one gate to each enable and those registers spread along the
+spine. The core reset synchronizer's first stage takes its clock from a branch
+25 ps ahead of the registers' mean, so that the reset wire meets both its
+functional bound and its hold in shift mode. The top's SRAMs are aimed 38 ps
+ahead of its registers after the tree, like the base's.
+
+Eight scan chains run through the derivative. Chain K enters at
+``scan_in[K]``, passes one eighth of the top's flops (856 or 857), stitched by
+location, then enters tile K at its ``scan_in`` and leaves at its ``scan_out``
+to ``scan_out[K]``. Every chain has 3,224 or 3,225 flops. Spare groups stand
+in the top's own area and in every tile on the 25 um grid, and the revision
+ties stay in the top's register file.
+
+Size and RTL freeze
+~~~~~~~~~~~~~~~~~~~
+
+The RTL of the derivative is frozen at commit f4598e1. Its first full pass
+(runs r31 to r33) met the tile's timing at the first placement and the top's
+after routing, and the bench's figures at eight lanes, so it asked for no RTL
+change. A later change needs a reason from a report, a review or a failing
+test.
+
+The eight tiles have 13,069 synthesized cells each, and the top 33,731 with
+its SRAMs, 138,283 in both levels. The unit size table above counts 142,228
+cells for a flat synthesis of the eight-lane RTL of release 1.2, and the first
+trial synthesis gave 139,180 on the RTL before the changes of closure and of
+releases 1.1 and 1.2. The hierarchy keeps registers and clock gates apart by
+level, and the top is synthesized at high effort, so its count differs again.
+
+The die for 62% utilization counted flat is derived from the cell areas that
+each level's floorplan script prints, with the scan growth, and the SRAMs:
+
+==========================  ==================  ==================  ==================
+Area                        One tile            Eight tiles         Top
+==========================  ==================  ==================  ==================
+Cells                       1,953.9 um²         15,631.2 um²        4,928.3 um²
+Scan growth                 172.6 um²           1,380.8 um²         499.3 um²
+SRAMs                       2,809.0 um²         22,471.7 um²        4,915.7 um²
+Total                       4,935.5 um²         39,483.7 um²        10,343.3 um²
+==========================  ==================  ==================  ==================
+
+Together they take 49,827 um², so 62% gives a die of 80,366 um², 400.9 by
+200.5 um at 2:1. That die holds the eight tiles (2 x 86.67 um of its height)
+with a spine of only about 23 um, against the 48.6 um that the first pass
+needed to route the top. The die of the first pass is 414.342 by 226.260 um
+(93,750 um²), where the same areas fill 53.1%, and the placed and routed cells
+57.6%. Reaching the 62% die needs the top's east-west nets to use the area over
+the tiles, or a tile that is lower than its SRAMs' 84 um.

@@ -249,6 +249,66 @@ the metal revision's netlists. In run r28, *Release 1.2 figures*, coverage was
 99.8% of lines and 99.2% of branches, and 27 of 30 mutants and 17 of 20 in
 the control draw were caught, as in the base.
 
+Eight-lane derivative
+---------------------
+
+The derivative ``almach_dpd8`` is verified at its top with the locked bench,
+which ``make dpd8-bench-source`` copies into the build with two lines changed:
+the bench's lane count is 8 and the design under test is ``almach_dpd8``. The
+target fails if either line is not found exactly once or if any other line
+differs. ``make dpd8-bench`` runs the twelve runs of the design description
+and judges the figures by the goals of the specification at eight lanes. The
+lane tile is tested where it stands, through all eight copies, by the same
+runs.
+
+Figures of run r30, *Eight-lane derivative RTL and the released netlists*, on
+the frozen RTL of the derivative:
+
+=====================================  ==========  ==============
+Figure                                 Measured    Limit
+=====================================  ==========  ==============
+Lanes                                  8           8
+Residual latency                       19 cycles   22
+Capture interval                       4 cycles    4 (32/LANES)
+Iteration                              4243        4296
+=====================================  ==========  ==============
+
+The locked bench holds the residual latency at exactly 19 cycles, so the
+tile's command register cannot add a cycle there. The sequencer issues each
+capture command one cycle earlier instead, and it reaches the lanes at the
+same edge as in the flat design. The row drain takes one more cycle, which
+adds 5 cycles to an iteration.
+
+The sign-off's mutants at the top caught 25 of 30 mutants over all modules
+with the locked bench alone, one short of the bar, and 19 of 20 in control
+logic. Each survivor was simulated in the twelve runs beside the unchanged
+RTL, and every output port was compared before each clock edge
+(``scripts/dpd8_mutant_ports.py``). Two survivors can change a port, and an
+extra bench (``tests/dpd8_extra``) catches them:
+
+===========================================  ===========================================  =======================
+Survivor                                     When a port changes                          Run that catches it
+===========================================  ===========================================  =======================
+The APB clock mux keeps the functional       In test mode with ``apb_pclk`` high or       ``test=test_clock``
+clock                                        running, when the APB domain gets no
+                                             usable clock
+The status crossing loads the result         An APB reset while a result is in flight,    ``test=result_reset``
+mantissa on every idle edge                  with the next refit ending inside it, reads
+                                             the older result with the newer mantissa
+===========================================  ===========================================  =======================
+
+The other four change no port in any of the fifteen runs. The vector store's
+read flag stuck at 1 and the broadcast's busy bit stuck at 1 only keep a
+clock gate open. The clear value of lane 7's delay word is overwritten by the
+first beat of every capture before any use, and lane 7's basis output has no
+load. The last-term flag of lane 4 stuck at 0 only stops lane 4's length
+valid, which the reduction does not read, since it reads lane 0's. These four
+rest on the simulation and on reading the RTL, not on a proof. With the extra
+bench the sign-off counts 26 of 30 and 20 of 20. An extra bench does not count
+at a release, where the locked bench alone gives 25 of 30, so the whole draw
+fails ``--release`` at this draw (see *Almach-DPD design plan*, *Eight-lane
+derivative*).
+
 The project's own checks
 ------------------------
 

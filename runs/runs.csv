@@ -52,3 +52,11 @@ r31_tile_synth,2026-12-25,72fbc2f,synth (tile),-37.9,-680.6,,,,1896.8,13071
 r31_tile_place,2026-12-25,72fbc2f,place (tile),43.0,0.0,11.0,,,,14296
 r31_tile_route,2026-12-25,72fbc2f,route (tile),32.2,0.0,10.6,0,0,2336.0,15439
 r31_tile_signoff,2026-12-25,72fbc2f,signoff --record (tile),37.7,0.0,10.1,,0,2332.4,15439
+r32_top_synth,2026-12-25,9b58d23,synth (top),-132.8,,,,,,33731
+r32_top_grt_34um,2026-12-25,9b58d23,global route (top, 34 um spine),-328.7,,,,,,
+r32_top_grt_48um,2026-12-25,9b58d23,global route (top, 48.6 um spine),-14.0,,,,,,
+r32_top_route,2026-12-25,9b58d23,route (top),3.1,0.0,10.4,0,0,,58128
+r33_tile_signoff,2026-12-25,b4779de,signoff --record (tile),37.2,0.0,10.2,,0,2347.7,15687
+r33_top_signoff,2026-12-25,b4779de,signoff (top),-215.7,,5.4,,0,7747.9,58079
+r34_top_signoff,2026-12-25,45a88b5,signoff (top),1.2,0.0,-11.7,,0,7743.4,58048
+r34_flat_timing,2026-12-25,45a88b5,flat timing (both levels),5.6,0.0,-18.8,,,,

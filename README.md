@@ -10,9 +10,89 @@ weights to the actuator bank, and serves 16 chains in turn. The block is
 implemented flat in ASAP7 as `almach_dpd` with four lanes and 23 SRAMs, signed
 off at 1.15 GHz, and carried to 1.2 GHz by a timing ECO on the routed database.
 A metal revision of the 1.2 GHz layout, built from the spare cells of the base,
-shows that a functional change can be made on the routing layers alone.
+shows that a functional change can be made on the routing layers alone. The
+planned eight-lane configuration is being built as a derivative,
+`almach_dpd8`, a hierarchy of one hardened lane tile placed eight times under
+a top level, designed for 1.2 GHz.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
+
+## Eight-lane derivative (release 2.0, first full pass)
+
+The derivative `almach_dpd8` builds the planned eight lanes as a hierarchy:
+the lane tile `almach_dpd8_lane` (module `dpd_lane_tile`, 81.644 x 86.670 um)
+stands eight times under the top level, which wraps `almach_dpd` at eight lanes
+with the same ports (*Almach-DPD design plan*, *Eight-lane derivative*). Both
+levels are laid out for 833.333 ps from RTL to GDS, and each went through
+`signoff run` whole. Its RTL is frozen at commit f4598e1. The figures come from
+runs r30 to r34 on the working builds of commits b4779de (tile) and 45a88b5
+(top); this section was written at the commit that records run r34.
+
+![Routed top of almach_dpd8](doc/layout_dpd8_top.png)
+
+What is built and what runs:
+
+- RTL: the tile registers the lane command at its pins and takes its lane
+  number from `lane_index`. The sequencer issues the capture command one cycle
+  earlier for that stage. The released four-lane netlists stay byte for byte
+  those of release 1.2 (run r30), so the three released configurations keep
+  their layouts and sign-off.
+- Bench: the locked bench, generated at eight lanes for `almach_dpd8`, passes
+  its twelve runs with residual latency 19 cycles, capture interval 4 and
+  4,243 cycles an iteration. An extra bench catches two mutants that the
+  locked bench cannot reach.
+- Tile: SIGNOFF PASS with `--record` (run r33), setup +37.2 ps SS, hold
+  +10.2 ps FF, 15.3 mW, IR drop 0.25% against its share of 1%.
+- Top: 28 of 30 checks pass in its second whole run (run r34), with equivalence,
+  RTL match, bench, gate simulation, coverage, mutants, crossings, DRC, LVS,
+  power, IR drop (0.78% against 2%) and the levels check. It fails one shift
+  hold endpoint and the record.
+- Flat timing (`make dpd8-flat-timing`): every path that starts or ends in a
+  tile meets setup and hold at SS and FF in both modes; the top's one shift
+  hold path misses.
+- Own checks: equivalence of both levels, the floorplan and scan check of
+  each level, the shift simulation of all eight chains on the flat netlist,
+  the reset check at the top and the IR drop sum pass.
+
+| Target | Limit | Tile | Top | Source |
+|---|---|---|---|---|
+| Core clock, 833.333 ps | setup and hold at every corner and mode | setup +37.2 ps SS, hold +10.2 ps FF | setup +1.2 ps SS, hold +8.6 ps FF; shift hold -11.7 ps FF (open) | sign-off, runs r33 and r34 |
+| Flat timing, both levels | no negative slack | boundary setup +19.5 ps SS, boundary hold +30.3 ps FF | shift hold -18.8 ps FF (open) | own check, run r34 |
+| Bench at 8 lanes | latency at most 22, interval 4, iteration at most 4,296 cycles | tested in the top's bench | 19, 4 and 4,243 cycles | sign-off |
+| Size | tile ceiling 28,000, top ceiling 74,000 synthesized cells | 13,069 | 33,645, 138,163 in both levels | sign-off |
+| Outline | 2:1, 62% counted flat at RTL freeze | 81.644 x 86.670 um | 414.342 x 226.260 um, 1.83:1, 53.1% at freeze and 57.8% after layout (open); the 62% die is 400.9 x 200.5 um | floorplan step, own check |
+| Static IR drop | tile 1%, top 2%, 3% together | 0.25% | 0.78%, 1.03% together | sign-off, `make dpd8-ir-sum` |
+| Workload power, TT | none | 15.3 mW | 150.7 mW with the eight tiles | sign-off |
+| Clock skew, SS | about 30 ps (plan) | 23.8 ps | 65.2 ps (open) | sign-off |
+| Tiles against the top, mean register latency | about 30 ps (plan) | | tiles 2.1 ps earlier at SS, 4.7 ps at FF | own check |
+| SRAM clock lead over the registers, FF | 25 to 40 ps (plan) | 34.3 and 36.7 ps (run r31) | 25.5 to 39.1 ps, capture SRAM B 18.4 ps (run r32, open) | flow reports |
+| Coverage | 90% of lines and branches | 100% and 100% | 99.5% and 99.1% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 26 of 30 and 20 of 20 with the extra bench; 25 of 30 with the locked bench alone, which binds at a release (open) | sign-off |
+| Router DRC, sign-off DRC, LVS | none, pass | 0, 0, pass | 0, 0, pass | flow, sign-off |
+| Scan | 8 balanced chains | 1 chain of 2,368 flops | 8 chains of 3,224 or 3,225 flops, shifted in simulation on the flat netlist | own check |
+
+Open, each in signoff/pending with its figure:
+
+- The top misses shift hold by 11.7 ps at FF on one path, from `scan_in[4]`
+  to the APB register that starts chain 4 (18.8 ps flat). That flop is clocked
+  about 40 ps after the mean arrival that the port's minimum delay counts
+  from. The fix is the top's hold ECO at closure. The top's record row waits
+  for it.
+- The outline is 1.83:1 and 57.8% full after layout, not 2:1 at 62%. The
+  planned 34 um spine routed only with detours that cost about 300 ps, so the
+  first pass uses 48.6 um. A 2:1 die at 62% is 400.9 x 200.5 um and leaves a
+  spine of about 23 um.
+
+Weaknesses found, not failing a check: the top's register skew is 65 ps
+against the plan's 30 ps; the outer capture SRAM leads its registers by only
+18.4 ps; the extra bench does not count at a release, where the locked bench
+alone catches 25 of 30 mutants against the bar of 26, and the four remaining
+survivors change no port in the fifteen runs but are not proved; the tile's
+and top's post-CTS scripts are copies of the base's with a few changes.
+
+`make signoff` runs the derivative after the three released configurations
+(`make signoff-dpd8`: the tile, the top on the routed tile's views, flat
+timing and the derivative's own checks), and fails on the open items above.
 
 ## Release 1.2
 
