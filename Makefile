@@ -499,6 +499,7 @@ include power.mk
 include dpd8/bench.mk
 include dpd8/tile.mk
 include dpd8/top.mk
+include dpd8/checks.mk
 
 .PHONY: clean-flow
 clean-flow:

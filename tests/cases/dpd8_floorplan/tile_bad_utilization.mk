@@ -1,0 +1,10 @@
+# Settings for the tile cases
+# The real target, which the nearly empty logic half of the cases misses.
+
+export LOGIC_UTILIZATION_TARGET = 65
+export MACRO_HALO_UM = 1.0
+export MACRO_CHANNEL_UM = 8.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SRAM_SPINE_GAP_UM = 2
+export TILE_PIN_LAYERS = M3 M5

@@ -1,0 +1,7 @@
+# Settings for the top cases
+# The cases hold the SRAMs and a few cells only, so the target counts the SRAMs of both levels alone.
+
+export FLAT_UTILIZATION_TARGET = 33
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 8
