@@ -43,6 +43,80 @@ signoff: final eco metal views views-eco views-metal $(ECO_DESIGN) $(METAL_DESIG
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory project-checks check-flow-slack equiv check-eco check-eco-exception check-frozen-grid equiv-eco \
 	    check-clock-tree-eco bench-lanes8 check-views check-views-eco check-eco-metal equiv-metal check-views-metal metal-bench
+	$(MAKE) --no-print-directory signoff-dpd8
+
+# Whole sign-off of the eight-lane derivative: the tile, then the top on the routed tile's views, then flat timing
+# and the derivative's own checks
+SIGNOFF_DPD8_LANE_CONFIG := signoff/almach_dpd8_lane.toml
+SIGNOFF_DPD8_CONFIG := signoff/almach_dpd8.toml
+.PHONY: signoff-dpd8
+signoff-dpd8: dpd8-bench-source tile-final tile-views
+	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory top8-final
+	signoff run $(SIGNOFF_DPD8_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory dpd8-checks dpd8-bench dpd8-reset-x dpd8-flow-slack
+
+# Negative slack of the derivative's routed levels, unless listed as pending
+DPD8_TILE_ROUTE_REPORTS = $(foreach corner,slow fast shift_slow shift_fast,$(TILE_REPORTS)/route_$(corner).txt)
+DPD8_TOP_ROUTE_REPORTS = $(foreach corner,slow fast shift_slow shift_fast,$(TOP8_REPORTS)/route_$(corner).txt)
+.PHONY: dpd8-flow-slack
+dpd8-flow-slack:
+	python3 scripts/check_flow_slack.py --key dpd8-tile-flow-slack signoff/pending $(DPD8_TILE_ROUTE_REPORTS)
+	python3 scripts/check_flow_slack.py --key dpd8-top-flow-slack signoff/pending $(DPD8_TOP_ROUTE_REPORTS)
+
+# Eight-lane derivative in CI
+# The top is laid out on the tile's early abstract, in a folder of its own, while the tile routes. Each level runs
+# on its own 4 threads beside the four-lane steps. The tile's views are then written, so that the top's early
+# sign-off can read them.
+DPD8_CI_TOP := TILE_VIEWS=build/dpd8/tile/abstract TOP8_WORK=build/dpd8/top_abstract
+DPD8_CI_TOP_RESULTS := build/dpd8/top_abstract/results/asap7/almach_dpd8/base
+.PHONY: ci-dpd8-signoff-bench ci-dpd8-layout ci-dpd8-views ci-dpd8-early ci-dpd8-flow-slack ci-dpd8-equiv ci-dpd8-floorplan \
+        ci-dpd8-scan-shift
+ci-dpd8-signoff-bench: dpd8-bench-source
+	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_DPD8_CONFIG) --only lock,design,bench
+
+ci-dpd8-layout:
+	$(MAKE) --no-print-directory tile-abstract
+	$(MAKE) --no-print-directory -j2 tile-route top8-route $(DPD8_CI_TOP)
+
+ci-dpd8-views:
+	$(MAKE) --no-print-directory tile-final tile-views
+
+ci-dpd8-early:
+	$(MAKE) --no-print-directory tile-early
+	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) --early build/dpd8/tile/almach_dpd8_lane.placed.def
+	$(MAKE) --no-print-directory top8-early $(DPD8_CI_TOP)
+	signoff run $(SIGNOFF_DPD8_CONFIG) --early build/dpd8/top_abstract/almach_dpd8.placed.def
+
+ci-dpd8-flow-slack:
+	$(MAKE) --no-print-directory dpd8-flow-slack TOP8_WORK=build/dpd8/top_abstract
+
+ci-dpd8-equiv:
+	$(MAKE) --no-print-directory dpd8-equiv-lane
+	$(MAKE) --no-print-directory dpd8-equiv-top $(DPD8_CI_TOP) DPD8_TILE_VIEWS=build/dpd8/tile/abstract \
+	    DPD8_TOP_RESULTS=$(DPD8_CI_TOP_RESULTS) DPD8_EQUIV_TOP_LAYOUT=$(DPD8_CI_TOP_RESULTS)/5_route.odb
+
+ci-dpd8-floorplan:
+	$(MAKE) --no-print-directory dpd8-check-floorplan DPD8_LANE_DEF=build/dpd8/tile/almach_dpd8_lane.final.def \
+	    DPD8_TOP_DEF=build/dpd8/top_abstract/almach_dpd8.route.def DPD8_TILE_VIEWS=build/dpd8/tile/abstract
+
+# Write the routed top's netlist for the shift simulation, since CI's top stops after detailed routing
+ci-dpd8-scan-shift:
+	NETLIST_LAYOUT=$(DPD8_CI_TOP_RESULTS)/5_route.odb NETLIST_OUTPUT=$(DPD8_CI_TOP_RESULTS)/5_route.v \
+	    $(OPENROAD_EXE) -no_init -exit scripts/write_netlist.tcl
+	$(MAKE) --no-print-directory dpd8-scan-shift DPD8_SCAN_TOP_NETLIST=$(DPD8_CI_TOP_RESULTS)/5_route.v
+
+DPD8_CI_STEPS := dpd8-bench-signoff:ci-dpd8-signoff-bench dpd8-bench-selftest:selftest-dpd8-bench \
+                 dpd8-reset-x:dpd8-reset-x dpd8-reset-x-selftest:selftest-dpd8-reset-x dpd8-layout:ci-dpd8-layout \
+                 dpd8-views:ci-dpd8-views dpd8-abstract-selftest:tile-selftest-abstract dpd8-early:ci-dpd8-early \
+                 dpd8-flow-slack:ci-dpd8-flow-slack dpd8-equiv:ci-dpd8-equiv dpd8-floorplan:ci-dpd8-floorplan \
+                 dpd8-scan-shift:ci-dpd8-scan-shift dpd8-selftests:dpd8-selftests
+
+# Separators for the step lists
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 # Test command of the README
 CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:check-floorplan \
@@ -61,4 +135,5 @@ CI_STEPS := model:model-selftest bench:bench-ci route:route floorplan-check:chec
             unit-selftest:selftest-unit-table layout-selftest:selftest-layout-table power-selftest:power-table-selftest
 
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_step_groups.sh "four-lane=$(subst $(space),$(comma),$(strip $(CI_STEPS)))" \
+	    "eight-lane=$(subst $(space),$(comma),$(strip $(DPD8_CI_STEPS)))"

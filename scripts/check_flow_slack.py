@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Flow slack gate"""
-# Usage: check_flow_slack.py PENDING REPORT...
+# Usage: check_flow_slack.py [--key KEY] PENDING REPORT...
 # Each REPORT is a stage report of the flow (lines 'name value'). Negative setup or
-# hold slack fails unless PENDING lists the own key 'flow-slack'.
+# hold slack fails unless PENDING lists the own key, 'flow-slack' unless --key names another.
 import sys
 from pathlib import Path
 
@@ -18,12 +18,20 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("flow-slack: FAIL, usage: check_flow_slack.py PENDING REPORT...")
+    args = sys.argv[1:]
+    key = "flow-slack"
+    if args[:1] == ["--key"]:
+        if len(args) < 2:
+            print("flow-slack: FAIL, --key needs a name")
+            return 1
+        key = args[1]
+        args = args[2:]
+    if len(args) < 2:
+        print("flow-slack: FAIL, usage: check_flow_slack.py [--key KEY] PENDING REPORT...")
         return 1
-    listed = "flow-slack" in pending_keys(Path(sys.argv[1]))
+    listed = key in pending_keys(Path(args[0]))
     misses = []
-    for name in sys.argv[2:]:
+    for name in args[1:]:
         report = Path(name)
         if not report.is_file():
             print(f"flow-slack: FAIL, {report} is missing")
@@ -33,20 +41,20 @@ def main():
             parts = line.split()
             if len(parts) == 2:
                 figures[parts[0]] = parts[1]
-        for key in ("setup_wns_ps", "hold_wns_ps"):
+        for figure in ("setup_wns_ps", "hold_wns_ps"):
             try:
-                value = float(figures[key])
+                value = float(figures[figure])
             except (KeyError, ValueError):
-                print(f"flow-slack: FAIL, {report.name} has no readable {key}")
+                print(f"flow-slack: FAIL, {report.name} has no readable {figure}")
                 return 1
-            print(f"flow-slack: {report.name} {key} {value:+.1f}")
+            print(f"flow-slack: {report.name} {figure} {value:+.1f}")
             if value < 0:
-                misses.append(f"{report.name} {key} {value:+.1f}")
+                misses.append(f"{report.name} {figure} {value:+.1f}")
     if misses and not listed:
-        print(f"flow-slack: FAIL, {len(misses)} negative slacks not listed in {sys.argv[1]}")
+        print(f"flow-slack: FAIL, {len(misses)} negative slacks not listed as {key} in {args[0]}")
         return 1
     if misses:
-        print(f"flow-slack: PASS, {len(misses)} negative slacks listed as pending")
+        print(f"flow-slack: PASS, {len(misses)} negative slacks listed as {key} in the pending list")
     else:
         print("flow-slack: PASS, no negative slack")
     return 0
