@@ -76,9 +76,15 @@ ci-dpd8-signoff-bench: dpd8-bench-source
 	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) --only lock,design,bench
 	signoff run $(SIGNOFF_DPD8_CONFIG) --only lock,design,bench
 
+# The two layouts run as two makes side by side, since a parallel make would also run the flow's own steps of one
+# stage side by side.
 ci-dpd8-layout:
 	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory -j2 tile-route top8-route $(DPD8_CI_TOP)
+	$(MAKE) --no-print-directory tile-route & tile=$$!; \
+	$(MAKE) --no-print-directory top8-route $(DPD8_CI_TOP) & top=$$!; \
+	wait $$tile; tile_status=$$?; wait $$top; top_status=$$?; \
+	echo "ci-dpd8-layout: tile $$tile_status, top $$top_status"; \
+	[ $$tile_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 ci-dpd8-views:
 	$(MAKE) --no-print-directory tile-final tile-views
