@@ -137,8 +137,8 @@ BENCH_LANES8_CASES := $(wildcard tests/cases/lanes8/*.patch)
 # Copy the top with 8 lanes as its default: top, copy
 # The bench leaves the design's parameters alone, because the sign-off's mutant runs rebuild the design without
 # them, so the lane count goes into a copy of the top. The copy must hold the new default exactly once.
-lanes8_top = sed 's/^  parameter int LANES = 4$$/  parameter int LANES = 8/' $(1) > $(2) && \
-             test "$$(grep -c '^  parameter int LANES = 8$$' $(2))" = 1 \
+lanes8_top = sed -E 's/^  parameter int LANES = 4(,?)$$/  parameter int LANES = 8\1/' $(1) > $(2) && \
+             test "$$(grep -cE '^  parameter int LANES = 8,?$$' $(2))" = 1 \
              || { echo "bench-lanes8: FAIL, $(1) does not set LANES = 4 on a line of its own"; exit 1; }
 
 # Run the bench at 8 lanes from a file list: file list, work folder

@@ -54,7 +54,7 @@ signoff-dpd8: dpd8-bench-source tile-final tile-views
 	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top8-final
 	signoff run $(SIGNOFF_DPD8_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory dpd8-checks dpd8-bench dpd8-reset-x dpd8-flow-slack
+	$(MAKE) --no-print-directory selftest-dpd8-flat-timing dpd8-checks dpd8-bench dpd8-reset-x dpd8-flow-slack
 
 # Negative slack of the derivative's routed levels, unless listed as pending
 DPD8_TILE_ROUTE_REPORTS = $(foreach corner,slow fast shift_slow shift_fast,$(TILE_REPORTS)/route_$(corner).txt)
@@ -71,7 +71,7 @@ dpd8-flow-slack:
 DPD8_CI_TOP := TILE_VIEWS=build/dpd8/tile/abstract TOP8_WORK=build/dpd8/top_abstract
 DPD8_CI_TOP_RESULTS := build/dpd8/top_abstract/results/asap7/almach_dpd8/base
 .PHONY: ci-dpd8-signoff-bench ci-dpd8-layout ci-dpd8-views ci-dpd8-early ci-dpd8-flow-slack ci-dpd8-equiv ci-dpd8-floorplan \
-        ci-dpd8-scan-shift
+        ci-dpd8-scan-shift ci-dpd8-selftests
 ci-dpd8-signoff-bench: dpd8-bench-source
 	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) --only lock,design,bench
 	signoff run $(SIGNOFF_DPD8_CONFIG) --only lock,design,bench
@@ -113,11 +113,18 @@ ci-dpd8-scan-shift:
 	    $(OPENROAD_EXE) -no_init -exit scripts/write_netlist.tcl
 	$(MAKE) --no-print-directory dpd8-scan-shift DPD8_SCAN_TOP_NETLIST=$(DPD8_CI_TOP_RESULTS)/5_route.v
 
+# The flat timing's selftest spoils the sign-off's parasitics, so it runs in make signoff, not here.
+ci-dpd8-selftests:
+	$(MAKE) --no-print-directory selftest-dpd8-equiv selftest-dpd8-floorplan selftest-dpd8-scan-shift selftest-dpd8-ir-sum \
+	    $(DPD8_CI_TOP) DPD8_TILE_VIEWS=build/dpd8/tile/abstract \
+	    DPD8_TOP_RESULTS=$(DPD8_CI_TOP_RESULTS) DPD8_EQUIV_TOP_LAYOUT=$(DPD8_CI_TOP_RESULTS)/5_route.odb \
+	    DPD8_SCAN_TOP_NETLIST=$(DPD8_CI_TOP_RESULTS)/5_route.v
+
 DPD8_CI_STEPS := dpd8-bench-signoff:ci-dpd8-signoff-bench dpd8-bench-selftest:selftest-dpd8-bench \
                  dpd8-reset-x:dpd8-reset-x dpd8-reset-x-selftest:selftest-dpd8-reset-x dpd8-layout:ci-dpd8-layout \
                  dpd8-views:ci-dpd8-views dpd8-abstract-selftest:tile-selftest-abstract dpd8-early:ci-dpd8-early \
                  dpd8-flow-slack:ci-dpd8-flow-slack dpd8-equiv:ci-dpd8-equiv dpd8-floorplan:ci-dpd8-floorplan \
-                 dpd8-scan-shift:ci-dpd8-scan-shift dpd8-selftests:dpd8-selftests
+                 dpd8-scan-shift:ci-dpd8-scan-shift dpd8-selftests:ci-dpd8-selftests
 
 # Separators for the step lists
 comma := ,
