@@ -424,7 +424,7 @@ first full pass.
      - CI lays out the top on the tile's early abstract and budget model
        while the tile routes, and the sign-off uses the routed tile's views.
        The measured time and any excess stand in the README.
-     - The time of ``.ci/run`` on an otherwise idle machine, in run r34,
+     - The time of ``.ci/run`` on an otherwise idle machine, in run r35,
        *CI time with the eight-lane derivative*.
    * - Flat timing covered setup at SS and hold at FF only, and not the tile
        to top clock latency.
@@ -456,3 +456,30 @@ first full pass.
        row drain takes one more cycle.
      - ``make dpd8-bench`` and the sign-off's bench at eight lanes (latency
        19, iteration 4,243), run r30.
+   * - The planned spine of about 33 um cannot carry the top's east-west
+       nets. The tiles obstruct M1 to M7, so every such net runs in the spine
+       on M2, M4 and M6. At 34 um global routing left 2,100 edges over the
+       derated capacity and lost 329 ps of setup to detours.
+     - serious
+     - The first pass uses a spine of 48.6 um, which routes with 0 DRC
+       markers. The die is then 414.342 by 226.260 um, 1.83:1, against the
+       2:1 outline at 62% of the specification, which stays open.
+     - Run r32, *Top level of the eight-lane derivative*, and the pending
+       item ``dpd8-outline``.
+   * - The tile's ``scan_out`` had the scan budget of 40% inside the tile,
+       and the top's ``scan_out`` port takes 40% itself, so the chain's last
+       hop had nothing left. The top laid out on the budget model missed by
+       about 400 ps there.
+     - moderate
+     - The tile's ``scan_out`` takes the spine budget, 40% inside. The
+       budget model still launches it at 40%, where the routed tile launches
+       it from a flop beside its pin, so CI's top on the early abstract
+       misses by 205 ps at SS on the longest chain end.
+     - Runs r32 and r33, and the pending item ``dpd8-top-flow-slack``.
+   * - The top's flow dropped setup from the scan inputs in functional mode,
+       while the sign-off times a scan input's path to its first flop's scan
+       input there. ``scan_in[7]`` missed by 216 ps at SS.
+     - moderate
+     - The flow drops setup from ``scan_en`` alone.
+     - Runs r33 and r34, *First sign-off of the eight-lane derivative* and
+       *Second sign-off of the top and flat timing*.

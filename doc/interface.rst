@@ -318,6 +318,27 @@ A reset of the APB side alone (``apb_presetn``):
 
 When both resets are asserted together, each must meet its own minimum.
 
+Eight-lane derivative
+---------------------
+
+``almach_dpd8`` has exactly the ports, registers, framing, handshakes, resets
+and test behaviour of ``almach_dpd`` that this document gives, with eight
+lanes in place of four. Inside it, each lane stands in a hardened tile, and the
+figures that depend on the lane count are these:
+
+==============================  ==============  =================
+Figure                          Four lanes      Eight lanes
+==============================  ==============  =================
+``ID``                          0xA1D50004      0xA1D50008
+Capture interval                8 cycles        4 cycles
+Residual latency                19 cycles       19 cycles
+Iteration, at most              8,392 cycles    4,296 cycles
+==============================  ==============  =================
+
+The bench measures 4,243 cycles an iteration at eight lanes. Each scan chain
+runs through one eighth of the top's flops and then through one lane tile, so
+the eight chains hold 3,224 or 3,225 flops each.
+
 Test
 ----
 

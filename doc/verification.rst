@@ -375,7 +375,37 @@ Target                     Check
 ``equiv-metal``            the metal revision's netlist equal to the patched RTL,
                            scan held off
 ``check-views-metal``      the read-back of the metal revision's views
+``dpd8-bench``             the derivative's generated bench, its twelve runs at 8
+                           lanes and the goals of the specification
+                           (``selftest-dpd8-bench``)
+``dpd8-reset-x``           the reset check at the derivative's top, every tile's
+                           valid outputs known after reset too
+``dpd8-flat-timing``       setup and hold of both levels' sign-off netlists and
+                           parasitics linked flat, at SS and FF in both modes, the
+                           worst boundary paths, and the tiles' register latency
+                           against the top's; fails on any negative slack or an
+                           unannotated net (selftest in ``make signoff``, see
+                           below)
+``dpd8-scan-shift``        the eight chains of the flat netlist, each through one
+                           eighth of the top's flops and one tile, shifted end to
+                           end, lengths within one flop
+``dpd8-check-floorplan``   each level by its own rules: utilization counted flat,
+                           pin sides and the tile's spine edge on M5, macro
+                           orientation, each level's routing layers, chains, scan
+                           enables
+``dpd8-equiv-lane``,       each level's routed netlist equal to its RTL, the tiles
+``dpd8-equiv-top``         compared at their pins in the top
+``dpd8-ir-sum``            each level's static drop within its share, and the sum
+                           within 3%
+``dpd8-flow-slack``        no negative slack in either level's routed flow reports,
+                           unless its own pending key lists it
 =========================  ==========================================================
+
+The flat timing's selftest reads a good, a garbled and a cut session report,
+a missing tile netlist, and the sign-off's SS parasitics of the tile with the
+``sum_valid`` net a hundred times slower, which must fail setup on a path from
+a tile. It needs the sign-off's outputs, so it runs in ``make signoff`` and not
+in CI.
 
 The floorplan check has three cases for the spares and the revision ties. In
 ``bad_spare_chain`` a spare flop hangs on the link of a chain, in

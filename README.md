@@ -323,25 +323,36 @@ frozen, except the tree buffers that the ECO round resizes, and in
 signoff/almach_dpd_metal.toml for the metal revision, which holds the ECO
 revision's base layers, placement, ports, pins, outline, clock tree and grid
 layers frozen and is judged against the patched RTL. The block is one
-level, so its flat timing is the sign-off's own timing. Where the sign-off
+level, so its flat timing is the sign-off's own timing. The eight-lane
+derivative is configured in signoff/almach_dpd8_lane.toml, with the tile's own
+port budgets in signoff/almach_dpd8_lane.budgets.toml, and in
+signoff/almach_dpd8.toml, which times the top by the tile's Liberty views. Its
+flat timing is the project's own `make dpd8-flat-timing`. The tile is signed
+off (run r33); the top is not, with one shift hold endpoint and its record
+open in signoff/pending (run r34). Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the reference
-model's self-test, the bench, mutants and coverage in the sign-off command,
-the flow from RTL through detailed routing at full size, the floorplan and
-scan check, the gate on negative slack of the routed base, equivalence of the
-routed netlist with the RTL, the early sign-off on the placed layout, the
-project's own checks with their self-tests, the bench at eight lanes, the
-timing ECO with its limit check, its clock-tree exception, its frozen SRAMs
-and grid and its equivalence proof, the views of both revisions with their
-read-back check, the metal round with the limit check of both rounds, its
-proof against the patched RTL and the self-tests of its bench and its
-revision ties, and the self-tests of the spare map and the power tables. On
-commit 0a5b7d0 `.ci/run` passed 39 of 39 steps in 62 minutes, while two
-sign-off runs and a flow shared the machine.
+The test command is `make ci` (run by `.ci/run`). It runs two groups of steps
+side by side. The four-lane group runs the reference model's self-test, the
+bench, mutants and coverage in the sign-off command, the flow from RTL through
+detailed routing at full size, the floorplan and scan check, the gate on
+negative slack of the routed base, equivalence of the routed netlist with the
+RTL, the early sign-off on the placed layout, the project's own checks with
+their self-tests, the bench at eight lanes, the timing ECO with its limit
+check, its clock-tree exception, its frozen SRAMs and grid and its equivalence
+proof, the views of both revisions with their read-back check, the metal round
+with the limit check of both rounds, its proof against the patched RTL and the
+self-tests of its bench and its revision ties, and the self-tests of the spare
+map and the power tables. The eight-lane group runs the derivative's design
+and bench in the sign-off command at both levels, its reset check, the tile's
+layout through detailed routing while the top is laid out on the tile's early
+abstract, the tile's views, the early sign-off of each placed level, the gate
+on negative slack of each level, the equivalence of each level, the floorplan
+and scan check, the shift simulation of the eight chains on the flat netlist,
+and the self-tests of its own checks. CI_TIME_SENTENCE
 
 | Command | What it does |
 |---|---|
@@ -354,7 +365,10 @@ sign-off runs and a flow shared the machine.
 | `make views`, `make views-eco`, `make views-metal` | hand-off views of each revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make views-commit` | copies the built LEF and Liberty of the three revisions into views/ |
 | `make pictures` | the layout pictures in doc/ |
-| `make signoff` | the whole sign-off of the three revisions, and the project's own checks |
+| `make signoff` | the whole sign-off of the three revisions and of the derivative's two levels, and the project's own checks |
+| `make tile-final`, `make tile-views`, `make tile-abstract` | the derivative's lane tile to GDS, its views from the routed tile, its early abstract from the floorplan |
+| `make top8-final` | the derivative's top on the routed tile's views, to GDS (`TILE_VIEWS=build/dpd8/tile/abstract TOP8_WORK=...` lays it out on the early abstract) |
+| `make dpd8-bench`, `make dpd8-checks`, `make dpd8-selftests` | the derivative's bench at eight lanes; its flat timing, equivalence, floorplan and scan check, flat shift simulation and IR sum; their self-tests |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
 | `make project-checks`, `make check-eco`, `make check-eco-exception`, `make check-frozen-grid` | reset with unknown start, Vt mix, lane count, scan shift and clock-gate test enables, clock tree with each SRAM's lead; the ECO's limits; its clock-tree exception; its SRAMs and grid |
 | `make bench-lanes8` | the bench on the RTL at eight lanes |
