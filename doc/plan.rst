@@ -1105,3 +1105,25 @@ needed to route the top. The die of the first pass is 414.342 by 226.260 um
 (93,750 um²), where the same areas fill 53.1%, and the placed and routed cells
 57.6%. Reaching the 62% die needs the top's east-west nets to use the area over
 the tiles, or a tile that is lower than its SRAMs' 84 um.
+
+Power, drop and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop is shared out between the levels, since their drops add: at
+most 1% in the tile from its M7 supply pins, and at most 2% in the top to the
+tiles' pins. The sign-off reads 0.25% in the tile (run r33) and 0.78% in the
+top (run r34), 1.03% together against 3%, which ``make dpd8-ir-sum`` checks.
+The tile's power at the top is its own run's, 15.3 mW with its two SRAMs at
+3.5 mW each, and the whole derivative draws 150.7 mW on the workload. Power
+has no bound at the derivative.
+
+``almach_dpd8_lane`` signs off first, with its own port budgets, and
+``almach_dpd8`` lists the tile as a hardened block with its LEF, GDS and
+Liberty at SS, TT and FF from the routed tile. The sign-off times the top by
+the tile's Liberty and the tile by its budgets, so the project's flat timing
+(``make dpd8-flat-timing``) reads both levels' final netlists and parasitics,
+links the top and reports setup and hold at SS and FF in both modes, with the
+tiles' register latency against the top's. ``make signoff`` fails on any
+negative flat slack. The targets are those of the four-lane block at 833.333
+ps, with the port budgets as the same fractions of the period, exactly 8 lanes
+in the bench, and the latency, capture interval and iteration at 8 lanes.
