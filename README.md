@@ -352,7 +352,11 @@ layout through detailed routing while the top is laid out on the tile's early
 abstract, the tile's views, the early sign-off of each placed level, the gate
 on negative slack of each level, the equivalence of each level, the floorplan
 and scan check, the shift simulation of the eight chains on the flat netlist,
-and the self-tests of its own checks. CI_TIME_SENTENCE
+and the self-tests of its own checks. On commit a626921 `.ci/run` passed 52
+of 52 steps in 28.4 minutes on an otherwise idle machine (run r35, *CI time
+with the eight-lane derivative*); the four-lane group set the time, and the
+eight-lane group took 14 minutes beside it. The flat timing and its selftest
+need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
 |---|---|
