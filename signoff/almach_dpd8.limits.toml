@@ -114,3 +114,15 @@ max = 0
 [[goal]]
 figure = "bench_residual_latency_cycles"
 max = 22
+
+# outline fixed at RTL freeze: 62% utilization counted flat over the core, as the released block counts it, with its 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 83100
+
+# outline 2:1 east-west
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.97
+max = 2.03
