@@ -31,7 +31,7 @@ source /opt/signoff/sdc.tcl
 # a register beside its pin.
 set spine_delay [expr {0.60 * $core_period}]
 set spine_inputs [get_ports {rst cmd[*] basis_in[*]}]
-set spine_outputs [get_ports {basis_out[*] sum_re[*] sum_im[*] sum_valid sum_row max_len[*] max_valid scan_out}]
+set spine_outputs [get_ports {basis_out[*] sum_re[*] sum_im[*] sum_valid sum_row max_len[*] max_valid}]
 set_input_delay {*}[at_mean_arrival clk] -max $spine_delay $spine_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $spine_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $spine_delay $spine_outputs
@@ -43,9 +43,12 @@ set_output_delay {*}[at_mean_arrival clk] -min 0 $spine_outputs
 set_input_delay {*}[at_mean_arrival clk] -max 1 [get_ports {lane_index[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {lane_index[*]}]
 
-# Scan inputs
-# scan_out is a spine output above: it ends its chain at one of the top's scan_out ports, which take 40% of the
-# period themselves, so the tile keeps no more than 40% inside.
+# Scan ports
+# scan_out ends its chain at one of the top's scan_out ports, up to 350 um away across the spine, whose own budget
+# is 40%. The tile launches it from a register beside its pin, so it keeps 15% of the period inside.
+set scan_out_delay [expr {0.85 * $core_period}]
+set_output_delay {*}[at_mean_arrival clk] -max $scan_out_delay [get_ports scan_out]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out]
 set scan_delay [expr {0.40 * $core_period}]
 set_input_delay {*}[at_mean_arrival clk] -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en scan_in}]

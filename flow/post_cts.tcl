@@ -3,12 +3,23 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Level setting, or its default where the level's config sets none
+# The defaults are the four-lane block's.
+proc level_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 # Read the constraints of both modes again against the built tree
-# Port budgets count from the mean clock arrival at the registers, which exists only now.
-source [file join $::env(FLOW_DIR) shift_mode.tcl]
+# Port budgets count from the mean clock arrival at the registers, which exists only now. A level keeps its
+# shift_mode.tcl and scan_order.tcl in LEVEL_FLOW_DIR.
+set level_dir [level_setting LEVEL_FLOW_DIR $::env(FLOW_DIR)]
+source [file join $level_dir shift_mode.tcl]
 
 # Order the scan chains by clock leaf
-source [file join $::env(FLOW_DIR) scan_order.tcl]
+source [file join $level_dir scan_order.tcl]
 estimate_parasitics -placement
 
 # Arrival of the rising clk edge at a pin, midway between early and late, at one corner
@@ -58,11 +69,20 @@ foreach net $trunk {
 }
 
 # Measure the registers and every branch at the fast corner
+# A branch is offered at its first tree cell. With SRAM_TAP_AT_CLOCK_PIN set to 1, clk itself is offered at the
+# core edge beside the clock pin instead, for a level whose root buffer stands far from its SRAMs.
 set register_mean [mean_clock_arrival clk fast]
+set pin_tap [level_setting SRAM_TAP_AT_CLOCK_PIN 0]
 set candidates {}
 foreach branch $branches {
     lassign $branch net iterm
     lassign [$iterm getAvgXY] found x y
+    if {$pin_tap && $net eq $clk_net} {
+        set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    }
     set arrival [clock_arrival [sta::db_to_sta_pin $iterm] fast]
     lappend candidates [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
@@ -114,22 +134,28 @@ global_connect
 # Sample the register clock pins of each SRAM's unit
 # An SRAM is timed against the registers of its own lane or unit, whose mean arrival differs from the block's by
 # up to 10 ps. Up to 200 pins a unit, spread over its registers, give that mean to a fraction of a picosecond.
-proc sram_unit {name} {
+# SRAM_UNIT_PATTERNS lists the expressions, tried in order, whose first group takes the unit from an instance name.
+# A name that none of them matches belongs to the unit top.
+proc sram_unit {name patterns} {
     set name [string map {\\ {}} $name]
-    if {[regexp {^(g_lane\[\d+\]\.u_lane)\.} $name -> unit] || [regexp {^([^.]+)\.} $name -> unit]} {
-        return $unit
+    foreach pattern $patterns {
+        if {[regexp $pattern $name -> unit]} {
+            return $unit
+        }
     }
     return top
 }
+set unit_patterns [level_setting SRAM_UNIT_PATTERNS {^(g_lane\[\d+\]\.u_lane)\. ^([^.]+)\.}]
+set unit_patterns [regexp -all -inline {\S+} $unit_patterns]
 set unit_pins [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        dict lappend unit_pins [sram_unit [$inst getName]] [$inst findITerm CLK]
+        dict lappend unit_pins [sram_unit [$inst getName] $unit_patterns] [$inst findITerm CLK]
     }
 }
 set sram_units {}
 foreach sram $srams {
-    set unit [sram_unit [[lindex $sram 0] getName]]
+    set unit [sram_unit [[lindex $sram 0] getName] $unit_patterns]
     if {![dict exists $unit_pins $unit]} {
         error "post_cts: no register shares the unit $unit of [[lindex $sram 0] getName]"
     }
@@ -142,6 +168,7 @@ foreach sram $srams {
     dict set unit_pins $unit $sample
     lappend sram_units $unit
 }
+set sram_unit_pins [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]
 
 proc unit_means {unit_pins} {
     set means [dict create]
@@ -200,20 +227,20 @@ proc connect_tap {block delay_master index sram choice} {
 }
 
 # Feed each SRAM's tap from the branch nearest to its aim
-# The aim is 31.5 ps before the unit's register mean at the fast corner, where SRAM inputs need 58 ps of hold against
-# about 30 ps of flop clock-to-output. The first pass takes the tap, the gate, the buffer and their wires at 45 ps
-# and 0.25 ps/um, and each later pass corrects an SRAM that missed its window by what it measured. Branches over
-# 100 um from the SRAM pay 1 ps/um, and each tap already on a branch 3 ps, so that the taps spread over the tree.
-# An estimate more than 4 ps from the aim pays four times the excess, so that a crowded or distant branch wins over
-# a lead outside the window. Tree levels lie about 25 ps apart, more than the window, so each branch is also
-# offered with the delay stage, taken at 12 ps. A tap over 60 um away always gets the stage, so that the gate's
+# The aim is SRAM_CLOCK_LEAD_PS before the unit's register mean at the fast corner, where SRAM inputs need 58 ps of
+# hold against about 30 ps of flop clock-to-output. The first pass takes the tap, the gate, the buffer and their
+# wires at 45 ps and 0.25 ps/um, and each later pass corrects an SRAM that missed its window by what it measured.
+# Branches over 100 um from the SRAM pay 1 ps/um, and each tap already on a branch 3 ps, so that the taps spread over
+# the tree. An estimate more than 4 ps from the aim pays four times the excess, so that a crowded or distant branch
+# wins over a lead outside the window. Tree levels lie about 25 ps apart, more than the window, so each branch is
+# also offered with the delay stage, taken at 12 ps. A tap over 60 um away always gets the stage, so that the gate's
 # clock pin is driven from beside it and not through the long wire (run r23's first base: 50 to 60 ps at SS there,
 # against 41 ps at the worst register pin).
-# The routed leads of run r23's tries came out up to 5 ps either side of the placement estimate, 1 ps more on
-# average, and 25 to 40 ps must hold after routing. The aim here is therefore 31.5 ps, within 28 to 35 ps.
-set early 31.5
-set settle_low 28.0
-set settle_high 35.0
+# An SRAM whose lead falls within SRAM_CLOCK_WINDOW_PS is settled. In the four-lane block the routed leads of run
+# r23's tries came out up to 5 ps either side of the placement estimate, 1 ps more on average, and 25 to 40 ps must
+# hold after routing, so the default aim is 31.5 ps, within 28 to 35 ps.
+set early [level_setting SRAM_CLOCK_LEAD_PS 31.5]
+lassign [level_setting SRAM_CLOCK_WINDOW_PS {28.0 35.0}] settle_low settle_high
 set delay_step 12.0
 set corrections [lrepeat [llength $srams] 45.0]
 set chosen [lrepeat [llength $srams] {}]
@@ -221,7 +248,7 @@ set settled [lrepeat [llength $srams] 0]
 set best_miss [lrepeat [llength $srams] 1e9]
 set best_choice [lrepeat [llength $srams] {}]
 foreach pass {1 2 3 4 5 6} {
-    set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
+    set means [unit_means $sram_unit_pins]
     set index 0
     foreach sram $srams {
         lassign $sram inst tap pin_x pin_y gate
@@ -261,7 +288,7 @@ foreach pass {1 2 3 4 5 6} {
     estimate_parasitics -placement
 
     # Measure how early each SRAM is clocked
-    set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
+    set means [unit_means $sram_unit_pins]
     set index 0
     foreach sram $srams {
         lassign $sram inst tap pin_x pin_y
@@ -305,7 +332,7 @@ puts "post_cts: $restored SRAMs taken back to the branch of an earlier pass"
 # pin buffer clocks the SRAM 4 to 6 ps earlier (run r23's third try), with the same footprints. Of these eight
 # combinations the one that brings the lead nearest the aim is kept. Sizes under BUFx4f are left out: a BUFx2 tap on
 # 114 um of wire gave its delay stage 110 ps of slew at SS in run r23's second try.
-set means [unit_means [dict filter $unit_pins script {unit pins} {expr {$unit in $sram_units}}]]
+set means [unit_means $sram_unit_pins]
 set index 0
 set slvt_cells 0
 foreach sram $srams {
@@ -352,10 +379,21 @@ foreach sram $srams {
 }
 puts "post_cts: $slvt_cells SRAM feed cells in SLVT"
 
+# Run the level's own steps ahead of the evening
+# A hook is sourced in this script's scope, so it can read the branch measurements in candidates.
+foreach script [level_setting POST_CTS_PRE_EVEN_TCL {}] {
+    source $script
+}
+
 # Even out the register leaves after the SRAM taps
 # The taps load branches of the built tree, which spread the register arrivals from the builder's 25 ps to 40 ps at
 # the slow corner. Evening the tree brings them back to 30 ps (run r26).
 source [file join $::env(PROJECT_DIR) tools even_clock_tree.tcl]
+
+# Run the level's own steps ahead of the repair
+foreach script [level_setting POST_CTS_PRE_REPAIR_TCL {}] {
+    source $script
+}
 
 # Repair setup and hold, then legalize
 repair_timing_helper

@@ -9,12 +9,17 @@ name = ["cmd*", "basis_in*", "rst"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
 
-# Basis word, sums, lengths and the chain's end, to the spine
-# scan_out feeds one of the top's scan_out ports, whose own budget is 40%, so it takes the spine budget too.
+# Basis word, sums and lengths, to the spine
 [[timing.port]]
-name = ["basis_out*", "sum_*", "max_*", "scan_out"]
+name = ["basis_out*", "sum_*", "max_*"]
 modes = ["func"]
 output_pct = [0.0, 60.0]
+
+# The chain's end, launched beside its pin, to one of the top's scan_out ports across the spine
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_pct = [0.0, 85.0]
 
 # Lane number, tied to a constant at the top
 [[timing.port]]

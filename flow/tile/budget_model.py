@@ -6,10 +6,10 @@ import sys
 from pathlib import Path
 
 # Port budgets of constraints/tile_func.sdc, as shares of the period taken outside the tile
-# Inputs not named here and every output take the spine budget.
+# Inputs and outputs not named here take the spine budget.
 SPINE_SHARE = 0.60
 INPUT_SHARES = {"lane_index": 0.0, "scan_in": 0.40, "scan_en": 0.40}
-OUTPUT_SHARES = {}
+OUTPUT_SHARES = {"scan_out": 0.85}
 
 # Corners of the kit
 CORNERS = {

@@ -32,13 +32,12 @@ export LAYER_PARASITICS_FILE = $(BASE_FLOW_DIR)/wire_rc.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
 
 # Floorplan
-# The SRAM pair (two 16.72 x 84 um macros across an 8 um pin channel, 41.44 um wide) stands at the east end, above a
-# clock strip of two rows and its 1 um halo. The core starts one row above the spine edge, so the pair reaches to
-# within 1.9 um of it. The SRAMs' clock pins face south, and their clock buffers and gates stand in the strip below
-# the channel. The core is as high as strip, halo and pair, rounded up to a pair of rows: 85.86 um. The logic half is
-# as wide as the floorplan's cells with their scan growth need at 65%: (1,953.9 + 172.6) um2 / 0.65 / 85.86 um gives
-# 38.124 um. With the halo, the pair and margins of 0.54 um (0.27 um at the spine edge), the tile is 81.644 by
-# 86.67 um, 69.7% full with the SRAMs counted.
+# SRAM A stands at the west edge (R180, pins east) and B at the east edge (MX, pins west), each above a clock strip
+# of two rows and its 1 um halo, with the logic between them: every SRAM pin faces the logic, since the tile's
+# signals end at M5 and no longer cross an SRAM on M6. The core starts one row above the spine edge. The core is as
+# high as strip, halo and SRAM, rounded up to a pair of rows: 85.86 um. The logic is as wide as the floorplan's cells
+# with their scan growth need at 65%: (1,953.9 + 172.6) um2 / 0.65 / 85.86 um gives 38.124 um. With both SRAMs,
+# their halos and margins of 0.54 um (0.27 um at the spine edge), the tile is 74.644 by 86.67 um.
 export LOGIC_UTILIZATION_TARGET = 65
 export CLOCK_STRIP_UM = 0.54
 export CORE_MARGIN_UM = 0.54
@@ -50,7 +49,6 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 export MACRO_HALO_UM = 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
-export MACRO_CHANNEL_UM = 8.0
 export NARROW_ROW_UM = 14.0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
@@ -66,18 +64,20 @@ export M5_STRAP_OFFSET_UM = 0.3
 export M5_STRAP_SPAN_UM = 0.312
 
 # Routing layers
+# Signals end at M5, so that the top routes over the tile on M6 and M7 between the tile's straps.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(BASE_FLOW_DIR)/fastroute.tcl
 
 # Placement
-# The density counts the whole core, where the logic half holds nearly all the free rows.
+# The density counts the whole core, where the logic holds nearly all the free rows.
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(BASE_FLOW_DIR)/place_repair.tcl
 export SCAN_BAND_UM = 5.4
+export SCAN_OUT_REACH_UM = 25
 
 # Repair
 # Hold keeps 10 ps, because flat timing found hold inside a hardened block 4 to 6 ps worse than the block alone.
@@ -93,7 +93,15 @@ export CTS_ARGS = -max_skew 60 -apply_ndr none
 
 # Repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(BASE_FLOW_DIR)/post_cts.tcl
+# A tap on clk itself is offered beside the clock pin, where the tile's tree is shallow and its root buffer stands
+# over 60 um from the SRAMs' clock pins: there the delay stage that such a distance brings left the SRAMs only 13 to
+# 16 ps ahead of the registers.
+export SRAM_TAP_AT_CLOCK_PIN = 1
+# The SRAM leads of the first tile between its SRAMs came out 2.5 and 6 ps over the estimate here once routed (37.1
+# and 40.6 ps at the fast corner, run r38), so the aim is 28 ps, within 25 to 31 ps.
+export SRAM_CLOCK_LEAD_PS = 28
+export SRAM_CLOCK_WINDOW_PS = 25 31
 export FLOW_SDC = $(SDC_FILE)
 
 # Global routing

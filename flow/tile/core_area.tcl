@@ -24,7 +24,7 @@ if {$srams != 2} {
     error "core_area: $srams SRAMs found, 2 expected"
 }
 
-# Core height from the SRAM pair and the clock strip below it
+# Core height from the SRAMs and the clock strip below them
 set sram [$db findMaster fakeram_256x128]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
@@ -37,8 +37,7 @@ set height [expr {ceil(($::env(CLOCK_STRIP_UM) + $halo + $sram_height) / $rail_p
 set site 0.054
 set target [expr {$::env(LOGIC_UTILIZATION_TARGET) / 100.0}]
 set logic_width [expr {ceil(($cell_area + $scan_growth) / $target / $height / $site) * $site}]
-set pair_width [expr {2 * $sram_width + $::env(MACRO_CHANNEL_UM)}]
-set width [expr {$logic_width + $halo + $pair_width}]
+set width [expr {2 * ($sram_width + $halo) + $logic_width}]
 set margin $::env(CORE_MARGIN_UM)
 set spine_margin $::env(SPINE_MARGIN_UM)
 
@@ -47,9 +46,9 @@ set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$spine_margin + $height + $margin}]
 set logic_density [expr {100.0 * ($cell_area + $scan_growth) / ($logic_width * $height)}]
 set utilization [expr {100.0 * ($cell_area + $scan_growth + 2 * $sram_width * $sram_height) / ($die_width * $die_height)}]
-puts [format "core_area: cells %.1f um2, scan growth %.1f um2, SRAM pair %.2f x %.2f um" \
-    $cell_area $scan_growth $pair_width $sram_height]
-puts [format "core_area: logic half %.3f x %.3f um at %.1f%% (target %s%%)" \
+puts [format "core_area: cells %.1f um2, scan growth %.1f um2, SRAMs %.2f x %.2f um at both ends" \
+    $cell_area $scan_growth $sram_width $sram_height]
+puts [format "core_area: logic %.3f x %.3f um at %.1f%% (target %s%%)" \
     $logic_width $height $logic_density $::env(LOGIC_UTILIZATION_TARGET)]
 puts [format "core_area: tile %.3f x %.3f um, utilization %.1f%% with the SRAMs" $die_width $die_height $utilization]
 

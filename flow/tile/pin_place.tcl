@@ -6,14 +6,20 @@ set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
 set halo $::env(MACRO_HALO_UM)
 
-# Span the logic half of the south edge
+# Span the logic between the SRAMs on the south edge
+set logic_lx -1e9
 set logic_ux 1e9
+set core_mid [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set logic_ux [expr {min($logic_ux, double([[$inst getBBox] xMin]) / $dbu - $halo)}]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_mid} {
+        set logic_lx [expr {max($logic_lx, double([$box xMax]) / $dbu + $halo)}]
+    } else {
+        set logic_ux [expr {min($logic_ux, double([$box xMin]) / $dbu - $halo)}]
     }
 }
-set span_lx [expr {$core_lx + 0.2}]
+set span_lx [expr {$logic_lx + 0.2}]
 set span_ux [expr {$logic_ux - 0.2}]
 
 # Order the ports from west to east

@@ -45,7 +45,8 @@ write_timing_model -library_name ${name}_$corner $lib
 puts "write_views: wrote $lib"
 
 # Write the abstract once
+# Every shape is written; the obstructions are cut to M1 to M5 in full and the straps above by abstract_obs.py.
 if {[info exists ::env(VIEW_LEF)]} {
-    write_abstract_lef -bloat_occupied_layers [file join $views $name.lef]
+    write_abstract_lef [file join $views $name.lef.raw]
     puts "write_views: wrote the abstract"
 }
