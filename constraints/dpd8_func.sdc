@@ -13,3 +13,13 @@ source [file join [file dirname [info script]] func.sdc]
 if {[info exists ::scan_en_free] && $::scan_en_free} {
     set_false_path -setup -from [get_ports scan_en]
 }
+
+# Hold margin on the input ports in the flow
+# The layout flow exports PORT_HOLD_MARGIN_PS, so that it repairs hold on every input port path to that margin in
+# both modes (finding 30). Sign-off reads the ports' minimum delay of 0 above. The resets keep the flow's own margin:
+# their functional bound leaves no room for 25 ps more delay on their wire (run r39).
+if {[info exists ::env(PORT_HOLD_MARGIN_PS)]} {
+    set margin [expr {-$::env(PORT_HOLD_MARGIN_PS)}]
+    set_input_delay {*}[at_mean_arrival clk] -min $margin [concat $capture_inputs [get_ports {wgt_ready scan_in[*]}]]
+    set_input_delay {*}[at_mean_arrival apb_pclk] -min $margin $apb_inputs
+}

@@ -82,20 +82,22 @@ TOP8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 TOP8_FLOORPLAN_INPUTS := flow/top8/config.mk flow/top8/core_area.tcl flow/scan_replace.tcl flow/top8/macro_place.tcl \
                          flow/top8/pin_place.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/site_search.tcl \
-                         flow/top8/pdn.tcl flow/fastroute.tcl constraints/dpd8_func.sdc constraints/func.sdc \
+                         flow/top8/pdn.tcl flow/top8/post_pdn.tcl flow/fastroute.tcl constraints/dpd8_func.sdc constraints/func.sdc \
                          constraints/common.sdc $(TOP8_TILE_LEF)
-TOP8_PLACE_INPUTS := flow/top8/config.mk flow/top8/post_global_place.tcl flow/top8/scan_stitch.tcl \
+TOP8_PLACE_INPUTS := flow/top8/config.mk flow/top8/post_global_place.tcl flow/top8/scan_stitch.tcl flow/top8/reset_place.tcl \
                      flow/top8/revision_ties.tcl flow/site_search.tcl flow/place_repair.tcl flow/wire_rc.tcl
 TOP8_CTS_INPUTS := flow/top8/config.mk flow/top8/pre_cts.tcl flow/top8/gate_split.tcl flow/pre_cts.tcl \
-                   flow/top8/post_cts.tcl flow/top8/tile_clock.tcl flow/top8/reset_clock.tcl tools/even_clock_tree.tcl \
+                   flow/post_cts.tcl flow/top8/tile_clock_report.tcl flow/top8/tile_clock.tcl flow/top8/reset_clock.tcl \
+                   flow/top8/port_clock.tcl tools/even_clock_tree.tcl \
                    flow/top8/scan_order.tcl flow/top8/shift_mode.tcl flow/wire_rc.tcl constraints/dpd8_func.sdc \
                    constraints/dpd8_shift.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-TOP8_GRT_INPUTS := flow/top8/config.mk flow/top8/pre_grt.tcl flow/top8/shift_mode.tcl
+TOP8_GRT_INPUTS := flow/top8/config.mk flow/top8/pre_grt.tcl flow/top8/sram_reaim.tcl flow/top8/shift_mode.tcl \
+                   tools/even_clock_tree.tcl
 TOP8_ROUTE_INPUTS := flow/top8/config.mk tools/top8_post_route.tcl tools/top8_shift_repair.tcl constraints/dpd8_func.sdc \
                      constraints/dpd8_shift.sdc
 
 # Show the steps and the flow scripts' own figures while the whole output goes to a log
-TOP8_PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|spare_cells|scan_replace|scan_stitch|revision_ties|gate_split|scan_order|reset_clock|pre_cts|post_cts: (clk|tile|register|pass 6|after)|\[INFO DRT-0199\]|\[ERROR|Error)'
+TOP8_PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|post_pdn|reset_place|port_clock: [^u]|sram_reaim|spare_cells|scan_replace|scan_stitch|revision_ties|gate_split|scan_order|reset_clock|pre_cts|post_cts: (clk|tile|register|pass 6|after)|\[INFO DRT-0199\]|\[ERROR|Error)'
 
 $(eval $(call top8_stamp,floorplan,$(TOP8_FLOORPLAN_INPUTS),$(TILE_VIEWS)))
 $(eval $(call top8_stamp,place,$(TOP8_PLACE_INPUTS)))

@@ -36,15 +36,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 
 # Floorplan
 # The core holds two rows of four tiles with a spine between them, cut into pairs by a centre column and closed by a
-# west and an east column. The centre column and the spine take what the outline leaves beside the tiles and the
-# two end columns: with tiles of 81.644 x 86.67 um, 33.45 um and 48.6 um. Every east-west net of the top runs in the
-# spine on M2, M4 and M6, since the tiles obstruct M1 to M7. A 34 um spine routed globally only with 2,100 edges over
-# the derated capacity and lost 330 ps to detours, so the outline is 221.5 um high instead of about 207 um.
-export CORE_WIDTH_UM = 410
-export CORE_HEIGHT_UM = 221.5
+# west and an east column. The outline is fixed at RTL freeze: 62% utilization counted flat over the core, the cells
+# of both levels with their scan growth and the SRAMs (49,827 um2), gives a 2:1 core of 400.95 x 200.34 um, 7,425
+# sites by 371 rail pairs, rounded down to the grid, and with the core margin a die of 405.27 x 204.66 um. With tiles
+# of 74.644 x 86.67 um the spine is 27.0 um and the columns share 102.374 um. The tiles obstruct M1 to M5 only, so
+# the top routes over them on M6 and M7 between their straps.
+export CORE_WIDTH_UM = 400.95
+export CORE_HEIGHT_UM = 200.34
 export WEST_COLUMN_UM = 22
 export EAST_COLUMN_UM = 28
 export CORE_MARGIN_UM = 2.16
+# Each tile counted flat: 1,953.9 um2 of cells, 172.6 um2 of scan growth and two 256x128 SRAMs at its floorplan
+export TILE_FLAT_AREA_UM2 = 4935.46
 export PRE_FLOORPLAN_TCL = $(TOP8_FLOW_DIR)/core_area.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP8_FLOW_DIR)/macro_place.tcl
@@ -64,8 +67,10 @@ export SPARE_PITCH_UM = 25
 export SPARE_REACH_UM = 20
 
 # Power grid and routing layers
-# Signals stay on M1 to M7. The top's M8 and M9 straps cross the tiles and join their M7 supply pins.
+# Signals stay on M1 to M7. The top's M8 and M9 straps cross the tiles and join their M7 supply pins; its M5 to M7
+# straps stay off the tiles, whose M6 and M7 tracks between their own straps carry the top's signals.
 export PDN_TCL = $(TOP8_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP8_FLOW_DIR)/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -91,12 +96,60 @@ export TNS_END_PERCENT = 100
 # register latency at the slow corner from 425 to 365 ps.
 export PRE_CTS_TCL = $(TOP8_FLOW_DIR)/pre_cts.tcl
 export CLOCK_GATE_REACH_UM = 50
-export CTS_ARGS = -max_skew 60 -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL \
+# The builder spends skew on timing up to -max_skew, the tree's own skew and a reserve for routing included: at 60 ps
+# the first top came out at 65 ps of register skew, and 25 ps gives about 25 ps after the tree (run r39).
+export CTS_ARGS = -max_skew 25 -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list "BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+
+# Repair after the tree
+# The top keeps its own shift mode and scan order, and an SRAM's unit is the module under u_dpd that holds it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP8_FLOW_DIR)/post_cts.tcl
-export RESET_CLOCK_LEAD_PS = 35
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+export LEVEL_FLOW_DIR = $(TOP8_FLOW_DIR)
+export SRAM_UNIT_PATTERNS = ^u_dpd\.([^.]+)\.
+
+# SRAM clock aim
+# The top's taps stand 40 to 100 um from their SRAMs, and its first routed leads came out 7 to 20 ps below the
+# placement estimate (19 to 29 ps at the fast corner). 25 to 40 ps must hold after routing, so the aim is 38 ps,
+# within 34 to 42 ps.
+export SRAM_CLOCK_LEAD_PS = 38
+export SRAM_CLOCK_WINDOW_PS = 34 42
+# The evening, the port and state registers' clocks and the global routes then moved the leads by -12 to +14 ps, to
+# 25.9 to 52.1 ps once routed (run r39), so global route aims each SRAM again at 34 ps, which routing lowered by 0 to
+# 6 ps.
+export SRAM_REAIM_PS = 34
+
+# Tile clock and reset synchronizer
+# The tiles' clock is reported against the top's registers before and after the evening, whose skew bound counts
+# each tile's clk pin with its insertion delay, like any other leaf. The core reset synchronizer is then clocked
+# early. In shift mode rst_n has no minimum delay from the mean clock arrival and enters the synchronizer beside its
+# pin, while in functional mode its wire is bounded from the mean arrival plus 40% of the period. With a tree of
+# about 370 ps no delay on that wire meets both, because the derates alone spread the two ends by 25 ps at the fast
+# corner. The first stage therefore takes its clock from a branch ahead of the registers, which the functional bound
+# does not count, so that the hold repair needs less delay than the bound leaves.
+export POST_CTS_PRE_EVEN_TCL = $(TOP8_FLOW_DIR)/tile_clock_report.tcl
+export POST_CTS_PRE_REPAIR_TCL = $(TOP8_FLOW_DIR)/tile_clock_report.tcl $(TOP8_FLOW_DIR)/reset_clock.tcl \
+    $(TOP8_FLOW_DIR)/port_clock.tcl
+export RESET_CLOCK_LEAD_PS = 35
+
+# Port registers
+# The registers behind the clk domain's input ports are clocked within 10 ps of the registers' mean arrival, from
+# which the ports' minimum delay of 0 counts, and the flow repairs hold on every input port path to 25 ps in both
+# modes (finding 30). PORT_HOLD_MARGIN_PS sets the ports' minimum delay to minus that in the flow's constraints only.
+export PORT_CLOCK_PORTS = cap_valid cap_data[*] cap_chain[*] cap_last wgt_ready scan_in[*]
+export PORT_CLOCK_WINDOW_PS = 10
+export PORT_HOLD_MARGIN_PS = 25
+
+# Sequencer state
+# Clocked 30 ps ahead of the registers' mean, for the deep paths into the scalar unit (run r39).
+export EARLY_CLOCK_REGISTERS = u_dpd.u_sequencer.state*
+export EARLY_CLOCK_LEAD_PS = 30
+
+# Clock wires
+# The tree is estimated on M5 until global route, and routed on M4 it came out 100 ps later there, its groups 53 ps
+# apart; on M5 to M7 it stays within 20 ps of the estimate (run r39).
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP8_FLOW_DIR)/pre_grt.tcl

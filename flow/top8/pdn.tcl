@@ -6,9 +6,25 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Keep the lower straps off the tiles
+# A tile obstructs M6 and M7 only at its own straps, since the top routes its signals there, so the grid would run the
+# top's M5 to M7 straps across it. Blockages on those layers over each tile hold them off while the grid is built,
+# and post_pdn.tcl takes them away again.
+set ::tile_pdn_blockages {}
+set tech [[ord::get_db] getTech]
+set clearance [expr {round(0.2 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dpd_lane_tile"} continue
+    set box [$inst getBBox]
+    foreach layer {M5 M6 M7} {
+        lappend ::tile_pdn_blockages [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+            [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+}
+
 # Core grid
-# M8 and M9 straps are the top's supply pins and cross the tiles. The lower straps stay in the top's own area,
-# since each tile obstructs M1 to M7.
+# M8 and M9 straps are the top's supply pins and cross the tiles. The lower straps stay in the top's own area.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

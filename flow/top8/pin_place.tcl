@@ -31,11 +31,28 @@ set weights [get_ports {wgt_valid wgt_ready wgt_data[*] wgt_chain[*] wgt_last}]
 set_io_pin_constraint -pin_names $residual -region [format "right:%.2f-%.2f" $spine_ly $spine_mid]
 set_io_pin_constraint -pin_names $weights -region [format "right:%.2f-%.2f" $spine_mid $spine_uy]
 
-# Clocks, resets, APB and scan on the south edge under the east column
-# APB takes the west end, clocks and resets the middle and scan the east end. The pitch closes up where the column
+# Core clock and reset on the south edge under the centre column
+# The tree then reaches about 300 um from its pin instead of 450 um from the south-east corner, which costs insertion
+# delay that the tiles' registers, 175 ps inside the tile at the slow corner, must be balanced to, and which the
+# reset's functional bound counts (run r39). They stand beside the q pair of the vector store.
+set q_pair_ux 0.0
+foreach inst [$block getInsts] {
+    if {[string match {*u_vector_store?u_q_a?u_macro} [$inst getName]]} {
+        set q_pair_ux [expr {double([[$inst getBBox] xMax]) / $dbu}]
+    }
+}
+if {$q_pair_ux == 0.0} {
+    error "pin_place: no SRAM u_vector_store.u_q_a.u_macro"
+}
+set core_pins_lx [expr {$q_pair_ux + $::env(MACRO_HALO_UM) + 2.0}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region [format "bottom:%.2f-%.2f" $core_pins_lx [expr {$core_pins_lx + 4.0}]]
+puts [format "pin_place: clk and rst_n on the south edge from x %.2f um" $core_pins_lx]
+
+# APB clock and reset, APB and scan on the south edge under the east column
+# APB takes the west end, its clock and reset the middle and scan the east end. The pitch closes up where the column
 # is too narrow for the usual one.
 set column_lx [expr {$core_ux - $::env(EAST_COLUMN_UM)}]
-set clocks [get_ports {clk rst_n apb_pclk apb_presetn}]
+set clocks [get_ports {apb_pclk apb_presetn}]
 set apb [lsearch -all -inline -not -regexp [lmap port [get_ports {apb_*}] {get_name $port}] {^apb_(pclk|presetn)$}]
 set scan [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
 set count [expr {[llength $apb] + [llength $clocks] + [llength $scan]}]

@@ -102,6 +102,30 @@ proc single_load {net} {
     return ""
 }
 
+# A register clocked from the clk port through buffers, inverters and clock gates alone
+proc on_clk {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [expr {[$port getName] eq "clk"}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
 # Find the tiles and their scan pins
 set sep {[./]}
 set idx {\\?\[(\d+)\\?\]}
@@ -200,7 +224,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set moved [lindex $strip $tail]
         set strip [linsert [lreplace $strip $tail $tail] end $moved]
     }
-    lappend order [lmap entry $strip {lindex $entry 3}]
+    # Start the segment on a register of clk
+    # scan_in's minimum delay counts from the mean arrival of clk, and an APB register that the test clock mux
+    # clocks in shift mode stands behind a tree of its own, which made the port's hold path long (finding 30).
+    set members [lmap entry $strip {lindex $entry 3}]
+    set head [lsearch -exact [lmap inst $members {on_clk $inst}] 1]
+    if {$head < 0} {
+        error "scan_stitch: segment $chain holds no register of clk"
+    }
+    if {$head > 0} {
+        set first [lindex $members $head]
+        set members [linsert [lreplace $members $head $head] 0 $first]
+    }
+    lappend order $members
 }
 
 # Stitch each chain from scan_in through the top's segment and its tile to scan_out

@@ -1,0 +1,164 @@
+# Clock of the registers behind the input ports
+
+# Registers that an input port reaches through buffers alone
+# An input's minimum delay of 0 counts from the registers' mean clock arrival, so a register clocked later than the
+# mean needs that much more hold delay on its port path (finding 30: scan_in[4] reached a flop clocked 41 ps late).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc port_registers {port} {
+    set nets [list [$port getNet]]
+    set flops {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] in {D SI}} {
+                lappend flops $inst
+            }
+        }
+    }
+    return $flops
+}
+
+# A register on the free tree, not behind a clock gate
+proc ungated {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# Hang each register off the mean on the branch nearest the mean within reach
+# Registers within PORT_CLOCK_WINDOW_PS of the mean at the fast corner stay where they are, and so do those behind a
+# clock gate, whose branch is the gate's, and those that clk does not clock in functional mode (the APB registers at
+# the head of a scan chain, on apb_pclk). A branch takes at most 16 such registers.
+set mean [mean_clock_arrival clk fast]
+set window $::env(PORT_CLOCK_WINDOW_PS)
+set branch_loads [dict create]
+set kept 0
+set gated 0
+set other_clock 0
+set moved {}
+foreach name $::env(PORT_CLOCK_PORTS) {
+    foreach port [get_ports $name] {
+        foreach flop [port_registers [$block findBTerm [get_name $port]]] {
+            set clock_pin [$flop findITerm CLK]
+            if {[catch {clock_arrival [sta::db_to_sta_pin $clock_pin] fast} arrival]} {
+                incr other_clock
+                continue
+            }
+            set offset [expr {$arrival - $mean}]
+            if {abs($offset) <= $window} {
+                incr kept
+                continue
+            }
+            if {![ungated $flop]} {
+                incr gated
+                puts [format "port_clock: %s behind %s stays %+.1f ps from the mean, behind a clock gate" \
+                    [$flop getName] [get_name $port] $offset]
+                continue
+            }
+            lassign [$clock_pin getAvgXY] found flop_x flop_y
+            set best ""
+            set best_miss 1e9
+            foreach candidate $candidates {
+                lassign $candidate net arrival x y
+                if {abs($x - $flop_x / double($dbu)) + abs($y - $flop_y / double($dbu)) > 100.0} continue
+                if {[dict exists $branch_loads [$net getName]] && [dict get $branch_loads [$net getName]] >= 16} continue
+                set load ""
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        set load $iterm
+                        break
+                    }
+                }
+                set miss [expr {abs([clock_arrival [sta::db_to_sta_pin $load] fast] - $mean)}]
+                if {$miss < $best_miss} {
+                    set best $net
+                    set best_miss $miss
+                }
+            }
+            if {$best eq "" || $best_miss >= abs($offset)} {
+                puts [format "port_clock: %s behind %s stays %+.1f ps from the mean, no nearer branch within 100 um" \
+                    [$flop getName] [get_name $port] $offset]
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $best
+            dict incr branch_loads [$best getName]
+            lappend moved [list $flop $offset [get_name $port]]
+        }
+    }
+}
+estimate_parasitics -placement
+
+# Report the registers that moved
+set worst 0.0
+foreach entry $moved {
+    lassign $entry flop before port
+    set after [expr {[clock_arrival [sta::db_to_sta_pin [$flop findITerm CLK]] fast] - [mean_clock_arrival clk fast]}]
+    set worst [expr {max($worst, abs($after))}]
+    puts [format "port_clock: %s behind %s from %+.1f to %+.1f ps of the mean on %s" [$flop getName] $port $before \
+        $after [[[$flop findITerm CLK] getNet] getName]]
+}
+
+# Clock the sequencer's state early
+# The state registers start the deepest paths of the top, through the command decode into the scalar unit's shift
+# amounts (about 750 ps of logic at the slow corner), which the tree with a skew bound of 25 ps no longer pays for by
+# clocking their ends late. As in the four-lane block's ECO, the state registers take their clock from a branch
+# EARLY_CLOCK_LEAD_PS ahead of the registers' mean at the fast corner.
+set early_mean [mean_clock_arrival clk fast]
+foreach inst [$block getInsts] {
+    if {![string match $::env(EARLY_CLOCK_REGISTERS) [string map {\\ {}} [$inst getName]]]} continue
+    if {![ungated $inst]} {
+        puts "port_clock: [$inst getName] is behind a clock gate and keeps its clock"
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] found flop_x flop_y
+    set aim [expr {$early_mean - $::env(EARLY_CLOCK_LEAD_PS)}]
+    set best ""
+    set best_miss 1e9
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        if {abs($x - $flop_x / double($dbu)) + abs($y - $flop_y / double($dbu)) > 100.0} continue
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set load $iterm
+                break
+            }
+        }
+        set miss [expr {abs([clock_arrival [sta::db_to_sta_pin $load] fast] - $aim)}]
+        if {$miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} {
+        error "port_clock: no clock branch within 100 um of [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    puts [format "port_clock: %s on %s, clocked %.1f ps before the registers' mean at the fast corner" [$inst getName] \
+        [$best getName] [expr {[mean_clock_arrival clk fast] - [clock_arrival [sta::db_to_sta_pin $clock_pin] fast]}]]
+}
+
+puts [format "port_clock: %d port registers within %.0f ps of the mean at the fast corner, %d moved (now within %.1f ps), %d behind clock gates, %d on another clock" \
+    $kept $window [llength $moved] $worst $gated $other_clock]
