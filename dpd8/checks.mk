@@ -44,12 +44,14 @@ DPD8_KIT_LEFS := $(DPD8_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 DPD8_FLOORPLAN_CASES := tests/cases/dpd8_floorplan
 
 # Targets of the plan that no flow setting holds
-# The die is sized for 62% counted flat, and the tile's SRAMs reach within 2 um of its spine edge.
-DPD8_FLOORPLAN_TARGETS := CHECK_FLAT_UTILIZATION_TARGET=62 CHECK_SRAM_SPINE_GAP_UM=2 CHECK_TILE_PIN_LAYERS=M5
+# The die is sized for 62% counted flat over the core, within the locked outline of the top (at most 83,100 um2,
+# 1.97 to 2.03:1). The tile's SRAMs reach within 2 um of its spine edge, and its pins are on M5.
+DPD8_FLOORPLAN_TARGETS := CHECK_FLAT_UTILIZATION_TARGET=62 CHECK_DIE_AREA_LIMIT_UM2=83100 CHECK_DIE_ASPECT_MIN=1.97 \
+                          CHECK_DIE_ASPECT_MAX=2.03 CHECK_SRAM_SPINE_GAP_UM=2 CHECK_TILE_PIN_LAYERS=M5
 
 # Check one level: level, DEF, settings, tile LEF, tile DEF
 dpd8_floorplan = $(DPD8_FLOORPLAN_TARGETS) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(3) \
-                 CHECK_LEFS="$(DPD8_KIT_LEFS) $(4)" CHECK_TILE_DEF=$(5) \
+                 CHECK_LEFS="$(DPD8_KIT_LEFS)" CHECK_TILE_LEF=$(strip $(4)) CHECK_TILE_DEF=$(strip $(5)) \
                  openroad -no_init -exit scripts/dpd8_check_floorplan.tcl 2>&1 \
                  | grep -v "^\[INFO ODB\|^\[WARNING ODB-0394\|^OpenROAD\|^Features\|^This program\|^Components of"
 
@@ -59,7 +61,7 @@ dpd8-check-floorplan:
 	    test -f $$file || { echo "dpd8-check-floorplan: FAIL, $$file does not exist"; exit 1; }; \
 	done
 	@echo "dpd8-check-floorplan: tile $(DPD8_LANE_DEF)"
-	@$(call dpd8_floorplan,tile,$(DPD8_LANE_DEF),flow/tile/config.mk,,) || tile=$$?; \
+	@$(call dpd8_floorplan,tile,$(DPD8_LANE_DEF),flow/tile/config.mk,$(DPD8_TILE_VIEWS)/dpd_lane_tile.lef,) || tile=$$?; \
 	echo "dpd8-check-floorplan: top $(DPD8_TOP_DEF) with the tile of $(DPD8_TILE_VIEWS)"; \
 	$(call dpd8_floorplan,top,$(DPD8_TOP_DEF),flow/top8/config.mk,$(DPD8_TILE_VIEWS)/dpd_lane_tile.lef,$(DPD8_LANE_DEF)) || top=$$?; \
 	if [ $${tile:-0} -ne 0 ] || [ $${top:-0} -ne 0 ]; then \
@@ -67,33 +69,44 @@ dpd8-check-floorplan:
 	fi; \
 	echo "dpd8-check-floorplan: PASS"
 
-# Run the check on each case and expect its verdict: level, DEF, settings, expected failure or pass
-DPD8_FLOORPLAN_RUNS := tile:tile_good.def:tile.mk:pass \
-                       tile:tile_bad_pin_side.def:tile.mk:pins \
-                       tile:tile_bad_supply.def:tile.mk:pins \
-                       tile:tile_bad_pair.def:tile.mk:SRAM \
-                       tile:tile_bad_chain.def:tile.mk:scan \
-                       tile:tile_bad_wires.def:tile.mk:layers \
-                       tile:tile_good.def:tile_bad_layers.mk:layers \
-                       tile:tile_good.def:tile_bad_utilization.mk:utilization \
-                       top:top_good.def:top.mk:pass \
-                       top:top_bad_orientation.def:top.mk:tiles \
-                       top:top_bad_order.def:top.mk:tiles \
-                       top:top_bad_chain.def:top.mk:scan \
-                       top:top_bad_pins.def:top.mk:pins \
-                       top:top_bad_srams.def:top.mk:SRAMs \
-                       top:top_bad_test_enable.def:top.mk:test \
-                       top:top_good.def:top_bad_utilization.mk:utilization
+# Run the check on each case and expect its verdict: level, DEF, settings, tile LEF, expected failure or pass
+DPD8_FLOORPLAN_RUNS := tile:tile_good.def:tile.mk:tile.lef:pass \
+                       tile:tile_bad_sram_side.def:tile.mk:tile.lef:SRAMs \
+                       tile:tile_bad_sram_orient.def:tile.mk:tile.lef:SRAMs \
+                       tile:tile_bad_pin_side.def:tile.mk:tile.lef:pins \
+                       tile:tile_bad_pin_layer.def:tile.mk:tile.lef:pins \
+                       tile:tile_bad_supply.def:tile.mk:tile.lef:pins \
+                       tile:tile_bad_chain.def:tile.mk:tile.lef:scan \
+                       tile:tile_bad_wires.def:tile.mk:tile.lef:layers \
+                       tile:tile_bad_via.def:tile.mk:tile.lef:layers \
+                       tile:tile_good.def:tile_bad_layers.mk:tile.lef:layers \
+                       tile:tile_good.def:tile_bad_utilization.mk:tile.lef:utilization \
+                       tile:tile_good.def:tile.mk:tile_bad_obs_full.lef:abstract \
+                       tile:tile_good.def:tile.mk:tile_bad_obs_open.lef:abstract \
+                       top:top_good.def:top.mk:tile.lef:pass \
+                       top:top_bad_aspect.def:top.mk:tile.lef:outline \
+                       top:top_bad_area.def:top.mk:tile.lef:outline \
+                       top:top_bad_strap.def:top.mk:tile.lef:straps \
+                       top:top_bad_signal.def:top.mk:tile.lef:signals \
+                       top:top_bad_pin_access.def:top.mk:tile.lef:signals \
+                       top:top_bad_orientation.def:top.mk:tile.lef:tiles \
+                       top:top_bad_order.def:top.mk:tile.lef:tiles \
+                       top:top_bad_chain.def:top.mk:tile.lef:scan \
+                       top:top_bad_pins.def:top.mk:tile.lef:pins \
+                       top:top_bad_srams.def:top.mk:tile.lef:SRAMs \
+                       top:top_bad_test_enable.def:top.mk:tile.lef:test \
+                       top:top_good.def:top_bad_utilization.mk:tile.lef:utilization \
+                       top:top_good.def:top.mk:tile_bad_obs_full.lef:abstract
 
 selftest-dpd8-floorplan:
 	@mkdir -p $(DPD8_CHECKS)/selftest
 	@passed=0; failed=0; \
 	for run in $(DPD8_FLOORPLAN_RUNS); do \
-	    IFS=: read level def settings expect <<< "$$run"; \
-	    log=$(DPD8_CHECKS)/selftest/floorplan_$${def%.def}.$${settings%.mk}.log; \
+	    IFS=: read level def settings lef expect <<< "$$run"; \
+	    log=$(DPD8_CHECKS)/selftest/floorplan_$${def%.def}.$${settings%.mk}.$${lef%.lef}.log; \
 	    status=0; \
 	    $(call dpd8_floorplan,$$level,$(DPD8_FLOORPLAN_CASES)/$$def,$(DPD8_FLOORPLAN_CASES)/$$settings,\
-	        $(DPD8_FLOORPLAN_CASES)/tile.lef,$(DPD8_FLOORPLAN_CASES)/tile_good.def) > $$log || status=$$?; \
+	        $(DPD8_FLOORPLAN_CASES)/$$lef,$(DPD8_FLOORPLAN_CASES)/tile_good.def) > $$log || status=$$?; \
 	    if [ "$$expect" = pass ]; then \
 	        if [ $$status -eq 0 ]; then verdict=passed; else verdict=failed; fi; \
 	    elif [ $$status -eq 1 ] && grep -q "^FAIL: $$expect" $$log && [ $$(grep -c "^FAIL" $$log) -eq 1 ]; then \
@@ -102,7 +115,7 @@ selftest-dpd8-floorplan:
 	        verdict=failed; \
 	    fi; \
 	    grep "^FAIL" $$log | sed "s/^/    /" || true; \
-	    echo "selftest-dpd8-floorplan: $$def with $$settings, expected $$expect: $$verdict"; \
+	    echo "selftest-dpd8-floorplan: $$def with $$settings and $$lef, expected $$expect: $$verdict"; \
 	    if [ $$verdict = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -119,12 +119,112 @@ proc is_filler {master} {
     return [regexp {^(FILLER|DECAP)} $master]
 }
 
-# Layers of the routed signal wires and of the special wires in a DEF
-# Returns two dictionaries of layer and segment count. A placed DEF has none.
-proc wire_layers {path} {
+# Shapes of a via by routing layer, relative to its origin
+proc via_shapes {name} {
+    global via_cache
+    if {[info exists via_cache($name)]} {
+        return $via_cache($name)
+    }
+    set via [[ord::get_db_block] findVia $name]
+    if {$via eq "NULL"} {
+        set via [[[ord::get_db] getTech] findVia $name]
+    }
+    if {$via eq "NULL"} {
+        error "the DEF names an unknown via $name"
+    }
+    set shapes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+        lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set via_cache($name) $shapes
+    return $shapes
+}
+
+# Shapes of one routed piece of a signal wire that lie below a level and overlap a box
+# A piece is a layer, its points with * for a repeated coordinate, an optional via at its last point and an
+# optional patch relative to it. Wires reach half their width past their ends, as the DEF default has it.
+proc piece_shapes {net layer points via patch boxes below} {
+    global layer_levels layer_half
+    if {![dict exists $layer_levels $layer]} {
+        return {}
+    }
+    set level [dict get $layer_levels $layer]
+    if {$level >= $below} {
+        if {$via eq ""} {
+            return {}
+        }
+        set low [tcl::mathfunc::min {*}[lmap shape [via_shapes $via] {dict get $layer_levels [lindex $shape 0]}]]
+        if {$low >= $below} {
+            return {}
+        }
+    }
+    set pieces {}
+    set x ""
+    set y ""
+    set resolved {}
+    foreach {point_x point_y} $points {
+        if {$point_x ne "*"} {set x $point_x}
+        if {$point_y ne "*"} {set y $point_y}
+        lappend resolved $x $y
+    }
+    if {![llength $resolved]} {
+        return {}
+    }
+    lassign [lrange $resolved end-1 end] end_x end_y
+    set width [dict get $layer_half $layer]
+    foreach {x1 y1} [lrange $resolved 0 end-2] {x2 y2} [lrange $resolved 2 end] {
+        lappend pieces [list $layer [expr {min($x1, $x2) - $width}] [expr {min($y1, $y2) - $width}] \
+            [expr {max($x1, $x2) + $width}] [expr {max($y1, $y2) + $width}]]
+    }
+    if {[llength $patch]} {
+        lassign $patch lx ly ux uy
+        lappend pieces [list $layer [expr {$end_x + $lx}] [expr {$end_y + $ly}] [expr {$end_x + $ux}] [expr {$end_y + $uy}]]
+    }
+    if {$via ne ""} {
+        foreach shape [via_shapes $via] {
+            lassign $shape via_layer lx ly ux uy
+            lappend pieces [list $via_layer [expr {$end_x + $lx}] [expr {$end_y + $ly}] [expr {$end_x + $ux}] [expr {$end_y + $uy}]]
+        }
+    }
+    set shapes {}
+    foreach shape $pieces {
+        lassign $shape shape_layer lx ly ux uy
+        if {[dict get $layer_levels $shape_layer] >= $below} continue
+        foreach box $boxes {
+            lassign $box box_lx box_ly box_ux box_uy
+            if {$lx < $box_ux && $box_lx < $ux && $ly < $box_uy && $box_ly < $uy} {
+                lappend shapes [list $net {*}$shape]
+                break
+            }
+        }
+    }
+    return $shapes
+}
+
+# Read the wires of a DEF
+# Returns the segment count by layer of the signal and of the special wires, the via count by name of the signal
+# wires, and the signal shapes on layers below the given level that overlap one of the given boxes, each as
+# net layer lx ly ux uy in database units. A placed DEF has no wires. The lines are split into words rather than
+# matched, because a routed top has over a million of them.
+proc def_wires {path tech {boxes {}} {below 0}} {
+    global layer_levels layer_half
+    set layer_levels {}
+    set layer_half {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getRoutingLevel]} {
+            dict set layer_levels [$layer getName] [$layer getRoutingLevel]
+            dict set layer_half [$layer getName] [expr {[$layer getWidth] / 2}]
+        }
+    }
     set signal {}
     set special {}
+    set vias {}
+    set shapes {}
     set section ""
+    set net ""
+    set layer ""
     set file [open $path]
     while {[gets $file line] >= 0} {
         if {[regexp {^(SPECIALNETS|NETS) } $line -> name]} {
@@ -136,20 +236,76 @@ proc wire_layers {path} {
             continue
         }
         if {$section eq ""} continue
-        foreach {match layer} [regexp -all -inline {(?:ROUTED|FIXED|COVER|SHIELD \S+|NEW) (\w+)} $line] {
-            if {$section eq "NETS"} {
-                dict incr signal $layer
-            } else {
-                dict incr special $layer
+        if {$section eq "SPECIALNETS"} {
+            foreach {match name} [regexp -all -inline {(?:ROUTED|FIXED|COVER|SHIELD \S+|NEW) (\w+)} $line] {
+                dict incr special $name
+            }
+            continue
+        }
+        set words [split [string trim $line]]
+        if {[lsearch -exact $words ""] >= 0} {
+            set words [lsearch -all -inline -not -exact $words ""]
+        }
+        if {[lindex $words 0] eq "-"} {
+            set net [lindex $words 1]
+        }
+        set count [llength $words]
+        for {set index 0} {$index < $count} {incr index} {
+            set word [lindex $words $index]
+            switch -- $word {
+                ROUTED - FIXED - COVER - NOSHIELD - NEW - + - ; - - {
+                    if {$layer ne ""} {
+                        if {$via ne ""} {
+                            dict incr vias $via
+                        }
+                        if {[llength $boxes]} {
+                            lappend shapes {*}[piece_shapes $net $layer $points $via $patch $boxes $below]
+                        }
+                        set layer ""
+                    }
+                    if {$word in {ROUTED FIXED COVER NOSHIELD NEW}} {
+                        set layer [lindex $words [incr index]]
+                        set points {}
+                        set via ""
+                        set patch {}
+                        dict incr signal $layer
+                    }
+                }
+                ( {
+                    if {$layer ne ""} {
+                        lappend points [lindex $words $index+1] [lindex $words $index+2]
+                    }
+                    set index [lsearch -exact -start $index $words )]
+                    if {$index < 0} {
+                        set index $count
+                    }
+                }
+                RECT {
+                    set patch [lrange $words $index+2 $index+5]
+                    incr index 6
+                }
+                VIRTUAL {
+                    incr index 4
+                }
+                MASK - STYLE - TAPERRULE {
+                    incr index
+                }
+                TAPER {}
+                default {
+                    if {$layer ne "" && $via eq "" && [llength $points]} {
+                        set via $word
+                    }
+                }
             }
         }
     }
     close $file
-    return [list $signal $special]
+    return [list $signal $special $vias $shapes]
 }
 
 # Check the routing layers of the settings and of the wires
-proc check_layers {block tech def supply_layers} {
+# Signals must stay on M1 to the given signal layer and the special wires up to the supply layer.
+proc check_layers {block tech wires signal_top supply_top} {
     set lowest [setting MIN_ROUTING_LAYER]
     set highest [setting MAX_ROUTING_LAYER]
     set bad {}
@@ -158,30 +314,121 @@ proc check_layers {block tech def supply_layers} {
             error "the settings name an unknown routing layer $layer"
         }
     }
+    set signal_level [[$tech findLayer $signal_top] getRoutingLevel]
+    set supply_level [[$tech findLayer $supply_top] getRoutingLevel]
     set low_level [[$tech findLayer $lowest] getRoutingLevel]
     set high_level [[$tech findLayer $highest] getRoutingLevel]
-    if {!($low_level >= 1 && $high_level <= 7 && $low_level <= $high_level)} {
-        lappend bad "the settings route signals on $lowest to $highest, not within M1 to M7"
+    if {!($low_level >= 1 && $high_level <= $signal_level && $low_level <= $high_level)} {
+        lappend bad "the settings route signals on $lowest to $highest, not within M1 to $signal_top"
     }
-    lassign [wire_layers $def] signal special
+    lassign $wires signal special vias
     set segments 0
     dict for {layer count} $signal {
         incr segments $count
         set found [$tech findLayer $layer]
         if {$found eq "NULL" || [$found getRoutingLevel] == 0} continue
-        if {[$found getRoutingLevel] > 7} {
-            lappend bad "$count signal wire segments on $layer"
+        if {[$found getRoutingLevel] > $signal_level} {
+            lappend bad "$count signal wire segments on $layer, above $signal_top"
+        }
+    }
+    set via_top 0
+    dict for {name count} $vias {
+        set reach 0
+        foreach shape [via_shapes $name] {
+            set reach [expr {max($reach, [[$tech findLayer [lindex $shape 0]] getRoutingLevel])}]
+        }
+        set via_top [expr {max($via_top, $reach)}]
+        if {$reach > $signal_level} {
+            lappend bad "$count signal vias $name, reaching above $signal_top"
         }
     }
     dict for {layer count} $special {
         set found [$tech findLayer $layer]
         if {$found eq "NULL" || [$found getRoutingLevel] == 0} continue
-        if {[$found getRoutingLevel] > [[$tech findLayer [lindex $supply_layers end]] getRoutingLevel]} {
-            lappend bad "$count supply wire segments on $layer, above [lindex $supply_layers end]"
+        if {[$found getRoutingLevel] > $supply_level} {
+            lappend bad "$count supply wire segments on $layer, above $supply_top"
         }
     }
-    set wires [expr {$segments ? "$segments signal wire segments on [join [lsort [dict keys $signal]] {, }]" : "no signal wires yet"}]
-    report layers $bad "signals routed on $lowest to $highest, $wires, supply up to [lindex $supply_layers end]"
+    set wires [expr {$segments ? "$segments signal wire segments on [join [lsort [dict keys $signal]] {, }] with vias up to M$via_top" : "no signal wires yet"}]
+    report layers $bad "signals routed on $lowest to $highest, $wires, supply up to $supply_top"
+}
+
+# Area of the union of boxes, each lx ly ux uy
+proc union_area {boxes} {
+    set edges {}
+    foreach box $boxes {
+        lappend edges [lindex $box 0] [lindex $box 2]
+    }
+    set edges [lsort -real -unique $edges]
+    set boxes [lsort -real -index 0 $boxes]
+    set count [llength $boxes]
+    set next 0
+    set active {}
+    set area 0.0
+    foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+        while {$next < $count && [lindex $boxes $next 0] <= $x0} {
+            lappend active [lindex $boxes $next]
+            incr next
+        }
+        set active [lmap box $active {expr {[lindex $box 2] > $x0 ? $box : [continue]}}]
+        set covered 0.0
+        set top -1e30
+        foreach box [lsort -real -index 1 $active] {
+            lassign $box lx ly ux uy
+            if {$uy <= $top} continue
+            set covered [expr {$covered + $uy - max($ly, $top)}]
+            set top $uy
+        }
+        set area [expr {$area + $covered * ($x1 - $x0)}]
+    }
+    return $area
+}
+
+# Check the tile's abstract against the tile's outline
+# The top routes over the tile on M6 and M7, so the abstract must obstruct M1 to M5 in full and M6 and M7 only at
+# the tile's straps. The straps block about 12% of M6 and 29% of M7, so an obstruction of half a layer or more counts
+# as one of the whole layer.
+proc check_abstract {master width height} {
+    set bad {}
+    if {$master eq "NULL"} {
+        report abstract [list "the tile's LEF holds no dpd_lane_tile"] ""
+        return
+    }
+    set abstract_width [um [$master getWidth]]
+    set abstract_height [um [$master getHeight]]
+    if {abs($abstract_width - $width) > 0.0005 || abs($abstract_height - $height) > 0.0005} {
+        lappend bad [format "the abstract is %.3f x %.3f um, the tile's layout %.3f x %.3f um" \
+            $abstract_width $abstract_height $width $height]
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        lassign [box_um $box] lx ly ux uy
+        set lx [expr {max($lx, 0.0)}]
+        set ly [expr {max($ly, 0.0)}]
+        set ux [expr {min($ux, $abstract_width)}]
+        set uy [expr {min($uy, $abstract_height)}]
+        if {$lx < $ux && $ly < $uy} {
+            dict lappend obstructions [$layer getName] [list $lx $ly $ux $uy]
+        }
+    }
+    set outline [expr {$abstract_width * $abstract_height}]
+    set shares {}
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+        set share [expr {100.0 * [union_area $boxes] / $outline}]
+        dict set shares $layer $share
+        if {$layer in {M6 M7}} {
+            if {$share >= 50} {
+                lappend bad [format "%s is %.1f%% obstructed, more than the tile's straps" $layer $share]
+            }
+        } elseif {$share < 100 - 1e-6} {
+            lappend bad [format "%s is only %.3f%% obstructed" $layer $share]
+        }
+    }
+    report abstract $bad [format "%.3f x %.3f um, M1 to M5 obstructed in full, M6 %.1f%% and M7 %.1f%% at the tile's straps" \
+        $abstract_width $abstract_height [dict get $shares M6] [dict get $shares M7]]
 }
 
 # Check that no two macros overlap and that each is fixed on the grid inside the die, with a halo
@@ -344,7 +591,7 @@ proc check_tile {block tech def} {
     puts [format "check_floorplan: tile %.3f x %.3f um, rows %.3f x %.3f um" \
         [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 
-    check_layers $block $tech $def {M7}
+    check_layers $block $tech [def_wires $def $tech] M5 M7
 
     # Sort the instances
     set cells {}
@@ -359,7 +606,7 @@ proc check_tile {block tech def} {
     }
     check_macros $tech $srams $die
 
-    # SRAM pair on one half, facing each other across the channel, within reach of the spine edge
+    # SRAMs at both ends with their pins toward the logic between them
     set bad {}
     set pair {}
     foreach inst $srams {
@@ -369,40 +616,58 @@ proc check_tile {block tech def} {
             lappend bad "macro [$inst getName] is no basis SRAM"
         }
     }
-    set channel [setting MACRO_CHANNEL_UM]
-    set reach [setting SRAM_SPINE_GAP_UM]
+    set margin [setting CORE_MARGIN_UM]
     set halo [setting MACRO_HALO_UM]
-    set pair_lx $core_ux
-    set pair_ux $core_lx
+    set reach [setting SRAM_SPINE_GAP_UM]
+    set logic_lx $core_lx
+    set logic_ux $core_ux
     if {[llength $srams] != 2 || ![dict exists $pair a] || ![dict exists $pair b]} {
         lappend bad "found [llength $srams] macros, expected the basis SRAMs a and b"
     } else {
         lassign [box_um [[dict get $pair a] getBBox]] a_lx a_ly a_ux a_uy
         lassign [box_um [[dict get $pair b] getBBox]] b_lx b_ly b_ux b_uy
-        set a_orient [[dict get $pair a] getOrient]
-        set b_orient [[dict get $pair b] getOrient]
-        if {[facing $a_orient] ne "east" || [facing $b_orient] ne "west" || $a_ux > $b_lx} {
-            lappend bad "a is $a_orient and b $b_orient, which do not face their pins across the channel"
+        foreach side {a b} want {R180 MX} {
+            set orient [[dict get $pair $side] getOrient]
+            if {$orient ne $want} {
+                lappend bad "$side is $orient with its pins [facing $orient], not $want with its pins [facing $want]"
+            }
         }
-        if {abs($b_lx - $a_ux - $channel) > 0.01} {
-            lappend bad [format "the channel between a and b is %.3f um, not %s um" [expr {$b_lx - $a_ux}] $channel]
+        if {$a_lx - $die_lx > $margin + $halo} {
+            lappend bad [format "a stands %.3f um from the west edge, over %s um" [expr {$a_lx - $die_lx}] [expr {$margin + $halo}]]
+        }
+        if {$die_ux - $b_ux > $margin + $halo} {
+            lappend bad [format "b stands %.3f um from the east edge, over %s um" [expr {$die_ux - $b_ux}] [expr {$margin + $halo}]]
         }
         foreach side {a b} low [list $a_ly $b_ly] {
             if {$low - $die_ly > $reach} {
                 lappend bad [format "%s stands %.3f um from the spine edge, over %s um" $side [expr {$low - $die_ly}] $reach]
             }
         }
-        set pair_lx [expr {min($a_lx, $b_lx)}]
-        set pair_ux [expr {max($a_ux, $b_ux)}]
-        if {$pair_lx < $core_ux} {
-            lappend bad [format "the pair reaches %.3f um into the logic half" [expr {$core_ux - $pair_lx}]]
+        set logic_lx [expr {$a_ux + $halo}]
+        set logic_ux [expr {$b_lx - $halo}]
+        if {$logic_ux <= $logic_lx} {
+            lappend bad [format "a ends at x %.3f um and b begins at x %.3f um, leaving no logic between them" $a_ux $b_lx]
+            set logic_lx $core_lx
+            set logic_ux $core_ux
+        }
+        set outside 0
+        foreach inst $cells {
+            lassign [box_um [$inst getBBox]] lx ly ux uy
+            if {$lx < $a_ux - 0.001 || $ux > $b_lx + 0.001} {
+                incr outside
+            }
+        }
+        if {$outside} {
+            lappend bad [format "%d cells stand beside an SRAM, outside x %.3f to %.3f um" $outside $a_ux $b_lx]
+        }
+        if {$core_lx < $a_ux - 0.001 || $core_ux > $b_lx + 0.001} {
+            lappend bad [format "the rows run from x %.3f to %.3f um, beyond the SRAMs" $core_lx $core_ux]
         }
     }
-    report "SRAM pair" $bad [format "a and b facing across a %s um channel, x %.3f to %.3f um, within %s um of the spine edge" \
-        $channel $pair_lx $pair_ux $reach]
+    report SRAMs $bad [format "a at the west edge at R180 and b at the east edge at MX with their pins toward the logic from x %.3f to %.3f um, within %s um of the spine edge" \
+        $logic_lx $logic_ux $reach]
 
-    # Utilization of the logic half, and of the whole core with the SRAMs
-    set logic_ux [expr {$pair_lx - $halo}]
+    # Utilization of the logic between the SRAMs, and of the tile with the SRAMs
     set cell_area 0.0
     set sram_area 0.0
     foreach inst $cells {
@@ -413,20 +678,20 @@ proc check_tile {block tech def} {
         set master [$inst getMaster]
         set sram_area [expr {$sram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    set logic_area [expr {($logic_ux - $core_lx) * ($core_uy - $core_ly)}]
+    set logic_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
     set die_area [expr {($die_ux - $die_lx) * ($die_uy - $die_ly)}]
     set logic [expr {100.0 * $cell_area / $logic_area}]
     set whole [expr {100.0 * ($cell_area + $sram_area) / $die_area}]
     set target [setting LOGIC_UTILIZATION_TARGET]
-    set text [format "logic half %.1f%% (%.0f um2 of cells in %.3f x %.3f um), %.1f%% of the tile with the SRAMs, target %s%%" \
-        $logic $cell_area [expr {$logic_ux - $core_lx}] [expr {$core_uy - $core_ly}] $whole $target]
+    set text [format "logic %.1f%% (%.0f um2 of cells in rows of %.3f x %.3f um), %.1f%% of the tile with the SRAMs, target %s%%" \
+        $logic $cell_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $whole $target]
     if {$logic >= $target - 5 && $logic <= $target + 12} {
         pass "utilization: $text"
     } else {
         fail "utilization: $text, outside $target-5 to $target+12%"
     }
 
-    # Pins on the logic half of the spine edge, basis_in west and basis_out east
+    # Pins on the spine edge between the SRAMs, basis_in west and basis_out east
     set pin_layers [setting TILE_PIN_LAYERS]
     set bad {}
     set signal 0
@@ -459,8 +724,8 @@ proc check_tile {block tech def} {
         set x [um [$box xCenter]]
         if {$side ne "south"} {
             lappend bad "$name is on the $side edge"
-        } elseif {[um [$box xMax]] > $logic_ux} {
-            lappend bad [format "%s at x %.3f um lies beside the SRAMs, east of %.3f um" $name $x $logic_ux]
+        } elseif {[um [$box xMin]] < $logic_lx || [um [$box xMax]] > $logic_ux} {
+            lappend bad [format "%s at x %.3f um lies beside an SRAM, outside x %.3f to %.3f um" $name $x $logic_lx $logic_ux]
         }
         if {$layer ni $pin_layers} {
             lappend bad "$name is on $layer, not [join $pin_layers { or }]"
@@ -488,6 +753,8 @@ proc check_tile {block tech def} {
     set layers [join [lmap {layer count} $used {string cat "$count on $layer"}] {, }]
     report pins $bad [format "%d signal pins on the spine edge from x %.3f to %.3f um (%s), basis_in west, basis_out east, %d supply pins on M7" \
         $signal [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $layers $supply]
+
+    check_abstract [[ord::get_db] findMaster dpd_lane_tile] [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]
 
     # One chain from scan_in to scan_out through every flop
     set bad {}
@@ -581,18 +848,43 @@ proc check_top {block tech def} {
     puts [format "check_floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
         [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 
-    check_layers $block $tech $def {M9}
+    # Read the wires, keeping those below M6 over a tile
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dpd_lane_tile"} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+        }
+    }
+    set wires [def_wires $def $tech $boxes 6]
+    check_layers $block $tech $wires M7 M9
+
+    # Outline within the locked limits
+    set bad {}
+    set width [expr {$die_ux - $die_lx}]
+    set height [expr {$die_uy - $die_ly}]
+    set die_area [expr {$width * $height}]
+    set aspect [expr {$width / $height}]
+    set limit [setting DIE_AREA_LIMIT_UM2]
+    set aspect_min [setting DIE_ASPECT_MIN]
+    set aspect_max [setting DIE_ASPECT_MAX]
+    if {$die_area > $limit} {
+        lappend bad [format "the die is %.0f um2, over %s um2" $die_area $limit]
+    }
+    if {$aspect < $aspect_min || $aspect > $aspect_max} {
+        lappend bad [format "the die is %.3f:1, outside %s to %s" $aspect $aspect_min $aspect_max]
+    }
+    report outline $bad [format "die %.3f x %.3f um, %.0f um2 of at most %s, %.3f:1 within %s to %s" \
+        $width $height $die_area $limit $aspect $aspect_min $aspect_max]
 
     # Sort the instances
     set cells {}
     set tiles {}
     set srams {}
-    set tile_master ""
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getName] eq "dpd_lane_tile"} {
             lappend tiles $inst
-            set tile_master $master
         } elseif {[$master isBlock]} {
             lappend srams $inst
         } elseif {![is_filler [$master getName]]} {
@@ -601,17 +893,14 @@ proc check_top {block tech def} {
     }
     check_macros $tech [concat $tiles $srams] $die
 
-    # Utilization counted flat: both levels' cells and SRAMs over the die
+    # Utilization counted flat: both levels' cells and SRAMs over the core
+    # The outline holds the target at RTL freeze, and the layout mostly adds cells to that count (buffers, clock trees,
+    # hold repair and spares). The count may therefore fall only 2% under the target, for resizing and the core's
+    # rounding to the grid, but rise by 12%, as for the released block.
     lassign [tile_figures $env(CHECK_TILE_DEF)] tile_count tile_area tile_srams tile_flops tile_die
     set bad {}
-    if {$tile_master eq "NULL" || $tile_master eq ""} {
+    if {![llength $tiles]} {
         lappend bad "the top has no tile"
-    } else {
-        lassign $tile_die lx ly ux uy
-        if {[$tile_master getWidth] != $ux - $lx || [$tile_master getHeight] != $uy - $ly} {
-            lappend bad [format "the tile's abstract is %.3f x %.3f um, its layout %.3f x %.3f um" \
-                [um [$tile_master getWidth]] [um [$tile_master getHeight]] [um [expr {$ux - $lx}]] [um [expr {$uy - $ly}]]]
-        }
     }
     set top_area 0.0
     set sram_area 0.0
@@ -624,20 +913,140 @@ proc check_top {block tech def} {
         set sram_area [expr {$sram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set tile_count_all [llength $tiles]
-    set die_area [expr {($die_ux - $die_lx) * ($die_uy - $die_ly)}]
+    set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
     set flat_cells [expr {$top_area + $tile_count_all * $tile_area}]
     set flat_srams [expr {$sram_area + $tile_count_all * $tile_srams}]
-    set utilization [expr {100.0 * ($flat_cells + $flat_srams) / $die_area}]
-    set own [expr {100.0 * ($top_area + $sram_area) / ($die_area - $tile_count_all * [um [$tile_master getWidth]] * [um [$tile_master getHeight]])}]
+    set utilization [expr {100.0 * ($flat_cells + $flat_srams) / $core_area}]
+    set outlines 0.0
+    foreach inst $tiles {
+        lassign [box_um [$inst getBBox]] lx ly ux uy
+        set outlines [expr {$outlines + ($ux - $lx) * ($uy - $ly)}]
+    }
+    set own [expr {100.0 * ($top_area + $sram_area) / ($core_area - $outlines)}]
     set target [setting FLAT_UTILIZATION_TARGET]
-    set text [format "%.1f%% counted flat (cells %.0f um2, of them %d x %.0f in tiles, SRAMs %.0f um2, die %.0f um2), the top's own area %.1f%%, target %s%%" \
-        $utilization $flat_cells $tile_count_all $tile_area $flat_srams $die_area $own $target]
-    if {!($utilization >= $target - 5 && $utilization <= $target + 12)} {
-        lappend bad "$text, outside $target-5 to $target+12%"
+    set text [format "%.1f%% counted flat over the core (cells %.0f um2, of them %d x %.0f in tiles, SRAMs %.0f um2, core %.0f um2), the top's own area %.1f%%, target %s%%" \
+        $utilization $flat_cells $tile_count_all $tile_area $flat_srams $core_area $own $target]
+    if {!($utilization >= $target - 2 && $utilization <= $target + 12)} {
+        lappend bad "$text, outside $target-2 to $target+12%"
     } elseif {[llength $bad]} {
         puts "check_floorplan: $text"
     }
     report utilization $bad $text
+
+    set tile_master [[ord::get_db] findMaster dpd_lane_tile]
+    lassign $tile_die lx ly ux uy
+    check_abstract $tile_master [um [expr {$ux - $lx}]] [um [expr {$uy - $ly}]]
+
+    # Supply pins of the tile's abstract on M7
+    set bad {}
+    set supply 0
+    if {$tile_master ne "NULL"} {
+        foreach mterm [$tile_master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            incr supply
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] ne "M7"} {
+                        lappend bad "tile supply pin [$mterm getName] has a shape on [[$box getTechLayer] getName]"
+                    }
+                }
+            }
+        }
+    }
+    if {!$supply} {
+        lappend bad "the tile's abstract has no supply pins"
+    }
+    report "tile supply" $bad "$supply supply pins of the tile's abstract, every shape on M7"
+
+    # Straps of the top below M8 off the tiles
+    # Only the M8 and M9 straps cross a tile, joining its M7 supply pins through their vias. Below M8 a strap would
+    # meet the tile's obstructions on M1 to M5 and take the top's signal tracks on M6 and M7.
+    set bad {}
+    set crossing 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getBlockVia]
+                    }
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                foreach box $boxes {
+                    lassign $box lx ly ux uy name
+                    if {[$shape xMin] < $ux && $lx < [$shape xMax] && [$shape yMin] < $uy && $ly < [$shape yMax]} {
+                        if {[$layer getRoutingLevel] < 8} {
+                            lappend bad [format "%s %s on %s at (%.3f, %.3f) um over %s" [$net getName] \
+                                [expr {[$shape isVia] ? "via" : "strap"}] [$layer getName] \
+                                [um [$shape xMin]] [um [$shape yMin]] $name]
+                        } else {
+                            incr crossing
+                        }
+                        break
+                    }
+                }
+            }
+        }
+    }
+    report "straps over tiles" $bad "$crossing shapes of the top's grid cross the tiles, all on M8 and up"
+
+    # Signal wires of the top over the tiles on M6 and M7 only
+    # A wire may end on a tile pin, so a shape on a pin's layer passes when its part over the tile lies within the
+    # pin grown by 0.1 um, which holds the wire's half width and line end. Every other shape below M6 over a tile fails.
+    set grow [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+    set widest 0
+    set access {}
+    foreach inst $tiles {
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set geometry [[lindex [$mterm getMPins] 0] getGeometry]
+            if {![llength $geometry] || [[lindex $geometry 0] getTechLayer] eq "NULL"} continue
+            set layer [[[lindex $geometry 0] getTechLayer] getName]
+            set box [$iterm getBBox]
+            lappend access [list $layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+            set widest [expr {max($widest, [$box xMax] - [$box xMin] + 2 * $grow)}]
+        }
+    }
+    set access [lsort -integer -index 1 $access]
+    set starts [lmap entry $access {lindex $entry 1}]
+    set bad {}
+    set landed 0
+    lassign $wires signal special vias shapes
+    foreach shape $shapes {
+        lassign $shape net layer lx ly ux uy
+        foreach box $boxes {
+            lassign $box box_lx box_ly box_ux box_uy name
+            if {!($lx < $box_ux && $box_lx < $ux && $ly < $box_uy && $box_ly < $uy)} continue
+            set in_lx [expr {max($lx, $box_lx)}]
+            set in_ly [expr {max($ly, $box_ly)}]
+            set in_ux [expr {min($ux, $box_ux)}]
+            set in_uy [expr {min($uy, $box_uy)}]
+            set allowed 0
+            set last [lsearch -sorted -integer -bisect $starts $in_lx]
+            for {set index $last} {$index >= 0} {incr index -1} {
+                lassign [lindex $access $index] pin_layer pin_lx pin_ly pin_ux pin_uy
+                if {$pin_lx < $in_lx - $widest} break
+                if {$pin_layer eq $layer && $in_lx >= $pin_lx && $in_ux <= $pin_ux && $in_ly >= $pin_ly && $in_uy <= $pin_uy} {
+                    set allowed 1
+                    break
+                }
+            }
+            if {$allowed} {
+                incr landed
+            } else {
+                lappend bad [format "%s on %s at (%.3f, %.3f) um over %s" $net $layer [um $in_lx] [um $in_ly] $name]
+            }
+            break
+        }
+    }
+    set text [expr {[dict size $signal] ? "below M6 only $landed shapes over the tiles, each ending on a tile pin" : "no signal wires yet"}]
+    report "signals over tiles" $bad $text
 
     # Tiles in two rows, lanes 0 to 3 north at R0 west to east, lanes 4 to 7 south at R180 east to west
     set bad {}
@@ -770,25 +1179,6 @@ proc check_top {block tech def} {
     }
     report pins $bad "$counted signal pins: capture west, residual and weight east, APB, clocks, resets and scan south under the east column"
 
-    # Supply pins of the tile's abstract on M7
-    set bad {}
-    set supply 0
-    foreach mterm [$tile_master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} continue
-        incr supply
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] ne "M7"} {
-                    lappend bad "tile supply pin [$mterm getName] has a shape on [[$box getTechLayer] getName]"
-                }
-            }
-        }
-    }
-    if {!$supply} {
-        lappend bad "the tile's abstract has no supply pins"
-    }
-    report "tile supply" $bad "$supply supply pins of the tile's abstract, every shape on M7"
-
     # Eight chains, each through the top's segment and then its own tile
     set chains [setting SCAN_CHAINS]
     set bad {}
@@ -849,7 +1239,7 @@ proc check {} {
         error "CHECK_LEVEL is $level, not tile or top"
     }
     set settings [read_settings $env(CHECK_SETTINGS)]
-    foreach lef $env(CHECK_LEFS) {
+    foreach lef [concat $env(CHECK_LEFS) $env(CHECK_TILE_LEF)] {
         read_lef $lef
     }
     read_def $env(CHECK_DEF)

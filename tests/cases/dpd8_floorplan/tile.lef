@@ -1,3 +1,4 @@
+# Written by generate.tcl in this folder (tclsh generate.tcl), case tile
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -6,13 +7,13 @@ MACRO dpd_lane_tile
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   FOREIGN dpd_lane_tile 0 0 ;
-  SIZE 81.58 BY 88.02 ;
+  SIZE 74.644 BY 86.67 ;
   PIN basis_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 1.008 0.000 1.032 0.084 ;
+        RECT 20.004 0.000 20.028 0.084 ;
     END
   END basis_in[0]
   PIN basis_in[1]
@@ -20,7 +21,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 1.968 0.000 1.992 0.084 ;
+        RECT 20.964 0.000 20.988 0.084 ;
     END
   END basis_in[1]
   PIN clk
@@ -28,7 +29,7 @@ MACRO dpd_lane_tile
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 2.928 0.000 2.952 0.084 ;
+        RECT 21.924 0.000 21.948 0.084 ;
     END
   END clk
   PIN rst
@@ -36,7 +37,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 3.888 0.000 3.912 0.084 ;
+        RECT 22.884 0.000 22.908 0.084 ;
     END
   END rst
   PIN scan_en
@@ -44,7 +45,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 4.848 0.000 4.872 0.084 ;
+        RECT 23.844 0.000 23.868 0.084 ;
     END
   END scan_en
   PIN scan_in
@@ -52,7 +53,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 5.808 0.000 5.832 0.084 ;
+        RECT 24.804 0.000 24.828 0.084 ;
     END
   END scan_in
   PIN scan_out
@@ -60,7 +61,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 6.768 0.000 6.792 0.084 ;
+        RECT 25.764 0.000 25.788 0.084 ;
     END
   END scan_out
   PIN sum_valid
@@ -68,7 +69,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 7.728 0.000 7.752 0.084 ;
+        RECT 26.724 0.000 26.748 0.084 ;
     END
   END sum_valid
   PIN basis_out[0]
@@ -76,7 +77,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 8.688 0.000 8.712 0.084 ;
+        RECT 27.684 0.000 27.708 0.084 ;
     END
   END basis_out[0]
   PIN basis_out[1]
@@ -84,7 +85,7 @@ MACRO dpd_lane_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 9.648 0.000 9.672 0.084 ;
+        RECT 28.644 0.000 28.668 0.084 ;
     END
   END basis_out[1]
   PIN VDD
@@ -92,7 +93,7 @@ MACRO dpd_lane_tile
     USE POWER ;
     PORT
       LAYER M7 ;
-        RECT 19.728 2.010 20.272 86.010 ;
+        RECT 29.728 0.270 30.272 86.400 ;
     END
   END VDD
   PIN VSS
@@ -100,24 +101,26 @@ MACRO dpd_lane_tile
     USE GROUND ;
     PORT
       LAYER M7 ;
-        RECT 24.728 2.010 25.272 86.010 ;
+        RECT 35.128 0.270 35.672 86.400 ;
     END
   END VSS
   OBS
     LAYER M1 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 0 0 74.644 86.67 ;
     LAYER M2 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 0 0 74.644 86.67 ;
     LAYER M3 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 0 0 74.644 86.67 ;
     LAYER M4 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 0 0 74.644 86.67 ;
     LAYER M5 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 0 0 74.644 86.67 ;
     LAYER M6 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 0.540 5.256 74.104 5.544 ;
+      RECT 0.540 10.656 74.104 10.944 ;
     LAYER M7 ;
-      RECT 0.000 0.200 81.58 88.02 ;
+      RECT 29.456 0.270 30.544 86.400 ;
+      RECT 34.856 0.270 35.944 86.400 ;
   END
 END dpd_lane_tile
 
