@@ -8,5 +8,8 @@ set ::clock_tree_built 1
 set ::scan_en_free 1
 source $::env(FLOW_SDC)
 
-# Repair hold on the extracted wires
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Repair setup and hold on the extracted wires
+# Setup keeps ROUTED_SETUP_MARGIN, since the sign-off read the reset's functional bound 5.4 ps worse than this
+# repair's extraction did (run r39, try 8: +3.9 ps here, -1.5 ps at sign-off).
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
