@@ -59,10 +59,11 @@ signoff-dpd8: dpd8-bench-source tile-final tile-views
 # Negative slack of the derivative's routed levels, unless listed as pending
 DPD8_TILE_ROUTE_REPORTS = $(foreach corner,slow fast shift_slow shift_fast,$(TILE_REPORTS)/route_$(corner).txt)
 DPD8_TOP_ROUTE_REPORTS = $(foreach corner,slow fast shift_slow shift_fast,$(TOP8_REPORTS)/route_$(corner).txt)
+DPD8_TOP_FLOW_SLACK_KEY ?= dpd8-top-flow-slack
 .PHONY: dpd8-flow-slack
 dpd8-flow-slack:
 	python3 scripts/check_flow_slack.py --key dpd8-tile-flow-slack signoff/pending $(DPD8_TILE_ROUTE_REPORTS)
-	python3 scripts/check_flow_slack.py --key dpd8-top-flow-slack signoff/pending $(DPD8_TOP_ROUTE_REPORTS)
+	python3 scripts/check_flow_slack.py --key $(DPD8_TOP_FLOW_SLACK_KEY) signoff/pending $(DPD8_TOP_ROUTE_REPORTS)
 
 # Eight-lane derivative in CI
 # The top is laid out on the tile's early abstract, in a folder of its own, while the tile routes. Each level runs
@@ -95,8 +96,11 @@ ci-dpd8-early:
 	$(MAKE) --no-print-directory top8-early $(DPD8_CI_TOP)
 	signoff run $(SIGNOFF_DPD8_CONFIG) --early build/dpd8/top_abstract/almach_dpd8.placed.def
 
+# CI's top stands on the early abstract, whose timing model gives the tile's outputs 40% of the period inside, so
+# its flow slack is held under a key of its own and the routed top's under dpd8-top-flow-slack.
 ci-dpd8-flow-slack:
-	$(MAKE) --no-print-directory dpd8-flow-slack TOP8_WORK=build/dpd8/top_abstract
+	$(MAKE) --no-print-directory dpd8-flow-slack TOP8_WORK=build/dpd8/top_abstract \
+	    DPD8_TOP_FLOW_SLACK_KEY=dpd8-abstract-top-flow-slack
 
 ci-dpd8-equiv:
 	$(MAKE) --no-print-directory dpd8-equiv-lane

@@ -1145,7 +1145,8 @@ proc check_top {block tech def} {
     report SRAMs $bad [format "capture pair west of x %.3f um, vector store between x %.3f and %.3f um with r north and q south of the spine, weight store east of x %.3f um, pins toward their logic" \
         $west_edge $centre_lx $centre_ux $east_edge]
 
-    # Pin sides: capture west, residual and weight east, the rest south under the east column
+    # Pin sides: capture west, residual and weight east, clk and rst_n south under the centre column, the rest south
+    # under the east column
     set bad {}
     set counted 0
     foreach port [$block getBTerms] {
@@ -1173,11 +1174,16 @@ proc check_top {block tech def} {
         }
         if {$side ne $want} {
             lappend bad "$name is on the $side edge, not the $want"
+        } elseif {$want eq "south" && $name in {clk rst_n}} {
+            if {[um [$box xMin]] < $centre_lx || [um [$box xMax]] > $centre_ux} {
+                lappend bad [format "%s at x %.3f um is not under the centre column, from %.3f to %.3f um" $name \
+                    [um [$box xCenter]] $centre_lx $centre_ux]
+            }
         } elseif {$want eq "south" && [um [$box xMin]] < $east_edge} {
             lappend bad [format "%s at x %.3f um is not under the east column, east of %.3f um" $name [um [$box xCenter]] $east_edge]
         }
     }
-    report pins $bad "$counted signal pins: capture west, residual and weight east, APB, clocks, resets and scan south under the east column"
+    report pins $bad "$counted signal pins: capture west, residual and weight east, clk and rst_n south under the centre column, APB, its clock and reset and scan south under the east column"
 
     # Eight chains, each through the top's segment and then its own tile
     set chains [setting SCAN_CHAINS]

@@ -158,6 +158,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP8_FLOW_DIR)/pre_grt.tcl
 # POST_DETAIL_ROUTE_TCL repairs functional hold on the extracted wires, PRE_FILLCELL_TCL shift hold.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/top8_post_route.tcl
 export ROUTED_HOLD_MARGIN = 5
+export ROUTED_SETUP_MARGIN = 10
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/tools/top8_shift_repair.tcl
 
 # Final report

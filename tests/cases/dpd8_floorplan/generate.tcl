@@ -256,14 +256,20 @@ proc write_top {case} {
     lappend components "- scan_en_buffer BUFx2_ASAP7_75t_L + PLACED ( [dbu 390.0] [dbu 10.8] ) N ;"
     lappend components "- scan_en_inverter INVx2_ASAP7_75t_L + PLACED ( [dbu 392.7] [dbu 10.8] ) N ;"
 
-    # Pins: capture west, residual and weight east, the rest south under the east column
+    # Pins: capture west, residual and weight east, clk and rst_n south under the centre column, the rest south under
+    # the east column
     set pins {}
     lappend pins [pin cap_valid INPUT west 150.0 M4 $die_ux $die_uy]
     lappend pins [pin cap_ready OUTPUT west 151.0 M4 $die_ux $die_uy]
     lappend pins [pin res_valid OUTPUT east 100.0 M4 $die_ux $die_uy]
     lappend pins [pin wgt_ready INPUT east 101.0 M4 $die_ux $die_uy]
+    set x [expr {$centre_x + 20.016}]
+    foreach name {clk rst_n} {
+        lappend pins [pin $name INPUT south $x M5 $die_ux $die_uy]
+        set x [expr {$x + 0.192}]
+    }
     set x 386.004
-    foreach name {clk rst_n apb_pclk apb_presetn apb_psel scan_en test_mode} {
+    foreach name {apb_pclk apb_presetn apb_psel scan_en test_mode} {
         if {$case eq "top_bad_pins" && $name eq "apb_psel"} {
             lappend pins [pin $name INPUT west 60.0 M4 $die_ux $die_uy]
         } else {
