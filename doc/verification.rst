@@ -280,34 +280,61 @@ same edge as in the flat design. The row drain takes one more cycle, which
 adds 5 cycles to an iteration.
 
 The sign-off's mutants at the top caught 25 of 30 mutants over all modules
-with the locked bench alone, one short of the bar, and 19 of 20 in control
+with the bench of release 1.2, one short of the bar, and 19 of 20 in control
 logic. Each survivor was simulated in the twelve runs beside the unchanged
 RTL, and every output port was compared before each clock edge
-(``scripts/dpd8_mutant_ports.py``). Two survivors can change a port, and an
-extra bench (``tests/dpd8_extra``) catches them:
+(``scripts/dpd8_mutant_ports.py``). Two survivors can change a port. The
+bench already has the twelve runs that the sign-off allows, so two of its runs
+continue with the cases that reach them, and no run or check is removed:
 
-===========================================  ===========================================  =======================
-Survivor                                     When a port changes                          Run that catches it
-===========================================  ===========================================  =======================
-The APB clock mux keeps the functional       In test mode with ``apb_pclk`` high or       ``test=test_clock``
-clock                                        running, when the APB domain gets no
-                                             usable clock
-The status crossing loads the result         An APB reset while a result is in flight,    ``test=result_reset``
+===========================================  ===========================================  ===========================
+Survivor                                     When a port changes                          Where the bench catches it
+===========================================  ===========================================  ===========================
+The APB clock mux keeps the functional       In test mode with ``apb_pclk`` high or       ``+test=both_resets`` and
+clock                                        running, when the APB domain gets no         its rerun from a random
+                                             usable clock                                 start
+The status crossing loads the result         An APB reset while a result is in flight,    ``+test=apb_reset``
 mantissa on every idle edge                  with the next refit ending inside it, reads
                                              the older result with the newer mantissa
-===========================================  ===========================================  =======================
+===========================================  ===========================================  ===========================
 
-The other four change no port in any of the fifteen runs. The vector store's
-read flag stuck at 1 and the broadcast's busy bit stuck at 1 only keep a
-clock gate open. The clear value of lane 7's delay word is overwritten by the
-first beat of every capture before any use, and lane 7's basis output has no
-load. The last-term flag of lane 4 stuck at 0 only stops lane 4's length
-valid, which the reduction does not read, since it reads lane 0's. These four
-rest on the simulation and on reading the RTL, not on a proof. With the extra
-bench the sign-off counts 26 of 30 and 20 of 20. An extra bench does not count
-at a release, where the locked bench alone gives 25 of 30, so the whole draw
-fails ``--release`` at this draw (see *Almach-DPD design plan*, *Eight-lane
-derivative*).
+After its test-mode part, ``+test=both_resets`` applies both resets again in
+test mode, once with ``apb_pclk`` held high and once with it running, and
+checks the register reset values and a few writes on ``clk`` each time. It
+then leaves test mode inside both resets and refits chain 8 in functional
+mode. After its own cases, ``+test=apb_reset`` makes four attempts on chains 0
+to 7. Each queues capture A with one iteration and capture B behind it,
+holds A's last weight beat for 600 to 671 cycles, and starts an APB reset 5
+cycles after that beat, just after B's snapshot request. The reset is held
+until B has given all its weight beats. Ten reads of ``RESULT`` back to back
+after the reset must then give 0, A's word and B's word, in that order and
+nothing else. The run fails if no attempt carries A's result across the reset
+with B refitted inside it. In run r36, *Bench at a release*, all four attempts
+did so in every configuration.
+
+With these cases the bench alone caught 26 of 30 mutants over all modules and
+20 of 20 in control logic at the derivative's top in run r36, which meets the
+bars at a release. The four survivors change no port:
+
+===========================================  ======================================================
+Survivor                                     Why no port changes
+===========================================  ======================================================
+The vector store's read flag stuck at 1 in   It only keeps the store's clock running.
+its clock gate's enable
+A bit of the broadcast's command level       It only keeps the broadcast's clock running.
+stuck at 1 in the busy flag
+A bit of the clear value of lane 7's delay   The first beat of every capture overwrites the word
+word inverted                                before any use, and lane 7's basis output has no load.
+The last-term flag of lane 4 stuck at 0      It only stops lane 4's length valid, which the
+                                             reduction does not read, since it reads lane 0's.
+===========================================  ======================================================
+
+No short test reaches them, because each changes only a clock enable or a
+value that nothing reads. Their ports matched those of the unchanged RTL in
+every cycle of all twelve runs of run r36, in which the two caught mutants
+were seen to differ. These reasons rest on that simulation and on reading the
+RTL, not on a proof, since the sign-off's prover does not settle them within
+its time on the derivative.
 
 The project's own checks
 ------------------------
@@ -389,10 +416,17 @@ Target                     Check
 ``dpd8-scan-shift``        the eight chains of the flat netlist, each through one
                            eighth of the top's flops and one tile, shifted end to
                            end, lengths within one flop
-``dpd8-check-floorplan``   each level by its own rules: utilization counted flat,
-                           pin sides and the tile's spine edge on M5, macro
-                           orientation, each level's routing layers, chains, scan
-                           enables
+``dpd8-check-floorplan``   each level by its own rules: the tile's signals on M2
+                           to M5, SRAM A west at R180 and B east at MX with the
+                           logic between, its pins on M5 on the spine edge, its
+                           abstract obstructing M1 to M5 in full and M6 and M7 at
+                           its straps only; the top's die at most 83,100 um² at
+                           1.97 to 2.03:1, utilization counted flat over the
+                           core, no top strap below M8 and no top signal below M6
+                           over a tile but at its pins, pin sides (``clk`` and
+                           ``rst_n`` under the centre column), tile order, SRAM
+                           columns, chains and scan enables (27 selftest cases,
+                           each bad case failing on its own rule)
 ``dpd8-equiv-lane``,       each level's routed netlist equal to its RTL, the tiles
 ``dpd8-equiv-top``         compared at their pins in the top
 ``dpd8-ir-sum``            each level's static drop within its share, and the sum

@@ -61,3 +61,4 @@ r33_top_signoff,2026-12-25,b4779de,signoff (top),-215.7,,5.4,,0,7747.9,58079
 r34_top_signoff,2026-12-25,45a88b5,signoff (top),1.2,0.0,-11.7,,0,7743.4,58048
 r34_flat_timing,2026-12-25,45a88b5,flat timing (both levels),5.6,0.0,-18.8,,,,
 r35_ci_time,2026-12-25,a626921,.ci/run 52 of 52 in 1704 s,,,,,,,
+r36_bench,2026-12-25,2a34443,bench of five configurations and mutants (top 26 of 30 by its own bench),,,,,,,

@@ -141,6 +141,9 @@ module almach_dpd_tb #(
   logic [3:0] ready_pattern = 4'b1011;
   int ready_step = 0;
 
+  // Last weight beat held back, in cycles
+  int last_weight_hold = 0;
+
   // Core reset
   int core_reset_request = 0;
   bit core_reset_active = 1;
@@ -798,6 +801,12 @@ module almach_dpd_tb #(
       READY_RANDOM: wgt_ready = rng.chance(ready_percent);
       READY_LOW: wgt_ready = 0;
     endcase
+
+    // Hold back the last weight beat
+    if (last_weight_hold > 0 && weight_expected.size() == 1 && wgt_valid === 1) begin
+      wgt_ready = 0;
+      last_weight_hold--;
+    end
 
     // Sample what the next rising edge sees
     seen_cap_valid = cap_valid;
@@ -2218,6 +2227,195 @@ module almach_dpd_tb #(
     checkpoint("refit in test mode");
   endtask
 
+  // Run 8, continued: the test clock with apb_pclk held high and running
+
+  // Check the APB unit's reset values and a few writes
+  task automatic check_apb_unit(logic [31:0] id, string label);
+    check_register(ADDR_ID, id, {"ID ", label});
+    check_register(ADDR_CTRL, 0, {"CTRL reset value ", label});
+    check_register(ADDR_CHAIN_EN, 32'h0000FFFF, {"CHAIN_EN reset value ", label});
+    check_register(ADDR_ITERATIONS, 4, {"ITERATIONS reset value ", label});
+    check_register(ADDR_DAMPING, 0, {"DAMPING reset value ", label});
+    check_register(ADDR_FLOOR, 16, {"FEEDBACK_FLOOR reset value ", label});
+    check_register(ADDR_ERRORS, 0, {"ERRORS reset value ", label});
+    check_register(ADDR_RESULT, 0, {"RESULT reset value ", label});
+    write_register(ADDR_ITERATIONS, 9);
+    write_register(ADDR_FLOOR, 32'h00123456);
+    write_register(ADDR_DAMPING, {6'd0, 10'd3, 16'hA000});
+    check_register(ADDR_ITERATIONS, 9, {"ITERATIONS written ", label});
+    check_register(ADDR_FLOOR, 32'h00123456, {"FEEDBACK_FLOOR written ", label});
+    check_register(ADDR_DAMPING, {6'd0, 10'd3, 16'hA000}, {"DAMPING written ", label});
+  endtask
+
+  // Hold both resets long enough to switch the mode or the clock inside them
+  task automatic both_resets_held();
+    core_reset_request = core_reset_minimum() + 400;
+    apb_reset_request = 100;
+    while (!(core_reset_active && clk_edges > core_reset_fall + 4 && apb_reset_active
+             && pclk_edges > apb_reset_fall + 4))
+      @(negedge clk);
+  endtask
+
+  // Test mode gives the APB domain clk whatever apb_pclk does, so apb_pclk is held high and then left running.
+  task automatic test_clock();
+    logic [31:0] id;
+    read_register(ADDR_ID, id);
+
+    // Restart apb_pclk, so that the bench drives the APB reset again
+    // The reset was released by hand while the clock was stopped, so its end is taken as now.
+    apb_reset_rise = pclk_edges;
+    apb_clock_running = 1;
+
+    progress("both resets in test mode, apb_pclk held high");
+    both_resets_held();
+    force apb_pclk = 1;
+    cycles(100);
+
+    // Release the APB reset by hand, since apb_pclk no longer falls
+    @(negedge clk);
+    apb_presetn = 1;
+    apb_reset_active = 0;
+    apb_reset_rise = pclk_edges;
+    wait_core_reset_end();
+    cycles(20);
+    check_apb_unit(id, "in test mode with apb_pclk high");
+
+    progress("both resets in test mode, apb_pclk running");
+    release apb_pclk;
+    fork
+      core_reset();
+      apb_reset();
+    join
+    wait_core_reset_end();
+    wait_apb_reset_end();
+    cycles(20);
+    check_apb_unit(id, "in test mode with apb_pclk running");
+
+    progress("functional mode again inside both resets, then a refit of chain 8");
+    both_resets_held();
+    test_mode = 0;
+    wait_core_reset_end();
+    wait_apb_reset_end();
+    check_apb_unit(id, "back in functional mode");
+    write_register(ADDR_ITERATIONS, 1);
+    write_register(ADDR_FLOOR, 16);
+    write_register(ADDR_DAMPING, {6'd0, 10'd5, 16'h8000});
+    write_register(ADDR_CTRL, 1);
+    send(amplifier_capture(8, 512, 511, 0.25));
+    checkpoint("refit back in functional mode");
+  endtask
+
+  // Run 7, continued: a result across an APB reset
+
+  // Wait until a refit has given all its weight beats
+  task automatic wait_refit_done(int refit, int timeout);
+    int waited = 0;
+    while (refits.size() <= refit || refits[refit].taken < WORDS) begin
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("refit %0d did not end within %0d cycles", refit, timeout));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Reset the APB side while refit A's RESULT crosses, and let refit B end inside that reset
+  // Holding A's last weight beat for a random time moves A's result event against apb_pclk. RESULT must then read
+  // 0, A's word and B's word, in that order and never anything else.
+  task automatic result_across_apb_reset(int attempt, ref int reached);
+    int chain_a = 2 * attempt;
+    int chain_b = 2 * attempt + 1;
+    int refit_a = refits.size();
+    int captures_before = capture_count;
+    int waited = 0;
+    int order = 0;
+    bit b_started = 0;
+    bit b_inside = 0;
+    bit a_seen = 0;
+    string crossed;
+    string refitted;
+    logic [31:0] data;
+
+    // Queue A with one iteration and B behind it
+    write_register(ADDR_ITERATIONS, 1);
+    write_register(ADDR_CTRL, 1);
+    last_weight_hold = 600 + rng.range(0, 71);
+    send(amplifier_capture(chain_a));
+    send(amplifier_capture(chain_b));
+
+    // Give B the reset value of ITERATIONS, so that its snapshot is the same either side of the reset
+    wait_captures(captures_before + 1, capture_bound());
+    write_register(ADDR_ITERATIONS, 4);
+
+    // Start the APB reset just after B's snapshot request, which rises 4 cycles after A's last weight beat
+    wait_refit_done(refit_a, refit_bound(1));
+    cycles(5);
+    apb_reset_request = 1000000;
+    progress($sformatf("attempt %0d: APB reset after the last weight beat of chain %0d", attempt, chain_a));
+
+    // Hold it until B has ended, or only briefly if B took no snapshot
+    while (waited < refit_bound(4)) begin
+      @(posedge clk);
+      waited++;
+      if (capture_count > captures_before + 1)
+        b_started = 1;
+      if (!b_started && waited == 2000)
+        break;
+      if (refits.size() > refit_a + 1 && refits[refit_a + 1].taken == WORDS) begin
+        b_inside = 1;
+        cycles(1500);
+        break;
+      end
+    end
+    apb_reset_left = 1;
+    wait_apb_reset_end();
+
+    // Read RESULT back to back
+    for (int read = 0; read < 10; read++) begin
+      read_register(ADDR_RESULT, data);
+      if (data === 0 && order == 0)
+        continue;
+      if (data === refits[refit_a].result && order <= 1) begin
+        a_seen = 1;
+        order = 1;
+      end
+      else if (refits.size() > refit_a + 1 && data === refits[refit_a + 1].result)
+        order = 2;
+      else
+        fail($sformatf("attempt %0d: RESULT read %h after the APB reset, expected 0, %h (chain %0d) and %h (chain %0d) in that order",
+                       attempt, data, refits[refit_a].result, chain_a,
+                       refits.size() > refit_a + 1 ? refits[refit_a + 1].result : 32'hx, chain_b));
+    end
+
+    // Let B run if the reset cleared RUN before its snapshot
+    if (!b_started)
+      write_register(ADDR_CTRL, 1);
+    checkpoint($sformatf("attempt %0d", attempt));
+    last_weight_hold = 0;
+    if (a_seen && b_inside)
+      reached++;
+    crossed = a_seen ? "crossed" : "did not cross";
+    refitted = b_inside ? "inside" : "after";
+    progress($sformatf("attempt %0d: A's result %s after the reset, B refitted %s it", attempt, crossed, refitted));
+  endtask
+
+  task automatic test_result_reset();
+    int reached = 0;
+    progress("APB reset while a RESULT crosses, the next refit ending inside it");
+
+    // Give the snapshot registers their reset values, which the APB reset restores
+    write_register(ADDR_CHAIN_EN, 32'h0000FFFF);
+    write_register(ADDR_DAMPING, 0);
+    write_register(ADDR_FLOOR, 16);
+    write_register(ADDR_ERRORS, 32'h1F);
+    for (int attempt = 0; attempt < 4; attempt++)
+      result_across_apb_reset(attempt, reached);
+    if (reached == 0)
+      fail("no attempt held A's result in the status crossing over an APB reset while B was refitted");
+    progress($sformatf("A's result crossed an APB reset that held B's refit in %0d of 4 attempts", reached));
+  endtask
+
   // Power-up and run selection
 
   task automatic power_up();
@@ -2378,6 +2576,7 @@ module almach_dpd_tb #(
     wait (powered);
     if (test_name == "apb_reset") begin
       test_apb_reset();
+      test_result_reset();
       finish_run();
     end
   end
@@ -2386,6 +2585,7 @@ module almach_dpd_tb #(
     wait (powered);
     if (test_name == "both_resets") begin
       test_both_resets();
+      test_clock();
       finish_run();
     end
   end
