@@ -64,11 +64,17 @@ Run (plusargs)                                                Adds
                                                               cycle after it, and a stall of 1100 cycles in
                                                               the first refit after it (``WEIGHT_STALL``)
 ``+test=apb_reset``                                           ``apb_presetn`` at its minimum in a capture, a
-                                                              solve and the output, and over a write of RUN
+                                                              solve and the output, and over a write of RUN,
+                                                              then four APB resets while a ``RESULT``
+                                                              crosses, each held over the next refit, with
+                                                              ``RESULT`` read back to back after it
 ``+test=both_resets``                                         both resets together at their minimum lengths,
                                                               then test mode with ``scan_en`` low and
                                                               ``apb_pclk`` stopped: register reset values,
-                                                              writes and reads, a short capture and a refit
+                                                              writes and reads, a short capture and a refit;
+                                                              then both resets again in test mode with
+                                                              ``apb_pclk`` held high and then running, and
+                                                              functional mode again with a refit
 Four runs with ``+verilator+rand+reset+2``                    framing, core reset, both resets and weights
                                                               from random start states
 ============================================================  ==============================================
@@ -84,7 +90,7 @@ stops ``apb_pclk``, and judges no reset timing in test mode. It enters test
 mode inside both resets, holds them far beyond their minimum, and offers
 nothing until they have ended.
 
-The twelve runs take about 11 s in the simulator. The bench's own checkers were
+The twelve runs take about 9 s in the sign-off's simulation at four lanes (run r36). The bench's own checkers were
 seen to fail with ``+inject=residual``, ``weight``, ``errors`` and ``latency``,
 which change one expectation each, and with ``+inject=late_feedback``, which
 spreads the late feedback over the whole capture so that the floor run's case

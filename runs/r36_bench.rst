@@ -62,9 +62,9 @@ almach_dpd8         PASS          16 of 16    8.2 s              4 of 4 attempts
 
 The simulation column is the sign-off's ``rtl_simulation_s``, which moved by
 a few seconds between two runs of the same bench, with other work on the
-machine. The figures of the workload run did not change (iteration 8,348 cycles at four
-lanes and 4,243 at eight, capture interval 8 and 4, residual latency 19). At
-four lanes ``+test=apb_reset`` now ends at 303 us of simulated time, against
+machine. The figures of the workload run did not change (iteration 8,348
+cycles at four lanes and 4,243 at eight, capture interval 8 and 4, residual
+latency 19). At four lanes ``+test=apb_reset`` now ends at 303 us of simulated time, against
 the bench's watchdog of 400 us, and takes 1.8 s.
 
 The project's own bench checks passed in the simulator as well:
@@ -106,10 +106,9 @@ almach_dpd, control logic              17 of 20                17 of 20
 
 At the top, mutant 19 (the APB clock mux's ``func_mode`` stuck at 1) failed
 ``+test=both_resets``, the first of its two runs to be tried, on the first
-read with ``apb_pclk`` held high. Mutant
-92 (``status_launch`` inverted as the load condition of ``sent_result_mant``)
-failed ``+test=apb_reset`` in three of the four attempts. From
-``mutants/runs/19.log`` and ``92.log``::
+read with ``apb_pclk`` held high. Mutant 92 (``status_launch`` inverted as the
+load condition of ``sent_result_mant``) failed ``+test=apb_reset`` in three of
+the four attempts. From ``mutants/runs/19.log`` and ``92.log``::
 
     BENCH FAIL at 36351.558 ns (clk cycle 43587): APB transfer to 000: apb_pready did not rise in 200 cycles
     BENCH FAIL at 111584.670 ns (clk cycle 133795): attempt 1: RESULT read 880adfea after the APB reset,
@@ -173,8 +172,9 @@ Every run passed from three random starts and from all ones, among them::
     pass final/test=apb_reset: passes from seed1, seed2, seed3, ones
     pass final/test=both_resets: passes from seed1, seed2, seed3, ones
 
-That run read the bench before one added task was renamed, which changes no
-behaviour. The bench and mutant runs above were made on the final text.
+That run, and the design and coverage runs, read the bench before one added
+task was renamed, which changes no behaviour. The bench, mutant and port runs
+above were made on the final text.
 
 Not run
 -------

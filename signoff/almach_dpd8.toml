@@ -72,13 +72,3 @@ reason = "the APB side holds the snapshot copy while its acknowledge is high, an
 scheme = "qualified"
 from = ["u_dpd.u_cdc.sent_phase", "u_dpd.u_cdc.sent_chain", "u_dpd.u_cdc.sent_iteration", "u_dpd.u_cdc.sent_errors", "u_dpd.u_cdc.sent_result", "u_dpd.u_cdc.sent_result_chain", "u_dpd.u_cdc.sent_result_mant", "u_dpd.u_cdc.sent_result_exp"]
 reason = "the core holds the status word while its request is high, and the APB side copies it only on the synchronized request"
-
-# Bench of the test clock and of the result crossing an APB reset, for coverage and mutants
-# Bench runs beside the locked bench
-# They run the APB unit in test mode on the test clock, and an APB reset while a result crosses to the APB side,
-# which the locked bench never does.
-[[extra_bench]]
-top = "dpd8_extra_tb"
-files = ["model/dpd_model_pkg.sv", "tb/dpd_tb_pkg.sv", "tests/dpd8_extra/dpd8_extra_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=test_clock", "+test=result_reset +seed=1", "+test=result_reset +seed=2"]
