@@ -19,6 +19,10 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 # both modes (finding 30). Sign-off reads the ports' minimum delay of 0 above. The resets keep the flow's own margin:
 # their functional bound leaves no room for 25 ps more delay on their wire (run r39).
 if {[info exists ::env(PORT_HOLD_MARGIN_PS)]} {
+    # The reset's wire bound keeps RESET_BOUND_MARGIN_PS in the flow: its reference register, the one nearest the
+    # mean arrival, and that register's latency came out otherwise in the flow than at sign-off, which read the
+    # bound 12 ps worse (run r39).
+    set_max_delay -ignore_clock_latency [expr {$core_period - $::env(RESET_BOUND_MARGIN_PS)}] -from [get_ports rst_n]
     set margin [expr {-$::env(PORT_HOLD_MARGIN_PS)}]
     set_input_delay {*}[at_mean_arrival clk] -min $margin [concat $capture_inputs [get_ports {wgt_ready scan_in[*]}]]
     set_input_delay {*}[at_mean_arrival apb_pclk] -min $margin $apb_inputs

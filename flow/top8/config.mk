@@ -140,6 +140,7 @@ export RESET_CLOCK_LEAD_PS = 35
 export PORT_CLOCK_PORTS = cap_valid cap_data[*] cap_chain[*] cap_last wgt_ready scan_in[*]
 export PORT_CLOCK_WINDOW_PS = 10
 export PORT_HOLD_MARGIN_PS = 25
+export RESET_BOUND_MARGIN_PS = 20
 
 # Sequencer state
 # Clocked 30 ps ahead of the registers' mean, for the deep paths into the scalar unit (run r39).
