@@ -320,6 +320,9 @@ IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIDTH=800 IMA
         || { tail $(FLOW_WORK)/$(notdir $(2)).log; exit 1; }; \
         python3 flow/png_note.py $(2) "Drawn by flow/layout_image.tcl from $(notdir $(1)), make pictures"
 
+# Pictures drawn by KLayout's Python module
+FIGURES_PYTHON := $(or $(PYTHON_EXE),python3)
+
 .PHONY: pictures
 pictures: doc/layout_placed.png doc/layout_routed.png doc/layout_units.png doc/metal_change.png pictures-dpd8
 
@@ -329,23 +332,33 @@ doc/layout_placed.png: $(FLOW_WORK)/almach_dpd.placed.def flow/layout_image.tcl 
 doc/layout_routed.png: $(FLOW_WORK)/almach_dpd.final.def flow/layout_image.tcl flow/png_note.py
 	@$(call IMAGE,$<,$@)
 
-# Region of the metal change, framed on its touched instances, with its new nets highlighted
-doc/metal_change.png: $(FLOW_WORK)/almach_dpd_metal.final.def eco/metal_touched.tsv flow/layout_image.tcl flow/png_note.py
-	@IMAGE_FOCUS=eco/metal_touched.tsv IMAGE_NETS="u_apb_regs.metal_*" $(call IMAGE,$<,$@)
+# Region of the metal change, framed on its touched instances, with its cells and new nets in a legend
+METAL_PICTURE_NETS := u_apb_regs.metal_*
 
-# Routed levels of the eight-lane derivative, the top with its tiles drawn as their abstracts
+doc/metal_change.png: $(FLOW_WORK)/almach_dpd_metal.final.def eco/metal_touched.tsv scripts/metal_picture.py \
+                      scripts/picture.py scripts/units.py flow/png_note.py
+	@$(FIGURES_PYTHON) scripts/metal_picture.py --def $< --touched eco/metal_touched.tsv \
+	    --nets "$(METAL_PICTURE_NETS)" $(FIGURES_KIT) --output $@
+	@python3 flow/png_note.py $@ "Drawn by scripts/metal_picture.py from $(notdir $<), make pictures"
+
+# Routed levels of the eight-lane derivative with labels, the top with its tiles drawn as boxes
+DPD8_PICTURE_SCRIPTS := scripts/dpd8_picture.py scripts/picture.py scripts/units.py scripts/unit_picture.py \
+                        flow/png_note.py
+
 .PHONY: pictures-dpd8
 pictures-dpd8: doc/layout_dpd8_tile.png doc/layout_dpd8_top.png
 
-doc/layout_dpd8_tile.png: build/dpd8/tile/almach_dpd8_lane.final.def flow/layout_image.tcl flow/png_note.py
-	@$(call IMAGE,$<,$@)
+doc/layout_dpd8_tile.png: build/dpd8/tile/almach_dpd8_lane.final.def $(DPD8_PICTURE_SCRIPTS)
+	@$(FIGURES_PYTHON) scripts/dpd8_picture.py tile --def $< $(FIGURES_KIT) --width 1000 --output $@
+	@python3 flow/png_note.py $@ "Drawn by scripts/dpd8_picture.py from $(notdir $<), make pictures-dpd8"
 
-doc/layout_dpd8_top.png: CHECK_LEFS += $(abspath build/dpd8/tile/views/dpd_lane_tile.lef)
-doc/layout_dpd8_top.png: build/dpd8/top/almach_dpd8.final.def flow/layout_image.tcl flow/png_note.py
-	@$(call IMAGE,$<,$@)
+# The tile's SS view gives its clock pin, so that the buffers on it count as clock tree
+doc/layout_dpd8_top.png: build/dpd8/top/almach_dpd8.final.def $(DPD8_PICTURE_SCRIPTS)
+	@$(FIGURES_PYTHON) scripts/dpd8_picture.py top --def $< --libs "$(SYNTH_LIBS) $(call tile_lib,ss)" \
+	    --lefs "$(CHECK_LEFS) $(TOP8_TILE_LEF)" --width 1200 --output $@
+	@python3 flow/png_note.py $@ "Drawn by scripts/dpd8_picture.py from $(notdir $<), make pictures-dpd8"
 
 # Units of the routed layout in colours, drawn by KLayout's Python module
-FIGURES_PYTHON := $(or $(PYTHON_EXE),python3)
 LAYOUT_DEF ?= $(FLOW_WORK)/almach_dpd.final.def
 
 doc/layout_units.png: $(LAYOUT_DEF) scripts/unit_picture.py scripts/units.py flow/png_note.py

@@ -22,6 +22,10 @@ UNIT_PREFIXES = [
     ("top", "Top level", "u_apb_reset."),
 ]
 LANE = re.compile(r"g_lane\[(\d+)\]\.u_lane\.")
+
+# Lane tiles of the eight-lane derivative, with the ties that layout names after them
+TILE = re.compile(r"g_tiles\.g_lane\[(\d+)\]\.u_lane(_\d+)?$")
+
 TOP = "top"
 CLOCK_TREE = "clock_tree"
 PHYSICAL = "physical"
@@ -56,9 +60,14 @@ def row_keys(lanes):
     return keys
 
 
-def unit_of_name(name):
-    """Unit of an instance that keeps its hierarchical name, None for a cell that synthesis or layout named"""
-    found = LANE.match(name)
+def unit_of_name(name, wrapper=""):
+    """Unit of an instance that keeps its hierarchical name, None for a cell that synthesis or layout named
+
+    A wrapper names the instance of almach_dpd in a level above it, such as u_dpd. in the derivative's top level.
+    """
+    if wrapper and name.startswith(wrapper):
+        name = name[len(wrapper):]
+    found = LANE.match(name) or TILE.match(name)
     if found:
         return lane_key(int(found.group(1)))
     for key, _, prefix in UNIT_PREFIXES:
@@ -215,7 +224,7 @@ def design_from_verilog(path, cells):
     return design
 
 
-def ownership(design):
+def ownership(design, wrapper=""):
     """Unit of every instance
 
     An instance that keeps a name of the RTL belongs to that unit. Every other cell belongs to the unit whose
@@ -225,7 +234,7 @@ def ownership(design):
     """
     owner = {}
     for name in design.masters:
-        owner[name] = unit_of_name(name)
+        owner[name] = unit_of_name(name, wrapper)
     keys = sorted({key for key in owner.values() if key and key != PHYSICAL} | {TOP})
     bit = {key: 1 << index for index, key in enumerate(keys)}
     for name, key in owner.items():
@@ -320,7 +329,7 @@ class Placement:
 
 
 class Layout(Design):
-    """A design read from DEF, with the placement of each instance and the routed length of each net"""
+    """A design read from DEF, with its placements, signal pins and routed wires"""
 
     def __init__(self):
         super().__init__()
@@ -328,6 +337,8 @@ class Layout(Design):
         self.pins = {}
         self.wire_length = {}
         self.wire_box = {}
+        self.wires = {}
+        self.design = None
         self.die = None
         self.units_per_micron = None
 
@@ -349,9 +360,14 @@ def def_name(token):
     return token.replace("\\", "")
 
 
-def read_def(path, cells):
-    """Placement, connectivity and routed wires of a DEF"""
+def read_def(path, cells, keep_wires=None):
+    """Placement, connectivity and routed wires of a DEF
+
+    keep_wires, a test on a net's name, keeps the routed segments of the nets it passes, by layer in microns.
+    """
     layout = Layout()
+    layer = None
+    keep = False
     section = None
     statement = []
     net = None
@@ -373,12 +389,14 @@ def read_def(path, cells):
             if not words:
                 continue
             if section is None:
-                if words[0] == "UNITS":
+                if words[0] == "DESIGN":
+                    layout.design = words[1]
+                elif words[0] == "UNITS":
                     layout.units_per_micron = int(words[3])
                 elif words[0] == "DIEAREA":
                     numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
                     layout.die = tuple(value / layout.units_per_micron for value in numbers[:4])
-                elif words[0] in ("COMPONENTS", "NETS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and words[1:2] == [section]:
@@ -404,11 +422,30 @@ def read_def(path, cells):
                 statement = []
                 continue
 
+            # Signal pins at their first layer and place
+            if section == "PINS":
+                statement.extend(words)
+                if statement[-1] != ";":
+                    continue
+                placed = [word for word in ("PLACED", "FIXED") if word in statement]
+                if "SPECIAL" not in statement and "LAYER" in statement and placed:
+                    at = statement.index(placed[0])
+                    pin_layer = statement[statement.index("LAYER") + 1]
+                    try:
+                        x, y = int(statement[at + 2]), int(statement[at + 3])
+                    except (IndexError, ValueError):
+                        raise UnitError(f"{path}:{line_number}: unparsed pin") from None
+                    scale = layout.units_per_micron
+                    layout.pins[def_name(statement[1])] = (pin_layer, x / scale, y / scale)
+                statement = []
+                continue
+
             # Nets: connections first, then the routed wires
             if words[0] == "-":
                 if net is not None:
                     finish_net()
                 net = def_name(words[1])
+                keep = keep_wires is not None and keep_wires(net)
                 points = []
                 length = 0
                 extent = None
@@ -439,6 +476,7 @@ def read_def(path, cells):
                 word = words[index]
                 if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
                     points = []
+                    layer = words[index + 1] if index + 1 < len(words) else None
                     index += 2
                     continue
                 if word == "RECT" or word == "VIRTUAL":
@@ -451,6 +489,10 @@ def read_def(path, cells):
                     y = points[-1][1] if y == "*" else int(y)
                     if points:
                         length += abs(x - points[-1][0]) + abs(y - points[-1][1])
+                        if keep:
+                            ends = (points[-1][0], points[-1][1], x, y)
+                            layout.wires.setdefault(net, []).append(
+                                (layer, tuple(value / layout.units_per_micron for value in ends)))
                     points.append((x, y))
                     extent = (x, y, x, y) if extent is None else (min(extent[0], x), min(extent[1], y),
                                                                     max(extent[2], x), max(extent[3], y))
