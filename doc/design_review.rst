@@ -483,3 +483,68 @@ first full pass.
      - The flow drops setup from ``scan_en`` alone.
      - Runs r33 and r34, *First sign-off of the eight-lane derivative* and
        *Second sign-off of the top and flat timing*.
+
+Eight-lane derivative after its first full pass
+-----------------------------------------------
+
+The plan's changes after the first full pass (the 2:1 outline at 62% counted
+flat over the core, the top routing over the tiles) were worked through
+against the budgets before part 2's layouts. The cases are findings 28 to 32
+of the plan's review; each is now covered by a run of part 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28: with its signals ending at M5 the tile cannot reach its SRAMs.
+       Both SRAMs' pins faced the 8 um channel between them and the logic lay
+       west of A, so about 398 nets had to cross A, where M1 to M4 are
+       obstructed and M5 runs north-south.
+     - serious
+     - The tile is SRAM, logic, SRAM: A at the west edge at R180, B at the
+       east edge at MX, every SRAM pin facing the logic, 74.644 by 86.67 um.
+       The SRAM clocks are aimed again at 28 ps.
+     - Run r38: global route on M2 to M5 with no edge short of tracks (M3
+       51.6%, M4 54.7% against the limit of 55% on four layers), no router
+       violation, SRAM leads of 32.3 and 32.7 ps at FF; the floorplan check's
+       SRAM and layer rules.
+   * - 29: a 27 um spine cannot hold the tiles' pin escapes: about 982 nets
+       at the cut between tile columns 0 and 1 against about 1,218 derated
+       tracks in the spine.
+     - serious
+     - The top routes over the tiles on M6 and M7 between their straps; its
+       own M5 to M7 straps stay off the tiles. The cut's demand and supply are
+       the global-route target in the plan.
+     - Run r39: 992 nets against 3,290 derated tracks at the cut (M2 373 of
+       527, M4 378 of 421, M6 241 of 2,340), no edge short of tracks, no
+       router violation; the floorplan check's rules on straps and signals
+       over the tiles.
+   * - 30: port input hold is smaller than the top's skew. ``scan_in[4]``
+       reached a flop clocked 41 ps after the mean arrival from which its
+       minimum delay counts.
+     - moderate
+     - The registers behind the input ports stay within 10 ps of the mean;
+       each chain starts on a register of ``clk``, not on an APB register
+       behind the test clock multiplexer; the flow repairs hold on input port
+       paths to 25 ps in both modes, the resets aside.
+     - Run r39 and the sign-off and flat timing of part 2: hold at FF in both
+       modes on every input port path.
+   * - 31: the stated core does not snap into the die limit: rounded up, the
+       die is 83,161 um², 61 um² over.
+     - minor
+     - The core is rounded down: 400.95 by 200.34 um, the die 405.27 by
+       204.66 um, 82,943 um², 1.98:1, 62.03%.
+     - The top's floorplan step (run r39) and the sign-off's goals on
+       ``die_area_um2`` and ``die_aspect_ratio``.
+   * - 32: the tile's early timing model leaves 142 ps for the scan-out wire,
+       launching ``scan_out`` at 40% of the period.
+     - minor
+     - ``scan_out`` keeps 15% of the period inside the tile, launched by the
+       register that ends the chain, beside its pin, sized up and held.
+     - Run r38: the tile meets its 15%; CI's top on the early abstract meets
+       ``scan_out`` (run r39; its remaining misses are on the row sums, listed
+       as ``dpd8-abstract-top-flow-slack``).

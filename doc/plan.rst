@@ -975,93 +975,148 @@ Port                      Dir   Width  Description
 Lane tile floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The tile is 81.644 by 86.670 um. Its south edge is the spine edge, since
-lanes 0 to 3 stand at R0 north of the spine. The SRAM pair stands on the east
-half, A at R180 and B mirrored MX across an 8 um pin channel, so that their
-control pins and the clock pins face south. The pair reaches to within 1.85 um
-of the spine edge. The logic half is 38.1 um wide, sized by the tile's
-floorplan script for 65% from the synthesized cell area and the scan growth:
+The tile is 74.644 by 86.670 um. Its south edge is the spine edge, since
+lanes 0 to 3 stand at R0 north of the spine. Its signals end at M5, so that
+the top routes over it, and no wire of its own can cross an SRAM, which
+obstructs M1 to M4 (finding 28). SRAM A therefore stands at the west edge at
+R180 with its pins facing east, SRAM B at the east edge mirrored MX with its
+pins facing west, and the logic between them, so that every SRAM pin faces
+the logic. Both SRAMs stand above a clock strip of two rows and their halo,
+with their control and clock pins at the south end, within 1.85 um of the
+spine edge. The logic is 38.1 um wide, sized by the tile's floorplan script
+for 65% from the synthesized cell area and the scan growth:
 
 .. code-block:: text
 
-   core_area: cells 1953.9 um2, scan growth 172.6 um2, SRAM pair 41.44 x 84.00 um
-   core_area: logic half 38.124 x 85.860 um at 65.0% (target 65%)
-   core_area: tile 81.644 x 86.670 um, utilization 69.7% with the SRAMs
+   core_area: cells 1953.9 um2, scan growth 172.6 um2, SRAMs 16.72 x 84.00 um at both ends
+   core_area: logic 38.124 x 85.860 um at 65.0% (target 65%)
+   core_area: tile 74.644 x 86.670 um, utilization 76.3% with the SRAMs
 
-All 479 pins stand on M5 on the logic half of the spine edge, on the free
-tracks between the M5 straps. The order from west to east is ``basis_in``,
-``cmd``, ``lane_index``, ``rst``, ``scan_en``, ``scan_in``, ``clk``,
-``scan_out``, the sums, the length and ``basis_out``, so that one lane's
-``basis_out`` lines up bit for bit with the next lane's ``basis_in``. The plan
-first put the pins on M3 and M5, but the south row stands at R180, mirrored
-in x, where an M3 pin lands on the top's tracks only if the tile's mirrored
-edge is at 0.018 um modulo 0.036 um and an M5 pin only at 0.024 um modulo
-0.048 um. No position meets both, so one vertical layer serves.
+All 479 pins stand on M5 on the spine edge of the logic, from x 18.46 to
+56.17 um, on 479 of its 635 free tracks between the M5 straps. The order from
+west to east is ``basis_in``, ``cmd``, ``lane_index``, ``rst``, ``scan_en``,
+``scan_in``, ``clk``, ``scan_out``, the sums, the length and ``basis_out``,
+so that one lane's ``basis_out`` lines up bit for bit with the next lane's
+``basis_in``. The plan first put the pins on M3 and M5, but the south row
+stands at R180, mirrored in x, where an M3 pin lands on the top's tracks only
+if the tile's mirrored edge is at 0.018 um modulo 0.036 um and an M5 pin only
+at 0.024 um modulo 0.048 um. No position meets both, so one vertical layer
+serves.
 
-The tile routes on M1 to M7. Its grid has M5 straps every 2.7 um, M6 every
-5.4 um and M7 every 5.4 um, and its 15 pairs of M7 straps are its supply pins,
-which the top's M8 and M9 join. The base's pitches left 3.4% of drop in the
-flow's own analysis against the tile's share of 1%. The congestion limit of
-the tile is no global-route edge short of tracks and no layer above 50% of its
-tracks. Spare groups stand on the 25 um grid, and one scan chain runs from
+The tile routes its signals on M2 to M5. Its grid has M5 straps every 2.7 um,
+M6 every 5.4 um and M7 every 5.4 um, and its M7 straps are its supply pins,
+which the top's M8 and M9 join. Its abstract obstructs M1 to M5 in full and
+M6 and M7 only at its straps (12% of M6 and 29% of M7), so the top's wires
+cross it on M6 and M7 between them. The base's pitches left 3.4% of drop in
+the flow's own analysis against the tile's share of 1%. The congestion limit
+of the tile is no global-route edge short of tracks and no layer above 55% of
+its tracks: the first global route on four layers used 51.0% of M3 and 53.8%
+of M4, with no edge short of tracks, and routed with no violation (run r38).
+Spare groups stand on the 25 um grid, and one scan chain runs from
 ``scan_in`` to ``scan_out`` through all 2,368 flops.
 
 The tile's tree clocks its two SRAMs from a tap on ``clk`` beside the clock
 pin, since the tile's shallow tree has no root buffer near the SRAMs, and aims
-them 25 to 40 ps ahead of the registers at the fast corner (34.3 and 36.7 ps
-after routing).
+them 28 ps ahead of the registers at the fast corner, within 25 to 31 ps,
+since routing added 2 to 6 ps to the first leads of this floorplan. After
+routing they lead by 32.7 and 32.3 ps (run r38), inside the window of 25 to
+40 ps.
 
 The tile keeps 40% of the period inside for each input and output, and gives
-the top 60% for its register and its wire. ``lane_index`` is static, and the
-scan ports get 40% as at the top. These budgets stand in
-``signoff/almach_dpd8_lane.budgets.toml`` and in the tile's constraints. The
-tile's views are written from the routed tile: LEF, GDS, and Liberty at SS, TT
-and FF, each corner in a session of its own and with no driving cell on the
-clock port. An early abstract is written from the floorplan, with a timing
-model from the budgets and the tile's insertion delay, so that the top can be
-laid out while the tile routes. Its outline and pins equal the final LEF's,
-which ``make tile-views`` checks.
+the top 60% for its register and its wire, but ``scan_out`` keeps 15%
+inside: it crosses the spine to one of the top's ``scan_out`` ports, up to
+350 um away, whose own budget is 40% (finding 32). The chain therefore ends on
+the register near the pin whose clock arrives first, sized up and driving the
+pin's buffer directly, both held against repair. ``lane_index`` is static,
+and the scan inputs get 40% as at the top. These budgets stand in
+``signoff/almach_dpd8_lane.budgets.toml``, in the tile's constraints and in
+its early timing model. The tile's views are written from the routed tile:
+LEF, GDS, and Liberty at SS, TT and FF, each corner in a session of its own
+and with no driving cell on the clock port. An early abstract is written from
+the floorplan, with a timing model from the budgets and the tile's insertion
+delay, so that the top can be laid out while the tile routes. Its outline and
+pins equal the final LEF's, which ``make tile-views`` checks.
 
 Top level floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The tiles stand in two rows of four. Lanes 0 to 3 stand north, west to east,
-at R0 with their spine edge south, and lanes 4 to 7 stand south, east to west,
-at R180 with their spine edge north. The basis chain therefore runs in a U
-from the basis generator at the west end, across the spine at the east end,
-and back, each hop from one tile's ``basis_out`` to the next tile's
-``basis_in`` about 45 um long in the spine. The spine between the rows holds
-the broadcast, the reduction tree with its centre in the middle, the scalar
-unit, the sequencer and most of the top's other logic.
+The core is 400.95 by 200.34 um and the die 405.27 by 204.66 um (see *Size
+and RTL freeze*). The tiles stand in two rows of four. Lanes 0 to 3 stand
+north, west to east, at R0 with their spine edge south, and lanes 4 to 7
+stand south, east to west, at R180 with their spine edge north. The spine
+between the rows is 27.0 um. The basis chain runs in a U from the basis
+generator at the west end, across the spine at the east end, and back, each
+hop from one tile's ``basis_out`` to the next tile's ``basis_in``.
 
-A centre column 33.45 um wide splits each row into two pairs of tiles. It
+A centre column 52.37 um wide splits each row into two pairs of tiles. It
 holds the vector store beside the scalar unit, the r pair stacked north of the
-spine and the q pair south of it. The west column, 22 um wide, holds the
-capture pair, stacked, beside the capture pins, and the east column, 28 um
-wide, holds the weight store. Each 256x64 SRAM is 16.72 um wide, so the
-columns leave 5.3, 16.7 and 11.3 um beside it, which the 14 um tap rule and
-the halos block. The top's logic therefore stands in the spine, and each
-stacked pair stands 0.5 um apart, since abutting SRAMs left M4 spacing faults
-at their end pins. Capture pins are on the west edge, residual and weight pins
-on the east edge, and APB, clock, reset and scan pins on the south edge under
-the east column.
+spine and the q pair south of it, with 35.7 um of rows beside them. The west
+column, 22 um wide, holds the capture pair, stacked, beside the capture pins,
+and the east column, 28 um wide, holds the weight store. The 5.3 and 11.3 um
+beside the SRAMs in the end columns are blocked for the 14 um tap rule, and
+each stacked pair stands 0.5 um apart, since abutting SRAMs left M4 spacing
+faults at their end pins. Capture pins are on the west edge, residual and
+weight pins on the east edge within the spine, ``clk`` and ``rst_n`` on the
+south edge under the centre column beside the q pair, and the APB, its clock
+and reset and the scan pins on the south edge under the east column.
 
-The tiles obstruct M1 to M7, so the top routes no signal over a tile and every
-east-west net of the top runs in the spine on M2, M4 and M6. The planned spine
-of about 33 um routed only with detours that cost about 300 ps at global route
-(run r32, *Top level of the eight-lane derivative*), so the first pass uses a
-spine of 48.6 um. Its core is 410.022 by 221.940 um and its die 414.342 by
-226.260 um, 1.83:1 and not 2:1. The top's grid adds M8 and M9 straps that
-cross the tiles and join their M7 supply pins.
+The tiles obstruct M1 to M5 and their own M6 and M7 straps, so the top's
+signals cross them on M6 and M7 (finding 29): the basis hops and the command
+fan-out run over the band of each tile beside the spine, the long nets over
+the tiles too, and the row sums and local wiring stay in the spine on M2 and
+M4. The top's M5 to M7 straps stay in its own area, held off the tiles by
+blockages while the grid is built, and its M8 and M9 straps cross the tiles
+and join their M7 supply pins. The global-route target is the cut between
+tile columns 0 and 1, 1 um inside lane 0's east edge, across the core:
 
-The top's tree treats each tile's ``clk`` pin as a sink that carries the
-tile's insertion delay from its timing view, and is built from SLVT buffers,
-with the clock gates copied for each patch of about 50 um of registers, since
-synthesis gives one gate to each enable and those registers spread along the
-spine. The core reset synchronizer's first stage takes its clock from a branch
-25 ps ahead of the registers' mean, so that the reset wire meets both its
-functional bound and its hold in shift mode. The top's SRAMs are aimed 38 ps
-ahead of its registers after the tree, like the base's.
+====================  ==========  ==============  ============  =============
+Layer                 Free span   Tracks          Derated       Demand (r39)
+====================  ==========  ==============  ============  =============
+M2 (spine only)       25.3 um     703             527           372 nets
+M4 (spine only)       27.0 um     562             421           377 nets
+M6 (over the tiles)   176.2 um    2,753           2,340         238 nets
+Together                                          3,290         987 nets
+====================  ==========  ==============  ============  =============
+
+``make`` prints these figures at each global route of the top with
+``scripts/dpd8_cut_tracks.tcl``; the plan's estimate was about 982 nets
+against about 1,218 derated tracks in a spine alone.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters under the centre column, so the tree reaches about 300 um from
+its pin instead of 450 um from the south-east corner. The tree builder treats
+each tile's ``clk`` pin as a sink that carries the tile's insertion delay from
+its timing view, 175 ps at the slow corner, and is built from SLVT buffers,
+with a skew bound of 25 ps, since it spends skew on timing up to its bound, and
+its wires on M5 to M7, since on M4 the routed tree came out 100 ps later than
+its estimate and its groups 53 ps apart (run r39). The trunk runs from the pin
+north to the spine and east and west along it, and the clock gates that
+synthesis gives one to each enable are copied for each patch of about 50 um of
+registers and stand among them. After the tree the SRAMs' clock gates hang on
+the tree 38 ps ahead of their unit's registers, the tree is evened, and it is
+evened again on its first global route; global route then aims each SRAM
+again, on the global routes, with a correction for routing measured SRAM by
+SRAM. Four groups of registers take their clock from a branch of their own:
+
+- the core reset synchronizer's first stage, about 35 ps ahead of the mean at
+  the fast corner, so that the reset wire meets both its functional bound and
+  its hold in shift mode; both stages stand beside ``rst_n``,
+- the sequencer's five state registers, 30 ps ahead, since they start the
+  deepest paths of the top, into the scalar unit's shift amounts,
+- the registers behind the capture inputs, ``wgt_ready`` and the scan inputs,
+  within 10 ps of the registers' mean arrival, from which their ports' minimum
+  delay counts (finding 30); each chain starts on a register of ``clk``, not
+  on an APB register behind the test clock multiplexer,
+- the tiles, whose ``clk`` pins the builder balances with their insertion
+  delay.
+
+The flow repairs hold on every input port path but the resets' to 25 ps in
+both modes, with the ports' minimum delay set to -25 ps in its constraints
+alone. The routed tree's register latency at SS is 342 ps; the tiles'
+registers lie within that of the top's (see *Almach-DPD verification* and
+run r39 for the skew).
 
 Eight scan chains run through the derivative. Chain K enters at
 ``scan_in[K]``, passes one eighth of the top's flops (856 or 857), stitched by
@@ -1098,24 +1153,30 @@ SRAMs                       2,809.0 um²         22,471.7 um²        4,915.7 um
 Total                       4,935.5 um²         39,483.7 um²        10,343.3 um²
 ==========================  ==================  ==================  ==================
 
-Together they take 49,827 um², so 62% gives a die of 80,366 um², 400.9 by
-200.5 um at 2:1. That die holds the eight tiles (2 x 86.67 um of its height)
-with a spine of only about 23 um, against the 48.6 um that the first pass
-needed to route the top. The die of the first pass is 414.342 by 226.260 um
-(93,750 um²), where the same areas fill 53.1%, and the placed and routed cells
-57.6%. Reaching the 62% die needs the top's east-west nets to use the area over
-the tiles, or a tile that is lower than its SRAMs' 84 um.
+Together they take 49,827 um². Utilization is counted as for the released
+block: these areas over the *core*, where the base's snapped core read 61.9%,
+and the die is the core with the base's core margin of 2.16 um on every side.
+At 62% the core holds 80,366 um², about 401 by 200.5 um at 2:1. Rounded up
+to the grid it would be 400.95 by 200.88 um and the die 83,161 um², over the
+limit of 83,100 um², so the floorplan rounds the core down: 400.95 by 200.34
+um, 7,425 sites of 0.054 um by 371 pairs of 0.54 um rows, and a die of 405.27
+by 204.66 um, 82,943 um², 1.98:1, where the same areas fill 62.03% of the core
+(finding 31). The top's floorplan step prints both figures from its own
+synthesis, 62.06% and 82,942.6 um² (run r39). The first pass, whose top
+routed no signal over a tile, needed a die of 414.342 by 226.260 um and an
+earlier version of this section gave the die, not the core, 62%; both are
+superseded.
 
 Power, drop and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Static IR drop is shared out between the levels, since their drops add: at
 most 1% in the tile from its M7 supply pins, and at most 2% in the top to the
-tiles' pins. The sign-off reads 0.25% in the tile (run r33) and 0.78% in the
-top (run r34), 1.03% together against 3%, which ``make dpd8-ir-sum`` checks.
-The tile's power at the top is its own run's, 15.3 mW with its two SRAMs at
-3.5 mW each, and the whole derivative draws 150.7 mW on the workload. Power
-has no bound at the derivative.
+tiles' pins. The sign-off reads 0.18% in the tile and 0.90% in the top (run
+r40), 1.08% together against 3%, which ``make dpd8-ir-sum`` checks. The tile's
+power at the top is its own run's, 15.3 mW with its two SRAMs at 3.5 mW each,
+and the whole derivative draws 151.6 mW on the workload. Power has no bound at
+the derivative.
 
 ``almach_dpd8_lane`` signs off first, with its own port budgets, and
 ``almach_dpd8`` lists the tile as a hardened block with its LEF, GDS and

@@ -258,7 +258,7 @@ the control draw were caught, as in the base.
 Eight-lane derivative
 ---------------------
 
-The derivative ``almach_dpd8`` is verified at its top with the locked bench,
+The derivative ``almach_dpd8`` is verified at its top with the project's bench,
 which ``make dpd8-bench-source`` copies into the build with two lines changed:
 the bench's lane count is 8 and the design under test is ``almach_dpd8``. The
 target fails if either line is not found exactly once or if any other line
@@ -279,7 +279,7 @@ Capture interval                       4 cycles    4 (32/LANES)
 Iteration                              4243        4296
 =====================================  ==========  ==============
 
-The locked bench holds the residual latency at exactly 19 cycles, so the
+The bench holds the residual latency at exactly 19 cycles, so the
 tile's command register cannot add a cycle there. The sequencer issues each
 capture command one cycle earlier instead, and it reaches the lanes at the
 same edge as in the flat design. The row drain takes one more cycle, which
