@@ -62,3 +62,13 @@ r34_top_signoff,2026-12-25,45a88b5,signoff (top),1.2,0.0,-11.7,,0,7743.4,58048
 r34_flat_timing,2026-12-25,45a88b5,flat timing (both levels),5.6,0.0,-18.8,,,,
 r35_ci_time,2026-12-25,a626921,.ci/run 52 of 52 in 1704 s,,,,,,,
 r36_bench,2026-12-25,2a34443,bench of five configurations and mutants (top 26 of 30 by its own bench),,,,,,,
+r37_post_cts_shared,2026-12-25,e1cbaaf,final DEFs and netlists of base eco and metal equal release 1.2,,,,,,,
+r38_tile_route,2026-12-25,e1cbaaf,route (tile on M2 to M5),9.7,0.0,9.5,0,0,2329.5,24106
+r39_top_fp_grt,2026-12-25,uncommitted,global route (top on the early abstract),-71.3,-5019.1,3.5,0,,,66233
+r39_top_try2_route,2026-12-25,uncommitted,route (top),-8.3,-8.3,9.9,0,0,,
+r39_top_try6_route,2026-12-25,uncommitted,route (top),6.3,0.0,8.7,0,0,7973.2,60625
+r39_top_try10_route,2026-12-25,bb439e8,route (top),22.4,0.0,8.2,0,0,,
+r40_tile_signoff,2026-12-25,e1cbaaf,signoff (tile; record open),26.8,0.0,8.2,,0,2329.5,15327
+r40_top_try6_signoff,2026-12-25,uncommitted,signoff (top; pending row and levels),10.9,0.0,8.0,,0,7973.2,60625
+r40_top_try10_slack,2026-12-25,bb439e8,signoff --only slack (top),25.1,0.0,6.2,,,,
+r40_flat_timing,2026-12-25,bb439e8,flat timing (both levels),24.8,0.0,4.7,,,,
