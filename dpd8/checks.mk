@@ -193,7 +193,8 @@ dpd8-flat-timing:
 
 # Expect the check to read a good session, to fail on a garbled session, a cut session and a missing file, and to
 # fail on a slow boundary net
-# The slow net is sum_valid of the tile at SS, whose resistance and capacitance grow a hundredfold.
+# The slow net is sum_valid of the tile at SS, whose resistance and capacitance grow a thousandfold: a hundredfold
+# left the routed tile of part 2 13.1 ps of setup there (run r43).
 selftest-dpd8-flat-timing:
 	@$(call checks_need,$@,$(DPD8_TIMING_TOOL),timing)
 	@for part in good garbled cut; do \
@@ -215,7 +216,7 @@ selftest-dpd8-flat-timing:
 	    $(DPD8_FLAT_CORNERS),--mode func constraints/dpd8_func.sdc)
 	@mkdir -p $(DPD8_FLAT_WORK)/selftest/slow_net
 	@python3 scripts/dpd8_spoil_spef.py $(call dpd8_flat_spef,almach_dpd8_lane,SS) \
-	    $(DPD8_FLAT_WORK)/selftest/slow_net/tile_SS.spef --net sum_valid --scale 100
+	    $(DPD8_FLAT_WORK)/selftest/slow_net/tile_SS.spef --net sum_valid --scale 1000
 	@$(RUN_CHECK) --expect-fail flat-timing $(DPD8_FLAT_WORK)/selftest/slow_net.log \
 	    $(call dpd8_flat,$(DPD8_FLAT_WORK)/selftest/slow_net,$(DPD8_FLAT_TOP_NETLIST),$(DPD8_FLAT_TILE_NETLIST),\
 	    $(call dpd8_flat_corner,SS,$(call dpd8_flat_spef,almach_dpd8,SS),$(DPD8_FLAT_WORK)/selftest/slow_net/tile_SS.spef),\
