@@ -519,8 +519,8 @@ of the plan's review; each is now covered by a run of part 2.
      - The top routes over the tiles on M6 and M7 between their straps; its
        own M5 to M7 straps stay off the tiles. The cut's demand and supply are
        the global-route target in the plan.
-     - Run r39: 992 nets against 3,290 derated tracks at the cut (M2 373 of
-       527, M4 378 of 421, M6 241 of 2,340), no edge short of tracks, no
+     - Run r39: 1,020 nets against 3,290 derated tracks at the cut (M2 391 of
+       527, M4 385 of 421, M6 244 of 2,340), no edge short of tracks, no
        router violation; the floorplan check's rules on straps and signals
        over the tiles.
    * - 30: port input hold is smaller than the top's skew. ``scan_in[4]``
@@ -531,8 +531,10 @@ of the plan's review; each is now covered by a run of part 2.
        each chain starts on a register of ``clk``, not on an APB register
        behind the test clock multiplexer; the flow repairs hold on input port
        paths to 25 ps in both modes, the resets aside.
-     - Run r39 and the sign-off and flat timing of part 2: hold at FF in both
-       modes on every input port path.
+     - Runs r39 to r43: the top's sign-off meets hold at FF in both modes
+       (+6.2 ps worst, on no port path), and the flat timing reads +4.7 ps in
+       functional and +6.2 ps in shift mode at FF, against -11.7 and -18.8 ps
+       on ``scan_in[4]`` in run r34.
    * - 31: the stated core does not snap into the die limit: rounded up, the
        die is 83,161 um², 61 um² over.
      - minor

@@ -1072,10 +1072,10 @@ tile columns 0 and 1, 1 um inside lane 0's east edge, across the core:
 ====================  ==========  ==============  ============  =============
 Layer                 Free span   Tracks          Derated       Demand (r39)
 ====================  ==========  ==============  ============  =============
-M2 (spine only)       25.3 um     703             527           372 nets
-M4 (spine only)       27.0 um     562             421           377 nets
-M6 (over the tiles)   176.2 um    2,753           2,340         238 nets
-Together                                          3,290         987 nets
+M2 (spine only)       25.3 um     703             527           391 nets
+M4 (spine only)       27.0 um     562             421           385 nets
+M6 (over the tiles)   176.2 um    2,753           2,340         244 nets
+Together                                          3,290         1,020 nets
 ====================  ==========  ==============  ============  =============
 
 ``make`` prints these figures at each global route of the top with
@@ -1114,9 +1114,12 @@ SRAM. Four groups of registers take their clock from a branch of their own:
 
 The flow repairs hold on every input port path but the resets' to 25 ps in
 both modes, with the ports' minimum delay set to -25 ps in its constraints
-alone. The routed tree's register latency at SS is 342 ps; the tiles'
-registers lie within that of the top's (see *Almach-DPD verification* and
-run r39 for the skew).
+alone. The routed tree's register latency at SS is 342 ps on the mean, and
+its register skew 32.1 ps over all registers but the six clocked early on
+purpose, 17.3 ps from the 1st to the 99th percentile (run r39, try 10); the
+tiles' registers lie 1.2 ps later than the top's on the mean at SS and 4.5 ps
+earlier at FF in the flat timing (run r40). The hold buffers number 2,530,
+against 2,150 in run r34 before the tree changed.
 
 Eight scan chains run through the derivative. Chain K enters at
 ``scan_in[K]``, passes one eighth of the top's flops (856 or 857), stitched by
@@ -1173,9 +1176,9 @@ Power, drop and sign-off
 Static IR drop is shared out between the levels, since their drops add: at
 most 1% in the tile from its M7 supply pins, and at most 2% in the top to the
 tiles' pins. The sign-off reads 0.18% in the tile and 0.90% in the top (run
-r40), 1.08% together against 3%, which ``make dpd8-ir-sum`` checks. The tile's
+r43), 1.08% together against 3%, which ``make dpd8-ir-sum`` checks. The tile's
 power at the top is its own run's, 15.3 mW with its two SRAMs at 3.5 mW each,
-and the whole derivative draws 151.6 mW on the workload. Power has no bound at
+and the whole derivative draws 151.8 mW on the workload (run r43). Power has no bound at
 the derivative.
 
 ``almach_dpd8_lane`` signs off first, with its own port budgets, and

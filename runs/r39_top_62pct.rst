@@ -4,9 +4,11 @@ Top of the derivative on the 2:1 die at 62%, routing over the tiles
 The top was laid out again on the outline that the specification fixes at RTL
 freeze (*Almach-DPD design plan*, *Size and RTL freeze* and *Top level
 floorplan*; findings 29 to 31), with the tile of run r38. Every try ran
-``make top8-final`` (or as far as global route) at 4 threads; tries 1 to 8
+``make top8-final`` (or as far as global route) at 4 threads; tries 1 to 10
 stand on the routed tile's views, the floorplan try on the tile's early
-abstract. Commit 740758f holds the flow of try 8.
+abstract. Commit bb439e8 holds the flow of try 10, the top in use, which the
+clean-clone ``make signoff`` of run r43 rebuilt byte for byte (DEF sha256
+78f1c29b1dda...).
 
 Floorplan
 ---------
@@ -30,28 +32,28 @@ placed cells from 33,731 synthesized) were counted by origin with
 ``scripts/dpd8_cell_classes.tcl``:
 
 ====================================  ===============  ===============
-Class                                 Run r34          This run, try 8
+Class                                 Run r34          This run, try 10
 ====================================  ===============  ===============
-Synthesized cells                     33,332           32,706
-Buffers of the global-route repair    14,232           15,994
+Synthesized cells                     33,332           32,813
+Buffers of the global-route repair    14,232           15,275
 for edges into or over blocks
-Setup repair                          5,956            7,576
-Hold repair                           2,150            2,927
-Clock tree                            766              946
-Clock gate copies                     138              166
-Wire length repair                    361              243
+Setup repair                          5,956            7,647
+Hold repair                           2,150            2,530
+Clock tree                            766              1,008
+Clock gate copies                     138              175
+Wire length repair                    361              214
 Spares                                871              611
-Port buffers                          242              176
-Other                                 0                56
-Placed cells, taps and fillers aside  58,048           61,401
-Their area                            7,743.4 um²      8,086.7 um²
+Port buffers                          242              163
+Other                                 0                58
+Placed cells, taps and fillers aside  58,048           60,494
+Their area                            7,743.4 um²      7,936.9 um²
 ====================================  ===============  ===============
 
 The largest class comes from the repair after global route, which buffers
 13,500 to 13,700 nets into or over hardened blocks for sharper edges in every
 try, with or without routes over the tiles, and no limit of the sign-off asks
 for it; it is not the spine's detours. The setup repair grew with the tighter
-tree and the hold repair with the 25 ps hold margin on port paths. The 8,087
+tree and the hold repair with the 25 ps hold margin on port paths. The 7,937
 um² fit the top's own area of 28,571 um² at 28%.
 
 Tries
@@ -78,6 +80,8 @@ c      clock wires on M5 to M7                                 -70.8 ps         
                                                                at CTS
 7      SRAMs aimed again on the global routes at 34 ps         +2.0 ps    +10.3 ps
 8      each SRAM corrected by its routing shift of try 7       +3.9 ps    +9.1 ps   48.7 ps
+9      10 ps of setup in the repair on the routed wires        +10.7 ps   +9.0 ps
+10     20 ps on the reset's wire bound in the flow alone       +22.4 ps   +8.2 ps   32.1 ps
 =====  ======================================================  =========  ========  ==============
 
 GR: global route; CTS: after the tree. The register skew is that of
@@ -114,34 +118,43 @@ What decided each step:
 - 7 and 8: the SRAM leads after routing were 25.9 to 52.1 ps in try 4 and 28.3
   to 43.8 ps in try 7, so global route aims each SRAM again on its global
   routes, and in try 8 with a correction per SRAM for the shift measured from
-  try 7's global route to its extracted layout.
+  try 7's global route to its extracted layout: all seven came out within 25
+  to 40 ps.
+- 8 to 10: the sign-off read the reset's wire bound 1.5 ps short where the
+  flow read +3.9 ps, since the two take another register as the one nearest
+  the mean arrival, whose latency counts in the bound; 10 ps of setup in the
+  routed repair left it 1.3 ps short, and 20 ps kept on the bound in the flow's
+  constraints alone closed it (run r40).
 
-Try 8, the top in use
----------------------
+Try 10, the top in use
+----------------------
 
 ====================================  ===============================
 Figure                                Value
 ====================================  ===============================
-Setup slack, SS                       +3.9 ps
-Hold slack, FF, functional and shift  +10.0 and +9.1 ps
-Hold slack, SS                        +30.4 ps
-Paths into and out of the tiles, SS   input setup +86.7, output setup +18.8 ps
-Register latency at SS, top and       345.1 and 344.8 ps (the flow's own
-tiles (late edge, means)              report: 319.6 and 333.5 ps on the
-                                      mid edge)
-Register skew at SS                   48.7 ps (all but six early on
-                                      purpose), 35.0 ps from the 1st to the
+Setup slack, SS (flow)                +22.4 ps
+Hold slack, FF, functional and shift  +8.2 ps (flow)
+Register latency at SS, top and       342.0 and 345.8 ps (late edge,
+tiles                                 means)
+Register skew at SS                   32.1 ps (all but six early on
+                                      purpose), 17.3 ps from the 1st to the
                                       99th percentile
-SRAM leads at FF                      capture a 30.7, b 32.7; vector store
-                                      q 29.1, 37.6, r 38.1, 36.1; weight
-                                      39.1 ps
-Global route                          no edge short of tracks, 73 over the
-                                      derated capacity; M4 34.7%, M6 14.1%
-Track demand at the cut               992 nets against 3,290 derated tracks
+SRAM leads at FF                      capture a 37.1, b 29.6; vector store
+                                      q 34.9, 31.8, r 28.4, 26.3; weight
+                                      32.1 ps
+Hold buffers                          2,530 (2,150 in run r34)
+Global route                          no edge short of tracks, 107 over the
+                                      derated capacity; M4 34.6%, M6 14.0%
+Track demand at the cut               1,020 nets against 3,290 derated
+                                      tracks (M2 391 of 527, M4 385 of 421,
+                                      M6 244 of 2,340)
 Detailed route                        0 violations
 ====================================  ===============================
 
-The register skew misses the plan's target of about 30 ps; it is below the
-65.2 ps of run r34's sign-off. The tiles' registers are clocked within the
-top's at SS (by 0.3 ps on the mean) and at FF (-5.8 ps, 215.7 against
-221.5 ps).
+The register skew is 32.1 ps against the plan's target of about 30 ps, from
+65.2 ps by the sign-off's count in run r34; the sign-off's own figure for this
+layout is 75.4 ps, since it counts the six registers clocked early on purpose.
+The tiles' registers are clocked within the top's: 3.8 ps later on the mean at
+SS by this script, +1.2 and -4.5 ps at SS and FF by the flat timing (run
+r40). The hold buffers rose by 380 over run r34, for the 25 ps margin on the
+input ports.
