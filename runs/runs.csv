@@ -72,3 +72,6 @@ r40_tile_signoff,2026-12-25,e1cbaaf,signoff (tile; record open),26.8,0.0,8.2,,0,
 r40_top_try6_signoff,2026-12-25,uncommitted,signoff (top; pending row and levels),10.9,0.0,8.0,,0,7973.2,60625
 r40_top_try10_slack,2026-12-25,bb439e8,signoff --only slack (top),25.1,0.0,6.2,,,,
 r40_flat_timing,2026-12-25,bb439e8,flat timing (both levels),24.8,0.0,4.7,,,,
+r41_ci_dpd8_group,2026-12-26,c024efa,CI eight-lane group 13 of 13 in 1033 s of steps (abstract top -26.3 ps listed),,,,,,,
+r43_tile_signoff,2026-12-26,040f99b,signoff --record (tile) in clean-clone make signoff,26.8,0.0,8.2,,0,2329.5,15327
+r43_top_signoff,2026-12-26,040f99b,signoff --record (top) in clean-clone make signoff,25.1,0.0,6.2,,0,7936.9,60494
