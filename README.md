@@ -353,7 +353,14 @@ and scan check, the shift simulation of the eight chains on the flat netlist,
 and the self-tests of its own checks. On commit a626921 `.ci/run` passed 52
 of 52 steps in 28.4 minutes on an otherwise idle machine (run r35, *CI time
 with the eight-lane derivative*); the four-lane group set the time, and the
-eight-lane group took 14 minutes beside it. The flat timing and its selftest
+eight-lane group took 14 minutes beside it. With part 2's layouts the
+eight-lane group passed 13 of 13 steps in 1,033 s of steps on a clean clone of
+commit c024efa (run r41), and the four-lane bench with the added cases took
+273 s in CI's bench step. `.ci/run` was not timed again on the final commit:
+the clean-clone `make signoff` of run r43 held the machine until 02:44, and
+the one attempt after it was started with a cleared environment, which left
+the flow's home unset, and stopped in synthesis after 2 s; the landing's CI
+run gives the time. The flat timing and its selftest
 need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
