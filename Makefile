@@ -85,7 +85,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | check-tools
 # Default goal: the routed base and its hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all
-all: final views
+all: final views handoff-dpd8
 
 # ==============================================================================
 # Layout
@@ -513,6 +513,7 @@ include dpd8/bench.mk
 include dpd8/tile.mk
 include dpd8/top.mk
 include dpd8/checks.mk
+include dpd8/handoff.mk
 
 .PHONY: clean-flow
 clean-flow:

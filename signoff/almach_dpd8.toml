@@ -7,19 +7,32 @@ patience = 2
 [vars]
 top = "build/dpd8/top"
 tile = "build/dpd8/tile"
+handoff = "build/dpd8/handoff"
 
 [files]
 synth = "$top/results/asap7/almach_dpd8/base/1_2_yosys.v"
 def = "$top/almach_dpd8.final.def"
 gds = "$top/results/asap7/almach_dpd8/base/6_final.gds"
 
-# Lane tile, hardened, with the views of the routed tile
+# Lane tile, hardened, with its hand-off views
+# The top was laid out on the routed tile's layout views, whose timing models rest on the router's own extraction.
+# The hand-off views have the same abstract and GDS, and timing models on parasitics extracted as the sign-off
+# extracts them, so the top is signed off on those.
 [[macro]]
 name = "dpd_lane_tile"
-lef = "$tile/views/dpd_lane_tile.lef"
-gds = "$tile/views/dpd_lane_tile.gds"
-lib = { slow = "$tile/views/dpd_lane_tile_ss.lib", typical = "$tile/views/dpd_lane_tile_tt.lib", fast = "$tile/views/dpd_lane_tile_ff.lib" }
+lef = "$handoff/tile/dpd_lane_tile.lef"
+gds = "$handoff/tile/dpd_lane_tile.gds"
+lib = { slow = "$handoff/tile/dpd_lane_tile_ss.lib", typical = "$handoff/tile/dpd_lane_tile_tt.lib", fast = "$handoff/tile/dpd_lane_tile_ff.lib" }
 report = "build/signoff/almach_dpd8_lane/report.json"
+
+# Committed hand-off views of the top, written by make handoff-top and copied by make views-dpd8-commit
+[[rebuilt]]
+committed = "views/dpd8/top/*.lib"
+built = "$handoff/top/almach_dpd8_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd8/top/almach_dpd8.lef"
+built = "$handoff/top/almach_dpd8.lef"
 
 # SRAM simulation models with plain writes
 [[macro]]

@@ -11,6 +11,15 @@ synth = "$tile/results/asap7/almach_dpd8_lane/base/1_2_yosys.v"
 def = "$tile/almach_dpd8_lane.final.def"
 gds = "$tile/results/asap7/almach_dpd8_lane/base/6_final.gds"
 
+# Committed hand-off views of the tile, written by make handoff-tile and copied by make views-dpd8-commit
+[[rebuilt]]
+committed = "views/dpd8/tile/*.lib"
+built = "build/dpd8/handoff/tile/dpd_lane_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd8/tile/dpd_lane_tile.lef"
+built = "build/dpd8/handoff/tile/dpd_lane_tile.lef"
+
 # SRAM simulation models with plain writes
 # The tile is tested where it stands, in the top's bench, which also runs the top's SRAMs.
 [[macro]]
