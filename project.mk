@@ -50,11 +50,12 @@ signoff: final eco metal views views-eco views-metal $(ECO_DESIGN) $(METAL_DESIG
 SIGNOFF_DPD8_LANE_CONFIG := signoff/almach_dpd8_lane.toml
 SIGNOFF_DPD8_CONFIG := signoff/almach_dpd8.toml
 .PHONY: signoff-dpd8
-signoff-dpd8: dpd8-bench-source tile-final tile-views
+signoff-dpd8: dpd8-bench-source tile-final tile-views handoff-tile
 	signoff run $(SIGNOFF_DPD8_LANE_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory top8-final
+	$(MAKE) --no-print-directory top8-final handoff-top
 	signoff run $(SIGNOFF_DPD8_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory selftest-dpd8-flat-timing dpd8-checks dpd8-bench dpd8-reset-x dpd8-flow-slack
+	$(MAKE) --no-print-directory selftest-dpd8-flat-timing dpd8-checks dpd8-bench dpd8-reset-x dpd8-flow-slack \
+	    check-handoff-dpd8 selftest-handoff-dpd8
 
 # Negative slack of the derivative's routed levels, unless listed as pending
 DPD8_TILE_ROUTE_REPORTS = $(foreach corner,slow fast shift_slow shift_fast,$(TILE_REPORTS)/route_$(corner).txt)
@@ -128,7 +129,7 @@ DPD8_CI_STEPS := dpd8-bench-signoff:ci-dpd8-signoff-bench dpd8-bench-selftest:se
                  dpd8-reset-x:dpd8-reset-x dpd8-reset-x-selftest:selftest-dpd8-reset-x dpd8-layout:ci-dpd8-layout \
                  dpd8-views:ci-dpd8-views dpd8-abstract-selftest:tile-selftest-abstract dpd8-early:ci-dpd8-early \
                  dpd8-flow-slack:ci-dpd8-flow-slack dpd8-equiv:ci-dpd8-equiv dpd8-floorplan:ci-dpd8-floorplan \
-                 dpd8-scan-shift:ci-dpd8-scan-shift dpd8-selftests:ci-dpd8-selftests
+                 dpd8-scan-shift:ci-dpd8-scan-shift dpd8-selftests:ci-dpd8-selftests dpd8-handoff:ci-dpd8-handoff
 
 # Separators for the step lists
 comma := ,

@@ -19,13 +19,17 @@ fail() {
 test -n "${LAYOUT_TOOL:-}" || fail "no layout tool is set"
 test -n "${VIEWS_SDC:-}" || fail "no constraints are set"
 test -n "${VIEWS_CORNERS:-}" || fail "no corners are set"
-echo "views: $revision, layout $layout, models in $views"
+# The block's cell and the prefix of its view files: the four-lane block's unless set
+cell=${VIEWS_CELL:-almach_dpd}
+prefix=${VIEWS_PREFIX:-almach_dpd}
+echo "views: $revision, layout $layout, models of $cell in $views"
 
 # Run a session: label, log, settings
 session() {
     local label=$1 log=$2
     shift 2
-    env VIEWS_LABEL="$label" VIEWS_SDC="$VIEWS_SDC" VIEWS_PERIOD="${VIEWS_PERIOD:-}" "$@" \
+    env VIEWS_LABEL="$label" VIEWS_CELL="$cell" VIEWS_SDC="$VIEWS_SDC" VIEWS_PERIOD="${VIEWS_PERIOD:-}" \
+        VIEWS_SCAN_EN_FREE="${VIEWS_SCAN_EN_FREE:-}" "$@" \
         "$LAYOUT_TOOL" -no_init -threads "${VIEWS_THREADS:-4}" -exit scripts/check_views.tcl > "$log" 2>&1
     local status=$?
     grep "^views:" "$log"
@@ -46,8 +50,9 @@ for corner in $VIEWS_CORNERS; do
     liberty_variable=VIEWS_LIBERTY_$corner
     block_variable=VIEWS_BLOCK_$corner
     model_variable=VIEWS_MODEL_$corner
-    liberty=${!liberty_variable:-$views/almach_dpd_$corner.lib}
-    spef=$views/almach_dpd_$corner.spef
+    spef_variable=VIEWS_SPEF_$corner
+    liberty=${!liberty_variable:-$views/${prefix}_$corner.lib}
+    spef=${!spef_variable:-$views/${prefix}_$corner.spef}
     block=${!block_variable:-}
     model=${!model_variable:-}
     start=$(date +%s)

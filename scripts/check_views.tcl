@@ -3,6 +3,7 @@
 set session $::env(VIEWS_SESSION)
 set label $::env(VIEWS_LABEL)
 set figures $::env(VIEWS_FIGURES)
+set cell $::env(VIEWS_CELL)
 
 proc fail {message} {
     puts "views: $::label: FAIL, $message"
@@ -42,7 +43,7 @@ proc write_wrapper {path ports cell} {
     }
     set handle [open $path w]
     puts $handle "// One instance of $cell under the ports of the block, written by scripts/check_views.tcl"
-    puts $handle "module almach_dpd_view ([join $order {, }]);"
+    puts $handle "module ${cell}_view ([join $order {, }]);"
     foreach base $order {
         lassign [dict get $ranges $base] direction high low
         if {$high eq ""} {
@@ -82,13 +83,12 @@ if {$session eq "block"} {
         fail "no ports in $::env(VIEWS_BLOCK)"
     }
     read_liberty $::env(VIEWS_LIBERTY)
-    set cell [get_lib_cells -quiet */almach_dpd]
-    if {[llength $cell] != 1} {
-        fail "$::env(VIEWS_LIBERTY) holds no cell almach_dpd"
+    if {[llength [get_lib_cells -quiet */$cell]] != 1} {
+        fail "$::env(VIEWS_LIBERTY) holds no cell $cell"
     }
     set missing {}
     foreach {name direction} $ports {
-        set pin [get_lib_pins -quiet */almach_dpd/$name]
+        set pin [get_lib_pins -quiet */$cell/$name]
         if {![llength $pin]} {
             puts "views: $label: the model has no pin $name"
             dict set missing $name 1
@@ -100,9 +100,9 @@ if {$session eq "block"} {
 
     # Link the model under the wrapper
     set wrapper [file join [file dirname $figures] wrapper.v]
-    write_wrapper $wrapper $ports almach_dpd
+    write_wrapper $wrapper $ports $cell
     read_verilog $wrapper
-    link_design almach_dpd_view
+    link_design ${cell}_view
 }
 
 # Read the constraints as the views are written, with the budgets counted from the clock ports
@@ -110,6 +110,10 @@ if {$session eq "block"} {
 # block. The model has no such pin, so its ports would all differ by that register's clock arrival. The clocks are
 # propagated here instead of by the constraints.
 set ::timing_views 1
+if {[info exists ::env(VIEWS_SCAN_EN_FREE)] && $::env(VIEWS_SCAN_EN_FREE) eq "1"} {
+    # The views were written with scan_en free, so that the model keeps its arcs into the scan muxes
+    set ::scan_en_free 1
+}
 if {[info exists ::env(VIEWS_PERIOD)] && $::env(VIEWS_PERIOD) ne ""} {
     set ::core_period $::env(VIEWS_PERIOD)
 }
@@ -125,13 +129,27 @@ if {$session eq "block"} {
 puts "views: $label: worst setup slack [format %.2f [worst_slack -max]] ps, worst hold slack [format %.2f [worst_slack -min]] ps"
 
 # Find the worst path of a port by one check: port, direction, max or min
+# A bound from an input that ends at a pin with no clock, such as a reset's path into a test mux that case analysis
+# stops, has no form in a timing model, whose arcs end at its registers. Such a path is set aside in
+# ::unclocked_bound, and the worst path to a register is returned where there is one.
 proc worst_path {port direction delay} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set worst ""
-    foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set clocked ""
+    set ::unclocked_bound ""
+    foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 50 -endpoint_path_count 1] {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
             set worst $path
         }
+        if {[get_property $path endpoint_clock_pin] ne "" || ![sta::PathEnd_is_path_delay $path]} {
+            if {$clocked eq "" || [get_property $path slack] < [get_property $clocked slack]} {
+                set clocked $path
+            }
+        }
+    }
+    if {$::session eq "block" && $worst ne "" && $clocked ne "" && $clocked ne $worst} {
+        set ::unclocked_bound [get_property $worst slack]
+        return $clocked
     }
     return $worst
 }
@@ -173,6 +191,9 @@ foreach {name direction} $ports {
             continue
         }
         append line [format " %s %.3f" $check [get_property $path slack]]
+        if {$::unclocked_bound ne ""} {
+            append line [format " %s_unclocked_bound %.3f" $check $::unclocked_bound]
+        }
 
         # Keep the model's arc, clock-to-output delay or constraint, which sets the tolerance
         # Both clocks rise at time zero and reach the model's pins at once, so an output's arrival is its delay.

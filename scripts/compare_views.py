@@ -12,7 +12,7 @@ TOLERANCE_SHARE = 0.01
 TOLERANCE_FLOOR_PS = 0.5
 
 REASONS = {"clock": "clock source", "constant": "held by case analysis", "unconnected": "no load"}
-NUMBERS = {"setup_arc", "hold_arc", "latency"}
+NUMBERS = {"setup_arc", "hold_arc", "latency", "setup_unclocked_bound", "hold_unclocked_bound"}
 SHOWN_FAILURES = 20
 
 
@@ -114,6 +114,14 @@ def compare(block, model):
                 continue
 
             # Timed in both
+            # A bound that ends at a pin with no clock has no form in a model; the block's figure is then that of
+            # its worst path to a register, and the set-aside bound is reported, and fails if it is not met.
+            bound = ours.get(f"{check}_unclocked_bound")
+            if bound is not None:
+                notes.append(f"{name} {check}: its worst bound ends at a pin with no clock ({bound:.2f} ps in the "
+                             f"block), which no timing model holds; compared on its worst path to a register")
+                if bound < 0:
+                    failures.append(f"{label}: the bound to a pin with no clock is missed in the block ({bound:.2f} ps)")
             latency = ours.get("latency", 0.0) if check == "setup" else 0.0
             if latency:
                 notes.append(f"{name} has a bound that ignores clock latency, so the model's setup slack is larger "

@@ -2,6 +2,7 @@
 """Spoiled timing model for the read-back self-test"""
 # Usage: spoil_liberty.py VIEWS CORNER RECIPE OUTPUT
 # A recipe line is one of: use CORNER, scale PIN RELATED_PIN FACTOR, drop PIN, untime PIN, expect PORT.
+import os
 import re
 import sys
 from pathlib import Path
@@ -94,7 +95,7 @@ def main():
     for words in steps:
         if words[0] == "use":
             corner = words[1]
-    source = Path(views) / f"almach_dpd_{corner}.lib"
+    source = Path(views) / f"{os.environ.get('SPOIL_PREFIX', 'almach_dpd')}_{corner}.lib"
     text = source.read_text()
 
     # Apply the changes
