@@ -170,3 +170,36 @@ views-dpd8-commit: handoff-dpd8
 ci-dpd8-handoff: handoff-tile
 	@HANDOFF_PARTS="views sdc" $(RUN_CHECK) handoff $(HANDOFF_CHECK_WORK)/ci_tile.log \
 	    env $(call handoff_tile_check,$(HANDOFF_TILE)) scripts/check_handoff.sh $(HANDOFF_CHECK_WORK)/ci_tile tile
+
+# ==============================================================================
+# Figures of the derivative's integration notes, from the hand-off abstracts, the final DEFs and the sign-off's
+# reports of both levels
+
+DPD8_FIGURES := build/dpd8/integration/figures.txt
+DPD8_FIGURES_SIGNOFF ?= build/signoff
+dpd8_figures = python3 scripts/dpd8_integration_figures.py --top-report $(1)/almach_dpd8/report.json \
+               --tile-report $(1)/almach_dpd8_lane/report.json --top-def $(TOP8_WORK)/almach_dpd8.final.def \
+               --tile-def $(TILE_WORK)/almach_dpd8_lane.final.def
+
+.PHONY: dpd8-integration-figures selftest-dpd8-integration-figures
+dpd8-integration-figures:
+	@mkdir -p $(dir $(DPD8_FIGURES))
+	@{ python3 scripts/integration_figures.py --label top --lef $(HANDOFF_TOP)/almach_dpd8.lef \
+	       --def $(TOP8_WORK)/almach_dpd8.final.def \
+	   && python3 scripts/integration_figures.py --label tile --lef $(HANDOFF_TILE)/dpd_lane_tile.lef \
+	       --def $(TILE_WORK)/almach_dpd8_lane.final.def \
+	   && $(call dpd8_figures,$(DPD8_FIGURES_SIGNOFF)); } > $(DPD8_FIGURES).new 2>&1; \
+	status=$$?; grep -v ": pin " $(DPD8_FIGURES).new; \
+	test $$status = 0 || { echo "dpd8-integration-figures: FAIL, see $(DPD8_FIGURES).new"; exit 1; }
+	@mv $(DPD8_FIGURES).new $(DPD8_FIGURES)
+	@echo "dpd8-integration-figures: PASS, figures in $(DPD8_FIGURES)"
+
+# Expect the figures to fail on a sign-off report cut short
+selftest-dpd8-integration-figures:
+	@rm -rf build/dpd8/integration/selftest && mkdir -p build/dpd8/integration/selftest/almach_dpd8 \
+	    build/dpd8/integration/selftest/almach_dpd8_lane
+	@cp tests/cases/dpd8_figures/cut_report.json build/dpd8/integration/selftest/almach_dpd8/report.json
+	@cp tests/cases/dpd8_figures/cut_report.json build/dpd8/integration/selftest/almach_dpd8_lane/report.json
+	@if $(call dpd8_figures,build/dpd8/integration/selftest); then \
+	    echo "$@: FAIL, the figures passed a report cut short"; exit 1; \
+	else echo "$@: PASS, the figures failed on a report cut short"; fi
