@@ -10,19 +10,37 @@ REVISION ?= base
 SIGNOFF ?= $(BUILD)/signoff/$(if $(filter base,$(REVISION)),almach_dpd,almach_dpd_$(REVISION))
 RUN ?=
 
+# The derivative's levels: make power-breakdown-dpd8 RUN=r45 SIGNOFF_ROOT=folder
+# The tile's cells are all one lane; the top's units are those of almach_dpd under u_dpd., with the tiles as
+# hardened blocks, each counted with its own run's power.
+POWER_WRAPPER ?=
+POWER_UNIT ?=
+POWER_BLOCKS ?=
+POWER_BLOCK_REPORT ?=
+SIGNOFF_ROOT ?= $(BUILD)/signoff
+
 # Breakdowns in the order of the table's columns, each with its release
 # The first tables compare release 1.0 with 1.1, before and after the SRAM clock gates, and the second give the three
 # revisions of release 1.2.
 POWER_CSVS ?= 1.0:runs/power/r21_base.csv 1.0:runs/power/r21_eco.csv 1.1:runs/power/r24_base.csv 1.1:runs/power/r24_eco.csv
 POWER_CSVS_RELEASE ?= 1.2:runs/power/r28_base.csv 1.2:runs/power/r28_eco.csv 1.2:runs/power/r28_metal.csv
 
-.PHONY: power-breakdown power-table power-table-selftest
+.PHONY: power-breakdown power-breakdown-dpd8 power-table power-table-selftest
+
+power-breakdown-dpd8:
+	@$(MAKE) --no-print-directory power-breakdown RUN=$(RUN) REVISION=dpd8_tile SIGNOFF=$(SIGNOFF_ROOT)/almach_dpd8_lane \
+	    POWER_LIMITS=signoff/almach_dpd8_lane.limits.toml POWER_UNIT=lane
+	@$(MAKE) --no-print-directory power-breakdown RUN=$(RUN) REVISION=dpd8_top SIGNOFF=$(SIGNOFF_ROOT)/almach_dpd8 \
+	    POWER_LIMITS=signoff/almach_dpd8.limits.toml POWER_WRAPPER=u_dpd. POWER_BLOCKS=dpd_lane_tile \
+	    POWER_BLOCK_REPORT=$(SIGNOFF_ROOT)/almach_dpd8_lane/report.json
 
 power-breakdown:
 	@test -n "$(RUN)" || { echo "power-breakdown: FAIL, name the run, as in make power-breakdown RUN=r21"; exit 1; }
 	@mkdir -p runs/power
 	@python3 scripts/power_breakdown.py --signoff $(SIGNOFF) --libs "$(POWER_LIBS)" --limits $(POWER_LIMITS) \
-	    --revision $(REVISION) --run $(RUN) --output runs/power/$(RUN)_$(REVISION).csv
+	    --revision $(REVISION) --run $(RUN) --output runs/power/$(RUN)_$(REVISION).csv \
+	    $(if $(POWER_WRAPPER),--wrapper $(POWER_WRAPPER)) $(if $(POWER_UNIT),--unit $(POWER_UNIT)) \
+	    $(if $(POWER_BLOCKS),--blocks "$(POWER_BLOCKS)") $(if $(POWER_BLOCK_REPORT),--block-report $(POWER_BLOCK_REPORT))
 
 power-table:
 	@python3 scripts/power_table.py $(addprefix --input ,$(POWER_CSVS)) --output doc/power_table.rst

@@ -18,12 +18,13 @@ CLASSES = ["sram_clock", "sram_access", "sram_leakage", "sram_fixed", "registers
            "combinational", "physical"]
 FIELDS = ["section", "unit", "item", "instances", "internal_mw", "switching_mw", "leakage_mw", "total_mw",
           "toggles_per_s", "duty"]
+BLOCKS = "hardened_blocks"
 TSV_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE_MW = 0.05
 
 # SRAM groups of rtl/almach_dpd.sv, by instance name
 SRAM_GROUPS = [
-    ("lanes", re.compile(r"g_lane\[\d+\]\.u_lane\.g_delay\[\d+\]\.u_basis_[ab]\.u_macro")),
+    ("lanes", re.compile(r"(?:g_lane\[\d+\]\.)?u_lane\.g_delay\[\d+\]\.u_basis_[ab]\.u_macro")),
     ("capture", re.compile(r"u_capture\.u_store_[ab]\.u_macro")),
     ("q_store", re.compile(r"u_vector_store\.u_q_[ab]\.u_macro")),
     ("r_store", re.compile(r"u_vector_store\.u_r_[ab]\.u_macro")),
@@ -228,7 +229,9 @@ def read_fixed_share(path):
 # ==============================================================================
 # Classes
 
-def sram_group(name):
+def sram_group(name, wrapper=""):
+    if wrapper and name.startswith(wrapper):
+        name = name[len(wrapper):]
     for key, pattern in SRAM_GROUPS:
         if pattern.fullmatch(name):
             return key
@@ -326,7 +329,7 @@ class Sum:
         return self.internal + self.switching + self.leakage + self.fixed
 
 
-def breakdown(folder, netlist_path, lib_paths, limits_path):
+def breakdown(folder, netlist_path, lib_paths, limits_path, wrapper="", single_unit=None, blocks=(), block_mw=0.0):
     start = time.time()
 
     def progress(text):
@@ -343,6 +346,9 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
         raise PowerError(f"{folder}/power: no macro view")
     energies = {}
     for path in macro_paths:
+        if blocks and any(re.search(rf"^\s*cell\s*\(\s*\"?{re.escape(block)}\"?\s*\)", open(path).read(), re.M)
+                          for block in blocks):
+            continue
         energies.update(read_clock_energy(path))
     share = read_fixed_share(limits_path)
     cells = units.read_liberty(lib_paths + macro_paths)
@@ -352,7 +358,11 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
     progress(f"{len(cells)} cells, {len(gates)} clock gates and {len(energies)} SRAM views read")
 
     design = units.design_from_verilog(need(netlist_path), cells)
-    owner, _ = units.ownership(design)
+    # A hardened level names its cells after its own hierarchy, so all its cells may be given one unit
+    if single_unit:
+        owner = {name: single_unit for name in design.masters}
+    else:
+        owner, _ = units.ownership(design, wrapper)
     progress(f"{len(design.masters):,} instances in {shown(netlist_path)}")
 
     # Match the netlist to the power table
@@ -369,7 +379,7 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
     tree = clock_tree(design, buffers)
     parts = tree_parts(design, tree, gates, srams)
 
-    classes = {key: Sum() for key in CLASSES}
+    classes = {key: Sum() for key in CLASSES + [BLOCKS]}
     by_unit = {}
     groups = {}
     gating = {}
@@ -402,7 +412,7 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
             add(unit, "sram_access", internal=internal - clock, switching=switching)
             add(unit, "sram_leakage", leakage=leakage)
             add(unit, "sram_fixed", fixed=share[cell] * 1e-3)
-            group = groups.setdefault(sram_group(name), {"clock": Sum(), "access": Sum(), "leakage": Sum(),
+            group = groups.setdefault(sram_group(name, wrapper), {"clock": Sum(), "access": Sum(), "leakage": Sum(),
                                                          "toggles": 0.0, "enable": 0.0, "enable_duty": 0.0})
             group["clock"].add(internal=clock)
             group["access"].add(internal=internal - clock, switching=switching)
@@ -410,6 +420,9 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
             group["toggles"] += toggles[0]
             group["enable"] += enable[0]
             group["enable_duty"] += enable[1]
+        elif cell in blocks:
+            # The sign-off counts a hardened block with its own run's workload power
+            add(unit, BLOCKS, internal=internal, switching=switching, leakage=leakage, fixed=block_mw * 1e-3)
         elif cells[cell].register or cell in latches:
             add(unit, "registers", internal=internal, switching=switching, leakage=leakage)
             net = clock_pin_net(design, cells, name)
@@ -456,10 +469,12 @@ def breakdown(folder, netlist_path, lib_paths, limits_path):
                      f"{value.switching * 1e3:.6f}", f"{value.leakage * 1e3:.6f}", f"{value.total * 1e3:.6f}",
                      toggles, duty])
 
-    for key in CLASSES:
+    # Hardened blocks get a class of their own, only where there are any
+    shown_classes = CLASSES + ([BLOCKS] if classes[BLOCKS].instances else [])
+    for key in shown_classes:
         row("class", "all", key, classes[key])
     for unit in sorted(by_unit):
-        for key in CLASSES:
+        for key in shown_classes:
             if key in by_unit[unit]:
                 row("unit", unit, key, by_unit[unit][key])
     for key, _ in SRAM_GROUPS:
@@ -498,12 +513,18 @@ def main():
     parser.add_argument("--run", required=True, help="run name, such as r21")
     parser.add_argument("--output", required=True, help="CSV to write")
     parser.add_argument("--target", default="make power-breakdown", help="the make target named in the CSV")
+    parser.add_argument("--wrapper", default="", help="instance of almach_dpd in a level above it, such as u_dpd.")
+    parser.add_argument("--unit", help="one unit for every cell, for a hardened level")
+    parser.add_argument("--blocks", default="", help="masters of hardened blocks inside, separated by spaces")
+    parser.add_argument("--block-report", help="report.json of the blocks' own sign-off, whose power each copy adds")
     args = parser.parse_args()
 
     netlist_path = args.netlist or os.path.join(args.signoff, "layout", "final.v")
     print(f"power-breakdown: run {args.run}, revision {args.revision}, {shown(args.signoff)}", flush=True)
     try:
-        rows = breakdown(args.signoff, netlist_path, args.libs.split(), args.limits)
+        block_mw = read_report(args.block_report)["power_mw"] if args.block_report else 0.0
+        rows = breakdown(args.signoff, netlist_path, args.libs.split(), args.limits, args.wrapper, args.unit,
+                         tuple(args.blocks.split()), block_mw)
         report = os.path.join(args.signoff, "report.json")
         with open(args.output, "w", newline="") as handle:
             handle.write(f"# Generated by scripts/power_breakdown.py ({args.target}) from run {args.run}, "
