@@ -17,6 +17,12 @@ connect, time and test the block. Its ports and registers, framing, handshakes
 and reset behaviour are in *Almach-DPD interface*, which these notes cite
 rather than repeat.
 
+Release 2.0 adds a second block, ``almach_dpd8``, the eight-lane
+configuration built as a hierarchy of hardened lane tiles; *Eight-lane
+derivative* below describes it. The three revisions of ``almach_dpd`` are
+unchanged in release 2.0: their layouts are those of release 1.2 byte for
+byte (run r45, *Release 2.0 sign-off*).
+
 The clock, pin, supply and scan figures below (clock insertion delay, arrival
 at the port registers, pin spans, supply straps and scan chains) come from
 ``make integration-figures`` at commit 0a5b7d0. It was run on the routed
@@ -528,6 +534,254 @@ estimates:
 No port path passes an SRAM, so the port budgets and the timing models' port
 arcs do not rest on these views.
 
+Eight-lane derivative
+---------------------
+
+Release 2.0 adds ``almach_dpd8``, the eight-lane configuration, as a second
+hard block beside the three revisions above. It is a hierarchy: the lane tile
+``almach_dpd8_lane`` (module ``dpd_lane_tile``) is hardened once and placed
+eight times under a top level that wraps ``almach_dpd`` at eight lanes. You
+place and connect the top alone; the tiles are inside it. The figures below
+come from the release sign-off of both levels (run r45, *Release 2.0
+sign-off*) and from ``make dpd8-integration-figures`` on that run's databases
+and reports, unless a row names another run.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The top has the ports, registers, framing, handshakes, resets and test
+behaviour of ``almach_dpd`` (*Almach-DPD interface*, *Eight-lane derivative*),
+301 signal pins in all. What depends on the lane count is this, as the
+sign-off's bench measured it at 833.333 ps:
+
+==============================  ==============  ===========================
+Figure                          Four lanes      Eight lanes (run r45)
+==============================  ==============  ===========================
+``ID``                          0xA1D50004      0xA1D50008
+Capture interval                8 cycles        4 cycles
+Residual latency                19 cycles       19 cycles
+Iteration                       8,348 cycles    4,243 cycles (at most 4,296)
+Core clock                      869.565 or      833.333 ps (1.2 GHz)
+                                833.333 ps
+Outline                         379.08 x        405.27 x 204.66 um
+                                191.70 um
+==============================  ==============  ===========================
+
+The derivative has one revision. Its ``ID[11:8]`` reads 0, from the same four
+revision ties as the four-lane block (see *Revision field* above for how a bit
+is set on metal alone).
+
+Pins and supplies
+~~~~~~~~~~~~~~~~~
+
+Every signal pin is 0.024 um wide and 0.084 um deep, on the edge and layer of
+the four-lane block's, but at other places along the edge. The abstract and
+the final DEF agree on every pin (``make check-handoff-dpd8``).
+
+=====  =====  ====  ===============================================  ===================
+Edge   Layer  Pins  Ports                                            Span
+=====  =====  ====  ===============================================  ===================
+West   M4     71    ``cap_*``                                        y 88.908 to 115.788
+East   M4     120   ``res_*`` (y 97.644 to 102.252), ``wgt_*``       y 97.644 to 115.788
+                    (y 109.068 to 115.788)
+South  M5     110   ``clk`` (x 198.060) and ``rst_n`` (x 198.156)    x 198.060 to 399.468
+                    under the centre column of tiles; ``apb_*``
+                    data, ``apb_pclk``, ``apb_presetn`` (x 378.828
+                    to 396.012); ``scan_*`` and ``test_mode``
+                    (x 396.108 to 399.468)
+North               none
+=====  =====  ====  ===============================================  ===================
+
+``clk`` and ``rst_n`` stand about 200 um west of the rest of the south edge,
+under the middle of the tile rows, so that the tree reaches all eight tiles
+with one trunk. Route them to that place.
+
+========  =====  =========================  ======  =======
+Net       Layer  Straps                     Width   Pitch
+========  =====  =========================  ======  =======
+VDD, VSS  M9     19 each, north to south    1.6 um  21.6 um
+VDD, VSS  M8     10 each, east to west      1.6 um  21.6 um
+========  =====  =========================  ======  =======
+
+The abstract obstructs M1 to M9 and the threshold implant layers over the
+whole outline, as the four-lane block's does. Inside, the tiles use M2 to M5
+for their signals and M6 and M7 for their straps, and the top routes over
+them on M6 and M7.
+
+Clocks
+~~~~~~
+
+The insertion delay below is the mean arrival at the top's register clock
+pins in functional mode, as the sign-off measures it. The tiles' registers
+are clocked through the tiles' clock pins and their own trees, whose delay
+the tile models carry as clock tree arcs; the tree builder balanced the tile
+pins against the top's registers with that delay.
+
+==============================================  ==========  ==========  ==========
+Figure (run r45)                                Slow        Typical     Fast
+==============================================  ==========  ==========  ==========
+``clk``, mean over the top's registers          320.2 ps    246.6 ps    207.4 ps
+``clk``, the 201 port registers, most from      10.3 ps     7.6 ps      7.4 ps
+the mean
+``apb_pclk``, mean over its registers           132.8 ps    99.3 ps     81.2 ps
+``apb_pclk``, the 78 port registers, most       1.6 ps      2.1 ps      2.2 ps
+from the mean
+Tile's ``clk``, mean over its registers, from   165.7 ps    119.9 ps    94.2 ps
+the tile's pin (tile's own run)
+==============================================  ==========  ==========  ==========
+
+The port registers' figures are the sign-off's port skew in functional mode,
+against its bound of 41.7 ps (5% of the period) on ``clk``.
+
+The register skew of the top is 32.1 ps at SS by the project's script over
+all registers but six clocked early on purpose (the reset synchronizer's
+first stage and five sequencer state registers), and 17.3 ps from the 1st to
+the 99th percentile (run r39). The sign-off's own figure counts those six and
+reads 75.4 ps. In flat timing the tiles' registers lie 1.2 ps later than
+the top's at SS and 4.5 ps earlier at FF, on the mean (run r40). The
+uncertainty that the constraints allow you is that of the four-lane block:
+25 ps for setup and 8 ps for hold on both clocks.
+
+Port budgets and modes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top runs the four-lane block's constraints at 833.333 ps, so every port
+budget is the share given in *Port budgets* above, in its 833.333 ps column,
+counted from the register nearest the mean clock arrival: 375.0 ps for the
+``cap_*`` ports, 415.0 ps for ``res_*``, 350.0 ps for ``wgt_*``, 333.3 ps for
+``scan_*`` and ``rst_n`` in functional mode, and 4.0 ns for the ``apb_*``
+ports and in shift mode. ``rst_n`` and ``apb_presetn`` enter two-stage
+synchronizers, and ``wgt_ready`` is the one input that passes logic inside
+the block before its register.
+
+There are two modes, as for the four-lane block: functional
+(``constraints/dpd8_func.sdc``, ``test_mode`` and ``scan_en`` held at 0) and
+shift (``constraints/dpd8_shift.sdc``, ``clk`` at 100 MHz). The constraints
+views of both modes are in the hand-off folder. The layout flow alone adds
+25 ps of hold margin on input port paths and 20 ps on the reset's wire bound;
+the sign-off and the views use the constraints without them.
+
+Scan
+~~~~
+
+Chain *K* runs from ``scan_in[K]`` through one eighth of the top's flops,
+stitched by location, into tile *K* at its ``scan_in``, through the tile's
+2,368 flops and out of its ``scan_out`` to ``scan_out[K]``. The shift
+simulation of the flat routed netlist (``make dpd8-scan-shift``) shifts every
+chain its full length.
+
+=====  ======  ===========  ==========
+Chain  Flops   In the top   Inverting
+=====  ======  ===========  ==========
+0      3,224   856          no
+1      3,224   856          no
+2      3,224   856          no
+3      3,225   857          yes
+4      3,224   856          no
+5      3,224   856          no
+6      3,224   856          no
+7      3,224   856          no
+=====  ======  ===========  ==========
+
+The chains hold all 25,793 functional flops, and a full load takes 3,225
+cycles of 10 ns, 32.25 us. Test is run as for the four-lane block (see *Scan*
+above): ``test_mode`` at 1 throughout, ``scan_en`` at 1 to shift, and SRAM
+contents undefined afterwards.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power is that of the derivative's bench workload at the typical corner in
+functional mode at 833.333 ps. The top's figure counts each tile with its own
+run's power. The IR drop is static, with ideal supplies at the top's M9
+straps; the tile's drop is measured in the tile's own run from its M7 straps,
+and the two add up at a tile's registers.
+
+=====================================  =====================  =====================
+Figure (run r45)                       Top, 1.2 GHz           Tile, 1.2 GHz
+=====================================  =====================  =====================
+Workload power                         151.8 mW               15.26 mW
+Of it in the eight tiles               122.1 mW               (one tile)
+SRAMs, fixed share included            16.8 mW (7 SRAMs),     8.02 mW (2 SRAMs),
+                                       14.0 mW fixed          7.0 mW fixed
+Registers                              3.55 mW                2.61 mW
+Clock tree and clock gates             5.15 mW                0.99 mW
+Combinational logic                    4.17 mW                3.65 mW
+Static IR drop, worst rail             0.90% (6.28 mV)        0.18% (1.29 mV)
+Both levels' drop together             1.08% of 3% (7.6 mV)
+Left to the SoC                        1.92% (13.4 mV)
+=====================================  =====================  =====================
+
+By unit, the top's own cells draw 10.5 mW in the vector store, 5.1 mW in
+the capture unit, 4.8 mW in the clock tree, 2.4 mW in the weight store,
+2.4 mW in the scalar unit, 1.5 mW in the broadcast tree, 1.2 mW in the
+reduction tree, and less than 0.5 mW in each other unit; each lane draws
+15.33 to 15.40 mW, its tile's 15.26 mW and the top's cells that serve it.
+``make power-breakdown-dpd8`` writes both breakdowns, by class and by unit,
+to ``runs/power/r45_dpd8_top.csv`` and ``runs/power/r45_dpd8_tile.csv``. The
+SRAMs of both levels, with the specification's fixed share, draw 81.0 mW of
+the 151.8 mW.
+
+Spare cells and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare groups of the four-lane block's kind (see *Spare cells* above) stand on
+the 25 um grid in the top's own area and inside every tile: 47 groups of 13 cells (611 cells) in the top and 12 groups (156 cells) in each tile, 143 groups in all. A
+metal change inside a tile changes all eight copies, since they are one
+layout.
+
+The revision ties are those of the four-lane block, in the top's register
+file: ``u_dpd.u_apb_regs.u_metal_revision.u_loN`` and ``u_hiN`` for *N* from 0
+to 3, at about x 398.4 to 400.5 um and y 4.9 to 5.7 um, near the APB pins.
+
+Views
+~~~~~
+
+``make handoff-dpd8`` writes the views of both levels into
+``build/dpd8/handoff/top`` and ``build/dpd8/handoff/tile``; the abstracts and
+timing models are also committed under ``views/dpd8``. Use the top's views;
+the tile's serve only to time the top hierarchically.
+
+=============================  ===================================================
+File (top)                     Contents
+=============================  ===================================================
+``almach_dpd8.gds``            merged layout, the eight tiles inside
+``almach_dpd8.lef``            abstract, tiles included, obstructing M1 to M9
+``almach_dpd8.v``              routed netlist of the top, the tiles as instances
+``almach_dpd8_ss.lib``         timing model, SS, 0.63 V, 100 °C
+``almach_dpd8_tt.lib``         timing model, TT, 0.7 V
+``almach_dpd8_ff.lib``         timing model, FF, 0.77 V, 0 °C
+``almach_dpd8_ss.spef`` (and   parasitics of the top's own wires; the three files
+``_tt``, ``_ff``)              are one extraction, since the kit has one RC corner
+``almach_dpd8_func.sdc``,      constraints of each mode, as timed on the routed
+``almach_dpd8_shift.sdc``      tree
+=============================  ===================================================
+
+Use the SS model and parasitics for setup, the FF ones for hold, and the TT
+model for typical timing. Each model was written in a session with only its
+corner's libraries loaded, without driving cells at the inputs, and on
+parasitics extracted as the sign-off extracts them. ``make check-handoff-dpd8``
+compares every view with its database: outline, pins, components and nets
+with the final DEF, each model port by port with the level timed on the
+sign-off's parasitics (within 1.1 ps at the top), and the netlist with each
+mode's constraints view with the database under the source constraints (run
+r45). A reset's bound that ends at the reset bypass mux has no form
+in a model, so the model's ``rst_n`` arc covers its path to the synchronizer
+alone.
+
+For flat timing across both levels, read the top's netlist and parasitics,
+the tile's netlist eight times, and the tile's parasitics with
+``read_spef -path`` for each tile instance, as ``make dpd8-flat-timing`` does.
+
+Estimates at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM views are typical only at both levels, so these figures are
+estimates: timing at the SRAM pins of the top's 7 SRAMs and the tiles' 16
+(derated by 10%), the SRAMs' power, and with it the IR drop. No port path of
+the top passes an SRAM.
+
+
 Open items and weaknesses
 -------------------------
 
@@ -536,9 +790,8 @@ These are listed because they were found.
 
 - The block is built with four lanes, the size that *Almach-DPD design plan*
   (Size) gives, so ``ID`` reads 0xA1D50004 in the base and the ECO revision
-  and 0xA1D50104 in the metal revision. The eight-lane configuration is
-  simulated on its RTL only (run r17, *Bench at eight lanes*), and is not laid
-  out.
+  and 0xA1D50104 in the metal revision. The eight-lane configuration is the
+  derivative ``almach_dpd8`` of release 2.0 (see *Eight-lane derivative*).
 - The mutant figure can move by a few points between runs of the same seed,
   because a mutant that the prover cannot settle in time is drawn again
   (24, 25 and 27 of 30 caught in runs r12, r14 and r16).

@@ -75,3 +75,7 @@ r40_flat_timing,2026-12-25,bb439e8,flat timing (both levels),24.8,0.0,4.7,,,,
 r41_ci_dpd8_group,2026-12-26,c024efa,CI eight-lane group 13 of 13 in 1033 s of steps (abstract top -26.3 ps listed),,,,,,,
 r43_tile_signoff,2026-12-26,040f99b,signoff --record (tile) in clean-clone make signoff,26.8,0.0,8.2,,0,2329.5,15327
 r43_top_signoff,2026-12-26,040f99b,signoff --record (top) in clean-clone make signoff,25.1,0.0,6.2,,0,7936.9,60494
+r44_handoff_views,2026-12-26,acf8e9e,hand-off views of both levels checked against their databases (router extraction 3.6/5.9 ps median from sign-off parasitics; OpenRCX views within 1.1 ps),,,,,,,
+r45_release,2026-12-26,acf8e9e,clean-clone make signoff --release: SIGNOFF PASS for all five configurations in 145.9 min,,,,,,,
+r45_tile_release,2026-12-26,acf8e9e,signoff --release (tile),26.8,0.0,8.2,,0,,15327
+r45_top_release,2026-12-26,acf8e9e,signoff --release (top),25.1,0.0,6.2,,0,,60494

@@ -11,11 +11,113 @@ implemented flat in ASAP7 as `almach_dpd` with four lanes and 23 SRAMs, signed
 off at 1.15 GHz, and carried to 1.2 GHz by a timing ECO on the routed database.
 A metal revision of the 1.2 GHz layout, built from the spare cells of the base,
 shows that a functional change can be made on the routing layers alone. The
-planned eight-lane configuration is being built as a derivative,
-`almach_dpd8`, a hierarchy of one hardened lane tile placed eight times under
-a top level, designed for 1.2 GHz.
+planned eight-lane configuration is the derivative `almach_dpd8` of release
+2.0, a hierarchy of one hardened lane tile placed eight times under a top
+level, signed off at 1.2 GHz and handed off with views of both levels.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
+
+## Release 2.0
+
+Release 2.0 hands the eight-lane derivative `almach_dpd8` to chip integration
+beside the three configurations of release 1.2, which stay built and signed
+off as they were. The derivative builds the planned eight lanes as a
+hierarchy: the lane tile `almach_dpd8_lane` (module `dpd_lane_tile`,
+74.644 x 86.670 um, two 256x128 SRAMs) is hardened once and placed eight times
+under the top `almach_dpd8` (405.27 x 204.66 um, seven SRAMs of its own), which
+wraps `almach_dpd` at eight lanes with the same 301 ports at 833.333 ps
+(1.2 GHz). *Almach-DPD integration notes*, *Eight-lane derivative*, tells a
+chip team how to place, connect, time and test it; `ID` reads 0xA1D50008.
+
+Release 2.0 is **signed off**: in a clean clone of commit acf8e9e, `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
+all five configurations (almach_dpd 30 checks, almach_dpd_eco 31,
+almach_dpd_metal 31, almach_dpd8_lane 29, almach_dpd8 31), and every own check
+of the project passed, the derivative's flat timing, shift simulation,
+equivalence of each level, floorplan and scan check, IR sum, reset check and
+hand-off views included (run r45, *Release 2.0 sign-off*, 145.9 minutes).
+Release 2.0 is the commit that adds this section; the commits after acf8e9e add the tool
+notes, the integration figures' script, options of the power breakdown,
+documents and run records, and change nothing that `make signoff` builds or
+checks.
+
+![Routed top of almach_dpd8, with its lanes, units and SRAMs](doc/layout_dpd8_top.png)
+
+| Target | Limit | almach_dpd8_lane (tile) | almach_dpd8 (top) | Run |
+|---|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks (levels, rebuilt and record included) | r45 |
+| Core clock, 833.333 ps | setup and hold at every corner and mode | setup +26.8 ps SS, hold +8.2 ps FF | setup +25.1 ps SS, hold +6.2 ps FF | r45 |
+| Shift mode, 100 MHz | setup and hold at every corner | setup +5.36 ns SS, hold +8.2 ps FF | setup +4.21 ns SS, hold +6.2 ps FF | r45 |
+| Flat timing, both levels | no negative slack (own check) | | setup +24.8 ps SS, hold +4.7 ps FF, func; tiles' registers +1.2 ps (SS) and -4.5 ps (FF) against the top's | r45 |
+| Bench at 8 lanes | latency at most 22, interval 4, iteration at most 4,296 cycles | tested in the top's bench | 19, 4 and 4,243 cycles, 12 of 12 runs | r45 |
+| Size | tile 28,000, top 74,000 synthesized cells | 13,069 | 33,739 | r45 |
+| Outline | at most 83,100 um², 1.97 to 2.03:1 | 74.644 x 86.670 um | 405.27 x 204.66 um, 82,943 um², 1.98:1 | r45 (goals), r39 |
+| Static IR drop | tile 1%, top 2%, together 3% | 0.18% (1.29 mV) | 0.90% (6.28 mV); 1.08% together | r45, `make dpd8-ir-sum` |
+| Workload power, TT | none | 15.26 mW | 151.8 mW, 122.1 mW of it in the tiles | r45, `make power-breakdown-dpd8` |
+| Port skew, func, SS | at most 5% of the period (41.7 ps) | 16.2 ps | 10.3 ps on `clk`, 1.6 ps on `apb_pclk` | r45 |
+| Register skew, SS | about 30 ps (plan) | 25.9 ps (sign-off) | 75.4 ps by the sign-off, which counts six registers clocked early on purpose; 32.1 ps without them (own script) | r45, r39 |
+| SRAM clock lead over the unit's registers, FF | 25 to 40 ps (plan) | 32.3 and 32.7 ps | 26.3 to 37.1 ps | r38, r39 |
+| Coverage | 90% of lines and branches | 100%, 100% | 99.5%, 99.1% | r45 |
+| Mutants, by the design's own bench | 85% of 30, 70% of 20 (sign-off) | 26 of 30, 15 of 20 | 26 of 30, 20 of 20 | r45 |
+| DRC, LVS, router markers | none, pass | 0, pass, 0 | 0, pass, 0 | r45 |
+| Equivalence of each level | proved (own check) | pass | pass | r45 |
+| Scan | 8 balanced chains, shifted | 1 chain of 2,368 flops | 8 chains of 3,224 or 3,225 flops, shifted in flat simulation | r45 |
+| Hand-off views | each view equal to its database; models within tolerance of the sign-off's parasitics | pass, models within 0.47 ps | pass, models within 1.09 ps; 9 spoiled views caught | r45, r44 |
+| Committed views | equal to the rebuilt ones | LEF, Liberty SS/TT/FF | LEF, Liberty SS/TT/FF | r45 (rebuilt) |
+| Released configurations | unchanged, signed off | | almach_dpd, _eco, _metal: SIGNOFF PASS (30, 31, 31 checks); DEFs and netlist byte for byte release 1.2 | r45 |
+
+What changed since release 1.2:
+
+- The derivative, new: its RTL (the four-lane RTL at `LANES=8` with a tile
+  wrapper and a top wrapper, frozen at commit f4598e1), the tile's and the
+  top's layouts (runs r30 to r43), its sign-off configurations, and its own
+  checks: flat timing of both levels, shift simulation of the eight chains,
+  equivalence of each level, floorplan and scan rules, IR sum, reset check
+  and bench at eight lanes.
+- Hand-off views of both levels (`make handoff-dpd8`, part of `make`): GDS,
+  abstract, netlist, constraints of each mode, and parasitics and timing
+  model at SS, TT and FF, each corner's model in a session of its own. The
+  parasitics come from OpenROAD's extractor as the sign-off extracts them,
+  since the router's own extraction put the models 3.6 ps (tile) and 5.9 ps
+  (top) from the sign-off's parasitics at the median and up to 14.5 ps (run
+  r44). `make check-handoff-dpd8` compares every view with its database and
+  the models with the sign-off's timing, and fails on each of nine spoiled
+  views. The abstracts and models are committed under `views/dpd8`, and the
+  top's sign-off times the tiles by the tile's hand-off models.
+- Files shared with the four-lane block: the RTL (one parameter apart), the
+  constraints (`constraints/func.sdc`, `shift.sdc` and `common.sdc`, which
+  the derivative's sources at 833.333 ps), the post-CTS script
+  `flow/post_cts.tcl` (level settings and two hooks), the scan swap, spare,
+  tap and site-search scripts, the bench (two tests added at the end of two
+  existing runs, 200 lines added and none removed, run r36), and the
+  read-back of timing models `scripts/check_views.*` (any cell, and a reset
+  bound into a test mux set aside). The four-lane netlists and DEFs stay
+  byte for byte those of release 1.2, because each shared change keeps the
+  four-lane flow's inputs as they were or adds settings that only the
+  derivative sets (runs r37, r43 and r45).
+
+Open: `dpd8-abstract-top-flow-slack` in signoff/pending, the project's own
+gate in CI, where the top is laid out on the tile's early abstract, whose
+budget model launches the tile's outputs at 40% of the period inside: that
+top read setup -26.3 ps at SS on the row sums (run r41). The top laid out on
+the routed tile's views, which is the one released, meets every mode and
+corner. No sign-off check is open.
+
+Weaknesses, failing no check: the top was laid out on the tile's layout
+views, whose models rest on the router's extraction and stand 3.6 ps at the
+median and 12.3 ps at most from the sign-off's parasitics at the tile's
+ports; the sign-off and the hand-off use the tile's hand-off models, which
+agree within 0.47 ps, and flat timing on the sign-off's parasitics passes
+(runs r44 and r45). The top's register skew by the sign-off reads 75.4 ps,
+since it counts six registers clocked early on purpose (32.1 ps without
+them). About 15,000 of the top's buffers come from the global-route repair's
+"sharper edges" on nets into or over the tiles, which no limit asks for. The
+SRAM aim at global route carries per-SRAM corrections measured on one layout.
+Hold at FF in functional mode is 4.7 ps in flat timing, a thin margin. The
+four surviving mutants at each level change no port in the twelve runs but
+are not proved. SRAM views are typical only, so SRAM timing, SRAM power and
+the IR drop are estimates. The sign-off's fast-corner parasitics equal the
+slow ones (one set of extraction rules).
 
 ## Eight-lane derivative (release 2.0, part 2: closure)
 
@@ -29,9 +131,8 @@ part 2 (runs r36 to r43) lays them out on the outline of the specification and
 closes them. The figures below come from the clean-clone `make signoff` of
 commit 040f99b (run r43), whose layouts equal those of the working builds of
 commits e1cbaaf (tile) and bb439e8 (top) byte for byte, and from runs r36 to
-r40 on those builds.
-
-![Routed top of almach_dpd8, with its lanes, units and SRAMs](doc/layout_dpd8_top.png)
+r40 on those builds. Its figures are superseded by release 2.0's above, and
+are kept as the record of part 2.
 
 What changed in part 2:
 
@@ -307,7 +408,9 @@ check gives it.
 
 ## Status
 
-The three revisions are signed off in release 1.2 (run r29), as the base and
+Release 2.0 is signed off: all five configurations passed `signoff run
+--release` in the clean-clone `make signoff` of run r45, with every own check
+of the project. The three revisions are signed off in release 1.2 (run r29), as the base and
 the ECO revision were in releases 1.1 and 1.0 (runs r24 and r21). RTL freeze was declared at commit 5f1c32d. Release 1.1 changed the
 frozen RTL once, at commit d210fbb, for the power table's reason, and release
 1.2 once, at commit 53beda2, for the metal revision bits, which change no value
@@ -326,8 +429,11 @@ layers frozen and is judged against the patched RTL. The block is one
 level, so its flat timing is the sign-off's own timing. The eight-lane
 derivative is configured in signoff/almach_dpd8_lane.toml, with the tile's own
 port budgets in signoff/almach_dpd8_lane.budgets.toml, and in
-signoff/almach_dpd8.toml, which times the top by the tile's Liberty views. Its
-flat timing is the project's own `make dpd8-flat-timing`. Both levels are signed off: the clean-clone `make signoff` of commit 040f99b gave SIGNOFF PASS with `--record` for `almach_dpd8_lane` (27 checks) and `almach_dpd8` (29 checks) beside the three released configurations (run r43). The only open item is CI's top on the early abstract (`dpd8-abstract-top-flow-slack`). Where the sign-off
+signoff/almach_dpd8.toml, which times the top by the tile's hand-off Liberty
+views. Its flat timing is the project's own `make dpd8-flat-timing`. Both
+levels are signed off with the release bars in run r45 (29 and 31 checks).
+The only open item is CI's top on the early abstract
+(`dpd8-abstract-top-flow-slack`), the project's own gate. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
@@ -350,22 +456,21 @@ layout through detailed routing while the top is laid out on the tile's early
 abstract, the tile's views, the early sign-off of each placed level, the gate
 on negative slack of each level, the equivalence of each level, the floorplan
 and scan check, the shift simulation of the eight chains on the flat netlist,
-and the self-tests of its own checks. On commit a626921 `.ci/run` passed 52
+the self-tests of its own checks, and the tile's hand-off views against its
+database (abstract, GDS, netlist, parasitics and constraints; the timing
+models are compared with the sign-off's parasitics in `make signoff`). On commit a626921 `.ci/run` passed 52
 of 52 steps in 28.4 minutes on an otherwise idle machine (run r35, *CI time
 with the eight-lane derivative*); the four-lane group set the time, and the
 eight-lane group took 14 minutes beside it. With part 2's layouts the
 eight-lane group passed 13 of 13 steps in 1,033 s of steps on a clean clone of
 commit c024efa (run r41), and the four-lane bench with the added cases took
-273 s in CI's bench step. `.ci/run` was not timed again on the final commit:
-the clean-clone `make signoff` of run r43 held the machine until 02:44, and
-the one attempt after it was started with a cleared environment, which left
-the flow's home unset, and stopped in synthesis after 2 s; the landing's CI
-run gives the time. The flat timing and its selftest
-need the sign-off's outputs, so they run in `make signoff`.
+273 s in CI's bench step; the landing of part 2 (commit 5bab87b) passed CI in
+1,732 s. The flat timing, the hand-off views' timing models and their
+selftests need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
 |---|---|
-| `make` | the routed base and its views |
+| `make` | the routed base and its views, and the derivative's hand-off views of both levels |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, reusing earlier stages whose inputs are unchanged |
 | `make eco` | the timing ECO to 833.333 ps on the routed base (*Almach-DPD timing ECO to 1.2 GHz*) |
 | `make eco-record` | copies the round's list of touched instances to eco/ and writes its clock-tree cells into the frozen table's except list |
@@ -377,6 +482,8 @@ need the sign-off's outputs, so they run in `make signoff`.
 | `make signoff` | the whole sign-off of the three revisions and of the derivative's two levels, and the project's own checks |
 | `make tile-final`, `make tile-views`, `make tile-abstract` | the derivative's lane tile to GDS, its views from the routed tile, its early abstract from the floorplan |
 | `make top8-final` | the derivative's top on the routed tile's views, to GDS (`TILE_VIEWS=build/dpd8/tile/abstract TOP8_WORK=...` lays it out on the early abstract) |
+| `make handoff-dpd8`, `make views-dpd8-commit` | the derivative's hand-off views of the tile and the top (GDS, LEF, netlist, SDC per mode, SPEF and Liberty at SS, TT and FF), and the copy of their LEF and Liberty into views/dpd8 |
+| `make check-handoff-dpd8`, `make selftest-handoff-dpd8`, `make dpd8-integration-figures` | the hand-off views against their databases and the sign-off's parasitics, its self-test on spoiled views, and the figures of the derivative's integration notes |
 | `make dpd8-bench`, `make dpd8-checks`, `make dpd8-selftests` | the derivative's bench at eight lanes; its flat timing, equivalence, floorplan and scan check, flat shift simulation and IR sum; their self-tests |
 | `make equiv`, `make equiv-eco` | equivalence of each revision's netlist with the RTL |
 | `make project-checks`, `make check-eco`, `make check-eco-exception`, `make check-frozen-grid` | reset with unknown start, Vt mix, lane count, scan shift and clock-gate test enables, clock tree with each SRAM's lead; the ECO's limits; its clock-tree exception; its SRAMs and grid |
@@ -396,9 +503,10 @@ tools that tools/README.rst names. Build results go to `build/`.
 - *Almach-DPD design plan*: the specification, with the arithmetic,
   schedule, size, floorplan, clocking and targets.
 - *Almach-DPD interface*: ports, registers, framing, handshakes and resets.
-- *Almach-DPD integration notes*: the three revisions, their views, pins,
-  clocks, port budgets, resets, scan, power, spare cells and how to make a
-  metal change, for placing the block.
+- *Almach-DPD integration notes*: the three revisions and the eight-lane
+  derivative, their views, pins, clocks, port budgets, resets, scan, power,
+  IR drop, spare cells and how to make a metal change, for placing the
+  blocks.
 - *Almach-DPD design review*: the failing cases found in the plan and what
   covers each.
 - *Almach-DPD verification*: the bench, its runs and the project's own checks.
