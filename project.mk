@@ -88,8 +88,10 @@ ci-dpd8-layout:
 	echo "ci-dpd8-layout: tile $$tile_status, top $$top_status"; \
 	[ $$tile_status -eq 0 ] && [ $$top_status -eq 0 ]
 
+# The tile's hand-off views are written here too, since the top's sign-off configuration takes the tile's abstract
+# from them for the early sign-off
 ci-dpd8-views:
-	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory tile-final tile-views handoff-tile
 
 ci-dpd8-early:
 	$(MAKE) --no-print-directory tile-early
