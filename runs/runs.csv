@@ -79,3 +79,4 @@ r44_handoff_views,2026-12-26,acf8e9e,hand-off views of both levels checked again
 r45_release,2026-12-26,acf8e9e,clean-clone make signoff --release: SIGNOFF PASS for all five configurations in 145.9 min,,,,,,,
 r45_tile_release,2026-12-26,acf8e9e,signoff --release (tile),26.8,0.0,8.2,,0,,15327
 r45_top_release,2026-12-26,acf8e9e,signoff --release (top),25.1,0.0,6.2,,0,,60494
+r46_ci_release,2026-12-26,bca7187,.ci/run 53 of 53 steps in 1857 s (5201df9 stopped at dpd8-early: tile hand-off views not yet built),,,,,,,

@@ -36,10 +36,13 @@ almach_dpd_metal 31, almach_dpd8_lane 29, almach_dpd8 31), and every own check
 of the project passed, the derivative's flat timing, shift simulation,
 equivalence of each level, floorplan and scan check, IR sum, reset check and
 hand-off views included (run r45, *Release 2.0 sign-off*, 145.9 minutes).
-Release 2.0 is the commit that adds this section; the commits after acf8e9e add the tool
-notes, the integration figures' script, options of the power breakdown,
-documents and run records, and change nothing that `make signoff` builds or
-checks.
+Release 2.0 is commit bca7187. The commits after acf8e9e add the tool notes,
+the integration figures' script, options of the power breakdown, a CI step's
+prerequisite, documents and run records, and change nothing that `make
+signoff` builds or checks. On commit bca7187 `.ci/run` passed 53 of 53 steps
+in 31.0 minutes with an empty home folder on an otherwise idle machine (run
+r46, *CI time of release 2.0*); later commits change the README and run
+records only.
 
 ![Routed top of almach_dpd8, with its lanes, units and SRAMs](doc/layout_dpd8_top.png)
 
@@ -465,7 +468,11 @@ eight-lane group took 14 minutes beside it. With part 2's layouts the
 eight-lane group passed 13 of 13 steps in 1,033 s of steps on a clean clone of
 commit c024efa (run r41), and the four-lane bench with the added cases took
 273 s in CI's bench step; the landing of part 2 (commit 5bab87b) passed CI in
-1,732 s. The flat timing, the hand-off views' timing models and their
+1,732 s. On the release 2.0 commit bca7187 `.ci/run` passed 53 of 53 steps in
+1,857 s (31.0 minutes), the four-lane group 39 of 39 and the eight-lane group
+14 of 14 beside it (run r46, *CI time of release 2.0*); a first attempt on
+commit 5201df9 stopped at the top's early sign-off, whose configuration took
+the tile's abstract from hand-off views that CI had not yet built. The flat timing, the hand-off views' timing models and their
 selftests need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
