@@ -27,15 +27,31 @@ source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 
 # Spine ports
-# The top's wire to and from a tile gets 60% of the period, so every input is captured and every output launched by
-# a register beside its pin.
-set spine_delay [expr {0.60 * $core_period}]
-set spine_inputs [get_ports {rst cmd[*] basis_in[*]}]
-set spine_outputs [get_ports {basis_out[*] sum_re[*] sum_im[*] sum_valid sum_row max_len[*] max_valid}]
-set_input_delay {*}[at_mean_arrival clk] -max $spine_delay $spine_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $spine_inputs
-set_output_delay {*}[at_mean_arrival clk] -max $spine_delay $spine_outputs
-set_output_delay {*}[at_mean_arrival clk] -min 0 $spine_outputs
+# Each group keeps inside the tile what the routed tile needs on its paths at SS, with the setup uncertainty and a
+# margin, and gives the top the rest as these shares of the period (Almach-DPD design plan, Lane tile floorplan). They
+# equal the tile's port budgets in its sign-off configuration, from which its early timing model is written.
+set spine_budgets {
+    rst            input   75
+    cmd[*]         input   72
+    basis_in[*]    input   63
+    basis_out[*]   output  64
+    sum_re[*]      output  70
+    sum_im[*]      output  70
+    sum_valid      output  70
+    sum_row        output  70
+    max_len[*]     output  73
+    max_valid      output  73
+}
+foreach {pattern direction pct} $spine_budgets {
+    set delay [expr {$pct / 100.0 * $core_period}]
+    if {$direction eq "input"} {
+        set_input_delay {*}[at_mean_arrival clk] -max $delay [get_ports $pattern]
+        set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $pattern]
+    } else {
+        set_output_delay {*}[at_mean_arrival clk] -max $delay [get_ports $pattern]
+        set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports $pattern]
+    }
+}
 
 # Lane index
 # The top ties lane_index to the tile's number, so it arrives with the clock edge. The sign-off wants every input's
@@ -44,11 +60,12 @@ set_input_delay {*}[at_mean_arrival clk] -max 1 [get_ports {lane_index[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {lane_index[*]}]
 
 # Scan ports
-# scan_out ends its chain at one of the top's scan_out ports, up to 350 um away across the spine, whose own budget
-# is 40%. The tile launches it from a register beside its pin, so it keeps 15% of the period inside.
-set scan_out_delay [expr {0.85 * $core_period}]
+# scan_out ends its chain at one of the top's scan_out ports, up to 350 um away across the spine. The tile launches it
+# from a register beside its pin and keeps 16% of the period inside; scan_en's tree into every scan multiplexer and
+# clock gate keeps 56%.
+set scan_out_delay [expr {0.84 * $core_period}]
 set_output_delay {*}[at_mean_arrival clk] -max $scan_out_delay [get_ports scan_out]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out]
-set scan_delay [expr {0.40 * $core_period}]
+set scan_delay [expr {0.44 * $core_period}]
 set_input_delay {*}[at_mean_arrival clk] -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en scan_in}]

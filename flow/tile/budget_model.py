@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Tile timing model from the port budgets"""
 import argparse
+import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-# Port budgets of constraints/tile_func.sdc, as shares of the period taken outside the tile
-# Inputs and outputs not named here take the spine budget.
-SPINE_SHARE = 0.60
-INPUT_SHARES = {"lane_index": 0.0, "scan_in": 0.40, "scan_en": 0.40}
-OUTPUT_SHARES = {"scan_out": 0.85}
+# The port budgets come from the tile's sign-off configuration: the functional mode's input_pct and output_pct of
+# each [[timing.port]] entry, the first entry that names a port binding, as the sign-off reads them. Each is the share
+# of the period taken outside the tile.
+MODE = "func"
 
 # Corners of the kit
 CORNERS = {
@@ -89,15 +90,39 @@ def timing_group(kind, value, early=False):
     return lines
 
 
-def pin_body(port, direction, period, insertion):
+def read_budgets(path):
+    """[(patterns, input share, output share)] of the functional mode's port entries, in order"""
+    entries = []
+    for entry in tomllib.loads(path.read_text()).get("timing", {}).get("port", []):
+        if MODE not in entry.get("modes", [MODE]):
+            continue
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        shares = [entry[key][1] / 100.0 if key in entry else None for key in ("input_pct", "output_pct")]
+        if any(share is not None for share in shares):
+            entries.append((names, *shares))
+    if not entries:
+        raise ValueError(f"{path} has no port budget of mode {MODE}")
+    return entries
+
+
+def port_share(budgets, port, direction):
+    """Share of the period outside the tile for a port, from the first entry that names it"""
+    index = 0 if direction == "INPUT" else 1
+    for names, *shares in budgets:
+        if any(fnmatch.fnmatchcase(port, name) for name in names):
+            if shares[index] is None:
+                raise ValueError(f"the first budget that names {port} gives no {('input', 'output')[index]} share")
+            return shares[index]
+    raise ValueError(f"no port budget names {port}")
+
+
+def pin_body(port, direction, period, insertion, share):
     """Attributes and arcs of one pin against the tile's clock pin"""
     if direction == "INPUT":
-        share = INPUT_SHARES.get(port, SPINE_SHARE)
         lines = ["      direction : input;", f"      capacitance : {INPUT_CAPACITANCE:.2f};", "      max_transition : 320;"]
         lines += timing_group("setup_rising", (1 - share) * period - insertion)
         lines += timing_group("hold_rising", insertion)
         return lines
-    share = OUTPUT_SHARES.get(port, SPINE_SHARE)
     lines = ["      direction : output;", "      max_capacitance : 46;"]
     lines += timing_group("rising_edge", insertion + (1 - share) * period)
     lines += timing_group("rising_edge", insertion, early=True)
@@ -115,7 +140,7 @@ def clock_pin(insertion):
     return lines
 
 
-def write_model(ports, cell, corner, period, insertion, area, header):
+def write_model(ports, budgets, cell, corner, period, insertion, area, header):
     settings = CORNERS[corner]
     lines = []
     if header:
@@ -157,12 +182,12 @@ def write_model(ports, cell, corner, period, insertion, area, header):
                       f"      direction : {direction.lower()};"]
             for bit in reversed(bits):
                 lines.append(f'    pin("{port}[{bit}]") {{')
-                lines += pin_body(port, direction, period, insertion)
+                lines += pin_body(port, direction, period, insertion, port_share(budgets, port, direction))
                 lines.append("    }")
             lines.append("    }")
         else:
             lines.append(f'    pin("{port}") {{')
-            lines += pin_body(port, direction, period, insertion)
+            lines += pin_body(port, direction, period, insertion, port_share(budgets, port, direction))
             lines.append("    }")
     lines += ["  }", "}"]
     return "\n".join(lines) + "\n"
@@ -171,6 +196,7 @@ def write_model(ports, cell, corner, period, insertion, area, header):
 def main():
     parser = argparse.ArgumentParser(description="Write the tile's timing model from its port budgets")
     parser.add_argument("--lef", required=True, type=Path, help="abstract of the tile")
+    parser.add_argument("--budgets", required=True, type=Path, help="the tile's port budgets, as the sign-off reads them")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--period", required=True, type=float, help="clock period in ps")
@@ -183,7 +209,11 @@ def main():
     try:
         pins = read_pins(args.lef, args.cell)
         ports = group_ports(pins)
-    except (OSError, ValueError) as error:
+        budgets = read_budgets(args.budgets)
+        for port, direction, _ in ports:
+            if port != "clk":
+                port_share(budgets, port, direction)
+    except (OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"budget_model: FAIL, {error}")
         return 1
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", args.lef.read_text())
@@ -192,7 +222,7 @@ def main():
         return 1
     area = float(size.group(1)) * float(size.group(2))
 
-    args.output.write_text(write_model(ports, args.cell, args.corner, args.period, args.insertion, area, args.header))
+    args.output.write_text(write_model(ports, budgets, args.cell, args.corner, args.period, args.insertion, area, args.header))
     inputs = sum(1 for _, direction in pins if direction == "INPUT")
     print(f"budget_model: wrote {args.output}, {inputs} input and {len(pins) - inputs} output pins, "
           f"{args.period:.3f} ps, insertion {args.insertion:.1f} ps")
