@@ -7,4 +7,11 @@
 # set_signoff_parts -noise_cures 0 ends those cures alone: repair_design keeps buffering for slew, capacitance,
 # fanout and wire length, and repair_timing for setup and hold. The setting is kept in the database.
 set_signoff_parts -noise_cures 0
-puts "repair_settings: signoff parts [get_signoff_parts]"
+
+# Price of speed
+# Without those buffers the repair after global route stopped 3.1% of the period short of its 20 ps margin because a
+# per cent of the period was worth only 2.7% of area to it (RSZ-9933), with 13,712 um2 of the core free, and the top
+# routed at +13.3 ps against release 2.0's +22.4 ps (run r49, third try). The top has room and the recovered area, so a
+# per cent of the period is worth 10% of area.
+set_opt_config -area_per_period 10
+puts "repair_settings: signoff parts [get_signoff_parts], area per period 10"
