@@ -274,7 +274,8 @@ $(TILE_VIEWS)/dpd_lane_tile_shift.sdc: $(TILE_RESULTS)/6_final.gds $(TILE_RESULT
 	@python3 flow/tile/compare_abstracts.py $(TILE_ABSTRACT)/dpd_lane_tile.lef $(TILE_VIEWS)/dpd_lane_tile.lef
 	@ls -l $(TILE_VIEWS) | grep -v "\.log$$"
 
-# Expect the abstract comparison to pass on equal pins under other obstructions, and to fail on each bad abstract
+# Expect the abstract comparison to pass on equal pins under other obstructions, and to fail on each bad abstract;
+# expect the early model to be written from the budgets, and to fail where a port has no budget of its direction
 TILE_ABSTRACT_CASES := tests/cases/tile_abstract
 
 .PHONY: tile-selftest-abstract
@@ -285,6 +286,15 @@ tile-selftest-abstract:
 	    $(RUN_CHECK) --expect-fail compare_abstracts $(TILE_WORK)/selftest/abstract_$$abstract.log \
 	        python3 flow/tile/compare_abstracts.py $(TILE_ABSTRACT_CASES)/early.lef $(TILE_ABSTRACT_CASES)/$$abstract.lef \
 	        || exit 1; \
+	done
+	@$(RUN_CHECK) budget_model $(TILE_WORK)/selftest/budgets_good.log \
+	    python3 flow/tile/budget_model.py --lef tests/cases/tile_budgets/small.lef --budgets $(TILE_BUDGETS) \
+	    --cell dpd_lane_tile --corner ss --period $(TILE_PERIOD) --insertion 175 --output $(TILE_WORK)/selftest/budgets_good.lib
+	@for budgets in no_sums sums_as_inputs; do \
+	    $(RUN_CHECK) --expect-fail budget_model $(TILE_WORK)/selftest/budgets_$$budgets.log \
+	        python3 flow/tile/budget_model.py --lef tests/cases/tile_budgets/small.lef --budgets tests/cases/tile_budgets/$$budgets.toml \
+	        --cell dpd_lane_tile --corner ss --period $(TILE_PERIOD) --insertion 175 \
+	        --output $(TILE_WORK)/selftest/budgets_$$budgets.lib || exit 1; \
 	done
 
 # What the routed tile needs inside on each group of its port budgets at SS: the worst slack of the group's paths on

@@ -224,7 +224,7 @@ def main():
 
     args.output.write_text(write_model(ports, budgets, args.cell, args.corner, args.period, args.insertion, area, args.header))
     inputs = sum(1 for _, direction in pins if direction == "INPUT")
-    print(f"budget_model: wrote {args.output}, {inputs} input and {len(pins) - inputs} output pins, "
+    print(f"budget_model: PASS, wrote {args.output}, {inputs} input and {len(pins) - inputs} output pins, "
           f"{args.period:.3f} ps, insertion {args.insertion:.1f} ps")
     return 0
 

@@ -38,7 +38,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # high as strip, halo and SRAM, rounded up to a pair of rows: 85.86 um. The logic is as wide as the floorplan's cells
 # with their scan growth need at 65%: (1,953.9 + 172.6) um2 / 0.65 / 85.86 um gives 38.124 um. With both SRAMs,
 # their halos and margins of 0.54 um (0.27 um at the spine edge), the tile is 74.644 by 86.67 um.
+# Release 2.1's tighter port budgets gave synthesis 3% more cells and 2% more area, which at 65% would widen the tile by
+# 0.648 um and move the top's columns and pins (run r49). The logic width stays at release 2.0's 38.124 um, so the tile keeps its
+# outline and pins, and its logic density rises to what the floorplan reports.
 export LOGIC_UTILIZATION_TARGET = 65
+export LOGIC_WIDTH_UM = 38.124
 export CLOCK_STRIP_UM = 0.54
 export CORE_MARGIN_UM = 0.54
 export SPINE_MARGIN_UM = 0.27

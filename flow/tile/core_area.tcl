@@ -37,6 +37,12 @@ set height [expr {ceil(($::env(CLOCK_STRIP_UM) + $halo + $sram_height) / $rail_p
 set site 0.054
 set target [expr {$::env(LOGIC_UTILIZATION_TARGET) / 100.0}]
 set logic_width [expr {ceil(($cell_area + $scan_growth) / $target / $height / $site) * $site}]
+# A fixed logic width keeps the outline that the top's floorplan and pins stand on
+if {[info exists ::env(LOGIC_WIDTH_UM)] && $::env(LOGIC_WIDTH_UM) ne ""} {
+    puts [format "core_area: logic width fixed at %s um, where %.3f um would give the target density" \
+        $::env(LOGIC_WIDTH_UM) $logic_width]
+    set logic_width $::env(LOGIC_WIDTH_UM)
+}
 set width [expr {2 * ($sram_width + $halo) + $logic_width}]
 set margin $::env(CORE_MARGIN_UM)
 set spine_margin $::env(SPINE_MARGIN_UM)
