@@ -70,7 +70,7 @@ dpd8-flow-slack:
 # The top is laid out on the tile's early abstract, in a folder of its own, while the tile routes. Each level runs
 # on its own 4 threads beside the four-lane steps. The tile's views are then written, so that the top's early
 # sign-off can read them.
-DPD8_CI_TOP := TILE_VIEWS=build/dpd8/tile/abstract TOP8_WORK=build/dpd8/top_abstract
+DPD8_CI_TOP := TOP8_VIEWS=build/dpd8/tile/abstract TOP8_WORK=build/dpd8/top_abstract
 DPD8_CI_TOP_RESULTS := build/dpd8/top_abstract/results/asap7/almach_dpd8/base
 .PHONY: ci-dpd8-signoff-bench ci-dpd8-layout ci-dpd8-views ci-dpd8-early ci-dpd8-flow-slack ci-dpd8-equiv ci-dpd8-floorplan \
         ci-dpd8-scan-shift ci-dpd8-selftests
@@ -99,8 +99,8 @@ ci-dpd8-early:
 	$(MAKE) --no-print-directory top8-early $(DPD8_CI_TOP)
 	signoff run $(SIGNOFF_DPD8_CONFIG) --early build/dpd8/top_abstract/almach_dpd8.placed.def
 
-# CI's top stands on the early abstract, whose timing model gives the tile's outputs 40% of the period inside, so
-# its flow slack is held under a key of its own and the routed top's under dpd8-top-flow-slack.
+# CI's top stands on the early abstract, whose timing model comes from the tile's port budgets, so its flow slack is
+# held under a key of its own and the routed top's under dpd8-top-flow-slack.
 ci-dpd8-flow-slack:
 	$(MAKE) --no-print-directory dpd8-flow-slack TOP8_WORK=build/dpd8/top_abstract \
 	    DPD8_TOP_FLOW_SLACK_KEY=dpd8-abstract-top-flow-slack

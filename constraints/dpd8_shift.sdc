@@ -15,3 +15,12 @@ if {[info exists ::env(PORT_HOLD_MARGIN_PS)]} {
     }
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_MARGIN_PS)}] $margin_inputs
 }
+
+# Hold margin on the reset in the flow
+# The core reset synchronizer's first stage is clocked about 35 ps early from a clock buffer of its own, which leaves
+# its input from rst_n room for hold delay under the functional wire bound. The layout flow exports
+# RESET_HOLD_MARGIN_PS, so that it repairs that path's shift hold to this margin too; at the flow's general 5 ps it
+# came out at +4.7 to +5.7 ps at FF (run r49). Sign-off reads the minimum delay of 0.
+if {[info exists ::env(RESET_HOLD_MARGIN_PS)]} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(RESET_HOLD_MARGIN_PS)}] [get_ports rst_n]
+}

@@ -247,3 +247,26 @@ selftest-dpd8-ir-sum:
 	    $(RUN_CHECK) --expect-fail dpd8-ir-sum $(DPD8_CHECKS)/selftest/ir_$${pair/:/_}.log \
 	        $(call dpd8_ir_sum,$$lane,$$top) || exit 1; \
 	done
+
+# ==============================================================================
+# Register skew and SRAM leads of the top, tiles included
+# Every register of the top at its clock pin, each tile's registers at its clk pin plus the insertion delay of its
+# hand-off model, and each SRAM's lead over its unit's registers, on the late edge, at SS and at FF. The parasitics
+# are the hand-off SPEF, which OpenROAD's extractor writes from the final DEF as the sign-off extracts them.
+DPD8_SKEW_WORK := $(DPD8_CHECKS)/register_skew
+DPD8_SKEW_DB ?= $(DPD8_TOP_RESULTS)/6_final.odb
+DPD8_SKEW_SPEF ?= $(HANDOFF_TOP)/almach_dpd8_ss.spef
+# Measure one corner: kit corner, tile model corner
+dpd8_register_skew = SKEW_LIBS="$(call dpd8_kit_libs,$(1)) $(DPD8_LIB_DIR)/fakeram_256x64.lib $(HANDOFF_TILE)/dpd_lane_tile_$(2).lib" \
+    SKEW_DB=$(DPD8_SKEW_DB) SKEW_SDC=constraints/dpd8_func.sdc SKEW_SPEF=$(DPD8_SKEW_SPEF) PROJECT_DIR=$(CURDIR) \
+    PLATFORM_DIR=$(DPD8_PLATFORM) SKEW_DUMP=$(DPD8_SKEW_WORK)/$(2).tsv \
+    $(OPENROAD_EXE) -no_init -threads $(DPD8_THREADS) -exit scripts/dpd8_register_skew.tcl > $(DPD8_SKEW_WORK)/$(2).log 2>&1 \
+        || { tail $(DPD8_SKEW_WORK)/$(2).log; exit 1; }; \
+    echo "dpd8-register-skew: $(1), $(DPD8_SKEW_DB) on $(DPD8_SKEW_SPEF)"; \
+    grep -E "^register_skew: ([0-9]+ registers|SRAM|unit)" $(DPD8_SKEW_WORK)/$(2).log
+
+.PHONY: dpd8-register-skew
+dpd8-register-skew:
+	@mkdir -p $(DPD8_SKEW_WORK)
+	@$(call dpd8_register_skew,SS,ss)
+	@$(call dpd8_register_skew,FF,ff)

@@ -6,8 +6,8 @@
 # apart from the sign-off's at the median, and up to 14.5 ps (run r44). The kit has
 # one RC corner, so the slow, typical and fast files are one extraction. Each corner's model is written in a session
 # of its own with that corner's libraries, and the top's with the tile's hand-off model of that corner.
-# The top was laid out on the tile's layout views (build/dpd8/tile/views), whose models come from the router's
-# extraction; the sign-off and the hand-off time it on these.
+# The top is laid out on the tile's hand-off views too, so that its flow, its sign-off and the chip's views see one
+# timing of the tile.
 
 HANDOFF_DIR := build/dpd8/handoff
 HANDOFF_TILE := $(HANDOFF_DIR)/tile

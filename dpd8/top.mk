@@ -13,12 +13,13 @@ TOP8_SYNTH_DIR := $(TOP8_WORK)/synth
 TOP8_CELL_CEILING := 74000
 
 # Tile views
-# The routed tile's views by default. TILE_VIEWS=build/dpd8/tile/abstract lays the top out on the early abstract,
-# whose timing model comes from the tile's port budgets.
-TILE_VIEWS ?= build/dpd8/tile/views
-TOP8_TILE_LEF := $(abspath $(TILE_VIEWS)/dpd_lane_tile.lef)
-TOP8_TILE_GDS := $(abspath $(TILE_VIEWS)/dpd_lane_tile.gds)
-tile_lib = $(abspath $(TILE_VIEWS)/dpd_lane_tile_$(1).lib)
+# The routed tile's hand-off views by default, whose timing models the top's sign-off and the chip's views use too.
+# TOP8_VIEWS=build/dpd8/tile/abstract lays the top out on the early abstract, whose timing model comes from the tile's
+# port budgets.
+TOP8_VIEWS ?= build/dpd8/handoff/tile
+TOP8_TILE_LEF := $(abspath $(TOP8_VIEWS)/dpd_lane_tile.lef)
+TOP8_TILE_GDS := $(abspath $(TOP8_VIEWS)/dpd_lane_tile.gds)
+tile_lib = $(abspath $(TOP8_VIEWS)/dpd_lane_tile_$(1).lib)
 
 # Input stamps of the top
 define top8_stamp
@@ -43,17 +44,17 @@ TOP8_SYNTH_SETTINGS = DESIGN_NAME=almach_dpd8 SYNTH_FILES="$(TOP8_RTL_FILES)" SY
                       NUM_CORES=$(TOP8_CORES) SYNTH_EFFORT=$(TOP8_SYNTH_EFFORT)
 
 $(eval $(call top8_stamp,synth,$(TOP8_RTL_FILES) tools/synth.tcl tools/top8.mk constraints/dpd8_func.sdc \
-    constraints/func.sdc constraints/common.sdc $(call tile_lib,ss),$(TOP8_RTL_FILES) $(TOP8_SYNTH_EFFORT) $(TILE_VIEWS)))
+    constraints/func.sdc constraints/common.sdc $(call tile_lib,ss),$(TOP8_RTL_FILES) $(TOP8_SYNTH_EFFORT) $(TOP8_VIEWS)))
 
 .PHONY: top8-synth
 top8-synth: $(TOP8_RESULTS)/1_2_yosys.v
 
 $(TOP8_RESULTS)/1_2_yosys.v: $(TOP8_STAMPS)/synth.sha | check-tools
 	@for view in $(call tile_lib,ss) $(TOP8_TILE_LEF); do \
-	    test -f $$view || { echo "top8-synth: FAIL, no tile view $$view (set TILE_VIEWS)"; exit 1; }; \
+	    test -f $$view || { echo "top8-synth: FAIL, no tile view $$view (set TOP8_VIEWS)"; exit 1; }; \
 	done
 	@mkdir -p $(TOP8_RESULTS) $(TOP8_SYNTH_DIR)
-	@echo "top8-synth: $(words $(TOP8_RTL_FILES)) RTL files, tile views from $(TILE_VIEWS), $(TOP8_CORES) threads, log in $(TOP8_SYNTH_DIR)/synth.log"
+	@echo "top8-synth: $(words $(TOP8_RTL_FILES)) RTL files, tile views from $(TOP8_VIEWS), $(TOP8_CORES) threads, log in $(TOP8_SYNTH_DIR)/synth.log"
 	@start=$$(date +%s); \
 	$(TOP8_SYNTH_SETTINGS) SYNTH_NETLIST=$(TOP8_SYNTH_DIR)/almach_dpd8.v SYNTH_REPORTS=$(TOP8_SYNTH_DIR) \
 	$(TOP8_SYNTHESIZE) > $(TOP8_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(TOP8_SYNTH_DIR)/synth.log; exit 1; }; \
@@ -78,16 +79,16 @@ $(TOP8_RESULTS)/1_2_yosys.v: $(TOP8_STAMPS)/synth.sha | check-tools
 
 TOP8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top8/config.mk) \
             WORK_HOME=$(TOP8_WORK) NUM_CORES=$(TOP8_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
-            TOP8_TILE_VIEWS=$(abspath $(TILE_VIEWS))
+            TOP8_TILE_VIEWS=$(abspath $(TOP8_VIEWS))
 
 TOP8_FLOORPLAN_INPUTS := flow/top8/config.mk flow/top8/core_area.tcl flow/scan_replace.tcl flow/top8/macro_place.tcl \
-                         flow/top8/pin_place.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/site_search.tcl \
+                         flow/top8/pin_place.tcl flow/top8/pins.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/site_search.tcl \
                          flow/top8/pdn.tcl flow/top8/post_pdn.tcl flow/fastroute.tcl constraints/dpd8_func.sdc constraints/func.sdc \
                          constraints/common.sdc $(TOP8_TILE_LEF)
-TOP8_PLACE_INPUTS := flow/top8/config.mk flow/top8/post_global_place.tcl flow/top8/scan_stitch.tcl flow/top8/reset_place.tcl \
+TOP8_PLACE_INPUTS := flow/top8/config.mk tools/top8_repair_settings.tcl flow/top8/post_global_place.tcl flow/top8/scan_stitch.tcl flow/top8/reset_place.tcl \
                      flow/top8/revision_ties.tcl flow/site_search.tcl flow/place_repair.tcl flow/wire_rc.tcl
 TOP8_CTS_INPUTS := flow/top8/config.mk flow/top8/pre_cts.tcl flow/top8/gate_split.tcl flow/pre_cts.tcl \
-                   flow/post_cts.tcl flow/top8/tile_clock_report.tcl flow/top8/tile_clock.tcl flow/top8/reset_clock.tcl \
+                   flow/post_cts.tcl flow/top8/tile_clock_report.tcl flow/top8/tile_clock.tcl flow/top8/reset_clock.tcl flow/top8/early_clock.tcl \
                    flow/top8/port_clock.tcl tools/even_clock_tree.tcl \
                    flow/top8/scan_order.tcl flow/top8/shift_mode.tcl flow/wire_rc.tcl constraints/dpd8_func.sdc \
                    constraints/dpd8_shift.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -99,7 +100,7 @@ TOP8_ROUTE_INPUTS := flow/top8/config.mk tools/top8_post_route.tcl tools/top8_sh
 # Show the steps and the flow scripts' own figures while the whole output goes to a log
 TOP8_PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|post_pdn|reset_place|port_clock: [^u]|sram_reaim|spare_cells|scan_replace|scan_stitch|revision_ties|gate_split|scan_order|reset_clock|pre_cts|post_cts: (clk|tile|register|pass 6|after)|\[INFO DRT-0199\]|\[ERROR|Error)'
 
-$(eval $(call top8_stamp,floorplan,$(TOP8_FLOORPLAN_INPUTS),$(TILE_VIEWS)))
+$(eval $(call top8_stamp,floorplan,$(TOP8_FLOORPLAN_INPUTS),$(TOP8_VIEWS)))
 $(eval $(call top8_stamp,place,$(TOP8_PLACE_INPUTS)))
 $(eval $(call top8_stamp,cts,$(TOP8_CTS_INPUTS)))
 $(eval $(call top8_stamp,grt,$(TOP8_GRT_INPUTS)))

@@ -60,6 +60,9 @@ export NARROW_ROW_UM = 14.0
 export PIN_PITCH_UM = 0.192
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+# Release 2.1 keeps release 2.0's pin positions, from its hand-off abstract, since a new netlist moved 158 of them
+# along their edges (run r49)
+export TOP8_PIN_FILE = $(TOP8_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # Spare cells
@@ -76,6 +79,8 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Placement
+# The repairs buffer for the design's limits and timing only, from the first placement on (run r48).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/tools/top8_repair_settings.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -132,6 +137,9 @@ export POST_CTS_PRE_EVEN_TCL = $(TOP8_FLOW_DIR)/tile_clock_report.tcl
 export POST_CTS_PRE_REPAIR_TCL = $(TOP8_FLOW_DIR)/tile_clock_report.tcl $(TOP8_FLOW_DIR)/reset_clock.tcl \
     $(TOP8_FLOW_DIR)/port_clock.tcl
 export RESET_CLOCK_LEAD_PS = 35
+# The first stage hangs on a clock buffer of its own, and rst_n's path into it keeps 10 ps of shift hold in the flow
+# (run r49).
+export RESET_HOLD_MARGIN_PS = 10
 
 # Port registers
 # The registers behind the clk domain's input ports are clocked within 10 ps of the registers' mean arrival, from
@@ -143,8 +151,11 @@ export PORT_HOLD_MARGIN_PS = 25
 export RESET_BOUND_MARGIN_PS = 20
 
 # Sequencer state
-# Clocked 30 ps ahead of the registers' mean, for the deep paths into the scalar unit (run r39).
-export EARLY_CLOCK_REGISTERS = u_dpd.u_sequencer.state*
+# Clocked 30 ps ahead of the registers' mean, for the deep paths into the scalar unit (run r39), from a clock buffer
+# of their own (run r49). The norm flag, the issue flag and the stream start begin the same paths, and took the worst
+# slack in turn once the registers before them were early (run r49, tries 3 to 5).
+export EARLY_CLOCK_REGISTERS = u_dpd.u_sequencer.state* u_dpd.u_sequencer.norm_arrived* u_dpd.u_sequencer.issued* \
+    u_dpd.u_sequencer.stream_start*
 export EARLY_CLOCK_LEAD_PS = 30
 
 # Clock wires

@@ -68,7 +68,14 @@ puts [format "pin_place: %d south pins from x %.2f to %.2f um at a pitch of %.3f
     $count $south_lx $south_ux $pitch $clocks_lx]
 
 # Place the pins and fix them
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# With TOP8_PIN_FILE the pins take the positions that a released abstract gave them, so that a chip that joined that
+# release joins this one alike; the regions above then stand as the rule that those positions keep.
+if {[info exists ::env(TOP8_PIN_FILE)] && $::env(TOP8_PIN_FILE) ne ""} {
+    source $::env(TOP8_PIN_FILE)
+    puts "pin_place: pins placed from [file tail $::env(TOP8_PIN_FILE)]"
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+}
 set fixed 0
 foreach port [$block getBTerms] {
     foreach pin [$port getBPins] {

@@ -98,14 +98,40 @@ foreach name $::env(PORT_CLOCK_PORTS) {
                     [$flop getName] [get_name $port] $offset]
                 continue
             }
+            set old_net [$clock_pin getNet]
             $clock_pin disconnect
             $clock_pin connect $best
             dict incr branch_loads [$best getName]
-            lappend moved [list $flop $offset [get_name $port]]
+            lappend moved [list $flop $offset [get_name $port] $old_net]
         }
     }
 }
 estimate_parasitics -placement
+
+# Take back the moves that left a register further from the mean
+# A branch's arrival is measured at its first load before the move, and the registers hung on it, with their wires,
+# make it later: with release 2.0's pins held, 21 capture registers 10 to 28 ps late came out 35 to 37 ps late on
+# one branch (run r49). Each register whose branch left it no nearer the mean goes back to its own net.
+set kept_moves {}
+set taken_back 0
+foreach entry $moved {
+    lassign $entry flop before port old_net
+    set after [expr {[clock_arrival [sta::db_to_sta_pin [$flop findITerm CLK]] fast] - $mean}]
+    if {abs($after) >= abs($before)} {
+        set clock_pin [$flop findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        incr taken_back
+        puts [format "port_clock: %s behind %s back on its own branch at %+.1f ps, the move gave %+.1f ps" \
+            [$flop getName] $port $before $after]
+    } else {
+        lappend kept_moves $entry
+    }
+}
+set moved $kept_moves
+if {$taken_back} {
+    estimate_parasitics -placement
+}
 
 # Report the registers that moved
 set worst 0.0
@@ -118,46 +144,32 @@ foreach entry $moved {
 }
 
 # Clock the sequencer's state early
-# The state registers start the deepest paths of the top, through the command decode into the scalar unit's shift
+# The state registers and three flags of the sequencer start the deepest paths of the top, through the command decode into the scalar unit's shift
 # amounts (about 750 ps of logic at the slow corner), which the tree with a skew bound of 25 ps no longer pays for by
-# clocking their ends late. As in the four-lane block's ECO, the state registers take their clock from a branch
-# EARLY_CLOCK_LEAD_PS ahead of the registers' mean at the fast corner.
-set early_mean [mean_clock_arrival clk fast]
+# clocking their ends late. As in the four-lane block's ECO, they are clocked EARLY_CLOCK_LEAD_PS ahead of the
+# registers' mean at the fast corner. Hung on the nearest existing branch, they came out 2 to 26 ps ahead after the
+# tree and at the mean on routed wires, the branch's edge at 88 ps from its added wire (run r49). They therefore get a
+# clock buffer of their own beside them, fed from the branch within 100 um that brings them nearest the aim, and held
+# against the tree's later evening.
+set early_flops {}
 foreach inst [$block getInsts] {
-    if {![string match $::env(EARLY_CLOCK_REGISTERS) [string map {\\ {}} [$inst getName]]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set early 0
+    foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+        if {[string match $pattern $name]} {
+            set early 1
+        }
+    }
+    if {!$early} continue
     if {![ungated $inst]} {
         puts "port_clock: [$inst getName] is behind a clock gate and keeps its clock"
         continue
     }
-    set clock_pin [$inst findITerm CLK]
-    lassign [$clock_pin getAvgXY] found flop_x flop_y
-    set aim [expr {$early_mean - $::env(EARLY_CLOCK_LEAD_PS)}]
-    set best ""
-    set best_miss 1e9
-    foreach candidate $candidates {
-        lassign $candidate net arrival x y
-        if {abs($x - $flop_x / double($dbu)) + abs($y - $flop_y / double($dbu)) > 100.0} continue
-        set load ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set load $iterm
-                break
-            }
-        }
-        set miss [expr {abs([clock_arrival [sta::db_to_sta_pin $load] fast] - $aim)}]
-        if {$miss < $best_miss} {
-            set best $net
-            set best_miss $miss
-        }
-    }
-    if {$best eq ""} {
-        error "port_clock: no clock branch within 100 um of [$inst getName]"
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    estimate_parasitics -placement
-    puts [format "port_clock: %s on %s, clocked %.1f ps before the registers' mean at the fast corner" [$inst getName] \
-        [$best getName] [expr {[mean_clock_arrival clk fast] - [clock_arrival [sta::db_to_sta_pin $clock_pin] fast]}]]
+    lappend early_flops $inst
+}
+if {[llength $early_flops]} {
+    source [file join $::env(TOP8_FLOW_DIR) early_clock.tcl]
+    early_clock_buffer $early_flops $::env(EARLY_CLOCK_LEAD_PS) cts_early_state $candidates
 }
 
 puts [format "port_clock: %d port registers within %.0f ps of the mean at the fast corner, %d moved (now within %.1f ps), %d behind clock gates, %d on another clock" \

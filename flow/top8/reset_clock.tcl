@@ -23,35 +23,10 @@ if {![llength $flops]} {
     error "reset_clock: rst_n reaches no flop through buffers alone"
 }
 
-# Hang each such flop on the branch nearest the aim within reach
-# The aim is RESET_CLOCK_LEAD_PS before the registers' mean at the fast corner, on a branch within 100 um.
-set aim [expr {[mean_clock_arrival clk fast] - $::env(RESET_CLOCK_LEAD_PS)}]
-foreach flop $flops {
-    set clock_pin [$flop findITerm CLK]
-    lassign [$clock_pin getAvgXY] found flop_x flop_y
-    set best ""
-    set best_miss 1e9
-    foreach candidate $candidates {
-        lassign $candidate net arrival x y
-        if {abs($x - $flop_x / double($dbu)) + abs($y - $flop_y / double($dbu)) > 100.0} continue
-        set load ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set load $iterm
-                break
-            }
-        }
-        set miss [expr {abs([clock_arrival [sta::db_to_sta_pin $load] fast] - $aim)}]
-        if {$miss < $best_miss} {
-            set best $net
-            set best_miss $miss
-        }
-    }
-    if {$best eq ""} {
-        error "reset_clock: no clock branch within 100 um of [$flop getName]"
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts [format "reset_clock: %s on %s, clocked %.1f ps before the registers' mean at the fast corner" [$flop getName] \
-        [$best getName] [expr {[mean_clock_arrival clk fast] - [clock_arrival [sta::db_to_sta_pin $clock_pin] fast]}]]
-}
+# Hang the flops on a clock buffer of their own
+# The aim is RESET_CLOCK_LEAD_PS before the registers' mean at the fast corner. Hung on the nearest existing branch the
+# first stage came out 10 to 16 ps ahead, and with release 2.0's pins held 13 ps after the mean once routed, which left
+# its hold in shift mode at +4.7 ps at FF that no hold buffer could raise without breaking the functional bound
+# (run r49). A buffer of its own beside it, fed from the branch that brings it nearest the aim, as for the sequencer.
+source [file join $::env(TOP8_FLOW_DIR) early_clock.tcl]
+early_clock_buffer $flops $::env(RESET_CLOCK_LEAD_PS) cts_early_reset $candidates

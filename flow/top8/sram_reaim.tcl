@@ -80,17 +80,18 @@ proc search_feed {cells pins pin scene aim} {
 }
 
 # Corrections by SRAM for detailed routing
-# From global route to the routed and extracted layout the leads moved by -5.6 to +9.4 ps, SRAM by SRAM, measured as
-# the project's clock-tree check does, on the late edge (run r39, try 7). Each SRAM is aimed at SRAM_REAIM_PS plus
-# its correction, so that its routed lead comes out near 32.5 ps, the middle of 25 to 40 ps.
+# From global route to the routed and extracted layout the leads moved by -1.3 to +4.8 ps, SRAM by SRAM, measured at
+# the fast corner on the late edge by make dpd8-register-skew, on the layout of release 2.1's third try, which this
+# step had aimed with the corrections of run r39 (run r49). Each SRAM is aimed at SRAM_REAIM_PS plus its correction,
+# so that its routed lead comes out near 32.5 ps, the middle of 25 to 40 ps.
 set corrections {
-    u_capture.u_store_a      -2.7
-    u_capture.u_store_b      +4.1
-    u_vector_store.u_q_a     -2.3
-    u_vector_store.u_q_b     -9.0
-    u_vector_store.u_r_a     -7.5
-    u_vector_store.u_r_b    -10.9
-    u_weight_store.u_store   -3.4
+    u_capture.u_store_a      -0.2
+    u_capture.u_store_b      -2.0
+    u_vector_store.u_q_a     -6.3
+    u_vector_store.u_q_b     -4.1
+    u_vector_store.u_r_a     -2.8
+    u_vector_store.u_r_b     -3.2
+    u_weight_store.u_store   -1.7
 }
 
 # Try the feeds of each SRAM
