@@ -550,3 +550,66 @@ of the plan's review; each is now covered by a run of part 2.
      - Run r38: the tile meets its 15%; CI's top on the early abstract meets
        ``scan_out`` (run r39; its remaining misses are on the row sums, listed
        as ``dpd8-abstract-top-flow-slack``).
+
+Release 2.1 review cases
+------------------------
+
+Release 2.1 recovers area at the eight-lane top, lays it out on the tile's
+hand-off models and sets the tile's port budgets from what the tile needs
+(*Almach-DPD design plan*, *Lane tile floorplan*). The RTL stays frozen. The
+cases below are findings 33 to 37 of the plan's review of that job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 33: the tile's budgets keep 40% of the period inside for every spine
+       output, and the early model launches the row sums 333 ps after the
+       tiles' mean clock: CI's top on the early abstract missed the reduction
+       tree by 26.3 ps (run r41), while the routed tile needs 231 ps there.
+     - moderate
+     - Each port group keeps what the routed tile needs at SS, with the 25 ps
+       uncertainty, plus 15 ps, rounded up to a percent; the sign-off budgets,
+       the tile's constraints and the early model share the figures.
+     - Run r47 (the needs, and the relaid tile meeting every group); run r49
+       (CI's top on the new early abstract meets setup and hold in both modes
+       at SS and FF).
+   * - 34: the router's repair after global route puts 15,275 buffers on the
+       top's nets into or over hardened blocks for sharper edges, 25% of its
+       placed cells, though no net breaks a limit.
+     - moderate
+     - The router's cures of nets that neighbours may throw are off at the
+       top; its repairs still buffer for slew, capacitance, fanout, wire
+       length, setup and hold.
+     - Run r48 (no limit broken before the repair; 17,042 buffers with the
+       cures, none without); run r49 (206 buffers of that class left).
+   * - 35: the top is laid out on the tile's layout views, whose models rest on
+       the router's extraction, while its sign-off and the hand-off time the
+       tiles by the hand-off models: the two stood 3.6 ps apart at the median
+       of the tile's ports and 12.3 ps at most (run r44).
+     - minor
+     - The top's flow reads the tile's hand-off views, the same that its
+       sign-off and the chip's views use.
+     - Run r49 (the top laid out on ``build/dpd8/handoff/tile``).
+   * - 36: the sequencer's state registers are meant to be clocked 30 ps early,
+       but hung on the nearest existing branch they came out 2 to 26 ps early
+       after the tree and at the registers' mean once routed, their branch's
+       edge at 88 ps: the paths into the scalar unit's shift amounts missed
+       by 22.5 ps at global route on the hand-off models and by 17.9 ps on the
+       early abstract (run r41).
+     - moderate
+     - The state registers and the norm flag get a clock buffer of their own
+       beside them, fed from the branch that brings them nearest 30 ps early,
+       and held against the tree's later evening.
+     - Run r49 (30 ps ahead at the fast corner after the tree; the paths
+       meet at global route and after routing).
+   * - 37: the recovered buffers also slowed short paths and sped up long
+       ones, so the top's hold and setup repairs grow when they go.
+     - minor
+     - The recovery is counted net of the other classes, each growth with its
+       cause; hold at FF may not fall below release 2.0's in any mode.
+     - Run r49 (cells by origin before and after); the release 2.1 sign-off.

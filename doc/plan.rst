@@ -1022,15 +1022,56 @@ since routing added 2 to 6 ps to the first leads of this floorplan. After
 routing they lead by 32.7 and 32.3 ps (run r38), inside the window of 25 to
 40 ps.
 
-The tile keeps 40% of the period inside for each input and output, and gives
-the top 60% for its register and its wire, but ``scan_out`` keeps 15%
-inside: it crosses the spine to one of the top's ``scan_out`` ports, up to
-350 um away, whose own budget is 40% (finding 32). The chain therefore ends on
-the register near the pin whose clock arrives first, sized up and driving the
-pin's buffer directly, both held against repair. ``lane_index`` is static,
-and the scan inputs get 40% as at the top. These budgets stand in
-``signoff/almach_dpd8_lane.budgets.toml``, in the tile's constraints and in
-its early timing model. The tile's views are written from the routed tile:
+Release 2.0 kept 40% of the period inside the tile for every spine input and
+output and gave the top 60%, but kept 15% inside for ``scan_out``, which
+crosses the spine to one of the top's ``scan_out`` ports up to 350 um away
+(finding 32). The chain therefore ends on the register near the pin whose
+clock arrived first at the scan stitch, sized up and driving the pin's buffer
+directly, both held against repair. ``lane_index`` is static.
+
+Release 2.1 sets each group's share from what the routed tile needs
+(finding 33). For each group, ``make tile-port-needs`` takes the worst setup
+slack of the group's paths at SS on the sign-off's parasitics from the share
+that the tile held, which leaves the delay inside the tile counted from the
+mean clock arrival at its registers, with the 25 ps setup uncertainty. The
+share kept inside is that delay plus a margin of 15 ps, rounded up to a whole
+percent. The margin covers the gap between the router's extraction, on which
+the tile's flow repairs every path to 20 ps, and the sign-off's, which was at
+most 12.3 ps at the tile's ports (run r44): a port path that the flow leaves
+at its repair margin then still meets its budget at sign-off. The measured
+release 2.0 tile (run r47) gave:
+
+==================  =====  ============  ===========  ============
+Group               Dir.   Needed        Kept inside  Top's share
+                           inside (SS)
+==================  =====  ============  ===========  ============
+``rst``             in     192.0 ps      25%          75%
+``cmd``             in     212.0 ps      28%          72%
+``basis_in``        in     292.5 ps      37%          63%
+``basis_out``       out    284.6 ps      36%          64%
+Row sums            out    231.1 ps      30%          70%
+``max_len``,        out    201.7 ps      27%          73%
+``max_valid``
+``scan_out``        out    115.3 ps      16%          84%
+``scan_in``,        in     445.5 ps      56%          44%
+``scan_en``
+==================  =====  ============  ===========  ============
+
+The row sums' share inside falls from 333.3 to 250.0 ps, 83.3 ps more than
+the 26.3 ps that the top on the early abstract missed by (run r41).
+``scan_en`` is timed in the functional mode of the flow, which leaves it
+free, through its tree into every scan multiplexer and clock gate. The test
+clock's budgets of shift mode stay at 40% for every port. These budgets stand
+in ``signoff/almach_dpd8_lane.budgets.toml``, which the sign-off holds the
+tile's constraints to, in the tile's constraints, and in its early timing
+model, which ``flow/tile/budget_model.py`` writes from that file, so the top
+is promised no more than the tile is held to. The early model still counts
+the 25 ps uncertainty inside the tile, which the top's constraints count
+again on the same paths. On the tighter budgets synthesis gave the tile 3%
+more cells and 2% more area, which at 65% would widen it by 0.648 um and move
+the top's columns and pins; the tile keeps release 2.0's logic width of
+38.124 um instead, 66.1% dense, and with it its outline and pins (run r49).
+The tile's views are written from the routed tile:
 LEF, GDS, and Liberty at SS, TT and FF, each corner in a session of its own
 and with no driving cell on the clock port. An early abstract is written from
 the floorplan, with a timing model from the budgets and the tile's insertion
@@ -1098,13 +1139,18 @@ registers and stand among them. After the tree the SRAMs' clock gates hang on
 the tree 38 ps ahead of their unit's registers, the tree is evened, and it is
 evened again on its first global route; global route then aims each SRAM
 again, on the global routes, with a correction for routing measured SRAM by
-SRAM. Four groups of registers take their clock from a branch of their own:
+SRAM, from release 2.1 on that release's own layout (run r49). Four groups of registers take their clock from a branch of their own:
 
 - the core reset synchronizer's first stage, about 35 ps ahead of the mean at
   the fast corner, so that the reset wire meets both its functional bound and
   its hold in shift mode; both stages stand beside ``rst_n``,
-- the sequencer's five state registers, 30 ps ahead, since they start the
-  deepest paths of the top, into the scalar unit's shift amounts,
+- the sequencer's five state registers, its norm flag, its issue flag and
+  its stream start, 30 ps ahead at the fast corner, since they start the
+  deepest paths of the top, into the scalar unit's shift amounts; from
+  release 2.1 they hang on a clock buffer of their own beside them, fed from
+  the branch that brings them nearest the aim and held against the tree's
+  evening, since on the nearest branch they came out at the registers' mean
+  once routed (finding 36),
 - the registers behind the capture inputs, ``wgt_ready`` and the scan inputs,
   within 10 ps of the registers' mean arrival, from which their ports' minimum
   delay counts (finding 30); each chain starts on a register of ``clk``, not
@@ -1112,7 +1158,11 @@ SRAM. Four groups of registers take their clock from a branch of their own:
 - the tiles, whose ``clk`` pins the builder balances with their insertion
   delay.
 
-The flow repairs hold on every input port path but the resets' to 25 ps in
+The top's repairs buffer for the design's limits and timing alone: from
+release 2.1 the router's cures of nets that switching neighbours may throw,
+which buffered 15,275 nets into or over the tiles and SRAMs that broke no
+limit, are off (finding 34, run r48). The flow repairs hold on every input
+port path but the resets' to 25 ps in
 both modes, with the ports' minimum delay set to -25 ps in its constraints
 alone. The routed tree's register latency at SS is 342 ps on the mean, and
 its register skew 32.1 ps over all registers but the six clocked early on

@@ -17,6 +17,62 @@ level, signed off at 1.2 GHz and handed off with views of both levels.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
+## Release 2.1 (in progress)
+
+Release 2.1 recovers area at the eight-lane top `almach_dpd8` at its cause,
+lays the top out on the same timing of the tile that its sign-off and the
+chip's views use, and makes the tile's port budgets true, with no RTL change
+(frozen at f4598e1). The four-lane configurations stay those of release 1.2.
+Release 2.0 (below) remains the signed-off release until release 2.1's
+release sign-off has run.
+
+What changed, with the runs that decided it (figures from the working build
+at commit b857386 unless a row says otherwise):
+
+- The router's design repair after global route put 15,275 buffers on the
+  top's nets into or over the tiles and SRAMs "for sharper edges", though no
+  net broke a slew, capacitance or fanout limit (slews of up to 184 ps against
+  the libraries' 320 ps): its cures of nets that switching neighbours may
+  throw, on by default (run r48). They are off at the top; the repairs stay
+  on for the design's limits and timing. 155 buffers of that class remain,
+  on nets that meet their limits too narrowly for what routing may add.
+- The top is laid out on the tile's hand-off views, whose models its
+  sign-off and the chip's views use.
+- The tile's port budgets come from what the routed tile needs at SS on each
+  port group, with the 25 ps uncertainty and a 15 ps margin (run r47): the
+  row sums keep 30% of the period inside instead of 40%. The sign-off
+  budgets, the tile's constraints and the early abstract's model share the
+  figures. The tile keeps release 2.0's outline (logic 66.1% dense).
+- The sequencer's early registers (its state, norm flag, issue flag and
+  stream start) and the core reset synchronizer's first stage hang on clock
+  buffers of their own, 30 and 35 ps early at FF; on the nearest existing
+  branch they had come out at the registers' mean once routed, which set
+  the early abstract's -17.9 ps miss (run r49).
+- The top keeps release 2.0's pin positions: its abstract and the tile's are
+  byte for byte release 2.0's. SRAM corrections were measured on this
+  release's layout.
+
+| Figure | Release 2.0 (run r45) | Release 2.1 candidate (run r49, try 11) |
+|---|---|---|
+| Top's placed cells, cell area | 60,494, 7,936.9 um² | 46,625, 6,785.7 um² (-14.5%) |
+| Buffers of the global-route repair | 15,275 | 155 |
+| Setup repair, hold repair | 7,647, 2,530 cells | 8,976, 3,953 cells |
+| Tile's placed cells, cell area | 15,327, 2,329.5 um² | 15,918, 2,377.4 um² |
+| Top setup SS, hold FF (sign-off timing) | +25.1, +6.2 ps | +16.1, +10.1 ps (`--only timing`) |
+| Tile setup SS, hold FF (sign-off timing) | +26.8, +8.2 ps | +22.0, +10.3 ps (`--only timing`) |
+| CI's top on the early abstract, SS setup / FF hold | -26.3 ps (run r41) | +22.3 / +10.2 ps, every mode and corner met |
+| Top register skew at SS, own script | 32.1 ps without 6 early registers | 44.2 ps without 10 early registers |
+| SRAM leads at FF | 26.3 to 37.1 ps | 27.8 to 41.6 ps |
+
+Open: the release run (`make signoff SIGNOFF_FLAGS=--record`, then
+`--release`, each from a clean clone) and the release notes' power,
+flat-timing and integration figures; the top's setup at SS is 9.0 ps under
+release 2.0's (the limit of the recovery allows 5), on a scalar-unit path
+whose capture register hangs on a clock-gate copy 58 ps early; the register
+skew without the early registers is 44.2 ps, with the capture port
+registers 30 ps early at SS; one SRAM lead is 41.6 ps, 1.6 ps over its
+window. `dpd8-abstract-top-flow-slack` is closed: signoff/pending is empty.
+
 ## Release 2.0
 
 Release 2.0 hands the eight-lane derivative `almach_dpd8` to chip integration
@@ -435,8 +491,10 @@ port budgets in signoff/almach_dpd8_lane.budgets.toml, and in
 signoff/almach_dpd8.toml, which times the top by the tile's hand-off Liberty
 views. Its flat timing is the project's own `make dpd8-flat-timing`. Both
 levels are signed off with the release bars in run r45 (29 and 31 checks).
-The only open item is CI's top on the early abstract
-(`dpd8-abstract-top-flow-slack`), the project's own gate. Where the sign-off
+From release 2.1's commits on, the derivative's layouts are release 2.1's
+candidate (run r49), whose release sign-off has not run yet; signoff/pending
+is empty, since CI's top on the tile's new early abstract meets every mode
+and corner. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
@@ -488,7 +546,8 @@ selftests need the sign-off's outputs, so they run in `make signoff`.
 | `make pictures` | the layout pictures in doc/ |
 | `make signoff` | the whole sign-off of the three revisions and of the derivative's two levels, and the project's own checks |
 | `make tile-final`, `make tile-views`, `make tile-abstract` | the derivative's lane tile to GDS, its views from the routed tile, its early abstract from the floorplan |
-| `make top8-final` | the derivative's top on the routed tile's views, to GDS (`TILE_VIEWS=build/dpd8/tile/abstract TOP8_WORK=...` lays it out on the early abstract) |
+| `make top8-final` | the derivative's top on the tile's hand-off views, to GDS (`TOP8_VIEWS=build/dpd8/tile/abstract TOP8_WORK=...` lays it out on the early abstract) |
+| `make tile-port-needs`, `make dpd8-register-skew` | what the routed tile needs inside on each group of its port budgets at SS; the top's register skew, tiles included, and each SRAM's clock lead at SS and FF |
 | `make handoff-dpd8`, `make views-dpd8-commit` | the derivative's hand-off views of the tile and the top (GDS, LEF, netlist, SDC per mode, SPEF and Liberty at SS, TT and FF), and the copy of their LEF and Liberty into views/dpd8 |
 | `make check-handoff-dpd8`, `make selftest-handoff-dpd8`, `make dpd8-integration-figures` | the hand-off views against their databases and the sign-off's parasitics, its self-test on spoiled views, and the figures of the derivative's integration notes |
 | `make dpd8-bench`, `make dpd8-checks`, `make dpd8-selftests` | the derivative's bench at eight lanes; its flat timing, equivalence, floorplan and scan check, flat shift simulation and IR sum; their self-tests |
