@@ -20,6 +20,9 @@ TOP8_VIEWS ?= build/dpd8/handoff/tile
 TOP8_TILE_LEF := $(abspath $(TOP8_VIEWS)/dpd_lane_tile.lef)
 TOP8_TILE_GDS := $(abspath $(TOP8_VIEWS)/dpd_lane_tile.gds)
 tile_lib = $(abspath $(TOP8_VIEWS)/dpd_lane_tile_$(1).lib)
+# The target that builds the tile views named above, if the project builds them; the stamps that read the views
+# wait for it, so that make -j builds the tile before it hashes the top's inputs
+TOP8_VIEWS_TARGET = $(if $(filter build/dpd8/handoff/tile,$(TOP8_VIEWS)),handoff-tile,$(if $(filter build/dpd8/tile/abstract,$(TOP8_VIEWS)),tile-abstract))
 
 # Input stamps of the top
 define top8_stamp
@@ -101,6 +104,7 @@ TOP8_ROUTE_INPUTS := flow/top8/config.mk tools/top8_post_route.tcl tools/top8_sh
 TOP8_PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|post_pdn|reset_place|port_clock: [^u]|sram_reaim|spare_cells|scan_replace|scan_stitch|revision_ties|gate_split|scan_order|reset_clock|pre_cts|post_cts: (clk|tile|register|pass 6|after)|\[INFO DRT-0199\]|\[ERROR|Error)'
 
 $(eval $(call top8_stamp,floorplan,$(TOP8_FLOORPLAN_INPUTS),$(TOP8_VIEWS)))
+$(TOP8_STAMPS)/synth.sha $(TOP8_STAMPS)/floorplan.sha: | $(TOP8_VIEWS_TARGET)
 $(eval $(call top8_stamp,place,$(TOP8_PLACE_INPUTS)))
 $(eval $(call top8_stamp,cts,$(TOP8_CTS_INPUTS)))
 $(eval $(call top8_stamp,grt,$(TOP8_GRT_INPUTS)))
