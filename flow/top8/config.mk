@@ -170,7 +170,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP8_FLOW_DIR)/pre_grt.tcl
 # POST_DETAIL_ROUTE_TCL repairs functional hold on the extracted wires, PRE_FILLCELL_TCL shift hold.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/top8_post_route.tcl
 export ROUTED_HOLD_MARGIN = 5
-export ROUTED_SETUP_MARGIN = 10
+# The routed repair keeps 30 ps of setup by its own extraction: the sign-off read the top's worst path 8.5 ps worse
+# than this repair did (run r49, try 11: +24.6 ps here, +16.1 ps at sign-off).
+export ROUTED_SETUP_MARGIN = 30
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/tools/top8_shift_repair.tcl
 
 # Final report

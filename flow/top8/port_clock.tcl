@@ -48,6 +48,7 @@ proc ungated {flop} {
 # clock gate, whose branch is the gate's, and those that clk does not clock in functional mode (the APB registers at
 # the head of a scan chain, on apb_pclk). A branch takes at most 16 such registers.
 set mean [mean_clock_arrival clk fast]
+set slow_mean [mean_clock_arrival clk slow]
 set window $::env(PORT_CLOCK_WINDOW_PS)
 set branch_loads [dict create]
 set kept 0
@@ -99,10 +100,11 @@ foreach name $::env(PORT_CLOCK_PORTS) {
                 continue
             }
             set old_net [$clock_pin getNet]
+            set offset_slow [expr {[clock_arrival [sta::db_to_sta_pin $clock_pin] slow] - $slow_mean}]
             $clock_pin disconnect
             $clock_pin connect $best
             dict incr branch_loads [$best getName]
-            lappend moved [list $flop $offset [get_name $port] $old_net]
+            lappend moved [list $flop $offset [get_name $port] $old_net $offset_slow]
         }
     }
 }
@@ -114,16 +116,21 @@ estimate_parasitics -placement
 # one branch (run r49). Each register whose branch left it no nearer the mean goes back to its own net.
 set kept_moves {}
 set taken_back 0
+# The move is judged at both corners: hung at FF within the window, capture registers came out 30 ps early at SS
+# (run r49, try 11). A move stays if it brings the register nearer the mean at FF and leaves it no further from the
+# mean at SS than before or than the window.
 foreach entry $moved {
-    lassign $entry flop before port old_net
-    set after [expr {[clock_arrival [sta::db_to_sta_pin [$flop findITerm CLK]] fast] - $mean}]
-    if {abs($after) >= abs($before)} {
+    lassign $entry flop before port old_net before_slow
+    set pin [sta::db_to_sta_pin [$flop findITerm CLK]]
+    set after [expr {[clock_arrival $pin fast] - $mean}]
+    set after_slow [expr {[clock_arrival $pin slow] - $slow_mean}]
+    if {abs($after) >= abs($before) || abs($after_slow) > max(abs($before_slow), $window)} {
         set clock_pin [$flop findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $old_net
         incr taken_back
-        puts [format "port_clock: %s behind %s back on its own branch at %+.1f ps, the move gave %+.1f ps" \
-            [$flop getName] $port $before $after]
+        puts [format "port_clock: %s behind %s back on its own branch at %+.1f ps (SS %+.1f), the move gave %+.1f ps (SS %+.1f)" \
+            [$flop getName] $port $before $before_slow $after $after_slow]
     } else {
         lappend kept_moves $entry
     }

@@ -80,18 +80,18 @@ proc search_feed {cells pins pin scene aim} {
 }
 
 # Corrections by SRAM for detailed routing
-# From global route to the routed and extracted layout the leads moved by -1.3 to +4.8 ps, SRAM by SRAM, measured at
-# the fast corner on the late edge by make dpd8-register-skew, on the layout of release 2.1's third try, which this
-# step had aimed with the corrections of run r39 (run r49). Each SRAM is aimed at SRAM_REAIM_PS plus its correction,
-# so that its routed lead comes out near 32.5 ps, the middle of 25 to 40 ps.
+# From global route to the routed and extracted layout the leads moved by -2.9 to +4.8 ps, SRAM by SRAM, measured at
+# the fast corner on the late edge by make dpd8-register-skew on two layouts of release 2.1 (run r49, tries 3 and 11),
+# whose moves are averaged here. Each SRAM is aimed at SRAM_REAIM_PS plus its correction, so that its routed lead
+# comes out near 32.5 ps, the middle of 25 to 40 ps.
 set corrections {
-    u_capture.u_store_a      -0.2
-    u_capture.u_store_b      -2.0
-    u_vector_store.u_q_a     -6.3
-    u_vector_store.u_q_b     -4.1
-    u_vector_store.u_r_a     -2.8
-    u_vector_store.u_r_b     -3.2
-    u_weight_store.u_store   -1.7
+    u_capture.u_store_a      -1.2
+    u_capture.u_store_b      -0.3
+    u_vector_store.u_q_a     -4.1
+    u_vector_store.u_q_b     -2.8
+    u_vector_store.u_r_a     -3.8
+    u_vector_store.u_r_b     -2.7
+    u_weight_store.u_store   -1.4
 }
 
 # Try the feeds of each SRAM
@@ -118,14 +118,14 @@ foreach inst [$block getInsts] {
     set before [expr {[unit_mean $pins $scene] - [reaim_arrival $pin $scene]}]
     set lead [search_feed $cells $pins $pin $scene $aim]
     set staged ""
-    if {$lead > $aim + 4.0} {
-        # Add a delay stage beside the gate and search again
-        # A feed that already has one from the post-CTS script gets a second.
-        regexp {_(\d+)$} [$buffer getName] -> index
-        set name sram_clock_delay_$index
-        if {[$block findInst $name] ne "NULL"} {
-            set name sram_clock_delay_${index}_second
-        }
+    # Add a delay stage beside the gate and search again, twice at most while the lead stays over the aim
+    # A feed that already has one from the post-CTS script gets a second and a third. One stage left the r pair's
+    # first SRAM 7 ps over its aim and 1.6 ps over the window once routed (run r49, try 11).
+    regexp {_(\d+)$} [$buffer getName] -> index
+    foreach suffix {"" _second _third} {
+        if {$lead <= $aim + 4.0} break
+        set name sram_clock_delay_${index}${suffix}
+        if {[$block findInst $name] ne "NULL"} continue
         set delay [odb::dbInst_create $block $delay_master $name]
         $delay setLocation {*}[$gate getLocation]
         $delay setPlacementStatus PLACED
@@ -139,13 +139,15 @@ foreach inst [$block getInsts] {
         set staged_lead [search_feed [linsert $cells end-2 $delay] $pins $pin $scene $aim]
         if {abs($staged_lead - $aim) < abs($lead - $aim)} {
             set lead $staged_lead
-            set staged " with a delay stage"
+            set cells [linsert $cells end-2 $delay]
+            set staged [expr {$staged eq "" ? " with a delay stage" : " with two delay stages"}]
         } else {
             [$gate findITerm CLK] disconnect
             odb::dbInst_destroy $delay
             odb::dbNet_destroy $late
             [$gate findITerm CLK] connect $feed_net
             set lead [search_feed $cells $pins $pin $scene $aim]
+            break
         }
     }
     puts [format "sram_reaim: %s from %.1f to %.1f ps ahead of its unit's registers (aim %.1f)%s, tap %s, pin buffer %s" \
