@@ -90,7 +90,8 @@ all: final views handoff-dpd8
 # ==============================================================================
 # Layout
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# The flow's steps named in one call run in turn (-j1), also under make -j: they do not name each other as inputs
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 # Show the steps and the flow scripts' own figures while the whole output goes to a log

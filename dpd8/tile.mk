@@ -48,7 +48,8 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_STAMPS)/synth.sha | check-tools
 # ==============================================================================
 # Layout
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+# The flow's steps named in one call run in turn (-j1), also under make -j: they do not name each other as inputs
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
             WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 TILE_PROGRESS = grep --line-buffered -E '^(Running |Elapsed time|core_area|macro_place|pin_place|scan_replace|scan_stitch|scan_order|spare_cells|pre_cts|post_cts: (clk|register|pass 6|trim)|\[INFO DRT-0199\]|\[ERROR|Error)'

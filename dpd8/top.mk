@@ -80,7 +80,8 @@ $(TOP8_RESULTS)/1_2_yosys.v: $(TOP8_STAMPS)/synth.sha | check-tools
 # ==============================================================================
 # Layout
 
-TOP8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top8/config.mk) \
+# The flow's steps named in one call run in turn (-j1), also under make -j: they do not name each other as inputs
+TOP8_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top8/config.mk) \
             WORK_HOME=$(TOP8_WORK) NUM_CORES=$(TOP8_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
             TOP8_TILE_VIEWS=$(abspath $(TOP8_VIEWS))
 
