@@ -49,6 +49,17 @@ proc ungated {flop} {
 # the head of a scan chain, on apb_pclk). A branch takes at most 16 such registers.
 set mean [mean_clock_arrival clk fast]
 set slow_mean [mean_clock_arrival clk slow]
+
+# Worst slew at a pin over both corners and edges
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+# The tree's worst slew at a register's clock pin before the moves
+estimate_parasitics -placement
+set tree_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+    set tree_slew [expr {max($tree_slew, [pin_slew $pin])}]
+}
 set window $::env(PORT_CLOCK_WINDOW_PS)
 set branch_loads [dict create]
 set kept 0
@@ -119,18 +130,39 @@ set taken_back 0
 # The move is judged at both corners: hung at FF within the window, capture registers came out 30 ps early at SS
 # (run r49, try 11). A move stays if it brings the register nearer the mean at FF and leaves it no further from the
 # mean at SS than before or than the window.
+# A branch's slew is judged too: 15 capture registers hung on one branch that also fed seven clock buffers gave it
+# 127 ps at its loads in this estimate at SS, against at most 54 ps on every other branch of the tree, and 67 ps
+# against the sign-off's clock slew limit of 60 ps at TT once routed (run r49, try 12). A branch whose worst slew
+# after the moves exceeds the tree's worst at a register's clock pin before them gives all its moved registers back.
+set branch_slew [dict create]
+foreach entry $moved {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    if {[dict exists $branch_slew [$net getName]]} continue
+    set worst_slew 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst_slew [expr {max($worst_slew, [pin_slew [sta::db_to_sta_pin $iterm]])}]
+        }
+    }
+    dict set branch_slew [$net getName] $worst_slew
+    if {$worst_slew > $tree_slew} {
+        puts [format "port_clock: branch %s at %.1f ps of slew after the moves, over the tree's %.1f ps before them" \
+            [$net getName] $worst_slew $tree_slew]
+    }
+}
 foreach entry $moved {
     lassign $entry flop before port old_net before_slow
     set pin [sta::db_to_sta_pin [$flop findITerm CLK]]
     set after [expr {[clock_arrival $pin fast] - $mean}]
     set after_slow [expr {[clock_arrival $pin slow] - $slow_mean}]
-    if {abs($after) >= abs($before) || abs($after_slow) > max(abs($before_slow), $window)} {
+    set slew [dict get $branch_slew [[[$flop findITerm CLK] getNet] getName]]
+    if {abs($after) >= abs($before) || abs($after_slow) > max(abs($before_slow), $window) || $slew > $tree_slew} {
         set clock_pin [$flop findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $old_net
         incr taken_back
-        puts [format "port_clock: %s behind %s back on its own branch at %+.1f ps (SS %+.1f), the move gave %+.1f ps (SS %+.1f)" \
-            [$flop getName] $port $before $before_slow $after $after_slow]
+        puts [format "port_clock: %s behind %s back on its own branch at %+.1f ps (SS %+.1f), the move gave %+.1f ps (SS %+.1f) and %.1f ps of slew" \
+            [$flop getName] $port $before $before_slow $after $after_slow $slew]
     } else {
         lappend kept_moves $entry
     }
