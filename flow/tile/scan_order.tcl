@@ -101,11 +101,34 @@ foreach flop $members {
     set previous [[$flop findITerm QN] getNet]
 }
 
+# Whether a net feeds scan_out and nothing else, through buffers and inverters
+proc scan_out_only {net} {
+    foreach port [$net getBTerms] {
+        if {[$port getName] ne "scan_out"} {
+            return 0
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![scan_out_only [[$inst findITerm Y] getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Hand scan_out to the new end of the chain
+# A buffer or inverter on the old end's net that leads to scan_out moves to the new end only if scan_out is all that
+# it feeds. Placement repair may put one buffer between the register and both its functional loads and the port's
+# buffer; moving that buffer carried the functional loads to the new end, and the tile's equivalence failed (run
+# r49, try 13: rebuffer1314 took row_im[47]'s loads to p_im[0][1]). Such a shared buffer stays, and the port's
+# buffer is driven straight from the new end below.
 if {$end ne $chain_end} {
     set old_net [[$chain_end findITerm QN] getNet]
     set new_net [[$end findITerm QN] getNet]
     set moved 0
+    set shared 0
     foreach port [$old_net getBTerms] {
         if {[$port getName] eq "scan_out"} {
             $port disconnect
@@ -117,14 +140,19 @@ if {$end ne $chain_end} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        if {[lindex [scan_successor [[$inst findITerm Y] getNet]] 0] eq "output"} {
+        set out_net [[$inst findITerm Y] getNet]
+        if {[lindex [scan_successor $out_net] 0] ne "output"} continue
+        if {[scan_out_only $out_net]} {
             $iterm disconnect
             $iterm connect $new_net
             incr moved
+        } else {
+            incr shared
+            puts "scan_order: [$inst getName] feeds scan_out and other loads of [$chain_end getName], and stays"
         }
     }
-    if {$moved != 1} {
-        error "scan_order: $moved ways from [$chain_end getName] to scan_out, 1 expected"
+    if {$moved + $shared != 1} {
+        error "scan_order: [expr {$moved + $shared}] ways from [$chain_end getName] to scan_out, 1 expected"
     }
 }
 
@@ -136,6 +164,10 @@ set qn_net [[$end findITerm QN] getNet]
 set port [$block findBTerm scan_out]
 set port_driver [[$port getNet] getFirstOutput]
 if {$port_driver ne "NULL" && [regexp {^BUF} [[[$port_driver getInst] getMaster] getName]]} {
+    # The port's buffer must feed the port alone, or its other loads would follow it to the end register
+    if {[llength [[$port getNet] getITerms]] != 1 || [llength [[$port getNet] getBTerms]] != 1} {
+        error "scan_order: [[$port_driver getInst] getName] drives scan_out and other loads"
+    }
     set input [[$port_driver getInst] findITerm A]
     if {[$input getNet] ne $qn_net} {
         $input disconnect
