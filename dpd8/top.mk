@@ -20,9 +20,11 @@ TOP8_VIEWS ?= build/dpd8/handoff/tile
 TOP8_TILE_LEF := $(abspath $(TOP8_VIEWS)/dpd_lane_tile.lef)
 TOP8_TILE_GDS := $(abspath $(TOP8_VIEWS)/dpd_lane_tile.gds)
 tile_lib = $(abspath $(TOP8_VIEWS)/dpd_lane_tile_$(1).lib)
-# The target that builds the tile views named above, if the project builds them; the stamps that read the views
-# wait for it, so that make -j builds the tile before it hashes the top's inputs
-TOP8_VIEWS_TARGET = $(if $(filter build/dpd8/handoff/tile,$(TOP8_VIEWS)),handoff-tile,$(if $(filter build/dpd8/tile/abstract,$(TOP8_VIEWS)),tile-abstract))
+# The target that builds the tile's hand-off views, when the top is laid out on them: the stamps that read the views
+# wait for it, so that make -j builds the tile before it hashes the top's inputs. The early abstract gets no such
+# target, since CI builds it first and then lays out the tile and the top in two makes side by side, and a top make
+# that went through the tile's targets raced the tile's make on the tile's stamps.
+TOP8_VIEWS_TARGET = $(if $(filter build/dpd8/handoff/tile,$(TOP8_VIEWS)),handoff-tile)
 
 # Input stamps of the top
 define top8_stamp
