@@ -23,37 +23,37 @@ almach_dpd8,bench_iteration_cycles,4243
 almach_dpd8,bench_lanes,8
 almach_dpd8,bench_residual_latency_cycles,19
 almach_dpd8,capture_interval_excess_cycles,0
-almach_dpd8,cell_area_um2,7936.87
+almach_dpd8,cell_area_um2,6865.07
 almach_dpd8,core_area_um2,80326.3
 almach_dpd8,die_area_um2,82942.6
 almach_dpd8,die_aspect_ratio,1.98021
 almach_dpd8,excepted_endpoints,312
 almach_dpd8,exceptions,11
-almach_dpd8,hold_slack_ns,0.006171
+almach_dpd8,hold_slack_ns,0.009611
 almach_dpd8,iteration_overhead_cycles,147
 almach_dpd8,max_delays_ns,10.8333
 almach_dpd8,period_ns,0.833333
-almach_dpd8,power_mw,151.807
-almach_dpd8,setup_slack_ns,0.025076
-almach_dpd8,synth_cells,33739
-almach_dpd8,timed_endpoints,40894
-almach_dpd8,wire_length_um,638601
+almach_dpd8,power_mw,151.546
+almach_dpd8,setup_slack_ns,0.028434
+almach_dpd8,synth_cells,33636
+almach_dpd8,timed_endpoints,40915
+almach_dpd8,wire_length_um,585188
 almach_dpd8_lane,bench_capture_interval_cycles,4
 almach_dpd8_lane,bench_iteration_cycles,4243
 almach_dpd8_lane,bench_lanes,8
 almach_dpd8_lane,bench_residual_latency_cycles,19
-almach_dpd8_lane,cell_area_um2,2329.46
+almach_dpd8_lane,cell_area_um2,2390.51
 almach_dpd8_lane,core_area_um2,3264.05
 almach_dpd8_lane,die_area_um2,6469.4
 almach_dpd8_lane,excepted_endpoints,0
 almach_dpd8_lane,exceptions,1
-almach_dpd8_lane,hold_slack_ns,0.008226
+almach_dpd8_lane,hold_slack_ns,0.010423
 almach_dpd8_lane,period_ns,0.833333
-almach_dpd8_lane,power_mw,15.264
-almach_dpd8_lane,setup_slack_ns,0.026781
-almach_dpd8_lane,synth_cells,13069
+almach_dpd8_lane,power_mw,15.3735
+almach_dpd8_lane,setup_slack_ns,0.025563
+almach_dpd8_lane,synth_cells,13496
 almach_dpd8_lane,timed_endpoints,13126
-almach_dpd8_lane,wire_length_um,102105
+almach_dpd8_lane,wire_length_um,103846
 almach_dpd_eco,bench_capture_interval_cycles,8
 almach_dpd_eco,bench_iteration_cycles,8348
 almach_dpd_eco,bench_lanes,4
