@@ -542,9 +542,10 @@ hard block beside the three revisions above. It is a hierarchy: the lane tile
 ``almach_dpd8_lane`` (module ``dpd_lane_tile``) is hardened once and placed
 eight times under a top level that wraps ``almach_dpd`` at eight lanes. You
 place and connect the top alone; the tiles are inside it. The figures below
-come from the release sign-off of both levels (run r45, *Release 2.0
-sign-off*) and from ``make dpd8-integration-figures`` on that run's databases
-and reports, unless a row names another run.
+come from the record sign-off of release 2.1's layouts (run r50, *Release
+2.1 record sign-off*) and from ``make dpd8-integration-figures`` on that run's
+databases and reports, unless a row names another run. Release 2.0's figures
+are in run r45.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
@@ -555,7 +556,7 @@ behaviour of ``almach_dpd`` (*Almach-DPD interface*, *Eight-lane derivative*),
 sign-off's bench measured it at 833.333 ps:
 
 ==============================  ==============  ===========================
-Figure                          Four lanes      Eight lanes (run r45)
+Figure                          Four lanes      Eight lanes (run r50)
 ==============================  ==============  ===========================
 ``ID``                          0xA1D50004      0xA1D50008
 Capture interval                8 cycles        4 cycles
@@ -618,27 +619,30 @@ the tile models carry as clock tree arcs; the tree builder balanced the tile
 pins against the top's registers with that delay.
 
 ==============================================  ==========  ==========  ==========
-Figure (run r45)                                Slow        Typical     Fast
+Figure (run r50)                                Slow        Typical     Fast
 ==============================================  ==========  ==========  ==========
-``clk``, mean over the top's registers          320.2 ps    246.6 ps    207.4 ps
-``clk``, the 201 port registers, most from      10.3 ps     7.6 ps      7.4 ps
+``clk``, mean over the top's registers          314.7 ps    241.5 ps    202.5 ps
+``clk``, the 201 port registers, most from      16.6 ps     14.8 ps     13.6 ps
 the mean
-``apb_pclk``, mean over its registers           132.8 ps    99.3 ps     81.2 ps
-``apb_pclk``, the 78 port registers, most       1.6 ps      2.1 ps      2.2 ps
+``apb_pclk``, mean over its registers           127.3 ps    95.7 ps     78.8 ps
+``apb_pclk``, the 78 port registers, most       1.2 ps      1.6 ps      2.0 ps
 from the mean
-Tile's ``clk``, mean over its registers, from   165.7 ps    119.9 ps    94.2 ps
+Tile's ``clk``, mean over its registers, from   172.2 ps    124.7 ps    98.1 ps
 the tile's pin (tile's own run)
 ==============================================  ==========  ==========  ==========
 
 The port registers' figures are the sign-off's port skew in functional mode,
 against its bound of 41.7 ps (5% of the period) on ``clk``.
 
-The register skew of the top is 32.1 ps at SS by the project's script over
-all registers but six clocked early on purpose (the reset synchronizer's
-first stage and five sequencer state registers), and 17.3 ps from the 1st to
-the 99th percentile (run r39). The sign-off's own figure counts those six and
-reads 75.4 ps. In flat timing the tiles' registers lie 1.2 ps later than
-the top's at SS and 4.5 ps earlier at FF, on the mean (run r40). The
+The register skew of the top is 28.2 ps at SS by the project's script
+(``make dpd8-register-skew``) over all registers but nine clocked early on
+purpose (the reset synchronizer's first stage and the sequencer's five state
+registers, norm flag, issue flag and stream start), and 20.3 ps from the 1st
+to the 99th percentile (run r49, try 14, the layout of run r50). The
+sign-off's own figure counts those nine and reads 68.1 ps. In flat timing
+(``make dpd8-flat-timing``) the tiles' registers lie 12.0 ps earlier than the
+top's at SS and 15.1 ps earlier at FF, on the mean of the late clock
+(run r50); release 2.0's were 1.2 ps later and 4.5 ps earlier (run r40). The
 uncertainty that the constraints allow you is that of the four-lane block:
 25 ps for setup and 8 ps for hold on both clocks.
 
@@ -698,29 +702,29 @@ straps; the tile's drop is measured in the tile's own run from its M7 straps,
 and the two add up at a tile's registers.
 
 =====================================  =====================  =====================
-Figure (run r45)                       Top, 1.2 GHz           Tile, 1.2 GHz
+Figure (run r50)                       Top, 1.2 GHz           Tile, 1.2 GHz
 =====================================  =====================  =====================
-Workload power                         151.8 mW               15.26 mW
-Of it in the eight tiles               122.1 mW               (one tile)
-SRAMs, fixed share included            16.8 mW (7 SRAMs),     8.02 mW (2 SRAMs),
+Workload power                         151.5 mW               15.37 mW
+Of it in the eight tiles               123.0 mW               (one tile)
+SRAMs, fixed share included            16.8 mW (7 SRAMs),     8.04 mW (2 SRAMs),
                                        14.0 mW fixed          7.0 mW fixed
-Registers                              3.55 mW                2.61 mW
-Clock tree and clock gates             5.15 mW                0.99 mW
-Combinational logic                    4.17 mW                3.65 mW
-Static IR drop, worst rail             0.90% (6.28 mV)        0.18% (1.29 mV)
-Both levels' drop together             1.08% of 3% (7.6 mV)
-Left to the SoC                        1.92% (13.4 mV)
+Registers                              3.68 mW                2.60 mW
+Clock tree and clock gates             5.15 mW                0.92 mW
+Combinational logic                    2.92 mW                3.81 mW
+Static IR drop, worst rail             1.01% (7.08 mV)        0.19% (1.33 mV)
+Both levels' drop together             1.20% of 3% (8.4 mV)
+Left to the SoC                        1.80% (12.6 mV)
 =====================================  =====================  =====================
 
 By unit, the top's own cells draw 10.5 mW in the vector store, 5.1 mW in
-the capture unit, 4.8 mW in the clock tree, 2.4 mW in the weight store,
-2.4 mW in the scalar unit, 1.5 mW in the broadcast tree, 1.2 mW in the
+the capture unit, 4.8 mW in the clock tree, 2.3 mW in the weight store,
+2.3 mW in the scalar unit, 1.5 mW in the broadcast tree, 0.8 mW in the
 reduction tree, and less than 0.5 mW in each other unit; each lane draws
-15.33 to 15.40 mW, its tile's 15.26 mW and the top's cells that serve it.
+15.38 to 15.45 mW, its tile's 15.37 mW and the top's cells that serve it.
 ``make power-breakdown-dpd8`` writes both breakdowns, by class and by unit,
-to ``runs/power/r45_dpd8_top.csv`` and ``runs/power/r45_dpd8_tile.csv``. The
-SRAMs of both levels, with the specification's fixed share, draw 81.0 mW of
-the 151.8 mW.
+to ``runs/power/r50_dpd8_top.csv`` and ``runs/power/r50_dpd8_tile.csv``
+(release 2.0's are ``r45_dpd8_*.csv``). The SRAMs of both levels, with the
+specification's fixed share, draw 81.1 mW of the 151.5 mW.
 
 Spare cells and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

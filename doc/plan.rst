@@ -1013,7 +1013,11 @@ of the tile is no global-route edge short of tracks and no layer above 55% of
 its tracks: the first global route on four layers used 51.0% of M3 and 53.8%
 of M4, with no edge short of tracks, and routed with no violation (run r38).
 Spare groups stand on the 25 um grid, and one scan chain runs from
-``scan_in`` to ``scan_out`` through all 2,368 flops.
+``scan_in`` to ``scan_out`` through all 2,368 flops. The chain ends on the
+register near ``scan_out`` whose clock comes earliest, which drives the port's
+buffer straight; a buffer that feeds both the old end's functional loads and
+``scan_out`` stays with the old end (run r49, try 14, where moving it broke
+the tile's equivalence).
 
 The tile's tree clocks its two SRAMs from a tap on ``clk`` beside the clock
 pin, since the tile's shallow tree has no root buffer near the SRAMs, and aims
@@ -1154,7 +1158,13 @@ SRAM, from release 2.1 on that release's own layout (run r49). Four groups of re
 - the registers behind the capture inputs, ``wgt_ready`` and the scan inputs,
   within 10 ps of the registers' mean arrival, from which their ports' minimum
   delay counts (finding 30); each chain starts on a register of ``clk``, not
-  on an APB register behind the test clock multiplexer,
+  on an APB register behind the test clock multiplexer. From release 2.1 a
+  register keeps its move to another branch only if the move brings it
+  nearer the mean at the fast corner, leaves it no further from the mean at
+  the slow corner than before or than 10 ps, and leaves the branch's slew no
+  higher than the tree's worst at a register before the moves; on release
+  2.1's layout no capture register kept a move, and the hold repair pads
+  their port paths instead (run r49, tries 8, 12 to 14),
 - the tiles, whose ``clk`` pins the builder balances with their insertion
   delay.
 
@@ -1169,7 +1179,11 @@ its register skew 32.1 ps over all registers but the six clocked early on
 purpose, 17.3 ps from the 1st to the 99th percentile (run r39, try 10); the
 tiles' registers lie 1.2 ps later than the top's on the mean at SS and 4.5 ps
 earlier at FF in the flat timing (run r40). The hold buffers number 2,530,
-against 2,150 in run r34 before the tree changed.
+against 2,150 in run r34 before the tree changed. On release 2.1's layout the
+skew is 28.2 ps at SS without the nine registers clocked early on purpose,
+20.3 ps from the 1st to the 99th percentile, with 3,796 hold buffers (run
+r49, try 14). The routed setup repair keeps 30 ps of setup by the router's
+own extraction, since the sign-off read try 11's worst path 8.5 ps worse.
 
 Eight scan chains run through the derivative. Chain K enters at
 ``scan_in[K]``, passes one eighth of the top's flops (856 or 857), stitched by

@@ -38,6 +38,15 @@ Try    Change                                            Setup SS   Hold FF    C
 11     rst_n's shift hold kept at 10 ps in the flow's    +24.6      +10.7      46,625   3,953    6,785.7
        constraints                                                  (both
                                                                     modes)
+12     routed setup repair to 30 ps; port-register       +30.7      +10.7      46,699   3,983    6,782.5
+       moves judged at SS too; SRAM corrections                    (both
+       averaged over tries 3 and 11, up to three stages            modes)
+13     port-register moves taken back where they left    +29.3      +10.5      45,998   3,681    6,739.6
+       their branch's slew over the tree's worst                   (both
+                                                                   modes)
+14     the tile's scan order keeps a buffer shared by    +30.9      +10.8      47,600   3,796    6,865.1
+       functional loads and scan_out; tile and top                 (shift
+       laid out again                                              +9.9)
 exp    try 5's flow with the noise cures and the price   +3.7       +10.2      63,098   4,494    8,217.4
        at their defaults                                            (shift
                                                                     -21.2)
@@ -45,9 +54,12 @@ exp    try 5's flow with the noise cures and the price   +3.7       +10.2      6
 
 The sign-off's timing checks (``--only timing``, own output folders) read
 try 5 at setup +31.3 ps SS and hold +7.6 ps FF, try 6 at +35.5 and +7.3 ps,
-and try 11 at +16.1 and +10.1 ps, against release 2.0's +25.1 and +6.2 ps.
-Try 11 is the layout of release 2.1 (commit b857386, whose committed views
-are its hand-off views).
+try 11 at +16.1 and +10.1 ps, try 12 at +26.1 and +10.2 ps (clock slew
+failed, below), try 13 at +33.2 and +10.0 ps and try 14 at +28.4 and +9.6
+ps, against release 2.0's +25.1 and +6.2 ps; the tile of try 14 at +25.6 and
++10.4 ps against +26.8 and +8.2 ps. Try 14 is the layout of release 2.1
+(commit 3ac5114, whose committed views are its hand-off views); tries 11 and
+13 were committed at b857386 and a2d1a2f and superseded.
 
 - 1: the noise cures' class fell from 15,275 to 197 buffers. The setup miss
   at global route was the sequencer's state registers into the scalar unit's
@@ -86,6 +98,41 @@ are its hand-off views).
 - 11: the flow's shift constraints give ``rst_n`` a minimum delay of -10 ps
   (``RESET_HOLD_MARGIN_PS``), which the sign-off does not read; shift hold
   +10.7 ps at FF.
+- 12: the sign-off read try 11's worst path 8.5 ps worse than the flow's
+  own extraction, so the routed setup repair keeps 30 ps instead of 10
+  (``ROUTED_SETUP_MARGIN``). A port register's clock move is judged at SS as
+  well as FF, since try 11's capture registers, moved within the window at
+  FF, came out 30 ps early at SS. The SRAM corrections are the mean of those
+  measured on tries 3 and 11, and the re-aim may add up to three delay
+  stages. Sign-off timing +26.1 ps setup, +10.2 ps hold, but its clock check
+  failed: 15 capture registers (``cap_data_q[5]`` to ``[19]``) hung on
+  ``clknet_leaf_40_clk``, a branch that also feeds seven leaf buffers and a
+  clock-gate copy 30 um away, at 67.0 ps of slew at TT against the
+  sign-off's 60 ps. The flow's estimate at SS gave that branch 126.7 ps after
+  the moves, against at most 53.8 ps on every other branch of the tree.
+- 13: a branch whose worst slew after the moves exceeds the tree's worst at a
+  register's clock pin before them (60.9 ps in the flow's estimate) gives its
+  moved registers back. All 16 capture registers went back to their own
+  branches (10 to 32 ps late at FF), and none moved: the hold repair pads
+  their port paths, with 302 fewer hold buffers than try 12 all told.
+  Sign-off timing (``--only timing``): setup +33.2 ps at SS, hold +10.0 ps at
+  FF, all 13 clock checks met.
+- 14: CI's equivalence of the tile failed on try 13's tile (committed since
+  7428991): not equivalent at ``sum_im[47]`` from frame 16. Proved stage by
+  stage, the placed tile was equivalent and the tile after the clock tree was
+  not. The tile's scan-order step, when it moves the chain's end to the
+  earliest register near ``scan_out``, moved every buffer on the old end's
+  net that led to ``scan_out``; placement repair had put ``rebuffer1314``
+  between ``row_im[47]`` and both its functional load and the port's buffer,
+  so the move carried the functional load to ``p_im[0][1]``. The step now
+  moves such a buffer only if ``scan_out`` is all it feeds, and stops if the
+  port's buffer feeds anything else. The relaid tile is equivalent to its
+  RTL (``make dpd8-equiv-lane``), the top to its placement and RTL (``make
+  dpd8-equiv-top``); the tile's sign-off timing +25.6 ps setup at SS and
+  +10.4 ps hold at FF, each port group within its budget (``make
+  tile-port-needs``: 18.8 ps of slack at ``scan_out`` the least). The top
+  on it: sign-off timing +28.4 ps setup, +9.6 ps hold, every clock check
+  met; no port register kept a move.
 - exp: with the cures on, the class came back (14,359 buffers) and shift hold
   failed at FF by 21.2 ps; the setup and hold repairs were as large as
   without them (9,800 and 4,494 cells).
@@ -113,8 +160,70 @@ hand-off models, not with the recovered buffers.
   class fell by 1,707 cells in try 4 as the class rose by 2,876; the net
   growth was 1,169 cells and 131 um². It stays in ``exp``, with the cures.
 
-Try 11, the layout of release 2.1
+Try 14, the layout of release 2.1
 ---------------------------------
+
+Cells of the top by origin (``scripts/dpd8_cell_classes.tcl`` on the final
+database of the working build at commit 3ac5114; release 2.0 is run r45's):
+
+======================================  ==================  ==================  ==================
+Class                                   Release 2.0         Try 14              Change
+======================================  ==================  ==================  ==================
+Synthesized cells                       32,813 (5,351.0)    31,434 (5,250.7)    -1,379 (-100.3)
+Buffers of the global-route repair      15,275 (1,293.5)    209 (23.9)          -15,066 (-1,269.6)
+Setup repair                            7,647 (734.7)       10,121 (945.0)      +2,474 (+210.3)
+Hold repair                             2,530 (204.5)       3,796 (301.1)       +1,266 (+96.6)
+Clock tree                              1,008 (203.3)       1,019 (212.9)       +11 (+9.6)
+Clock gate copies                       175 (45.9)          182 (47.8)          +7 (+1.9)
+Wire length and other design repair     272 (24.0)          0                   -272 (-24.0)
+Spares                                  611 (66.5)          611 (66.5)          0
+Port buffers                            163 (13.5)          228 (17.2)          +65 (+3.7)
+Placed cells, taps and fillers aside    60,494 (7,936.9)    47,600 (6,865.1)    -12,894 (-1,071.8)
+======================================  ==================  ==================  ==================
+
+Areas in um² in brackets. The top's cell area fell by 13.5%. The tile holds
+16,151 placed cells, 977 of them hold buffers, in 2,390.5 um² (release 2.0:
+15,327, 764 and 2,329.5 um²); with eight tiles the cells of both levels
+counted flat fell from 26,572.9 to 25,989.1 um². The hold repair's growth
+has the cause given above (the new tile's earlier outputs at FF); the setup
+repair's class counts rebuilt cones, against 1,379 fewer synthesized cells,
+and kept 30 ps by the router's extraction (try 12) where release 2.0's
+kept 10.
+
+On the final layout with the hand-off parasitics (``make
+dpd8-register-skew``):
+
+- Register skew at SS: 73.1 ps over all registers, 28.2 ps without the nine
+  clocked early on purpose (the sequencer's five state registers, norm flag,
+  issue flag and stream start, and the reset synchronizer's first stage),
+  against release 2.0's 32.1 ps without six; 20.3 ps from the 1st to the
+  99th percentile. The low end is the tiles' clock pins with their insertion
+  delay, the high end the reduction tree's length registers. At FF: 44.8
+  ps, 32.6 ps without the early ones. The tree's mean latency at SS is
+  339.2 ps (try 13: 401.9 ps) with the same tile insertion delay in both
+  models (173 to 220 ps at SS); why the top's tree came out 63 ps shorter
+  was not looked into.
+- SRAM leads at FF: capture 30.9 and 31.1, vector store q 33.9 and 29.2,
+  r 33.1 and 31.8, weight store 36.0 ps, all within the plan's 25 to 40 ps.
+- Sign-off timing (``--only timing``): setup +28.4 ps at SS, hold +9.6 ps
+  at FF over both modes; every clock check met.
+- Utilization counted flat over the core (``make dpd8-check-floorplan`` on
+  try 13; try 14 in run r50): 66.6%, against 67.8% after release 2.0's
+  layout (run r40).
+
+Against the limits of the recovery, on this working build: hold is better
+than release 2.0's at both levels; setup is better at the top and 1.2 ps
+under release 2.0's at the tile (within the 5 ps allowed); the skew and the
+SRAM leads are within their plan values. The outline, the pins (both
+abstracts equal release 2.0's) and the grid are unchanged. The release's
+record run (run r50) reads the figures again from a clean clone.
+
+Try 13 (superseded, its tile not equivalent): top 45,998 cells, 6,739.6 um²;
+skew 25.4 ps at SS without the early registers; SRAM leads 30.7 to 36.6 ps;
+sign-off timing +33.2 / +10.0 ps.
+
+Try 11, superseded
+------------------
 
 Cells of the top by origin (``scripts/dpd8_cell_classes.tcl`` on the final
 databases; release 2.0 is run r45's, the same as run r39's try 10):

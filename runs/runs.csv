@@ -80,3 +80,13 @@ r45_release,2026-12-26,acf8e9e,clean-clone make signoff --release: SIGNOFF PASS 
 r45_tile_release,2026-12-26,acf8e9e,signoff --release (tile),26.8,0.0,8.2,,0,,15327
 r45_top_release,2026-12-26,acf8e9e,signoff --release (top),25.1,0.0,6.2,,0,,60494
 r46_ci_release,2026-12-26,bca7187,.ci/run 53 of 53 steps in 1857 s (5201df9 stopped at dpd8-early: tile hand-off views not yet built),,,,,,,
+r47_tile_budgets,2026-12-26,14ea614,tile route on the port budgets from run r47's needs (sign-off timing),22.8,0.0,10.4,,0,,
+r48_grt_repair_probe,2026-12-26,7e04f97,global route: the repair's buffers with and without the noise cures (probe),,,,,,,
+r49_try11_top,2026-12-26,b857386,top route on the hand-off views (sign-off timing; superseded),16.1,0.0,10.1,,,6785.7,46625
+r49_try12_top,2026-12-26,7f4a88a,top route; sign-off clock check failed: clock slew 67.0 ps at TT against 60,26.1,0.0,10.2,,,6782.5,46699
+r49_try13_top,2026-12-26,394e492,top route (sign-off timing); its tile failed CI's equivalence,33.2,0.0,10.0,,,6739.6,45998
+r49_try14_tile,2026-12-26,04a8d83,tile route after the scan-order fix (sign-off timing),25.6,0.0,10.4,,0,2390.5,16151
+r49_try14_top,2026-12-26,04a8d83,top route on try 14's tile (sign-off timing),28.4,0.0,9.6,,0,6865.1,47600
+r50_record,2026-12-26,3ac5114,clean-clone make signoff --record: SIGNOFF PASS for all five configurations in 160.2 min (CI beside it),,,,,,,
+r50_tile_record,2026-12-26,3ac5114,signoff --record (tile),25.6,0.0,10.4,,0,2390.5,16151
+r50_top_record,2026-12-26,3ac5114,signoff --record (top),28.4,0.0,9.6,,0,6865.1,47600

@@ -17,61 +17,104 @@ level, signed off at 1.2 GHz and handed off with views of both levels.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
-## Release 2.1 (in progress)
+## Release 2.1 (record run passed; release run open)
 
 Release 2.1 recovers area at the eight-lane top `almach_dpd8` at its cause,
 lays the top out on the same timing of the tile that its sign-off and the
 chip's views use, and makes the tile's port budgets true, with no RTL change
-(frozen at f4598e1). The four-lane configurations stay those of release 1.2.
-Release 2.0 (below) remains the signed-off release until release 2.1's
-release sign-off has run.
+(frozen at f4598e1). The four-lane configurations stay those of release 1.2
+byte for byte. Release 2.0 (below) remains the signed-off release until
+release 2.1's release run (`make signoff SIGNOFF_FLAGS=--release` from a
+clean clone) has passed: that run has not been made yet.
 
-What changed, with the runs that decided it (figures from the working build
-at commit b857386 unless a row says otherwise):
+The record run of release 2.1 passed: in a clean clone of commit 3ac5114,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for all five
+configurations (almach_dpd 29 checks, almach_dpd_eco 30, almach_dpd_metal
+30, almach_dpd8_lane 28, almach_dpd8 30, each without the record check's
+comparison, which `--record` turns into writing) and every own check of the
+project passed (run r50, *Release 2.1 record sign-off*). Its figures are
+committed in runs/signoff.csv. The figures below come from run r50 and from
+the working build of 3ac5114, whose final DEFs equal run r50's byte for byte
+(run r49, *Try 14, the layout of release 2.1*).
+
+What changed, with the runs that decided it:
 
 - The router's design repair after global route put 15,275 buffers on the
   top's nets into or over the tiles and SRAMs "for sharper edges", though no
   net broke a slew, capacitance or fanout limit (slews of up to 184 ps against
   the libraries' 320 ps): its cures of nets that switching neighbours may
   throw, on by default (run r48). They are off at the top; the repairs stay
-  on for the design's limits and timing. 155 buffers of that class remain,
-  on nets that meet their limits too narrowly for what routing may add.
+  on for the design's limits and timing. 209 buffers of that class remain,
+  on nets that meet the libraries' slew and capacitance limits too narrowly
+  for what routing may add.
 - The top is laid out on the tile's hand-off views, whose models its
-  sign-off and the chip's views use.
+  sign-off and the chip's views use; release 2.0's weakness of a top laid
+  out on models from the router's extraction is gone.
 - The tile's port budgets come from what the routed tile needs at SS on each
   port group, with the 25 ps uncertainty and a 15 ps margin (run r47): the
   row sums keep 30% of the period inside instead of 40%. The sign-off
   budgets, the tile's constraints and the early abstract's model share the
-  figures. The tile keeps release 2.0's outline (logic 66.1% dense).
+  figures. The tile keeps release 2.0's outline (logic 66.1% dense), and the
+  relaid tile meets every group (18.8 ps of slack at `scan_out` the least).
 - The sequencer's early registers (its state, norm flag, issue flag and
   stream start) and the core reset synchronizer's first stage hang on clock
   buffers of their own, 30 and 35 ps early at FF; on the nearest existing
   branch they had come out at the registers' mean once routed, which set
-  the early abstract's -17.9 ps miss (run r49).
+  the early abstract's -17.9 ps miss (run r49). CI's top on the new early
+  abstract meets setup and hold at SS and FF in both modes, so
+  `dpd8-abstract-top-flow-slack` is closed and signoff/pending is empty.
+- The routed setup repair keeps 30 ps by the router's extraction, since the
+  sign-off read one try's worst path 8.5 ps worse; a port register keeps a
+  move to another clock branch only if it brings it nearer the mean at both
+  corners and leaves the branch's slew no worse than the tree's worst (a
+  move had left 15 capture registers at 67 ps of clock slew against the
+  sign-off's 60 ps); SRAM corrections are measured on this release's layout
+  (run r49, tries 12 and 13).
+- The tile's scan-order step no longer moves a buffer that feeds both
+  `scan_out` and functional logic: on the relaid tile it had carried
+  `row_im[47]`'s functional load to another register, which CI's
+  equivalence check of the tile caught (run r49, try 14).
 - The top keeps release 2.0's pin positions: its abstract and the tile's are
-  byte for byte release 2.0's. SRAM corrections were measured on this
-  release's layout.
+  byte for byte release 2.0's.
 
-| Figure | Release 2.0 (run r45) | Release 2.1 candidate (run r49, try 11) |
+![Routed top of almach_dpd8, release 2.1, with its lanes, units and SRAMs](doc/layout_dpd8_top.png)
+
+| Figure | Release 2.0 (run r45) | Release 2.1 (run r50) |
 |---|---|---|
-| Top's placed cells, cell area | 60,494, 7,936.9 um² | 46,625, 6,785.7 um² (-14.5%) |
-| Buffers of the global-route repair | 15,275 | 155 |
-| Setup repair, hold repair | 7,647, 2,530 cells | 8,976, 3,953 cells |
-| Tile's placed cells, cell area | 15,327, 2,329.5 um² | 15,918, 2,377.4 um² |
-| Top setup SS, hold FF (sign-off timing) | +25.1, +6.2 ps | +16.1, +10.1 ps (`--only timing`) |
-| Tile setup SS, hold FF (sign-off timing) | +26.8, +8.2 ps | +22.0, +10.3 ps (`--only timing`) |
-| CI's top on the early abstract, SS setup / FF hold | -26.3 ps (run r41) | +22.3 / +10.2 ps, every mode and corner met |
-| Top register skew at SS, own script | 32.1 ps without 6 early registers | 44.2 ps without 10 early registers |
-| SRAM leads at FF | 26.3 to 37.1 ps | 27.8 to 41.6 ps |
+| Top: placed cells, cell area | 60,494, 7,936.9 um² | 47,600, 6,865.1 um² (-13.5%) |
+| Top: cells by origin (run r49): synthesized, global-route repair buffers, setup repair, hold repair, clock tree, gate copies, other design repair, spares, port buffers | 32,813, 15,275, 7,647, 2,530, 1,008, 175, 272, 611, 163 | 31,434, 209, 10,121, 3,796, 1,019, 182, 0, 611, 228 |
+| Tile: placed cells, hold buffers, cell area | 15,327, 764, 2,329.5 um² | 16,151, 977, 2,390.5 um² |
+| Cells of both levels, counted flat | 26,572.9 um² | 25,989.1 um² (-2.2%) |
+| Utilization counted flat over the core (`make dpd8-check-floorplan`) | 67.8% (run r40) | 66.8% |
+| Top's workload power at TT: all, own combinational cells (repair buffers in), registers, clock tree, eight tiles | 151.8, 4.17, 3.55, 4.78, 122.1 mW | 151.5, 2.92, 3.68, 4.78, 123.0 mW |
+| Top: setup SS, hold FF (sign-off) | +25.1, +6.2 ps | +28.4, +9.6 ps |
+| Tile: setup SS, hold FF (sign-off) | +26.8, +8.2 ps | +25.6, +10.4 ps |
+| Flat: setup SS; hold FF func, shift (`make dpd8-flat-timing`) | +24.8; +4.7, +6.2 ps | +28.5; +10.4 (inside a tile), +9.4 ps (top) |
+| Boundary paths: hold FF; tiles' registers against the top's, SS / FF | at least 27.8 ps (run r40); +1.2 / -4.5 ps (run r40) | at least 29.6 ps; -12.0 / -15.1 ps |
+| Top register skew at SS, own script, without the registers clocked early on purpose | 32.1 ps without six (run r39) | 28.2 ps without nine (run r49, try 14) |
+| SRAM leads at FF (plan 25 to 40 ps) | 26.3 to 37.1 ps (run r39) | 29.2 to 36.0 ps (run r49, try 14) |
+| Static IR drop: top, tile, together | 0.90%, 0.18%, 1.08% | 1.01%, 0.19%, 1.20% of 3% |
+| CI's top on the early abstract: setup SS, hold FF | -26.3 ps (run r41) | +30.1, +9.0 ps (shift +8.0 ps), every mode and corner met |
+| CI time | 31.0 minutes (run r46) | not measured on the release commit yet |
 
-Open: the release run (`make signoff SIGNOFF_FLAGS=--record`, then
-`--release`, each from a clean clone) and the release notes' power,
-flat-timing and integration figures; the top's setup at SS is 9.0 ps under
-release 2.0's (the limit of the recovery allows 5), on a scalar-unit path
-whose capture register hangs on a clock-gate copy 58 ps early; the register
-skew without the early registers is 44.2 ps, with the capture port
-registers 30 ps early at SS; one SRAM lead is 41.6 ps, 1.6 ps over its
-window. `dpd8-abstract-top-flow-slack` is closed: signoff/pending is empty.
+Against the limits of the recovery: hold at FF is better than release 2.0's
+at the tile, the top and flat in both modes; setup is better at the top and
+flat and 1.2 ps under release 2.0's at the tile (5 ps allowed); the top's
+register skew without the early registers and every SRAM lead are within
+their plan values; the outline, pins, grid, scan chains and IR drop are
+within their limits. The hold repair grew by 1,266 cells at the top, since
+the new tile's outputs leave earlier at FF under the tighter budgets and the
+top pads those paths, and the setup repair's class by 2,474 cells, which
+count rebuilt cones against 1,379 fewer synthesized cells and the 30 ps that
+the routed repair now keeps (run r49, *Why the other repairs grew*).
+
+Open: the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of the commit that holds run r50's figures) and CI's time measured on
+that commit. The top's tree came out 63 ps shorter at SS on this layout
+than on try 13's, with the tile's insertion delay unchanged; why was not
+looked into. The tiles' registers now lie 12 to 15 ps earlier than the
+top's on the mean, where release 2.0's lay within 5 ps; no path across the
+boundary comes closer than 29.6 ps of hold.
 
 ## Release 2.0
 
@@ -100,7 +143,8 @@ in 31.0 minutes with an empty home folder on an otherwise idle machine (run
 r46, *CI time of release 2.0*); later commits change the README and run
 records only.
 
-![Routed top of almach_dpd8, with its lanes, units and SRAMs](doc/layout_dpd8_top.png)
+The derivative's top picture, above in *Release 2.1*, is drawn from release
+2.1's layout, which keeps release 2.0's floorplan, tiles, SRAMs and pins.
 
 | Target | Limit | almach_dpd8_lane (tile) | almach_dpd8 (top) | Run |
 |---|---|---|---|---|
@@ -165,7 +209,8 @@ corner. No sign-off check is open.
 Weaknesses, failing no check: the top was laid out on the tile's layout
 views, whose models rest on the router's extraction and stand 3.6 ps at the
 median and 12.3 ps at most from the sign-off's parasitics at the tile's
-ports; the sign-off and the hand-off use the tile's hand-off models, which
+ports (closed in release 2.1, which lays the top out on the hand-off
+models); the sign-off and the hand-off use the tile's hand-off models, which
 agree within 0.47 ps, and flat timing on the sign-off's parasitics passes
 (runs r44 and r45). The top's register skew by the sign-off reads 75.4 ps,
 since it counts six registers clocked early on purpose (32.1 ps without
@@ -492,9 +537,10 @@ signoff/almach_dpd8.toml, which times the top by the tile's hand-off Liberty
 views. Its flat timing is the project's own `make dpd8-flat-timing`. Both
 levels are signed off with the release bars in run r45 (29 and 31 checks).
 From release 2.1's commits on, the derivative's layouts are release 2.1's
-candidate (run r49), whose release sign-off has not run yet; signoff/pending
-is empty, since CI's top on the tile's new early abstract meets every mode
-and corner. Where the sign-off
+(run r49, try 14), which passed the record run r50 (`--record`, all five
+configurations SIGNOFF PASS, every own check passed) and whose release run
+has not been made yet; signoff/pending is empty, since CI's top on the
+tile's new early abstract meets every mode and corner. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
