@@ -586,7 +586,8 @@ cases below are findings 33 to 37 of the plan's review of that job.
        top; its repairs still buffer for slew, capacitance, fanout, wire
        length, setup and hold.
      - Run r48 (no limit broken before the repair; 17,042 buffers with the
-       cures, none without); run r49 (206 buffers of that class left).
+       cures, none without); run r49 (209 buffers of that class left on the
+       layout of release 2.1, try 14).
    * - 35: the top is laid out on the tile's layout views, whose models rest on
        the router's extraction, while its sign-off and the hand-off time the
        tiles by the hand-off models: the two stood 3.6 ps apart at the median
@@ -612,4 +613,7 @@ cases below are findings 33 to 37 of the plan's review of that job.
      - minor
      - The recovery is counted net of the other classes, each growth with its
        cause; hold at FF may not fall below release 2.0's in any mode.
-     - Run r49 (cells by origin before and after); the release 2.1 sign-off.
+     - Run r49 (cells by origin before and after, each growth with its
+       cause); run r50 (hold at FF better than release 2.0's at the tile, the
+       top and flat in both modes). The release run of release 2.1 has not
+       been made yet.
