@@ -90,3 +90,4 @@ r49_try14_top,2026-12-26,04a8d83,top route on try 14's tile (sign-off timing),28
 r50_record,2026-12-26,3ac5114,clean-clone make signoff --record: SIGNOFF PASS for all five configurations in 160.2 min (CI beside it),,,,,,,
 r50_tile_record,2026-12-26,3ac5114,signoff --record (tile),25.6,0.0,10.4,,0,2390.5,16151
 r50_top_record,2026-12-26,3ac5114,signoff --record (top),28.4,0.0,9.6,,0,6865.1,47600
+r51_ci,2026-12-26,b5851a5,.ci/run 53 of 53 steps in 1965 s with an empty home on an otherwise idle machine (release 2.1's record figures committed; not the release commit),,,,,,,

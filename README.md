@@ -95,7 +95,7 @@ What changed, with the runs that decided it:
 | SRAM leads at FF (plan 25 to 40 ps) | 26.3 to 37.1 ps (run r39) | 29.2 to 36.0 ps (run r49, try 14) |
 | Static IR drop: top, tile, together | 0.90%, 0.18%, 1.08% | 1.01%, 0.19%, 1.20% of 3% |
 | CI's top on the early abstract: setup SS, hold FF | -26.3 ps (run r41) | +30.1, +9.0 ps (shift +8.0 ps), every mode and corner met |
-| CI time | 31.0 minutes (run r46) | not measured on the release commit yet |
+| CI time, `.ci/run` with an empty home on an otherwise idle machine | 31.0 minutes, 53 of 53 steps (run r46) | 32.8 minutes, 53 of 53 steps, on commit b5851a5 (run r51); the release commit's not measured yet |
 
 Against the limits of the recovery: hold at FF is better than release 2.0's
 at the tile, the top and flat in both modes; setup is better at the top and
