@@ -615,5 +615,5 @@ cases below are findings 33 to 37 of the plan's review of that job.
        cause; hold at FF may not fall below release 2.0's in any mode.
      - Run r49 (cells by origin before and after, each growth with its
        cause); run r50 (hold at FF better than release 2.0's at the tile, the
-       top and flat in both modes). The release run of release 2.1 has not
-       been made yet.
+       top and flat in both modes); run r52 (the release run of release
+       2.1, with the same layouts and figures).

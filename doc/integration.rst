@@ -544,8 +544,10 @@ eight times under a top level that wraps ``almach_dpd`` at eight lanes. You
 place and connect the top alone; the tiles are inside it. The figures below
 come from the record sign-off of release 2.1's layouts (run r50, *Release
 2.1 record sign-off*) and from ``make dpd8-integration-figures`` on that run's
-databases and reports, unless a row names another run. Release 2.0's figures
-are in run r45.
+databases and reports, unless a row names another run. The release sign-off
+of release 2.1 (run r52, *Release 2.1 sign-off*, commit a09590b) rebuilt the
+same layouts and views byte for byte and gave the same figures. Release 2.0's
+figures are in run r45.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~

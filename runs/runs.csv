@@ -91,3 +91,6 @@ r50_record,2026-12-26,3ac5114,clean-clone make signoff --record: SIGNOFF PASS fo
 r50_tile_record,2026-12-26,3ac5114,signoff --record (tile),25.6,0.0,10.4,,0,2390.5,16151
 r50_top_record,2026-12-26,3ac5114,signoff --record (top),28.4,0.0,9.6,,0,6865.1,47600
 r51_ci,2026-12-26,b5851a5,.ci/run 53 of 53 steps in 1965 s with an empty home on an otherwise idle machine (release 2.1's record figures committed; not the release commit),,,,,,,
+r52_release,2026-12-26,a09590b,clean-clone make signoff --release: SIGNOFF PASS for all five configurations in 141.8 min (nothing else on the machine),,,,,,,
+r52_tile_release,2026-12-26,a09590b,signoff --release (tile),25.6,0.0,10.4,,0,2390.5,16151
+r52_top_release,2026-12-26,a09590b,signoff --release (top),28.4,0.0,9.6,,0,6865.1,47600

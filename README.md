@@ -17,25 +17,34 @@ level, signed off at 1.2 GHz and handed off with views of both levels.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
-## Release 2.1 (record run passed; release run open)
+## Release 2.1
 
 Release 2.1 recovers area at the eight-lane top `almach_dpd8` at its cause,
 lays the top out on the same timing of the tile that its sign-off and the
 chip's views use, and makes the tile's port budgets true, with no RTL change
 (frozen at f4598e1). The four-lane configurations stay those of release 1.2
-byte for byte. Release 2.0 (below) remains the signed-off release until
-release 2.1's release run (`make signoff SIGNOFF_FLAGS=--release` from a
-clean clone) has passed: that run has not been made yet.
+byte for byte.
 
-The record run of release 2.1 passed: in a clean clone of commit 3ac5114,
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for all five
+Release 2.1 is commit a09590b, signed off by run r52 (*Release 2.1
+sign-off*): in a clean clone of a09590b on a machine with empty build
+folders, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for all
+five configurations (almach_dpd 30 checks, almach_dpd_eco 31,
+almach_dpd_metal 31, almach_dpd8_lane 29, almach_dpd8 31), each with its
+record check against runs/signoff.csv passed, and every own check of the
+project passed, in 141.8 minutes. Every layout, hand-off view and sign-off
+figure of that run equals run r50's byte for byte or to the last digit.
+
+Before it, the record run of release 2.1 passed: in a clean clone of
+commit 3ac5114, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for
+all five
 configurations (almach_dpd 29 checks, almach_dpd_eco 30, almach_dpd_metal
 30, almach_dpd8_lane 28, almach_dpd8 30, each without the record check's
 comparison, which `--record` turns into writing) and every own check of the
 project passed (run r50, *Release 2.1 record sign-off*). Its figures are
 committed in runs/signoff.csv. The figures below come from run r50 and from
 the working build of 3ac5114, whose final DEFs equal run r50's byte for byte
-(run r49, *Try 14, the layout of release 2.1*).
+(run r49, *Try 14, the layout of release 2.1*); run r52 on the release
+commit a09590b gave the same DEFs and figures.
 
 What changed, with the runs that decided it:
 
@@ -108,11 +117,12 @@ top pads those paths, and the setup repair's class by 2,474 cells, which
 count rebuilt cones against 1,379 fewer synthesized cells and the 30 ps that
 the routed repair now keeps (run r49, *Why the other repairs grew*).
 
-Open: the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of the commit that holds run r50's figures) and CI's time measured on
-that commit. The top's tree came out 63 ps shorter at SS on this layout
-than on try 13's, with the tile's insertion delay unchanged; why was not
-looked into. The tiles' registers now lie 12 to 15 ps earlier than the
+Closed: every item of the release, its release run (run r52) and CI's time
+on the release commit (run r53). signoff/pending is empty.
+
+Open, as weaknesses: the top's tree came out 63 ps shorter at SS on this
+layout than on try 13's, with the tile's insertion delay unchanged; why was
+not looked into. The tiles' registers now lie 12 to 15 ps earlier than the
 top's on the mean, where release 2.0's lay within 5 ps; no path across the
 boundary comes closer than 29.6 ps of hold.
 
@@ -512,9 +522,10 @@ check gives it.
 
 ## Status
 
-Release 2.0 is signed off: all five configurations passed `signoff run
---release` in the clean-clone `make signoff` of run r45, with every own check
-of the project. The three revisions are signed off in release 1.2 (run r29), as the base and
+Release 2.1 (commit a09590b) is signed off: all five configurations passed
+`signoff run --release` in the clean-clone `make signoff` of run r52, with
+every own check of the project, as release 2.0 (commit bca7187)
+did in run r45. The three revisions are signed off in release 1.2 (run r29), as the base and
 the ECO revision were in releases 1.1 and 1.0 (runs r24 and r21). RTL freeze was declared at commit 5f1c32d. Release 1.1 changed the
 frozen RTL once, at commit d210fbb, for the power table's reason, and release
 1.2 once, at commit 53beda2, for the metal revision bits, which change no value
@@ -535,12 +546,11 @@ derivative is configured in signoff/almach_dpd8_lane.toml, with the tile's own
 port budgets in signoff/almach_dpd8_lane.budgets.toml, and in
 signoff/almach_dpd8.toml, which times the top by the tile's hand-off Liberty
 views. Its flat timing is the project's own `make dpd8-flat-timing`. Both
-levels are signed off with the release bars in run r45 (29 and 31 checks).
-From release 2.1's commits on, the derivative's layouts are release 2.1's
-(run r49, try 14), which passed the record run r50 (`--record`, all five
-configurations SIGNOFF PASS, every own check passed) and whose release run
-has not been made yet; signoff/pending is empty, since CI's top on the
-tile's new early abstract meets every mode and corner. Where the sign-off
+levels are signed off with the release bars, release 2.0's in run r45 and
+release 2.1's layouts (run r49, try 14) in run r52 (29 and 31 checks), after
+the record run r50 had written their figures; signoff/pending is empty,
+since CI's top on the tile's new early abstract meets every mode and
+corner. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
