@@ -117,8 +117,9 @@ top pads those paths, and the setup repair's class by 2,474 cells, which
 count rebuilt cones against 1,379 fewer synthesized cells and the 30 ps that
 the routed repair now keeps (run r49, *Why the other repairs grew*).
 
-Closed: every item of the release, its release run (run r52) and CI's time
-on the release commit (run r53). signoff/pending is empty.
+Closed: every item of the release and its release run (run r52).
+signoff/pending is empty. Open: CI's time on the release commit a09590b
+(run r51 measured b5851a5, which differs from it in records only).
 
 Open, as weaknesses: the top's tree came out 63 ps shorter at SS on this
 layout than on try 13's, with the tile's insertion delay unchanged; why was
