@@ -94,3 +94,4 @@ r51_ci,2026-12-26,b5851a5,.ci/run 53 of 53 steps in 1965 s with an empty home on
 r52_release,2026-12-26,a09590b,clean-clone make signoff --release: SIGNOFF PASS for all five configurations in 141.8 min (nothing else on the machine),,,,,,,
 r52_tile_release,2026-12-26,a09590b,signoff --release (tile),25.6,0.0,10.4,,0,2390.5,16151
 r52_top_release,2026-12-26,a09590b,signoff --release (top),28.4,0.0,9.6,,0,6865.1,47600
+r53_ci,2026-12-26,a09590b,.ci/run 53 of 53 steps in 1841 s with an empty home on an otherwise idle machine (the release commit of release 2.1),,,,,,,

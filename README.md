@@ -33,6 +33,8 @@ almach_dpd_metal 31, almach_dpd8_lane 29, almach_dpd8 31), each with its
 record check against runs/signoff.csv passed, and every own check of the
 project passed, in 141.8 minutes. Every layout, hand-off view and sign-off
 figure of that run equals run r50's byte for byte or to the last digit.
+The commits after a09590b add the records of runs r52 and r53 and change
+the README and documents only.
 
 Before it, the record run of release 2.1 passed: in a clean clone of
 commit 3ac5114, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for
@@ -88,7 +90,7 @@ What changed, with the runs that decided it:
 
 ![Routed top of almach_dpd8, release 2.1, with its lanes, units and SRAMs](doc/layout_dpd8_top.png)
 
-| Figure | Release 2.0 (run r45) | Release 2.1 (run r50) |
+| Figure | Release 2.0 (run r45) | Release 2.1 (runs r50 and r52) |
 |---|---|---|
 | Top: placed cells, cell area | 60,494, 7,936.9 um² | 47,600, 6,865.1 um² (-13.5%) |
 | Top: cells by origin (run r49): synthesized, global-route repair buffers, setup repair, hold repair, clock tree, gate copies, other design repair, spares, port buffers | 32,813, 15,275, 7,647, 2,530, 1,008, 175, 272, 611, 163 | 31,434, 209, 10,121, 3,796, 1,019, 182, 0, 611, 228 |
@@ -104,7 +106,7 @@ What changed, with the runs that decided it:
 | SRAM leads at FF (plan 25 to 40 ps) | 26.3 to 37.1 ps (run r39) | 29.2 to 36.0 ps (run r49, try 14) |
 | Static IR drop: top, tile, together | 0.90%, 0.18%, 1.08% | 1.01%, 0.19%, 1.20% of 3% |
 | CI's top on the early abstract: setup SS, hold FF | -26.3 ps (run r41) | +30.1, +9.0 ps (shift +8.0 ps), every mode and corner met |
-| CI time, `.ci/run` with an empty home on an otherwise idle machine | 31.0 minutes, 53 of 53 steps (run r46) | 32.8 minutes, 53 of 53 steps, on commit b5851a5 (run r51); the release commit's not measured yet |
+| CI time, `.ci/run` with an empty home on an otherwise idle machine | 31.0 minutes, 53 of 53 steps (run r46) | 30.7 minutes, 53 of 53 steps, on the release commit a09590b (run r53: the four-lane group's 39 steps 1,838 s, the eight-lane group's 14 steps 1,106 s beside it); 32.8 minutes on b5851a5 (run r51) |
 
 Against the limits of the recovery: hold at FF is better than release 2.0's
 at the tile, the top and flat in both modes; setup is better at the top and
@@ -117,9 +119,10 @@ top pads those paths, and the setup repair's class by 2,474 cells, which
 count rebuilt cones against 1,379 fewer synthesized cells and the 30 ps that
 the routed repair now keeps (run r49, *Why the other repairs grew*).
 
-Closed: every item of the release and its release run (run r52).
-signoff/pending is empty. Open: CI's time on the release commit a09590b
-(run r51 measured b5851a5, which differs from it in records only).
+Closed: every item of the release, its release run (run r52) and CI's time
+on the release commit a09590b (run r53: `.ci/run` with an empty home on a
+clean clone, on an otherwise idle machine, passed 53 of 53 steps in 30.7
+minutes). signoff/pending is empty.
 
 Open, as weaknesses: the top's tree came out 63 ps shorter at SS on this
 layout than on try 13's, with the tile's insertion delay unchanged; why was
@@ -587,7 +590,11 @@ commit c024efa (run r41), and the four-lane bench with the added cases took
 1,857 s (31.0 minutes), the four-lane group 39 of 39 and the eight-lane group
 14 of 14 beside it (run r46, *CI time of release 2.0*); a first attempt on
 commit 5201df9 stopped at the top's early sign-off, whose configuration took
-the tile's abstract from hand-off views that CI had not yet built. The flat timing, the hand-off views' timing models and their
+the tile's abstract from hand-off views that CI had not yet built. On the
+release 2.1 commit a09590b `.ci/run` passed 53 of 53 steps in 1,841 s (30.7
+minutes) with an empty home on an otherwise idle machine, the four-lane
+group's 39 steps in 1,838 s of steps and the eight-lane group's 14 in 1,106
+s beside it (run r53). The flat timing, the hand-off views' timing models and their
 selftests need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
