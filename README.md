@@ -38,11 +38,10 @@ the README and documents only.
 
 Before it, the record run of release 2.1 passed: in a clean clone of
 commit 3ac5114, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for
-all five
-configurations (almach_dpd 29 checks, almach_dpd_eco 30, almach_dpd_metal
-30, almach_dpd8_lane 28, almach_dpd8 30, each without the record check's
-comparison, which `--record` turns into writing) and every own check of the
-project passed (run r50, *Release 2.1 record sign-off*). Its figures are
+all five configurations (almach_dpd 29 checks, almach_dpd_eco 30,
+almach_dpd_metal 30, almach_dpd8_lane 28, almach_dpd8 30, each without the
+record check's comparison, which `--record` turns into writing) and every
+own check of the project passed (run r50, *Release 2.1 record sign-off*). Its figures are
 committed in runs/signoff.csv. The figures below come from run r50 and from
 the working build of 3ac5114, whose final DEFs equal run r50's byte for byte
 (run r49, *Try 14, the layout of release 2.1*); run r52 on the release
