@@ -123,9 +123,15 @@ on the release commit a09590b (run r53: `.ci/run` with an empty home on a
 clean clone, on an otherwise idle machine, passed 53 of 53 steps in 30.7
 minutes). signoff/pending is empty.
 
-Open, as weaknesses: the top's tree came out 63 ps shorter at SS on this
-layout than on try 13's, with the tile's insertion delay unchanged; why was
-not looked into. The tiles' registers now lie 12 to 15 ps earlier than the
+Open, as weaknesses: the flow does not hold the depth of the top's clock
+tree. On try 13's layout the tree builder made every path two stages
+longer (root buffer beside the `clk` port instead of at the die's centre),
+and the mean register latency at SS was 401.9 ps against this layout's
+339.2 ps (release 2.0: 342.0 ps); the placements differ because the top's
+synthesis maps against the tile's timing model, which the tile's scan-order
+fix changed (run r54, *Depth of the top's clock tree in tries 13 and 14*).
+A later change of placement may so move the top's clock latency, and the
+integration notes' clock figures, by about 60 ps. The tiles' registers now lie 12 to 15 ps earlier than the
 top's on the mean, where release 2.0's lay within 5 ps; no path across the
 boundary comes closer than 29.6 ps of hold.
 
