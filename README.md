@@ -33,7 +33,7 @@ almach_dpd_metal 31, almach_dpd8_lane 29, almach_dpd8 31), each with its
 record check against runs/signoff.csv passed, and every own check of the
 project passed, in 141.8 minutes. Every layout, hand-off view and sign-off
 figure of that run equals run r50's byte for byte or to the last digit.
-The commits after a09590b add the records of runs r52 and r53 and change
+The commits after a09590b add the records of runs r52 to r54 and change
 the README and documents only.
 
 Before it, the record run of release 2.1 passed: in a clean clone of
