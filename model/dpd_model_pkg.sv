@@ -86,6 +86,9 @@ package dpd_model_pkg;
       s = 63;
     if (s > 0)
       return (x + (64'sd1 <<< (s - 1))) >>> s;
+    // Hold a left shift past 61 bits at 2**61, beyond every saturation that follows, since the exact value would wrap
+    if (s < 0 && x != 0 && len(x) - s > 61)
+      return x < 0 ? -(64'sd1 <<< 61) : (64'sd1 <<< 61);
     return x <<< (-s);
   endfunction
 

@@ -1593,6 +1593,36 @@ module almach_dpd_tb #(
     end
     write_register(ADDR_ERRORS, 32'h1F);
     checkpoint("after the sweep");
+
+    // Read STATUS back to back while one-beat captures start, each on a chain other than the last one's
+    // PRIOR belongs to the capture whose first beat waits, so every read that shows PRIOR must show that chain.
+    progress("STATUS in PRIOR shows the chain of the capture that starts");
+    begin : prior_chain
+      logic [31:0] status;
+      int chain;
+      int prior_reads = 0;
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        chain = (5 * attempt + 3) % 16;
+        send(random_capture(chain, 1, 0));
+        for (int read = 0; read < 12; read++) begin
+          read_register(ADDR_STATUS, status);
+          if (status[3:1] === 3'(PHASE_PRIOR)) begin
+            prior_reads++;
+            if (status[7:4] !== 4'(chain))
+              fail($sformatf("STATUS %h in PRIOR while chain %0d's first beat waits: CHAIN %0d", status, chain,
+                             status[7:4]));
+          end
+        end
+        wait_beats_taken(capture_bound());
+        #300;
+        wait_status_idle(40, "one-beat capture");
+      end
+      progress($sformatf("%0d reads showed PRIOR", prior_reads));
+      if (prior_reads == 0)
+        fail("no STATUS read showed PRIOR in 24 capture starts");
+    end
+    write_register(ADDR_ERRORS, 32'h1F);
+    checkpoint("PRIOR with a new chain");
   endtask
 
   // Run 4: zero feedback, zero damping and the feedback floor
@@ -1745,6 +1775,38 @@ module almach_dpd_tb #(
       if (!model.refit || model.alpha.m == 0 || model.mq > 10
           || model.er != esat(16 + model.alpha.e + model.mq + model.eq + 1 - 31))
         fail("the late-feedback case does not let a q below 2^10 set the exponent of r in the model");
+    end
+
+    // Saturate the exponent of r at 511 with the largest damping, so that the result pass saturates r'
+    // A positive r' of 2^31 - 1 must give r24 = 2^23 - 1 in normq, not the most negative value.
+    progress("DAMPING 2^526: r' saturates at 2^31 - 1 and -2^31 in the result pass");
+    begin : saturated_result
+      bench_random saturating_rng = new(longint'(seed) + 4000);
+      logic [15:0] u_i;
+      logic [15:0] u_q;
+      logic [15:0] y_i;
+      logic [15:0] y_q;
+      int positive = 0;
+      samples.delete();
+      for (int n = 0; n < 512; n++) begin
+        u_i = 16'(saturating_rng.range(-30000, 30000));
+        u_q = 16'(saturating_rng.range(-30000, 30000));
+        y_i = 16'(saturating_rng.range(-30000, 30000));
+        y_q = 16'(saturating_rng.range(-30000, 30000));
+        samples.push_back(pack_beat(u_i, u_q, y_i, y_q));
+      end
+      write_register(ADDR_FLOOR, 0);
+      write_register(ADDR_ITERATIONS, 2);
+      write_register(ADDR_DAMPING, {6'd0, 10'd511, 16'h8000});
+      write_register(ADDR_CTRL, 3);
+      send(frame(samples, 3, 511));
+      checkpoint("residual exponent saturated");
+      foreach (model.r[n])
+        positive += int'(model.r[n].i == 64'sd2147483647) + int'(model.r[n].q == 64'sd2147483647);
+      progress($sformatf("%0d components of r' at 2^31 - 1, exponent %0d", positive, model.er));
+      if (model.er != 511 || positive == 0)
+        fail("the saturation case does not saturate r' at 2^31 - 1 in the model");
+      write_register(ADDR_DAMPING, 0);
     end
     write_register(ADDR_FLOOR, 16);
   endtask

@@ -1,6 +1,6 @@
 --- a/tb/almach_dpd_tb.sv
 +++ b/tb/almach_dpd_tb.sv
-@@ -872,6 +872,13 @@
+@@ -881,6 +881,13 @@
        @(negedge apb_pclk);
    endtask
  
@@ -14,7 +14,7 @@
    // One APB4 transfer, accepting any number of wait states
    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
-@@ -914,8 +921,9 @@
+@@ -923,8 +930,9 @@
      // Check the completer's answer
      if (waits != 2)
        fail($sformatf("APB transfer to %h took %0d wait states, expected 2", address, waits));
@@ -26,7 +26,7 @@
      if ($isunknown(read_data) && !write)
        fail($sformatf("APB read of %h returned unknown bits %h", address, read_data));
      if (write && is_register(address)) begin
-@@ -1747,11 +1755,13 @@
+@@ -1818,11 +1826,13 @@
      logic error;
      logic [11:0] unmapped[8] = '{12'h024, 12'h028, 12'h030, 12'h100, 12'h3FC, 12'h408, 12'h800, 12'hFFC};
      logic [11:0] writable[4] = '{ADDR_CHAIN_EN, ADDR_ITERATIONS, ADDR_DAMPING, ADDR_FLOOR};
@@ -41,7 +41,7 @@
      check_register(ADDR_CTRL, 0, "CTRL reset value");
      check_register(ADDR_CHAIN_EN, 32'h0000FFFF, "CHAIN_EN reset value");
      check_register(ADDR_ITERATIONS, 4, "ITERATIONS reset value");
-@@ -1764,7 +1774,7 @@
+@@ -1835,7 +1845,7 @@
      progress("write all ones and all zeros");
      for (int a = 0; a <= 8; a++)
        write_register(12'(4 * a), 32'hFFFFFFFF);
@@ -50,7 +50,7 @@
      check_register(ADDR_CTRL, 3, "CTRL after writing ones");
      check_register(ADDR_CHAIN_EN, 32'h0000FFFF, "CHAIN_EN after writing ones");
      check_register(ADDR_ITERATIONS, 32'hFF, "ITERATIONS after writing ones");
-@@ -1825,6 +1835,41 @@
+@@ -1896,6 +1906,41 @@
      if (last_iterations_run != 1)
        fail($sformatf("the model ran %0d iterations for ITERATIONS 0", last_iterations_run));
  
@@ -92,7 +92,7 @@
      progress("CLEAR_WARM: write 1 while no capture starts, then write 0");
      write_register(ADDR_CTRL, 3);
      check_register(ADDR_CTRL, 3, "CTRL after setting CLEAR_WARM");
-@@ -2032,7 +2077,7 @@
+@@ -2103,7 +2148,7 @@
      join
      wait_apb_reset_end();
      read_register(ADDR_ID, data);
@@ -101,7 +101,7 @@
        fail($sformatf("ID read in the first cycle after the APB reset: %h", data));
      check_register(ADDR_CHAIN_EN, 32'h0000FFFF, "CHAIN_EN after a write offered during the APB reset");
      wait_weight_beats(0, refit_bound(1));
-@@ -2183,7 +2228,7 @@
+@@ -2254,7 +2299,7 @@
      cycles(20);
  
      progress("registers in test mode, clocked from clk");
@@ -110,7 +110,7 @@
      check_register(ADDR_CTRL, 0, "CTRL reset value in test mode");
      check_register(ADDR_CHAIN_EN, 32'h0000FFFF, "CHAIN_EN reset value in test mode");
      check_register(ADDR_ITERATIONS, 4, "ITERATIONS reset value in test mode");
-@@ -2234,8 +2279,8 @@
+@@ -2494,8 +2539,8 @@
      core_out_of_reset = 1;
      apb_out_of_reset = 1;
      read_register(ADDR_ID, id);
