@@ -460,10 +460,10 @@ module dpd_scalar
   endfunction
 
   function automatic logic signed [23:0] round_sat24(input logic signed [31:0] x);
-    logic signed [24:0] rounded;
-    rounded = 25'(x >>> 7) + 25'sd1;
+    logic signed [25:0] rounded;
+    rounded = 26'(x >>> 7) + 26'sd1;
     rounded = rounded >>> 1;
-    if (rounded > 25'sd8388607)
+    if (rounded > 26'sd8388607)
       return 24'sh7fffff;
     return rounded[23:0];
   endfunction

@@ -480,6 +480,7 @@ module dpd_sequencer
       case (state)
         S_IDLE: begin
           if (run && waiting) begin
+            chain <= waiting_chain;
             snap_start <= 1'b1;
             next = S_SNAPSHOT;
           end
@@ -488,7 +489,6 @@ module dpd_sequencer
         // Take the snapshot and the prior weights
         S_SNAPSHOT: begin
           if (snap_done) begin
-            chain <= waiting_chain;
             iterations <= (snap_iterations == '0) ? 8'd1 : snap_iterations;
             clear_flags <= snap_clear_warm;
             next = S_PRIOR_CLEAR;
