@@ -60,11 +60,12 @@ The capture port follows the valid/ready rule: once ``cap_valid`` is high,
 accepted. The adapter relies on this to read the chain number of a waiting
 first beat before it accepts it.
 
-``cap_ready`` is high for at most one accepted beat in every 32/``LANES``
-cycles, so with a source that is always valid, beats are accepted exactly
-32/``LANES`` cycles apart (4 at 8 lanes). ``cap_ready`` is low in ``IDLE`` and
-while a beat waits for its snapshot and prior weights, during the solve and
-during the output phase.
+During a capture, ``cap_ready`` is high for one cycle in every 32/``LANES``,
+on a fixed grid, so with a source that is always valid, beats are accepted
+exactly 32/``LANES`` cycles apart (4 at 8 lanes). A beat that misses its cycle
+waits for the next one, up to 32/``LANES`` − 1 cycles. ``cap_ready`` is low in
+``IDLE`` and while a beat waits for its snapshot and prior weights, during the
+solve and during the output phase.
 
 A capture starts with the first beat that arrives while the adapter is idle and
 ``CTRL.RUN`` is 1. The adapter then takes a configuration snapshot, loads the
@@ -174,8 +175,8 @@ that has started; the adapter finishes the chain in hand and then waits. It
 reaches the core through a two-stage synchronizer, so a change takes effect
 within three ``clk`` cycles after the write.
 
-``CTRL.CLEAR_WARM`` is set by writing 1 and reads 1 until a configuration
-snapshot has carried it to the core, and then clears itself. Writing 0 has no
+``CTRL.CLEAR_WARM`` is set by writing 1 and reads 1 until the ``apb_pclk``
+edge that copies it into a snapshot, and then clears itself. Writing 0 has no
 effect. The core clears the valid flags of all 16 chains once, before it loads
 the prior weights of that capture, so the capture whose snapshot carried the
 bit and every later first refit start from the identity weights.
@@ -184,8 +185,8 @@ bit and every later first refit start from the identity weights.
 two's complement value. A mantissa of 0 gives λ = 0.
 
 ``STATUS`` is a copy that the core refreshes continuously through the status
-handshake, about every 60 ns. A read returns the core's state of at most 100 ns
-before.
+handshake, about every 60 ns. A read returns the core's state of at most 120 ns
+before the ``apb_pclk`` edge that ends the read.
 
 ======  ============  ============================================================
 PHASE   Name          Meaning
@@ -201,7 +202,8 @@ PHASE   Name          Meaning
 
 BUSY is 1 in every phase but IDLE. CHAIN is the chain of the capture in hand,
 or of the last one. ITERATION is the running iteration from 1 during a solve,
-and the number of iterations run by the last solve afterwards.
+and afterwards the number of iterations run by the last solve, including the
+one in which it ended.
 
 ``ERRORS`` bits are sticky and are cleared by writing 1. The core sends each
 error as an event with the next status handshake, and the APB side sets the
@@ -210,7 +212,7 @@ to its bit leaves the bit set, and a cleared bit stays clear until a new event.
 
 ``RESULT`` is updated at the end of each refit's output phase with the chain and
 its residual energy normq(r′) after the last iteration, as a scalar float.
-VALID is 1 once a refit has ended since the last APB reset.
+VALID is 1 once a result has been recorded since the last APB reset.
 
 ``FEEDBACK_FLOOR`` is compared with the capture's feedback energy F. A capture
 with F < ``FEEDBACK_FLOOR`` is not refitted. With the reset value of 16, an
@@ -270,23 +272,23 @@ fourth rising edge after the pin rises. Both clocks must run during a reset.
 
 No port accepts a transfer while the logic behind it is in reset. The port
 registers take the synchronized reset one edge ahead of the rest, so from the
-third ``clk`` edge after ``rst_n`` falls until the fourth after it rises,
+third ``clk`` edge after ``rst_n`` falls through the fourth after it rises,
 ``cap_ready``, ``res_valid`` and ``wgt_valid`` are low. A residual or weight
 beat that is due from the third edge on is not sent. From the third
-``apb_pclk`` edge after ``apb_presetn`` falls until the fourth after it rises,
+``apb_pclk`` edge after ``apb_presetn`` falls through the fourth after it rises,
 ``apb_pready`` is low and no register is written.
 
-===============  ===========================  ============================  ==================
+===============  ===========================  ============================  ====================
 Reset            Minimum length               Covers                        In the other clock
-===============  ===========================  ============================  ==================
-``rst_n``        70 ns: 81 ``clk`` cycles     core synchronizer and unit    7 ``apb_pclk``
-                                              register, both handshakes     cycles
+===============  ===========================  ============================  ====================
+``rst_n``        70 ns (81 ``clk`` cycles at  core synchronizer and unit    7 ``apb_pclk``
+                 1.15 GHz, 84 at 1.2 GHz)     register, both handshakes     cycles
                                               returning to idle through
                                               both synchronizers
-``apb_presetn``  50 ns: 5 ``apb_pclk``        APB synchronizer and unit     58 ``clk`` cycles
-                 cycles                       register, clock-gate latch,
-                                              one more edge
-===============  ===========================  ============================  ==================
+``apb_presetn``  50 ns (5 ``apb_pclk``        APB synchronizer and unit     58 ``clk`` cycles at
+                 cycles)                      register, clock-gate latch,   1.15 GHz, 60 at
+                                              one more edge                 1.2 GHz
+===============  ===========================  ============================  ====================
 
 The ``rst_n`` minimum is set by the handshakes. The core's request falls at the
 fourth ``clk`` edge of the reset, the APB side sees it after its two-stage
@@ -302,8 +304,11 @@ A reset of the core alone (``rst_n``):
 - clears the valid flags of all chains, so each chain's next refit starts from
   the identity weights.
 - drops both handshake requests. The APB side ends its half of each handshake
-  and keeps its registers, ``ERRORS`` and ``RESULT``. ``STATUS`` shows ``IDLE``
-  after the first status transfer that follows the reset.
+  and keeps its registers, ``ERRORS`` and ``RESULT``. Error events and a result
+  that have not yet reached the APB side are lost, which can happen to those
+  raised up to 74 ``clk`` cycles before ``rst_n`` falls (77 at 1.2 GHz).
+  ``STATUS`` shows ``IDLE``, with CHAIN and ITERATION at 0, after the first
+  status transfer that follows the reset.
 
 A reset of the APB side alone (``apb_presetn``):
 
@@ -345,10 +350,12 @@ Test
 In functional use, ``scan_en`` and ``test_mode`` must be held at 0. For scan
 test, ``test_mode`` is held at 1, which clocks the APB domain from ``clk`` and
 bypasses both reset synchronizers, so that ``rst_n`` and ``apb_presetn`` reach
-the flops directly. ``apb_pclk`` is not used while ``test_mode`` is 1, and may
-stay at either level or keep running. The eight chains are shifted from
-``scan_in`` to ``scan_out`` on ``clk`` with ``scan_en`` at 1, and capture with
-``scan_en`` at 0.
+the flops directly. The port registers and ``apb_pready`` then take each reset
+at the first ``clk`` edge after its pin falls and the other flops at the
+second, and all of them leave it at the second edge after the pin rises.
+``apb_pclk`` is not used while ``test_mode`` is 1, and may stay at either level
+or keep running. The eight chains are shifted from ``scan_in`` to ``scan_out``
+on ``clk`` with ``scan_en`` at 1, and capture with ``scan_en`` at 0.
 
 ``scan_en`` also forces every clock gate open, the 23 gates in front of the
 SRAMs included. The SRAMs are therefore clocked on every shift edge and write

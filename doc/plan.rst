@@ -192,7 +192,8 @@ Residual port              24-bit I and Q, eight fraction bits below the u
                            LSB (value = r·2⁸), saturated
 Weight port and store      16-bit I and Q, Q3.13 (value = w16·2⁻¹³),
                            saturated
-Exponents                  10-bit two's complement, −512 to 511, saturated
+Exponents                  10-bit two's complement, −512 to 511, saturated,
+                           except Ea and Eq (see Solver)
 =========================  ===================================================
 
 A vector *v* with mantissas *m*\ :sub:`k` and exponent *E* has the values
@@ -341,6 +342,9 @@ with the update of r by the previous iteration's α and q) and then a row pass.
       w = vector_op(w, 23, Ew, alpha, p, +1)
       gamma = gamma', first = false
 
+Ea and Eq are exact, without esat, and may leave the 10-bit range, so q keeps
+its value when the exponent of p is near 511.
+
 When the solve ends at a zero γ′, α is taken as zero afterwards, because the
 column pass has already applied the last update of r. When it ends at a zero
 divisor, α is zero and w keeps its value. Either way the weights that the solve
@@ -423,15 +427,20 @@ Schedule
 
 Phases and their cycle budgets at each lane count:
 
-====================  ==============  ==============  ====================================================
-Phase                 4 lanes         8 lanes         Work
-====================  ==============  ==============  ====================================================
-Prior weights         38              38              weight store to the lanes' w registers, after the
-                                                      snapshot of the registers
-Capture               4,096           2,048           512 beats, one every 32/``LANES`` cycles, residual r0
-Iteration, repeated   at most 8,392   at most 4,296   column pass, s, γ′, β, p; row pass, q, α, w
-Output                16 beats        16 beats        weights east and into the weight store, RESULT pass
-====================  ==============  ==============  ====================================================
+=====================  ==============  ==============  ===================================================
+Phase                  4 lanes         8 lanes         Work
+=====================  ==============  ==============  ===================================================
+Snapshot               at most 41      at most 41      registers copied from the APB domain
+Prior weights          38              38              weight store to the lanes' w registers
+Capture                4,096           2,048           512 beats, one every 32/``LANES`` cycles, residual r0
+Check                  23 or 29        23 or 29        last beat's residual, then ``IDLE`` (23), or λ and
+                                                       the setup of the first column pass (29)
+Iteration, repeated    at most 8,392   at most 4,296   column pass, s, γ′, β, p; row pass, q, α, w
+First weight beat      48              51              from the last w update, w read out, converted and
+                                                       written to the weight store, first word fetched
+Output                 539             539             weights east and into the weight store, RESULT
+                                                       pass over the 512 stored samples
+=====================  ==============  ==============  ===================================================
 
 A row pass and a column pass each take 512 samples at one sample every
 32/``LANES`` cycles, which is 16,384/``LANES`` cycles. In a column pass each lane
@@ -441,7 +450,23 @@ an overhead of at most 200 cycles. The overhead covers pipeline fill and drain,
 two divisions, three vector operations of a few cycles per column each, and the
 exponent choices. The prior weights take one clear command and 37 load steps,
 which do not depend on the lane count. The snapshot before them waits for its
-handshake with the APB domain.
+handshake with the APB domain, at most 30 ns and five cycles while the APB side
+is out of reset, which is 39 cycles at 1.15 GHz and 41 at 1.2 GHz.
+
+The check is timed from the edge that accepts a capture's last beat. It waits
+for that beat's residual to leave the 19-cycle pipeline, so the sequencer is
+back in ``IDLE`` 23 cycles after the beat, or starts the first column pass 29
+cycles after it, once the scalar unit has converted λ and set up the pass.
+
+The output phase starts when the solve ends, normally at the end of the last w
+update. The lanes read w out through the broadcast and the reduction tree one
+column a cycle, and the 16 words are written into the weight store before the
+first is fetched for the port. ``wgt_valid`` therefore
+rises 44 + 2·log2(``LANES``) cycles after the phase starts, and one cycle later
+in ``almach_dpd8``, whose lane tiles register the command once more. The
+RESULT pass reads the 512 stored samples one a cycle, so the phase ends 539
+cycles after it starts, or two cycles after the actuator takes beat 15 if that
+is later.
 
 The bench measured 8,348 cycles an iteration at four lanes in run r16 (*Whole
 sign-off of both revisions*), and
