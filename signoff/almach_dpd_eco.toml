@@ -37,5 +37,5 @@ sdc = ["constraints/shift.sdc"]
 start = "$flow/almach_dpd.final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["clkbuf_0__022218_", "clkbuf_0__022219_", "clkbuf_leaf_61_clk"]
+except = ["clkbuf_0__022218_", "clkbuf_0__022219_", "clkbuf_leaf_50_clk"]
 reason = "the ECO sizes cells, swaps threshold voltages and adds hold buffers, and may size clock-tree buffers, whose places and sinks stay. The except list names exactly the clock-tree cells in the round's list of touched instances, written there by make eco-record and compared by check-eco-exception, since the tree builder names its buffers afresh on each rebuild of the base. Signal routing ends at M7, so the wires and vias from V7 to M9 are the power grid's alone and stay as the base has them. The SRAMs and the rest of the grid are compared by check-frozen-grid, since the placement item would hold every cell"
