@@ -51,11 +51,17 @@ Run (plusargs)                                                Adds
                                                               cycles (``WEIGHT_STALL``)
 ``+test=framing``                                             short, 600-beat and 1100-beat captures, 200
                                                               beats of one chain followed by 512 of another,
-                                                              errors inside a drain, ``ERRORS`` cleared
+                                                              errors inside a drain, ``ERRORS`` cleared, and
+                                                              ``STATUS`` read back to back while 24 one-beat
+                                                              captures start on changing chains, so that
+                                                              every read in PRIOR must show the new chain
 ``+test=floor``                                               zero feedback, floor at F−1, F and F+1,
                                                               ``DAMPING`` 0, a zero divisor, exact fits, a
-                                                              growing residual, and feedback in the last six
-                                                              samples only after a warm start on delay 7
+                                                              growing residual, feedback in the last six
+                                                              samples only after a warm start on delay 7,
+                                                              and ``DAMPING`` 0x01FF8000, which saturates the
+                                                              exponent of r at 511 and r′ at 2\ :sup:`31` − 1
+                                                              and −2\ :sup:`31` in the result pass
 ``+test=registers``                                           reset values, strobes, ``apb_pslverr``,
                                                               ``ITERATIONS`` 0, ``CTRL.CLEAR_WARM``
 ``+test=core_reset``                                          ``rst_n`` at its minimum in a capture, a solve
