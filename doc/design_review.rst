@@ -435,7 +435,7 @@ first full pass.
        spoiled input.
    * - The plan gave two cell counts for eight lanes.
      - minor
-     - The plan gives 142,228 cells from the unit size table and says why the
+     - The plan gives the count of the unit size table and says why the
        first trial synthesis gave 139,180.
      - None needed.
    * - The tile's pins on M3 and M5 cannot stand at R180. Mirrored in x, an M3

@@ -38,8 +38,8 @@ Port delays at 1.2 GHz                 capture 375 ps, residual 415 ps, weight
 Residual latency                       at most 22 cycles
 Capture rate                           one pair every 32/``LANES`` cycles
 Iteration                              at most 32,768/``LANES`` + 200 cycles
-Size                                   97,615 cells and 14,666 um² of cells at
-                                       4 lanes (142,228 and 20,896 um² at 8 lanes),
+Size                                   97,467 cells and 14,658 um² of cells at
+                                       4 lanes (141,978 and 20,859 um² at 8 lanes),
                                        see Size
 Modes                                  functional, and scan shift at 100 MHz on
                                        eight balanced chains
@@ -119,9 +119,9 @@ in all.
 Size
 ----
 
-The design is built with four lanes. Synthesis of the RTL of release 1.2 gives
-97,615 cells with 14,666 um² of cell area at four lanes and 142,228 cells with
-20,896 um² at eight, beside 23 SRAMs of 27,387 um² at either count. The first
+The design is built with four lanes. Synthesis of the RTL of release 2.2 gives
+97,467 cells with 14,658 um² of cell area at four lanes and 141,978 cells with
+20,859 um² at eight, beside 23 SRAMs of 27,387 um² at either count. The first
 estimate of about 85,000 instances was made for eight lanes, which come out
 67% larger. Four lanes is the legal setting nearest that estimate, and the one
 that sign-off fits, because sign-off fits this machine up to about 110,000
@@ -170,6 +170,13 @@ comes from ``dpd_metal_revision`` in the APB unit. Four low ties
 all eight through synthesis. The bits read 0 in the base, so no value at any
 port or register changes, and the locked bench passes unchanged on the new
 RTL. The unit table counts 97,615 cells in the netlist of this RTL.
+
+Release 2.2 changes the RTL at commit e8d1c71 to mend two faults that the
+bench's framing and floor runs show at the ports. The sequencer takes the
+chain of the waiting beat when it leaves ``IDLE``, so that ``STATUS`` shows
+the new chain through PRIOR. The scalar unit rounds r24 and q24 in a sum one
+bit wider, so that a value within 128 of 2\ :sup:`31` saturates to
+2\ :sup:`23` − 1. The lane tile holds neither unit and is unchanged.
 
 Data formats
 ------------
@@ -1220,15 +1227,17 @@ ties stay in the top's register file.
 Size and RTL freeze
 ~~~~~~~~~~~~~~~~~~~
 
-The RTL of the derivative is frozen at commit f4598e1. Its first full pass
+The RTL of the derivative was frozen at commit f4598e1, and release 2.2
+changes its top at commit e8d1c71 for the two faults that RTL freeze
+describes; the lane tile is unchanged. Its first full pass
 (runs r31 to r33) met the tile's timing at the first placement and the top's
 after routing, and the bench's figures at eight lanes, so it asked for no RTL
 change. A later change needs a reason from a report, a review or a failing
 test.
 
 The eight tiles have 13,069 synthesized cells each, and the top 33,731 with
-its SRAMs, 138,283 in both levels. The unit size table above counts 142,228
-cells for a flat synthesis of the eight-lane RTL of release 1.2, and the first
+its SRAMs, 138,283 in both levels. The unit size table above counts 141,978
+cells for a flat synthesis of the eight-lane RTL of release 2.2, and the first
 trial synthesis gave 139,180 on the RTL before the changes of closure and of
 releases 1.1 and 1.2. The hierarchy keeps registers and clock gates apart by
 level, and the top is synthesized at high effort, so its count differs again.

@@ -96,3 +96,6 @@ r52_tile_release,2026-12-26,a09590b,signoff --release (tile),25.6,0.0,10.4,,0,23
 r52_top_release,2026-12-26,a09590b,signoff --release (top),28.4,0.0,9.6,,0,6865.1,47600
 r53_ci,2026-12-26,a09590b,.ci/run 53 of 53 steps in 1841 s with an empty home on an otherwise idle machine (the release commit of release 2.1),,,,,,,
 r54_tree_depth,2026-12-26,394e492,try 13 rebuilt beside run r52's try 14: the tree builder's tree 2 stages deeper (depth 5-14 vs 3-12; root at the port vs the centre) on a placement changed by the tile's model; mean register latency 401.9 vs 339.2 ps,,,,,,,
+r55_base_route,2026-12-27,e8d1c71,route (mended RTL; flow's report),20.4,0.0,7.4,,0,17355.1,111567
+r55_eco_route,2026-12-27,56b0267,ECO round to 833.333 ps on r55's base (flow's report),9.7,0.0,7.3,,0,17380.5,111878
+r55_top_route,2026-12-27,e8d1c71,top route on release 2.1's tile (mended RTL; flow's report),33.3,0.0,10.9,,0,6741.8,46334
