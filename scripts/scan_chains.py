@@ -8,7 +8,7 @@ import time
 import netlist
 
 PASS_CELLS = ("BUF", "HB")
-INVERT_CELLS = ("INV",)
+INVERT_CELLS = ("INV", "CKINV")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF)")
 

@@ -9,6 +9,7 @@ module small_chains (clk, rst_n, test_mode, scan_en, d, scan_in, scan_out, q);
   input [1:0] scan_in;
   output [1:0] scan_out;
   output q;
+  wire se_n;
   wire se;
   wire gated_clk;
   wire si_0;
@@ -24,7 +25,8 @@ module small_chains (clk, rst_n, test_mode, scan_en, d, scan_in, scan_out, q);
   wire data_2;
 
   // Scan enable and clock gate
-  BUFx2_ASAP7_75t_L u_se_buffer (.A(scan_en), .Y(se));
+  CKINVDCx16_ASAP7_75t_SL u_se_clock_inverter (.A(scan_en), .Y(se_n));
+  INVx1_ASAP7_75t_L u_se_inverter (.A(se_n), .Y(se));
   ICGx1_ASAP7_75t_L u_gate (.CLK(clk), .ENA(rst_n), .SE(se), .GCLK(gated_clk));
 
   // Chain 0: a buffer ahead of the first stage and an inverter between the second and third
