@@ -128,6 +128,29 @@ The runs reach the second and third cases. The exponent took another value on
 thousands of edges in every run, and the residual register did so after the
 resets of the reset runs, but never while the unit used it.
 
+In the draw over all modules, the sign-off catches 26 of 30 mutants on the
+RTL of release 2.2 (run r56), against the bar of 26. Three survivors are
+those of run r16, *Whole sign-off of both revisions*, which change no port
+in a cycle that the bench may judge. The fourth holds bit 0 of the rounded
+value at 1 where the scalar unit's 24-bit rounding compares it with
+2\ :sup:`23` − 1. That bound is odd, so the comparison gives the same
+answer for every value, and a proof of the function against its mutant over
+all 2\ :sup:`32` inputs finds no difference (run r56).
+
+=============================================  ======================================================
+Survivor over all modules                      Why no port changes
+=============================================  ======================================================
+The vector store's read flag stuck at 1 in     The read register is also loaded on idle cycles, and
+the load of its read register                  the scalar unit reads it only after a real read.
+The reset value of the status acknowledge      The first status transfer after a core reset comes
+synchronizer inverted                          one cycle later, within the age that ``STATUS`` may
+                                               have.
+The reset value of the weight store's stall    The flag is cleared at the start of every output
+flag inverted                                  phase, before any beat can wait.
+Bit 0 of the rounded value stuck at 1 in the   Equivalent, since the bound 2\ :sup:`23` − 1 is odd.
+saturation compare of ``round_sat24``
+=============================================  ======================================================
+
 Figures of the workload run at four lanes:
 
 =====================================  ==========  ==============

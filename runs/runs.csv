@@ -99,3 +99,5 @@ r54_tree_depth,2026-12-26,394e492,try 13 rebuilt beside run r52's try 14: the tr
 r55_base_route,2026-12-27,e8d1c71,route (mended RTL; flow's report),20.4,0.0,7.4,,0,17355.1,111567
 r55_eco_route,2026-12-27,56b0267,ECO round to 833.333 ps on r55's base (flow's report),9.7,0.0,7.3,,0,17380.5,111878
 r55_top_route,2026-12-27,e8d1c71,top route on release 2.1's tile (mended RTL; flow's report),33.3,0.0,10.9,,0,6741.8,46334
+r56_base_record,2026-12-27,2fafc60,signoff --record (base; sign-off timing),31.2,0.0,3.7,,0,17355.1,111567
+r57_ci,2026-12-27,94ebddc,.ci/run 53 of 53 steps in 2916 s with an empty home; not alone: the record sign-off of run r56 ran beside it and its ECO run was killed when memory ran out,,,,,,,

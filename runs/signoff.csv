@@ -4,20 +4,20 @@ almach_dpd,bench_iteration_cycles,8348
 almach_dpd,bench_lanes,4
 almach_dpd,bench_residual_latency_cycles,19
 almach_dpd,capture_interval_excess_cycles,0
-almach_dpd,cell_area_um2,17386
+almach_dpd,cell_area_um2,17355.1
 almach_dpd,core_area_um2,70222.5
 almach_dpd,die_area_um2,72669.6
-almach_dpd,excepted_endpoints,336
+almach_dpd,excepted_endpoints,332
 almach_dpd,exceptions,11
-almach_dpd,hold_slack_ns,0.007801
+almach_dpd,hold_slack_ns,0.003656
 almach_dpd,iteration_overhead_cycles,156
 almach_dpd,max_delays_ns,10.8696
 almach_dpd,period_ns,0.869565
-almach_dpd,power_mw,110.669
-almach_dpd,setup_slack_ns,0.021644
-almach_dpd,synth_cells,97615
+almach_dpd,power_mw,110.817
+almach_dpd,setup_slack_ns,0.031198
+almach_dpd,synth_cells,97467
 almach_dpd,timed_endpoints,106597
-almach_dpd,wire_length_um,1.02054e+06
+almach_dpd,wire_length_um,1.01559e+06
 almach_dpd8,bench_capture_interval_cycles,4
 almach_dpd8,bench_iteration_cycles,4243
 almach_dpd8,bench_lanes,8
