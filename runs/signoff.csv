@@ -59,20 +59,20 @@ almach_dpd_eco,bench_iteration_cycles,8348
 almach_dpd_eco,bench_lanes,4
 almach_dpd_eco,bench_residual_latency_cycles,19
 almach_dpd_eco,capture_interval_excess_cycles,0
-almach_dpd_eco,cell_area_um2,17407.5
+almach_dpd_eco,cell_area_um2,17380.5
 almach_dpd_eco,core_area_um2,70222.5
 almach_dpd_eco,die_area_um2,72669.6
-almach_dpd_eco,excepted_endpoints,336
+almach_dpd_eco,excepted_endpoints,332
 almach_dpd_eco,exceptions,11
-almach_dpd_eco,hold_slack_ns,0.009133
+almach_dpd_eco,hold_slack_ns,0.007264
 almach_dpd_eco,iteration_overhead_cycles,156
 almach_dpd_eco,max_delays_ns,10.8333
 almach_dpd_eco,period_ns,0.833333
-almach_dpd_eco,power_mw,112.407
-almach_dpd_eco,setup_slack_ns,0.013339
-almach_dpd_eco,synth_cells,97615
+almach_dpd_eco,power_mw,112.496
+almach_dpd_eco,setup_slack_ns,0.014336
+almach_dpd_eco,synth_cells,97467
 almach_dpd_eco,timed_endpoints,106597
-almach_dpd_eco,wire_length_um,1.02134e+06
+almach_dpd_eco,wire_length_um,1.01723e+06
 almach_dpd_metal,bench_capture_interval_cycles,8
 almach_dpd_metal,bench_iteration_cycles,8348
 almach_dpd_metal,bench_lanes,4
