@@ -46,13 +46,12 @@ filled again with the same filler and decap cells.
 Why clock buffers
 -----------------
 
-The worst paths of the base at 833.333 ps run from the sequencer state
-(``u_sequencer.state``) into the shift counts of the scalar unit
-(``u_scalar.shift_a`` and ``shift_c``), through 34 gates that are already all
-SLVT. The shift counts sit behind clock gates, whose branches reach them
-about 50 ps before the leaves of the sequencer state. In release 1.0 one leaf
-buffer of the state, sized up, gave the repair enough (run r20, *Base rebuilt
-with the resets timed in shift mode*). The base of release 1.1 has a tree
+The paths from the sequencer state (``u_sequencer.state``) into the shift
+counts of the scalar unit (``u_scalar.shift_a`` and ``shift_c``) run through
+gates that are already all SLVT. The shift counts sit behind clock gates, so
+their clock arrives earlier than the state's. In release 1.0 one leaf buffer
+of the state, sized up, gave the repair enough (run r20, *Base rebuilt with
+the resets timed in shift mode*). The base of release 1.1 has a tree
 rebuilt around 23 more clock gates (run r22, *SRAM clock gates on the base*),
 and on it (run r23, *SRAM clock aim on the gated base*) the paths missed by
 20.7 ps in the flow's report. Both leaves of the state sized up to BUFx12f
@@ -61,14 +60,20 @@ to BUFx2 to −7.2 ps, and the repair closed the rest. The registers below the
 four buffers kept at least 36.8 ps of setup slack at their own inputs and
 90.6 ps at their outputs.
 
-The base of release 1.2 has its register leaves evened out after the SRAM aim,
-and it missed 833.333 ps by 21.4 ps in the flow's report, with 1,354 instances
-on failing paths (run r26, *Clock skew on the base with spares*). Its round
-sized one leaf of the state (``clkbuf_leaf_61_clk``) up from BUFx3 to BUFx12f
-and the two gated leaves of the shift counts (``clkbuf_0__022218_`` and
-``clkbuf_0__022219_``) down from BUFx5 to BUFx2, as its list of touched
-instances shows, and the repair closed the rest. The tree keeps its cells,
-places and sinks apart from those three buffers' sizes.
+The base has its register leaves evened out after the SRAM aim. In run r55
+it misses 833.333 ps by 15.9 ps in the flow's report, with 329 instances on
+failing paths. Its worst path lies inside lane 1's product
+(``g_lane[1].u_lane.product_re3``), and the paths from the sequencer state
+into the shift counts miss by 10.2 ps through 35 gates, with the shift counts
+clocked about 34 ps before the state. The round sized one leaf of the state
+(``clkbuf_leaf_50_clk``) up from BUFx3 to BUFx12f and the two gated leaves of
+the shift counts (``clkbuf_0__022218_`` and ``clkbuf_0__022219_``) down from
+BUFx5 to BUFx2, as its list of touched instances shows. The registers below
+them kept at least 64.6 ps of setup slack at the state's inputs and 73.5 ps
+at the shift counts' outputs. The worst slack stayed at −15.9 ps after the
+clock changes, the 155 capture registers swapped to SLVT brought it to
+−11.4 ps, and the repair closed the rest. The tree keeps its cells, places
+and sinks apart from those three buffers' sizes.
 
 The tree builder names its buffers afresh on each rebuild of the base, so the
 frozen table of the ECO's sign-off configuration cannot name them by hand.
@@ -80,49 +85,42 @@ the two differ (*Almach-DPD design review*, *Release 1.1 review cases*).
 Limits and results
 ------------------
 
-The flow's figures come from its own reports on the ECO database of
-release 1.2, built from commit 897a775 (run r26, *Clock skew on the base with
-spares*, and run r27, *Metal round on the 1.2 GHz revision*). The sign-off
-figures of release 1.2 come from run r28, *Release 1.2 figures*. Release 1.1's round is given beside
-them, with the sign-off's figures of run r24, *Release 1.1 sign-off*, and the
-flow's of run r23, *SRAM clock aim on the gated base*, where the sign-off has
-none.
+The flow's figures come from its own reports on the ECO database of run r55,
+built from commit 2fafc60. The sign-off figures come from run r56, *Record
+sign-off of the mended RTL*. Release 1.1's round is given beside them, with the
+sign-off's figures of run r24, *Release 1.1 sign-off*, and the flow's of run
+r23, *SRAM clock aim on the gated base*, where the sign-off has none.
 
 ===============================  ================  ==============  ==============  ==============
 Item                             Limit             Flow            Sign-off        Release 1.1
 ===============================  ================  ==============  ==============  ==============
-Setup slack at 833.333 ps, SS    not negative      +8.8 ps         +13.3 ps        +14.0 ps
-Hold slack, func and shift, FF   not negative      +9.4 ps         +9.1 ps         +8.1 ps
-Touched instances                5% of instances   875, 0.75%                      627, 0.54%
-Cell area growth                 2%                +0.12%                          +0.15%
-SLVT cells                       32%               14.8%                           14.9%
+Setup slack at 833.333 ps, SS    not negative      +9.7 ps         +14.3 ps        +14.0 ps
+Hold slack, func and shift, FF   not negative      +7.3 ps         +7.3 ps         +8.1 ps
+Touched instances                5% of instances   613, 0.53%                      627, 0.54%
+Cell area growth                 2%                +0.15%                          +0.15%
+SLVT cells                       32%               15.4%                           14.9%
 Router and DRC markers           none              0               0 and 0         0
 Frozen items                     unchanged                         pass            pass
 ===============================  ================  ==============  ==============  ==============
 
-The setup slack is that of run r26, and the hold slack that of the ECO database
-as the metal round read it in run r27. The cell area growth is the one that
-``make check-eco-metal`` reported in run r27, since the metal round adds no
-cell. The 875 touched instances (run r26) are 499 threshold swaps (341 of them
-registers), 132 size changes (the three clock buffers among them), 241 hold
-buffers and 3 cells that legalization moved. The round's own report counts them
-against the 116,812 instances after the round, and the limit check against the
-base's 116,571, which gives 0.75% either way. On the base without the evening
-the same round touched 149 fewer (run r26). The except list of the frozen clock
+The 613 touched instances are 216 threshold swaps (180 of them registers),
+86 size changes (the three clock buffers among them) and 311 hold buffers,
+and legalization moved no cell. The round's own report counts them against
+the 116,381 instances after the round, and the limit check against the base's
+116,070, which gives 0.53% either way. The except list of the frozen clock
 tree names exactly the three tree buffers that the round resized.
 
 In release 1.1 the two shift-count leaves sized down to BUFx2 gave their
 registers the block's slowest register clock edge, 61.9 ps of slew at SS in
 ``check-clock-tree-eco``, where the base's register clock pins saw 40.6 ps at
 worst. The sign-off's clock-pin slew at the typical corner was 41.1 ps against
-its limit of 60 ps (27.0 ps in the base). The round of release 1.2 sizes the
-same two leaves down. In run r28 the leaf of the shift counts gives its
-registers the highest clock-pin slew of the ECO revision at the typical corner,
-44.7 ps at ``u_scalar.vector_ex[6]``, against the limit of 60 ps (28.2 ps in
-the base).
+its limit of 60 ps (27.0 ps in the base). The round of run r55 sizes the
+same two leaves down. In run r56 the sign-off's highest clock-pin slew of
+the ECO revision at the typical corner is 46.3 ps, against the limit of 60 ps
+(26.6 ps in the base).
 
 The limits count every round together. In the metal revision the check
-therefore counts this round's list and the metal round's, 892 instances in all
+therefore counts this round's list and the metal round's, 630 instances in all
 (*Almach-DPD metal revision*).
 
 Checks

@@ -7,29 +7,29 @@ three revisions. The base is signed off at 1.15 GHz. The ECO revision is the
 same routed layout carried to 1.2 GHz by a timing ECO, with the same function.
 The metal revision is the ECO revision's layout with one change on the routing
 layers alone, in which a write to a read-only register answers with an error
-(*Almach-DPD interface*, *Revisions*). These notes describe release 1.2, which
-adds spare cells and revision bits to the base and makes the metal revision
-from them. Its figures come from run r28, *Release 1.2 figures*, and its
-release sign-off is run r29, *Release 1.2 sign-off*. Release 1.1 (run r24, *Release 1.1
-sign-off*) and release 1.0 (run r21, *Release 1.0 sign-off*) have the same
-ports, outline, grid and budgets. These notes give what you need to place,
-connect, time and test the block. Its ports and registers, framing, handshakes
-and reset behaviour are in *Almach-DPD interface*, which these notes cite
-rather than repeat.
+(*Almach-DPD interface*, *Revisions*). These notes describe the layouts of
+run r55, laid out again from the RTL of commit e8d1c71. The base holds the
+spare cells and revision bits that release 1.2 added, and the metal revision
+is made from them. Release 1.2 (run r29, *Release 1.2 sign-off*), release 1.1
+(run r24, *Release 1.1 sign-off*) and release 1.0 (run r21, *Release 1.0
+sign-off*) have the same ports, outline, grid and budgets. These notes give
+what you need to place, connect, time and test the block. Its ports and
+registers, framing, handshakes and reset behaviour are in *Almach-DPD
+interface*, which these notes cite rather than repeat.
 
 Release 2.0 adds a second block, ``almach_dpd8``, the eight-lane
 configuration built as a hierarchy of hardened lane tiles; *Eight-lane
-derivative* below describes it. The three revisions of ``almach_dpd`` are
-unchanged in release 2.0: their layouts are those of release 1.2 byte for
-byte (run r45, *Release 2.0 sign-off*).
+derivative* below describes it.
 
 The clock, pin, supply and scan figures below (clock insertion delay, arrival
 at the port registers, pin spans, supply straps and scan chains) come from
-``make integration-figures`` at commit 0a5b7d0. It was run on the routed
-databases and views of all three revisions of release 1.2, which run r28
-signs off. The pin size and grid come from the abstracts of release 1.2
-that are committed under ``views/`` (commit 87ed2ce). Power, IR drop and slack
-at sign-off come from run r28, *Release 1.2 figures*.
+``make integration-figures`` at commit 2fafc60. It was run on the routed
+databases and views of all three revisions of run r55, the build of that
+commit. The pin size and grid come from the abstracts that are committed
+under ``views/`` (commit 2fafc60). Power, IR drop and slack at sign-off come
+from run r56, *Record sign-off of the mended RTL*, for the base and the ECO
+revision. The metal revision of these layouts has not been signed off yet,
+so its sign-off figures are open.
 
 Revisions
 ---------
@@ -49,15 +49,15 @@ Final DEF                   ``build/flow/``                     ``build/flow/`` 
                             ``almach_dpd.final.def``            ``almach_dpd_eco.final.def``        ``almach_dpd_metal.final.def``
 Views                       ``make views``                      ``make views-eco``                  ``make views-metal``
 Sign-off configuration      ``signoff/almach_dpd.toml``         ``signoff/almach_dpd_eco.toml``     ``signoff/almach_dpd_metal.toml``
-Instances touched by ECO    none                                875, 0.75% (run r26)                892, 0.77%, both rounds
-rounds                                                                                              (run r27)
-Setup slack, SS, flow       +14.8 ps (run r26)                  +8.8 ps (run r26)                   +8.8 ps (run r27)
-Hold slack, FF, flow        +8.0 ps (run r26)                   +9.4 ps (run r27)                   +9.4 ps (run r27)
-Setup slack, SS, sign-off   +21.6 ps (run r28)                  +13.3 ps (run r28)                  +11.4 ps (run r28)
-Hold slack, FF, sign-off    +7.8 ps (run r28)                   +9.1 ps (run r28)                   +9.1 ps (run r28)
-Clock skew, SS, sign-off    29.8 ps (run r28)                   30.0 ps (run r28)                   30.0 ps (run r28)
-Workload power              110.7 mW (run r28)                  112.4 mW (run r28)                  112.4 mW (run r28)
-Static IR drop, VDD, VSS    0.61%, 0.58% (run r28)              0.64%, 0.61% (run r28)              0.64%, 0.61% (run r28)
+Instances touched by ECO    none                                613, 0.53% (run r55)                630, 0.54%, both rounds
+rounds                                                                                              (run r55)
+Setup slack, SS, flow       +20.4 ps (run r55)                  +9.7 ps (run r55)                   +9.7 ps (run r55)
+Hold slack, FF, flow        +7.4 ps (run r55)                   +7.3 ps (run r55)                   +7.3 ps (run r55)
+Setup slack, SS, sign-off   +31.2 ps (run r56)                  +14.3 ps (run r56)                  open
+Hold slack, FF, sign-off    +3.7 ps (run r56)                   +7.3 ps (run r56)                   open
+Clock skew, SS, sign-off    35.3 ps (run r56)                   34.9 ps (run r56)                   open
+Workload power              110.8 mW (run r56)                  112.5 mW (run r56)                  open
+Static IR drop, VDD, VSS    0.63%, 0.65% (run r56)              0.66%, 0.68% (run r56)              open
 ==========================  ==================================  ==================================  ==================================
 
 The flow's slacks are those of its own reports, the base's at 869.565 ps and
@@ -65,13 +65,14 @@ the other two at 833.333 ps. Release 1.1 signed off with +22.6 and +14.0 ps of
 setup slack at SS and +8.7 and +8.1 ps of hold slack at FF in the base and the
 ECO revision (run r24).
 
-The base is made from the RTL of release 1.2 (commit 53beda2, the frozen RTL
-of commit 5f1c32d with a clock gate in each SRAM wrapper and the metal revision
-bits), the constraints in ``constraints/``, the layout settings and scripts in
-``flow/``, and the synthesis script and flow hooks in ``tools/``. ``make``
-runs synthesis, floorplan, placement, clock tree, routing and the final step,
-writes the database, netlist, parasitics, merged GDS and final DEF, and then
-the views. ``make final`` stops before the views.
+The base is made from the RTL of commit e8d1c71, the constraints in
+``constraints/``, the layout settings and scripts in ``flow/``, and the
+synthesis script and flow hooks in ``tools/``. That RTL has a clock gate in
+each SRAM wrapper and the metal revision bits, and in it ``STATUS`` shows the
+new chain through ``PRIOR`` and the scalar unit's 24-bit rounding no longer
+wraps near 2\ :sup:`31`. ``make`` runs synthesis, floorplan, placement, clock tree,
+routing and the final step, writes the database, netlist, parasitics, merged
+GDS and final DEF, and then the views. ``make final`` stops before the views.
 
 The ECO revision is the base's routed database with one ECO round applied.
 ``eco/timing_eco.tcl`` runs the round and ``eco/eco.mk`` holds its period,
@@ -93,20 +94,20 @@ The list of touched instances is ``eco/round1_touched.tsv``, one line per
 instance with the change and the cell before and after. ``make check-eco``
 fails if it differs from the list that the built round wrote, and ``make
 eco-record`` copies the built list over it, and writes the clock-tree cells on
-it into the except list of the ECO's frozen clock tree. The timing round of
-release 1.2 touched 875 instances, 0.75% of the base's 116,571 (run r26), and
-added 0.12% to the cell area (run r27). Of its threshold swaps, 341 are
-registers. The metal round's list is ``eco/metal_touched.tsv``, and
-``make check-eco-metal`` counts both lists together.
+it into the except list of the ECO's frozen clock tree. The timing round
+touched 613 instances, 0.53% of the base's 116,070, and added 0.15% to the
+cell area (run r55). Of its threshold swaps, 180 are registers. The metal
+round's list is ``eco/metal_touched.tsv``, and ``make check-eco-metal`` counts
+both lists together.
 
 ============================  =========
-Change in round 1 (run r26)   Instances
+Change in round 1 (run r55)   Instances
 ============================  =========
-Threshold swap, LVT to SLVT   499
-Size change                   132
-Hold buffer added             241
-Moved by legalization         3
-All                           875
+Threshold swap, LVT to SLVT   216
+Size change                   86
+Hold buffer added             311
+Moved by legalization         0
+All                           613
 ============================  =========
 
 Views
@@ -147,8 +148,8 @@ Note the following when you use the views:
   clock tree arcs of ``clk`` and ``apb_pclk``.
 - The timing models leave out path exceptions that name a through or end
   point, so they can be somewhat tighter than the block.
-- In the views of release 1.1 (run r23), the base model set a minimum period
-  of 854.4 ps on ``clk`` at the slow corner and the ECO model 823.5 ps. Above
+- In the views of run r55, the base model sets a minimum period of 849.2 ps
+  on ``clk`` at the slow corner, and the ECO and metal models 823.6 ps. Above
   1.15 GHz, use the views of the ECO or the metal revision.
 - The kit has no layout of its SRAMs (``fakeram_256x128`` and
   ``fakeram_256x64``), so the GDS holds them as black boxes, and the sign-off's
@@ -161,20 +162,21 @@ The die is 379.08 um by 191.70 um, with the core inset by 2.16 um on every
 side. The 16 basis SRAMs stand in a row along the north edge and the seven
 256x64 SRAMs along the south edge (*Almach-DPD design plan*, *Floorplan*).
 Every signal pin is 0.024 um wide and 0.084 um deep, placed on a 0.096 um
-grid. In run r28 all three revisions have the same 301 signal pins in the
-same places, and each abstract agrees with its final DEF. Release 1.2 keeps
-every pin on the edge and layer of release 1.1, but most pins stand elsewhere
-along their edge, so the spans below are those of release 1.2 (run r28).
+grid. In run r55 all three revisions have the same 301 signal pins in the
+same places, and each abstract agrees with its final DEF. Every pin keeps the
+edge and layer of releases 1.1 and 1.2, but 204 of the 301 pins stand
+elsewhere along their edge than in release 1.2, so the spans below are those
+of run r55.
 
 =====  =====  ====  ======================================  ======================
 Edge   Layer  Pins  Ports                                   Span
 =====  =====  ====  ======================================  ======================
-West   M4     71    ``cap_*``                               y 45.420 to 72.684 um
-East   M4     120   ``res_*`` (y 45.228 to 56.748 um),      y 45.228 to 81.612 um
+West   M4     71    ``cap_*``                               y 45.228 to 69.228 um
+East   M4     120   ``res_*`` (y 59.916 to 66.156 um),      y 59.916 to 81.612 um
                     ``wgt_*`` (y 74.892 to 81.612 um)
 South  M5     110   ``apb_*`` data, then ``apb_pclk``,      x 171.948 to 193.740 um
                     ``apb_presetn``, ``rst_n``, ``clk``
-                    (x 188.844 to 189.132 um), then
+                    (x 188.844 to 190.284 um), then
                     ``scan_*`` and ``test_mode``
 North               none
 =====  =====  ====  ======================================  ======================
@@ -184,7 +186,7 @@ Signal routing inside the block uses M2 to M7 (``MIN_ROUTING_LAYER`` and
 grid has M1 and M2 rails, M5 and M6 straps over the whole core and the SRAMs,
 sparse M7 straps, and M8 and M9 straps, which are the supply pins. The
 supply pins and obstructions below are the same in all three revisions
-(run r28).
+(run r55).
 
 ========  =====  =========================  ======  =======
 Net       Layer  Straps                     Width   Pitch
@@ -207,18 +209,18 @@ measures it. The port registers are the 209 registers on ``clk`` and the 78 on
 ``apb_pclk`` that capture an input or launch an output.
 
 ==============================================  ================  ================  ================
-Figure, base (run r28)                          Slow              Typical           Fast
+Figure, base (run r55)                          Slow              Typical           Fast
 ==============================================  ================  ================  ================
-``clk``, mean over 19,259 registers             312.8 ps          228.2 ps          180.5 ps
-``clk``, range over the registers               299.4 to 327.7    217.5 to 240.5    169.4 to 191.8
-``clk``, range over the 23 SRAM clock pins      235.7 to 277.4    173.6 to 202.2    137.6 to 159.2
-``clk``, range over the port registers          300.2 to 327.7    218.1 to 238.4    171.8 to 188.2
-``clk``, port registers, most from the mean     14.9 ps           10.2 ps           8.8 ps
-``clk``, the five clock gates of ``wgt_ready``  264.4 to 265.0    193.0 to 193.6    152.8 to 153.5
-``apb_pclk``, mean over 344 registers           155.7 ps          113.5 ps          89.6 ps
-``apb_pclk``, range over the registers          145.6 to 165.6    106.0 to 120.8    83.2 to 95.5
-``apb_pclk``, range over the port registers     147.2 to 154.9    106.4 to 113.1    83.2 to 89.6
-``apb_pclk``, port registers, most from mean    8.5 ps            7.1 ps            6.4 ps
+``clk``, mean over 19,259 registers             281.6 ps          209.1 ps          168.7 ps
+``clk``, range over the registers               264.3 to 297.1    194.3 to 220.7    155.3 to 180.4
+``clk``, range over the 23 SRAM clock pins      217.0 to 243.3    162.4 to 180.5    132.1 to 144.9
+``clk``, range over the port registers          275.5 to 294.8    203.3 to 219.7    161.6 to 177.9
+``clk``, port registers, most from the mean     13.2 ps           10.6 ps           9.2 ps
+``clk``, the five clock gates of ``wgt_ready``  241.8 to 243.2    181.6 to 183.0    147.0 to 148.8
+``apb_pclk``, mean over 344 registers           142.5 ps          102.7 ps          80.4 ps
+``apb_pclk``, range over the registers          137.3 to 151.5    98.6 to 109.6     76.7 to 86.0
+``apb_pclk``, range over the port registers     137.4 to 141.2    98.7 to 102.2     76.7 to 80.0
+``apb_pclk``, port registers, most from mean    5.1 ps            4.1 ps            3.6 ps
 ==============================================  ================  ================  ================
 
 The 19,259 registers on ``clk`` and the 344 on ``apb_pclk`` add up to the
@@ -228,30 +230,33 @@ tied low.
 
 The ECO revision resizes three buffers of the base's clock tree (*Almach-DPD
 timing ECO to 1.2 GHz*), and the metal revision keeps the ECO revision's tree
-(*Almach-DPD metal revision*). In run r28 both agree with the base within
-0.1 ps in every figure of the table above except those in the table below. The
-largest difference in the clock figures is at the 49 registers behind the
-``res_*`` ports, which the ECO and the metal revision clock up to 2.1 ps later
-than the base at the slow corner. These registers lie inside the range of all
-209 port registers, which therefore stays within 0.1 ps of the base's. The
-metal revision differs from the ECO revision only on ``apb_pclk``, by at most
-0.4 ps.
+(*Almach-DPD metal revision*). In run r55 the ECO revision agrees with the
+base within 0.1 ps in every figure of the table above except the earliest
+register on ``clk``, which it clocks 0.3 ps later at the slow corner and
+0.2 ps later at the typical corner. The metal revision clocks every register
+and SRAM on ``clk`` later than the ECO revision, by 0.8 ps at the slow corner,
+0.5 to 0.6 ps at the typical corner and 0.4 to 0.5 ps at the fast corner. The
+spread of the port registers and their distance from the mean therefore stay
+within 0.1 ps of the base's. On ``apb_pclk`` both revisions agree with the
+base within 0.1 ps.
 
 ============================================  =======  ===============  ===============  ===============
-Figure (run r28)                              Corner   Base             ECO revision     Metal revision
+Figure (run r55)                              Corner   Base             ECO revision     Metal revision
 ============================================  =======  ===============  ===============  ===============
-``clk``, range over the registers             slow     299.4 to 327.7   299.4 to 328.7   299.4 to 328.7
-``clk``, the 49 ``res_*`` port registers      slow     304.1 to 313.0   304.1 to 315.1   304.1 to 315.1
-``clk``, the 49 ``res_*`` port registers      typical  220.8 to 227.9   220.9 to 229.3   220.9 to 229.3
-``clk``, the 49 ``res_*`` port registers      fast     173.9 to 179.9   174.0 to 181.0   174.0 to 181.0
-``apb_pclk``, range over the port registers   slow     147.2 to 154.9   147.2 to 154.9   147.3 to 155.3
+``clk``, mean over the registers              slow     281.6 ps         281.7 ps         282.5 ps
+``clk``, range over the registers             slow     264.3 to 297.1   264.6 to 297.1   265.4 to 297.9
+``clk``, mean over the registers              typical  209.1 ps         209.2 ps         209.7 ps
+``clk``, range over the registers             typical  194.3 to 220.7   194.5 to 220.8   195.0 to 221.3
+``clk``, mean over the registers              fast     168.7 ps         168.7 ps         169.1 ps
+``clk``, range over the registers             fast     155.3 to 180.4   155.4 to 180.5   155.8 to 180.9
 ============================================  =======  ===============  ===============  ===============
 
 In release 1.1 the sign-off measured a port skew of 13.6 ps in the base and
 13.7 ps in the ECO revision at the 209 ``clk`` port registers in functional
 mode, against limits of 43.5 ps and 41.7 ps (run r24). The sign-off's skew of
-release 1.2 is 16.3 ps in the base and 16.4 ps in the ECO and metal
-revisions, against the same limits (run r28).
+release 1.2 was 16.3 ps in the base and 16.4 ps in the ECO and metal
+revisions (run r28), and that of run r56 is 18.0 ps in the base and the ECO
+revision, against the same limits.
 
 Every port budget below is counted from the clock edge at the register nearest
 the mean arrival, not from the clock pin. Build your tree so that the
@@ -300,7 +305,7 @@ enable of the weight port's output register directly. Inside the block its
 path has 479 ps from the pin at 1.15 GHz and 458 ps at 1.2 GHz. It ends at
 four control flops of the weight port and at the enables of five clock gates,
 which clock the port's output and holding registers and are clocked about
-48 ps ahead of the mean at the slow corner (run r28). The sign-off of run r24
+39 ps ahead of the mean at the slow corner (run r55). The sign-off of run r24
 met this path in both revisions of release 1.1, but it is the one port whose
 path inside the block passes logic.
 
@@ -348,8 +353,8 @@ Scan
 
 Every functional flop of the block is a scan flop on one of eight chains,
 stitched by location. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
-The table gives the chains of release 1.2, which are the same in all three
-revisions (run r28).
+The table gives the chains, which are the same in all three revisions
+(run r55).
 
 =====  ======  ===========
 Chain  Flops   Inverting
@@ -366,8 +371,7 @@ Chain  Flops   Inverting
 
 The eight chains hold all 19,603 functional flops. Chains 2, 5 and 7 invert,
 so a bit leaves ``scan_out`` inverted from the way it entered ``scan_in``. The
-78 spare flops of release 1.2 are on no chain, and their clock and data are
-tied low.
+78 spare flops are on no chain, and their clock and data are tied low.
 
 For test, hold ``test_mode`` at 1 throughout. The test clock mux then clocks
 the APB domain from ``clk``, so one clock reaches every flop and the chains
@@ -389,32 +393,35 @@ Power and IR drop
 
 The power figures are those of the bench's workload run (six captures on
 several chains) at the typical corner in functional mode. The table gives
-three revisions of release 1.2, from run r28, *Release 1.2 figures*. They include
+the base and the ECO revision of run r56, *Record sign-off of the mended
+RTL*. The metal revision of these layouts is not signed off yet. They include
 the specification's fixed share of 70 mW for the 23 SRAMs. The IR drop is static, with ideal supplies at the
 18 M9 straps of each net, and the limit is 3% of 0.7 V (21 mV) on each rail,
 shared between the block and the SoC. Release 1.0 (run r21) drew 178.8 mW in
 the base and 183.4 mW in the ECO revision, with drops of up to 1.12%, because
 its SRAM clock pins toggled on every edge.
 
-=================================  ================  ================  ================
-Figure (run r28)                   Base, 1.15 GHz    ECO, 1.2 GHz      Metal, 1.2 GHz
-=================================  ================  ================  ================
-Workload power                     110.7 mW          112.4 mW          112.4 mW
-Of it in the 23 SRAMs              77.1 mW, 69.6%    77.2 mW, 68.7%    77.2 mW, 68.7%
-Clock tree and clock gates         5.6 mW            5.9 mW            5.9 mW
-Registers and logic                28.0 mW           29.3 mW           29.3 mW
-Static IR drop, VDD                0.61% (4.25 mV)   0.64% (4.45 mV)   0.64% (4.45 mV)
-Static IR drop, VSS                0.58% (4.06 mV)   0.61% (4.25 mV)   0.61% (4.25 mV)
-Left to the SoC, VDD               2.39% (16.8 mV)   2.36% (16.6 mV)   2.36% (16.6 mV)
-Left to the SoC, VSS               2.42% (16.9 mV)   2.39% (16.8 mV)   2.39% (16.8 mV)
-=================================  ================  ================  ================
+=================================  ================  ================
+Figure (run r56)                   Base, 1.15 GHz    ECO, 1.2 GHz
+=================================  ================  ================
+Workload power                     110.8 mW          112.5 mW
+Of it in the 23 SRAMs              77.1 mW, 69.5%    77.2 mW, 68.7%
+Clock tree and clock gates         5.8 mW            6.0 mW
+Registers and logic                28.0 mW           29.2 mW
+Static IR drop, VDD                0.63% (4.43 mV)   0.66% (4.62 mV)
+Static IR drop, VSS                0.65% (4.55 mV)   0.68% (4.75 mV)
+Left to the SoC, VDD               2.37% (16.6 mV)   2.34% (16.4 mV)
+Left to the SoC, VSS               2.35% (16.5 mV)   2.32% (16.3 mV)
+=================================  ================  ================
 
-Release 1.1 drew the same 110.7 and 112.4 mW, with drops of up to 0.83% and
-0.87% (run r24, *Release 1.1 sign-off*). The metal revision's change adds a
-few gates on the APB unit's error path and no measurable power.
+Release 1.2 drew 110.7, 112.4 and 112.4 mW in the three revisions, with
+drops of up to 0.64% (run r28, *Release 1.2 figures*), and release 1.1 the
+same power with drops of up to 0.87% (run r24, *Release 1.1 sign-off*). The
+metal revision's change adds a few gates on the APB unit's error path and no
+measurable power.
 
-The worst drop of release 1.2 lies at the east end of the logic band, at
-about x 361 um and y 82 um, on both rails and in every revision (run r28). Your grid must therefore bring each rail
+The worst drop lies in the logic band, at about x 287 um and y 77 um, on both
+rails in the base and the ECO revision (run r56). Your grid must therefore bring each rail
 to the block's straps within the share that is left to the SoC, there too.
 *Almach-DPD design plan*, *Power*, breaks the workload power down by class and
 by unit for every release.
@@ -422,12 +429,12 @@ by unit for every release.
 Spare cells
 -----------
 
-The base of release 1.2 holds 78 groups of spare cells (run r25, *Sign-off
-probe of the base with spares*), so that a revision can change the logic on the
-routing layers alone. The groups stand on a grid of 25 um, each at the free
-place nearest to its grid point, and every register lies within 20 um of a
-complete group (*Almach-DPD design plan*, *Floorplan*). A group is 5.238 um of
-one row and holds 13 LVT cells, fixed and side by side.
+The base holds 78 groups of spare cells (run r55), so that a revision can
+change the logic on the routing layers alone. The groups stand on a grid of
+25 um, each at the free place nearest to its grid point, and every register
+lies within 20 um of a complete group (*Almach-DPD design plan*,
+*Floorplan*). A group is 5.238 um of one row and holds 13 LVT cells, fixed
+and side by side.
 
 ====================  =====================  ============================
 Cells                 Kit cell               Inputs
@@ -454,8 +461,8 @@ plain flops on no scan chain. The 1,014 cells take about 110 um² in all.
 ``make spare-map`` writes the map of the groups to ``doc/spare_map.rst``, from
 the routed base's DEF and the metal revision's list of touched instances. It
 gives the place of each group and the cells of it that the metal revision
-uses. The metal revision of release 1.2 uses 14 cells of four groups,
-``spare_06_00``, ``spare_07_00``, ``spare_08_00`` and ``spare_06_01``.
+uses. The metal revision uses 14 cells of four groups, ``spare_06_00``,
+``spare_07_00``, ``spare_08_00`` and ``spare_07_01`` (run r55).
 
 Revision field
 --------------
@@ -468,11 +475,11 @@ Each bit *N* of the field comes from a low tie,
 ``u_apb_regs.u_metal_revision.u_loN``, and beside it stands a high tie,
 ``u_hiN``, whose output is open. Each pair is fixed in one row beside its load,
 an inverter of the ``ID`` read multiplexer, with the high tie abutting the east
-side of the low tie. The four pairs stand at about x 181 to 184 um and y 67.5
-to 68.6 um. To set a bit on metal alone, the bit's net is taken off the ``L``
-pin of ``u_loN`` and put on the ``H`` pin of ``u_hiN``, which leaves the low
-tie's output open. The RTL of such a revision makes the same move in
-``dpd_metal_revision``. The metal revision of release 1.2 moves bit 0.
+side of the low tie. The four pairs stand at about x 186.8 to 187.9 um and
+y 62.1 to 64.3 um (run r55). To set a bit on metal alone, the bit's net is
+taken off the ``L`` pin of ``u_loN`` and put on the ``H`` pin of ``u_hiN``,
+which leaves the low tie's output open. The RTL of such a revision makes the
+same move in ``dpd_metal_revision``. The metal revision moves bit 0.
 
 Making a metal change
 ---------------------

@@ -14,16 +14,15 @@ revision and runs at its period of 833.333 ps.
 You build it with ``make metal``, on the routed database of the 1.2 GHz
 revision. It writes the database, netlist, parasitics, merged GDS and final DEF
 of the ``metal`` flow variant, and the list of touched instances, which
-``make metal-record`` copies to ``eco/metal_touched.tsv``. The change made in
-release 1.2 is that of run r27, *Metal round on the 1.2 GHz revision*, on the
-databases of commit 897a775.
+``make metal-record`` copies to ``eco/metal_touched.tsv``. The change below is
+that of run r55, on the databases of commit 2fafc60.
 
 The change in the RTL
 ---------------------
 
-The RTL of the metal revision is the RTL of release 1.2 with
-``eco/metal/rtl.patch`` applied to a copy. In the APB unit, the error response
-of a transfer also becomes 1 for a write to a read-only word.
+The RTL of the metal revision is the base's RTL with ``eco/metal/rtl.patch``
+applied to a copy. In the APB unit, the error response of a transfer also
+becomes 1 for a write to a read-only word.
 
 .. code-block:: systemverilog
 
@@ -50,38 +49,38 @@ of ``pslverr_q`` moves to the OAI22.
 =====================  ========  ==========================================  ============================
 Spare                  Cell      Inputs                                      Output net
 =====================  ========  ==========================================  ============================
-``spare_06_00_nand0``  NAND2x1   word bits 3 and 4, inverted                 ``metal_word_3_4``
-``spare_06_00_nand1``  NAND2x1   word bits 5 and 6, inverted                 ``metal_word_5_6``
-``spare_07_00_nand0``  NAND2x1   word bits 7 and 8, inverted                 ``metal_word_7_8``
-``spare_07_00_nand1``  NAND2x1   word bit 9, inverted, and the response      ``metal_word_9_respond``
-``spare_06_00_nor0``   NOR2x1    ``metal_word_3_4``, ``metal_word_5_6``      ``metal_upper_3_6``
-``spare_06_00_nor1``   NOR2x1    ``metal_word_7_8``,                         ``metal_upper_7_9``
+``spare_07_00_nand0``  NAND2x1   word bits 3 and 4, inverted                 ``metal_word_3_4``
+``spare_07_00_nand1``  NAND2x1   word bits 5 and 6, inverted                 ``metal_word_5_6``
+``spare_06_00_nand0``  NAND2x1   word bits 7 and 8, inverted                 ``metal_word_7_8``
+``spare_06_00_nand1``  NAND2x1   word bit 9, inverted, and the response      ``metal_word_9_respond``
+``spare_07_00_nor0``   NOR2x1    ``metal_word_3_4``, ``metal_word_5_6``      ``metal_upper_3_6``
+``spare_07_00_nor1``   NOR2x1    ``metal_word_7_8``,                         ``metal_upper_7_9``
                                  ``metal_word_9_respond``
-``spare_06_00_xor``    XOR2x1    word bits 0 and 2, inverted                 ``metal_word_0_2_differ``
-``spare_07_00_nor0``   NOR2x1    write, inverted, and                        ``metal_write_0_2_match``
+``spare_07_00_xor``    XOR2x1    word bits 0 and 2, inverted                 ``metal_word_0_2_differ``
+``spare_06_00_nor0``   NOR2x1    write, inverted, and                        ``metal_write_0_2_match``
                                  ``metal_word_0_2_differ``
-``spare_06_00_inv0``   INVx2     word bit 1, inverted                        ``metal_word_1``
-``spare_06_01_nand0``  NAND2x1   word bit 0, inverted, and ``metal_word_1``  ``metal_word_0_1_match``
-``spare_06_01_nand1``  NAND2x1   ``metal_upper_3_6``, ``metal_upper_7_9``    ``metal_upper_miss``
-``spare_08_00_nand0``  NAND2x1   ``metal_write_0_2_match``,                  ``metal_lower_miss``
+``spare_07_00_inv0``   INVx2     word bit 1, inverted                        ``metal_word_1``
+``spare_08_00_nand0``  NAND2x1   word bit 0, inverted, and ``metal_word_1``  ``metal_word_0_1_match``
+``spare_08_00_nand1``  NAND2x1   ``metal_upper_3_6``, ``metal_upper_7_9``    ``metal_upper_miss``
+``spare_07_01_nand0``  NAND2x1   ``metal_write_0_2_match``,                  ``metal_lower_miss``
                                  ``metal_word_0_1_match``
-``spare_06_00_inv1``   INVx2     error term of an unmapped address           ``metal_error_now_n``
-``spare_06_00_oai``    OAI22x1   A1 ``metal_upper_miss``, A2                 ``metal_error_next``
+``spare_07_00_inv1``   INVx2     error term of an unmapped address           ``metal_error_now_n``
+``spare_07_00_oai``    OAI22x1   A1 ``metal_upper_miss``, A2                 ``metal_error_next``
                                  ``metal_lower_miss``, B1 and B2
                                  ``metal_error_now_n``
 =====================  ========  ==========================================  ============================
 
 The output nets are in ``u_apb_regs``. The script takes each gate from the
 nearest group that still has a free spare of its kind, counted from the error
-register, so four groups serve in run r27: eight cells of ``spare_06_00``,
-three of ``spare_07_00``, two of ``spare_06_01`` and one of ``spare_08_00``.
+register, so four groups serve in run r55: eight cells of ``spare_07_00``,
+three of ``spare_06_00``, two of ``spare_08_00`` and one of ``spare_07_01``.
 The spare map of the routed base marks them.
 
 .. figure:: metal_change.png
    :width: 400
 
    Region of the metal change, framed on its 17 touched instances, with the
-   14 new nets highlighted (run r27).
+   14 new nets highlighted (run r55).
 
 Database edits
 --------------
@@ -101,7 +100,7 @@ changed to the list of touched instances. Only the nets on those cells lose
 their wires and are routed again, and the rows keep their fill.
 
 =============================================  ================  ================
-Figure (run r27)                               Before            After
+Figure (run r55)                               Before            After
 =============================================  ================  ================
 Instances touched                              0                 17
 Spare cells connected                          0                 14
@@ -111,10 +110,10 @@ Revision ties                                  0                 2, ``u_lo0`` an
                                                                  ``u_hi0``
 Nets routed again                              0                 35
 Router DRC markers                             0                 0
-Error register input, setup at SS              +9634.6 ps        +9482.2 ps
-Error register input, hold at FF               +53.2 ps          +72.8 ps
-Whole design, setup at 833.333 ps, SS          +8.8 ps           +8.8 ps
-Whole design, hold at FF                       +9.4 ps           +9.4 ps
+Error register input, setup at SS              +9622.1 ps        +9556.9 ps
+Error register input, hold at FF               +45.5 ps          +61.9 ps
+Whole design, setup at 833.333 ps, SS          +9.7 ps           +9.7 ps
+Whole design, hold at FF                       +7.3 ps           +7.3 ps
 =============================================  ================  ================
 
 The slacks come from the script's own timing on the extracted wires, on the
@@ -140,15 +139,16 @@ Limits and checks
 -----------------
 
 The ECO limits count the timing round and the metal round together. An
-instance that both touch counts once. In run r27 the two rounds touched 892
-of the base's 116,571 instances (0.77%) against the limit of 5%, and the cell
-area stayed +0.12% over the base, since the metal round adds none::
+instance that both touch counts once. In run r55 the two rounds touched 630
+of the base's 116,070 instances (0.54%) against the limit of 5%, and the cell
+area stayed +0.15% over the base, since the metal round adds none::
 
-    eco: touched instances 892 of 116571, 0.77%, limit 5%: pass
-    eco: cell area growth 17386.0 to 17407.5 um2, +0.12%, limit 2%: pass
+    eco: touched instances 630 of 116070, 0.54%, limit 5%: pass
+    eco: cell area growth 17355.1 to 17380.5 um2, +0.15%, limit 2%: pass
 
 ``make equiv-metal`` proved the metal layout's netlist equal to the patched RTL
-in run r27. The proof takes its hints from a synthesis of the patched RTL,
+in run r56, at its second attempt; the first ran out of its 300 s while a
+sign-off run held the machine. The proof takes its hints from a synthesis of the patched RTL,
 which gives the netlist of ``make metal-synth`` byte for byte. With the hints
 of the synthesis of release 1.2's own RTL, which hold the old function of the
 error term and of ``ID[8]``, two points stayed undecided and the proof ran out
@@ -177,6 +177,6 @@ Command                              What it checks
 ===================================  ==============================================
 
 *Almach-DPD verification*, *Metal revision*, describes the bench and the
-selftests. The sign-off of the metal revision passed with 30 checks in run
-r28, *Release 1.2 figures*, with +11.4 ps of setup slack at SS, +9.1 ps of hold
-slack at FF, 30.0 ps of clock skew and 112.4 mW of workload power.
+selftests. The metal revision of run r55's layouts has not been signed off
+yet. On release 1.2's layouts its sign-off passed with 30 checks in run r28,
+*Release 1.2 figures*.
