@@ -554,7 +554,11 @@ come from the record sign-off of release 2.1's layouts (run r50, *Release
 databases and reports, unless a row names another run. The release sign-off
 of release 2.1 (run r52, *Release 2.1 sign-off*, commit a09590b) rebuilt the
 same layouts and views byte for byte and gave the same figures. Release 2.0's
-figures are in run r45.
+figures are in run r45. Release 2.2 lays the top out again for an RTL fix
+on release 2.1's tile (run r55). Its pins and outline are release 2.1's, but
+its clock arrives later, with a mean of 364.9 ps at SS against 314.7 ps
+(run r56), and the figures of this section have not been regenerated for it
+yet.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~

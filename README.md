@@ -17,6 +17,89 @@ level, signed off at 1.2 GHz and handed off with views of both levels.
 
 ![Routed layout of almach_dpd](doc/layout_routed.png)
 
+## Release 2.2
+
+Release 2.2 mends two RTL faults that the bench's framing and floor runs
+show at the ports, in every configuration that holds the sequencer and the
+scalar unit: `almach_dpd` with its 1.2 GHz and metal revisions, and the top
+of `almach_dpd8`. The lane tile holds neither and is release 2.1's byte for
+byte.
+
+- `STATUS` read PRIOR with the chain of the capture before, for the whole
+  snapshot handshake. The sequencer now takes the waiting beat's chain when
+  it leaves `IDLE`, so every read in PRIOR shows the new chain.
+- The scalar unit's 24-bit rounding wrapped to −2^23 for values within 128 of
+  2^31, so `RESULT` (and r24 and q24 in the solve) could take the most
+  negative value instead of saturating. The rounding sum is now one bit
+  wider. Every other rounding and saturating function of the capture,
+  basis, lanes, scalar unit and weight store was checked, and none can
+  overflow its width (commit e8d1c71).
+
+The locked bench with its two new cases passes on every configuration: at
+four lanes in the sign-off, at eight lanes on the four-lane RTL and on
+`almach_dpd8`, and in the metal revision's patched bench, whose patches
+apply to the mended RTL and bench without fuzz. On the RTL before the mends
+the bench fails both cases (run r55).
+
+The base was laid out again from RTL in an empty build, and the ECO round to
+1.2 GHz and the metal round were made on it again by the same scripts
+(`eco/timing_eco.tcl`, `eco/metal_change.tcl`, `eco/metal/*.patch`), so no
+ECO script or patch is left unused. The top of `almach_dpd8` was laid out
+again on release 2.1's tile (run r55).
+
+Release 2.2 is not complete. Its state at commit COMMIT_PLACEHOLDER:
+
+| Configuration | Layout | Record sign-off (`--record`) | Release sign-off (`--release`) |
+|---|---|---|---|
+| `almach_dpd`, 1.15 GHz | new (run r55) | SIGNOFF PASS, 29 checks (run r56) | SIGNOFF PASS, 30 checks, record 21 of 21 (run r58) |
+| `almach_dpd_eco`, 1.2 GHz | new ECO round on the new base (run r55) | SIGNOFF PASS, 30 checks (run r56) | ECO_RELEASE_PLACEHOLDER |
+| `almach_dpd_metal` | new metal round (run r55); own checks pass | not run | not run |
+| `almach_dpd8_lane` | release 2.1's, byte for byte | release 2.1's row stands | SIGNOFF PASS, 29 checks, record 18 of 18 (run r58) |
+| `almach_dpd8` | new top on release 2.1's tile (run r55) | SIGNOFF PASS, 30 checks (run r56) | not run |
+
+| Figure, sign-off | Base (r56, r58) | ECO revision (r56) | Top of `almach_dpd8` (r56) | Release 1.2 base, ECO (r28); release 2.1 top (r52) |
+|---|---|---|---|---|
+| Setup SS, hold FF | +31.2, +3.7 ps | +14.3, +7.3 ps | +18.2, +9.4 ps | +21.6, +7.8; +13.3, +9.1; +28.4, +9.6 ps |
+| Clock skew (the sign-off's count) | 35.3 ps | 34.9 ps | 73.8 ps | 29.8; 30.0; 68.1 ps |
+| Workload power, TT | 110.8 mW | 112.5 mW | 151.3 mW with the tiles | 110.7; 112.4; 151.5 mW |
+| Static IR drop, worst rail | 0.65% | 0.68% | 1.01% | 0.61%; 0.64%; 1.01% |
+| Synthesized, placed cells | 97,467, 111,567 | 97,467, 111,878 | 33,809, 46,334 | 97,615, 112,068; 97,615, 112,309; 33,636, 47,600 |
+| Cell area | 17,355.1 um² | 17,380.5 um² | 6,741.8 um² | 17,386.0; 17,407.5; 6,865.1 um² |
+| Mutants, all and control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 20 of 20 | 27 of 30, 17 of 20 (both); 26 of 30, 20 of 20 |
+| Coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.5%, 99.1% | the same |
+| DRC, router markers | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+
+The sign-off runs of the whole project take longer than this session's
+time allowed after the layouts. A first `make signoff --record` was
+stopped by the kernel when memory ran out beside a CI run, and `--release`
+cannot write a record in the same run, so every configuration needs a
+record run and then a release run (run r56, *Record sign-off of the mended
+RTL*). What remains for release 2.2: the record and release sign-off of the
+metal revision; a hold repair of the top of `almach_dpd8`, whose flat timing
+of both levels (`make dpd8-flat-timing`) reads -3.2 ps of hold at FF in
+shift mode from `rst_n` to the core reset synchronizer's first stage, where
+the top's own sign-off reads +9.4 ps (signoff/pending, `dpd8-flat-timing`),
+and then the top's release sign-off; and the clean-clone `make signoff
+SIGNOFF_FLAGS=--release` that would show the whole release from one
+command.
+
+What the new layouts change at the ports: 204 of the base's 301 signal pins
+moved along their edge (none changed edge or layer), and the clock figures
+of the integration notes moved with the new tree (*Almach-DPD integration
+notes*, run r55). The top of `almach_dpd8` keeps release 2.1's abstract
+byte for byte, but its clock arrives about 50 ps later at SS (mean 364.9 ps
+against 314.7 ps, run r56), since the flow does not hold the depth of the
+top's tree (release 2.1's weakness), and the derivative's integration figures
+have not been regenerated. The base keeps less hold margin at FF than release 1.2
+(+3.7 ps against +7.8 ps at sign-off), and the SRAM leads at FF are 22.2 to
+40.6 ps against the plan's 25 to 40 ps. CI's top on the tile's early
+abstract misses setup by 24.7 ps on the scalar unit's shift counts, and
+stands in signoff/pending (`dpd8-abstract-top-flow-slack`); the top laid out
+on the routed tile's views meets every mode and corner. A fourth mutant over
+all modules survives in the base's draw (26 of 30, bar 26): it is
+equivalent, and a SAT proof shows it (*Almach-DPD verification*).
+
+
 ## Release 2.1
 
 Release 2.1 recovers area at the eight-lane top `almach_dpd8` at its cause,
@@ -490,36 +573,39 @@ they were found, and none of them fails a check.
 
 ## Targets and results
 
-The figures are those of release 1.2 and come from run r28, *Release 1.2
-figures*, at commit 0a5b7d0, except where the last column names another run.
-Releases 1.1 and 1.0 are in runs r24 and r21. The base and the ECO revision
-are the same RTL and bench; the metal revision is judged with the patched RTL
-and bench (eco/metal).
+The base and ECO figures are those of release 2.2's layouts (run r55) and
+come from run r56, *Record sign-off of the mended RTL*, at commit 2fafc60,
+except where the last column names another run. The metal revision of these
+layouts is laid out and checked by the project's own checks, but not yet
+signed off, so its sign-off figures are open; release 1.2's are in run r28,
+releases 1.1 and 1.0 in runs r24 and r21. The base and the ECO revision are
+the same RTL and bench; the metal revision is judged with the patched RTL and
+bench (eco/metal).
 
 | Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Metal, 1.2 GHz | Source |
 |---|---|---|---|---|---|
-| Core clock | 869.565 ps, then 833.333 ps | setup +21.6 ps SS, hold +7.8 ps FF | setup +13.3 ps SS, hold +9.1 ps FF | setup +11.4 ps SS, hold +9.1 ps FF | sign-off |
-| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.35 ns SS, hold +7.8 ps FF | setup +5.35 ns SS, hold +9.1 ps FF | same as ECO | sign-off |
-| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.7 mW | 112.4 mW | 112.4 mW | sign-off, `make power-breakdown` |
-| Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | 19 cycles | sign-off bench |
-| Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | 8 cycles | sign-off bench |
-| Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | 8,348 cycles | sign-off bench |
-| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | not run | own check, CI of commit 0a5b7d0 |
-| Size | 97,551 synthesized cells at 4 lanes (141,997 at 8), *Almach-DPD design plan*, Size | 97,615 synthesized cells, 112,068 placed cells, 4,480 taps | 112,309 placed cells | 112,309 placed cells, 97,975 in the patched RTL's synthesis | sign-off |
-| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.9% after repair and the tree | same die, 64.0% | same as ECO | floorplan step, sign-off |
-| ECO touched instances, all rounds | at most 5% | | 875, 0.75% | 892, 0.77% | own check, runs r26 and r27 |
-| ECO cell area growth | at most 2% | | +0.12% | +0.12%, the metal round adds none | own check |
-| SLVT share | at most 32% (20% in the base) | 14.4% of cells | 14.8% | 14.8% | flow report, run r26 |
-| Spare cells | every register within about 20 um of a group | 78 groups of 13 cells, registers at most 17.6 um from one | same | 14 spares used | own check |
-| SRAM clock lead over the unit's registers, FF | 25 to 40 ps (plan) | 28.9 to 49.8 ps, 4 of 23 above 40 (release 1.1: 25.6 to 36.6 ps) | same tree | same tree | own check; open, see Release 1.2 |
-| Clock skew, SS | about 30 ps (plan) | 29.8 ps, clock-pin slew 28.2 ps | 30.0 ps, clock-pin slew 44.7 ps | 30.0 ps, 44.7 ps | sign-off |
-| Port skew, func, SS | at most 5% of the period | 16.3 ps | 16.4 ps | 16.4 ps | sign-off |
-| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | flow, sign-off |
-| LVS, equivalence, RTL match | pass | pass | pass | pass, against the patched RTL | sign-off, own check |
-| Frozen items | unchanged | | ports, logic, tree, pins, outline, V7 to M9 | base layers, placement, ports, pins, outline, tree, V7 to M9 | sign-off |
-| Static IR drop | at most 3% per rail | 0.61% (4.25 mV) at 110.7 mW, 77.1 mW of it in the SRAMs | 0.64% (4.45 mV) at 112.4 mW | 0.64% (4.45 mV) | sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | 99.8% and 99.2% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 17 of 20 (85%) | same | 27 of 30 and 17 of 20 | sign-off |
+| Core clock | 869.565 ps, then 833.333 ps | setup +31.2 ps SS, hold +3.7 ps FF | setup +14.3 ps SS, hold +7.3 ps FF | flow: setup +9.7 ps SS, hold +7.3 ps FF; sign-off open | sign-off; flow report, run r55 |
+| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.53 ns SS, hold +3.7 ps FF | setup +5.53 ns SS, hold +7.3 ps FF | open | sign-off |
+| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.8 mW | 112.5 mW | open | sign-off |
+| Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | 19 cycles | sign-off bench; `make metal-bench` |
+| Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | 8 cycles | sign-off bench; `make metal-bench` |
+| Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | 8,348 cycles | sign-off bench; `make metal-bench` |
+| Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | not run | own check, run r55 |
+| Size | 97,467 synthesized cells at 4 lanes (141,978 at 8), *Almach-DPD design plan*, Size | 97,467 synthesized cells, 111,567 placed cells | 111,878 placed cells | 111,878 placed cells | sign-off; flow report |
+| Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.9% after repair and the tree | same die, 63.9% | same as ECO | floorplan step, sign-off |
+| ECO touched instances, all rounds | at most 5% | | 613, 0.53% | 630, 0.54% | own check, run r56 |
+| ECO cell area growth | at most 2% | | +0.15% | +0.15%, the metal round adds none | own check, run r56 |
+| SLVT share | at most 32% (20% in the base) | 15.2% of cells | 15.4% | 15.4% | flow report, run r55 |
+| Spare cells | every register within about 20 um of a group | 78 groups of 13 cells; the floorplan check's spare rule passes | same | 14 spares used | own check, CI (run r57) |
+| SRAM clock lead over the unit's registers, FF | 25 to 40 ps (plan) | 22.2 to 40.6 ps, one below 25 and one above 40 | same tree | same tree | own check, run r56 |
+| Clock skew, SS | about 30 ps (plan) | 35.3 ps, clock-pin slew 26.6 ps | 34.9 ps, clock-pin slew 46.3 ps | open | sign-off |
+| Port skew, func, SS | at most 5% of the period | 18.0 ps | 18.0 ps | open | sign-off |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 from the router; sign-off open | flow, sign-off |
+| LVS, equivalence, RTL match | pass | pass | pass | equivalence against the patched RTL passes; sign-off open | sign-off, own check |
+| Frozen items | unchanged | | ports, logic, tree, pins, outline, V7 to M9 | open | sign-off |
+| Static IR drop | at most 3% per rail | 0.65% (4.55 mV) at 110.8 mW, 77.1 mW of it in the SRAMs | 0.68% (4.75 mV) at 112.5 mW | open | sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | open | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) | same | open | sign-off |
 | Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation; all 944 clock gates on scan_en; the 78 spare flops off the chains | same | same | own check |
 | Committed views | equal to the rebuilt ones | LEF and Liberty at SS and FF | same | same | sign-off, `make check-views` |
 
@@ -531,17 +617,21 @@ check gives it.
 
 ## Status
 
-Release 2.1 (commit a09590b) is signed off: all five configurations passed
-`signoff run --release` in the clean-clone `make signoff` of run r52, with
-every own check of the project, as release 2.0 (commit bca7187)
-did in run r45. The three revisions are signed off in release 1.2 (run r29), as the base and
-the ECO revision were in releases 1.1 and 1.0 (runs r24 and r21). RTL freeze was declared at commit 5f1c32d. Release 1.1 changed the
-frozen RTL once, at commit d210fbb, for the power table's reason, and release
-1.2 once, at commit 53beda2, for the metal revision bits, which change no value
-at any port or register (*Almach-DPD design plan*, *RTL freeze*). The ECO and
-the metal revision change no RTL of the base; the metal revision's function is
-the patch in eco/metal. Later RTL changes need a reason from a report, a review
-or a failing test.
+Release 2.2 mends two RTL faults (commit e8d1c71) and is signed off in part;
+*Release 2.2* above lists each configuration's state. Release 2.1 (commit
+a09590b) is the last release whose five configurations all passed
+`signoff run --release`, in the clean-clone `make signoff` of run r52, as
+release 2.0 (commit bca7187) did in run r45, but its RTL holds the two
+faults. The three revisions were signed off in release 1.2 (run r29), as the
+base and the ECO revision were in releases 1.1 and 1.0 (runs r24 and r21).
+RTL freeze was declared at commit 5f1c32d. Release 1.1 changed the frozen
+RTL once, at commit d210fbb, for the power table's reason, release 1.2 once,
+at commit 53beda2, for the metal revision bits, and release 2.2 once, at
+commit e8d1c71, for the two faults that the bench shows at the ports
+(*Almach-DPD design plan*, *RTL freeze*). The ECO and the metal revision
+change no RTL of the base; the metal revision's function is the patch in
+eco/metal. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Sign-off is the command `signoff`, configured in signoff/almach_dpd.toml for
 the base, in signoff/almach_dpd_eco.toml for the ECO revision, which holds
@@ -557,9 +647,11 @@ signoff/almach_dpd8.toml, which times the top by the tile's hand-off Liberty
 views. Its flat timing is the project's own `make dpd8-flat-timing`. Both
 levels are signed off with the release bars, release 2.0's in run r45 and
 release 2.1's layouts (run r49, try 14) in run r52 (29 and 31 checks), after
-the record run r50 had written their figures; signoff/pending is empty,
-since CI's top on the tile's new early abstract meets every mode and
-corner. Where the sign-off
+the record run r50 had written their figures. signoff/pending holds one
+row of the project's own, `dpd8-abstract-top-flow-slack`: CI's top on the
+tile's early abstract misses setup at SS by 24.7 ps on release 2.2's RTL
+(CI of commit 2fafc60), while the top on the routed tile's views meets every
+mode and corner. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
@@ -599,7 +691,9 @@ the tile's abstract from hand-off views that CI had not yet built. On the
 release 2.1 commit a09590b `.ci/run` passed 53 of 53 steps in 1,841 s (30.7
 minutes) with an empty home on an otherwise idle machine, the four-lane
 group's 39 steps in 1,838 s of steps and the eight-lane group's 14 in 1,106
-s beside it (run r53). The flat timing, the hand-off views' timing models and their
+s beside it (run r53). On commit 94ebddc of release 2.2 it passed 53 of 53
+steps in 2,916 s (48.6 minutes), with a record sign-off running beside it
+(run r57); it was not timed on an idle machine. The flat timing, the hand-off views' timing models and their
 selftests need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
