@@ -15,21 +15,25 @@ Verdicts
 
    SIGNOFF PASS almach_dpd: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS almach_dpd8_lane: 29 passed; not applicable: frozen, antenna, levels, goals, faults
-   ECO_VERDICT
+   SIGNOFF PASS almach_dpd_eco: 31 passed; not applicable: antenna, levels, faults
 
 =====================  ============  ============  ===================
 Configuration          Started       Ended         Record check
 =====================  ============  ============  ===================
 almach_dpd             07:52:51      08:29:29      21 of 21 items
 almach_dpd8_lane       09:30:17      09:41:33      18 of 18 items
-ECO_ROW
+almach_dpd_eco         10:03:28      10:41:16      21 of 21 items
 =====================  ============  ============  ===================
 
-The base's release run compared its figures with the row that run r56 wrote
-(committed in afaf476) and found every one equal: setup +31.2 ps SS, hold
+The base's release run started at commit 94ebddc with the row that run r56
+had written in the working tree, and committed unchanged in afaf476. It
+compared its figures with that row and found every one equal: setup +31.2 ps SS, hold
 +3.7 ps FF, 110.8 mW, 97,467 synthesized cells. The lane tile is release
 2.1's byte for byte; its release run gave release 2.1's figures again (setup
-+25.6 ps SS, hold +10.4 ps FF, 15.37 mW, 16,151 cells). The tile's run also
++25.6 ps SS, hold +10.4 ps FF, 15.37 mW, 16,151 cells). The ECO revision's
+release run compared its figures with the row of run r56 (commit 58b16a6)
+and found every one equal: setup +14.3 ps SS at 833.333 ps, hold +7.3 ps FF,
+112.5 mW, its frozen items unchanged against the base. The tile's run also
 writes the report that the top's power, IR and levels checks read (see run
 r56).
 
@@ -44,6 +48,7 @@ Not run
 - ``almach_dpd_metal``: neither a record nor a release sign-off of run r55's
   metal revision was run. Its own checks passed (run r56).
 - ``almach_dpd8``: the release sign-off of the new top was not run; its
-  record is run r56.
+  record is run r56, and the flat timing of both levels misses hold by
+  3.2 ps (run r56), which a hold repair of the top must close first.
 - The clean-clone ``make signoff SIGNOFF_FLAGS=--release`` of the whole
   project was not run.

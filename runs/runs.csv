@@ -102,7 +102,8 @@ r55_top_route,2026-12-27,e8d1c71,top route on release 2.1's tile (mended RTL; fl
 r56_base_record,2026-12-27,2fafc60,signoff --record (base; sign-off timing),31.2,0.0,3.7,,0,17355.1,111567
 r57_ci,2026-12-27,94ebddc,.ci/run 53 of 53 steps in 2916 s with an empty home; not alone: the record sign-off of run r56 ran beside it and its ECO run was killed when memory ran out,,,,,,,
 r56_eco_record,2026-12-27,afaf476,signoff --record (ECO revision; sign-off timing at 833.333 ps),14.3,0.0,7.3,,0,17380.5,111878
-r56_top_record,2026-12-27,58b16a6,signoff --record (eight-lane top; sign-off timing),18.2,0.0,9.4,,0,6741.8,46334
-r56_dpd8_flat,2026-12-27,58b16a6,make dpd8-flat-timing on r56's top and r58's tile: hold -3.2 ps at FF shift from rst_n to the core reset synchronizer's first stage (listed in signoff/pending),31.0,0.0,-3.2,,,,
-r58_base_release,2026-12-27,afaf476,signoff --release (base): SIGNOFF PASS 30 checks; record 21 of 21,31.2,0.0,3.7,,0,17355.1,111567
-r58_tile_release,2026-12-27,6a2990a,signoff --release (tile; release 2.1's layout): SIGNOFF PASS 29 checks; record 18 of 18,25.6,0.0,10.4,,0,2390.5,16151
+r56_top_record,2026-12-27,6a2990a,signoff --record (eight-lane top; sign-off timing),18.2,0.0,9.4,,0,6741.8,46334
+r56_dpd8_flat,2026-12-27,6a2990a,make dpd8-flat-timing on r56's top and r58's tile: hold -3.2 ps at FF shift from rst_n to the core reset synchronizer's first stage (listed in signoff/pending),31.0,0.0,-3.2,,,,
+r58_base_release,2026-12-27,94ebddc,signoff --release (base): SIGNOFF PASS 30 checks; record 21 of 21,31.2,0.0,3.7,,0,17355.1,111567
+r58_tile_release,2026-12-27,afaf476,signoff --release (tile; release 2.1's layout): SIGNOFF PASS 29 checks; record 18 of 18,25.6,0.0,10.4,,0,2390.5,16151
+r58_eco_release,2026-12-27,6a2990a,signoff --release (ECO revision): SIGNOFF PASS 31 checks; record 21 of 21,14.3,0.0,7.3,,0,17380.5,111878

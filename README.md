@@ -47,12 +47,13 @@ The base was laid out again from RTL in an empty build, and the ECO round to
 ECO script or patch is left unused. The top of `almach_dpd8` was laid out
 again on release 2.1's tile (run r55).
 
-Release 2.2 is not complete. Its state at commit COMMIT_PLACEHOLDER:
+Release 2.2 is not complete. Its state, on the RTL of commit e8d1c71 and the
+layouts of run r55 (records and figures committed up to commit 9a7fda5):
 
 | Configuration | Layout | Record sign-off (`--record`) | Release sign-off (`--release`) |
 |---|---|---|---|
 | `almach_dpd`, 1.15 GHz | new (run r55) | SIGNOFF PASS, 29 checks (run r56) | SIGNOFF PASS, 30 checks, record 21 of 21 (run r58) |
-| `almach_dpd_eco`, 1.2 GHz | new ECO round on the new base (run r55) | SIGNOFF PASS, 30 checks (run r56) | ECO_RELEASE_PLACEHOLDER |
+| `almach_dpd_eco`, 1.2 GHz | new ECO round on the new base (run r55) | SIGNOFF PASS, 30 checks (run r56) | SIGNOFF PASS, 31 checks, record 21 of 21 (run r58) |
 | `almach_dpd_metal` | new metal round (run r55); own checks pass | not run | not run |
 | `almach_dpd8_lane` | release 2.1's, byte for byte | release 2.1's row stands | SIGNOFF PASS, 29 checks, record 18 of 18 (run r58) |
 | `almach_dpd8` | new top on release 2.1's tile (run r55) | SIGNOFF PASS, 30 checks (run r56) | not run |
@@ -69,12 +70,11 @@ Release 2.2 is not complete. Its state at commit COMMIT_PLACEHOLDER:
 | Coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.5%, 99.1% | the same |
 | DRC, router markers | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 
-The sign-off runs of the whole project take longer than this session's
-time allowed after the layouts. A first `make signoff --record` was
-stopped by the kernel when memory ran out beside a CI run, and `--release`
-cannot write a record in the same run, so every configuration needs a
-record run and then a release run (run r56, *Record sign-off of the mended
-RTL*). What remains for release 2.2: the record and release sign-off of the
+Each changed configuration needs a record run and then a release run, since
+`--release` cannot write a record in the same run, and one run takes about
+37 minutes for a four-lane configuration and 20 for the top, one at a time.
+A first `make signoff --record` was stopped by the kernel when memory ran
+out beside a CI run (run r56, *Record sign-off of the mended RTL*). What remains for release 2.2: the record and release sign-off of the
 metal revision; a hold repair of the top of `almach_dpd8`, whose flat timing
 of both levels (`make dpd8-flat-timing`) reads -3.2 ps of hold at FF in
 shift mode from `rst_n` to the core reset synchronizer's first stage, where
@@ -90,12 +90,13 @@ notes*, run r55). The top of `almach_dpd8` keeps release 2.1's abstract
 byte for byte, but its clock arrives about 50 ps later at SS (mean 364.9 ps
 against 314.7 ps, run r56), since the flow does not hold the depth of the
 top's tree (release 2.1's weakness), and the derivative's integration figures
-have not been regenerated. The base keeps less hold margin at FF than release 1.2
-(+3.7 ps against +7.8 ps at sign-off), and the SRAM leads at FF are 22.2 to
+have not been regenerated. The base keeps less hold margin at FF than
+release 1.2 (+3.7 ps against +7.8 ps at sign-off), and the SRAM leads at FF are 22.2 to
 40.6 ps against the plan's 25 to 40 ps. CI's top on the tile's early
 abstract misses setup by 24.7 ps on the scalar unit's shift counts, and
 stands in signoff/pending (`dpd8-abstract-top-flow-slack`); the top laid out
-on the routed tile's views meets every mode and corner. A fourth mutant over
+on the routed tile's views meets its own sign-off in every mode and corner.
+A fourth mutant over
 all modules survives in the base's draw (26 of 30, bar 26): it is
 equivalent, and a SAT proof shows it (*Almach-DPD verification*).
 
