@@ -137,9 +137,10 @@ export POST_CTS_PRE_EVEN_TCL = $(TOP8_FLOW_DIR)/tile_clock_report.tcl
 export POST_CTS_PRE_REPAIR_TCL = $(TOP8_FLOW_DIR)/tile_clock_report.tcl $(TOP8_FLOW_DIR)/reset_clock.tcl \
     $(TOP8_FLOW_DIR)/port_clock.tcl
 export RESET_CLOCK_LEAD_PS = 35
-# The first stage hangs on a clock buffer of its own, and rst_n's path into it keeps 10 ps of shift hold in the flow
-# (run r49).
-export RESET_HOLD_MARGIN_PS = 10
+# The first stage hangs on a clock buffer of its own, and rst_n's path into it keeps 25 ps of shift hold in the flow.
+# At 10 ps (run r49) the top's sign-off read +9.4 ps at FF, and the flat timing of both levels -3.2 ps, since the tiles'
+# registers lie 12 to 17 ps before the top's at FF and move the mean that the port's delay counts from (runs r55, r56).
+export RESET_HOLD_MARGIN_PS = 25
 
 # Port registers
 # The registers behind the clk domain's input ports are clocked within 10 ps of the registers' mean arrival, from
