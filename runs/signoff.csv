@@ -78,17 +78,17 @@ almach_dpd_metal,bench_iteration_cycles,8348
 almach_dpd_metal,bench_lanes,4
 almach_dpd_metal,bench_residual_latency_cycles,19
 almach_dpd_metal,capture_interval_excess_cycles,0
-almach_dpd_metal,cell_area_um2,17407.5
+almach_dpd_metal,cell_area_um2,17380.5
 almach_dpd_metal,core_area_um2,70222.5
 almach_dpd_metal,die_area_um2,72669.6
-almach_dpd_metal,excepted_endpoints,336
+almach_dpd_metal,excepted_endpoints,332
 almach_dpd_metal,exceptions,11
-almach_dpd_metal,hold_slack_ns,0.009133
+almach_dpd_metal,hold_slack_ns,0.007264
 almach_dpd_metal,iteration_overhead_cycles,156
 almach_dpd_metal,max_delays_ns,10.8333
 almach_dpd_metal,period_ns,0.833333
-almach_dpd_metal,power_mw,112.407
-almach_dpd_metal,setup_slack_ns,0.011409
-almach_dpd_metal,synth_cells,97975
+almach_dpd_metal,power_mw,112.497
+almach_dpd_metal,setup_slack_ns,0.014337
+almach_dpd_metal,synth_cells,97910
 almach_dpd_metal,timed_endpoints,106597
-almach_dpd_metal,wire_length_um,1.02182e+06
+almach_dpd_metal,wire_length_um,1.0177e+06
