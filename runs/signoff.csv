@@ -23,21 +23,21 @@ almach_dpd8,bench_iteration_cycles,4243
 almach_dpd8,bench_lanes,8
 almach_dpd8,bench_residual_latency_cycles,19
 almach_dpd8,capture_interval_excess_cycles,0
-almach_dpd8,cell_area_um2,6741.84
+almach_dpd8,cell_area_um2,6782.76
 almach_dpd8,core_area_um2,80326.3
 almach_dpd8,die_area_um2,82942.6
 almach_dpd8,die_aspect_ratio,1.98021
 almach_dpd8,excepted_endpoints,352
 almach_dpd8,exceptions,11
-almach_dpd8,hold_slack_ns,0.009428
+almach_dpd8,hold_slack_ns,0.010534
 almach_dpd8,iteration_overhead_cycles,147
 almach_dpd8,max_delays_ns,10.8333
 almach_dpd8,period_ns,0.833333
-almach_dpd8,power_mw,151.282
-almach_dpd8,setup_slack_ns,0.018212
+almach_dpd8,power_mw,151.288
+almach_dpd8,setup_slack_ns,0.019165
 almach_dpd8,synth_cells,33809
 almach_dpd8,timed_endpoints,40987
-almach_dpd8,wire_length_um,573878
+almach_dpd8,wire_length_um,574139
 almach_dpd8_lane,bench_capture_interval_cycles,4
 almach_dpd8_lane,bench_iteration_cycles,4243
 almach_dpd8_lane,bench_lanes,8
