@@ -548,17 +548,16 @@ Release 2.0 adds ``almach_dpd8``, the eight-lane configuration, as a second
 hard block beside the three revisions above. It is a hierarchy: the lane tile
 ``almach_dpd8_lane`` (module ``dpd_lane_tile``) is hardened once and placed
 eight times under a top level that wraps ``almach_dpd`` at eight lanes. You
-place and connect the top alone; the tiles are inside it. The figures below
-come from the record sign-off of release 2.1's layouts (run r50, *Release
-2.1 record sign-off*) and from ``make dpd8-integration-figures`` on that run's
-databases and reports, unless a row names another run. The release sign-off
-of release 2.1 (run r52, *Release 2.1 sign-off*, commit a09590b) rebuilt the
-same layouts and views byte for byte and gave the same figures. Release 2.0's
-figures are in run r45. Release 2.2 lays the top out again for an RTL fix
-on release 2.1's tile (run r55). Its pins and outline are release 2.1's, but
-its clock arrives later, with a mean of 364.9 ps at SS against 314.7 ps
-(run r56), and the figures of this section have not been regenerated for it
-yet.
+place and connect the top alone; the tiles are inside it. Release 2.2 lays
+the top out again for an RTL fix and a hold repair on release 2.1's tile,
+which is byte for byte release 2.1's. The figures below come from the record
+sign-off of release 2.2's top (run r59, *Record sign-off of the relaid top*),
+the tile's release sign-off (run r58) and ``make dpd8-integration-figures``
+on those runs' databases and reports, unless a row names another run.
+Release 2.1's figures are in run r50 and release 2.0's in run r45. The top's
+pins and outline are release 2.1's; its clock arrives about 50 ps later at
+SS than release 2.1's (mean 365.8 ps against 314.7 ps), since its tree is
+deeper on the new placement.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
@@ -569,7 +568,7 @@ behaviour of ``almach_dpd`` (*Almach-DPD interface*, *Eight-lane derivative*),
 sign-off's bench measured it at 833.333 ps:
 
 ==============================  ==============  ===========================
-Figure                          Four lanes      Eight lanes (run r50)
+Figure                          Four lanes      Eight lanes (run r59)
 ==============================  ==============  ===========================
 ``ID``                          0xA1D50004      0xA1D50008
 Capture interval                8 cycles        4 cycles
@@ -632,13 +631,13 @@ the tile models carry as clock tree arcs; the tree builder balanced the tile
 pins against the top's registers with that delay.
 
 ==============================================  ==========  ==========  ==========
-Figure (run r50)                                Slow        Typical     Fast
+Figure (run r59)                                Slow        Typical     Fast
 ==============================================  ==========  ==========  ==========
-``clk``, mean over the top's registers          314.7 ps    241.5 ps    202.5 ps
-``clk``, the 201 port registers, most from      16.6 ps     14.8 ps     13.6 ps
+``clk``, mean over the top's registers          365.8 ps    282.3 ps    237.6 ps
+``clk``, the 201 port registers, most from      14.5 ps     12.2 ps     12.0 ps
 the mean
-``apb_pclk``, mean over its registers           127.3 ps    95.7 ps     78.8 ps
-``apb_pclk``, the 78 port registers, most       1.2 ps      1.6 ps      2.0 ps
+``apb_pclk``, mean over its registers           167.4 ps    128.0 ps    107.0 ps
+``apb_pclk``, the 78 port registers, most       2.5 ps      1.6 ps      1.1 ps
 from the mean
 Tile's ``clk``, mean over its registers, from   172.2 ps    124.7 ps    98.1 ps
 the tile's pin (tile's own run)
@@ -647,15 +646,19 @@ the tile's pin (tile's own run)
 The port registers' figures are the sign-off's port skew in functional mode,
 against its bound of 41.7 ps (5% of the period) on ``clk``.
 
-The register skew of the top is 28.2 ps at SS by the project's script
-(``make dpd8-register-skew``) over all registers but nine clocked early on
-purpose (the reset synchronizer's first stage and the sequencer's five state
-registers, norm flag, issue flag and stream start), and 20.3 ps from the 1st
-to the 99th percentile (run r49, try 14, the layout of run r50). The
-sign-off's own figure counts those nine and reads 68.1 ps. In flat timing
-(``make dpd8-flat-timing``) the tiles' registers lie 12.0 ps earlier than the
-top's at SS and 15.1 ps earlier at FF, on the mean of the late clock
-(run r50); release 2.0's were 1.2 ps later and 4.5 ps earlier (run r40). The
+The register skew of the top is 36.4 ps at SS by the project's script
+(``make dpd8-register-skew``) over all registers and tile clock pins but nine
+clocked early on purpose (the reset synchronizer's first stage and the
+sequencer's five state registers, norm flag, issue flag and stream start),
+and 30.0 ps from the 1st to the 99th percentile; at FF 33.6 and 20.3 ps (run
+r59; release 2.1: 28.2 and 20.3 ps at SS). The sign-off's own figure counts
+those nine and reads 87.6 ps (release 2.1: 68.1 ps), most of it the reset
+synchronizer's first stage, which leads the mean by 69.2 ps at SS on
+purpose (*Almach-DPD design plan*, *Eight-lane derivative*, *Clock tree*). In flat timing
+(``make dpd8-flat-timing``) the tiles' registers lie 4.8 ps earlier than the
+top's at SS and 9.9 ps earlier at FF in functional mode, on the mean of the
+late clock, and 15.4 and 17.0 ps earlier in shift mode (run r59); release
+2.1's lay 12.0 and 15.1 ps earlier in functional mode (run r50). The
 uncertainty that the constraints allow you is that of the four-lane block:
 25 ps for setup and 8 ps for hold on both clocks.
 
@@ -715,29 +718,30 @@ straps; the tile's drop is measured in the tile's own run from its M7 straps,
 and the two add up at a tile's registers.
 
 =====================================  =====================  =====================
-Figure (run r50)                       Top, 1.2 GHz           Tile, 1.2 GHz
+Figure (top run r59, tile run r58)     Top, 1.2 GHz           Tile, 1.2 GHz
 =====================================  =====================  =====================
-Workload power                         151.5 mW               15.37 mW
+Workload power                         151.3 mW               15.37 mW
 Of it in the eight tiles               123.0 mW               (one tile)
 SRAMs, fixed share included            16.8 mW (7 SRAMs),     8.04 mW (2 SRAMs),
                                        14.0 mW fixed          7.0 mW fixed
-Registers                              3.68 mW                2.60 mW
-Clock tree and clock gates             5.15 mW                0.92 mW
-Combinational logic                    2.92 mW                3.81 mW
-Static IR drop, worst rail             1.01% (7.08 mV)        0.19% (1.33 mV)
-Both levels' drop together             1.20% of 3% (8.4 mV)
-Left to the SoC                        1.80% (12.6 mV)
+Registers                              3.69 mW                2.60 mW
+Clock tree and clock gates             5.02 mW                0.92 mW
+Combinational logic                    2.78 mW                3.81 mW
+Static IR drop, worst rail             1.04% (7.29 mV)        0.19% (1.33 mV)
+Both levels' drop together             1.23% of 3% (8.6 mV)
+Left to the SoC                        1.77% (12.4 mV)
 =====================================  =====================  =====================
 
 By unit, the top's own cells draw 10.5 mW in the vector store, 5.1 mW in
-the capture unit, 4.8 mW in the clock tree, 2.3 mW in the weight store,
-2.3 mW in the scalar unit, 1.5 mW in the broadcast tree, 0.8 mW in the
+the capture unit, 4.6 mW in the clock tree, 2.3 mW in the weight store,
+2.2 mW in the scalar unit, 1.5 mW in the broadcast tree, 0.9 mW in the
 reduction tree, and less than 0.5 mW in each other unit; each lane draws
 15.38 to 15.45 mW, its tile's 15.37 mW and the top's cells that serve it.
 ``make power-breakdown-dpd8`` writes both breakdowns, by class and by unit,
-to ``runs/power/r50_dpd8_top.csv`` and ``runs/power/r50_dpd8_tile.csv``
-(release 2.0's are ``r45_dpd8_*.csv``). The SRAMs of both levels, with the
-specification's fixed share, draw 81.1 mW of the 151.5 mW.
+to ``runs/power/r59_dpd8_top.csv`` and ``runs/power/r58_dpd8_tile.csv``
+(release 2.1's are ``r50_dpd8_*.csv``, release 2.0's ``r45_dpd8_*.csv``).
+The SRAMs of both levels, with the specification's fixed share, draw
+81.1 mW of the 151.3 mW.
 
 Spare cells and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -749,7 +753,8 @@ layout.
 
 The revision ties are those of the four-lane block, in the top's register
 file: ``u_dpd.u_apb_regs.u_metal_revision.u_loN`` and ``u_hiN`` for *N* from 0
-to 3, at about x 398.4 to 400.5 um and y 4.9 to 5.7 um, near the APB pins.
+to 3, at x 391.07 to 391.93 um and y 10.8 to 11.6 um, near the APB pins
+(run r59).
 
 Views
 ~~~~~

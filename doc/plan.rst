@@ -1179,7 +1179,18 @@ SRAM, from release 2.1 on that release's own layout (run r49). Four groups of re
 
 - the core reset synchronizer's first stage, about 35 ps ahead of the mean at
   the fast corner, so that the reset wire meets both its functional bound and
-  its hold in shift mode; both stages stand beside ``rst_n``,
+  its hold in shift mode; both stages stand beside ``rst_n``. The functional
+  bound counts from the mean and not from the first stage's own clock, so its
+  lead costs the bound nothing. From release 2.2 its clock buffer may also
+  feed from a leaf of the free tree: on the branches alone the nearest brought
+  it 16.6 ps ahead after the tree and 18.7 ps once routed, and the flat timing
+  of both levels read ``rst_n``'s shift hold at -3.2 ps at FF (runs r55, r56),
+  since the tiles' registers lie 12 to 17 ps before the top's at FF and move
+  the mean that the port's delay counts from. A leaf 21.5 um away brings it
+  37.6 ps ahead after the tree, and the flow keeps 25 ps of shift hold on that
+  path: the top's sign-off reads +30.0 ps there, the flat timing +10.4 ps
+  hold at FF over all paths, and the functional bound +19.2 ps at SS (run
+  r59),
 - the sequencer's five state registers, its norm flag, its issue flag and
   its stream start, 30 ps ahead at the fast corner, since they start the
   deepest paths of the top, into the scalar unit's shift amounts; from
@@ -1206,7 +1217,8 @@ which buffered 15,275 nets into or over the tiles and SRAMs that broke no
 limit, are off (finding 34, run r48). The flow repairs hold on every input
 port path but the resets' to 25 ps in
 both modes, with the ports' minimum delay set to -25 ps in its constraints
-alone. The routed tree's register latency at SS is 342 ps on the mean, and
+alone; from release 2.2 ``rst_n``'s path into the synchronizer keeps 25 ps in
+shift mode too (10 ps before). The routed tree's register latency at SS is 342 ps on the mean, and
 its register skew 32.1 ps over all registers but the six clocked early on
 purpose, 17.3 ps from the 1st to the 99th percentile (run r39, try 10); the
 tiles' registers lie 1.2 ps later than the top's on the mean at SS and 4.5 ps
@@ -1273,10 +1285,11 @@ Power, drop and sign-off
 
 Static IR drop is shared out between the levels, since their drops add: at
 most 1% in the tile from its M7 supply pins, and at most 2% in the top to the
-tiles' pins. The sign-off reads 0.18% in the tile and 0.90% in the top (run
-r43), 1.08% together against 3%, which ``make dpd8-ir-sum`` checks. The tile's
-power at the top is its own run's, 15.3 mW with its two SRAMs at 3.5 mW each,
-and the whole derivative draws 151.8 mW on the workload (run r43). Power has no bound at
+tiles' pins. The sign-off reads 0.19% in the tile (run r58) and 1.04% in the
+top (run r59), 1.23% together against 3%, which ``make dpd8-ir-sum`` checks
+(release 2.0: 0.18% and 0.90%, run r43). The tile's power at the top is its
+own run's, 15.4 mW with its two SRAMs at 3.5 mW each, and the whole
+derivative draws 151.3 mW on the workload (run r59). Power has no bound at
 the derivative.
 
 ``almach_dpd8_lane`` signs off first, with its own port budgets, and

@@ -107,3 +107,7 @@ r56_dpd8_flat,2026-12-27,6a2990a,make dpd8-flat-timing on r56's top and r58's ti
 r58_base_release,2026-12-27,94ebddc,signoff --release (base): SIGNOFF PASS 30 checks; record 21 of 21,31.2,0.0,3.7,,0,17355.1,111567
 r58_tile_release,2026-12-27,afaf476,signoff --release (tile; release 2.1's layout): SIGNOFF PASS 29 checks; record 18 of 18,25.6,0.0,10.4,,0,2390.5,16151
 r58_eco_release,2026-12-27,6a2990a,signoff --release (ECO revision): SIGNOFF PASS 31 checks; record 21 of 21,14.3,0.0,7.3,,0,17380.5,111878
+r59_top_layout,2026-12-27,ea6c09e,route (eight-lane top; reset synchronizer's early clock from a leaf; rst_n shift hold kept at 25 ps in the flow; router's extraction),31.0,0.0,10.7,0,0,,46475
+r59_metal_record,2026-12-27,f1e19c1,signoff --record (metal revision; run r55's layout): SIGNOFF PASS 30 checks,14.3,0.0,7.3,,0,17380.5,111878
+r59_top_record,2026-12-27,ea6c09e,signoff --record (eight-lane top; run r59's layout): SIGNOFF PASS 30 checks,19.2,0.0,10.5,,0,6782.8,46475
+r59_dpd8_flat,2026-12-27,ea6c09e,make dpd8-flat-timing on r59's top and r58's tile: PASS in both modes at SS and FF,28.4,0.0,10.4,,,,
