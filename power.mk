@@ -21,9 +21,9 @@ SIGNOFF_ROOT ?= $(BUILD)/signoff
 
 # Breakdowns in the order of the table's columns, each with its release
 # The first tables compare release 1.0 with 1.1, before and after the SRAM clock gates, and the second give the three
-# revisions of release 1.2.
+# revisions of release 2.2 (release 1.2's were runs/power/r28_*.csv).
 POWER_CSVS ?= 1.0:runs/power/r21_base.csv 1.0:runs/power/r21_eco.csv 1.1:runs/power/r24_base.csv 1.1:runs/power/r24_eco.csv
-POWER_CSVS_RELEASE ?= 1.2:runs/power/r28_base.csv 1.2:runs/power/r28_eco.csv 1.2:runs/power/r28_metal.csv
+POWER_CSVS_RELEASE ?= 2.2:runs/power/r58_base.csv 2.2:runs/power/r58_eco.csv 2.2:runs/power/r60_metal.csv
 
 .PHONY: power-breakdown power-breakdown-dpd8 power-table power-table-selftest
 

@@ -778,7 +778,9 @@ stops unless its classes add up to the sign-off's power within 0.05 mW, and on
 any line that it cannot read. ``make power-table`` writes the tables of this
 section from the breakdowns of both revisions in runs r21 (release 1.0, before
 the SRAM gates) and r24 (release 1.1, after), and a second set of tables from
-the three revisions of release 1.2 in run r28. For a later run you break down
+the three revisions of release 2.2 in runs r58 (base and ECO revision) and
+r60 (metal revision); release 1.2's are in run r28 (base 110.7 mW, ECO and
+metal revisions 112.4 mW). For a later run you break down
 each revision with its run name and sign-off folder, and add the breakdowns to
 the table's list.
 
