@@ -617,3 +617,16 @@ cases below are findings 33 to 37 of the plan's review of that job.
        cause); run r50 (hold at FF better than release 2.0's at the tile, the
        top and flat in both modes); run r52 (the release run of release
        2.1, with the same layouts and figures).
+   * - 38: the core reset synchronizer's first stage is meant to be clocked
+       about 35 ps early, but the post-CTS script offered its clock buffer
+       only branches that feed other tree cells, and the nearest brought it
+       18.7 ps ahead once routed; with the tiles' registers 12 to 17 ps before
+       the top's at FF, the flat timing of both levels read ``rst_n``'s shift
+       hold at -3.2 ps at FF, while the top's own sign-off read +9.4 ps
+       (runs r55, r56).
+     - moderate
+     - The buffer may also feed from a leaf of the free tree, and the top's
+       flow keeps 25 ps of shift hold on ``rst_n``'s path (10 ps before).
+     - Run r59 (37.6 ps ahead after the tree; the top's sign-off +30.0 ps on
+       that path, the flat timing +10.4 ps hold at FF in both modes, the
+       functional bound +19.2 ps at SS); run r60 (the top's release run).

@@ -111,3 +111,5 @@ r59_top_layout,2026-12-27,ea6c09e,route (eight-lane top; reset synchronizer's ea
 r59_metal_record,2026-12-27,f1e19c1,signoff --record (metal revision; run r55's layout): SIGNOFF PASS 30 checks,14.3,0.0,7.3,,0,17380.5,111878
 r59_top_record,2026-12-27,ea6c09e,signoff --record (eight-lane top; run r59's layout): SIGNOFF PASS 30 checks,19.2,0.0,10.5,,0,6782.8,46475
 r59_dpd8_flat,2026-12-27,ea6c09e,make dpd8-flat-timing on r59's top and r58's tile: PASS in both modes at SS and FF,28.4,0.0,10.4,,,,
+r60_metal_release,2026-12-27,0880222,signoff --release (metal revision): SIGNOFF PASS 31 checks; record 21 of 21,14.3,0.0,7.3,,0,17380.5,111878
+r60_top_release,2026-12-27,903f33d,signoff --release (eight-lane top; run r59's layout): SIGNOFF PASS 31 checks; record 22 of 22,19.2,0.0,10.5,,0,6782.8,46475

@@ -45,59 +45,74 @@ The base was laid out again from RTL in an empty build, and the ECO round to
 1.2 GHz and the metal round were made on it again by the same scripts
 (`eco/timing_eco.tcl`, `eco/metal_change.tcl`, `eco/metal/*.patch`), so no
 ECO script or patch is left unused. The top of `almach_dpd8` was laid out
-again on release 2.1's tile (run r55).
+again on release 2.1's tile (run r55), and once more in run r59 for a hold
+repair: the flat timing of both levels read −3.2 ps of hold at FF in shift
+mode from `rst_n` to the core reset synchronizer's first stage, whose early
+clock had come out 18.7 ps ahead of the mean instead of about 35 ps. Its
+clock buffer may now feed from a leaf of the free tree (37.6 ps ahead after
+the tree), and the flow keeps 25 ps of shift hold on that path, since the
+tiles' earlier registers move the mean that the flat timing counts the port
+from (*Almach-DPD design plan*, *Eight-lane derivative*, *Clock tree*).
 
-Release 2.2 is not complete. Its state, on the RTL of commit e8d1c71 and the
-layouts of run r55 (records and figures committed up to commit 9a7fda5):
+Every configuration of release 2.2 passes `signoff run --release`, on the RTL
+of commit e8d1c71, the four-lane layouts of run r55 and the top of run r59
+(record rows committed in commits 0880222, metal revision, and df945fd, top):
 
 | Configuration | Layout | Record sign-off (`--record`) | Release sign-off (`--release`) |
 |---|---|---|---|
 | `almach_dpd`, 1.15 GHz | new (run r55) | SIGNOFF PASS, 29 checks (run r56) | SIGNOFF PASS, 30 checks, record 21 of 21 (run r58) |
 | `almach_dpd_eco`, 1.2 GHz | new ECO round on the new base (run r55) | SIGNOFF PASS, 30 checks (run r56) | SIGNOFF PASS, 31 checks, record 21 of 21 (run r58) |
-| `almach_dpd_metal` | new metal round (run r55); own checks pass | not run | not run |
+| `almach_dpd_metal` | new metal round (run r55) | SIGNOFF PASS, 30 checks (run r59) | SIGNOFF PASS, 31 checks, record 21 of 21 (run r60) |
 | `almach_dpd8_lane` | release 2.1's, byte for byte | release 2.1's row stands | SIGNOFF PASS, 29 checks, record 18 of 18 (run r58) |
-| `almach_dpd8` | new top on release 2.1's tile (run r55) | SIGNOFF PASS, 30 checks (run r56) | not run |
+| `almach_dpd8` | new top on release 2.1's tile (run r59) | SIGNOFF PASS, 30 checks (run r59) | SIGNOFF PASS, 31 checks, record 22 of 22 (run r60) |
 
-| Figure, sign-off | Base (r56, r58) | ECO revision (r56) | Top of `almach_dpd8` (r56) | Release 1.2 base, ECO (r28); release 2.1 top (r52) |
-|---|---|---|---|---|
-| Setup SS, hold FF | +31.2, +3.7 ps | +14.3, +7.3 ps | +18.2, +9.4 ps | +21.6, +7.8; +13.3, +9.1; +28.4, +9.6 ps |
-| Clock skew (the sign-off's count) | 35.3 ps | 34.9 ps | 73.8 ps | 29.8; 30.0; 68.1 ps |
-| Workload power, TT | 110.8 mW | 112.5 mW | 151.3 mW with the tiles | 110.7; 112.4; 151.5 mW |
-| Static IR drop, worst rail | 0.65% | 0.68% | 1.01% | 0.61%; 0.64%; 1.01% |
-| Synthesized, placed cells | 97,467, 111,567 | 97,467, 111,878 | 33,809, 46,334 | 97,615, 112,068; 97,615, 112,309; 33,636, 47,600 |
-| Cell area | 17,355.1 um² | 17,380.5 um² | 6,741.8 um² | 17,386.0; 17,407.5; 6,865.1 um² |
-| Mutants, all and control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 20 of 20 | 27 of 30, 17 of 20 (both); 26 of 30, 20 of 20 |
-| Coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.5%, 99.1% | the same |
-| DRC, router markers | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Figure, sign-off | Base (r56, r58) | ECO revision (r56, r58) | Metal revision (r59, r60) | Top of `almach_dpd8` (r59, r60) | Release 1.2 base, ECO, metal (r28); release 2.1 top (r52) |
+|---|---|---|---|---|---|
+| Setup SS, hold FF | +31.2, +3.7 ps | +14.3, +7.3 ps | +14.3, +7.3 ps | +19.2, +10.5 ps | +21.6, +7.8; +13.3, +9.1; +11.4, +9.1; +28.4, +9.6 ps |
+| Clock skew (the sign-off's count) | 35.3 ps | 34.9 ps | 34.9 ps | 87.6 ps | 29.8; 30.0; 30.0; 68.1 ps |
+| Workload power, TT | 110.8 mW | 112.5 mW | 112.5 mW | 151.3 mW with the tiles | 110.7; 112.4; 112.4; 151.5 mW |
+| Static IR drop, worst rail | 0.65% | 0.68% | 0.68% | 1.04% (1.23% with the tile's) | 0.61%; 0.64%; 0.64%; 1.01% |
+| Synthesized, placed cells | 97,467, 111,567 | 97,467, 111,878 | 97,910, 111,878 | 33,809, 46,475 | 97,615, 112,068; 97,615, 112,309; 97,975, 112,309; 33,636, 47,600 |
+| Cell area | 17,355.1 um² | 17,380.5 um² | 17,380.5 um² | 6,782.8 um² | 17,386.0; 17,407.5; 17,407.5; 6,865.1 um² |
+| Mutants, all and control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 20 of 20 | 27 of 30, 17 of 20 (four-lane); 26 of 30, 20 of 20 |
+| Coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% | 99.5%, 99.1% | the same |
+| DRC, router markers | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 
-Each changed configuration needs a record run and then a release run, since
-`--release` cannot write a record in the same run, and one run takes about
-37 minutes for a four-lane configuration and 20 for the top, one at a time.
-A first `make signoff --record` was stopped by the kernel when memory ran
-out beside a CI run (run r56, *Record sign-off of the mended RTL*). What remains for release 2.2: the record and release sign-off of the
-metal revision; a hold repair of the top of `almach_dpd8`, whose flat timing
-of both levels (`make dpd8-flat-timing`) reads -3.2 ps of hold at FF in
-shift mode from `rst_n` to the core reset synchronizer's first stage, where
-the top's own sign-off reads +9.4 ps (signoff/pending, `dpd8-flat-timing`),
-and then the top's release sign-off; and the clean-clone `make signoff
-SIGNOFF_FLAGS=--release` that would show the whole release from one
-command.
+The derivative's flat timing of both levels (`make dpd8-flat-timing`) on run
+r59's top and the tile now meets every mode and corner: setup +28.4 ps at SS,
+hold +10.4 ps at FF in both modes, set inside a tile; `rst_n`'s shift hold
+into the synchronizer reads +30.0 ps in the top's sign-off, and its
+functional bound +19.2 ps at SS, the top's worst setup path. Each changed
+configuration needed a record run and then a release run, since `--release`
+cannot write a record in the same run; one run takes about 37 minutes for a
+four-lane configuration and 22 for the top, one at a time. A first
+`make signoff --record` was stopped by the kernel when memory ran out beside
+a CI run (run r56, *Record sign-off of the mended RTL*).
+
+Not run for release 2.2: the clean-clone `make signoff
+SIGNOFF_FLAGS=--release`, which would show the whole release from one
+command in an empty build (about three and a half hours here); the five
+configurations were signed off one run at a time in one working build (runs
+r56 to r60).
 
 What the new layouts change at the ports: 204 of the base's 301 signal pins
 moved along their edge (none changed edge or layer), and the clock figures
 of the integration notes moved with the new tree (*Almach-DPD integration
 notes*, run r55). The top of `almach_dpd8` keeps release 2.1's abstract
-byte for byte, but its clock arrives about 50 ps later at SS (mean 364.9 ps
-against 314.7 ps, run r56), since the flow does not hold the depth of the
-top's tree (release 2.1's weakness), and the derivative's integration figures
-have not been regenerated. The base keeps less hold margin at FF than
-release 1.2 (+3.7 ps against +7.8 ps at sign-off), and the SRAM leads at FF are 22.2 to
-40.6 ps against the plan's 25 to 40 ps. CI's top on the tile's early
-abstract misses setup by 24.7 ps on the scalar unit's shift counts, and
-stands in signoff/pending (`dpd8-abstract-top-flow-slack`); the top laid out
-on the routed tile's views meets its own sign-off in every mode and corner.
-A fourth mutant over
-all modules survives in the base's draw (26 of 30, bar 26): it is
+byte for byte, but its clock arrives about 50 ps later at SS (mean 365.8 ps
+against 314.7 ps, run r59), since the flow does not hold the depth of the
+top's tree (release 2.1's weakness); its register skew at SS is 36.4 ps
+without the nine registers clocked early on purpose (28.2 ps in release
+2.1), and the sign-off's count, which includes them, 87.6 ps. The
+derivative's integration figures and the plan's release power tables are
+release 2.2's (runs r58 to r60). The base keeps less hold margin at FF than
+release 1.2 (+3.7 ps against +7.8 ps at sign-off), and the SRAM leads at FF
+are 22.2 to 40.6 ps against the plan's 25 to 40 ps. CI's top on the tile's
+early abstract missed setup by 24.7 ps on the scalar unit's shift counts
+before the hold repair, and stands in signoff/pending
+(`dpd8-abstract-top-flow-slack`); the top laid out on the routed tile's
+views meets its own sign-off in every mode and corner. A fourth mutant over
+all modules survives in the four-lane draws (26 of 30, bar 26): it is
 equivalent, and a SAT proof shows it (*Almach-DPD verification*).
 
 
@@ -574,39 +589,39 @@ they were found, and none of them fails a check.
 
 ## Targets and results
 
-The base and ECO figures are those of release 2.2's layouts (run r55) and
-come from run r56, *Record sign-off of the mended RTL*, at commit 2fafc60,
-except where the last column names another run. The metal revision of these
-layouts is laid out and checked by the project's own checks, but not yet
-signed off, so its sign-off figures are open; release 1.2's are in run r28,
-releases 1.1 and 1.0 in runs r24 and r21. The base and the ECO revision are
+The figures are those of release 2.2's layouts (run r55). The base and ECO
+figures come from run r56, *Record sign-off of the mended RTL*, at commit
+2fafc60, and the metal revision's from run r59, *Record sign-off of the
+relaid top and the metal revision*, at commit f1e19c1; the release runs r58
+and r60 gave the same figures. The last column names any other run. Release
+1.2's figures are in run r28, releases 1.1 and 1.0 in runs r24 and r21. The base and the ECO revision are
 the same RTL and bench; the metal revision is judged with the patched RTL and
 bench (eco/metal).
 
 | Target | Limit | Base, 1.15 GHz | ECO, 1.2 GHz | Metal, 1.2 GHz | Source |
 |---|---|---|---|---|---|
-| Core clock | 869.565 ps, then 833.333 ps | setup +31.2 ps SS, hold +3.7 ps FF | setup +14.3 ps SS, hold +7.3 ps FF | flow: setup +9.7 ps SS, hold +7.3 ps FF; sign-off open | sign-off; flow report, run r55 |
-| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.53 ns SS, hold +3.7 ps FF | setup +5.53 ns SS, hold +7.3 ps FF | open | sign-off |
-| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.8 mW | 112.5 mW | open | sign-off |
+| Core clock | 869.565 ps, then 833.333 ps | setup +31.2 ps SS, hold +3.7 ps FF | setup +14.3 ps SS, hold +7.3 ps FF | setup +14.3 ps SS, hold +7.3 ps FF | sign-off |
+| Shift mode, scan_en free, 100 MHz | setup and hold at every corner | setup +5.53 ns SS, hold +3.7 ps FF | setup +5.53 ns SS, hold +7.3 ps FF | setup +5.53 ns SS, hold +7.3 ps FF | sign-off |
+| Workload power, TT, fixed SRAM share included | at most 120 mW | 110.8 mW | 112.5 mW | 112.5 mW | sign-off |
 | Residual latency, 4 lanes | at most 22 cycles | 19 cycles | same | 19 cycles | sign-off bench; `make metal-bench` |
 | Capture interval, 4 lanes | 32/LANES = 8 cycles | 8 cycles | same | 8 cycles | sign-off bench; `make metal-bench` |
 | Iteration, 4 lanes | at most 8,392 cycles | 8,348 cycles | same | 8,348 cycles | sign-off bench; `make metal-bench` |
 | Bench at 8 lanes, RTL | latency at most 22, interval 4, iteration at most 4,296 cycles | 19, 4 and 4,238 cycles, 12 of 12 runs pass | same RTL | not run | own check, run r55 |
-| Size | 97,467 synthesized cells at 4 lanes (141,978 at 8), *Almach-DPD design plan*, Size | 97,467 synthesized cells, 111,567 placed cells | 111,878 placed cells | 111,878 placed cells | sign-off; flow report |
+| Size | 97,467 synthesized cells at 4 lanes (141,978 at 8), *Almach-DPD design plan*, Size | 97,467 synthesized cells, 111,567 placed cells | 111,878 placed cells | 97,910 synthesized cells from the patched RTL, 111,878 placed cells | sign-off; flow report |
 | Outline | 2:1, 62% at RTL freeze, die at most 72,670 um² | 379.08 x 191.70 um die, 72,669.6 um²; 61.9% at the floorplan, 63.9% after repair and the tree | same die, 63.9% | same as ECO | floorplan step, sign-off |
 | ECO touched instances, all rounds | at most 5% | | 613, 0.53% | 630, 0.54% | own check, run r56 |
 | ECO cell area growth | at most 2% | | +0.15% | +0.15%, the metal round adds none | own check, run r56 |
 | SLVT share | at most 32% (20% in the base) | 15.2% of cells | 15.4% | 15.4% | flow report, run r55 |
 | Spare cells | every register within about 20 um of a group | 78 groups of 13 cells; the floorplan check's spare rule passes | same | 14 spares used | own check, CI (run r57) |
 | SRAM clock lead over the unit's registers, FF | 25 to 40 ps (plan) | 22.2 to 40.6 ps, one below 25 and one above 40 | same tree | same tree | own check, run r56 |
-| Clock skew, SS | about 30 ps (plan) | 35.3 ps, clock-pin slew 26.6 ps | 34.9 ps, clock-pin slew 46.3 ps | open | sign-off |
-| Port skew, func, SS | at most 5% of the period | 18.0 ps | 18.0 ps | open | sign-off |
-| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 from the router; sign-off open | flow, sign-off |
-| LVS, equivalence, RTL match | pass | pass | pass | equivalence against the patched RTL passes; sign-off open | sign-off, own check |
-| Frozen items | unchanged | | ports, logic, tree, pins, outline, V7 to M9 | open | sign-off |
-| Static IR drop | at most 3% per rail | 0.65% (4.55 mV) at 110.8 mW, 77.1 mW of it in the SRAMs | 0.68% (4.75 mV) at 112.5 mW | open | sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | open | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) | same | open | sign-off |
+| Clock skew, SS | about 30 ps (plan) | 35.3 ps, clock-pin slew 26.6 ps | 34.9 ps, clock-pin slew 46.3 ps | 34.9 ps, clock-pin slew 46.3 ps | sign-off |
+| Port skew, func, SS | at most 5% of the period | 18.0 ps | 18.0 ps | 18.0 ps | sign-off |
+| Router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | flow, sign-off |
+| LVS, equivalence, RTL match | pass | pass | pass | pass, against the patched RTL | sign-off, own check |
+| Frozen items | unchanged | | ports, logic, tree, pins, outline, V7 to M9 | base layers, placement, ports, pins, outline, tree, V7 to M9 | sign-off |
+| Static IR drop | at most 3% per rail | 0.65% (4.55 mV) at 110.8 mW, 77.1 mW of it in the SRAMs | 0.68% (4.75 mV) at 112.5 mW | 0.68% (4.75 mV) at 112.5 mW | sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | same | 99.8% and 99.2% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%) | same | 26 of 30 and 17 of 20 | sign-off |
 | Scan | 8 balanced chains | 8 chains of 2,450 to 2,451 flops, shifted in simulation; all 944 clock gates on scan_en; the 78 spare flops off the chains | same | same | own check |
 | Committed views | equal to the rebuilt ones | LEF and Liberty at SS and FF | same | same | sign-off, `make check-views` |
 
@@ -618,12 +633,13 @@ check gives it.
 
 ## Status
 
-Release 2.2 mends two RTL faults (commit e8d1c71) and is signed off in part;
-*Release 2.2* above lists each configuration's state. Release 2.1 (commit
-a09590b) is the last release whose five configurations all passed
-`signoff run --release`, in the clean-clone `make signoff` of run r52, as
-release 2.0 (commit bca7187) did in run r45, but its RTL holds the two
-faults. The three revisions were signed off in release 1.2 (run r29), as the
+Release 2.2 mends two RTL faults (commit e8d1c71) and repairs the eight-lane
+top's flat hold miss; all five configurations pass `signoff run --release`
+one run at a time in one working build (runs r58 and r60), and *Release 2.2*
+above lists each configuration's state. Its clean-clone `make signoff` has
+not been run. Release 2.1 (commit a09590b) passed the release bars in the
+clean-clone `make signoff` of run r52, as release 2.0 (commit bca7187) did in
+run r45, but its RTL holds the two faults. The three revisions were signed off in release 1.2 (run r29), as the
 base and the ECO revision were in releases 1.1 and 1.0 (runs r24 and r21).
 RTL freeze was declared at commit 5f1c32d. Release 1.1 changed the frozen
 RTL once, at commit d210fbb, for the power table's reason, release 1.2 once,
@@ -646,11 +662,11 @@ derivative is configured in signoff/almach_dpd8_lane.toml, with the tile's own
 port budgets in signoff/almach_dpd8_lane.budgets.toml, and in
 signoff/almach_dpd8.toml, which times the top by the tile's hand-off Liberty
 views. Its flat timing is the project's own `make dpd8-flat-timing`. Both
-levels are signed off with the release bars, release 2.0's in run r45 and
-release 2.1's layouts (run r49, try 14) in run r52 (29 and 31 checks), after
-the record run r50 had written their figures. signoff/pending holds one
-row of the project's own, `dpd8-abstract-top-flow-slack`: CI's top on the
-tile's early abstract misses setup at SS by 24.7 ps on release 2.2's RTL
+levels are signed off with the release bars, release 2.0's in run r45,
+release 2.1's in run r52 and release 2.2's (release 2.1's tile, run r59's
+top) in runs r58 and r60. signoff/pending holds one row of the project's
+own, `dpd8-abstract-top-flow-slack`: CI's top on the tile's early abstract
+missed setup at SS by 24.7 ps on release 2.2's RTL before the hold repair
 (CI of commit 2fafc60), while the top on the routed tile's views meets every
 mode and corner. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
