@@ -113,3 +113,4 @@ r59_top_record,2026-12-27,ea6c09e,signoff --record (eight-lane top; run r59's la
 r59_dpd8_flat,2026-12-27,ea6c09e,make dpd8-flat-timing on r59's top and r58's tile: PASS in both modes at SS and FF,28.4,0.0,10.4,,,,
 r60_metal_release,2026-12-27,0880222,signoff --release (metal revision): SIGNOFF PASS 31 checks; record 21 of 21,14.3,0.0,7.3,,0,17380.5,111878
 r60_top_release,2026-12-27,903f33d,signoff --release (eight-lane top; run r59's layout): SIGNOFF PASS 31 checks; record 22 of 22,19.2,0.0,10.5,,0,6782.8,46475
+r61_ci,2026-12-27,52670d6,.ci/run on a clean clone with an empty HOME: 53 of 53 steps in 2495 s; CI's top on the early abstract -43.5 ps SS (pending dpd8-abstract-top-flow-slack),,,,,,,

@@ -108,10 +108,11 @@ derivative's integration figures and the plan's release power tables are
 release 2.2's (runs r58 to r60). The base keeps less hold margin at FF than
 release 1.2 (+3.7 ps against +7.8 ps at sign-off), and the SRAM leads at FF
 are 22.2 to 40.6 ps against the plan's 25 to 40 ps. CI's top on the tile's
-early abstract missed setup by 24.7 ps on the scalar unit's shift counts
-before the hold repair, and stands in signoff/pending
-(`dpd8-abstract-top-flow-slack`); the top laid out on the routed tile's
-views meets its own sign-off in every mode and corner. A fourth mutant over
+early abstract misses setup by 43.5 ps at SS on the scalar unit's shift
+counts, whose gated clock arrives 68.4 ps before the launching register's
+(CI of commit 52670d6, run r61; 24.7 ps before the hold repair), and stands
+in signoff/pending (`dpd8-abstract-top-flow-slack`); the top laid out on the
+routed tile's views meets its own sign-off in every mode and corner. A fourth mutant over
 all modules survives in the four-lane draws (26 of 30, bar 26): it is
 equivalent, and a SAT proof shows it (*Almach-DPD verification*).
 
@@ -666,9 +667,9 @@ levels are signed off with the release bars, release 2.0's in run r45,
 release 2.1's in run r52 and release 2.2's (release 2.1's tile, run r59's
 top) in runs r58 and r60. signoff/pending holds one row of the project's
 own, `dpd8-abstract-top-flow-slack`: CI's top on the tile's early abstract
-missed setup at SS by 24.7 ps on release 2.2's RTL before the hold repair
-(CI of commit 2fafc60), while the top on the routed tile's views meets every
-mode and corner. Where the sign-off
+misses setup at SS by 43.5 ps on release 2.2's RTL (CI of commit 52670d6,
+run r61), while the top on the routed tile's views meets every mode and
+corner. Where the sign-off
 does not measure a target, the figure comes from the project's own check or
 the flow's report, as the table's last column says.
 
@@ -710,7 +711,9 @@ minutes) with an empty home on an otherwise idle machine, the four-lane
 group's 39 steps in 1,838 s of steps and the eight-lane group's 14 in 1,106
 s beside it (run r53). On commit 94ebddc of release 2.2 it passed 53 of 53
 steps in 2,916 s (48.6 minutes), with a record sign-off running beside it
-(run r57); it was not timed on an idle machine. The flat timing, the hand-off views' timing models and their
+(run r57). On commit 52670d6, the release 2.2 records, it passed 53 of 53
+steps in 2,495 s (41.6 minutes) with an empty home and nothing else running
+(run r61). The flat timing, the hand-off views' timing models and their
 selftests need the sign-off's outputs, so they run in `make signoff`.
 
 | Command | What it does |
